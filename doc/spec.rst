@@ -1,0 +1,343 @@
+MWI specification
+=================
+
+The ``mwi`` partition is a fixed-latency mesh-warp coordinate interpolator for
+a surround-view SoC. It receives a coarse grid of source coordinates on an
+AXI4-Stream from the fabric, interpolates it vertically and then horizontally
+with a 4-tap kernel, and sends one source coordinate pair per output pixel to
+the pixel fetch engine on its east side, four pairs per cycle. For every
+64 x 16 output tile it also sends the bounding box of the source coordinates,
+so that the fetch engine can prefetch DRAM. A 193-bit bus of a neighbouring
+block crosses the partition through two pipeline stages.
+
+The partition is implemented flat in IHP SG13G2 at 160 MHz at the slow corner
+(1.08 V, 125 C). Port-level behaviour is specified in the interface document;
+this document gives the structure, the number formats, the pipeline and the
+physical plan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ``LANES``
+     - 4
+     - coordinate pairs per output beat and per cycle. The RTL also builds
+       with 2. A beat must not straddle a grid cell, so ``LANES`` divides 8.
+   * - ``CHAINS_FAB``, ``CHAINS_CLK``
+     - 3, 17
+     - scan chains on ``fab_clk`` and on ``clk``
+   * - ``LATENCY``
+     - 7
+     - coordinate latency L in ``clk`` cycles
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - grid point coordinate (x or y)
+     - signed 16 bit, 4 fraction bits (Q12.4)
+   * - kernel weight
+     - signed 12 bit, 10 fraction bits
+   * - vertical result V (x or y)
+     - signed 24 bit, 8 fraction bits
+   * - output coordinate (x or y)
+     - signed 16 bit, 4 fraction bits
+
+A grid point word is 32 bits, ``{y[15:0], x[15:0]}``. A vertical result word
+is 48 bits, ``{vy[23:0], vx[23:0]}``.
+
+Geometry
+--------
+
+The frame is W x H output pixels, and the grid spacing S is 8, 16 or 32
+pixels (``s`` = 3, 4 or 5 with S = 2^s). The grid has one node before the frame
+and two after it in each direction:
+
+* Gx = ceil(W / S) + 3 columns, Gy = ceil(H / S) + 3 rows.
+* For output pixel (px, py): cx = px >> s, fx = ((px mod S) * 16) >> s,
+  cy = py >> s, fy = ((py mod S) * 16) >> s.
+* The taps of pixel px are the stored grid columns cx .. cx+3. Column cx+1 is
+  the node at px = cx * S.
+* At W = 1920 and S = 8, Gx = 243, so one grid row fits a 256-word bank.
+
+Arithmetic
+----------
+
+With the kernel table w[phase][tap], phase 0..15 and tap 0..3, and G[r][c]
+the grid point of row r and column c:
+
+* Vertical pass of line py, column c, for x and for y alike:
+  V[c] = (sum over k of w[fy][k] * G[cy+k][c] + 2^5) >> 6. The sum is formed
+  at full precision (30 bits), the shift is arithmetic. The result cannot
+  leave the signed 24-bit range (|G| <= 2^15, |w| <= 2^11, four taps and the
+  shift give |V| < 2^22), so no saturation logic is built.
+* Horizontal pass of pixel px: P = (sum over k of w[fx][k] * V[cx+k] + 2^13)
+  >> 14, then saturated to [-32768, 32767]. The sum is formed at full
+  precision (38 bits).
+* Bilinear filtering is a table with zero outer taps,
+  w[f] = {0, 1024 - 64 f, 64 f, 0}. Zero taps are multiplied like any other.
+
+The reference model implements exactly these formulas and is bit-exact to the
+RTL.
+
+Units
+-----
+
+Every unit below is one SystemVerilog module in one file. Wrappers (SRAM,
+clock gate, synchroniser) hold the only kit cells or macros of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``mwi``
+     - both
+     - top level: ports, instances, error flags
+   * - ``mwi_rx``
+     - both
+     - grid input register, asynchronous FIFO (16 words of 130 bits), reset
+       sequencing of the receiver path
+   * - ``mwi_parser``
+     - clk
+     - packet parser: configuration packets, grid rows with padding and
+       cutting, error events
+   * - ``mwi_config``
+     - clk
+     - active frame and kernel registers
+   * - ``mwi_bank_ctl``
+     - clk
+     - bank writer, row bookkeeping, bank rotation, frame completion
+   * - ``mwi_vertical``
+     - clk
+     - vertical pass: 4 bank reads, 8 multipliers 16 x 12, write of the
+       ping-pong half
+   * - ``mwi_window``
+     - clk
+     - ping-pong reads, column window and next-line window, beat issue,
+       back-pressure rule, flags
+   * - ``mwi_lane``
+     - clk
+     - one lane: weight select, 8 multipliers 24 x 12, 4-tap sums, rounding
+       and saturation
+   * - ``mwi_mul``
+     - clk
+     - two-stage signed multiplier
+   * - ``mwi_outbuf``
+     - clk
+     - output buffer and ``coord_*`` port
+   * - ``mwi_bbox``
+     - clk
+     - tile bounding boxes, box buffer and ``bbox_*`` port
+   * - ``mwi_passthru``
+     - clk
+     - the two pass-through stages, on no reset
+   * - ``mwi_sram_256x32``, ``mwi_sram_256x48``
+     - clk
+     - SRAM wrappers
+   * - ``mwi_clock_gate``
+     - any
+     - clock gate wrapper (``sg13g2_slgcp_1``)
+   * - ``mwi_reset_sync``
+     - any
+     - reset synchroniser (asynchronous assertion, 2-flop release,
+       ``test_mode`` bypass)
+   * - ``mwi_sync``
+     - any
+     - 2-flop synchroniser for level signals and Gray pointers
+
+Data flow
+---------
+
+::
+
+  grid_* -> [input register, FIFO write | fab_clk] -> FIFO 16 x 130 -> parser
+         -> bank writer -> banks B0..B4 (256 x 32)
+         -> vertical (8 multipliers, 1 column a cycle) -> ping-pong P0/P1 (256 x 48)
+         -> window (4 columns + next-line window) -> lanes 0..3 -> output buffer -> coord_*
+                                                                 \-> bbox -> bbox_*
+  pt_in_* -> stage 1 -> stage 2 -> pt_out_*
+
+Banks
+~~~~~
+
+Rows of a frame are written in order, row r into bank r mod 5, word c holding
+column c. The vertical pass of a line with row base cy reads rows cy .. cy+3.
+The writer may write row r only when r <= cy_v + 4, where cy_v is the row
+base of the vertical pass in progress, or of the next one when none is in
+progress. A row write therefore never targets a bank that the vertical pass
+reads, and the two never meet on one SRAM. A grid beat of 4 points becomes 4
+single-word writes in 4 cycles.
+
+Frames do not overlap in the banks: the first row of a frame is written only
+after the last vertical pass of the previous frame has ended, and every frame
+starts at bank 0. The frame turn therefore costs 5 x Gx writes, one vertical
+pass and the next-line window, about 1,500 cycles at W = 1920 and S = 8. This
+is outside the throughput figure.
+
+The vertical pass of line py may start when the rows cy .. cy+3 are complete
+and a ping-pong half is free. When a frame has been ended early (see Errors),
+the rows after its last complete row R are taken as complete, and every tap row
+above R is read from row R.
+
+Ping-pong
+~~~~~~~~~
+
+The vertical pass writes the halves P0 and P1 in turn, one line each, and the
+lanes read them in the same order. Each half has a full flag: it is set when
+the vertical pass has written the half's last column and cleared when the
+window has read the half's last column for the line. The vertical pass writes
+only an empty half, and the window reads only a full one, so a half is never
+written and read in one cycle.
+
+Window and issue
+~~~~~~~~~~~~~~~~
+
+A line has W / LANES beats. Beat b covers pixels px = LANES b .. LANES b +
+LANES - 1, which lie in one grid cell, so all lanes share one window of four
+columns cx .. cx+3, and each lane has its own phase fx. The window registers
+hold these four columns. The next column (cx+4) is read from the ping-pong
+half ahead of its use, so that a beat never waits for an SRAM read inside a
+line. Columns 0 .. 4 of the next line are read into a second window once the
+vertical pass has filled the next half, so a line turn costs no cycle.
+
+The issue cycle of a beat is the cycle in which its four columns are read from
+the window registers. This is the intermediate-row read from which the
+coordinate latency is counted.
+
+A beat is issued in a cycle when all of these hold:
+
+* its columns are in the window,
+* the output port was not stalled in the previous cycle (a stalled cycle has
+  ``coord_tvalid`` high and ``coord_tready`` low),
+* for the first beat of the last line of a tile row, the box buffer has room
+  for every box of that tile row.
+
+Each stalled cycle therefore removes one issue slot, and the output buffer
+never holds more than L + 1 beats.
+
+Full rate holds when Gx + 8 + 5 <= W / LANES (the vertical pass, its pipeline
+and the next-line reads fit within one line). At S = 8 this is W >= 128.
+Narrower frames run at a lower rate, with a gap at each line turn.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The coordinate latency L is the number of ``clk`` cycles from a beat's issue
+cycle to the first cycle in which it is on ``coord_tdata`` with
+``coord_tvalid`` high, when no stalled cycle has occurred in the L cycles
+before. L is the same for every kernel, spacing, line position and history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register valid in this cycle
+   * - 0
+     - issue registers: the window's four columns, the phases, the beat flags
+   * - 1
+     - operand registers of each lane: weights selected by phase, columns
+   * - 2
+     - partial products (first multiply stage)
+   * - 3
+     - products (second multiply stage)
+   * - 4
+     - 4-tap sums
+   * - 5
+     - rounded and saturated results
+   * - 6
+     - output input register, at the east edge
+   * - 7
+     - output buffer head, which drives ``coord_*``: ``coord_tvalid`` high
+
+L is therefore 7. The two cycles left below the bound of 10 are kept in
+reserve. The RTL asserts that every issued beat is written into the output
+buffer exactly 6 cycles after its issue cycle, and the testbench measures L on
+every beat.
+
+Bounding box
+~~~~~~~~~~~~
+
+The box unit follows the beats from the lane results. Within a line, the
+64-pixel segments of consecutive tiles follow each other, so one running box
+of the current segment is kept and merged into the tile's entry at the end of
+the segment. On the last line of a tile row (py mod 16 = 15, or py = H - 1)
+the merged box goes to the box buffer instead, and the entry is cleared. The
+buffer holds 32 boxes, at least one tile row (30 tiles at W = 1920).
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and ``pt_in_data``
+of two ``clk`` cycles earlier, whenever ``clk`` runs. The stages have no reset.
+The data registers load only with valid, so ``pt_out_data`` keeps the last
+valid word while ``pt_out_valid`` is low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - word
+   * - B0 .. B4
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78 um)
+     - grid point of one column
+   * - P0, P1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist (596.48 x 118.78 um)
+     - vertical result of one column
+
+Each SRAM is behind one wrapper. ``A_DLY`` is tied to 1, the BIST inputs are
+tied off with ``A_BIST_EN`` = 0, and ``A_BM`` is all ones. ``A_MEN`` is low
+when the SRAM is idle and while ``scan_en`` is high. Read data goes straight
+from ``A_DOUT`` into a register placed at the pins, with no logic between.
+
+The read access of the 256x48 macro is up to 5.57 ns at the slow corner. The
+SRAM clock pins are clocked early by a planned amount, set in the clock-tree
+script and checked after the tree is built, since their address and data
+inputs have about 5 ns to spare.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 6.25 ns
+     - everything but the fabric side of the receiver
+   * - ``fab_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - grid input register, FIFO write side and word storage, write pointer,
+       read-pointer synchroniser
+
+In the shift mode both clocks run at 40 ns and ``test_mode`` is 1.
+
+Crossings are the Gray pointers through 2-flop synchronisers, the FIFO words
+as qualified data, and the reset levels through synchronisers. Reset
+behaviour, minimum reset lengths and their derivation are given in the
+interface document.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Chains hold flip-flops of one clock each,
+at most about 1,000 flip-flops a chain, and are stitched by location. No chain
+ends on the first stage of a synchroniser. ``test_mode`` bypasses the reset
+synchronisers, so that shifting never pulses a domain reset. Every clock gate
+is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
