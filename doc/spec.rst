@@ -79,7 +79,7 @@ the grid point of row r and column c:
   V[c] = (sum over k of w[fy][k] * G[cy+k][c] + 2^5) >> 6. The sum is formed
   at full precision (30 bits), the shift is arithmetic. The result cannot
   leave the signed 24-bit range (|G| <= 2^15, |w| <= 2^11, four taps and the
-  shift give |V| < 2^22), so no saturation logic is built.
+  shift give |V| <= 2^22), so no saturation logic is built.
 * Horizontal pass of pixel px: P = (sum over k of w[fx][k] * V[cx+k] + 2^13)
   >> 14, then saturated to [-32768, 32767]. The sum is formed at full
   precision (38 bits).
@@ -133,6 +133,10 @@ clock gate, synchroniser) hold the only kit cells or macros of the RTL.
    * - ``mwi_mul``
      - clk
      - two-stage signed multiplier
+   * - ``mwi_beat_delay``
+     - clk
+     - beat valid and flags delayed by the lane depth, stage valids for the
+       lanes' clock gates
    * - ``mwi_outbuf``
      - clk
      - output buffer and ``coord_*`` port
