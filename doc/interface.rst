@@ -356,17 +356,25 @@ parser.
        (none active), banks' bookkeeping, vertical pass, window, lanes,
        output and box buffers, error flags. ``coord_tvalid`` and
        ``bbox_valid`` go low at once. The fabric side sees the reset through
-       a synchroniser and clears within 3 ``fab_clk`` cycles; up to 3 beats
-       accepted in that time are discarded. The frame in flight is lost.
+       a synchroniser and stops within 4 ``fab_clk`` edges, so
+       ``grid_tready`` changes only on ``fab_clk`` edges. Beats accepted in
+       that time are discarded. The frame in flight is lost.
    * - ``fab_rst_n`` alone
      - The fabric side is reset at once and ``grid_tready`` goes low. The
-       compute side of the receiver sees the reset through a synchroniser and
-       clears the parser and the FIFO read side within 3 ``clk`` cycles;
-       beats in the FIFO are discarded. A started frame is completed (bit 3),
-       a pending frame is discarded (bit 6). The lanes, the output and the
-       boxes carry on.
+       compute side of the receiver sees the reset through a synchroniser
+       3 ``clk`` edges later, clears the parser and discards the FIFO
+       contents. A started frame is completed (bit 3), a pending frame is
+       discarded (bit 6). The lanes, the output and the boxes carry on.
    * - both
-     - as ``rst_n``; the receiver path is cleared on both sides.
+     - as ``rst_n``; the receiver path is cleared on both sides and the FIFO
+       pointers return to zero.
+
+A reset of one domain alone never clears the FIFO pointers. The read side
+discards the words instead, by stepping its pointer up to the synchronised
+write pointer, one Gray code a cycle, while ``rx_flush`` is high. A running
+side therefore always sees the pointers of the other in order. The pointers
+are cleared only while both resets are low together, so at power-up both
+resets must be asserted together.
 
 After either reset, grid beats are dropped (bit 5) until a valid configuration
 packet arrives. A beat counts as the start of a configuration packet only when
@@ -374,7 +382,9 @@ packet arrives. A beat counts as the start of a configuration packet only when
 reset interrupted is never taken for a new packet, and a tail that happens to
 hold the marker fails the length check.
 
-``grid_tready`` is high only when both sides of the receiver are out of reset.
+``grid_tready`` is high only when both sides of the receiver are out of reset
+and the discard has ended, up to about 20 ``clk`` cycles after the later
+reset is released.
 ``coord_tvalid`` and ``bbox_valid`` are low while ``rst_n`` is asserted and
 until a frame produces data. No port accepts a transfer while the logic behind
 it is in reset. The pass-through is on no reset.
@@ -396,9 +406,9 @@ Minimum reset lengths, with both clocks running:
    * - ``rst_n``
      - 16 ``clk`` cycles and 6 ``fab_clk`` cycles (100 ns at the functional
        clocks)
-     - 3 ``fab_clk`` cycles for the fabric side to see it through its
-       synchroniser and clear, with margin; 16 ``clk`` cycles clear the
-       deepest pipeline (output buffer and issue) of the compute side
+     - 4 ``fab_clk`` edges for the fabric side to see it through its
+       synchroniser and stop, with margin; the discard of the FIFO words
+       accepted in that time runs while ``rx_flush`` is high
    * - ``fab_rst_n``
      - 6 ``fab_clk`` cycles and 8 ``clk`` cycles (60 ns)
      - 3 ``clk`` cycles for the compute side to see it, 3 for the
