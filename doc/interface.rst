@@ -262,8 +262,12 @@ back-pressure.
 Back-pressure
 ~~~~~~~~~~~~~
 
-``coord_tready`` is registered at the port. Each stalled cycle removes one
-issue slot in the following cycle, whether or not a beat was ready to issue.
+A stalled cycle has ``coord_tvalid`` high and ``coord_tready`` low; the stall
+is registered at the port, and the head of the buffer pops on
+``coord_tready`` itself. Each stalled cycle removes the issue slot of the
+following cycle, whether or not a beat was ready to issue. A cycle with
+``coord_tvalid`` low removes nothing, so a receiver that waits for valid
+before it raises ready never blocks the block.
 The output buffer holds the beats in flight and never more than L + 1 beats.
 The lane pipeline never stops. Once stalls end, the buffer empties at one beat
 a cycle into the removed slots and L is again 7. Nothing is dropped or

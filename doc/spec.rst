@@ -223,7 +223,7 @@ A beat is issued in a cycle when all of these hold:
 
 * its columns are in the window,
 * the output port was not stalled in the previous cycle (a stalled cycle has
-  ``coord_tvalid`` high and ``coord_tready`` low),
+  ``coord_tvalid`` high and ``coord_tready`` low; the stall is registered),
 * for the first beat of the last line of a tile row, the box buffer has room
   for every box of that tile row.
 

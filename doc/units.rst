@@ -128,7 +128,11 @@ Window to lanes, beat flags
    logic [LANES*4-1:0]  beat_phase;   // phase fx of lane i at [4i +: 4]
    logic [5:0]          beat_flags;   // {tile_row_first_beat, tlast, tuser[3:0]}
 
-The window's issue registers drive these signals directly. ``mwi_beat_delay``
+The window's issue registers drive these signals. ``beat_valid`` is the issue
+register's valid gated by ``out_stall``: the beat waits in the issue registers
+for one cycle after each stalled port cycle, which removes exactly the next
+slot. ``tile_row_first_beat`` marks beat 0 of a line with py mod 16 = 0, where
+the box unit starts new tile entries. ``mwi_beat_delay``
 delays ``beat_valid`` and ``beat_flags`` by the lane depth (5), so that they
 arrive with the lane results (cycle 5).
 
@@ -143,7 +147,7 @@ Lanes to output and box units
    // mwi_outbuf to mwi_window
    logic                out_stall;    // register: coord_tvalid & !coord_tready in the previous cycle
    // mwi_bbox to mwi_window
-   logic [5:0]          box_free;     // free entries of the box buffer
+   logic [5:0]          box_free;     // entries of the box buffer neither holding nor reserved for a box
 
 Idle signals
 ------------
