@@ -1,0 +1,61 @@
+set_thread_count 4
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
+
+set block [ord::get_db_block]
+
+# CLOCK OF EACH FLIP-FLOP
+# Followed from the clock pin back through clock gates, buffers and inverters to a port.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# COUNT
+set counts [dict create]
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(dfrbp|dl[hl]|sdfbbp)} $master]} {
+    incr plain
+  }
+  if {![regexp {^sg13g2_sdfrbp} $master]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    set port unknown
+  }
+  dict incr counts $port
+}
+
+set out [open $::env(CHECK_FLOPS) w]
+foreach port {fab_clk clk unknown} {
+  set count [expr {[dict exists $counts $port] ? [dict get $counts $port] : 0}]
+  puts $out "+${port}_flops=$count"
+  puts "scan flip-flops on $port: $count"
+}
+puts $out "+plain_flops=$plain"
+puts "sequential cells without scan: $plain"
+close $out
