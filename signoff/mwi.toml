@@ -1,6 +1,11 @@
 include = "signoff/mwi.limits.toml"
 design = "design.json"
 
+# The layout is made with the kit's own technology and cell LEFs, whose via
+# rules the flow's DEF names; the flow's platform LEF names them otherwise.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [files]
 synth = "build/synth/mwi.v"
 def = "build/finish/mwi.def"

@@ -1,0 +1,265 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+# DESIGN
+read_verilog $::env(FLOW_NETLIST)
+link_design mwi
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+set site_width [expr {[$core_site getWidth] / double($dbu)}]
+set row_height [expr {[$core_site getHeight] / double($dbu)}]
+
+proc master_area {master} {
+  global dbu
+  expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}
+}
+
+# MEASURED AREA
+# Standard cells and SRAMs as synthesized, and the growth of every flip-flop into its scan twin.
+set cell_area 0.0
+set sram_area 0.0
+set scan_growth 0.0
+set clock_sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set name [$master getName]
+  if {[regexp {^sg13g2_dfrbp} $name]} {
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_dfrbp} $name sg13g2_sdfrbp]]
+    set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
+    incr clock_sinks
+  } elseif {$name eq "sg13g2_slgcp_1"} {
+    incr clock_sinks
+  }
+}
+
+# ALLOWANCE FOR THE CLOCK TREE AND REPAIR
+# The kit's fanout limit of 8 gives one leaf buffer to every 8 sinks and one more
+# level for every 8 of those, so about sinks / 7 buffers of sg13g2_buf_8.
+# Repair of slew, fanout and timing has added 10 to 15% to the logic of blocks of
+# this size in the kit; 12% of the synthesized cells is set aside for it.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set tree_area [expr {ceil($clock_sinks / 7.0) * [master_area $clock_buffer]}]
+set repair_area [expr {0.12 * $cell_area}]
+set allowance [expr {$scan_growth + $tree_area + $repair_area}]
+
+# OUTLINE
+# The core holds all of it at 62%. The die is a 2:1 rectangle; the margin around
+# the core leaves the edge pins room for their first via.
+set target_utilization 0.62
+set core_area [expr {($cell_area + $allowance + $sram_area) / $target_utilization}]
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+
+# Die height h from (2h - 2 margin_x) (h - 2 margin_y) = core area
+set b [expr {4 * $margin_y + 2 * $margin_x}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set height [expr {($b + sqrt($b * $b - 8 * $c)) / 4}]
+set core_rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+set core_sites [expr {int(ceil((2 * $die_height - 2 * $margin_x) / $site_width))}]
+set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
+
+puts [format "OUTLINE cells %.0f um2, scan %.0f, tree %.0f (%d sinks), repair %.0f, SRAMs %.0f um2" \
+  $cell_area $scan_growth $tree_area $clock_sinks $repair_area $sram_area]
+puts [format "OUTLINE core %.0f um2 at %.0f%%: die %.2f x %.2f um, %d rows of %d sites" \
+  $core_area [expr {100 * $target_utilization}] $die_width $die_height $core_rows $core_sites]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# The outline figures go with the design, so that the checks read the same allowance.
+foreach {key value} [list cell_area $cell_area scan_growth $scan_growth tree_area $tree_area \
+                          repair_area $repair_area sram_area $sram_area target_utilization $target_utilization] {
+  odb::dbDoubleProperty_create $block floorplan_$key $value
+}
+
+# TRACKS
+# Metal1 to Metal5 on the cells' own grid (0.48 x, 0.42 y) in place of the LEF pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+
+# MACROS
+# North row B0 B1 P0 B2 and south row B3 B4 P1, so that P0 lies over P1 and both
+# ping-pong halves sit where the vertical pass meets the window. All pins are on the
+# macro's bottom edge: the north row keeps R0 and the south row is mirrored (MX), so
+# that every pin row faces the standard-cell band. Each row starts at the west core
+# edge and is flush with its north or south core edge. The 40 um gaps keep the end
+# pins of neighbouring macros apart for their escape on Metal2 and Metal3.
+proc macros_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+set banks [macros_of $bank_master]
+set pingpong [macros_of $pingpong_master]
+if {[llength $banks] != 5 || [llength $pingpong] != 2} {
+  error "floorplan: expected 5 banks and 2 ping-pong halves, found $banks and $pingpong"
+}
+lassign $banks B0 B1 B2 B3 B4
+lassign $pingpong P0 P1
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set macro_gap [expr {84 * $site_width}]
+
+proc place_row {names y orientation} {
+  global block dbu core_lx macro_gap
+  set x $core_lx
+  foreach name $names {
+    set master [[$block findInst $name] getMaster]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    set x [expr {$x + [$master getWidth] / double($dbu) + $macro_gap}]
+  }
+}
+
+set macro_height [expr {[[[$block findInst $B0] getMaster] getHeight] / double($dbu)}]
+place_row [list $B0 $B1 $P0 $B2] [expr {$core_uy - $macro_height}] R0
+place_row [list $B3 $B4 $P1] $core_ly MX
+
+# ROWS, HALOS AND GAPS
+# Rows stop 5 um short of the pin edge, where the capture registers and the address
+# drivers meet the pins, and a hard blockage fills each gap between two macros.
+set pin_halo 5.0
+cut_rows -halo_width_x 1.0 -halo_width_y $pin_halo -row_min_width $macro_gap
+foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set y_low [expr {max([$west_box yMin] / double($dbu) - $pin_halo, $core_ly)}]
+    set y_high [expr {min([$west_box yMax] / double($dbu) + $pin_halo, $core_uy)}]
+    create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] $y_low \
+                                  [expr {[$east_box xMin] / double($dbu)}] $y_high]
+  }
+}
+
+# PINS
+# West edge, north to south: the grid stream with the fabric clock and reset next to
+# the receiver, the pass-through input at mid-height, the compute clock, reset and
+# test controls, then the scan ports. East edge: the coordinate stream above the
+# pass-through output at mid-height, the bounding box and the error flags below it.
+# Pins sit on Metal3, the lowest horizontal layer that the SRAM rows leave free;
+# Metal4 would serve the north and south edges, which hold none.
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  lsort -dictionary $names
+}
+
+proc edge_span {edge low high} {
+  global die_height
+  format "%s:%.2f-%.2f" $edge [expr {$low * $die_height}] [expr {$high * $die_height}]
+}
+
+set_io_pin_constraint -pin_names [ports_matching {grid_* fab_clk fab_rst_n}] -region [edge_span left 0.60 0.90]
+set_io_pin_constraint -pin_names [ports_matching {pt_in_*}] -region [edge_span left 0.43 0.57]
+set_io_pin_constraint -pin_names [ports_matching {pt_in_*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {clk rst_n scan_en test_mode}] -region [edge_span left 0.38 0.42]
+set_io_pin_constraint -pin_names [ports_matching {scan_in* scan_out*}] -region [edge_span left 0.10 0.37]
+set_io_pin_constraint -pin_names [ports_matching {coord_*}] -region [edge_span right 0.58 0.80]
+set_io_pin_constraint -pin_names [ports_matching {pt_out_*}] -region [edge_span right 0.43 0.57]
+set_io_pin_constraint -pin_names [ports_matching {pt_out_*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {bbox_* err_flags*}] -region [edge_span right 0.25 0.42]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+# REGIONS
+# A region holds the cells whose names begin with one of the prefixes; other cells
+# may share it. Names are compared with dots for the hierarchy and no escapes.
+proc plain_name {name} {
+  string map {/ . \\ {}} $name
+}
+
+proc cell_region {name x_low y_low x_high y_high prefixes} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set cell_name [plain_name [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $cell_name] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no cell for region $name"
+  }
+  puts [format "REGION %s x %.0f to %.0f, y %.0f to %.0f um: %d cells" $name $x_low $x_high $y_low $y_high $count]
+}
+
+# CAPTURE REGISTERS
+# The SRAM's read data leaves about 0.15 ns at the slow corner, so the capture
+# register of each wrapper and its clock gate take a 20 um strip along the pin edge,
+# just past the halo. Timing-driven placement alone left some of them 200 um away.
+set capture_depth 20.0
+foreach name [concat $banks $pingpong] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set wrapper [plain_name [regsub {[./]u_macro$} $name {}]]
+  if {[$inst getOrient] eq "R0"} {
+    set y_high [expr {[$box yMin] / double($dbu) - $pin_halo}]
+    set y_low [expr {$y_high - $capture_depth}]
+  } else {
+    set y_low [expr {[$box yMax] / double($dbu) + $pin_halo}]
+    set y_high [expr {$y_low + $capture_depth}]
+  }
+  cell_region "capture_[regsub -all {[^A-Za-z0-9]+} $wrapper _]" \
+    [expr {[$box xMin] / double($dbu)}] $y_low [expr {[$box xMax] / double($dbu)}] $y_high \
+    [list $wrapper.rdata $wrapper.read_q $wrapper.u_capture_gate.]
+}
+
+# PASS-THROUGH STAGES
+# The bus crosses on clk through two registers, and each of its three segments
+# has one period less the 3.1 ns port budget and the uncertainty at the ends. The
+# output segment also pays the clock-to-output and the port's load, so stage 2
+# sits within 300 um of the east pins. Stage 1 sits a third of the way in from the
+# west pins, which shares the rest of the width between the input and the middle
+# segment about in proportion to their time (2.96 and 6.06 ns). Each stage gets a
+# region of 120 um by the middle fifth of the height.
+set middle_low [expr {0.40 * $die_height}]
+set middle_high [expr {0.60 * $die_height}]
+cell_region passthru_stage1 [expr {$die_width / 3 - 60}] $middle_low [expr {$die_width / 3 + 60}] $middle_high \
+  {u_passthru.stage1_ u_passthru.u_gate_stage1.}
+cell_region passthru_stage2 [expr {$die_width - 260}] $middle_low [expr {$die_width - 140}] $middle_high \
+  {u_passthru.pt_out_ u_passthru.u_gate_stage2.}
+
+# SCAN FLIP-FLOPS AND POWER GRID
+source $flow_dir/scan_swap.tcl
+source $flow_dir/pdn.tcl
+
+# CONSTRAINTS
+# Read once the flip-flops are swapped, since a swap drops the exceptions that name
+# them; a constraint that matches nothing in the final netlist is reported here.
+read_sdc $::env(FLOW_SDC)
+
+# CHECKPOINT
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
+report_design_area
