@@ -291,9 +291,10 @@ buffer has room for all boxes of that tile row. Nothing is dropped.
 Pass-through
 ------------
 
-``pt_out_valid`` and ``pt_out_data`` are ``pt_in_valid`` and ``pt_in_data``
-of two ``clk`` cycles earlier, whenever ``clk`` runs, with no reset. While
-``pt_out_valid`` is low, ``pt_out_data`` holds the last word that was valid.
+``pt_out_valid`` is ``pt_in_valid`` of two ``clk`` cycles earlier, whenever
+``clk`` runs, with no reset. When it is high, ``pt_out_data`` is the
+``pt_in_data`` of that earlier cycle. While ``pt_out_valid`` is low,
+``pt_out_data`` holds the last word that was valid.
 Neither reset of this block interrupts the pass-through. After power-up
 ``pt_out_valid`` is unknown until ``pt_in_valid`` has been driven for two
 cycles.
@@ -332,12 +333,25 @@ does not clear them. No error stops the block or cuts a frame short.
        configuration)
    * - 6
      - pending frame discarded
-     - a configuration packet or a fabric reset arrived after the first
-       beat of a frame's row 0 and before that row was complete: the
-       partial row is dropped and the frame produces no output
+     - a fabric reset arrived after the first beat of a frame's row 0 and
+       before that row was complete: the partial row is dropped and the
+       frame produces no output
 
 A frame is pending from the first beat of its row 0 until row 0 is complete,
-and started from then on. A started frame always leaves with H lines, all
+and started from then on. A row packet always completes at its
+``grid_tlast`` (padded if short), and the parser takes a configuration header
+only after the previous row's commit, so a configuration packet always meets
+a started frame and ends it with bit 2. Only a fabric reset can discard a
+pending frame. A configuration packet that meets an open frame ends it even
+when the packet turns out invalid (bits 2 and 4).
+
+While a configuration is active, a packet whose first beat has
+``grid_tuser`` = 1 but no marker is an invalid configuration (bit 4). While
+none is active, such a beat is dropped (bit 5).
+
+A fabric reset discards every beat that was accepted and not yet committed:
+up to 16 in the FIFO, one in the input register, one at the FIFO head and
+the row in the parser. A started frame always leaves with H lines, all
 tuser flags and all boxes. Its missing rows are taken as copies of its last
 complete row.
 

@@ -1,0 +1,908 @@
+// Self-checking top-level testbench of mwi, driven by the generated cases in tests/cases.
+`timescale 1ns/1ps
+
+module mwi_tb;
+
+  // COMMAND CODES OF THE CASE FILES
+  localparam logic [7:0] OP_IDLE       = 8'h10;
+  localparam logic [7:0] OP_WAIT       = 8'h11;
+  localparam logic [7:0] OP_CHECK      = 8'h12;
+  localparam logic [7:0] OP_RESET      = 8'h13;
+  localparam logic [7:0] OP_WAIT_RESET = 8'h14;
+  localparam logic [7:0] OP_GAP        = 8'h15;
+  localparam logic [7:0] OP_END        = 8'h1F;
+  localparam int         NO_GROUP      = 24'hFFFFFF;
+
+  localparam int READY_HIGH             = 0;
+  localparam int READY_RANDOM           = 1;
+  localparam int READY_AFTER_VALID      = 2;
+  localparam int READY_BURSTS           = 3;
+  localparam int READY_WHILE_COORD_IDLE = 4;
+
+  localparam int LATENCY      = 7;
+  localparam int MAX_FAILURES = 10;
+  localparam int STUCK_CYCLES = 40000;
+  // Inputs change this long after the clock edge, clear of the gated clocks' edges
+  localparam real DRIVE_SKEW_NS = 1.0;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         fab_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         fab_rst_n = 1'b0;
+  logic [127:0] grid_tdata = '0;
+  logic         grid_tvalid = 1'b0;
+  logic         grid_tready;
+  logic         grid_tlast = 1'b0;
+  logic [0:0]   grid_tuser = 1'b0;
+  logic [127:0] coord_tdata;
+  logic         coord_tvalid;
+  logic         coord_tready = 1'b0;
+  logic         coord_tlast;
+  logic [3:0]   coord_tuser;
+  logic [63:0]  bbox_data;
+  logic         bbox_valid;
+  logic         bbox_ready = 1'b0;
+  logic [191:0] pt_in_data = '0;
+  logic         pt_in_valid = 1'b0;
+  logic [191:0] pt_out_data;
+  logic         pt_out_valid;
+  logic [6:0]   err_flags;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  mwi dut (
+    .clk          (clk),
+    .fab_clk      (fab_clk),
+    .rst_n        (rst_n),
+    .fab_rst_n    (fab_rst_n),
+    .grid_tdata   (grid_tdata),
+    .grid_tvalid  (grid_tvalid),
+    .grid_tready  (grid_tready),
+    .grid_tlast   (grid_tlast),
+    .grid_tuser   (grid_tuser),
+    .coord_tdata  (coord_tdata),
+    .coord_tvalid (coord_tvalid),
+    .coord_tready (coord_tready),
+    .coord_tlast  (coord_tlast),
+    .coord_tuser  (coord_tuser),
+    .bbox_data    (bbox_data),
+    .bbox_valid   (bbox_valid),
+    .bbox_ready   (bbox_ready),
+    .pt_in_data   (pt_in_data),
+    .pt_in_valid  (pt_in_valid),
+    .pt_out_data  (pt_out_data),
+    .pt_out_valid (pt_out_valid),
+    .err_flags    (err_flags),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // CASE DATA
+  logic [135:0] commands [int];
+  logic [132:0] exp_beats [int];
+  logic [63:0]  exp_boxes [int];
+  logic [255:0] alts [int];
+  logic [31:0]  params [int];
+  int           n_commands;
+  int           n_alts;
+  int           n_groups;
+  longint       max_cycles;
+  int           alt_group [];
+  int           alt_beat_start [];
+  int           alt_beat_count [];
+  int           alt_box_start [];
+  int           alt_box_count [];
+  int           group_first [];
+  int           group_alts [];
+  int           coord_chosen [];
+  int           box_chosen [];
+  string        case_dir;
+  string        test_name;
+
+  // RUN STATE
+  longint cycle = 0;
+  int     command_index = 0;
+  longint last_progress = 0;
+  int     failures = 0;
+  longint grid_accepted = 0;
+  longint coord_accepted = 0;
+  longint boxes_accepted = 0;
+  bit     started = 1'b0;
+  bit     finished = 1'b0;
+  real    clk_half_ns;
+
+  // Reset control shared by the driver and the monitors
+  bit     reset_done = 1'b1;
+  bit     tail_blocked = 1'b0;
+  int     fab_edges_in_rst_n = 0;
+  longint force_ready_until = 0;
+  int     flags_prev = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d command %0d: %s", cycle, command_index, message);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL: %0d failures, stopping", failures);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  function automatic string hex128(input logic [127:0] value);
+    return $sformatf("%032h", value);
+  endfunction
+
+  // LOADING
+  task automatic load_file(input string name);
+    int handle;
+    handle = $fopen({case_dir, "/", name}, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: missing case file %s/%s", case_dir, name);
+      $fatal(1, "BENCH FAIL");
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    int seed;
+    if (!$value$plusargs("casedir=%s", case_dir)) begin
+      if (!$value$plusargs("test=%s", test_name)) begin
+        $display("BENCH FAIL: no +test given");
+        $fatal(1, "BENCH FAIL");
+      end
+      case_dir = {"tests/cases/", test_name};
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    load_file("params.hex");
+    load_file("grid.hex");
+    load_file("beats.hex");
+    load_file("boxes.hex");
+    load_file("alts.hex");
+    $readmemh({case_dir, "/params.hex"}, params);
+    $readmemh({case_dir, "/grid.hex"}, commands);
+    $readmemh({case_dir, "/beats.hex"}, exp_beats);
+    $readmemh({case_dir, "/boxes.hex"}, exp_boxes);
+    $readmemh({case_dir, "/alts.hex"}, alts);
+    n_commands = params[0];
+    n_alts = params[3];
+    n_groups = params[4];
+    max_cycles = params[5];
+    if (commands.num() != n_commands || exp_beats.num() != params[1] || exp_boxes.num() != params[2]
+        || alts.num() != n_alts) begin
+      $display("BENCH FAIL: case files of %s do not match their counts", case_dir);
+      $fatal(1, "BENCH FAIL");
+    end
+    alt_group = new[n_alts];
+    alt_beat_start = new[n_alts];
+    alt_beat_count = new[n_alts];
+    alt_box_start = new[n_alts];
+    alt_box_count = new[n_alts];
+    group_first = new[n_groups];
+    group_alts = new[n_groups];
+    coord_chosen = new[n_groups];
+    box_chosen = new[n_groups];
+    for (int g = 0; g < n_groups; g++) begin
+      group_alts[g] = 0;
+      coord_chosen[g] = 0;
+      box_chosen[g] = 0;
+    end
+    for (int a = 0; a < n_alts; a++) begin
+      alt_group[a] = int'(alts[a][23:0]);
+      alt_beat_start[a] = int'(alts[a][47:24]);
+      alt_beat_count[a] = int'(alts[a][71:48]);
+      alt_box_start[a] = int'(alts[a][95:72]);
+      alt_box_count[a] = int'(alts[a][119:96]);
+      if (group_alts[alt_group[a]] == 0) begin
+        group_first[alt_group[a]] = a;
+      end
+      group_alts[alt_group[a]]++;
+    end
+    $display("BENCH case %s: %0d commands, %0d beats, %0d boxes, %0d groups", case_dir, n_commands,
+             params[1], params[2], n_groups);
+  endtask
+
+  // CLOCKS
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 6.25;
+    end
+    clk_half_ns = period_ns / 2.0;
+    // The offset keeps every clk edge off the fab_clk edges and off the reset instants
+    #0.7;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial begin
+    forever #5.0 fab_clk = ~fab_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // EXPECTED STREAMS
+  // Each output stream is matched against the groups in order. A group has one or more
+  // alternatives, the outcomes that timing between the clocks allows, and the states
+  // below are the (alternative, position) pairs still consistent with what was seen.
+  int coord_state_alt [$];
+  int coord_state_pos [$];
+  int box_state_alt [$];
+  int box_state_pos [$];
+  int next_alt [$];
+  int next_pos [$];
+
+  function automatic int item_count(input bit is_box, input int alt);
+    return is_box ? alt_box_count[alt] : alt_beat_count[alt];
+  endfunction
+
+  function automatic void add_next(input int alt, input int pos);
+    for (int i = 0; i < next_alt.size(); i++) begin
+      if (next_alt[i] == alt && next_pos[i] == pos) begin
+        return;
+      end
+    end
+    next_alt.push_back(alt);
+    next_pos.push_back(pos);
+  endfunction
+
+  function automatic void expand(input bit is_box, input int alt, input int pos);
+    int work_alt [$];
+    int work_pos [$];
+    work_alt.push_back(alt);
+    work_pos.push_back(pos);
+    while (work_alt.size() > 0) begin
+      int a;
+      int p;
+      int g;
+      a = work_alt.pop_front();
+      p = work_pos.pop_front();
+      if (a < 0) begin
+        add_next(-1, 0);
+      end else if (p < item_count(is_box, a)) begin
+        add_next(a, p);
+      end else begin
+        g = alt_group[a];
+        if (is_box) begin
+          box_chosen[g] |= 1 << (a - group_first[g]);
+        end else begin
+          coord_chosen[g] |= 1 << (a - group_first[g]);
+        end
+        if (g + 1 >= n_groups) begin
+          work_alt.push_back(-1);
+          work_pos.push_back(0);
+        end else begin
+          for (int k = 0; k < group_alts[g + 1]; k++) begin
+            work_alt.push_back(group_first[g + 1] + k);
+            work_pos.push_back(0);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void start_group(input bit is_box, input int g);
+    next_alt.delete();
+    next_pos.delete();
+    if (g >= n_groups) begin
+      add_next(-1, 0);
+    end else begin
+      for (int k = 0; k < group_alts[g]; k++) begin
+        expand(is_box, group_first[g] + k, 0);
+      end
+    end
+    if (is_box) begin
+      box_state_alt = next_alt;
+      box_state_pos = next_pos;
+    end else begin
+      coord_state_alt = next_alt;
+      coord_state_pos = next_pos;
+    end
+  endfunction
+
+  function automatic int lowest_group(input bit is_box);
+    int lowest;
+    lowest = n_groups;
+    if (is_box) begin
+      foreach (box_state_alt[i]) begin
+        if (box_state_alt[i] >= 0 && alt_group[box_state_alt[i]] < lowest) begin
+          lowest = alt_group[box_state_alt[i]];
+        end
+      end
+    end else begin
+      foreach (coord_state_alt[i]) begin
+        if (coord_state_alt[i] >= 0 && alt_group[coord_state_alt[i]] < lowest) begin
+          lowest = alt_group[coord_state_alt[i]];
+        end
+      end
+    end
+    return lowest;
+  endfunction
+
+  function automatic int current_alt(input bit is_box);
+    if (is_box) begin
+      return box_state_alt.size() > 0 ? box_state_alt[0] : -1;
+    end
+    return coord_state_alt.size() > 0 ? coord_state_alt[0] : -1;
+  endfunction
+
+  // COORDINATE RECEIVER AND CHECKS
+  logic         coord_prev_valid = 1'b0;
+  logic         coord_prev_ready = 1'b0;
+  logic [132:0] coord_prev_word;
+  longint       head_since = 0;
+  longint       frame_first = 0;
+  bit           frame_measured = 1'b0;
+  bit           in_continuous = 1'b0;
+  int           figure_min = -1;
+  int           coord_wait = 0;
+  int           coord_burst = 0;
+  bit           coord_level = 1'b1;
+
+  // ISSUE RULE AT THE PORT
+  // The issue cycle is not visible at the ports, so the bench keeps the set of output
+  // buffer occupancies (0 to L + 1) that some issue sequence explains, where a beat
+  // issued in cycle i can first be on the port in cycle i + LATENCY, no beat is issued
+  // in the cycle after a stalled cycle, and the port takes beats in order. A cycle
+  // whose coord_tvalid no such sequence explains is a failure.
+  logic [8:0]   occupancy = 9'b1;
+  logic [7:0]   stall_history = '0;
+
+  task automatic coord_accept(input logic [132:0] seen);
+    int matched_alt;
+    int matched_pos;
+    matched_alt = -1;
+    matched_pos = 0;
+    next_alt.delete();
+    next_pos.delete();
+    foreach (coord_state_alt[i]) begin
+      int a;
+      int p;
+      a = coord_state_alt[i];
+      p = coord_state_pos[i];
+      if (a >= 0 && exp_beats[alt_beat_start[a] + p] == seen) begin
+        if (matched_alt < 0) begin
+          matched_alt = a;
+          matched_pos = p;
+        end
+        expand(1'b0, a, p + 1);
+      end
+    end
+    if (next_alt.size() == 0) begin
+      int a;
+      a = current_alt(1'b0);
+      if (a < 0) begin
+        fail($sformatf("coordinate beat after the last expected one: tuser %h tlast %b data %s",
+                       seen[132:129], seen[128], hex128(seen[127:0])));
+      end else begin
+        logic [132:0] expected;
+        expected = exp_beats[alt_beat_start[a] + coord_state_pos[0]];
+        fail($sformatf("coordinate beat %0d of group %0d (alternative %0d of %0d): expected tuser %h tlast %b data %s, seen tuser %h tlast %b data %s",
+                       coord_state_pos[0], alt_group[a], a - group_first[alt_group[a]], group_alts[alt_group[a]],
+                       expected[132:129], expected[128], hex128(expected[127:0]),
+                       seen[132:129], seen[128], hex128(seen[127:0])));
+      end
+      // Resynchronise on the expected stream so that one fault is reported once
+      foreach (coord_state_alt[i]) begin
+        if (coord_state_alt[i] >= 0) begin
+          expand(1'b0, coord_state_alt[i], coord_state_pos[i] + 1);
+        end
+      end
+      if (next_alt.size() == 0) begin
+        add_next(-1, 0);
+      end
+    end
+    coord_state_alt = next_alt;
+    coord_state_pos = next_pos;
+    if (matched_alt >= 0) begin
+      logic [7:0] props;
+      props = alts[matched_alt][167:160];
+      if (matched_pos == 0) begin
+        frame_first = head_since;
+        frame_measured = props[1];
+        in_continuous = props[0] && alt_beat_count[matched_alt] > 1;
+      end
+      if (matched_pos == alt_beat_count[matched_alt] - 1) begin
+        if (frame_measured) begin
+          int figure;
+          figure = int'((64'd4000 * alt_beat_count[matched_alt]) / (cycle - frame_first + 1));
+          $display("BENCH frame of group %0d: %0d beats in %0d cycles, %0d pairs per kcycle",
+                   alt_group[matched_alt], alt_beat_count[matched_alt], cycle - frame_first + 1, figure);
+          if (figure_min < 0 || figure < figure_min) begin
+            figure_min = figure;
+          end
+        end
+        frame_measured = 1'b0;
+        in_continuous = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic logic next_ready(input int mode, input int param, input logic valid,
+                                      input logic ready, inout int wait_count, inout int burst,
+                                      inout bit level);
+    case (mode)
+      READY_RANDOM: begin
+        return ($urandom % 256) < param;
+      end
+      READY_AFTER_VALID: begin
+        if (!valid) begin
+          wait_count = $urandom % (param + 1);
+          return 1'b0;
+        end
+        if (ready) begin
+          wait_count = $urandom % (param + 1);
+          return 1'b0;
+        end
+        if (wait_count == 0) begin
+          return 1'b1;
+        end
+        wait_count--;
+        return 1'b0;
+      end
+      READY_BURSTS: begin
+        if (burst == 0) begin
+          level = !level;
+          burst = 1 + ($urandom % (4 * param + 1));
+        end
+        burst--;
+        return level;
+      end
+      READY_WHILE_COORD_IDLE: begin
+        return !coord_tvalid && (cycle % param) == 0;
+      end
+      READY_HIGH: begin
+        return 1'b1;
+      end
+      default: begin
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    logic [132:0] word;
+    logic         valid;
+    logic         ready;
+    logic [8:0]   possible;
+    int           a;
+    valid = coord_tvalid;
+    ready = coord_tready;
+    word = {coord_tuser, coord_tlast, coord_tdata};
+    if (started && rst_n) begin
+      // Handshake rules
+      if (coord_prev_valid && !coord_prev_ready && (!valid || word != coord_prev_word)) begin
+        fail("coord_tvalid dropped or coord_* changed before the beat was accepted");
+      end
+      if (in_continuous && !valid) begin
+        fail("gap in the coordinate stream of a full-rate frame");
+        in_continuous = 1'b0;
+      end
+      if (valid && (!coord_prev_valid || coord_prev_ready)) begin
+        head_since = cycle;
+      end
+
+      // Issue rule
+      possible = occupancy;
+      if (!stall_history[LATENCY]) begin
+        possible = possible | {occupancy[7:0], 1'b0};
+      end
+      possible = valid ? (possible & 9'h1FE) : (possible & 9'h001);
+      if (possible == 0) begin
+        fail($sformatf("coord_tvalid %b not explained by the issue rule (occupancy set %b, stalls %b)",
+                       valid, occupancy, stall_history));
+        possible = valid ? 9'h002 : 9'h001;
+      end
+      occupancy = (valid && ready) ? (possible >> 1) : possible;
+      stall_history = {stall_history[6:0], valid && !ready};
+
+      if (valid && ready) begin
+        last_progress = cycle;
+        coord_accepted++;
+        coord_accept(word);
+      end
+    end
+    coord_prev_valid = valid;
+    coord_prev_ready = ready;
+    coord_prev_word = word;
+
+    // Receiver behaviour of the frame in progress
+    a = current_alt(1'b0);
+    if (!rst_n || cycle <= force_ready_until || a < 0) begin
+      coord_tready <= #(DRIVE_SKEW_NS) 1'b1;
+    end else begin
+      coord_tready <= #(DRIVE_SKEW_NS) next_ready(int'(alts[a][175:168]), int'(alts[a][183:176]), valid, ready,
+                                 coord_wait, coord_burst, coord_level);
+    end
+  end
+
+  // BOX RECEIVER AND CHECKS
+  logic        box_prev_valid = 1'b0;
+  logic        box_prev_ready = 1'b0;
+  logic [63:0] box_prev_data;
+  int          box_wait = 0;
+  int          box_burst = 0;
+  bit          box_level = 1'b1;
+
+  task automatic box_accept(input logic [63:0] seen);
+    next_alt.delete();
+    next_pos.delete();
+    foreach (box_state_alt[i]) begin
+      int a;
+      int p;
+      a = box_state_alt[i];
+      p = box_state_pos[i];
+      if (a >= 0 && exp_boxes[alt_box_start[a] + p] == seen) begin
+        expand(1'b1, a, p + 1);
+      end
+    end
+    if (next_alt.size() == 0) begin
+      int a;
+      a = current_alt(1'b1);
+      if (a < 0) begin
+        fail($sformatf("box after the last expected one: %016h", seen));
+      end else begin
+        fail($sformatf("box %0d of group %0d (alternative %0d of %0d): expected %016h, seen %016h",
+                       box_state_pos[0], alt_group[a], a - group_first[alt_group[a]], group_alts[alt_group[a]],
+                       exp_boxes[alt_box_start[a] + box_state_pos[0]], seen));
+      end
+      foreach (box_state_alt[i]) begin
+        if (box_state_alt[i] >= 0) begin
+          expand(1'b1, box_state_alt[i], box_state_pos[i] + 1);
+        end
+      end
+      if (next_alt.size() == 0) begin
+        add_next(-1, 0);
+      end
+    end
+    box_state_alt = next_alt;
+    box_state_pos = next_pos;
+  endtask
+
+  always @(posedge clk) begin
+    logic valid;
+    logic ready;
+    int   a;
+    valid = bbox_valid;
+    ready = bbox_ready;
+    if (started && rst_n) begin
+      if (box_prev_valid && !box_prev_ready && (!valid || bbox_data != box_prev_data)) begin
+        fail("bbox_valid dropped or bbox_data changed before the box was accepted");
+      end
+      if (valid && ready) begin
+        last_progress = cycle;
+        boxes_accepted++;
+        box_accept(bbox_data);
+      end
+    end
+    box_prev_valid = valid;
+    box_prev_ready = ready;
+    box_prev_data = bbox_data;
+    a = current_alt(1'b1);
+    if (!rst_n || cycle <= force_ready_until || a < 0) begin
+      bbox_ready <= #(DRIVE_SKEW_NS) 1'b1;
+    end else begin
+      bbox_ready <= #(DRIVE_SKEW_NS) next_ready(int'(alts[a][191:184]), int'(alts[a][199:192]), valid, ready,
+                               box_wait, box_burst, box_level);
+    end
+  end
+
+  // PASS-THROUGH: pt_out is pt_in of two clk cycles earlier, on every cycle
+  logic         pt_sample1_valid = 1'b0;
+  logic [191:0] pt_sample1_data = '0;
+  logic         pt_sample2_valid = 1'b0;
+  logic [191:0] pt_sample2_data = '0;
+  logic [191:0] pt_held_data = '0;
+  bit           pt_held_known = 1'b0;
+  int           pt_samples = 0;
+
+  always @(posedge clk) begin
+    logic [191:0] data;
+    if (pt_samples >= 2) begin
+      if (pt_out_valid !== pt_sample2_valid) begin
+        fail($sformatf("pt_out_valid %b, expected %b", pt_out_valid, pt_sample2_valid));
+      end else if (pt_sample2_valid && pt_out_data !== pt_sample2_data) begin
+        fail($sformatf("pt_out_data %048h, expected %048h", pt_out_data, pt_sample2_data));
+      end else if (!pt_sample2_valid && pt_held_known && pt_out_data !== pt_held_data) begin
+        fail($sformatf("pt_out_data %048h while not valid, expected the last valid word %048h",
+                       pt_out_data, pt_held_data));
+      end
+    end
+    if (pt_sample2_valid) begin
+      pt_held_data = pt_sample2_data;
+      pt_held_known = pt_samples >= 2;
+    end
+    pt_sample2_valid = pt_sample1_valid;
+    pt_sample2_data = pt_sample1_data;
+    pt_sample1_valid = pt_in_valid;
+    pt_sample1_data = pt_in_data;
+    pt_samples++;
+    for (int i = 0; i < 6; i++) begin
+      data[32 * i +: 32] = $urandom;
+    end
+    pt_in_valid <= #(DRIVE_SKEW_NS) ($urandom % 8) < 5;
+    pt_in_data <= #(DRIVE_SKEW_NS) data;
+  end
+
+  // RESET AND FLAG MONITORS
+  always @(posedge clk) begin
+    if (started && !rst_n) begin
+      if (coord_tvalid !== 1'b0 || bbox_valid !== 1'b0) begin
+        fail("coord_tvalid or bbox_valid high while rst_n is asserted");
+      end
+      if (err_flags !== 7'd0) begin
+        fail($sformatf("err_flags %b while rst_n is asserted", err_flags));
+      end
+    end
+    if (started && rst_n && !finished) begin
+      if ((err_flags & flags_prev[6:0]) != flags_prev[6:0]) begin
+        fail($sformatf("err_flags %b cleared a bit of %b without rst_n", err_flags, flags_prev[6:0]));
+      end
+      if (cycle - last_progress > STUCK_CYCLES) begin
+        fail($sformatf("no progress on any port: %0d grid beats, %0d coordinate beats and %0d boxes taken, next coordinate group %0d, next box group %0d, grid_tready %b, coord_tvalid %b, bbox_valid %b, err_flags %b",
+                       grid_accepted, coord_accepted, boxes_accepted, lowest_group(1'b0), lowest_group(1'b1),
+                       grid_tready, coord_tvalid, bbox_valid, err_flags));
+        $fatal(1, "BENCH FAIL");
+      end
+    end
+    if (cycle > max_cycles && max_cycles > 0) begin
+      fail($sformatf("run longer than its %0d cycles", max_cycles));
+      $fatal(1, "BENCH FAIL");
+    end
+  end
+
+  // Both reset levels at the previous fab_clk edge, and edges since the last release
+  logic reset_levels_prev = 1'b0;
+  int   edges_since_release = 3;
+
+  always @(posedge fab_clk) begin
+    if (started && !fab_rst_n && grid_tready !== 1'b0) begin
+      fail("grid_tready high while fab_rst_n is asserted");
+    end
+
+    // The fabric side leaves reset through its 2-flop synchroniser, so grid_tready
+    // stays low at the first two fab_clk edges after either reset is released
+    if (!reset_levels_prev && rst_n && fab_rst_n) begin
+      edges_since_release = 1;
+    end else if (edges_since_release < 3) begin
+      edges_since_release++;
+    end
+    if (started && edges_since_release <= 2 && grid_tready !== 1'b0) begin
+      fail($sformatf("grid_tready high at fab_clk edge %0d after a reset ended", edges_since_release));
+    end
+    reset_levels_prev = rst_n && fab_rst_n;
+
+    if (!rst_n) begin
+      fab_edges_in_rst_n <= fab_edges_in_rst_n + 1;
+      // The fabric side sees rst_n through its synchroniser within 3 fab_clk cycles
+      if (started && fab_edges_in_rst_n >= 3 && grid_tready !== 1'b0) begin
+        fail("grid_tready high more than 3 fab_clk cycles into rst_n");
+      end
+      if (fab_edges_in_rst_n >= 2) begin
+        tail_blocked = 1'b1;
+      end
+    end else begin
+      fab_edges_in_rst_n <= 0;
+    end
+  end
+
+  task automatic reset_pulse(input int kind, input int delay_ps, input int clk_length_ps,
+                             input int fab_length_ps, input int next_group);
+    #(delay_ps / 1000.0);
+    $display("BENCH reset %s at cycle %0d: %0d grid beats, %0d coordinate beats, %0d boxes taken so far",
+             kind == 1 ? "rst_n" : (kind == 2 ? "fab_rst_n" : "rst_n and fab_rst_n"), cycle,
+             grid_accepted, coord_accepted, boxes_accepted);
+    if (kind[0]) begin
+      rst_n = 1'b0;
+      start_group(1'b0, next_group);
+      start_group(1'b1, next_group);
+      occupancy = 9'b1;
+      stall_history = '0;
+      in_continuous = 1'b0;
+      frame_measured = 1'b0;
+      flags_prev = 0;
+    end
+    if (kind[1]) begin
+      fab_rst_n = 1'b0;
+      tail_blocked = 1'b1;
+    end
+    // Outputs that the reset clears at once
+    #0.05;
+    if (kind[0] && (coord_tvalid !== 1'b0 || bbox_valid !== 1'b0)) begin
+      fail("coord_tvalid or bbox_valid still high just after rst_n fell");
+    end
+    if (kind[1] && grid_tready !== 1'b0) begin
+      fail("grid_tready still high just after fab_rst_n fell");
+    end
+    fork
+      begin
+        if (kind[0]) begin
+          #((clk_length_ps / 1000.0) - 0.05);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind[1]) begin
+          #((fab_length_ps / 1000.0) - 0.05);
+          fab_rst_n = 1'b1;
+        end
+      end
+    join
+    // Both output receivers stay ready through the first cycles after the reset
+    force_ready_until = cycle + 4;
+    reset_done = 1'b1;
+  endtask
+
+  // GRID DRIVER
+  int           gap_probability = 0;
+  logic [135:0] reset_command;
+
+  // The driver runs either DRIVE_SKEW_NS after a fab_clk edge or at a reset release,
+  // never on an edge, and drives the grid inputs with blocking assignments.
+  task automatic next_fab_cycle();
+    @(posedge fab_clk);
+    #(DRIVE_SKEW_NS);
+  endtask
+
+  task automatic send_beat(input logic [135:0] command, input bit tail);
+    while (gap_probability > 0 && ($urandom % 256) < gap_probability) begin
+      grid_tvalid = 1'b0;
+      next_fab_cycle();
+    end
+    if (tail && tail_blocked) begin
+      grid_tvalid = 1'b0;
+      return;
+    end
+    grid_tvalid = 1'b1;
+    grid_tdata = command[127:0];
+    grid_tlast = command[128];
+    grid_tuser = command[129];
+    forever begin
+      @(posedge fab_clk);
+      if (grid_tready === 1'b1 && fab_rst_n) begin
+        last_progress = cycle;
+        grid_accepted++;
+        break;
+      end
+      if (tail && tail_blocked) begin
+        break;
+      end
+    end
+    #(DRIVE_SKEW_NS);
+    grid_tvalid = 1'b0;
+  endtask
+
+  task automatic check_flags(input logic [127:0] payload);
+    int base;
+    int reference;
+    bit allowed;
+    string listed;
+    base = int'(payload[7:0]) | flags_prev;
+    reference = int'(payload[31:8]);
+    @(posedge clk);
+    allowed = 1'b0;
+    listed = "";
+    if (reference == NO_GROUP) begin
+      allowed = err_flags == base[6:0];
+      listed = $sformatf("%b", base[6:0]);
+    end else begin
+      int chosen;
+      chosen = coord_chosen[reference] & box_chosen[reference];
+      if (chosen == 0) begin
+        fail($sformatf("coordinates and boxes of group %0d match different alternatives (%b, %b)",
+                       reference, coord_chosen[reference], box_chosen[reference]));
+      end
+      for (int k = 0; k < group_alts[reference]; k++) begin
+        if (chosen[k]) begin
+          logic [255:0] entry;
+          entry = alts[group_first[reference] + k];
+          for (int v = 0; v < int'(entry[127:120]); v++) begin
+            logic [6:0] value;
+            value = base[6:0] | entry[128 + 8 * v +: 7];
+            listed = {listed, $sformatf(" %b", value)};
+            if (err_flags == value) begin
+              allowed = 1'b1;
+            end
+          end
+        end
+      end
+    end
+    if (!allowed) begin
+      fail($sformatf("err_flags %b, expected%s", err_flags, listed));
+    end
+    flags_prev = int'(err_flags);
+  endtask
+
+  initial begin : driver
+    logic [135:0] command;
+    logic [7:0]   op;
+    load_case();
+    start_group(1'b0, 0);
+    start_group(1'b1, 0);
+
+    // Both resets from power-up, then an access in the first cycle after
+    #200.0;
+    fab_rst_n = 1'b1;
+    rst_n = 1'b1;
+    force_ready_until = 4;
+    started = 1'b1;
+
+    for (int index = 0; index < n_commands; index++) begin
+      command_index = index;
+      command = commands[index];
+      op = command[135:128];
+      if (op < 8'h08) begin
+        send_beat(command, op[2]);
+      end else begin
+        case (op)
+          OP_IDLE: begin
+            grid_tvalid = 1'b0;
+            repeat (int'(command[31:0])) next_fab_cycle();
+          end
+          OP_GAP: begin
+            gap_probability = int'(command[7:0]);
+          end
+          OP_WAIT: begin
+            grid_tvalid = 1'b0;
+            while (lowest_group(1'b0) <= int'(command[23:0]) || lowest_group(1'b1) <= int'(command[23:0])) begin
+              next_fab_cycle();
+            end
+          end
+          OP_CHECK: begin
+            check_flags(command[127:0]);
+            last_progress = cycle;
+          end
+          OP_RESET: begin
+            reset_done = 1'b0;
+            tail_blocked = 1'b0;
+            // The forked process starts only when this one waits, so it reads a copy
+            reset_command = command;
+            fork
+              reset_pulse(int'(reset_command[1:0]), int'(reset_command[31:8]), int'(reset_command[55:32]),
+                          int'(reset_command[79:56]), int'(reset_command[103:80]));
+            join_none
+          end
+          OP_WAIT_RESET: begin
+            while (!reset_done) begin
+              @(reset_done);
+            end
+            tail_blocked = 1'b0;
+            last_progress = cycle;
+          end
+          OP_END: begin
+            grid_tvalid = 1'b0;
+          end
+          default: begin
+            fail($sformatf("unknown command %h", op));
+          end
+        endcase
+      end
+    end
+
+    // Nothing more may arrive, and every expected beat and box has arrived
+    repeat (300) @(posedge clk);
+    finished = 1'b1;
+    if (lowest_group(1'b0) < n_groups || lowest_group(1'b1) < n_groups) begin
+      fail($sformatf("run ended with coordinate group %0d and box group %0d of %0d still open",
+                     lowest_group(1'b0), lowest_group(1'b1), n_groups));
+    end
+    if (figure_min >= 0) begin
+      $display("FIGURE pairs_per_kcycle %0d", figure_min);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (failures > 0) begin
+      $display("BENCH FAIL: %0d failures", failures);
+      $error("BENCH FAIL");
+      $finish;
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
