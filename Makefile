@@ -39,8 +39,10 @@ early: synth
 	signoff run signoff/mwi.toml --early $(SYNTH_NETLIST)
 
 # LAYOUT
-# flow/flow.mk defines floorplan, place, cts, route and finish, from the
-# synthesized netlist and the functional constraints.
+# flow/flow.mk defines floorplan and place, flow/backend.mk cts, route,
+# finish and the timing views, from the synthesized netlist and the
+# functional constraints.
 FLOW_NETLIST := $(SYNTH_NETLIST)
 FLOW_SDC := $(FUNC_SDC)
 include flow/flow.mk
+include flow/backend.mk

@@ -8,8 +8,8 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [files]
 synth = "build/synth/mwi.v"
-def = "build/finish/mwi.def"
-gds = "build/finish/mwi.gds"
+def = "build/flow/5_finish.def"
+gds = "build/flow/5_finish.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,50 @@
+THREADS ?= $(FLOW_THREADS)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS)
+
+# The GDS takes the layouts of the cells and the SRAMs from the kit.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+STREAM_ARGS := --top $(TOP) \
+  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
+  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),--gds $(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+
+# Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
+BACKEND_HOOKS := tools/pnr_hooks.tcl tools/pnr_hooks_backend.tcl
+CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(SDC_FILES) flow/kit.tcl flow/cts.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(SDC_FILES) flow/kit.tcl flow/route.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+GDS_INPUTS := $(FLOW_BUILD)/5_finish.def flow/stream_gds.py
+VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(SDC_FILES) flow/finish.tcl $(TOOL_FILES)
+FINISH_PICTURE_INPUTS := $(FLOW_BUILD)/5_finish.def flow/picture.tcl
+
+.PHONY: cts route finish views finish_picture
+
+cts: place
+	$(call stage,$(FLOW_BUILD)/3_cts.odb,$(CTS_INPUTS),$(BACKEND_ENV) $(PNR) flow/cts.tcl \
+	  > $(FLOW_BUILD)/3_cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/3_cts.log; exit 1; })
+
+route: cts
+	$(call stage,$(FLOW_BUILD)/4_route.odb,$(ROUTE_INPUTS),$(BACKEND_ENV) $(PNR) flow/route.tcl \
+	  > $(FLOW_BUILD)/4_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/4_route.log; exit 1; })
+
+finish: route
+	$(call stage,$(FLOW_BUILD)/5_finish.odb,$(FINISH_INPUTS),$(BACKEND_ENV) $(PNR) flow/finish.tcl \
+	  > $(FLOW_BUILD)/5_finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/5_finish.log; exit 1; })
+	$(call stage,$(FLOW_BUILD)/5_finish.gds,$(GDS_INPUTS),$(GDS_PYTHON) flow/stream_gds.py \
+	  --def $(FLOW_BUILD)/5_finish.def $(STREAM_ARGS) --out $(FLOW_BUILD)/5_finish.gds \
+	  > $(FLOW_BUILD)/stream_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream_gds.log; exit 1; })
+
+# Each corner's parasitics, timing view and report come from a session that loads that corner alone.
+views: finish
+	$(call stage,$(FLOW_BUILD)/$(TOP)_slow.lib,$(VIEW_INPUTS),$(BACKEND_ENV) FLOW_VIEW_CORNER=slow $(PNR) flow/finish.tcl \
+	  > $(FLOW_BUILD)/view_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_slow.log; exit 1; })
+	$(call stage,$(FLOW_BUILD)/$(TOP)_fast.lib,$(VIEW_INPUTS),$(BACKEND_ENV) FLOW_VIEW_CORNER=fast $(PNR) flow/finish.tcl \
+	  > $(FLOW_BUILD)/view_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_fast.log; exit 1; })
+
+finish_picture: finish
+	$(call stage,$(FLOW_BUILD)/5_finish.png,$(FINISH_PICTURE_INPUTS),QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) \
+	  FLOW_PICTURE_STAGE=5_finish $(OPENROAD) -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/finish_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish_picture.log; exit 1; })

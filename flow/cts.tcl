@@ -1,0 +1,329 @@
+source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/../tools/pnr_hooks_backend.tcl
+
+# DESIGN
+read_db $build_dir/2_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# The kit's Liberty allows 8 loads on every net, clock nets included.
+set fanout_limit 8
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_buf_} [[$inst getMaster] getName]
+}
+
+# Largest fanout over a net and the buffers behind it
+proc tree_fanout {net} {
+  set largest 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set largest [expr {max($largest, [tree_fanout [[$inst findITerm X] getNet]])}]
+    }
+  }
+  expr {max($largest, $loads)}
+}
+
+# SCAN ENABLE TREE
+# scan_en and test_mode are held by case analysis in the functional mode, so
+# placement repair has left their nets alone.
+set test_ports {scan_en test_mode}
+set unbuffered {}
+foreach port $test_ports {
+  set fanout [tree_fanout [[$block findBTerm $port] getNet]]
+  puts [format "TEST PORT %s: largest fanout %d" $port $fanout]
+  if {$fanout > $fanout_limit} {
+    lappend unbuffered $port
+  }
+}
+if {[llength $unbuffered]} {
+  estimate_parasitics -placement
+  pnr_buffer_case_ports
+  detailed_placement
+  foreach port $unbuffered {
+    puts [format "TEST PORT %s: largest fanout %d after buffering" $port \
+      [tree_fanout [[$block findBTerm $port] getNet]]]
+  }
+}
+
+# SRAM CLOCK PINS
+# The SRAMs' read access uses most of the period, so their clock pins get a
+# branch of their own that reaches them earlier than the registers at their
+# data outputs. The pins leave the clock net before the register tree is built,
+# so that the tree neither balances them nor counts them in its skew.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_clock_net [dict create]
+foreach sram $srams {
+  set pin [$sram findITerm A_CLK]
+  dict set sram_clock_net [$sram getName] [$pin getNet]
+  $pin disconnect
+}
+
+# REGISTER TREES
+# Leaves drive at most the fanout limit. The tree's buffers stand up to 600 um
+# apart: at 151 um (40 rows, the least that the tree builder takes) the clk tree
+# was 36 levels and 3.9 ns deep and spread its registers over 0.58 ns; at 600 um
+# it has 11 levels and 1.9 ns, 0.37 ns of spread and leaf slews under 0.1 ns.
+# The skew bound keeps the port registers near the mean arrival: they must stay
+# within 300 ps of it, and the 5% derates widen the spread of a tree of about
+# 2 ns by another 100 ps each way.
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_distance 600
+set tree_skew 0.15
+clock_tree_synthesis -sink_clustering_size $fanout_limit \
+  -distance_between_buffers $buffer_distance \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  {*}[pnr_clock_tree_limits $tree_skew]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM BRANCHES
+# The branch is a buffer whose input taps the register tree. The tap starts at
+# the net that clocks the SRAM's read-data registers, the latest point that no
+# clock gate follows, and moves one level towards the root until the SRAM's
+# clock arrives the planned amount before that of its read-data registers.
+# Two limits set that amount. A_DOUT of the 256x48 SRAM takes up to 5.57 ns at
+# the slow corner; with the 5% derate, about 0.25 ns of capture setup and
+# 0.19 ns of uncertainty that is 6.29 ns of the 6.25 ns period. The SRAMs also
+# ask up to 1.07 ns of hold on their inputs at the slow corner, where the
+# registers that feed them give about 0.4 ns of clock to output and wire. An
+# early clock of 1 ns serves both, and is taken from the 5 ns that the address
+# and data paths have to spare.
+set sram_clock_early 1.0
+set branch_buffer sg13g2_buf_8
+
+# Registers that take A_DOUT, directly or behind buffers and inverters
+proc read_data_registers {sram} {
+  set registers {}
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $sram || [$load isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend nets [[output_pin $inst] getNet]
+      } elseif {[[$load getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      }
+    }
+  }
+  lsort -unique $registers
+}
+
+proc clock_arrival {iterm} {
+  get_property [get_pins [$iterm getName /]] arrival_max_rise
+}
+
+proc mean_clock_arrival_of {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival [$register findITerm CLK]]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+# Nets from the root down to the register's clock pin, after the last clock gate
+proc ungated_clock_nets {register} {
+  set nets {}
+  set net [[$register findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [linsert $nets 0 $net]
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set nets [linsert $nets 0 $net]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set nets {}
+      set net [[$inst findITerm CLK] getNet]
+    }
+  }
+}
+
+proc place_at_driver {inst net} {
+  global dbu
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+  } else {
+    lassign [$driver getAvgXY] found x y
+  }
+  place_inst -name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The branch buffer sits at the tap's driver, so that the register tree sees
+# only one more input close by; the branch's own long wire is buffered after.
+set master [[ord::get_db] findMaster $branch_buffer]
+foreach sram $srams {
+  set name [$sram getName]
+  set registers [read_data_registers $sram]
+  if {![llength $registers]} {
+    error "cts: $name drives no read-data register"
+  }
+  set taps [ungated_clock_nets [lindex $registers 0]]
+  if {[lindex $taps 0] ne [dict get $sram_clock_net $name]} {
+    error "cts: $name and its read-data registers are not on one clock"
+  }
+
+  set clock_pin [$sram findITerm A_CLK]
+  set branch_net [odb::dbNet_create $block ${name}_early_clock]
+  $clock_pin connect $branch_net
+  set branch [odb::dbInst_create $block $master ${name}_early_clock_buffer]
+  [$branch findITerm X] connect $branch_net
+  set input [$branch findITerm A]
+
+  for {set level [expr {[llength $taps] - 1}]} {$level >= 0} {incr level -1} {
+    set tap [lindex $taps $level]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+    place_at_driver $branch $tap
+    estimate_parasitics -placement
+    set early [expr {[mean_clock_arrival_of $registers] - [clock_arrival $clock_pin]}]
+    if {$early >= $sram_clock_early} {
+      break
+    }
+  }
+  puts [format "SRAM CLOCK %s: tap %s, %d levels above its registers, early by %.3f ns of %.3f before buffering" \
+    $name [$tap getName] [expr {[llength $taps] - 1 - $level}] $early $sram_clock_early]
+}
+repair_clock_nets
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners are loaded, so setup is repaired at the slow corner and hold at
+# the fast one together.
+set sram_names [lmap sram $srams {$sram getName}]
+
+# Repair keeps 0.05 ns of hold slack in hand for the routed wires. Two kinds of
+# endpoint get 0.1 ns more, as an uncertainty on their clock pins that this
+# session alone holds (on top of the constraints' 0.05 ns): the SRAM inputs,
+# which ask up to 1.07 ns of hold at the slow corner, and the registers behind
+# input ports, whose budget counts from the register nearest the mean clock
+# arrival, which sign-off's timer can find some 0.07 ns away from this one's.
+set hold_margin 0.05
+set wide_hold_pins [concat \
+  [get_pins -of_objects [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
+  [get_pins -of_objects [get_cells $sram_names] -filter "name == A_CLK"]]
+set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+unset_clock_uncertainty -hold $wide_hold_pins
+estimate_parasitics -placement
+
+# CHECKPOINT
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def
+
+# REPORTS
+# The SRAM clock lead, the setup slack of every read-data register and the hold
+# slack of every SRAM input, each at its worst corner, on estimated wires.
+proc pin_of {iterm} {
+  sta::find_pin [$iterm getName]
+}
+
+# Hold slack of each timed data input; tied inputs have none
+proc sram_input_hold {sram} {
+  set slacks {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set slack [get_property [pin_of $iterm] slack_min]
+    if {[string is double -strict $slack] && $slack < 1e6} {
+      lappend slacks [list [[$iterm getMTerm] getName] $slack]
+    }
+  }
+  lsort -real -index 1 $slacks
+}
+
+set report $build_dir/3_cts.rpt
+set out [open $report w]
+puts $out [format "worst setup slack, slow corner: %.3f ns" [worst_slack -max -corner slow]]
+puts $out [format "worst hold slack, fast corner: %.3f ns" [worst_slack -min -corner fast]]
+puts $out [format "total negative setup slack: %.3f ns" [total_negative_slack -max -corner slow]]
+foreach sram $srams {
+  set name [$sram getName]
+  set registers [read_data_registers $sram]
+  set early [expr {[mean_clock_arrival_of $registers] - [clock_arrival [$sram findITerm A_CLK]]}]
+  set setup_slacks [lmap register $registers {get_property [pin_of [$register findITerm D]] slack_max}]
+  set hold_slacks [sram_input_hold $sram]
+  puts $out [format "%s: clock early by %.3f ns (planned %.3f); read data worst setup %.3f ns over %d registers; inputs worst hold %.3f ns over %d pins" \
+    $name $early $sram_clock_early [tcl::mathfunc::min {*}$setup_slacks] [llength $registers] \
+    [tcl::mathfunc::min {*}[lmap pair $hold_slacks {lindex $pair 1}]] [llength $hold_slacks]]
+}
+foreach sram $srams {
+  set name [$sram getName]
+  puts $out "\n$name read-data registers, setup slack (ns)"
+  foreach register [read_data_registers $sram] {
+    puts $out [format "  %-48s %7.3f" [$register getName] [get_property [pin_of [$register findITerm D]] slack_max]]
+  }
+  puts $out "$name inputs, hold slack (ns)"
+  foreach pair [sram_input_hold $sram] {
+    puts $out [format "  %-48s %7.3f" {*}$pair]
+  }
+}
+close $out
+report_clock_skew >> $report
+foreach sram $srams {
+  report_checks -path_delay max -corner slow -through [get_pins [$sram getName]/A_DOUT*] -format full_clock_expanded >> $report
+}
+report_checks -path_delay max -corner slow -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast >> $report
+report_design_area
+puts [exec head -[expr {3 + [llength $srams]}] $report]

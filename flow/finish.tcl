@@ -1,0 +1,174 @@
+# A session with FLOW_VIEW_CORNER set writes the parasitics, the timing view and
+# the timing report of that corner from the finished layout, and ends there. It
+# does not read the kit's script, which loads both corners.
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+if {[info exists ::env(FLOW_VIEW_CORNER)]} {
+  set corner $::env(FLOW_VIEW_CORNER)
+  set_thread_count $::env(FLOW_THREADS)
+
+  # ONE CORNER
+  # With both corners loaded, the fast view would take the slow corner's clock
+  # to output.
+  set corner_files [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+  lassign [dict get $corner_files $corner] cell_library sram_corner
+  set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+  define_corners $corner
+  read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+  foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+  }
+  read_db $build_dir/5_finish.odb
+
+  # PARASITICS
+  # Extracted in this session, which has estimated no wire: a session that has
+  # keeps some estimates through a later extraction, and so would its file.
+  # The kit's rules hold one model, so both corners' files carry the same
+  # resistance and capacitance.
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/5_finish.$corner.spef
+
+  # CONSTRAINTS WITHOUT PORT DRIVERS
+  # The block's inputs are driven by the design that places it, so the view
+  # leaves the driving cells of the constraints out; they are put back for the
+  # report.
+  set port_drivers {}
+  rename set_driving_cell constraints_set_driving_cell
+  proc set_driving_cell {args} {
+    lappend ::port_drivers $args
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  rename set_driving_cell {}
+  rename constraints_set_driving_cell set_driving_cell
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name mwi_$corner -cell_name mwi $build_dir/mwi_$corner.lib
+
+  # REPORT
+  # Timing of the finished layout at this corner, with the port drivers.
+  foreach driver $port_drivers {
+    set_driving_cell {*}$driver
+  }
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getName]
+    }
+  }
+  proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }
+
+  # The SRAMs' clock lead over their read-data registers, the worst path
+  # through their data outputs and the worst hold at their inputs
+  set report $build_dir/5_finish.$corner.rpt
+  set out [open $report w]
+  puts $out [format "worst setup slack, %s corner: %.3f ns" $corner [worst_slack -max]]
+  puts $out [format "worst hold slack, %s corner: %.3f ns" $corner [worst_slack -min]]
+  puts $out [format "total negative setup slack, %s corner: %.3f ns" $corner [total_negative_slack -max]]
+  foreach sram $srams {
+    set outputs [get_pins $sram/A_DOUT*]
+    set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input && name != A_CLK"]
+    set read_registers [get_fanout -from $outputs -endpoints_only -only_cells]
+    set register_clocks [get_pins -of_objects $read_registers -filter "is_register_clock == 1"]
+    set early [expr {[mean [lmap pin $register_clocks {get_property $pin arrival_max_rise}]] \
+      - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
+    set input_hold [lmap pin $inputs {
+      set slack [get_property $pin slack_min]
+      expr {[string is double -strict $slack] && $slack < 1e6 ? $slack : [continue]}
+    }]
+    puts $out [format "%s: clock early by %.3f ns; read data worst setup %.3f ns; inputs worst hold %.3f ns" $sram $early \
+      [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] [tcl::mathfunc::min {*}$input_hold]]
+  }
+  close $out
+  report_checks -path_delay max -format full_clock_expanded >> $report
+  report_checks -path_delay min -format full_clock_expanded >> $report
+  puts [exec head -[expr {3 + [llength $srams]}] $report]
+  exit
+}
+
+source $flow_dir/kit.tcl
+source $flow_dir/../tools/pnr_hooks_backend.tcl
+
+# DESIGN
+# A fresh session reads the routed design: the port nets carry no estimated
+# wires here, which extraction would not replace. The constraints are read on
+# the extracted wires, as sign-off reads them, so that each port budget takes
+# the register nearest the mean clock arrival of the finished tree.
+read_db $build_dir/4_route.odb
+source $platform/setRC.tcl
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# REPAIR ON EXTRACTED WIRES
+# The repair keeps 0.05 ns of hold slack. The registers behind input ports get
+# 0.1 ns more, as an uncertainty on their clock pins that this session alone
+# holds (on top of the constraints' 0.05 ns): their budget counts from the
+# register nearest the mean clock arrival, which sign-off's timer can find some
+# 0.07 ns away from this one's. The routed repair leaves the SRAM pins alone;
+# their hold rests on their early clock.
+set hold_margin 0.05
+set wide_hold_pins [get_pins -of_objects [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  -filter "is_register_clock == 1"]
+set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
+pnr_repair_routed $rcx_rules $hold_margin
+unset_clock_uncertainty -hold $wide_hold_pins
+global_connect
+
+# ROUTER VIOLATIONS
+# The repair routes again. The router's checker runs over the finished wiring;
+# where it marks anything, the router's mending pass goes over those places and
+# the check runs again.
+proc router_violations {report} {
+  drt::check_drc -output_file $report
+  regexp -all -line {^violation type:} [exec cat $report]
+}
+
+set violations_report $build_dir/5_finish.drc.rpt
+set violations [router_violations $violations_report]
+if {$violations > 0} {
+  pnr_mend_route
+  set violations [router_violations $violations_report]
+}
+
+# FILL
+# Filler cells only: the decoupling cells break the kit's Metal1 spacing rule
+# (M1.b) next to some neighbours.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# CHECKPOINT
+write_db $build_dir/5_finish.odb
+write_def $build_dir/5_finish.def
+
+# NETLIST
+# The fillers have no function and stay out of the netlist.
+write_verilog -remove_cells {sg13g2_fill_*} $build_dir/5_finish.v
+
+# CONSTRAINTS
+# As read after the tree, with the reference pins of the port budgets.
+write_sdc $build_dir/5_finish.sdc
+
+# ABSTRACT
+# Every routing layer in use is closed over the block, so the design that places
+# it routes over the block only on TopMetal2.
+write_abstract_lef -bloat_occupied_layers $build_dir/mwi.lef
+
+# AREA
+# Timing is reported by the sessions of the timing views, since the repair
+# leaves its own parasitics in this one.
+report_design_area
