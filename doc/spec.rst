@@ -345,3 +345,75 @@ at most about 1,000 flip-flops a chain, and are stitched by location. No chain
 ends on the first stage of a synchroniser. ``test_mode`` bypasses the reset
 synchronisers, so that shifting never pulses a domain reset. Every clock gate
 is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized by the floorplan
+script from the synthesized netlist at 62% utilization of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - how it is counted
+   * - standard cells
+     - area of the synthesized netlist
+   * - scan
+     - exact growth of every flip-flop to its scan twin
+   * - clock tree
+     - one ``sg13g2_buf_8`` for every 7 sinks (fanout limit 8)
+   * - repair
+     - 12% of the cell area
+   * - SRAMs
+     - 389,142 um2 (five 256x32 and two 256x48)
+
+The SRAMs stand in two rows along the north and south edges of the core:
+north B0 B1 P0 B2, south B3 B4 P1, so that P0 lies over P1. Their pins are all
+on one long edge, which faces the core: the north row is unflipped and the
+south row mirrored. The gaps between macros (40.32 um) are blocked for
+placement, and rows stop 5 um short of each pin edge. Each SRAM wrapper's
+read-data capture register and its clock gate are held in a 20 um strip along
+the macro's pin edge, so that ``A_DOUT`` reaches its register with the
+shortest wire.
+
+The standard-cell band between the rows runs the whole width and holds no
+macro, so the pass-through bus and the lane window cross only standard-cell
+rows. The pass-through stages are held in two placement regions, stage 1 at
+about a third of the width from the west pins and stage 2 about 210 um from
+the east pins, so that the output segment, which also pays clock-to-output,
+is the shortest. The receiver, parser and bank control lie at the west end
+next to the grid pins and the bank row, the vertical pass between the bank
+rows, the window at the west end of the ping-pong column, the lanes east of
+it, and the output buffer and box unit at the east edge next to their pins.
+The lanes are left to the timing-driven placer, which puts them in a 2 x 2
+arrangement around the ping-pong column: fencing them into four full-width
+strips left too little room for the other logic.
+
+Pins are on Metal3. West edge: the grid stream with ``fab_clk`` and
+``fab_rst_n`` (60 to 90% of the height), ``pt_in_*`` (43 to 57%), ``clk``,
+``rst_n``, ``scan_en`` and ``test_mode`` (38 to 42%) and the scan ports (10 to
+37%). East edge: ``coord_*`` (58 to 80%), ``pt_out_*`` (43 to 57%, in line
+with ``pt_in_*``), ``bbox_*`` and ``err_flags`` (25 to 42%).
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid is on Metal1, Metal5 and
+TopMetal1, and TopMetal2 is left to the chip.
+
+* Metal1 rails, 0.44 um, along every row.
+* TopMetal1 straps, vertical, 4 um wide, VDD and VSS 5 um apart, 100 um pitch
+  for each net, joined to the rails by via stacks. These straps are the
+  block's supply pins.
+* Over each SRAM a macro grid of Metal5 straps, 3 um wide at a 20 um pitch
+  for each net, crosses the SRAM's Metal4 supply pins and joins the
+  TopMetal1 straps.
+
+Over the standard cells there are no Metal5 straps: they would run along the
+Metal1 rails and carry no rail current, and they would take Metal5 tracks
+from the pass-through and lane buses. The strap pitch was chosen from the
+static drop measured on the placed design (typical corner, activity 0.2, one
+feed every 200 um along each strap): 26 mV at a 150 um pitch, 22 mV at 120 um,
+14.3 mV (1.2% of 1.2 V) at 100 um. The sign-off figure, with the feed points
+stated in the integration notes, is recorded in runs/.

@@ -56,6 +56,11 @@ module mwi_outbuf #(
   end
 
   // HEAD AND STORE CONTROL
+  // coord_tready comes late in the cycle, so the next store count and empty
+  // flag are worked out for a free and for a held head, and the free head
+  // selects between them. store_empty is a register of its own because it
+  // selects every bit of the head register, and the write pointer is one-hot
+  // to keep an increment off the path from coord_tready.
   logic                    head_pop;
   logic                    head_free;
   logic                    store_empty;
@@ -64,30 +69,33 @@ module mwi_outbuf #(
   logic                    head_load;
   logic                    store_write;
   logic [COUNT_BITS-1:0]   store_count;
-  logic [POINTER_BITS-1:0] store_write_pointer;
+  logic [COUNT_BITS-1:0]   count_if_free;
+  logic [COUNT_BITS-1:0]   count_if_held;
+  logic [STORE_DEPTH-1:0]  store_write_select;
   logic [POINTER_BITS-1:0] store_read_pointer;
 
   assign head_pop = coord_tvalid && coord_tready;
   assign head_free = !coord_tvalid || coord_tready;
-  assign store_empty = store_count == '0;
   assign head_from_store = head_free && !store_empty;
   assign head_from_input = head_free && store_empty && input_valid;
   assign head_load = head_from_store || head_from_input;
   assign store_write = input_valid && !head_from_input;
+  assign count_if_free = store_empty ? '0 : store_count + COUNT_BITS'(input_valid) - 1'b1;
+  assign count_if_held = store_count + COUNT_BITS'(input_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_count <= '0;
-      store_write_pointer <= '0;
+      store_empty <= 1'b1;
+      store_write_select <= STORE_DEPTH'(1);
       store_read_pointer <= '0;
       coord_tvalid <= 1'b0;
       out_stall <= 1'b0;
     end else begin
-      store_count <= store_count + COUNT_BITS'(store_write) - COUNT_BITS'(head_from_store);
+      store_count <= head_free ? count_if_free : count_if_held;
+      store_empty <= head_free ? count_if_free == '0 : count_if_held == '0;
       if (store_write) begin
-        store_write_pointer <= store_write_pointer == POINTER_BITS'(STORE_DEPTH - 1)
-                             ? '0
-                             : store_write_pointer + 1'b1;
+        store_write_select <= {store_write_select[STORE_DEPTH-2:0], store_write_select[STORE_DEPTH-1]};
       end
       if (head_from_store) begin
         store_read_pointer <= store_read_pointer == POINTER_BITS'(STORE_DEPTH - 1)
@@ -118,7 +126,7 @@ module mwi_outbuf #(
 
     mwi_clock_gate u_gate (
       .clk     (clk),
-      .enable  (store_write && store_write_pointer == e),
+      .enable  (store_write && store_write_select[e]),
       .scan_en (scan_en),
       .gclk    (store_gclk)
     );
@@ -166,6 +174,8 @@ module mwi_outbuf #(
     if (rst_n) begin
       assert (!(store_write && store_count == COUNT_BITS'(STORE_DEPTH) && !head_from_store))
         else $error("mwi_outbuf: buffer overflow, more than %0d beats held", STORE_DEPTH + 1);
+      assert (store_empty == (store_count == '0))
+        else $error("mwi_outbuf: empty flag differs from the store count");
     end
   end
 

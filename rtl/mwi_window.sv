@@ -60,6 +60,7 @@ module mwi_window #(
   logic [10:0] next_py;
   logic [4:0]  next_offset;
   logic        at_line_start;
+  logic [4:0]  start_select;
   logic        at_crossing;
   logic        at_last_cell;
   logic        at_line_end;
@@ -140,6 +141,8 @@ module mwi_window #(
   assign take_crossing = take && at_crossing;
 
   // position and its flags
+  // start_select holds copies of at_line_start, one for each column loaded from
+  // the next-line window, so that no copy selects more than 48 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -147,6 +150,7 @@ module mwi_window #(
       next_py <= '0;
       next_offset <= '0;
       at_line_start <= 1'b1;
+      start_select <= '1;
       at_crossing <= 1'b0;
       at_last_cell <= 1'b0;
       at_line_end <= 1'b0;
@@ -160,6 +164,7 @@ module mwi_window #(
         next_py <= following_py;
         next_offset <= following_offset;
         at_line_start <= at_line_end;
+        start_select <= {5{at_line_end}};
         at_crossing <= !at_line_end && following_offset == 5'd0;
         at_last_cell <= following_cell == last_cell;
         at_line_end <= following_px == last_px;
@@ -397,7 +402,9 @@ module mwi_window #(
   // PREFETCH REGISTER
   // Holds column cx+4 of the current line. It takes column 4 of the next-line
   // window at a line start and stays empty after the last crossing of a line,
-  // so that the next line's columns wait in the FIFO behind it.
+  // so that the next line's columns wait in the FIFO behind it. The data select
+  // is the registered line start, not take_start: the FIFO is never popped at
+  // a line start, so the two agree whenever the register loads.
   logic        prefetch_wanted;
   logic        prefetch_from_next;
   logic        prefetch_drop;
@@ -440,7 +447,7 @@ module mwi_window #(
     if (!rst_n) begin
       prefetch_column <= '0;
     end else begin
-      prefetch_column <= prefetch_from_next ? next_line_column[4] : fifo_head;
+      prefetch_column <= start_select[4] ? next_line_column[4] : fifo_head;
     end
   end
 
@@ -452,9 +459,14 @@ module mwi_window #(
   logic [5:0]           flags_next;
   logic [4:0]           lane_offset [LANES];
 
-  assign columns_next = at_line_start
-                      ? {next_line_column[3], next_line_column[2], next_line_column[1], next_line_column[0]}
-                      : {prefetch_column, beat_cols[4*48-1:48]};
+  // window columns
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    if (k == 3) begin : g_last
+      assign columns_next[48*k +: 48] = start_select[k] ? next_line_column[k] : prefetch_column;
+    end else begin : g_shift
+      assign columns_next[48*k +: 48] = start_select[k] ? next_line_column[k] : beat_cols[48*(k+1) +: 48];
+    end
+  end
 
   // per-lane phases
   for (genvar i = 0; i < LANES; i++) begin : g_phase
@@ -539,6 +551,8 @@ module mwi_window #(
         else $error("mwi_window: column FIFO overflow");
       assert (!(take_start && prefetch_wanted))
         else $error("mwi_window: line start with a column of the last line pending");
+      assert (!(fifo_pop && start_select[4]))
+        else $error("mwi_window: column FIFO popped at a line start");
     end
   end
 
