@@ -9,6 +9,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
+include tools/bench_sim.mk
+include tests/checks.mk
 
 # A stage runs again only when the content of one of its inputs, or of its own
 # checkpoint, differs from the stamp stored beside the checkpoint.

@@ -19,6 +19,7 @@ OP_CHECK = 0x12
 OP_RESET = 0x13
 OP_WAIT_RESET = 0x14
 OP_GAP = 0x15
+OP_CONFIG_WAIT = 0x16
 OP_END = 0x1F
 
 RESET_CLK = 1
@@ -32,6 +33,11 @@ READY_RANDOM = 1
 READY_AFTER_VALID = 2
 READY_BURSTS = 3
 READY_WHILE_COORD_IDLE = 4
+READY_HOLD_END = 5
+READY_ROOM = 6
+
+# Parameter unit of READY_HOLD_END in clk cycles
+HOLD_UNIT_CYCLES = 16
 
 PROP_CONTINUOUS = 1
 PROP_FIGURE = 2
@@ -153,6 +159,26 @@ class Case:
                                 filler=self.filler, **options)
         self.send(beats)
         return beats
+
+    # A configuration behind a frame in flight waits until the frame has left both
+    # ports; the bench counts the grid beats taken in that time (interface:
+    # Configuration packet).
+    def config_after_frame(self, config, **options):
+        self.commands.append((OP_CONFIG_WAIT, self.group_of_frame_in_flight()))
+        return self.config(config, **options)
+
+    def raw_config_after_frame(self, width, height, scode, kernel, **options):
+        self.commands.append((OP_CONFIG_WAIT, self.group_of_frame_in_flight()))
+        return self.raw_config(width, height, scode, kernel, **options)
+
+    # Group of the last frame that the block will send, counting an open frame that
+    # a configuration packet ends
+    def group_of_frame_in_flight(self):
+        ungrouped = len(self.receiver.frames) - self.grouped_frames
+        ended = 1 if self.receiver.frame_open() else 0
+        group = len(self.groups) + ungrouped + ended - 1
+        assert group >= 0
+        return group
 
     def raw_config(self, width, height, scode, kernel, **options):
         beats = m.config_packet(width, height, scode, kernel, filler=self.filler, **options)
@@ -319,15 +345,6 @@ class Case:
         self.take_snapshot()
         if self.flag_ref == NO_GROUP:
             assert len(set(flags)) == 1
-
-    # A configuration right behind row 0 meets the row either committed (bit 2, the
-    # frame completed from row 0) or still in its commit window (bit 6, no output)
-    def config_behind_row_zero(self, config):
-        held = self.receiver.clone()
-        held.hold_row_zero_commit()
-        for beat in self.config(config):
-            held.accept(beat)
-        self.add_candidate_group([self.receiver, held])
 
     # OUTPUT FILES
 
@@ -536,13 +553,16 @@ def case_errors():
     clean_reset(case)
     case.config(small)
     case.frame(lens_grid(small, case.rng), 0, 4)
-    good_frame(other)
+    case.config_after_frame(other)
+    case.frame(lens_grid(other, case.rng))
+    case.checkpoint()
 
-    # configuration right behind row 0
+    # configuration right behind row 0: the header waits for the row's commit, so
+    # it always meets a started frame
     clean_reset(case)
     case.config(small)
     case.frame(lens_grid(small, case.rng), 0, 1)
-    case.config_behind_row_zero(other)
+    case.config_after_frame(other)
     case.frame(lens_grid(other, case.rng))
     case.checkpoint()
 
@@ -579,6 +599,21 @@ def case_errors():
     case.checkpoint()
     good_frame(small)
 
+    # tuser set without the marker while a configuration is active: an invalid
+    # configuration, between frames and inside a started frame
+    clean_reset(case)
+    good_frame(small)
+    case.raw_config(64, 16, 0, small.kernel, marker=0x4D574942)
+    case.row(lens_grid(small, case.rng)[0])
+    case.checkpoint()
+    good_frame(other)
+    clean_reset(case)
+    case.config(small)
+    case.frame(lens_grid(small, case.rng), 0, 3)
+    case.raw_config_after_frame(64, 16, 0, small.kernel, marker=0, last_beat=2)
+    case.checkpoint()
+    good_frame(small)
+
     # invalid configurations while none is active: whole, and a header of one beat
     clean_reset(case)
     case.raw_config(64, 1540, 0, small.kernel)
@@ -599,7 +634,7 @@ def case_errors():
     clean_reset(case)
     case.config(small)
     case.frame(lens_grid(small, case.rng))
-    case.config(other)
+    case.config_after_frame(other)
     case.frame(lens_grid(other, case.rng))
     case.frame(lens_grid(other, case.rng))
     case.finish()
@@ -673,6 +708,61 @@ def settled_fabric_resets(case, config, after):
     case.checkpoint()
 
 
+# A configuration behind a frame waits while coord_tready or bbox_ready is held
+# low at the frame's last beat or box, and the grid stream is offered without gaps
+def case_config_wait():
+    case = Case("config_wait", 1010, 60000)
+    first = config_of(256, 32, 8, m.bicubic_kernel())
+    second = config_of(196, 20, 16, m.bilinear_kernel())
+    hold = 1600 // HOLD_UNIT_CYCLES
+    case.config(first)
+    case.output_modes(coord=(READY_HOLD_END, hold))
+    case.frame(lens_grid(first, case.rng))
+    case.output_modes()
+    case.config_after_frame(second)
+    case.frame(lens_grid(second, case.rng))
+    case.checkpoint()
+
+    case.output_modes(box=(READY_HOLD_END, hold))
+    case.frame(lens_grid(second, case.rng))
+    case.output_modes()
+    case.config_after_frame(first)
+    case.frame(lens_grid(first, case.rng))
+    case.checkpoint()
+
+    # the same configuration again, both ports held
+    case.output_modes(coord=(READY_HOLD_END, hold), box=(READY_HOLD_END, hold // 2))
+    case.frame(lens_grid(first, case.rng))
+    case.output_modes()
+    case.config_after_frame(first)
+    case.frame(lens_grid(first, case.rng))
+    case.finish()
+    return case
+
+
+# bbox_ready low from the start of each frame, released a few boxes at a time
+# whenever the coordinate stream stops; the bench checks each stop against the
+# box room rule (interface: Bounding boxes)
+def case_box_room():
+    case = Case("box_room", 1111, 90000)
+    frames = (
+        # 16 tiles a tile row: two tile rows fill the buffer exactly
+        (1024, 64, 16),
+        # 11 tiles: after two tile rows the room is one box short of the third
+        (704, 48, 1),
+        # 8 tiles: four tile rows fill the buffer, released 3 boxes at a time
+        (512, 96, 3),
+    )
+    for width, height, release in frames:
+        config = config_of(width, height, 8, m.bicubic_kernel())
+        case.output_modes(box=(READY_ROOM, release))
+        case.config(config)
+        case.frame(lens_grid(config, case.rng))
+        case.checkpoint()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bilinear": case_bilinear,
@@ -683,6 +773,8 @@ CASES = {
     "reset_fab": lambda: reset_case("reset_fab", 707, RESET_FAB),
     "reset_clk": lambda: reset_case("reset_clk", 808, RESET_CLK),
     "reset_both": lambda: reset_case("reset_both", 909, RESET_BOTH),
+    "config_wait": case_config_wait,
+    "box_room": case_box_room,
 }
 
 

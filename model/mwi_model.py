@@ -306,6 +306,9 @@ class Receiver:
     def end_frame_early(self, bit):
         if not self.frame_open():
             return
+        # A configuration packet meets a frame only after its row 0 is committed, so
+        # only a fabric reset finds a pending frame (interface: Error flags)
+        assert self.frame_rows or bit == FLAG_RESET_IN_FRAME
         if self.frame_rows:
             rows = list(self.frame_rows)
             while len(rows) < self.frame_config.gy:
@@ -324,8 +327,9 @@ class Receiver:
             # every other beat is dropped on its own (interface: Resets)
             self.packet_kind = "config" if is_header else "dropped"
             return
-        assert is_header or beat.user == 0, "unspecified: header without the marker"
-        if is_header:
+        # While a configuration is active, tuser alone marks a configuration packet, and
+        # one without the marker is invalid (interface: Error flags)
+        if beat.user == 1:
             self.end_frame_early(FLAG_CONFIG_IN_FRAME)
             self.packet_kind = "config"
         else:
@@ -399,8 +403,3 @@ class Receiver:
         self.frame_config = None
         self.config = None
         self.flags = 0
-
-    def hold_row_zero_commit(self):
-        # Row 0 taken as still inside its commit window of 3 clk cycles
-        assert self.frame_open() and len(self.frame_rows) == 1
-        self.frame_rows = []

@@ -10,6 +10,7 @@ module mwi_tb;
   localparam logic [7:0] OP_RESET      = 8'h13;
   localparam logic [7:0] OP_WAIT_RESET = 8'h14;
   localparam logic [7:0] OP_GAP        = 8'h15;
+  localparam logic [7:0] OP_CONFIG_WAIT = 8'h16;
   localparam logic [7:0] OP_END        = 8'h1F;
   localparam int         NO_GROUP      = 24'hFFFFFF;
 
@@ -18,10 +19,20 @@ module mwi_tb;
   localparam int READY_AFTER_VALID      = 2;
   localparam int READY_BURSTS           = 3;
   localparam int READY_WHILE_COORD_IDLE = 4;
+  localparam int READY_HOLD_END         = 5;
+  localparam int READY_ROOM             = 6;
+  localparam int HOLD_UNIT_CYCLES       = 16;
 
   localparam int LATENCY      = 7;
   localparam int MAX_FAILURES = 10;
   localparam int STUCK_CYCLES = 40000;
+  // Interface, section Bounding boxes
+  localparam int BOX_BUFFER   = 32;
+  // Grid beats that a waiting configuration lets in: 16 in the FIFO, the input
+  // register and the FIFO head (interface, section Error flags)
+  localparam int WAITING_BEATS = 18;
+  // A coordinate stream this long without a beat, with coord_tready high, has stopped
+  localparam int ROOM_SILENCE = 300;
   // Inputs change this long after the clock edge, clear of the gated clocks' edges
   localparam real DRIVE_SKEW_NS = 1.0;
 
@@ -344,6 +355,9 @@ module mwi_tb;
   int           coord_wait = 0;
   int           coord_burst = 0;
   bit           coord_level = 1'b1;
+  int           coord_hold_left = 0;
+  int           coord_hold_alt = -1;
+  longint       coord_last_taken = 0;
 
   // ISSUE RULE AT THE PORT
   // The issue cycle is not visible at the ports, so the bench keeps the set of output
@@ -466,11 +480,28 @@ module mwi_tb;
     endcase
   endfunction
 
+  // Ready high, but low for param x HOLD_UNIT_CYCLES cycles from the cycle in which
+  // the alternative's last beat or box is the next one due
+  function automatic logic hold_ready(input int alt, input int position, input int count,
+                                      input int param, inout int left, inout int held_alt);
+    if (left > 0) begin
+      left--;
+      return 1'b0;
+    end
+    if (held_alt != alt && position == count - 1) begin
+      held_alt = alt;
+      left = param * HOLD_UNIT_CYCLES - 1;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   always @(posedge clk) begin
     logic [132:0] word;
     logic         valid;
     logic         ready;
     logic [8:0]   possible;
+    logic         ready_next;
     int           a;
     valid = coord_tvalid;
     ready = coord_tready;
@@ -504,6 +535,7 @@ module mwi_tb;
 
       if (valid && ready) begin
         last_progress = cycle;
+        coord_last_taken = cycle;
         coord_accepted++;
         coord_accept(word);
       end
@@ -513,13 +545,19 @@ module mwi_tb;
     coord_prev_word = word;
 
     // Receiver behaviour of the frame in progress
+    // Ready is worked out first, so that the state that the functions update is
+    // never written inside the delayed assignment
     a = current_alt(1'b0);
     if (!rst_n || cycle <= force_ready_until || a < 0) begin
-      coord_tready <= #(DRIVE_SKEW_NS) 1'b1;
+      ready_next = 1'b1;
+    end else if (int'(alts[a][175:168]) == READY_HOLD_END) begin
+      ready_next = hold_ready(a, coord_state_pos[0], alt_beat_count[a], int'(alts[a][183:176]),
+                              coord_hold_left, coord_hold_alt);
     end else begin
-      coord_tready <= #(DRIVE_SKEW_NS) next_ready(int'(alts[a][175:168]), int'(alts[a][183:176]), valid, ready,
-                                 coord_wait, coord_burst, coord_level);
+      ready_next = next_ready(int'(alts[a][175:168]), int'(alts[a][183:176]), valid, ready,
+                              coord_wait, coord_burst, coord_level);
     end
+    coord_tready <= #(DRIVE_SKEW_NS) ready_next;
   end
 
   // BOX RECEIVER AND CHECKS
@@ -529,6 +567,98 @@ module mwi_tb;
   int          box_wait = 0;
   int          box_burst = 0;
   bit          box_level = 1'b1;
+  int          box_hold_left = 0;
+  int          box_hold_alt = -1;
+
+  // BOX ROOM RULE AT THE PORT
+  // The first beat of the last line of a tile row issues only when the box buffer
+  // has room for all boxes of the tile row. With bbox_ready low, the room left is
+  // the buffer size less the boxes of earlier tile rows that the port has not
+  // taken, which fixes the beat at which the coordinate stream must stop.
+  int          room_release = 0;
+  int          room_limit = 0;
+  int          room_limit_alt = -1;
+  int          room_limit_taken = -1;
+  int          room_failed_alt = -1;
+  longint      room_last_probe = 0;
+
+  // Beats of the alternative that may leave while the port has taken the given number of its boxes
+  function automatic int room_stall_position(input int alt, input int taken);
+    logic [132:0] beat;
+    int           line_beats;
+    int           tiles;
+    int           boxes_before;
+    line_beats = alt_beat_count[alt];
+    tiles = 0;
+    for (int p = 0; p < alt_beat_count[alt]; p++) begin
+      beat = exp_beats[alt_beat_start[alt] + p];
+      if (beat[130]) begin
+        tiles++;
+      end
+      if (beat[128]) begin
+        line_beats = p + 1;
+        break;
+      end
+    end
+    boxes_before = 0;
+    for (int start = 0; start < alt_beat_count[alt]; start += line_beats) begin
+      beat = exp_beats[alt_beat_start[alt] + start];
+      if (beat[131]) begin
+        if (BOX_BUFFER - (boxes_before - taken) < tiles) begin
+          return start;
+        end
+        boxes_before += tiles;
+      end
+    end
+    return alt_beat_count[alt];
+  endfunction
+
+  // bbox_ready low, but when the coordinate stream has stopped, check where it
+  // stopped and then release param boxes
+  task automatic room_step(input int alt, input bit taken, output logic ready_next);
+    int group;
+    int coord_alt;
+    int position;
+    int boxes_taken;
+    group = alt_group[alt];
+    if (taken && room_release > 0) begin
+      room_release--;
+    end
+    ready_next = 1'b0;
+    coord_alt = current_alt(1'b0);
+    if (coord_alt < 0 || alt_group[coord_alt] != group) begin
+      ready_next = 1'b1;
+      return;
+    end
+    position = coord_state_pos[0];
+    boxes_taken = box_state_pos[0];
+    if (room_limit_alt != coord_alt || room_limit_taken != boxes_taken) begin
+      room_limit = room_stall_position(coord_alt, boxes_taken);
+      room_limit_alt = coord_alt;
+      room_limit_taken = boxes_taken;
+    end
+    if (position > room_limit && room_failed_alt != coord_alt) begin
+      fail($sformatf("coordinate beat %0d of group %0d left without box room: %0d boxes taken, the rule stops the stream after %0d beats",
+                     room_limit, group, boxes_taken, room_limit));
+      room_failed_alt = coord_alt;
+    end
+    if (room_release > 0) begin
+      ready_next = 1'b1;
+      return;
+    end
+    if (position > 0 && cycle - coord_last_taken > ROOM_SILENCE && cycle - room_last_probe > ROOM_SILENCE) begin
+      if (position != room_limit) begin
+        fail($sformatf("coordinate stream of group %0d stopped after %0d beats with %0d boxes taken; the box room rule stops it after %0d",
+                       group, position, boxes_taken, room_limit));
+      end else begin
+        $display("BENCH box room: group %0d stopped after %0d beats with %0d boxes taken, as the rule gives",
+                 group, position, boxes_taken);
+      end
+      room_release = int'(alts[alt][199:192]);
+      room_last_probe = cycle;
+      ready_next = 1'b1;
+    end
+  endtask
 
   task automatic box_accept(input logic [63:0] seen);
     next_alt.delete();
@@ -568,6 +698,7 @@ module mwi_tb;
   always @(posedge clk) begin
     logic valid;
     logic ready;
+    logic ready_next;
     int   a;
     valid = bbox_valid;
     ready = bbox_ready;
@@ -586,11 +717,17 @@ module mwi_tb;
     box_prev_data = bbox_data;
     a = current_alt(1'b1);
     if (!rst_n || cycle <= force_ready_until || a < 0) begin
-      bbox_ready <= #(DRIVE_SKEW_NS) 1'b1;
+      ready_next = 1'b1;
+    end else if (int'(alts[a][191:184]) == READY_HOLD_END) begin
+      ready_next = hold_ready(a, box_state_pos[0], alt_box_count[a], int'(alts[a][199:192]),
+                              box_hold_left, box_hold_alt);
+    end else if (int'(alts[a][191:184]) == READY_ROOM) begin
+      room_step(a, started && rst_n && valid && ready, ready_next);
     end else begin
-      bbox_ready <= #(DRIVE_SKEW_NS) next_ready(int'(alts[a][191:184]), int'(alts[a][199:192]), valid, ready,
-                               box_wait, box_burst, box_level);
+      ready_next = next_ready(int'(alts[a][191:184]), int'(alts[a][199:192]), valid, ready,
+                              box_wait, box_burst, box_level);
     end
+    bbox_ready <= #(DRIVE_SKEW_NS) ready_next;
   end
 
   // PASS-THROUGH: pt_out is pt_in of two clk cycles earlier, on every cycle
@@ -628,6 +765,42 @@ module mwi_tb;
     end
     pt_in_valid <= #(DRIVE_SKEW_NS) ($urandom % 8) < 5;
     pt_in_data <= #(DRIVE_SKEW_NS) data;
+  end
+
+  // CONFIGURATION WAIT
+  // A configuration packet behind a frame in flight stays at the parser until the
+  // frame has left both ports, so from its first beat until then the block takes
+  // no more grid beats than the FIFO and its two registers hold.
+  bit     wait_active = 1'b0;
+  int     wait_group = 0;
+  int     wait_taken = 0;
+  int     wait_refused = 0;
+
+  function automatic bit frame_left(input int group);
+    return lowest_group(1'b0) > group && lowest_group(1'b1) > group;
+  endfunction
+
+  task automatic wait_beat_taken();
+    if (!wait_active || frame_left(wait_group)) begin
+      return;
+    end
+    wait_taken++;
+    if (wait_taken == WAITING_BEATS + 1) begin
+      fail($sformatf("%0d grid beats taken behind a configuration while the frame of group %0d is still in flight",
+                     wait_taken, wait_group));
+    end
+  endtask
+
+  always @(posedge fab_clk) begin
+    if (wait_active) begin
+      if (frame_left(wait_group)) begin
+        $display("BENCH configuration behind group %0d: %0d grid beats taken and %0d fab_clk cycles refused while it waited",
+                 wait_group, wait_taken, wait_refused);
+        wait_active = 1'b0;
+      end else if (grid_tvalid && grid_tready !== 1'b1) begin
+        wait_refused++;
+      end
+    end
   end
 
   // RESET AND FLAG MONITORS
@@ -712,6 +885,8 @@ module mwi_tb;
       fab_rst_n = 1'b0;
       tail_blocked = 1'b1;
     end
+    wait_active = 1'b0;
+    room_release = 0;
     // Outputs that the reset clears at once
     #0.05;
     if (kind[0] && (coord_tvalid !== 1'b0 || bbox_valid !== 1'b0)) begin
@@ -768,6 +943,7 @@ module mwi_tb;
       if (grid_tready === 1'b1 && fab_rst_n) begin
         last_progress = cycle;
         grid_accepted++;
+        wait_beat_taken();
         break;
       end
       if (tail && tail_blocked) begin
@@ -825,6 +1001,15 @@ module mwi_tb;
     load_case();
     start_group(1'b0, 0);
     start_group(1'b1, 0);
+    // Receiver state is set here: in simulation, declaration values of variables that
+    // functions write through inout arguments were seen to be lost
+    coord_level = 1'b1;
+    box_level = 1'b1;
+    coord_hold_alt = -1;
+    box_hold_alt = -1;
+    room_limit_alt = -1;
+    room_limit_taken = -1;
+    room_failed_alt = -1;
 
     // Both resets from power-up, then an access in the first cycle after
     #200.0;
@@ -847,6 +1032,12 @@ module mwi_tb;
           end
           OP_GAP: begin
             gap_probability = int'(command[7:0]);
+          end
+          OP_CONFIG_WAIT: begin
+            wait_active = 1'b1;
+            wait_group = int'(command[23:0]);
+            wait_taken = 0;
+            wait_refused = 0;
           end
           OP_WAIT: begin
             grid_tvalid = 1'b0;

@@ -17,6 +17,8 @@ RUNS=(
   "+test=reset_fab +seed=7"
   "+test=reset_clk +seed=8"
   "+test=reset_both +seed=9"
+  "+test=config_wait +seed=10"
+  "+test=box_room +seed=11"
 )
 
 # BUILD
