@@ -346,6 +346,52 @@ ends on the first stage of a synchroniser. ``test_mode`` bypasses the reset
 synchronisers, so that shifting never pulses a domain reset. Every clock gate
 is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 
+Size
+----
+
+The planned size of the requirements was 109,000 cells. The first synthesis
+with ``LANES`` = 4 measured about 86,000, so the planned size is corrected
+to the measured count below (run ``synth-2`` in runs/, 86,149 cells and
+16,126 flip-flops before scan, clock tree and repair), with 4 lanes and the
+planned throughput. Nothing is padded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - measured
+   * - lanes (4)
+     - 77,000
+     - 53,287
+   * - vertical
+     - 12,000
+     - 11,453
+   * - receiver and configuration
+     - 8,000
+     - 5,515
+   * - bank control
+     - 4,000
+     - 751
+   * - bounding box
+     - 4,000
+     - 9,901
+   * - output
+     - 3,000
+     - 2,132
+   * - window
+     - (in the lanes)
+     - 2,205
+   * - pass-through flops
+     - 1,000
+     - 388
+   * - top level
+     -
+     - 517
+
+The box unit holds 62 boxes of 64 bits (30 tile entries and a 32-entry
+buffer), about 4,000 flip-flops, which the estimate did not allow for.
+
 Floorplan
 ---------
 
