@@ -7,15 +7,22 @@
 # hierarchy and of . in the flat netlist.
 set crossing_bound 6.25
 
+# The bound covers the synchroniser's data input alone: scan_en and the scan
+# data reach the same flip-flops from the clocks' own ports and chains, and
+# are timed as such in the shift mode.
+proc synchroniser_inputs {pattern} {
+  return [get_pins -of_objects [get_cells -regexp $pattern] -filter "lib_pin_name == D"]
+}
+
 # write pointer into the compute side
-set write_pointer_sync [get_cells -regexp {u_rx[./]u_write_pointer_sync[./]stage1.*}]
+set write_pointer_sync [synchroniser_inputs {u_rx[./]u_write_pointer_sync[./]stage1.*}]
 # Gray-coded pointer into a 2-flop synchroniser: one bit changes per step, so only the skew between bits matters.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $write_pointer_sync
 # Gray-coded pointer into a 2-flop synchroniser: the clocks have no phase for a hold check.
 set_false_path -hold -from [get_clocks fab_clk] -to $write_pointer_sync
 
 # read pointer into the fabric side
-set read_pointer_sync [get_cells -regexp {u_rx[./]u_read_pointer_sync[./]stage1.*}]
+set read_pointer_sync [synchroniser_inputs {u_rx[./]u_read_pointer_sync[./]stage1.*}]
 # Gray-coded pointer into a 2-flop synchroniser: one bit changes per step, so only the skew between bits matters.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_sync
 # Gray-coded pointer into a 2-flop synchroniser: the clocks have no phase for a hold check.
@@ -30,14 +37,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_c
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
 
 # flush level of the compute side into the fabric side
-set flush_sync [get_cells -regexp {u_rx[./]u_held_sync[./]stage1.*}]
+set flush_sync [synchroniser_inputs {u_rx[./]u_held_sync[./]stage1.*}]
 # Level into a 2-flop synchroniser: it changes at most once in several fabric cycles.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $flush_sync
 # Level into a 2-flop synchroniser: the clocks have no phase for a hold check.
 set_false_path -hold -from [get_clocks clk] -to $flush_sync
 
 # fabric side out of reset, into the compute side
-set fabric_open_sync [get_cells -regexp {u_rx[./]u_fab_live_sync[./]stage1.*}]
+set fabric_open_sync [synchroniser_inputs {u_rx[./]u_fab_live_sync[./]stage1.*}]
 # Level into a 2-flop synchroniser: it changes only when the fabric side enters or leaves reset.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $fabric_open_sync
 # Level into a 2-flop synchroniser: the clocks have no phase for a hold check.
