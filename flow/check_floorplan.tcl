@@ -24,18 +24,10 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # UTILIZATION
-# The core was sized for the synthesized cells, the scan, tree and repair allowance
-# and the SRAMs at the target; the placed cells and SRAMs must fit within it.
-proc figure {name} {
-  global block
-  set property [odb::dbDoubleProperty_find $block floorplan_$name]
-  if {$property eq "NULL"} {
-    error "check: the floorplan figure $name is missing"
-  }
-  $property getValue
-}
-set target [figure target_utilization]
-set sized [expr {[figure cell_area] + [figure scan_growth] + [figure tree_area] + [figure repair_area] + [figure sram_area]}]
+# The outline is frozen: a core of 350 rows of 5536 sites, which holds the placed
+# area of run place-2 (cells 1,788,588 um2 and SRAMs 389,142 um2) at 62%.
+# Placement on it may add repair cells, but not more than two points.
+set frozen_core_area [expr {350 * 3.78 * 5536 * 0.48}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -43,10 +35,10 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$placed_area / $core_area}]
-puts [format "utilization %.1f%% of a core sized for %.1f%% (allowance %.1f points)" [expr {100 * $utilization}] \
-  [expr {100 * $sized / $core_area}] [expr {100 * ([figure scan_growth] + [figure tree_area] + [figure repair_area]) / $core_area}]]
-expect {abs($sized / $core_area - $target) < 0.005} "core area [format %.0f $core_area] um2 is not the derived [format %.0f [expr {$sized / $target}]] um2"
-expect {$utilization <= $target} [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+puts [format "utilization %.1f%% of the frozen core of %.0f um2" [expr {100 * $utilization}] $core_area]
+expect {abs($core_area - $frozen_core_area) < 1.0} [format "core area %.0f um2 is not the frozen %.0f um2" $core_area $frozen_core_area]
+expect {(1788588 + 389142) / $core_area <= 0.62} "the frozen core holds the freeze-time placed area above 62%"
+expect {$utilization <= 0.64} [format "utilization %.1f%% over 64%%" [expr {100 * $utilization}]]
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {$aspect >= 1.98 && $aspect <= 2.02} [format "die aspect %.3f is not 2:1" $aspect]

@@ -49,26 +49,24 @@ set repair_area [expr {0.12 * $cell_area}]
 set allowance [expr {$scan_growth + $tree_area + $repair_area}]
 
 # OUTLINE
-# The core holds all of it at 62%. The die is a 2:1 rectangle; the margin around
-# the core leaves the edge pins room for their first via.
+# Frozen at RTL freeze and never grown. The core holds the placed area of run
+# place-2 at 62%: 1,788,588 um2 of standard cells after placement and repair,
+# with scan flip-flops and clock gates and without fill, and 389,142 um2 of
+# SRAMs, so 3,512,468 um2 or more. The die is a 2:1 rectangle; the margin
+# around the core leaves the edge pins room for their first via.
 set target_utilization 0.62
-set core_area [expr {($cell_area + $allowance + $sram_area) / $target_utilization}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-
-# Die height h from (2h - 2 margin_x) (h - 2 margin_y) = core area
-set b [expr {4 * $margin_y + 2 * $margin_x}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set height [expr {($b + sqrt($b * $b - 8 * $c)) / 4}]
-set core_rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
+set core_rows 350
+set core_sites 5536
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
-set core_sites [expr {int(ceil((2 * $die_height - 2 * $margin_x) / $site_width))}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
+set core_area [expr {$core_rows * $row_height * $core_sites * $site_width}]
 
 puts [format "OUTLINE cells %.0f um2, scan %.0f, tree %.0f (%d sinks), repair %.0f, SRAMs %.0f um2" \
   $cell_area $scan_growth $tree_area $clock_sinks $repair_area $sram_area]
-puts [format "OUTLINE core %.0f um2 at %.0f%%: die %.2f x %.2f um, %d rows of %d sites" \
-  $core_area [expr {100 * $target_utilization}] $die_width $die_height $core_rows $core_sites]
+puts [format "OUTLINE core %.0f um2, %.1f%% by the synthesized cells and allowance: die %.2f x %.2f um, %d rows of %d sites" \
+  $core_area [expr {100 * ($cell_area + $allowance + $sram_area) / $core_area}] $die_width $die_height $core_rows $core_sites]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,6 +1,10 @@
 include = "signoff/mwi.limits.toml"
 design = "design.json"
 
+# The finished layout; -D layout=FOLDER judges a copy of it.
+[vars]
+layout = "build/flow"
+
 # The layout is made with the kit's own technology and cell LEFs, whose via
 # rules the flow's DEF names; the flow's platform LEF names them otherwise.
 [platform]
@@ -8,8 +12,8 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [files]
 synth = "build/synth/mwi.v"
-def = "build/flow/5_finish.def"
-gds = "build/flow/5_finish.gds"
+def = "$layout/5_finish.def"
+gds = "$layout/5_finish.gds"
 
 # MODES
 [[mode]]

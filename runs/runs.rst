@@ -1,0 +1,66 @@
+Runs
+====
+
+Every layout run that decided something, in order. Slack is the worst setup
+slack of the functional mode at the slow corner and the worst hold slack at
+the fast corner, in ns, by the flow's own timing (ideal clocks before the
+clock tree, propagated after it; extracted parasitics after routing). Area is
+the standard-cell area without fill, in um2, and utilization counts cells and
+SRAMs over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - router DRC
+     - cell area
+     - utilization
+   * - place-1
+     - 0962149 and the first box unit
+     - placement
+     - +0.194
+     - 0
+     - -0.116 (before the tree)
+     - none (trial route)
+     -
+     - 1,760,458
+     - 58.1%
+   * - place-2
+     - b76b959
+     - placement
+     - +0.189
+     - 0
+     - -0.084 (before the tree)
+     - none (trial route)
+     -
+     - 1,788,588
+     - 57.9%
+   * - route-1
+     - b76b959
+     - finished layout, GDS
+     - +0.734
+     - 0
+     - +0.010
+     - none
+     - 0
+     - 1,981,021 (after tree and repair)
+     - 63.2%
+   * - place-3
+     - frozen outline
+     - placement
+     - +0.189
+     - 0
+     - -0.068 (before the tree)
+     - none (trial route)
+     -
+     - 1,771,528
+     - 61.5%
+
+Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
+(first routed layout, shift-mode constraint fault, frozen outline).
