@@ -392,11 +392,37 @@ planned throughput. Nothing is padded.
 The box unit holds 62 boxes of 64 bits (30 tile entries and a 32-entry
 buffer), about 4,000 flip-flops, which the estimate did not allow for.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 33885a3 on: the first full layout closed timing
+in the functional mode at both corners and routed with no violation (run
+``route-1``). A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
+
+The outline is frozen with it and never grows. It is set at 62% utilization
+of the placed area of run ``place-2``: 1,788,588 um2 of standard cells after
+placement and repair, with scan flip-flops and clock gates and without fill,
+plus the seven SRAMs, 389,142 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2676.48 x 1338.12 um, 3,581,451 um2
+   * - core
+     - 2657.28 x 1323.00 um, 3,515,581 um2 (350 rows of 5536 sites)
+   * - margin
+     - 9.60 um east and west, 7.56 um north and south
+
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized by the floorplan
-script from the synthesized netlist at 62% utilization of the core:
+The outline is a 2:1 rectangle, long side east-west. Before the freeze the
+floorplan script sized it from the synthesized netlist at 62% utilization of
+the core, counting:
 
 .. list-table::
    :header-rows: 1
