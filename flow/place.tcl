@@ -12,6 +12,11 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set placement_density 0.66
 global_placement -timing_driven -density $placement_density
 
+# REGISTER CLONING
+# Before the chains are stitched, so that the copies join them.
+estimate_parasitics -placement
+source $flow_dir/clone.tcl
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
@@ -23,6 +28,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+clone_measure after
 repair_timing -setup
 detailed_placement
 check_placement
@@ -44,4 +50,6 @@ write_def $build_dir/2_place.def
 # Slack at both corners, utilization, density by region and the place of each unit,
 # then a trial global route of a copy for the crowded places.
 source $flow_dir/place_report.tcl
+clone_measure final
+clone_record $build_dir/clones.tsv $build_dir/clone_candidates.tsv $build_dir/clones.rpt
 pnr_report_routability $build_dir/2_place.congestion.rpt
