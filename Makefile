@@ -43,8 +43,10 @@ early: synth
 # LAYOUT
 # flow/flow.mk defines floorplan and place, flow/backend.mk cts, route,
 # finish and the timing views, from the synthesized netlist and the
-# functional constraints.
+# flow's constraints, which are the functional ones with the test controls
+# left free.
 FLOW_NETLIST := $(SYNTH_NETLIST)
-FLOW_SDC := $(FUNC_SDC)
+FLOW_SDC := constraints/mwi_flow.sdc
 include flow/flow.mk
 include flow/backend.mk
+include tools/equiv.mk

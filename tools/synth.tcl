@@ -58,7 +58,8 @@ set clock_gates [get_cells -hierarchical -regexp {.*u_cell}]
 set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
-synthesize -effort high
+# The stages of synthesis guide the equivalence check of the layout and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist -flat -paths $out_dir/$top.v

@@ -1,0 +1,46 @@
+# EQUIVALENCE
+# eqcheck proves the netlist of the finish stage, the last of the flow, equal to
+# the RTL. The reference comes from the RTL alone; the stages that synthesis
+# writes beside its netlist only guide the search. A run out of time fails.
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_NETLIST = $(FLOW_BUILD)/5_finish.v
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 900
+EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+# The scan chains are stitched after synthesis: scan_en is held at 0, and
+# scan_out, which the RTL ties off, leaves both designs.
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_SCAN_OUTPUTS := scan_out
+
+.PHONY: equiv
+
+equiv:
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)"; exit 1; }
+	@test -f $(EQUIV_STAGES)/ladder.txt || { echo "equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+
+# REFERENCE
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+
+# NETLIST, HINTS AND JOB
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	python3 tools/equiv_job.py --design design.json --netlist $(EQUIV_NETLIST) \
+	  --folder $(EQUIV_DIR) --reference $(EQUIV_DIR)/in/ref.v --stages $(EQUIV_DIR)/in/stages \
+	  $(foreach lib,$(EQUIV_LIBS),--liberty $(lib)) \
+	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
+	  $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+
+# CHECK
+# eqcheck refuses a path through a symbolic link, and build is one.
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; echo "equiv: eqcheck exit $$status"; exit $$status
