@@ -19,7 +19,7 @@ define stage
 @$(STAMP) current $(1) $(2) || { $(3) && $(STAMP) record $(1) $(2); }
 endef
 
-.PHONY: all test synth early
+.PHONY: all test synth early ci signoff fullsize layout_checks
 
 all: synth
 
@@ -38,7 +38,10 @@ synth:
 
 # The early sign-off holds the constraints of every mode to the limits.
 early: synth
-	signoff run signoff/mwi.toml --early $(SYNTH_NETLIST)
+	signoff run signoff/mwi.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
+
+fullsize:
+	bash tests/run_fullsize.sh
 
 # LAYOUT
 # flow/flow.mk defines floorplan and place, flow/backend.mk cts, route,
@@ -50,3 +53,29 @@ FLOW_SDC := constraints/mwi_flow.sdc
 include flow/flow.mk
 include flow/backend.mk
 include tools/equiv.mk
+
+# CHECKS OF THE LAYOUT
+# Router and antenna violations and negative slack of either mode fail unless
+# signoff/pending lists them; TopMetal2 belongs to the chip.
+layout_checks: mode_timing check_topmetal2
+	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending
+
+# CI
+# The bench, the sign-off checks of the sources, a fresh synthesis with the early
+# sign-off, and the flow at full size through routing with its own checks and the
+# equivalence of the routed netlist.
+ci:
+	$(MAKE) test
+	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
+	rm -f $(SYNTH_NETLIST).sha256
+	$(MAKE) early
+	$(MAKE) check_floorplan
+	signoff run signoff/mwi.toml --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place
+	$(MAKE) layout_checks
+	$(MAKE) equiv
+
+# SIGN-OFF
+# The whole sign-off of the finished layout, and the project's own netlist checks.
+signoff: finish views
+	signoff run signoff/mwi.toml
+	$(MAKE) xcheck scan-flush netlist-latency XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(FLOW_BUILD)/5_finish.v SCAN_DB=$(FLOW_BUILD)/5_finish.odb

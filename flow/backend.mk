@@ -13,11 +13,13 @@ STREAM_ARGS := --top $(TOP) \
 
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
 BACKEND_HOOKS := tools/pnr_hooks.tcl tools/pnr_hooks_backend.tcl
-CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(SDC_FILES) flow/kit.tcl flow/cts.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
-ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(SDC_FILES) flow/kit.tcl flow/route.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
-FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+# The flow's constraints are listed on their own, since they need not be one of the modes' files.
+STAGE_SDC_FILES := $(sort $(SDC_FILES) $(FLOW_SDC))
+CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 GDS_INPUTS := $(FLOW_BUILD)/5_finish.def flow/stream_gds.py
-VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(SDC_FILES) flow/finish.tcl $(TOOL_FILES)
+VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(STAGE_SDC_FILES) flow/finish.tcl $(TOOL_FILES)
 FINISH_PICTURE_INPUTS := $(FLOW_BUILD)/5_finish.def flow/picture.tcl
 
 .PHONY: cts route finish views finish_picture
@@ -48,3 +50,43 @@ finish_picture: finish
 	$(call stage,$(FLOW_BUILD)/5_finish.png,$(FINISH_PICTURE_INPUTS),QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) \
 	  FLOW_PICTURE_STAGE=5_finish $(OPENROAD) -exit flow/picture.tcl \
 	  > $(FLOW_BUILD)/finish_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish_picture.log; exit 1; })
+
+# MODE TIMING
+# Each mode is timed on the finished layout with its own constraints, one fresh
+# session for each mode and corner; the first line of each session's report is
+# its row of the table.
+TIMING_MODES := func shift
+TIMING_CORNERS := slow fast
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+MODE_REPORT := $(FLOW_BUILD)/5_finish.modes.rpt
+
+.PHONY: mode_timing
+
+mode_timing: finish
+	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+	  $(BACKEND_ENV) FLOW_TIMING_MODE=$(mode) FLOW_TIMING_CORNER=$(corner) FLOW_TIMING_SDC=$(MODE_SDC_$(mode)) \
+	  $(PNR) flow/mode_timing.tcl > $(FLOW_BUILD)/mode_timing.$(mode).$(corner).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/mode_timing.$(mode).$(corner).log; exit 1; };))
+	@{ printf '%-6s %-5s %9s %11s %8s %9s %11s %8s\n' mode corner "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing; \
+	  $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),head -1 $(FLOW_BUILD)/5_finish.modes.$(mode).$(corner).rpt;)) \
+	  printf 'ns; failing counts the endpoints with negative slack. Paths: 5_finish.modes.MODE.CORNER.rpt\n'; } > $(MODE_REPORT)
+	@cat $(MODE_REPORT)
+
+# TOPMETAL2
+# TopMetal2 belongs to the chip: the check fails on any shape of it in the GDS,
+# and measures the kit's wide-line spacing on what it finds.
+.PHONY: check_topmetal2
+
+check_topmetal2: finish
+	$(GDS_PYTHON) flow/check_topmetal2.py --gds $(FLOW_BUILD)/5_finish.gds --top $(TOP) \
+	  > $(FLOW_BUILD)/check_topmetal2.log 2>&1 || { cat $(FLOW_BUILD)/check_topmetal2.log; exit 1; }
+	@cat $(FLOW_BUILD)/check_topmetal2.log
+
+# FEED POINTS
+# The IR-drop feed points where the chip's TopMetal2 rails would cross the
+# block's TopMetal1 straps, written for the sign-off configuration.
+.PHONY: feed_points
+
+feed_points: finish
+	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources.toml

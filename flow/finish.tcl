@@ -34,8 +34,9 @@ if {[info exists ::env(FLOW_VIEW_CORNER)]} {
   # Extracted in this session, which has estimated no wire: a session that has
   # keeps some estimates through a later extraction, and so would its file.
   # The kit's rules hold one model, so both corners' files carry the same
-  # resistance and capacitance.
-  extract_parasitics -ext_model_file $rcx_rules
+  # resistance and capacitance. Without -for_timing the timer would see no wire
+  # until a SPEF is read back.
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
   write_spef $build_dir/5_finish.$corner.spef
 
   # CONSTRAINTS WITHOUT PORT DRIVERS
@@ -109,19 +110,27 @@ read_db $build_dir/4_route.odb
 source $platform/setRC.tcl
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # REPAIR ON EXTRACTED WIRES
-# The repair keeps 0.05 ns of hold slack. The registers behind input ports get
+# The repair keeps 0.05 ns of hold slack. The registers behind data input ports get
 # 0.1 ns more, as an uncertainty on their clock pins that this session alone
 # holds (on top of the constraints' 0.05 ns): their budget counts from the
 # register nearest the mean clock arrival, which sign-off's timer can find some
 # 0.07 ns away from this one's. The routed repair leaves the SRAM pins alone;
 # their hold rests on their early clock.
 set hold_margin 0.05
-set wide_hold_pins [get_pins -of_objects [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+# The test controls reach nearly every register, so they stay out of the wider
+# margin, which would otherwise cover the whole design.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set wide_hold_pins [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] \
   -filter "is_register_clock == 1"]
 set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
 pnr_repair_routed $rcx_rules $hold_margin

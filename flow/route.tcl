@@ -42,11 +42,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # endpoint get 0.1 ns more, as an uncertainty on their clock pins that this
 # session alone holds (on top of the constraints' 0.05 ns): the SRAM inputs,
 # which ask up to 1.07 ns of hold at the slow corner, and the registers behind
-# input ports, whose budget counts from the register nearest the mean clock
+# data input ports, whose budget counts from the register nearest the mean clock
 # arrival, which sign-off's timer can find some 0.07 ns away from this one's.
 set hold_margin 0.05
+# The test controls reach nearly every register, so they stay out of the wider
+# margin, which would otherwise cover the whole design.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
 set wide_hold_pins [concat \
-  [get_pins -of_objects [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
+  [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
   [get_pins -of_objects [get_cells $sram_names] -filter "name == A_CLK"]]
 set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
 

@@ -1,4 +1,4 @@
-include = "signoff/mwi.limits.toml"
+include = ["signoff/mwi.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The finished layout; -D layout=FOLDER judges a copy of it.

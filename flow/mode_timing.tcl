@@ -1,0 +1,61 @@
+set build_dir $::env(FLOW_BUILD)
+set mode $::env(FLOW_TIMING_MODE)
+set corner $::env(FLOW_TIMING_CORNER)
+set mode_sdc $::env(FLOW_TIMING_SDC)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set_thread_count $::env(FLOW_THREADS)
+
+# ONE CORNER
+# Only this corner's libraries are loaded, so that no clock or cell delay of
+# the other corner mixes in.
+set corner_files [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corner_files $corner] cell_library sram_corner
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+define_corners $corner
+read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+read_db $build_dir/5_finish.odb
+
+# PARASITICS AND CONSTRAINTS
+# The constraints are read on the extracted wires with the tree marked as
+# built, so that each port budget counts from the mean clock arrival. Without
+# -for_timing the timer would see no wire until a SPEF is read back.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+# Setup and hold here take in every check of their side: recovery and removal,
+# clock gating and the bounded crossings too.
+proc slack_figures {side} {
+  set worst [worst_slack $side]
+  set total [total_negative_slack $side]
+  set failing [sta::endpoint_violation_count [string range $side 1 end]]
+  list $worst $total $failing
+}
+
+set setup [slack_figures -max]
+set hold [slack_figures -min]
+# The first line is this mode's and corner's row of the table.
+set report $build_dir/5_finish.modes.$mode.$corner.rpt
+set out [open $report w]
+puts $out [format "%-6s %-5s %9.3f %11.3f %8d %9.3f %11.3f %8d" $mode $corner {*}$setup {*}$hold]
+close $out
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -format full_clock_expanded >> $report
+report_checks -path_delay min -format full_clock_expanded >> $report
+puts [exec head -1 $report]

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Fail on router violations or negative slack of the routed layout, unless signoff/pending lists them."""
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def main():
+    flow = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    failures = []
+
+    # ROUTER
+    route_report = flow / "4_route.rpt"
+    if not route_report.exists():
+        failures.append(f"missing {route_report}")
+    else:
+        counts = {}
+        for line in route_report.read_text().splitlines():
+            match = re.fullmatch(r"(router|antenna) violations: (\d+)", line.strip())
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+            elif line.strip():
+                failures.append(f"{route_report}: unread line: {line.strip()}")
+        for kind, key in (("router", "mwi:routing"), ("antenna", "mwi:antenna")):
+            if kind not in counts:
+                failures.append(f"{route_report}: no {kind} violation count")
+            elif counts[kind] and key not in pending:
+                failures.append(f"{counts[kind]} {kind} violations")
+            print(f"{kind} violations: {counts.get(kind, 'missing')}")
+
+    # SLACK
+    modes_report = flow / "5_finish.modes.rpt"
+    if not modes_report.exists():
+        failures.append(f"missing {modes_report}")
+    else:
+        rows = 0
+        for line in modes_report.read_text().splitlines():
+            words = line.split()
+            if len(words) == 8 and words[0] in ("func", "shift"):
+                rows += 1
+                mode, corner = words[0], words[1]
+                setup, hold = float(words[2]), float(words[5])
+                print(f"{mode} {corner}: setup {setup:+.3f} ns, hold {hold:+.3f} ns")
+                for kind, value in (("setup", setup), ("hold", hold)):
+                    key = f"mwi:slack:{kind}/{mode}/{corner}"
+                    if value < 0 and key not in pending and "mwi:slack" not in pending:
+                        failures.append(f"{kind} slack {value:+.3f} ns in {mode} at {corner}")
+        if rows != 4:
+            failures.append(f"{modes_report}: {rows} of 4 mode and corner rows read")
+
+    for failure in failures:
+        print(f"check_layout: FAIL {failure}")
+    if failures:
+        return 1
+    print("check_layout: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
