@@ -181,3 +181,74 @@ write_abstract_lef -bloat_occupied_layers $build_dir/mwi.lef
 # Timing is reported by the sessions of the timing views, since the repair
 # leaves its own parasitics in this one.
 report_design_area
+
+# PORT BUFFERS
+# Each port other than a clock port must meet exactly one cell, antenna diodes
+# aside, and that cell a buffer by its Liberty function: an input drives the
+# buffer's input, an output is driven by the buffer's output.
+proc is_buffer_master {master} {
+  get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer
+}
+
+proc has_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_buffer_fault {bterm} {
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[has_output [$iterm getInst]]} {
+      lappend cells $iterm
+    }
+  }
+  if {[llength $cells] != 1} {
+    return "meets [llength $cells] cells"
+  }
+  set iterm [lindex $cells 0]
+  set master [[$iterm getInst] getMaster]
+  if {![is_buffer_master $master]} {
+    return "meets [$master getName] [[$iterm getInst] getName]"
+  }
+  set buffer_side [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+  if {!$buffer_side} {
+    return "meets the wrong pin of [[$iterm getInst] getName]"
+  }
+  return ""
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set checked_ports 0
+set unbuffered_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  incr checked_ports
+  set fault [port_buffer_fault $bterm]
+  if {$fault ne ""} {
+    lappend unbuffered_ports [list [$bterm getName] $fault]
+  }
+}
+
+set report $build_dir/5_finish.rpt
+set out [open $report w]
+puts $out "ports without a buffer: [llength $unbuffered_ports] of $checked_ports (clock ports [join $clock_ports {, }] aside)"
+foreach port $unbuffered_ports {
+  puts $out [format "  %-32s %s" {*}$port]
+}
+close $out
+puts [exec cat $report]
+if {[llength $unbuffered_ports]} {
+  error "finish: [llength $unbuffered_ports] ports without a buffer, listed in $report"
+}

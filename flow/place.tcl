@@ -20,6 +20,65 @@ source $flow_dir/clone.tcl
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
+# PORT BUFFERS
+# After the stitch, which connects the scan outputs to their last flip-flops.
+# Each port that switches meets one buffer, so the design that places the block
+# sees a buffer and no logic at every port; the clock ports are left to the tree.
+# The net between a port and its buffer is then kept from the later repairs,
+# whose buffers for hold, load and fanout would otherwise go on that net beside
+# or before the port buffer. The repairs may still size the port buffers.
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc is_buffer_master {master} {
+  get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer
+}
+
+# buffer_ports takes a port that meets only buffers as buffered, as scan_en at
+# the root of its scan-enable tree; such a port gets one buffer of its own at
+# its pin, between it and all that its net joined.
+proc buffer_port {bterm master} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+  set inner [odb::dbNet_create $block ${name}_port_side]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set outer_pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "X"}]
+  set inner_pin [expr {$outer_pin eq "A" ? "X" : "A"}]
+  [$buffer findITerm $outer_pin] connect $net
+  [$buffer findITerm $inner_pin] connect $inner
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set added_port_buffers 0
+set kept_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells [$net getITerms]
+  if {[llength $cells] != 1 || ![is_buffer_master [[[lindex $cells 0] getInst] getMaster]]} {
+    buffer_port $bterm $port_buffer_master
+    incr added_port_buffers
+  }
+  $net setDoNotTouch 1
+  incr kept_port_nets
+}
+puts "port buffers: $added_port_buffers added after buffer_ports, $kept_port_nets port nets kept from repair"
+
 # LEGAL PLACEMENT AND REPAIR
 # Both corners are loaded, so each repair sees the slow and the fast one together.
 # Hold is left to the stage after the clock tree, since ideal clocks misstate it.
