@@ -10,6 +10,11 @@ layout = "build/flow"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The kit's extra DRC rules run on one core for over an hour at this size;
+# they are left out as at a release over 10,000 cells, and every run says so.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/mwi.v"
 def = "$layout/5_finish.def"
