@@ -62,5 +62,29 @@ SRAMs over the core.
      - 1,771,528
      - 61.5%
 
+   * - route-2
+     - frozen outline, flow constraints
+     - finished layout, GDS
+     - +0.430
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 
+     - 
+   * - route-3
+     - port buffers
+     - finished layout, GDS, views
+     - +0.096 (sign-off +0.389)
+     - 0
+     - +0.083 (sign-off +0.101)
+     - none
+     - 0
+     - 1,913,169
+     - 65.7%
+
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
-(first routed layout, shift-mode constraint fault, frozen outline).
+(first routed layout, shift-mode constraint fault, frozen outline),
+``clones.rst`` (register cloning), ``route-3.rst`` (shift-mode hold, port
+buffers), ``netlist-checks.rst`` (latency, four-state reset and scan flush on
+the routed netlist), ``signoff.rst`` (the whole sign-off run).
