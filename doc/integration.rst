@@ -45,9 +45,17 @@ Clocks and resets
 Physical
 --------
 
-* The block's supply pins VDD and VSS are on TopMetal1 straps. TopMetal2 is
-  left to the chip; its rails are expected to cross the TopMetal1 straps,
-  where they feed the block.
+* The block's supply pins VDD and VSS are the TopMetal1 straps: vertical,
+  4 um wide, 100 um apart for each net. TopMetal2 is left to the chip, and
+  the block holds no TopMetal2 shape.
+* The static IR drop is signed off with the block fed where the chip's
+  TopMetal2 rails would cross the straps. The assumed chip grid has
+  horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
+  net every 200 um (182 feed points on VDD, 189 on VSS, listed in the
+  sign-off configuration). With that grid the block drops 0.1% of the supply
+  on each rail at the workload's power, so nearly all of the 3% limit is left
+  to the chip's own grid. A sparser chip grid must be checked again.
+* The outline is 2676.48 x 1338.12 um and is frozen.
 * Signal pins: grid stream, pass-through inputs, clocks, resets and test ports
   on the west edge; coordinates, boxes, pass-through outputs and
   ``err_flags`` on the east edge. The pass-through pins lie at mid-height on
