@@ -135,8 +135,12 @@ place_row [list $B3 $B4 $P1] $core_ly MX
 # ROWS, HALOS AND GAPS
 # Rows stop 5 um short of the pin edge, where the capture registers and the address
 # drivers meet the pins, and a hard blockage fills each gap between two macros.
+# Rows also stop 5 um short of the macros' sides: the SRAMs' buried n-layer and
+# n-wells reach close to their side edges, and a cell or filler well 1 um away
+# broke the kit's well spacing (NBL.c 3.2 um, NBL.d 2.2 um, NW.b1 1.8 um).
 set pin_halo 5.0
-cut_rows -halo_width_x 1.0 -halo_width_y $pin_halo -row_min_width $macro_gap
+set side_halo 5.0
+cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo -row_min_width $macro_gap
 foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set west_box [[$block findInst $west] getBBox]
