@@ -16,3 +16,10 @@ POPPY := poppy
 EQCHECK := eqcheck
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+
+# Every tool that the flow calls must be on the path.
+.PHONY: tools_check
+tools_check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad verilator signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
