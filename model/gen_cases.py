@@ -489,6 +489,14 @@ def case_backpressure():
     case.frame(lens_grid(narrow, case.rng))
     case.output_modes(coord=(READY_BURSTS, 3), box=(READY_RANDOM, 30))
     case.frame(lens_grid(narrow, case.rng))
+    # Wider than 512 pixels, so that beats from pixel 512 on wait in the issue registers
+    for spacing in (8, 16):
+        wide = config_of(660, 24, spacing, m.bicubic_kernel())
+        case.config(wide)
+        case.output_modes(coord=(READY_RANDOM, 160), box=(READY_RANDOM, 90))
+        case.frame(lens_grid(wide, case.rng))
+        case.output_modes(coord=(READY_BURSTS, 6), box=(READY_BURSTS, 30))
+        case.frame(lens_grid(wide, case.rng))
     case.finish()
     return case
 
