@@ -82,9 +82,20 @@ SRAMs over the core.
      - 0
      - 1,913,169
      - 65.7%
+   * - route-4
+     - e40866d (5 um side halo)
+     - finished layout, GDS, views; SIGNOFF PASS (signoff-2)
+     - +0.198 (sign-off +0.294)
+     - 0
+     - +0.070 (sign-off +0.086)
+     - none
+     - 0
+     - 1,908,415
+     - 65.4%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
 ``clones.rst`` (register cloning), ``route-3.rst`` (shift-mode hold, port
 buffers), ``netlist-checks.rst`` (latency, four-state reset and scan flush on
-the routed netlist), ``signoff.rst`` (the whole sign-off run).
+the routed netlist), ``signoff.rst`` (the whole sign-off runs: signoff-1 failed DRC at the
+SRAMs' sides, signoff-2 passed).
