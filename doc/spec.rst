@@ -444,7 +444,10 @@ The SRAMs stand in two rows along the north and south edges of the core:
 north B0 B1 P0 B2, south B3 B4 P1, so that P0 lies over P1. Their pins are all
 on one long edge, which faces the core: the north row is unflipped and the
 south row mirrored. The gaps between macros (40.32 um) are blocked for
-placement, and rows stop 5 um short of each pin edge. Each SRAM wrapper's
+placement, and rows stop 5 um short of each pin edge and of each macro side.
+The side halo keeps cell and filler wells clear of the SRAMs' buried n-layer
+and n-wells near their side edges, where a 1 um halo broke the kit's well
+spacing rules (runs, signoff-1). Each SRAM wrapper's
 read-data capture register and its clock gate are held in a 20 um strip along
 the macro's pin edge, so that ``A_DOUT`` reaches its register with the
 shortest wire.

@@ -90,3 +90,20 @@ check_topmetal2: finish
 
 feed_points: finish
 	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources.toml
+
+# HAND-OFF
+# The views that go to chip integration, in one folder: GDS, DEF, LEF abstract,
+# Liberty at the slow and fast corners, netlist, SPEF of each corner, the
+# constraints of each mode, and the signal pin order.
+HANDOFF := $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: views
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/5_finish.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_BUILD)/5_finish.def $(HANDOFF)/$(TOP).def
+	cp $(FLOW_BUILD)/5_finish.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_BUILD)/5_finish.slow.spef $(HANDOFF)/$(TOP)_slow.spef
+	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
+	cp $(FLOW_BUILD)/$(TOP).lef $(FLOW_BUILD)/$(TOP)_slow.lib $(FLOW_BUILD)/$(TOP)_fast.lib $(HANDOFF)/
+	cp constraints/mwi_func.sdc constraints/mwi_shift.sdc constraints/mwi_crossings.sdc $(HANDOFF)/
+	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --out $(HANDOFF)/$(TOP)_pins.txt

@@ -91,10 +91,12 @@ simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
 in `tests/cases/`.
 
-The hand-off views are written by `make views` into `build/flow/`: the GDS
-(`5_finish.gds`), the DEF, the LEF abstract (`mwi.lef`), Liberty timing
-models at the slow and fast corners (`mwi_slow.lib`, `mwi_fast.lib`), the
-netlist (`5_finish.v`), the SPEF of each corner and the SDC.
+`make handoff` collects the hand-off views into `build/flow/handoff/`: the
+routed GDS and DEF, the LEF abstract, Liberty timing models at the slow and
+fast corners (each written in a session with that corner alone, from
+constraints without driving cells), the netlist, the SPEF of each corner, the
+constraints of each mode, and the signal pin order (`mwi_pins.txt`: edge,
+order, layer and position of every signal pin).
 
 The project needs the installed `signoff` command, which is the sign-off of
 this block, and the tools named in [tools/README.rst](tools/README.rst), which
