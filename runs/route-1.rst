@@ -73,3 +73,9 @@ is 350 rows of 5536 sites:
 
 Placement on the frozen outline (``place-3``) met setup with +0.189 ns at
 61.5% utilization.
+
+The floorplan check holds every later layout to this core. Run on the
+placement made before the freeze it fails as it should::
+
+    utilization 58.2% of the frozen core of 3739386 um2
+    FAIL core area 3739386 um2 is not the frozen 3515581 um2
