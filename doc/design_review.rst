@@ -1,11 +1,11 @@
 MWI design review
 =================
 
-The architecture plan was reviewed before design work by reviewers who had
-only the requirements and the plan. Each row gives a failing case that was
-shown, its severity, the fix now in the specification or the interface
-document, and the test or run that covers it. R1 to R12 come from the first
-round on the plan, S1 to S4 from a second round on the plan.
+The architecture plan was reviewed before design work from the requirements
+and the plan alone. Each row gives a failing case that was shown, its
+severity, the fix now in the specification or the interface document, and
+the test or run that covers it. R1 to R12 come from the first round on the
+plan, S1 to S4 from a second round on the plan.
 
 .. list-table::
    :header-rows: 1
