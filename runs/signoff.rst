@@ -116,3 +116,13 @@ equivalence checks (scan_en taken as 0); the pointer reset, listed as an
 points of the RTL check, in the lane multipliers' partial products, which
 rest on 20,000 random cycles instead of a proof; the RC corners, which are
 the kit's nominal rules times 1.12 and 0.88.
+
+signoff-3: the same layout at commit 1193af5
+--------------------------------------------
+
+The whole run again on the layout of ``route-4``, from commit 1193af5, which
+adds the 660-pixel back-pressure frames to the bench and the hand-off target;
+the figures are compared with ``signoff.csv``::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults

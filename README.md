@@ -13,7 +13,8 @@ frozen 2676.48 x 1338.12 um outline.
 ![routed layout](runs/layout.png)
 
 **Status:** signed off. The whole sign-off run `signoff-2` on the finished
-layout `route-4` ends in SIGNOFF PASS in both modes, and the project's own
+layout `route-4` ends in SIGNOFF PASS in both modes, and so does `signoff-3`
+on the same layout from commit 1193af5 with the recorded figures compared, and the project's own
 checks pass on its netlist (four-state reset, scan flush through all 20
 chains, coordinate latency on the routed netlist, layout checks, TopMetal2).
 RTL is frozen at commit 33885a3 and the outline is frozen. Open points are
