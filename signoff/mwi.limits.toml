@@ -120,3 +120,8 @@ max = 2.02
 figure = "macro_area_um2"
 min = 389000
 max = 389300
+
+# Frozen outline: 2676.48 x 1338.12 um at RTL freeze, set from the placed area at 62% utilization; it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 3581460
