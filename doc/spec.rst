@@ -400,6 +400,16 @@ in the functional mode at both corners and routed with no violation (run
 ``route-1``). A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
 
+Changes after the freeze:
+
+* The weight registers of the lanes (``weights_q`` of each lane) and of the
+  vertical pass (``weights_q``) take the compute-domain reset, value 0. The
+  layout clones them per multiplier group, and copies of registers without a
+  reset power up unlike their original, so that the equivalence check of the
+  netlist with copies ended undecided (see the cloning record). The
+  registers are loaded before any beat uses them, so no port changes. Every
+  flip-flop of the kit has a reset pin, so the change costs no area.
+
 The outline is frozen with it and never grows. It is set at 62% utilization
 of the placed area of run ``place-2``: 1,788,588 um2 of standard cells after
 placement and repair, with scan flip-flops and clock gates and without fill,

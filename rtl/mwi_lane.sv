@@ -1,6 +1,7 @@
 // One lane: horizontal 4-tap filter of x and y with rounding and saturation to signed 16 bit.
 module mwi_lane (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              scan_en,
   input  logic [4:0]        valid_stage,   // beat valid in cycles 0 .. 4
   input  logic [4*48-1:0]   beat_cols,     // tap k column {vy, vx} at [48k +: 48]
@@ -89,9 +90,17 @@ module mwi_lane (
   // CYCLE 1: WEIGHT SELECT AND OPERAND REGISTERS
   assign weights_selected = cfg_kernel[beat_phase*TAPS*WEIGHT_WIDTH +: TAPS*WEIGHT_WIDTH];
 
+  // The weights take a reset so that copies made by the layout's cloning step start equal
+  always_ff @(posedge clk_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      weights_q <= '0;
+    end else begin
+      weights_q <= weights_selected;
+    end
+  end
+
   always_ff @(posedge clk_operand) begin
-    weights_q <= weights_selected;
-    cols_q    <= beat_cols;
+    cols_q <= beat_cols;
   end
 
   // CYCLES 2 AND 3: MULTIPLIERS

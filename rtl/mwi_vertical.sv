@@ -223,8 +223,16 @@ module mwi_vertical (
     .gclk    (clk_pass)
   );
 
+  // The weights take a reset so that copies made by the layout's cloning step start equal
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      weights_q <= '0;
+    end else begin
+      weights_q <= cfg_kernel[phase*TAPS*WEIGHT_WIDTH +: TAPS*WEIGHT_WIDTH];
+    end
+  end
+
   always_ff @(posedge clk_pass) begin
-    weights_q <= cfg_kernel[phase*TAPS*WEIGHT_WIDTH +: TAPS*WEIGHT_WIDTH];
     for (int tap = 0; tap < TAPS; tap++) begin
       tap_row[tap]  <= tap_row_next[tap];
       tap_bank[tap] <= tap_bank_next[tap];

@@ -57,6 +57,7 @@ module lane_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mwi_lane u_lane (
       .clk         (clk),
+      .rst_n       (rst_n),
       .scan_en     (scan_en),
       .valid_stage (valid_stage),
       .beat_cols   (beat_cols),
