@@ -19,10 +19,9 @@ CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts
 ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 GDS_INPUTS := $(FLOW_BUILD)/5_finish.def flow/stream_gds.py
-VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(STAGE_SDC_FILES) flow/finish.tcl $(TOOL_FILES)
 FINISH_PICTURE_INPUTS := $(FLOW_BUILD)/5_finish.def flow/picture.tcl
 
-.PHONY: cts route finish views finish_picture
+.PHONY: cts route finish finish_picture
 
 cts: place
 	$(call stage,$(FLOW_BUILD)/3_cts.odb,$(CTS_INPUTS),$(BACKEND_ENV) $(PNR) flow/cts.tcl \
@@ -38,13 +37,6 @@ finish: route
 	$(call stage,$(FLOW_BUILD)/5_finish.gds,$(GDS_INPUTS),$(GDS_PYTHON) flow/stream_gds.py \
 	  --def $(FLOW_BUILD)/5_finish.def $(STREAM_ARGS) --out $(FLOW_BUILD)/5_finish.gds \
 	  > $(FLOW_BUILD)/stream_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream_gds.log; exit 1; })
-
-# Each corner's parasitics, timing view and report come from a session that loads that corner alone.
-views: finish
-	$(call stage,$(FLOW_BUILD)/$(TOP)_slow.lib,$(VIEW_INPUTS),$(BACKEND_ENV) FLOW_VIEW_CORNER=slow $(PNR) flow/finish.tcl \
-	  > $(FLOW_BUILD)/view_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_slow.log; exit 1; })
-	$(call stage,$(FLOW_BUILD)/$(TOP)_fast.lib,$(VIEW_INPUTS),$(BACKEND_ENV) FLOW_VIEW_CORNER=fast $(PNR) flow/finish.tcl \
-	  > $(FLOW_BUILD)/view_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_fast.log; exit 1; })
 
 finish_picture: finish
 	$(call stage,$(FLOW_BUILD)/5_finish.png,$(FINISH_PICTURE_INPUTS),QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) \
@@ -91,19 +83,72 @@ check_topmetal2: finish
 feed_points: finish
 	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources.toml
 
+# TIMING VIEWS
+# The finished layout is extracted with the kit's rules by OpenROAD, from the
+# DEF, as sign-off extracts it: the place-and-route tool's own extraction left
+# a slow-corner output path 0.11 ns (2.5%) shorter than sign-off's. Each corner's
+# parasitics, timing view and report then come from a session that loads that
+# corner alone and reads the functional constraints without port drivers.
+# LAYOUT_GIVEN=1 takes the finished layout in FLOW_BUILD as it is, without the
+# stages before it.
+VIEW_SDC := constraints/mwi_views.sdc
+VIEW_PREREQUISITES := $(if $(LAYOUT_GIVEN),,finish)
+EXTRACT_INPUTS := $(FLOW_BUILD)/5_finish.def flow/extract.tcl
+VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(FLOW_BUILD)/5_finish.nominal.spef $(VIEW_SDC) $(SDC_FILES) \
+  flow/views.tcl $(TOOL_FILES)
+VIEW_ENV = $(BACKEND_ENV) FLOW_TOP=$(TOP) FLOW_VIEW_SDC=$(VIEW_SDC)
+
+.PHONY: views view_constraints
+
+# The view's constraints are the functional ones less the port drivers: any
+# other line that differs between the two files stops the views.
+view_constraints: SHELL := /bin/bash
+view_constraints:
+	@diff <(grep -v '^ *#\|^ *$$' $(FUNC_SDC) | grep -v '^set_driving_cell ') <(grep -v '^ *#\|^ *$$' $(VIEW_SDC)) \
+	  || { echo "views: $(VIEW_SDC) differs from $(FUNC_SDC) beyond the port drivers"; exit 1; }
+
+views: $(VIEW_PREREQUISITES) view_constraints
+	$(call stage,$(FLOW_BUILD)/5_finish.nominal.spef,$(EXTRACT_INPUTS),FLOW_BUILD=$(FLOW_BUILD) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(FLOW_BUILD)/extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/extract.log; exit 1; })
+	$(call stage,$(FLOW_BUILD)/$(TOP)_slow.lib,$(VIEW_INPUTS),$(VIEW_ENV) FLOW_VIEW_CORNER=slow $(PNR) flow/views.tcl \
+	  > $(FLOW_BUILD)/view_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_slow.log; exit 1; })
+	$(call stage,$(FLOW_BUILD)/$(TOP)_fast.lib,$(VIEW_INPUTS),$(VIEW_ENV) FLOW_VIEW_CORNER=fast $(PNR) flow/views.tcl \
+	  > $(FLOW_BUILD)/view_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_fast.log; exit 1; })
+
+# INTERFACE TABLE
+# The interface timing of the integration notes, from the two timing views and
+# the port budgets of the limits. LAYOUT_RUN names the layout run that the
+# views come from, as the table states it.
+INTERFACE_TABLE := doc/interface_timing.inc
+
+.PHONY: interface_table
+
+interface_table: views
+	@test -n "$(LAYOUT_RUN)" || { echo "interface_table: give LAYOUT_RUN, the name of the layout run"; exit 1; }
+	python3 scripts/interface_table.py --slow $(FLOW_BUILD)/$(TOP)_slow.lib --fast $(FLOW_BUILD)/$(TOP)_fast.lib \
+	  --limits signoff/$(TOP).limits.toml --run $(LAYOUT_RUN) --out $(INTERFACE_TABLE)
+
 # HAND-OFF
 # The views that go to chip integration, in one folder: GDS, DEF, LEF abstract,
 # Liberty at the slow and fast corners, netlist, SPEF of each corner, the
 # constraints of each mode, and the signal pin order.
 HANDOFF := $(FLOW_BUILD)/handoff
+
 .PHONY: handoff
+
 handoff: views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_BUILD)/5_finish.gds $(HANDOFF)/$(TOP).gds
 	cp $(FLOW_BUILD)/5_finish.def $(HANDOFF)/$(TOP).def
+	cp $(FLOW_BUILD)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	cp $(FLOW_BUILD)/$(TOP)_slow.lib $(FLOW_BUILD)/$(TOP)_fast.lib $(HANDOFF)/
 	cp $(FLOW_BUILD)/5_finish.v $(HANDOFF)/$(TOP).v
 	cp $(FLOW_BUILD)/5_finish.slow.spef $(HANDOFF)/$(TOP)_slow.spef
 	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
-	cp $(FLOW_BUILD)/$(TOP).lef $(FLOW_BUILD)/$(TOP)_slow.lib $(FLOW_BUILD)/$(TOP)_fast.lib $(HANDOFF)/
-	cp constraints/mwi_func.sdc constraints/mwi_shift.sdc constraints/mwi_crossings.sdc $(HANDOFF)/
-	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --out $(HANDOFF)/$(TOP)_pins.txt
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_crossings.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF)
+	# PIN ORDER: the committed pin order (flow/pin_order.*) and the table of flow/pin_order.py from the layout.
+	@echo "handoff: the pin order is not collected yet" >&2; exit 1
