@@ -153,37 +153,64 @@ foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
 }
 
 # PINS
-# West edge, north to south: the grid stream with the fabric clock and reset next to
-# the receiver, the pass-through input at mid-height, the compute clock, reset and
-# test controls, then the scan ports. East edge: the coordinate stream above the
-# pass-through output at mid-height, the bounding box and the error flags below it.
-# Pins sit on Metal3, the lowest horizontal layer that the SRAM rows leave free;
-# Metal4 would serve the north and south edges, which hold none.
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Every signal pin goes where the pin order file puts it, on its layer, and none
+# faces an SRAM within 100 um of its edge. The file's pins and the netlist's
+# ports must be the same set.
+source $flow_dir/pin_order.tcl
+set pin_order [read_pin_order $flow_dir/pin_order.txt $dbu]
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
   }
-  lsort -dictionary $names
+}
+set listed [lmap entry $pin_order {lindex $entry 0}]
+set missing {}
+foreach name $ports {
+  if {$name ni $listed} {
+    lappend missing $name
+  }
+}
+set unknown {}
+foreach name $listed {
+  if {$name ni $ports} {
+    lappend unknown $name
+  }
+}
+if {[llength $missing] || [llength $unknown]} {
+  error "floorplan: ports without a place in the pin order: [lrange $missing 0 9]; listed pins without a port: [lrange $unknown 0 9]"
 }
 
-proc edge_span {edge low high} {
-  global die_height
-  format "%s:%.2f-%.2f" $edge [expr {$low * $die_height}] [expr {$high * $die_height}]
+set pin_reach [expr {round(100 * $dbu)}]
+set pin_keepout [expr {round($pin_halo * $dbu)}]
+set macros [lmap name [concat $banks $pingpong] {$block findInst $name}]
+foreach entry $pin_order {
+  lassign $entry name interface edge layer position
+  set macro [pin_facing_macro $block $macros $edge $position $pin_reach $pin_keepout]
+  if {$macro ne ""} {
+    error "floorplan: $name of $interface faces $macro"
+  }
+  set along [expr {$position / double($dbu)}]
+  switch $edge {
+    west {set location [list 0 $along]}
+    east {set location [list $die_width $along]}
+    south {set location [list $along 0]}
+    north {set location [list $along $die_height]}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
 
-set_io_pin_constraint -pin_names [ports_matching {grid_* fab_clk fab_rst_n}] -region [edge_span left 0.60 0.90]
-set_io_pin_constraint -pin_names [ports_matching {pt_in_*}] -region [edge_span left 0.43 0.57]
-set_io_pin_constraint -pin_names [ports_matching {pt_in_*}] -group -order
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n scan_en test_mode}] -region [edge_span left 0.38 0.42]
-set_io_pin_constraint -pin_names [ports_matching {scan_in* scan_out*}] -region [edge_span left 0.10 0.37]
-set_io_pin_constraint -pin_names [ports_matching {coord_*}] -region [edge_span right 0.58 0.80]
-set_io_pin_constraint -pin_names [ports_matching {pt_out_*}] -region [edge_span right 0.43 0.57]
-set_io_pin_constraint -pin_names [ports_matching {pt_out_*}] -group -order
-set_io_pin_constraint -pin_names [ports_matching {bbox_* err_flags*}] -region [edge_span right 0.25 0.42]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+# The pin placer moves a pin onto the nearest free track, so each one is read back.
+foreach entry $pin_order {
+  lassign $entry name interface edge layer position
+  lassign [pin_layout $block [$block findBTerm $name]] placed_edge placed_layer placed_position
+  if {$placed_edge ne $edge || $placed_layer ne $layer || abs($placed_position - $position) > 1} {
+    error [format "floorplan: %s is on the %s edge at %.3f um on %s, not on the %s edge at %.3f um on %s" \
+      $name $placed_edge [expr {$placed_position / $dbu}] $placed_layer $edge [expr {$position / double($dbu)}] $layer]
+  }
+}
+puts "PINS [llength $pin_order] signal pins placed from the pin order"
 
 # REGIONS
 # A region holds the cells whose names begin with one of the prefixes; other cells
