@@ -132,51 +132,98 @@ foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
 }
 
 # PINS
-# Inputs of the grid stream, pass-through, clocks, resets and test on the west
-# edge, outputs of coordinates, boxes, pass-through and flags on the east edge, the
-# pass-through in the middle fifth of the height, signals on Metal3 or Metal4 and
-# supplies on TopMetal1.
+# Supplies on TopMetal1. Every signal pin where the pin order file puts it: on its
+# edge and layer, at its centre and in its place along the edge, with no port
+# missing from the file or the layout and none extra. The file itself is held to
+# the requirements: inputs of the grid stream, pass-through, clocks, resets and
+# test on the west edge, outputs of coordinates, boxes, pass-through and flags on
+# the east edge, signals on Metal1 to Metal5, no pin in front of an SRAM, and the
+# pass-through in the middle fifth of the height with each output bit facing its
+# input bit.
+source $flow_dir/pin_order.tcl
+set pin_order [read_pin_order $flow_dir/pin_order.txt $dbu]
+
 set sides {
   west {grid_* pt_in_* clk fab_clk rst_n fab_rst_n scan_en test_mode scan_in* scan_out*}
   east {coord_* bbox_* pt_out_* err_flags*}
 }
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    lappend boxes {*}[$bpin getBoxes]
-  }
-  expect {[llength $boxes] > 0} "pin $name is not placed"
-  if {[llength $boxes] == 0} {
-    continue
-  }
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach box $boxes {
-      expect {[[$box getTechLayer] getName] eq "TopMetal1"} "supply pin $name on [[$box getTechLayer] getName]"
-    }
-    continue
-  }
-  set box [lindex $boxes 0]
-  set layer [[$box getTechLayer] getName]
-  expect {$layer in {Metal3 Metal4}} "pin $name on $layer"
-  set side ""
-  if {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  }
+set listed [dict create]
+set written_order [dict create west {} east {} south {} north {}]
+set written_position [dict create]
+foreach entry $pin_order {
+  lassign $entry name interface edge layer position index
+  dict set listed $name $entry
+  dict lappend written_order $edge $name
+  dict set written_position $name $position
   set expected ""
-  foreach {edge patterns} $sides {
+  foreach {side patterns} $sides {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        set expected $edge
+        set expected $side
       }
     }
   }
-  expect {$expected ne "" && $side eq $expected} "pin $name is on the '$side' edge, not the '$expected' edge"
+  expect {$edge eq $expected} "pin order puts $name of $interface on the $edge edge, not the '$expected' edge"
+  expect {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} "pin order puts $name on $layer"
+  set macro [pin_facing_macro $block [concat $banks $pingpong] $edge $position [expr {100 * $dbu}] [expr {5 * $dbu}]]
+  expect {$macro eq ""} "pin order puts $name in front of $macro"
+}
+
+set placed_order [dict create west {} east {} south {} north {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set placed [pin_layout $block $bterm]
+  expect {[llength $placed] > 0} "pin $name is not placed"
+  if {[llength $placed] == 0} {
+    continue
+  }
+  lassign $placed edge layer position shapes
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        expect {[[$box getTechLayer] getName] eq "TopMetal1"} "supply pin $name on [[$box getTechLayer] getName]"
+      }
+    }
+    continue
+  }
+  expect {[dict exists $listed $name]} "pin $name is not in the pin order"
+  expect {$shapes == 1} "pin $name has $shapes shapes"
+  if {$edge in {west east south north}} {
+    dict lappend placed_order $edge [list $position $name]
+  }
+  if {![dict exists $listed $name]} {
+    continue
+  }
+  lassign [dict get $listed $name] listed_name interface written_edge written_layer written_centre
+  expect {$edge eq $written_edge} "pin $name is on the '$edge' edge, not the $written_edge edge"
+  expect {$layer eq $written_layer} "pin $name is on $layer, not $written_layer"
+  expect {abs($position - $written_centre) <= 1} \
+    [format "pin %s is at %.3f um, not %.3f um" $name [microns $position] [microns $written_centre]]
   if {[string match pt_* $name]} {
-    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]
+    set middle [expr {$position / double([$die dy])}]
     expect {$middle >= 0.4 && $middle <= 0.6} [format "pin %s at %.0f%% of the height" $name [expr {100 * $middle}]]
+  }
+}
+foreach name [dict keys $listed] {
+  expect {[$block findBTerm $name] ne "NULL"} "pin order lists $name, which is no port"
+}
+
+# Bit i of the pass-through output at the height of bit i of its input
+foreach name [dict keys $written_position] {
+  if {[regsub {^pt_in_} $name pt_out_ twin] && [dict exists $written_position $twin]} {
+    expect {[dict get $written_position $name] == [dict get $written_position $twin]} "pin order puts $twin away from $name"
+  }
+}
+
+# Order along each edge, from the south or west end
+foreach edge {west east south north} {
+  set placed [lmap entry [lsort -real -index 0 [dict get $placed_order $edge]] {lindex $entry 1}]
+  set written [dict get $written_order $edge]
+  expect {[llength $placed] == [llength $written]} "[llength $placed] pins on the $edge edge, [llength $written] in the pin order"
+  set index 0
+  foreach placed_name $placed written_name $written {
+    expect {$placed_name eq $written_name} "pin $index along the $edge edge is '$placed_name', not '$written_name'"
+    incr index
   }
 }
 
