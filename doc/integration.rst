@@ -2,18 +2,162 @@ MWI integration notes
 =====================
 
 These notes are for the chip team that places ``mwi`` in the SoC. Port
-behaviour is specified in the interface document; this page gives what the
-neighbours and the chip floorplan must provide or may rely on.
+behaviour is specified in the interface document; this page gives the views
+that we hand over, the timing at the block's ports, and what the neighbours
+and the chip floorplan must provide or may rely on.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the finished layout into one folder,
+``handoff`` under the flow's build folder, with a ``SHA256SUMS`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``mwi.gds``
+     - routed layout, with the kit's cell and SRAM layouts merged
+   * - ``mwi.def``
+     - routed layout
+   * - ``mwi.lef``
+     - abstract: every layer that the block routes on is closed over it, so
+       the chip routes over the block only on TopMetal2
+   * - ``mwi_slow.lib``, ``mwi_fast.lib``
+     - timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+       corners
+   * - ``mwi.v``
+     - netlist, without filler cells
+   * - ``mwi_slow.spef``, ``mwi_fast.spef``
+     - parasitics of each corner
+   * - ``mwi_func.sdc``, ``mwi_shift.sdc``, ``mwi_crossings.sdc``
+     - constraints of the functional and the scan shift mode; both read the
+       crossings' file
+   * - pin order
+     - not collected in the folder yet; ``make handoff`` stops with a message
+       until it is
+
+The views are written as follows:
+
+* The layout is extracted once with the kit's rules (one nominal model), by
+  OpenROAD from the DEF, as sign-off extracts it. Each corner's SPEF scales
+  the capacitance by 1.12 (slow) or 0.88 (fast), with the resistance
+  unchanged, which are the sign-off's RC corners.
+* Each timing view is written in a session that loads that corner's
+  libraries alone. With both corners loaded, the fast view would take the
+  slow corner's clock to output, which hides hold misses at the top.
+* The views read the functional constraints without the port drivers
+  (``constraints/mwi_views.sdc``). A driving cell on the clock port would
+  be counted into every arc. Make stops if this file differs from the
+  functional constraints in any other line.
+* The views are of the functional mode (``scan_en`` and ``test_mode`` at 0).
+  The shift mode has no view. The scan ports still carry the arcs of their
+  functional paths.
+* In the views, setup and hold arcs include the block's 5% early and late
+  derates. Clock to output and the clock tree paths are nominal: on the
+  ``bbox_valid`` path below, the view gives 4.237 ns, the timer 4.25 ns
+  without derates and 4.46 ns with them. The chip's own 5% cell derate, applied to the
+  block's cell as to any other, therefore reproduces the block's sign-off.
+* Path exceptions with ``-to`` or ``-through`` are left out of the views.
+  They are the crossings' bounds to the synchronisers, which touch no port
+  path. The raw resets keep their bound and have no hold arc.
+* The mode constraints count each port budget from the mean clock arrival at
+  the block's registers. They find the register nearest that mean with the
+  SDC helper of the sign-off command (``at_mean_arrival``), so flat timing of
+  ``mwi.v`` with its SPEF must source that helper too.
+
+Interface timing
+----------------
+
+.. include:: interface_timing.inc
+
+We compared one arc of each kind with the whole sign-off run ``signoff-3`` on
+the same layout (runs, whole sign-off):
+
+* Setup of ``grid_tdata[53]`` at the slow corner. Sign-off's path from the
+  port to ``u_rx.in_word[53]`` takes 0.782 ns of data delay and 0.398 ns of
+  setup time, against 0.958 ns of capture clock from the ``fab_clk`` pin,
+  which gives an arc of 0.222 ns. At the same transitions (0.103 ns on
+  ``fab_clk``, 0.027 ns on the data) the slow view gives 0.229 ns.
+* Clock to output of ``bbox_valid`` at the slow corner. With the sign-off's
+  SPEF and the view's constraints the timer reaches the port 4.46 ns after
+  the clock port. The slow view gives 4.237 ns nominal, 4.449 ns with the
+  5% derate.
+
+Views written with the place-and-route tool's own extraction and no
+capacitance corner gave 3.94 ns for the second arc, 0.3 ns early. The flow
+now extracts as sign-off does. The fast view's clock to output is the fast
+corner's: 1.71 ns on the bounding box against 4.29 ns at the slow corner.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - mean arrival at the registers, slow
+     - mean arrival, fast
+   * - ``clk``
+     - 6.25 ns
+     - 0.19 ns
+     - 2.295 ns
+     - 0.963 ns
+   * - ``fab_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 0.30 ns
+     - 1.094 ns
+     - 0.469 ns
+
+The mean arrivals are those of sign-off run ``signoff-3``, with the
+``sg13g2_buf_4`` port driver of the constraints (up to 0.1 ns of the figure).
+The hold uncertainty is 0.05 ns on both.
+
+* The port budgets count from the mean clock arrival at the block's
+  registers. The chip's tree must clock the registers that talk to the block
+  at that arrival, which the views' clock tree paths (table above) bound.
+  The least insertion of ``clk`` is the clock of an SRAM, which the block's
+  tree takes early on purpose. The flip-flops of ``clk`` lie within 0.22 ns
+  of the most at the slow corner and 0.12 ns at the fast one, those of
+  ``fab_clk`` within 0.06 ns (view sessions of ``route-4``, late arrivals).
+* Both clocks must run during a reset, at any rate up to the functional
+  ones.
+* In the scan shift mode both clocks run at 40 ns (25 MHz).
+
+Power-up and resets
+-------------------
+
+* Assert ``rst_n`` and ``fab_rst_n`` together at power-up. The receiver's
+  FIFO pointers are cleared only while both are low.
+* Hold them low with both clocks running for at least the longer of the
+  interface document's minimum lengths: ``rst_n`` 16 ``clk`` and 6
+  ``fab_clk`` cycles, ``fab_rst_n`` 6 ``fab_clk`` and 8 ``clk`` cycles (100 ns
+  and 60 ns at the functional clocks).
+* After the later release, ``grid_tready`` rises within about 20 ``clk``
+  cycles. The grid source must then send a configuration packet before any
+  grid row; until one is accepted, grid beats are dropped and
+  ``err_flags[5]`` is set.
+* Either reset may later be asserted alone, with the outcome given in the
+  interface document.
+* ``test_mode`` must be 0 in functional operation. It bypasses the reset
+  synchronisers for scan.
 
 Neighbours
 ----------
 
-* The grid source on the fabric side must send a configuration packet after
-  every reset of either domain. Until one is accepted, grid beats are dropped
-  and ``err_flags[5]`` is set.
+* The pass-through bus is delayed by exactly two ``clk`` cycles through two
+  flop stages that have no reset. Resets of ``mwi`` do not disturb the ISP to
+  display path, but ``clk`` must run. After power-up ``pt_out_valid`` is
+  unknown until ``pt_in_valid`` has been driven for two cycles.
 * The fetch engine must not wait for a bounding box before it takes
-  coordinates. The box of a tile follows the tile's last line, about 15 lines
-  after the tile's first coordinates.
+  coordinates. Boxes leave in raster order of the 64 x 16 tiles, each after
+  its tile's last line, about 15 lines after the tile's first coordinates.
+  Up to 32 boxes wait while ``bbox_ready`` is low. Issue of a tile row's
+  last line waits until the buffer has room for all its boxes, so none is
+  dropped.
 * The fetch engine may hold ``coord_tready`` low until it sees
   ``coord_tvalid``. Coordinates keep the fixed latency L = 7 from the
   intermediate-row read for every beat that follows 7 cycles without a
@@ -22,8 +166,6 @@ Neighbours
   are read from the window registers. At S = 32 one column serves 8 beats;
   the latency is counted from each beat's own read of the window, not from
   the SRAM read of the column.
-* The pass-through bus is delayed by exactly two ``clk`` cycles and is never
-  reset, so resets of ``mwi`` do not disturb the ISP to display path.
 
 Frame limits
 ------------
@@ -34,29 +176,60 @@ block that the requirements do not state; they are open with the customer.
 Frames narrower than about 128 pixels at S = 8 run below the full rate, with
 a gap at each line turn.
 
-Clocks and resets
------------------
+Scan
+----
 
-* ``clk`` and ``fab_clk`` are asynchronous. Both must run during a reset for
-  at least the minimum lengths given in the interface document.
-* ``test_mode`` must be 0 in functional operation. It bypasses the reset
-  synchronisers for scan.
+Every flip-flop is on a chain of its own clock's flip-flops, stitched by
+location after placement. Chains start and end near the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops a chain
+     - flip-flops
+   * - ``scan_in[0..2]`` to ``scan_out[0..2]``
+     - ``fab_clk``
+     - 744
+     - 2,232
+   * - ``scan_in[3..19]`` to ``scan_out[3..19]``
+     - ``clk``
+     - 817 or 818
+     - 13,894
+
+* Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns, so
+  818 shift cycles load every chain. No chain holds two clocks, so no lockup
+  latch is needed.
+* ``test_mode`` = 1 bypasses the reset synchronisers, so that shifting never
+  pulses a domain reset. Every clock gate takes ``scan_en`` as its test
+  enable.
+* The counts are those of the placement check and of the scan flush record
+  on the routed netlist (runs, netlist checks).
 
 Physical
 --------
 
-* The block's supply pins VDD and VSS are the TopMetal1 straps: vertical,
-  4 um wide, 100 um apart for each net. TopMetal2 is left to the chip, and
-  the block holds no TopMetal2 shape.
+* The outline is 2676.48 x 1338.12 um and is frozen.
+* Signal pins are on Metal3. West edge: grid stream, pass-through inputs,
+  clocks, resets and test ports. East edge: coordinates, boxes,
+  pass-through outputs and ``err_flags``. The pass-through pins lie at
+  mid-height on both edges, in line.
+* The block's supply pins VDD and VSS are TopMetal1 straps: vertical, 4 um
+  wide, 100 um apart for each net, VDD and VSS 5 um apart. TopMetal2 is left
+  to the chip, and the block holds no TopMetal2 shape (checked on the GDS).
 * The static IR drop is signed off with the block fed where the chip's
   TopMetal2 rails would cross the straps. The assumed chip grid has
   horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
-  net every 200 um (182 feed points on VDD, 189 on VSS, listed in the
-  sign-off configuration). With that grid the block drops 0.1% of the supply
-  on each rail at the workload's power, so nearly all of the 3% limit is left
-  to the chip's own grid. A sparser chip grid must be checked again.
-* The outline is 2676.48 x 1338.12 um and is frozen.
-* Signal pins: grid stream, pass-through inputs, clocks, resets and test ports
-  on the west edge; coordinates, boxes, pass-through outputs and
-  ``err_flags`` on the east edge. The pass-through pins lie at mid-height on
-  both edges.
+  net every 200 um, centred on the straps' height (182 feed points on VDD,
+  189 on VSS, in the sign-off configuration). With that grid the block drops
+  2.3 mV (0.19% of 1.2 V) at the workload's 121 mW in run ``signoff-3``, so
+  nearly all of the 3% limit is left to the chip's own grid. A sparser chip
+  grid must be checked again.
+* Wide TopMetal2 lines need 5 um between them where one is wider than 5 um
+  and they run side by side for over 50 um (the kit's rule TM2.bR). A chip
+  grid of rails 10 to 20 um wide at a 100 um pitch keeps that easily; the
+  chip's straps over the block must be drawn to it too.
+* The block's GDS holds no metal fill. The layers that the chip's fill must
+  cover over the block come from the density run on the block's GDS and are
+  given here once it is recorded.
