@@ -52,6 +52,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 FLOW_SDC := constraints/mwi_flow.sdc
 include flow/flow.mk
 include flow/backend.mk
+include flow/pictures.mk
 include tools/equiv.mk
 
 # CHECKS OF THE LAYOUT

@@ -148,7 +148,7 @@ handoff: views
 	cp $(FLOW_BUILD)/5_finish.slow.spef $(HANDOFF)/$(TOP)_slow.spef
 	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_crossings.sdc $(HANDOFF)/
+	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
+	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --order flow/pin_order.txt --out $(HANDOFF)/$(TOP)_pins.txt
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)
-	# PIN ORDER: the committed pin order (flow/pin_order.*) and the table of flow/pin_order.py from the layout.
-	@echo "handoff: the pin order is not collected yet" >&2; exit 1
