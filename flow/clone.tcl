@@ -1,11 +1,12 @@
 # REGISTER CLONING
 # The weight registers of each lane and of the vertical pass feed both multipliers of
 # their tap, and the phase registers of the window feed the weight select of a lane.
-# After the first timed placement each of them is measured; one that feeds two or more
-# multipliers, each with a group of loads of its own, that is late or spread wide, and
-# that a reset sets, gets one copy per multiplier. Every copy has the D, clock, reset
-# and scan pins of the original, drives only its own group's loads and stands at their
-# centroid. The scan chains are stitched after this step, so the copies join them.
+# After the first timed placement each of them is measured, with every other register
+# whose loads reach two multipliers. One that feeds two or more multipliers, each with
+# a group of loads of its own, and that is late or spread wide, gets one copy per
+# multiplier. Every copy has the D, clock, reset and scan pins of the original, drives
+# only its own group's loads and stands at their centroid. The scan chains are stitched
+# after this step, so the copies join them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -168,38 +169,6 @@ proc place_at {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
-# RESET
-# A register whose reset pin is tied high has no reset, and gets no copy: a copy would
-# power up apart from the original and stay so until both load, so that the layout
-# would act unlike the netlist from power-up. The reset net is followed back through
-# buffers and inverters to a tie cell or to its source.
-proc has_reset {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^sg13g2_tie} $master]} {
-      return 0
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # WIDTH OF A MULTIPLIER
 # Loads spread wider than a multiplier hang on a long wire, whatever the slack. The
 # width is the mean, over all multipliers, of the half-perimeter of the box that
@@ -224,44 +193,59 @@ set multiplier_spans [lmap {multiplier places} $multiplier_places {
 set clone_spread [expr {[tcl::mathop::+ {*}$multiplier_spans] / double([llength $multiplier_spans]) / $dbu}]
 
 # MEASURE AND DECIDE
-set clone_candidates {}
+set named_registers [dict create]
 foreach pattern $clone_patterns {
   foreach cell [get_cells $pattern] {
-    set name [get_full_name $cell]
-    set inst [$block findInst $name]
-    if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Q] getNet]
-    lassign [net_loads $output] loads repeaters port
-    set groups [load_groups $loads]
-    set slack [register_slack [list $name]]
-    set spread [expr {[llength $loads] > 0 ? [load_spread $loads] : 0.0}]
-    set own_groups 0
-    dict for {multiplier members} $groups {
-      if {[llength $members] >= $clone_least_group} {
-        incr own_groups
-      }
-    }
-
-    if {$port} {
-      set decision "reaches a port"
-    } elseif {[dict exists $groups shared]} {
-      set decision "no multiplier among the loads"
-    } elseif {$own_groups < 2} {
-      set decision "fewer than two multipliers with $clone_least_group loads"
-    } elseif {$slack eq ""} {
-      set decision "no timed path"
-    } elseif {$slack >= $clone_late && $spread <= $clone_spread} {
-      set decision "slack and spread within bounds"
-    } elseif {![has_reset $inst]} {
-      set decision "no reset"
-    } else {
-      set decision cloned
-    }
-    lappend clone_candidates [dict create name $name inst $inst net $output loads $loads repeaters $repeaters \
-      groups $groups slack $slack spread $spread decision $decision copies [list $name]]
+    dict set named_registers [get_full_name $cell] 1
   }
+}
+
+# A comparison run without copies sets FLOW_CLONING to 0; the candidates are still measured.
+set clone_enabled [expr {![info exists ::env(FLOW_CLONING)] || $::env(FLOW_CLONING)}]
+
+set clone_candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [plain_name $inst]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  lassign [net_loads $output] loads repeaters port
+  set groups [load_groups $loads]
+  set own_groups 0
+  dict for {multiplier members} $groups {
+    if {$multiplier ne "shared" && [llength $members] >= $clone_least_group} {
+      incr own_groups
+    }
+  }
+
+  # Registers outside the named sets are candidates only when they reach two multipliers
+  if {![dict exists $named_registers $name] && $own_groups < 2} {
+    continue
+  }
+  set slack [register_slack [list $name]]
+  set spread [expr {[llength $loads] > 0 ? [load_spread $loads] : 0.0}]
+
+  if {$port} {
+    set decision "reaches a port"
+  } elseif {[dict exists $groups shared]} {
+    set decision "no multiplier among the loads"
+  } elseif {$own_groups < 2} {
+    set decision "fewer than two multipliers with $clone_least_group loads"
+  } elseif {$slack eq ""} {
+    set decision "no timed path"
+  } elseif {$slack >= $clone_late && $spread <= $clone_spread} {
+    set decision "slack and spread within bounds"
+  } elseif {!$clone_enabled} {
+    set decision "selected; cloning off in this run"
+  } else {
+    set decision cloned
+  }
+  lappend clone_candidates [dict create name $name inst $inst net $output loads $loads repeaters $repeaters \
+    groups $groups slack $slack spread $spread decision $decision copies [list $name]]
 }
 
 # CLONE
@@ -395,7 +379,7 @@ proc clone_record {record_file candidates_file summary_file} {
 
   set out [open $summary_file w]
   puts $out "Register cloning after the first timed placement, slow corner, slack of all paths into and out of each register and its copies"
-  puts $out [format "rule: loads in two or more multipliers with at least %d each, worst slack under %.3f ns (a tenth of %.2f ns) or loads spread wider than a multiplier, %.0f um, and a reset" \
+  puts $out [format "rule: loads in two or more multipliers with at least %d each, worst slack under %.3f ns (a tenth of %.2f ns) or loads spread wider than a multiplier, %.0f um" \
     $clone_least_group $clone_late $clone_period $clone_spread]
   puts $out "copies counts the original; loads_per_copy gives the original's loads first, then those of each copy in the order of copy_names"
   puts $out [format "candidates %d, cloned %d, copies added %d" [llength $clone_candidates] [llength $cloned] \

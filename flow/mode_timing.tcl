@@ -59,3 +59,35 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -format full_clock_expanded >> $report
 report_checks -path_delay min -format full_clock_expanded >> $report
 puts [exec head -1 $report]
+
+# CLONED REGISTERS
+# The worst setup slack of every cloned register together with its copies, on
+# the routed layout, beside the figures that placement recorded for it.
+set clone_file $build_dir/clones.tsv
+if {$mode eq "func" && $corner eq "slow" && [file exists $clone_file]} {
+  set in [open $clone_file]
+  set header [split [gets $in] \t]
+  set out [open $build_dir/5_finish.clones.tsv w]
+  puts $out [join [concat $header slack_routed_ns] \t]
+  while {[gets $in line] >= 0} {
+    set fields [split $line \t]
+    set names [concat [list [lindex $fields 0]] [split [lindex $fields end] ,]]
+    set worst ""
+    foreach name $names {
+      foreach option {-to -through} pin [list $name/D $name/Q] {
+        foreach path [find_timing_paths $option [get_pins $pin] -path_delay max] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "mode_timing: no timed path through the cloned register [lindex $fields 0]"
+    }
+    puts $out [join [concat $fields [format %.3f $worst]] \t]
+  }
+  close $in
+  close $out
+}
