@@ -1,7 +1,8 @@
 # EQUIVALENCE
-# eqcheck proves the netlist of the finish stage, the last of the flow, equal to
-# the RTL. The reference comes from the RTL alone; the stages that synthesis
-# writes beside its netlist only guide the search. A run out of time fails.
+# eqcheck proves the netlist of the finish stage, the last of the flow, with its
+# register copies merged, equal to the RTL. The reference comes from the RTL
+# alone; the stages that synthesis writes beside its netlist only guide the
+# search. A run out of time fails.
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_NETLIST = $(FLOW_BUILD)/5_finish.v
 EQUIV_STAGES = $(SYNTH_DIR)/stages
@@ -31,9 +32,17 @@ equiv:
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 
+# REGISTER COPIES
+# The copies that the layout's cloning step made are merged into their originals
+# once each is shown to take its data, clock, reset and scan enable from the
+# original's sources; eqcheck found no partner for them in the routed netlist
+# (runs/clones.rst), and proves the merged netlist.
+	python3 scripts/merge_clones.py --netlist $(EQUIV_NETLIST) --out $(EQUIV_DIR)/merged.v \
+	  > $(EQUIV_DIR)/merge_clones.log; status=$$?; cat $(EQUIV_DIR)/merge_clones.log; exit $$status
+
 # NETLIST, HINTS AND JOB
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	python3 tools/equiv_job.py --design design.json --netlist $(EQUIV_NETLIST) \
+	python3 tools/equiv_job.py --design design.json --netlist $(EQUIV_DIR)/merged.v \
 	  --folder $(EQUIV_DIR) --reference $(EQUIV_DIR)/in/ref.v --stages $(EQUIV_DIR)/in/stages \
 	  $(foreach lib,$(EQUIV_LIBS),--liberty $(lib)) \
 	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
