@@ -76,7 +76,21 @@ ci:
 	$(MAKE) equiv
 
 # SIGN-OFF
-# The whole sign-off of the finished layout, and the project's own netlist checks.
+# The layout to GDS with its views, the sign-off command, and the project's own
+# checks of the finished layout and its netlist. Every check runs even when an
+# earlier one fails; the summary lists each, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+FINAL_CHECKS := check_floorplan check_topmetal2 layout_checks equiv xcheck scan-flush netlist-latency
+FINAL_NETLIST_ARGS := XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(FLOW_BUILD)/5_finish.v \
+  SCAN_DB=$(FLOW_BUILD)/5_finish.odb
+
 signoff: finish views
-	signoff run signoff/mwi.toml
-	$(MAKE) xcheck scan-flush netlist-latency XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(FLOW_BUILD)/5_finish.v SCAN_DB=$(FLOW_BUILD)/5_finish.odb
+	@failed=""; \
+	signoff run signoff/mwi.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_NETLIST_ARGS) || failed="$$failed $$check"; \
+	done; \
+	echo "make signoff: sign-off command and $(words $(FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
