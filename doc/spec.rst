@@ -78,8 +78,8 @@ the grid point of row r and column c:
 * Vertical pass of line py, column c, for x and for y alike:
   V[c] = (sum over k of w[fy][k] * G[cy+k][c] + 2^5) >> 6. The sum is formed
   at full precision (30 bits), the shift is arithmetic. The result cannot
-  leave the signed 24-bit range (|G| <= 2^15, |w| <= 2^11, four taps and the
-  shift give |V| <= 2^22), so no saturation logic is built.
+  leave the signed 24-bit range (abs(G) <= 2^15, abs(w) <= 2^11, four taps
+  and the shift give abs(V) <= 2^22), so no saturation logic is built.
 * Horizontal pass of pixel px: P = (sum over k of w[fx][k] * V[cx+k] + 2^13)
   >> 14, then saturated to [-32768, 32767]. The sum is formed at full
   precision (38 bits).
