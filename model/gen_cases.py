@@ -255,9 +255,11 @@ class Case:
 
     # RESETS
 
-    def reset_command(self, kind, delay_ps, clk_length_ps, fab_length_ps, next_group):
+    # settled: the receiver FIFO is empty when the reset is asserted
+    def reset_command(self, kind, delay_ps, clk_length_ps, fab_length_ps, next_group, settled=False):
         payload = kind | (delay_ps << 8) | (clk_length_ps << 32) | (fab_length_ps << 56)
         payload |= next_group << 80
+        payload |= int(settled) << 104
         self.commands.append((OP_RESET, payload))
 
     def tail(self, beats):
@@ -296,7 +298,7 @@ class Case:
     # stream was idle before the reset and no row waited for a bank, so every beat is
     # committed and the outcome is exact.
     def fabric_reset(self, delay_ps, tail=(), length_ps=FAB_RST_N_MIN_PS, settled=False):
-        self.reset_command(RESET_FAB, delay_ps, 0, length_ps, NO_GROUP)
+        self.reset_command(RESET_FAB, delay_ps, 0, length_ps, NO_GROUP, settled)
         self.tail(tail)
         self.commands.append((OP_WAIT_RESET, 0))
         sent = len(self.history)
@@ -771,6 +773,21 @@ def case_box_room():
     return case
 
 
+# Traffic after the bench has applied the resets to a random start state (bench
+# plusarg +start); the first beat is offered in the first cycle after the release
+def case_reset_random():
+    case = Case("reset_random", 1212, 40000)
+    case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
+    first = config_of(64, 32, 8, m.bicubic_kernel())
+    case.config(first)
+    case.frame(lens_grid(first, case.rng))
+    second = config_of(68, 16, 16, m.bilinear_kernel())
+    case.config_after_frame(second)
+    case.frame(lens_grid(second, case.rng))
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bilinear": case_bilinear,
@@ -783,6 +800,7 @@ CASES = {
     "reset_both": lambda: reset_case("reset_both", 909, RESET_BOTH),
     "config_wait": case_config_wait,
     "box_room": case_box_room,
+    "reset_random": case_reset_random,
 }
 
 
