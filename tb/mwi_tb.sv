@@ -35,6 +35,19 @@ module mwi_tb;
   localparam int ROOM_SILENCE = 300;
   // Inputs change this long after the clock edge, clear of the gated clocks' edges
   localparam real DRIVE_SKEW_NS = 1.0;
+  // fab_clk edges after the later reset release at which grid_tready rises (interface,
+  // section Resets): edge 7 or 8 when fab_rst_n is released last or with rst_n, edge 5
+  // to 8 when rst_n is released last, and up to edge 11 when a fabric reset alone of
+  // under 95 ns leaves the discard of a full FIFO to run after its release
+  localparam int  READY_EDGE_FAB_FIRST   = 7;
+  localparam int  READY_EDGE_CLK_FIRST   = 5;
+  localparam int  READY_EDGE_LAST        = 8;
+  localparam int  READY_EDGE_LAST_FLUSH  = 11;
+  localparam int  FLUSH_IN_RESET_PS      = 95000;
+  // Reset lengths at the interface's minimum, for the start from a random state
+  localparam int  RST_N_MIN_PS           = 100000;
+  localparam int  FAB_RST_N_MIN_PS       = 60000;
+  localparam real RANDOM_START_GAP_NS    = 400.0;
 
   // PORTS
   logic         clk = 1'b0;
@@ -129,6 +142,10 @@ module mwi_tb;
 
   // Reset control shared by the driver and the monitors
   bit     reset_done = 1'b1;
+  // Set by the first reset edge that the bench drives; the reset-level checks hold from then
+  bit     reset_checks = 1'b0;
+  bit     clk_domain_reset = 1'b0;
+  bit     fab_domain_reset = 1'b0;
   bit     tail_blocked = 1'b0;
   int     fab_edges_in_rst_n = 0;
   longint force_ready_until = 0;
@@ -805,7 +822,7 @@ module mwi_tb;
 
   // RESET AND FLAG MONITORS
   always @(posedge clk) begin
-    if (started && !rst_n) begin
+    if (reset_checks && !rst_n) begin
       if (coord_tvalid !== 1'b0 || bbox_valid !== 1'b0) begin
         fail("coord_tvalid or bbox_valid high while rst_n is asserted");
       end
@@ -830,31 +847,15 @@ module mwi_tb;
     end
   end
 
-  // Both reset levels at the previous fab_clk edge, and edges since the last release
-  logic reset_levels_prev = 1'b0;
-  int   edges_since_release = 3;
-
   always @(posedge fab_clk) begin
-    if (started && !fab_rst_n && grid_tready !== 1'b0) begin
+    if (reset_checks && !fab_rst_n && grid_tready !== 1'b0) begin
       fail("grid_tready high while fab_rst_n is asserted");
     end
-
-    // The fabric side leaves reset through its 2-flop synchroniser, so grid_tready
-    // stays low at the first two fab_clk edges after either reset is released
-    if (!reset_levels_prev && rst_n && fab_rst_n) begin
-      edges_since_release = 1;
-    end else if (edges_since_release < 3) begin
-      edges_since_release++;
-    end
-    if (started && edges_since_release <= 2 && grid_tready !== 1'b0) begin
-      fail($sformatf("grid_tready high at fab_clk edge %0d after a reset ended", edges_since_release));
-    end
-    reset_levels_prev = rst_n && fab_rst_n;
 
     if (!rst_n) begin
       fab_edges_in_rst_n <= fab_edges_in_rst_n + 1;
       // The fabric side sees rst_n through its synchroniser within 3 fab_clk cycles
-      if (started && fab_edges_in_rst_n >= 3 && grid_tready !== 1'b0) begin
+      if (reset_checks && fab_edges_in_rst_n >= 3 && grid_tready !== 1'b0) begin
         fail("grid_tready high more than 3 fab_clk cycles into rst_n");
       end
       if (fab_edges_in_rst_n >= 2) begin
@@ -865,9 +866,54 @@ module mwi_tb;
     end
   end
 
+  // READY WINDOW AFTER A RESET
+  // Armed at the later release once both domains have been reset. grid_tready is read
+  // 0.5 ns after each fab_clk edge, so edge n is the edge that raised it.
+  int ready_edge = -1;
+  int ready_first = 0;
+  int ready_last = 0;
+  string ready_case = "";
+
+  task automatic arm_ready_window(input bit fab_last, input bit late_flush, input string name);
+    if (!clk_domain_reset || !fab_domain_reset) begin
+      return;
+    end
+    ready_edge = 0;
+    ready_first = fab_last ? READY_EDGE_FAB_FIRST : READY_EDGE_CLK_FIRST;
+    ready_last = late_flush ? READY_EDGE_LAST_FLUSH : READY_EDGE_LAST;
+    ready_case = name;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge fab_clk);
+      #0.5;
+      if (ready_edge >= 0) begin
+        ready_edge++;
+        if (!rst_n || !fab_rst_n) begin
+          ready_edge = -1;
+        end else if (grid_tready === 1'b1) begin
+          if (ready_edge < ready_first) begin
+            fail($sformatf("grid_tready rose at fab_clk edge %0d after %s, before edge %0d",
+                           ready_edge, ready_case, ready_first));
+          end
+          $display("BENCH grid_tready rose at fab_clk edge %0d after %s (window %0d to %0d)",
+                   ready_edge, ready_case, ready_first, ready_last);
+          ready_edge = -1;
+        end else if (ready_edge >= ready_last) begin
+          fail($sformatf("grid_tready still low at fab_clk edge %0d after %s",
+                         ready_edge, ready_case));
+          ready_edge = -1;
+        end
+      end
+    end
+  end
+
+  // settled: the receiver FIFO is empty when the reset is asserted
   task automatic reset_pulse(input int kind, input int delay_ps, input int clk_length_ps,
-                             input int fab_length_ps, input int next_group);
+                             input int fab_length_ps, input int next_group, input bit settled);
     #(delay_ps / 1000.0);
+    reset_checks = 1'b1;
     $display("BENCH reset %s at cycle %0d: %0d grid beats, %0d coordinate beats, %0d boxes taken so far",
              kind == 1 ? "rst_n" : (kind == 2 ? "fab_rst_n" : "rst_n and fab_rst_n"), cycle,
              grid_accepted, coord_accepted, boxes_accepted);
@@ -909,9 +955,77 @@ module mwi_tb;
         end
       end
     join
+    clk_domain_reset |= kind[0];
+    fab_domain_reset |= kind[1];
+    if (kind == 1) begin
+      arm_ready_window(1'b0, 1'b0, "rst_n alone");
+    end else if (kind == 2) begin
+      arm_ready_window(1'b1, !settled && fab_length_ps < FLUSH_IN_RESET_PS, "fab_rst_n alone");
+    end else if (fab_length_ps >= clk_length_ps) begin
+      arm_ready_window(1'b1, 1'b0, "both resets, fab_rst_n released last");
+    end else begin
+      arm_ready_window(1'b0, 1'b0, "both resets, rst_n released last");
+    end
     // Both output receivers stay ready through the first cycles after the reset
     force_ready_until = cycle + 4;
     reset_done = 1'b1;
+  endtask
+
+  // POWER-UP
+  // Without +start, both resets are low from time zero. With +start, every variable
+  // holds its random start value and both resets are high; then each reset at its
+  // minimum length: both together, rst_n then fab_rst_n, or fab_rst_n then rst_n.
+  // Reset instants lie on a 0.125 ns grid offset by 0.03 ns, clear of every clock edge.
+  // +start=none (no reset) and shorter lengths (+start_rst_n_ps, +start_fab_rst_n_ps)
+  // show that the start state matters; they are no part of the bench's runs.
+  task automatic power_up();
+    string start;
+    int    clk_length_ps;
+    int    fab_length_ps;
+    clk_length_ps = RST_N_MIN_PS;
+    fab_length_ps = FAB_RST_N_MIN_PS;
+    void'($value$plusargs("start_rst_n_ps=%d", clk_length_ps));
+    void'($value$plusargs("start_fab_rst_n_ps=%d", fab_length_ps));
+    if (!$value$plusargs("start=%s", start)) begin
+      #200.0;
+      fab_rst_n = 1'b1;
+      rst_n = 1'b1;
+      clk_domain_reset = 1'b1;
+      fab_domain_reset = 1'b1;
+      reset_checks = 1'b1;
+      arm_ready_window(1'b1, 1'b0, "both resets from power-up");
+      force_ready_until = 4;
+      return;
+    end
+    // The design's own assertions hold only from the reset of each domain on
+    $assertoff;
+    rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #(40.03 + 0.125 * ($urandom % 80));
+    $display("BENCH start from a random state, resets: %s, rst_n %0d ps, fab_rst_n %0d ps", start,
+             clk_length_ps, fab_length_ps);
+    case (start)
+      "both": begin
+        reset_pulse(3, 0, clk_length_ps, fab_length_ps, 0, 1'b0);
+      end
+      "clk_fab": begin
+        reset_pulse(1, 0, clk_length_ps, 0, 0, 1'b0);
+        #(RANDOM_START_GAP_NS + 0.125 * ($urandom % 80));
+        reset_pulse(2, 0, 0, fab_length_ps, 0, 1'b1);
+      end
+      "fab_clk": begin
+        reset_pulse(2, 0, 0, fab_length_ps, 0, 1'b0);
+        #(RANDOM_START_GAP_NS + 0.125 * ($urandom % 80));
+        reset_pulse(1, 0, clk_length_ps, 0, 0, 1'b0);
+      end
+      "none": begin
+      end
+      default: begin
+        $display("BENCH FAIL: unknown +start=%s", start);
+        $fatal(1, "BENCH FAIL");
+      end
+    endcase
+    $asserton;
   endtask
 
   // GRID DRIVER
@@ -1012,10 +1126,7 @@ module mwi_tb;
     room_failed_alt = -1;
 
     // Both resets from power-up, then an access in the first cycle after
-    #200.0;
-    fab_rst_n = 1'b1;
-    rst_n = 1'b1;
-    force_ready_until = 4;
+    power_up();
     started = 1'b1;
 
     for (int index = 0; index < n_commands; index++) begin
@@ -1056,7 +1167,7 @@ module mwi_tb;
             reset_command = command;
             fork
               reset_pulse(int'(reset_command[1:0]), int'(reset_command[31:8]), int'(reset_command[55:32]),
-                          int'(reset_command[79:56]), int'(reset_command[103:80]));
+                          int'(reset_command[79:56]), int'(reset_command[103:80]), reset_command[104]);
             join_none
           end
           OP_WAIT_RESET: begin

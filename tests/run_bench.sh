@@ -3,7 +3,7 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 THREADS=4
 PERIOD_NS=6.25
 
@@ -21,14 +21,33 @@ RUNS=(
   "+test=box_room +seed=11"
 )
 
+# RANDOM START
+# A second build gives every variable of the design and its memories a random value
+# at time zero, drawn from the run's seed; the bench then applies the resets at their
+# minimum lengths in each order before any traffic.
+RANDOM_STARTS=(both clk_fab fab_clk)
+RANDOM_SEEDS=(1 2 3 4 5 6 7 8)
+for start in "${RANDOM_STARTS[@]}"; do
+  for seed in "${RANDOM_SEEDS[@]}"; do
+    RUNS+=("+test=reset_random +start=$start +seed=$seed")
+  done
+done
+
 # BUILD
+build() {
+  local dir=$1
+  shift
+  if ! verilator --binary --timing -Wno-fatal --top-module mwi_tb -j "$THREADS" "$@" \
+      --Mdir "$dir" -o mwi_tb -f tests/bench.f > "$dir.log" 2>&1; then
+    grep -m 20 "%Error" "$dir.log"
+    echo "bench build failed, see $dir.log"
+    exit 1
+  fi
+}
+
 mkdir -p "$BUILD"
-if ! verilator --binary --timing -Wno-fatal --top-module mwi_tb -j "$THREADS" \
-    --Mdir "$BUILD/obj" -o mwi_tb -f tests/bench.f > "$BUILD/build.log" 2>&1; then
-  grep -m 20 "%Error" "$BUILD/build.log"
-  echo "bench build failed, see $BUILD/build.log"
-  exit 1
-fi
+build "$BUILD/obj"
+build "$BUILD/obj_random" --x-assign unique --x-initial unique
 
 # RUNS
 passed=0
@@ -37,7 +56,12 @@ start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log="$BUILD/$name.log"
-  "$BUILD/obj/mwi_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1
+  if [[ $run == *+start=* ]]; then
+    seed=${run##*+seed=}
+    "$BUILD/obj_random/mwi_tb" $run +period_ns=$PERIOD_NS +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
+  else
+    "$BUILD/obj/mwi_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1
+  fi
   status=$?
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
