@@ -36,3 +36,10 @@ scan-flush:
 # NETLIST LATENCY
 netlist-latency:
 	bash tests/run_netlist_latency.sh $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_$(subst /,_,$(basename $(LATENCY_NETLIST)))
+
+# SURVIVING MUTANTS
+# Proofs that mutants 103 and 110 change no port, and the bench runs on mutant 14
+.PHONY: mutant-proofs
+mutant-proofs:
+	PROOF_BUILD=$(BUILD)/proofs bash tests/formal/run_mutant_proofs.sh
+	MUTANT_BUILD=$(BUILD)/mutant_14 bash tests/run_sram_capture_mutant.sh

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Proofs that two surviving mutants change no port: each builds the mutated unit from a
+# copy of its RTL file and runs SBY on a checker that compares it with the original.
+# A control mutant, which does change the unit, must give FAIL in the same checker.
+set -u -o pipefail
+
+cd "$(dirname "$0")/../.."
+
+OUT=${PROOF_BUILD:-build/proofs}
+PROOF_SECONDS=${PROOF_SECONDS:-900}
+mkdir -p "$OUT"
+
+# mutate NAME FILE MODULE OLD NEW: copy of FILE with the one line OLD replaced by NEW and
+# the module renamed MODULE_mutant
+mutate() {
+  local name=$1 file=$2 module=$3 old=$4 new=$5
+  local dir=$OUT/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if [ "$(grep -cF -- "$old" "rtl/$file")" != 1 ]; then
+    echo "FAIL $name: the line to mutate is not found once in rtl/$file"
+    return 1
+  fi
+  OLD="$old" NEW="$new" MODULE="$module" python3 - "rtl/$file" "$dir/${module}_mutant.sv" <<'PY'
+import os, sys
+text = open(sys.argv[1]).read()
+text = text.replace(os.environ["OLD"], os.environ["NEW"], 1)
+text = text.replace("module " + os.environ["MODULE"] + " ", "module " + os.environ["MODULE"] + "_mutant ", 1)
+open(sys.argv[2], "w").write(text)
+PY
+  diff "rtl/$file" "$dir/${module}_mutant.sv" > "$dir/mutation.diff" || true
+}
+
+# prove NAME TOP EXPECTED MULTICLOCK ENGINE DEFINES FILES...: SBY; EXPECTED is PASS or FAIL,
+# or COVER for a cover run that must reach its cover statement
+prove() {
+  local name=$1 top=$2 expected=$3 multiclock=$4 engine=$5 defines=$6
+  shift 6
+  local dir=$OUT/$name
+  local files=""
+  local reads=""
+  mkdir -p "$dir"
+  for f in "$@"; do
+    files+="$(realpath "$f")"$'\n'
+    reads+=" $(basename "$f")"
+  done
+  # A proof runs in prove mode; a control, which must fail, as a bounded check
+  # (k-induction needs few steps here; a bounded check runs deep enough for the failure)
+  local mode="prove" depth=8
+  [ "$expected" = FAIL ] && mode="bmc" && depth=120
+  [ "$expected" = COVER ] && mode="cover" && depth=80
+  cat > "$dir/$top.sby" <<SBY
+[options]
+mode $mode
+depth $depth
+multiclock $multiclock
+
+[engines]
+$engine
+
+[script]
+read_verilog -formal sram_free.v
+read_slang $defines --top $top$reads
+prep -top $top
+# The units' own assertions are left to the bench
+chformal -assert -remove a:src=mwi_*
+
+[files]
+$(realpath tests/formal/sram_free.v)
+$files
+SBY
+  local result
+  ( cd "$dir" && timeout "$PROOF_SECONDS" sby -f "$top.sby" > sby.log 2>&1 )
+  result=$(grep -oE 'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)' "$dir/sby.log" | tail -n 1 | cut -d'(' -f2)
+  result=${result:-TIMEOUT}
+  if [ "$result" = "$expected" ] || { [ "$expected" = COVER ] && [ "$result" = PASS ]; }; then
+    echo "PASS $name: $result as expected, $(grep -oE 'Elapsed clock time.*' "$dir/sby.log" | tail -n 1 | awk '{print $NF}') s"
+    return 0
+  fi
+  echo "FAIL $name: $result, expected $expected (see $dir/sby.log)"
+  return 1
+}
+
+failed=0
+
+# MUTANT 103: window idle without its prefetch_wanted term
+WINDOW=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_sram_256x48.sv rtl/mwi_window.sv tests/formal/window_idle.sv)
+prove mutant_103 window_idle PASS off "abc pdr" "" "${WINDOW[@]}" || failed=1
+# control: idle without its pp_full term
+prove control_103 window_idle FAIL off "abc bmc3" "-D CONTROL" "${WINDOW[@]}" || failed=1
+# the assumptions leave a whole line of traffic reachable
+prove cover_103 window_idle COVER off "smtbmc yices" "-D COVER" "${WINDOW[@]}" || failed=1
+
+# MUTANT 110: kernel register 7 loads on every kernel beat
+CONFIG=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_parser.sv rtl/mwi_config.sv)
+mutate mutant_110 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(cfg_kern_idx == beat || beat == 7)" || failed=1
+prove mutant_110 config_kernel PASS on "smtbmc z3" "" "${CONFIG[@]}" $OUT/mutant_110/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
+# control: kernel register 7 loads beat 7 instead of beat 8
+mutate control_110 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(beat == 7 ? cfg_kern_idx == 3'd6 : cfg_kern_idx == beat)" || failed=1
+prove control_110 config_kernel FAIL on "abc bmc3" "" "${CONFIG[@]}" $OUT/control_110/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
+
+[ $failed -eq 0 ] && echo "MUTANT PROOFS PASS" || echo "MUTANT PROOFS FAIL"
+[ $failed -eq 0 ]
