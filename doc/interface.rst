@@ -401,8 +401,8 @@ reset interrupted is never taken for a new packet, and a tail that happens to
 hold the marker fails the length check.
 
 ``grid_tready`` is high only when both sides of the receiver are out of reset
-and the discard has ended, up to about 20 ``clk`` cycles after the later
-reset is released.
+and the discard has ended. It rises at the ``fab_clk`` edge that section Ready
+after a reset gives.
 ``coord_tvalid`` and ``bbox_valid`` are low while ``rst_n`` is asserted and
 until a frame produces data. No port accepts a transfer while the logic behind
 it is in reset. The pass-through is on no reset.
@@ -431,6 +431,69 @@ Minimum reset lengths, with both clocks running:
      - 6 ``fab_clk`` cycles and 8 ``clk`` cycles (60 ns)
      - 3 ``clk`` cycles for the compute side to see it, 3 for the
        commit window
+
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the later of the two releases. Edge 1 is the first
+rising ``fab_clk`` edge after it, and ``grid_tready`` rises at edge n when it is
+low before edge n and high after it. A release of both at once counts as a
+release of ``fab_rst_n``. At the functional clocks (6.25 ns and 10 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - later release
+     - ``grid_tready`` rises at edge
+   * - ``fab_rst_n``, alone or with ``rst_n``
+     - 7 or 8
+   * - ``rst_n``, with the fabric side out of reset
+     - 5, 6, 7 or 8
+   * - ``fab_rst_n`` alone, held low for less than 95 ns, with more than 10
+       words in the FIFO at the assertion
+     - 7 to 11
+
+We derived the window from the receiver, the reset synchroniser, the 2-flop
+synchroniser and the top level. Every stage on the path is a register and adds
+one edge of its own clock.
+
+- Fabric path. The fabric reset synchroniser takes the release at edges 1 and
+  2, and ``fab_open`` rises at edge 3. The compute side takes it through its
+  2-flop synchroniser at the next two ``clk`` edges, and ``rx_flush`` falls at
+  the third, 12.5 to 18.75 ns after edge 3, always before edge 5. The
+  synchroniser of ``rx_flush`` on ``fab_clk`` passes the low at edges 5 and 6,
+  and the ``grid_tready`` register rises at edge 7.
+- Compute path. The compute reset synchroniser takes the release at ``clk``
+  edges 1 and 2. The synchroniser of ``fab_open``, reset with it, passes the
+  high at ``clk`` edges 3 and 4, and ``rx_flush`` falls at ``clk`` edge 5, 25
+  to 31.25 ns after the release. By the phase of the two clocks that is after
+  ``fab_clk`` edge 2, 3 or 4, and ``grid_tready`` rises three ``fab_clk`` edges
+  later, at edge 5, 6 or 7.
+- When both resets were low, the later path sets the edge. With ``fab_rst_n``
+  released last or with ``rst_n`` that is always the fabric path.
+- A synchroniser whose input changes next to its clock edge may take it one
+  edge later, which adds edge 8. In the fabric path only the release itself
+  can meet an edge so closely: ``rx_flush`` falls at least 1.25 ns before edge
+  5 even when the compute side takes ``fab_open`` one ``clk`` edge late. In the
+  compute path a late release and a late ``rx_flush`` together still reach
+  edge 8 at most.
+- Discard. ``rx_flush`` falls only after the read side has stepped over every
+  word in the FIFO, one a ``clk`` cycle. Under ``rst_n`` the discard runs from
+  the assertion. After the minimum of 16 cycles it ends before ``clk`` edge 5
+  of the compute path, even for 19 words (16 in the FIFO and the 3 that the
+  fabric side takes before it stops). Under ``fab_rst_n`` alone
+  it starts 3 ``clk`` edges after the assertion, and it ends before the fabric
+  path when the reset lasts 95 ns or more or the FIFO held at most 10 words.
+  Otherwise each further word can delay the rise by one ``clk`` cycle. A full
+  FIFO after a fabric reset of 60 ns gives edge 10 at the latest, and edge 11
+  with a late synchroniser.
+
+The bench checks both ends of the window at every release after both domains
+have been reset. ``grid_tready`` must be low after every edge before the
+window, and high after its last edge. The bench takes edge 11 as the last edge
+only for a fabric reset alone shorter than 95 ns that does not follow a
+settled stream. In the bench runs the rise was seen at edges 5, 6 and 7 after ``rst_n`` and at edges 7
+and 8 after ``fab_rst_n`` (``make test`` at commit 008d9cc).
 
 Shared resources
 ----------------
