@@ -51,7 +51,9 @@ plan, S1 to S4 from a second round on the plan.
      - bench runs ``test=reset_fab``, ``test=reset_clk`` and
        ``test=reset_both``: 8 assertion phases each over a ``fab_clk``
        period in mid-traffic, at the minimum lengths, access in the first
-       cycle after each; unit bench ``rx_tb`` over 40 seeds
+       cycle after each; unit bench ``rx_tb`` over 40 seeds; the 24 runs
+       ``test=reset_random`` from a random start state (section Resets from a
+       random start state); the ``grid_tready`` window after every release
    * - R4
      - With the pass-through on ``rst_n``, an N-cycle reset loses N + 2 ISP
        beats, although ``pt_in`` has no ready
@@ -132,7 +134,9 @@ plan, S1 to S4 from a second round on the plan.
        cancel
      - bench runs ``test=reset_fab``, ``test=reset_clk``,
        ``test=reset_both``; unit bench ``rx_tb`` (resets at 0.5 ns steps
-       over 60 rounds)
+       over 60 rounds); ``test=reset_random``, each reset alone at its
+       minimum length while the other domain runs, from a random state of
+       its own domain
    * - S3
      - After a fabric reset, rows of a lost configuration are taken under
        the old one, or the tail of a frame as a new frame
@@ -151,3 +155,161 @@ plan, S1 to S4 from a second round on the plan.
        ``grid_tlast``
      - bench run ``test=reset_fab`` (settled case with bit 6) and
        ``test=errors`` (configuration right behind row 0 gives bit 2)
+
+Resets from a random start state
+--------------------------------
+
+The runs ``test=reset_random,start=S,seed=N`` cover the requirement that the
+resets be tested at their minimum length, alone and together, from a random
+start state. ``make test`` builds the bench a second time with every variable
+of the design, its latches and its SRAM words set to a random value at time
+zero, drawn from the seed N (the simulator's unique initialisation), and runs
+the case ``reset_random`` in three orders S for the seeds 1 to 8: 24 runs.
+
+- Both resets start high, and both clocks run for 40 to 50 ns on the random
+  state.
+- The resets then come at their minimum lengths, ``rst_n`` 100 ns and
+  ``fab_rst_n`` 60 ns. They are asserted together (``both``), ``rst_n`` and
+  400 ns later ``fab_rst_n`` (``clk_fab``), or ``fab_rst_n`` and then ``rst_n``
+  (``fab_clk``). In the last two orders the first reset meets a random state
+  in both domains, and the second meets a random state in its own domain while
+  the other domain runs.
+- The first configuration beat is offered in the first cycle after the last
+  release. Two frames, with a configuration change between them, are checked
+  against the reference model, with the pass-through, ``err_flags`` and the
+  ``grid_tready`` window, as in the other runs.
+
+The design's own assertions are off until the last release, since they hold
+only from a reset on. A domain also clears itself when its reset synchroniser
+starts with a 0 in either stage. In seeds 4, 5 and 7 both synchronisers start
+released, so there the resets under test meet the whole random state (read
+off the simulation at time zero).
+
+All 24 runs pass (``make test`` at commit 008d9cc, 35 runs in about 5 s and
+20 s with both builds). The orders ``clk_fab`` and ``fab_clk`` never hold both
+resets low together, so the FIFO pointers keep their random values; the read
+side's discard brings them together, and these runs pass although the
+interface asks for both resets together at power-up.
+
+The run fails on a bad start. These runs of the same bench (built as by ``make
+test``, with ``+start=none`` or shorter lengths through ``+start_rst_n_ps`` and
+``+start_fab_rst_n_ps``) are no part of ``make test``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - reset lengths (``rst_n``, ``fab_rst_n``)
+     - seeds 1 to 8
+   * - no reset
+     - none
+     - fail in seeds 4, 5 and 7, where the first box is
+       ``ffffffffffffffff`` from the random state; the other five pass,
+       since a synchroniser that starts at 0 clears its domain
+   * - ``fab_clk``
+     - 1 ns and 1 ns, or 10 ns and 10 ns
+     - fail in all 8. ``grid_tready`` rises at the first ``fab_clk`` edge
+       after the ``rst_n`` release while the compute side still discards, the
+       configuration beat taken then is lost, and the coordinates differ from
+       the model
+   * - ``both``
+     - 1 ns and 1 ns
+     - fail in seed 7, where ``bbox_valid`` drops before its box is taken
+   * - ``clk_fab``
+     - 1 ns and 1 ns, or 10 ns and 10 ns
+     - pass
+   * - all three
+     - 30 ns and 20 ns, or 50 ns and 30 ns
+     - pass
+
+So the minimum lengths have margin when the resets meet an idle stream;
+the longest reset that failed was 10 ns of ``rst_n``.
+
+Surviving mutants
+-----------------
+
+The whole sign-off at commit 1193af5 left 4 of 30 mutants alive (14, 17, 103
+and 110).
+After the ``grid_tready`` window check, the mutants group (``signoff run
+signoff/mwi.toml --only mutants`` at commit 1cbcdd6) catches 17 and leaves 14,
+103 and 110, so 29 of 30 over all modules and 18 of 20 in control logic. No port
+can show the other three, as follows; ``make mutant-proofs`` repeats the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - outcome
+   * - 17
+     - ``u_rx.u_fab_reset_sync.stage1`` never reset
+     - caught. The first stage keeps its 1 through a fabric reset, so the
+       fabric side leaves reset one ``fab_clk`` edge early and
+       ``grid_tready`` rises at edge 6 after a release of ``fab_rst_n``,
+       before the window of the interface (section Ready after a reset).
+       The bench fails at the first fabric reset of ``test=reset_fab`` and
+       ``test=reset_both`` (shown on a copy of the RTL), and the mutants
+       group names ``test=reset_both,seed=9`` as the run that caught it.
+       The latest end fails as well on a copy of the RTL with two more
+       stages in the reset synchroniser: ``grid_tready`` is still low at
+       edge 8 at the power-up of ``test=workload`` and at the fabric resets
+       of ``test=reset_fab`` and ``test=reset_both``.
+   * - 14
+     - ``u_bank_ctl.g_bank[1].u_sram.read_q`` loads ``men`` instead of
+       ``men & ~we``, so the read data register also captures after a write
+     - no port shows it, shown by simulation
+   * - 103
+     - ``u_window.idle`` without its term ``!prefetch_wanted``
+     - no port shows it, proved
+   * - 110
+     - kernel register 7 (``u_config.g_kernel[7]``) loads on every kernel
+       beat, not on beat 8 alone
+     - no port shows it, proved
+
+Mutant 14. The read data register of a bank feeds only the tap select of the
+vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after
+the read request of that bank, one cycle after its read data was captured. The
+mutant adds a capture one cycle after each write of the bank. It could reach
+a tap register only if that write fell in the cycle of a read of the same
+bank, and a row is never written into a bank that the vertical pass reads
+(specification, section Banks; the assertion in the bank control, checked in
+every bench run). ``tests/run_sram_capture_mutant.sh`` runs the 11 bench runs
+on a copy of the RTL with the mutation in all five banks, beside a copy of the
+read data as the original captures it. All 11 pass, the two differ in 13,819
+bank-cycles (in the runs with resets, where the register was cleared while the
+SRAM output still held an older word), and the vertical pass samples a bank
+whose two copies differ in none of 273,516 bank samples. With the capture
+after writes alone (``men & we``), the same script fails, since differing read
+data is sampled and every run fails.
+
+Mutant 103. The term is redundant. A line start sets ``prefetch_wanted`` and
+also clears ``at_line_start``, which is itself a term of ``idle``. The crossing
+into the last cell of a line clears ``prefetch_wanted`` again, and with W at
+least 64 and a multiple of 4 every line reaches its last cell through such a
+crossing, at or before its last beat. So ``prefetch_wanted`` is never high at
+a line start, and the rest of ``idle`` is then low. ``idle`` is read nowhere
+inside the window, so the mutated unit holds the same state as the original
+under the same inputs. ``tests/formal/run_mutant_proofs.sh`` proves with abc
+pdr (26 s) that ``idle`` equals the mutated expression on the window's state
+in every reachable state, with the SRAM outputs free and the configuration as
+the block gives it. It is valid, has Gx = ceil(W / S) + 3, and stays unchanged
+for two cycles before and while the window is not idle (the configuration registers change
+only while the block is idle). A control, ``idle`` without its ``pp_full``
+term, fails in the same checker (bounded check, 1 s), and a cover run reaches
+the crossing into the last cell followed by the next line start in 25 cycles,
+so the assumptions leave traffic through the window.
+
+Mutant 110. Every configuration packet that commits writes kernel registers 0
+to 7 in order, and beat 8 is the last write. The mutated register 7 also takes
+beats 1 to 7, but beat 8 overwrites them before the commit. A packet that ends
+early (invalid, fabric or compute reset) leaves no configuration active, and
+rows are dropped until a packet commits. A header is taken only while the
+block is idle and no frame is open, so the kernel is read, by the vertical
+pass and the lanes, only between a commit and the next header. The proof
+(k-induction with z3, 1 s) runs the parser with free receiver inputs into the
+original and the mutated configuration unit from an equal start, and shows
+that register 7 of the two is equal whenever no packet is open, that is from
+the commit of a complete packet to the next header. A control, register 7
+loaded from beat 7 instead of beat 8, fails in the same checker (bounded
+check, 3 s).
