@@ -74,7 +74,7 @@ SBY
   result=$(grep -oE 'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)' "$dir/sby.log" | tail -n 1 | cut -d'(' -f2)
   result=${result:-TIMEOUT}
   if [ "$result" = "$expected" ] || { [ "$expected" = COVER ] && [ "$result" = PASS ]; }; then
-    echo "PASS $name: $result as expected, $(grep -oE 'Elapsed clock time.*' "$dir/sby.log" | tail -n 1 | awk '{print $NF}') s"
+    echo "PASS $name: $result as expected, $(grep -oE 'Elapsed clock time.*' "$dir/sby.log" | tail -n 1 | awk '{print $NF}' | tr -d '()') s"
     return 0
   fi
   echo "FAIL $name: $result, expected $expected (see $dir/sby.log)"
