@@ -81,7 +81,7 @@ ci:
 # earlier one fails; the summary lists each, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check_floorplan check_topmetal2 layout_checks equiv xcheck scan-flush netlist-latency
+FINAL_CHECKS := check_floorplan check_topmetal2 layout_checks equiv xcheck scan-flush netlist-latency mutant-proofs
 FINAL_NETLIST_ARGS := XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(FLOW_BUILD)/5_finish.v \
   SCAN_DB=$(FLOW_BUILD)/5_finish.odb
 
