@@ -481,19 +481,27 @@ Pins are on Metal3. West edge: the grid stream with ``fab_clk`` and
 37%). East edge: ``coord_*`` (58 to 80%), ``pt_out_*`` (43 to 57%, in line
 with ``pt_in_*``), ``bbox_*`` and ``err_flags`` (25 to 42%).
 
+The exact order is written in ``flow/pin_order.txt``: one line per
+interface with its edge, layer, first pin centre and pitch, and its ports in
+order from the south end, every bus in bit order. The floorplan places every
+signal pin from it, the floorplan check holds the placed layout to it, and
+the hand-off carries it with the table of every pin's position read back from
+the layout. Each bit of ``pt_out_data`` stands at the height of the same bit
+of ``pt_in_data``.
+
 Placed units
 ~~~~~~~~~~~~
 
-The figures below come from the placement of run ``route-4`` (the placed DEF
-of its flow, before clock-tree synthesis), drawn by unit with the
-``unit_picture`` target. A cell belongs to the unit that its instance name
-begins with. x is measured from the west edge of the 2676 um die. The centroid
-is the mean of the cell centres, and the range holds the middle 80% of the
-unit's cells in x (10th to 90th percentile).
+The figures below come from the placement of run ``route-6``, the layout that
+is handed over (the placed DEF of its flow, before clock-tree synthesis),
+drawn by unit with the ``unit_picture`` target. A cell belongs to the unit
+that its instance name begins with. x is measured from the west edge of the
+2676 um die. The centroid is the mean of the cell centres, and the range
+holds the middle 80% of the unit's cells in x (10th to 90th percentile).
 
 .. figure:: ../runs/placement-units.png
 
-   Placement of run ``route-4`` by unit
+   Placement of run ``route-6`` by unit
 
 .. list-table::
    :header-rows: 1
@@ -503,87 +511,83 @@ unit's cells in x (10th to 90th percentile).
      - centroid x, y (um)
      - 80% of cells in x (um)
    * - receiver, parser, configuration
-     - 5,148
-     - 304, 813
-     - 65 to 613
+     - 5,149
+     - 309, 825
+     - 71 to 627
    * - bank control
-     - 1,178
-     - 636, 814
-     - 162 to 1660
+     - 1,167
+     - 616, 761
+     - 177 to 1654
    * - vertical pass
-     - 11,049
-     - 449, 414
-     - 218 to 658
+     - 10,096
+     - 444, 391
+     - 194 to 664
    * - window and issue
-     - 2,338
-     - 1182, 767
-     - 647 to 1496
-   * - lane 1
-     - 12,614
-     - 1115, 393
-     - 831 to 1390
-   * - lane 2
-     - 12,649
-     - 1120, 963
-     - 831 to 1404
+     - 2,342
+     - 1192, 692
+     - 539 to 1493
    * - lane 0
-     - 12,647
-     - 1694, 354
-     - 1528 to 1930
+     - 12,633
+     - 1105, 385
+     - 812 to 1392
    * - lane 3
-     - 12,607
-     - 1752, 913
-     - 1566 to 1995
+     - 12,655
+     - 1105, 967
+     - 809 to 1393
+   * - lane 1
+     - 12,643
+     - 1687, 377
+     - 1518 to 1930
+   * - lane 2
+     - 12,647
+     - 1757, 940
+     - 1545 to 2020
    * - box unit
-     - 9,179
-     - 2285, 573
-     - 2090 to 2587
+     - 9,177
+     - 2295, 544
+     - 2085 to 2592
    * - output buffer, beat delay
-     - 1,991
-     - 2473, 1091
-     - 2364 to 2631
+     - 1,990
+     - 2466, 1114
+     - 2322 to 2629
    * - pass-through
      - 388
-     - 1681, 660
-     - 858 to 2502
+     - 1682, 670
+     - 859 to 2507
    * - buffers and top level
-     - 15,792
-     - 1399, 678
-     - 254 to 2487
+     - 15,831
+     - 1392, 676
+     - 261 to 2496
 
 The units follow the west-to-east order of the data flow. The receiver FIFO
 lies at the west edge beside the grid pins, the vertical pass in the west
 third between the bank rows, the lanes in the middle in the planned 2 x 2
-(lanes 1 and 2 over the ping-pong column at x 923 to 1520, lane 2 north, and
-lanes 0 and 3 east of it under B2), and the box unit and output buffer in the
-east quarter. The pass-through stages sit in their regions (x 834 to 934 and
-2417 to 2509). The buffers (10,947 from repair, 2,276 on ``scan_en``) are
-spread over the whole core; the placed DEF has no clock tree yet. Where the
-placement departs from the plan, the connections explain it:
+(lanes 0 and 3 over the ping-pong column, lane 3 north, and lanes 1 and 2
+east of it, lane 2 under B2), and the box unit and output buffer in the east
+quarter. The pass-through stages sit in their regions beside the pins. The
+buffers (10,636 from repair, 2,288 on ``scan_en``) are spread over the whole
+core; the placed DEF has no clock tree yet. Where the placement departs from
+the plan, the connections explain it:
 
-* The 768 kernel flip-flops of ``mwi_config`` lie at x 544 to 815, east of
+* The 768 kernel flip-flops of ``mwi_config`` lie at x 563 to 798, east of
   the receiver. Every lane selects its 48 weights from all 768 bits by its
-  phase, and the placer put each lane's weight select (about 450 cells of
-  ``a22oi`` and ``nand4``) beside them, so that only the 48 selected bits
-  travel east. These are the ring of lane colours west of the pass-through
-  stage 1 region.
-* The vertical pass keeps to the south row (y 214 to 629, under B3 and B4),
-  since the receiver FIFO (2,397 flip-flops) fills the north-west beside the
-  grid pins. Its reads of B2 (x 1560 to 1977) cross about 1000 um of the
-  band.
-* The window is split. Its data path (column window, next-line window, FIFO
-  and the 192-bit beat column register, 1,581 of its 2,338 cells) lies east
-  of x 1150 in the middle of the four lanes, which all take the beat columns,
-  not at the west end of the ping-pong column. Its pixel and line counters and
-  the beat phase lie at x 580 to 660, beside the configuration registers and
-  the vertical pass's line and ping-pong control, which the issue rule reads.
+  phase, and the placer puts each lane's weight select beside them, so that
+  only the 48 selected bits travel east. These are the ring of lane colours
+  beside the receiver.
+* The vertical pass keeps to the south row (y 214 to 573, under B3 and B4),
+  since the receiver FIFO (2,397 flip-flops, x 40 to 420) fills the north-west
+  beside the grid pins. Its reads of B2 cross about 1000 um of the band.
+* The window is split. 1,910 of its 2,342 cells lie east of x 1000 (x 1065 to
+  1498), in the middle of the four lanes, which all take the beat columns,
+  not at the west end of the ping-pong column. The other 434 (x 497 to 964)
+  lie beside the configuration registers and the vertical pass's line and
+  ping-pong control, which the issue rule reads.
 * Bank control's wide range comes from the SRAM wrappers' capture registers,
-  held in strips along each bank's pin edge (149 cells along B2). Its own
-  logic lies at x 370 to 590.
+  held in strips along each bank's pin edge.
 * The box unit is the largest unit by area (347,091 um2, a fifth of the
   standard-cell area) and takes the east quarter from the south edge up to
-  y 1075, so the output buffer sits in the north-east corner, at and above the
-  ``coord_*`` pins (y 776 to 1070).
+  about y 1000, so the output buffer sits in the north-east corner, at and
+  above the ``coord_*`` pins.
 
 Power grid
 ----------
