@@ -1,13 +1,19 @@
 Netlist checks of the routed layout
 ===================================
 
-Run ``route-2`` (flow constraints with the test controls free, frozen
-outline; the routed netlist ``5_finish.v`` of 12:26 UTC, sha256
-``b81c7dd9e133...``), checked with the project's own scripts::
+Run ``route-6``, the layout that is handed over (commit 10645e8, built from a
+clean checkout by ``make signoff``; routed netlist ``5_finish.v`` with sha256
+``6d551e831330bbc4...``, checkpoint ``5_finish.odb`` with sha256
+``81de540c73a989e0...``), checked with the project's own scripts, which
+``make signoff`` runs after the sign-off command::
 
     make xcheck scan-flush netlist-latency \
-      XCHECK_NETLIST=build/snap2/5_finish.v LATENCY_NETLIST=build/snap2/5_finish.v \
-      SCAN_DB=build/snap2/5_finish.odb
+      XCHECK_NETLIST=build/flow/5_finish.v LATENCY_NETLIST=build/flow/5_finish.v \
+      SCAN_DB=build/flow/5_finish.odb
+
+The netlist holds the 27 register copies of the cloning step, which join the
+scan chains. An earlier version of this record was of run ``route-2``; the
+results below replace it.
 
 The simulator runs four-state with the kit's cell and SRAM models and no
 delays (``tools/netlist_sim.sh``).
@@ -62,10 +68,10 @@ Scan flush
 A pattern is shifted through every chain with ``test_mode`` = 1 and
 ``scan_en`` = 1, one clock at a time::
 
-    SCAN chain 0 on fab_clk: 744 flip-flops   (chains 0 to 2)
-    SCAN chain 3 on clk: 817 flip-flops       (chains 3 to 19, 817 or 818)
+    SCAN chain 0 on fab_clk: 744 flip-flops   (chains 0 to 2, 744 each)
+    SCAN chain 3 on clk: 818 flip-flops       (chains 3 to 19, 818 or 819)
     SCAN chains on fab_clk hold 2232 of its 2232 scan flip-flops
-    SCAN chains on clk hold 13894 of its 13894 scan flip-flops
+    SCAN chains on clk hold 13921 of its 13921 scan flip-flops
     SCAN FLUSH PASS
 
 A swap of two links between chains of the same clock gives working chains
