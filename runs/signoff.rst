@@ -126,3 +126,165 @@ the figures are compared with ``signoff.csv``::
 
     PASS  record       18 of 18 items passed
     SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+signoff-4: run ``route-5``, the first layout with register copies
+-----------------------------------------------------------------
+
+The weight registers with their reset (commit f25e958), the cloning rule
+without its reset condition, and the pins from a draft of the written pin
+order. Every check passed except the record, since the figures had moved
+beyond 2% of ``signoff.csv``::
+
+    fail setup_slack_ns      0.47884, recorded as 0.29357 (within 0.125)
+    fail excepted_endpoints  15592, recorded as 15058 (within 0.02)
+    SIGNOFF FAIL mwi (not signed off): failed: record
+
+The equivalence check of the sign-off, which compares the routed netlist with
+the synthesized one register by register, passed with the 30 copies
+(16,162 registers). The layout was not kept: the pin order changed once more
+before it was committed, and ``route-6`` was built from a clean checkout.
+
+signoff-5: run ``route-6``, ``make signoff`` from a clean checkout
+-------------------------------------------------------------------
+
+Commit 10645e8, cloned into an empty folder; ``make signoff
+SIGNOFF_ARGS=--record`` built the flow to GDS with its views (26 minutes in
+all, 4 threads), ran the sign-off command and then the project's own checks::
+
+    PASS  design bench size coverage placement structure grid antenna macros
+          parasitics electrical corners slack crossings mutants gatesim power
+          equiv clocks constrained exceptions sdc ir rtl routing lvs drc goals
+    SIGNOFF PASS mwi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    make signoff: sign-off command and 8 own checks run; failed: none
+
+``lock`` was not applicable because the clean checkout had no locked limits
+beside it, and ``record`` because the run wrote ``signoff.csv``; both are
+compared in the release run ``signoff-6``. The goals include the frozen
+outline's ``die_area_um2`` (3,581,451 um2, at most 3,581,460).
+
+The own checks of the same run: floorplan check (95,039 checks, 0 failed:
+utilization at freeze, pin sides, written pin order, keep-outs, chains),
+TopMetal2 (no shape), layout checks (router 0, antenna 0, slack of both
+modes at both corners), equivalence of the routed netlist with its 27 copies
+merged (exit 0), four-state reset, scan flush of all 20 chains, netlist
+latency (``netlist-checks.rst``) and the mutant proofs.
+
+Slack per mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.479
+     - +0.301
+   * - func
+     - typical
+     - +1.522
+     - +0.170
+   * - func
+     - fast
+     - +2.061
+     - +0.091
+   * - shift
+     - slow
+     - +0.799
+     - +0.301
+   * - shift
+     - typical
+     - +2.922
+     - +0.170
+   * - shift
+     - fast
+     - +4.102
+     - +0.091
+
+Other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock latency (slow), skew, slew at clock pins
+     - 2.128 ns, 0.249 ns, 60 ps
+   * - skew of the port registers about the mean arrival
+     - 0.143 ns
+   * - power on the workload (typical corner)
+     - 122.8 mW: internal 86.3, switching 36.5, clock 21.6, SRAMs 14.4,
+       leakage 0.03
+   * - static IR drop, worst rail
+     - 0.251% (3.0 mV) on VDD, 0.167% on VSS
+   * - DRC (main rules), LVS, router violations
+     - 0, pass, 0
+   * - cells
+     - 85,382 synthesized; 106,764 placed; 1,904,118 um2 of cells
+   * - utilization of the frozen core
+     - 65.2%
+   * - coverage, mutants
+     - 99.9% of lines, 99.5% of branches; 29 of 30, 18 of 20 in control
+       logic (survivors 14, 103 and 110, each with its argument and run in
+       the design review)
+
+Worst paths of run signoff-5
+----------------------------
+
+Functional mode, slow corner, setup, the five worst paths of ``clk`` from
+the sign-off's ``timing/func/slow_1p08V_125C/setup.rpt`` (``fab_clk``'s worst
+is +3.43 ns)::
+
+    slack   start -> end
+    0.4788  g_lane[0].u_lane.weights_q[26] -> g_lane[0].u_lane.g_tap[2].u_mul_x.partial_low_q[27]
+    0.5268  g_lane[0].u_lane.weights_q[26] -> g_lane[0].u_lane.g_tap[2].u_mul_x.partial_low_q[29]
+    0.5470  pt_in_data[127]                -> u_passthru.stage1_data[127]
+    0.5752  g_lane[0].u_lane.weights_q[27] -> g_lane[0].u_lane.g_tap[2].u_mul_x.partial_low_q[21]
+    0.5793  pt_in_data[161]                -> u_passthru.stage1_data[161]
+
+The worst path, in part::
+
+    2.2634 ^ g_lane[0].u_lane.weights_q[26]$_DFF_PN0_/CLK
+    2.6424 ^ g_lane[0].u_lane.weights_q[26]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    3.2802 ^ g_lane[0].u_lane._3941_/X (sg13g2_and2_1)        fanout 8, 41 fF
+    3.6625 ^ rebuffer14048/X (sg13g2_buf_1)
+    3.9664 ^ rebuffer18763/X (sg13g2_buf_1)
+    4.2574 ^ rebuffer14049/X (sg13g2_buf_1)
+    4.4616 v g_lane[0].u_lane.g_tap[2].u_mul_x._1572_/Y (sg13g2_a221oi_1)
+    ... 17 gates of the partial-product array
+    7.3951 v g_lane[0].u_lane.g_tap[2].u_mul_x.partial_low_q[27]$_DFF_P_/D
+    7.8739   data required time (clock 8.2809, uncertainty -0.19, CRPR +0.125, setup -0.342)
+
+* Weight bits into the multipliers (paths 1, 2, 4). The weight register
+  drives a recoding gate in the lane, shared by the x and the y multiplier,
+  whose output (fanout 8) reaches the partial products through three
+  ``buf_1`` repeaters, 0.98 ns of the path. The cloning rule does not select
+  this bit, since its loads are the shared recoding gates and not cells of a
+  multiplier. Next, for more margin: follow the rule through the recoding
+  gates to the multipliers, so that the recoding is copied with the register,
+  or size the repeaters up, which repair left at the smallest size.
+* Pass-through input to stage 1 (paths 3, 5). 3.1 ns of input delay from the
+  mean clock arrival, then the port buffer, which hold repair turned into a
+  ``dlygate4sd3_1`` delay cell, drives 216 fF to stage 1 with a slew of
+  1.36 ns (1.55 ns). Next: keep a strong buffer at the port and put the hold
+  delay at the register, or move stage 1 nearer the west pins.
+
+Fast corner, hold, the five worst paths of ``clk``
+(``timing/func/fast_1p32V_m40C/hold.rpt``)::
+
+    slack   start -> end
+    0.0906  g_lane[2].u_lane.cols_q[111]                    -> g_lane[3].u_lane.g_tap[3].u_mul_x.partial_low_q[25]/SCD
+    0.0951  g_lane[2].u_lane.g_tap[3].u_mul_y.partial_high_q[17] -> g_lane[3].u_lane.res[22]/SCD
+    0.1000  g_lane[3].u_lane.g_tap[3].u_mul_y.partial_low_q[16]  -> g_lane[3].u_lane.cols_q[179]/SCD
+    0.1005  g_lane[3].u_lane.g_tap[3].u_mul_y.partial_low_q[15]  -> g_lane[3].u_lane.cols_q[176]/SCD
+    0.1017  u_bbox.g_ring[24].box[23]                       -> u_passthru.pt_out_data[131]/SCD
+
+All five are scan links, a flip-flop's Q into the scan input of the next
+flip-flop of its chain, timed in the functional mode too; arrival about
+0.99 ns against a required time of 0.88 to 0.92 ns (hold time of 0.09 ns and
+50 ps of uncertainty). They are limited by the short wire and the absence of
+logic between neighbours whose clocks differ by a branch of the tree. Next,
+for more margin: a hold margin for the scan links in the repair after the
+tree, or chain order that keeps links within one leaf of the tree.
