@@ -326,8 +326,9 @@ multiplier; neither is needed at the present margin.
 Equivalence of the routed netlist with copies
 ---------------------------------------------
 
-The routed netlist of the first cloned layout (run ``route-5``, 30 copies)
-was checked against the RTL with the job that proves the netlist without
+The routed netlist of the first cloned layout (the first build of run
+``route-5``, with 30 copies, made while the pin order was still a draft) was
+checked against the RTL with the job that proves the netlist without
 copies, then with the changes that its diagnosis named. Every direct run
 ended undecided (exit 2), with the copies reported as registers without a
 partner:
@@ -366,7 +367,7 @@ source through buffers and an even number of inverters. Such a pair starts
 equal at reset and loads the same value at every edge, so joining the copy's
 output net to the original's and removing the copy gives an equivalent
 netlist. eqcheck then proves that merged netlist equal to the RTL with the
-unchanged job: exit 0 in about two minutes on ``route-5`` (30 copies merged),
+unchanged job: exit 0 in about two minutes on that netlist (30 copies merged),
 in CI on a clean clone of commit 10645e8, and in ``make signoff`` on
 ``route-6`` (27 copies merged). A copy whose data pin was moved to another
 net in a copy of the netlist made the merge fail, as it must. The sign-off's

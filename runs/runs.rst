@@ -92,10 +92,44 @@ SRAMs over the core.
      - 0
      - 1,908,415
      - 65.4%
+   * - route-5
+     - f25e958 with the cloning rule and drafts of the pin order
+     - finished layout, GDS; sign-off failed only the record (signoff-4)
+     - +0.256 (sign-off +0.479)
+     - 0
+     - +0.075 (sign-off +0.091)
+     - none
+     - 0
+     - 1,904,118
+     - 65.2%
+   * - route-6
+     - 10645e8, clean checkout
+     - finished layout, GDS, views; SIGNOFF PASS (signoff-5) and every own check
+     - +0.256 (sign-off +0.479)
+     - 0
+     - +0.075 (sign-off +0.091)
+     - none
+     - 0
+     - 1,904,118
+     - 65.2%
+   * - route-6-noclone
+     - 10645e8 with ``FLOW_CLONING=0``
+     - finished layout, flow timing only
+     - +0.294
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 1,905,591 (without fill, own count)
+     -
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
-``clones.rst`` (register cloning), ``route-3.rst`` (shift-mode hold, port
-buffers), ``netlist-checks.rst`` (latency, four-state reset and scan flush on
-the routed netlist), ``signoff.rst`` (the whole sign-off runs: signoff-1 failed DRC at the
-SRAMs' sides, signoff-2 passed).
+``clones.rst`` (register cloning of the layout handed over, the comparison
+without cloning and the equivalence runs with copies), ``route-3.rst``
+(shift-mode hold, port buffers), ``netlist-checks.rst`` (latency, four-state
+reset and scan flush on the routed netlist of ``route-6``), ``signoff.rst``
+(the whole sign-off runs: signoff-1 failed DRC at the SRAMs' sides,
+signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
+record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
+extra-rule and density DRC runs).

@@ -140,8 +140,8 @@ beyond 2% of ``signoff.csv``::
     SIGNOFF FAIL mwi (not signed off): failed: record
 
 The equivalence check of the sign-off, which compares the routed netlist with
-the synthesized one register by register, passed with the 30 copies
-(16,162 registers). The layout was not kept: the pin order changed once more
+the synthesized one register by register, passed with the copies (27 in this
+build of ``route-5``). The layout was not kept: the pin order changed once more
 before it was committed, and ``route-6`` was built from a clean checkout.
 
 signoff-5: run ``route-6``, ``make signoff`` from a clean checkout
