@@ -34,9 +34,14 @@ Hand-off views
    * - ``mwi_func.sdc``, ``mwi_shift.sdc``, ``mwi_crossings.sdc``
      - constraints of the functional and the scan shift mode; both read the
        crossings' file
-   * - pin order
-     - not collected in the folder yet; ``make handoff`` stops with a message
-       until it is
+   * - ``mwi_pin_order.txt``
+     - the written pin order (``flow/pin_order.txt``): for each interface
+       its edge, layer, first pin centre and pitch, and its ports in order
+       from the south end, every bus in bit order
+   * - ``mwi_pins.txt``
+     - every signal pin with its edge, order along the edge, centre and
+       layer, read back from the layout; ``make handoff`` fails if it
+       differs from the written order
 
 The views are written as follows:
 
@@ -73,7 +78,9 @@ Interface timing
 .. include:: interface_timing.inc
 
 We compared one arc of each kind with the whole sign-off run ``signoff-3`` on
-the same layout (runs, whole sign-off):
+the views of layout ``route-4``, made by the same scripts (runs, whole
+sign-off). The comparison was not repeated on ``route-6``, whose views the
+table gives:
 
 * Setup of ``grid_tdata[53]`` at the slow corner. Sign-off's path from the
   port to ``u_rx.in_word[53]`` takes 0.782 ns of data delay and 0.398 ns of
@@ -104,15 +111,15 @@ Clocks
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.295 ns
-     - 0.963 ns
+     - 2.128 ns
+     - 0.909 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.094 ns
-     - 0.469 ns
+     - 1.086 ns
+     - 0.463 ns
 
-The mean arrivals are those of sign-off run ``signoff-3``, with the
+The mean arrivals are those of sign-off run ``signoff-5`` on ``route-6``, with the
 ``sg13g2_buf_4`` port driver of the constraints (up to 0.1 ns of the figure).
 The hold uncertainty is 0.05 ns on both.
 
@@ -120,9 +127,9 @@ The hold uncertainty is 0.05 ns on both.
   registers. The chip's tree must clock the registers that talk to the block
   at that arrival, which the views' clock tree paths (table above) bound.
   The least insertion of ``clk`` is the clock of an SRAM, which the block's
-  tree takes early on purpose. The flip-flops of ``clk`` lie within 0.22 ns
-  of the most at the slow corner and 0.12 ns at the fast one, those of
-  ``fab_clk`` within 0.06 ns (view sessions of ``route-4``, late arrivals).
+  tree takes early on purpose. The skew of the flip-flops' clocks is
+  0.249 ns, and the port registers lie within 0.143 ns of the mean arrival
+  (sign-off run ``signoff-5``).
 * Both clocks must run during a reset, at any rate up to the functional
   ones.
 * In the scan shift mode both clocks run at 40 ns (25 MHz).
@@ -223,7 +230,7 @@ Physical
   horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
   net every 200 um, centred on the straps' height (182 feed points on VDD,
   189 on VSS, in the sign-off configuration). With that grid the block drops
-  2.3 mV (0.19% of 1.2 V) at the workload's 121 mW in run ``signoff-3``, so
+  3.0 mV (0.25% of 1.2 V) at the workload's 123 mW in run ``signoff-5``, so
   nearly all of the 3% limit is left to the chip's own grid. A sparser chip
   grid must be checked again.
 * Wide TopMetal2 lines need 5 um between them where one is wider than 5 um
