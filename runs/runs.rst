@@ -112,6 +112,16 @@ SRAMs over the core.
      - 0
      - 1,904,118
      - 65.2%
+   * - route-6 again
+     - 0eb9216, clean checkout beside the locked limits
+     - the same layout (same DEF and netlist); release run SIGNOFF PASS (signoff-6), hand-off views
+     - +0.256 (sign-off +0.479)
+     - 0
+     - +0.075 (sign-off +0.091)
+     - none
+     - 0
+     - 1,904,118
+     - 65.2%
    * - route-6-noclone
      - 10645e8 with ``FLOW_CLONING=0``
      - finished layout, flow timing only

@@ -288,3 +288,24 @@ flip-flop of its chain, timed in the functional mode too; arrival about
 logic between neighbours whose clocks differ by a branch of the tree. Next,
 for more margin: a hold margin for the scan links in the repair after the
 tree, or chain order that keeps links within one leaf of the tree.
+
+signoff-6: release run at commit 0eb9216
+----------------------------------------
+
+A second clean checkout, of commit 0eb9216 (which changes only records and
+documents after 10645e8), beside the locked limits; ``make signoff
+SIGNOFF_ARGS=--release`` and then ``make handoff``. The flow rebuilt the same
+layout: the routed DEF and netlist have the same sha256 as those of
+``route-6`` (``cddfef702513...`` and ``6d551e831330...``); the GDS differs
+only in the dates that streaming writes into it. The release bars, the
+locked limits and the record were compared::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: sign-off command and 8 own checks run; failed: none
+    pin_order: 772 signal pins of build/flow/5_finish.def equal to flow/pin_order.txt
+    make handoff exit 0
+
+The sign-off took 21 minutes and the whole ``make signoff`` 28, with 4
+threads. Its figures equal those of ``signoff-5`` (all but the RTL simulation time).
