@@ -237,6 +237,48 @@ Physical
   and they run side by side for over 50 um (the kit's rule TM2.bR). A chip
   grid of rails 10 to 20 um wide at a 100 um pitch keeps that easily; the
   chip's straps over the block must be drawn to it too.
-* The block's GDS holds no metal fill. The layers that the chip's fill must
-  cover over the block come from the density run on the block's GDS and are
-  given here once it is recorded.
+* The block's GDS holds no metal fill, and the chip's fill must bring the
+  metal layers over the block into range. The kit's density rules on the
+  block's GDS of ``route-6`` (runs, whole sign-off, extra rules and density)
+  give:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - layer
+       - density over the block
+       - the kit's range
+     * - Activ
+       - 35.9%
+       - 35 to 55% (met)
+     * - GatPoly
+       - 21.7%
+       - at least 15% (met)
+     * - Metal1
+       - 30.7%
+       - 35 to 60%
+     * - Metal2
+       - 12.9%
+       - 35 to 60%
+     * - Metal3
+       - 16.4%
+       - 35 to 60%
+     * - Metal4
+       - 13.8%
+       - 35 to 60%
+     * - Metal5
+       - 10.5%
+       - 35 to 60%
+     * - TopMetal1
+       - 7.8%
+       - 25 to 70%
+     * - TopMetal2
+       - 0%
+       - 25 to 70%
+
+  Metal2 to Metal5 also miss the 25% coverage of every 800 x 800 um window
+  (rule Fil.h, 18 windows each). The chip's fill must therefore cover
+  Metal1 to Metal5, TopMetal1 and TopMetal2 over the block; Activ and
+  GatPoly are in range without it. Fill inside the block's outline must be
+  drawn from the block's GDS, so that it keeps the kit's spacing to the
+  block's wires.

@@ -7,66 +7,102 @@ vertically and then horizontally with a 4-tap kernel of 16 phases, and sends
 four source coordinate pairs per cycle to the pixel fetch engine, with the
 bounding box of every 64 x 16 output tile for DRAM prefetch. A neighbour's
 193-bit bus crosses the block through two pipeline stages. The block holds
-about 86,000 standard cells after synthesis and seven single-port SRAMs, on a
+about 85,000 standard cells after synthesis and seven single-port SRAMs, on a
 frozen 2676.48 x 1338.12 um outline.
 
 ![routed layout](runs/layout.png)
 
-**Status:** signed off. The whole sign-off run `signoff-2` on the finished
-layout `route-4` ends in SIGNOFF PASS in both modes, and so does `signoff-3`
-on the same layout from commit 1193af5 with the recorded figures compared, and the project's own
-checks pass on its netlist (four-state reset, scan flush through all 20
-chains, coordinate latency on the routed netlist, layout checks, TopMetal2).
-RTL is frozen at commit 33885a3 and the outline is frozen. Open points are
-listed at the end of this page.
+**Status:** signed off. `make signoff` from a clean checkout of commit
+10645e8 built the layout `route-6` to GDS and ended in SIGNOFF PASS (run
+`signoff-5`, 28 checks, both modes, with the frozen outline's area goal), and
+every own check of the project passed on it: floorplan and pin order,
+TopMetal2, layout and mode timing, equivalence of the routed netlist with the
+RTL, four-state reset, scan flush through all 20 chains, coordinate latency
+on the routed netlist and the mutant proofs. The release run `signoff-6` of commit 0eb9216, with the same layout, passed
+the release bars, the locked limits and the record (30 checks). Open points
+are listed below.
 
 ## Targets and results
 
-Figures come from the run named in each row (records in [runs/](runs/)). The
-layout figures are from run `route-3`, built from commit b76b959's RTL with
-the flow of the commit that records them, and judged by the whole sign-off run
-in [runs/signoff.rst](runs/signoff.rst).
+Every figure comes from run `signoff-5` on layout `route-6` (commit 10645e8),
+unless the row names another run; records in [runs/](runs/).
 
 | target (the specification's) | result | run |
 |---|---|---|
-| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.294 ns func, +0.856 ns shift | signoff-2 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.086 ns (fast corner), +0.322 ns (slow) | signoff-2 |
-| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.105 ns of the mean arrival | signoff-2 |
-| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-2 bench, `make fullsize` |
-| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and routed netlist | bench, [netlist-checks](runs/netlist-checks.rst) |
+| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.479 ns func, +0.799 ns shift | signoff-5 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.091 ns (fast corner), +0.301 ns (slow) | signoff-5 |
+| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.143 ns of the mean arrival | signoff-5 |
+| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-5 bench, `make fullsize` |
+| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist of route-6 | bench, [netlist-checks](runs/netlist-checks.rst) |
 | pass-through: 192 bits and valid, fixed 2 cycles | checked every cycle in every bench run, through both resets | bench |
-| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-2 |
-| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 65.4% finished | [route-1](runs/route-1.rst), signoff-2 |
-| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002 | signoff-2 |
-| static IR drop 3% per rail | 0.195% worst rail, fed at the chip's assumed TopMetal2 crossings | signoff-2 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-2, `make check_topmetal2` |
-| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-2 |
-| full scan and clock gating | 16,126 scan flip-flops in 20 chains (at most 818 each), flushed; 153 clock gates | [netlist-checks](runs/netlist-checks.rst) |
-| about 109,000 cells (planned size, corrected) | 86,149 synthesized; 108,083 placed | [synth-1](runs/synth-1.rst), signoff-2 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-2 |
-| testbench coverage 90% | 99.9% of lines, 99.5% of branches; mutants 28 of 30 and 18 of 20 in control logic | signoff-2 |
-| power (no limit) | 121.3 mW on the workload at the typical corner | signoff-2 |
+| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-5 |
+| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 65.2% finished | [route-1](runs/route-1.rst), signoff-5 |
+| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-5 |
+| static IR drop 3% per rail | 0.251% worst rail (3.0 mV), fed at the chip's assumed TopMetal2 crossings | signoff-5 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-5, `make check_topmetal2` |
+| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it (95,039 floorplan checks, 0 failed) | route-6, `make check_floorplan` |
+| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-5 |
+| full scan and clock gating | 16,153 scan flip-flops in 20 chains (at most 819 each), flushed; 153 clock gates | [netlist-checks](runs/netlist-checks.rst) |
+| registers cloned from placed timing, slack before and after | 27 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
+| about 109,000 cells (planned size, corrected) | 85,382 synthesized; 106,764 placed | signoff-5 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers @@EXTRA_RUN@@ | signoff-5, [signoff](runs/signoff.rst) |
+| testbench coverage 90% | 99.9% of lines, 99.5% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-5 |
+| power (no limit) | 122.8 mW on the workload at the typical corner | signoff-5 |
+
+## Release 1.0
+
+Release 1.0 is commit 0eb9216. From a clean checkout of it beside the locked
+limits, `make signoff SIGNOFF_ARGS=--release` rebuilt the layout `route-6`
+(the same DEF and netlist as run `signoff-5` of commit 10645e8, which changed
+no design file since) and ended in SIGNOFF PASS with every own check passed
+(run `signoff-6`), and `make handoff` wrote the views. Later commits change
+only records and documents. Every figure of the table above comes from that
+layout.
+
+| view (`build/flow/handoff/`) | size |
+|---|---|
+| `mwi.gds`, routed layout with the kit's cells and SRAMs | 147,099,326 bytes |
+| `mwi.def`, routed layout | 138,291,887 bytes |
+| `mwi.lef`, abstract | 284,746 bytes |
+| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session | 2,465,373 and 2,543,312 bytes |
+| `mwi.v`, netlist | 22,668,161 bytes |
+| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 123,319,302 bytes each |
+| `mwi_func.sdc`, `mwi_shift.sdc`, `mwi_crossings.sdc`, constraints by mode | 3,374, 3,072 and 3,618 bytes |
+| `mwi_pin_order.txt`, the written pin order; `mwi_pins.txt`, 772 pins read back | 1,873 and 50,381 bytes |
+
+Closed in this release: the whole sign-off at the frozen outline, the
+register cloning record and the netlist latency record in runs/, the written
+pin order held by the floorplan check, the hand-off views, @@EXTRA_CLOSED@@.
+Open, with the reasons in the list below: metal fill, the frame limits, three
+mutant survivors with written arguments, the FIFO pointer reset path, and the
+two-step equivalence proof of the netlist with copies.
 
 ## Open points
 
-- The kit's extra DRC rules and its density rules were not run: sign-off
-  leaves the extra rules out as at a release of over 10,000 cells, and no
-  metal fill is drawn.
-- The plan's cloning of the weight registers per multiplier group is not in
-  the layout: the copies of these unreset registers left equivalence
-  undecided, and timing is met without them ([runs/clones.rst](runs/clones.rst)).
+- The block holds no metal fill. The kit's density rules, run once on the
+  GDS, find Metal1 to Metal5, TopMetal1 and TopMetal2 under their minimum
+  density; the chip's fill must bring them into range
+  ([integration notes](doc/integration.rst)).
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
-- Four mutants survive: an SRAM capture enable on writes, the first stage of
-  the fabric reset synchroniser, an idle term of the window and a kernel
-  register enable. Three change no port; the second moves the first
-  `grid_tready` edge after a fabric reset by one cycle, which the interface
-  does not fix.
+- Three mutants survive (14, 103, 110). The design review gives for each the
+  argument and the run that shows it changes no port: mutant 14 rests on
+  simulation of every bench run, not on a proof; 103 and 110 on proofs under
+  stated assumptions.
 - The pointer reset of the receiver FIFO (both resets low together) is an
   asynchronous path that sign-off lists as not verified; its reasoning is in
   the RTL and the interface document.
+- eqcheck does not decide the routed netlist with its register copies
+  directly (exit 2 in every mode tried). The equivalence is proved in two
+  steps: a structural check that each copy takes the same data, clock, reset
+  and scan enable as its original, then eqcheck on the netlist with the
+  copies merged ([clones](runs/clones.rst)). The sign-off's own equivalence
+  check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
+- The Liberty arcs were compared with the sign-off's paths on the views of
+  `route-4`, not again on those of `route-6`.
+- The locked limits needed no pending item.
 
 ## Using the repository
 
@@ -74,7 +110,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench (`make test`: 11 runs in Verilator), the sign-off checks
+It runs the testbench (`make test`: 35 runs in Verilator, 24 of them from a
+random start state), the sign-off checks
 of the sources (`signoff run signoff/mwi.toml --only
 lock,design,bench,coverage,mutants`), a fresh synthesis with the early
 sign-off of the constraints, the layout flow at full size through routing
@@ -85,8 +122,10 @@ netlist with the RTL.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
-changes; checkpoints in `build/flow/`), `make signoff` (the whole sign-off of
-the finished layout, then the project's own netlist checks), `make fullsize`
+changes; checkpoints in `build/flow/`), `make signoff` (the flow to GDS with
+its views, the whole sign-off, then every own check of the layout and its
+netlist, with a summary of what failed; `SIGNOFF_ARGS=--record` or
+`--release` are passed to the sign-off), `make fullsize`
 (full-size frames), `make bench-sim` (the workload in the four-state
 simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
@@ -96,8 +135,9 @@ in `tests/cases/`.
 routed GDS and DEF, the LEF abstract, Liberty timing models at the slow and
 fast corners (each written in a session with that corner alone, from
 constraints without driving cells), the netlist, the SPEF of each corner, the
-constraints of each mode, and the signal pin order (`mwi_pins.txt`: edge,
-order, layer and position of every signal pin).
+constraints of each mode, the written pin order (`mwi_pin_order.txt`, from
+`flow/pin_order.txt`) and the table of every signal pin read back from the
+layout (`mwi_pins.txt`: edge, order, layer and position).
 
 The project needs the installed `signoff` command, which is the sign-off of
 this block, and the tools named in [tools/README.rst](tools/README.rst), which
