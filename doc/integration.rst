@@ -202,26 +202,27 @@ location after placement. Chains start and end near the west edge.
      - 2,232
    * - ``scan_in[3..19]`` to ``scan_out[3..19]``
      - ``clk``
-     - 817 or 818
-     - 13,894
+     - 818 or 819
+     - 13,921
 
 * Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns, so
-  818 shift cycles load every chain. No chain holds two clocks, so no lockup
+  819 shift cycles load every chain. No chain holds two clocks, so no lockup
   latch is needed.
 * ``test_mode`` = 1 bypasses the reset synchronisers, so that shifting never
   pulses a domain reset. Every clock gate takes ``scan_en`` as its test
   enable.
 * The counts are those of the placement check and of the scan flush record
-  on the routed netlist (runs, netlist checks).
+  on the routed netlist of ``route-6`` (runs, netlist checks), with the 27
+  register copies of the cloning step on the ``clk`` chains.
 
 Physical
 --------
 
 * The outline is 2676.48 x 1338.12 um and is frozen.
-* Signal pins are on Metal3. West edge: grid stream, pass-through inputs,
-  clocks, resets and test ports. East edge: coordinates, boxes,
-  pass-through outputs and ``err_flags``. The pass-through pins lie at
-  mid-height on both edges, in line.
+* Signal pins are on Metal3, placed from the written pin order. West edge:
+  grid stream, pass-through inputs, clocks, resets and test ports. East
+  edge: coordinates, boxes, pass-through outputs and ``err_flags``. Each
+  pass-through output pin stands at the height of the same input bit.
 * The block's supply pins VDD and VSS are TopMetal1 straps: vertical, 4 um
   wide, 100 um apart for each net, VDD and VSS 5 um apart. TopMetal2 is left
   to the chip, and the block holds no TopMetal2 shape (checked on the GDS).
