@@ -353,7 +353,9 @@ The planned size of the requirements was 109,000 cells. The first synthesis
 with ``LANES`` = 4 measured about 86,000, so the planned size is corrected
 to the measured count below (run ``synth-2`` in runs/, 86,149 cells and
 16,126 flip-flops before scan, clock tree and repair), with 4 lanes and the
-planned throughput. Nothing is padded.
+planned throughput. Nothing is padded. After the weight registers took
+their reset (see RTL freeze), synthesis gives 85,382 cells (sign-off run
+``signoff-5``) with the same 16,126 flip-flops.
 
 .. list-table::
    :header-rows: 1
