@@ -309,3 +309,54 @@ locked limits and the record were compared::
 
 The sign-off took 21 minutes and the whole ``make signoff`` 28, with 4
 threads. Its figures equal those of ``signoff-5`` (all but the RTL simulation time).
+
+Extra rules and density
+-----------------------
+
+``signoff/mwi_decks.toml`` is the same configuration with the kit's extra
+DRC rules and its density rules on, run as ``signoff run
+signoff/mwi_decks.toml --only drc`` with an ``--out`` of its own, since the
+extra rules take over an hour on one core. Its pending rows carry its own
+name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - time
+     - extra rules
+     - main rules
+     - density
+   * - ``route-4``
+     - 4,431 s
+     - 0 markers
+     - 0 markers
+     - 11 rules fail
+   * - ``route-6`` (commit 10645e8)
+     - 4,105 s
+     - 0 markers
+     - 0 markers
+     - 11 rules fail
+
+The density rules that fail, the same on both layouts (``route-6``)::
+
+    fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+    fail rule/M2.j ... M5.j: 1 each, global Metal2 to Metal5 density under 35%
+    fail rule/M2Fil.h ... M5Fil.h: 18 each, 800 x 800 um windows under 25% coverage
+    fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+    Activ      Density % = 35.90%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 21.69%  [Min = 15.00%]
+    Metal1     Density % = 30.66%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 12.93%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 16.37%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 13.83%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 10.46%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  7.83%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+The block draws no fill, and TopMetal2 belongs to the chip, so these rules
+cannot pass on the block alone. They stand in ``signoff/pending`` with their
+figures, and the integration notes give the layers that the chip's fill must
+bring into range. No extra-rule marker needed a fix.
