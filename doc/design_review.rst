@@ -84,7 +84,8 @@ plan, S1 to S4 from a second round on the plan.
        four columns are read from the window registers (specification,
        Window and issue)
      - every bench run checks L; netlist simulation of the bilinear and
-       bicubic runs (``make netlist-latency``, runs)
+       bicubic runs on the routed netlist of the layout handed over,
+       ``route-6`` (``make netlist-latency``; runs, netlist checks)
    * - R8
      - Claim: output budgets include the clock insertion delay
      - not a fault as stated
@@ -313,3 +314,24 @@ that register 7 of the two is equal whenever no packet is open, that is from
 the commit of a complete packet to the next header. A control, register 7
 loaded from beat 7 instead of beat 8, fails in the same checker (bounded
 check, 3 s).
+
+Checks of the layout handed over
+--------------------------------
+
+``make signoff`` runs the project's own netlist checks on the layout that is
+handed over, run ``route-6`` (commit 10645e8, routed netlist sha256
+``6d551e831330bbc4...``), after the sign-off command, and all pass (runs,
+netlist checks):
+
+* netlist latency, ``make netlist-latency``: the bilinear, workload
+  (bicubic), spacing and back-pressure runs on the routed netlist, L = 7 on
+  every beat (R1, R7);
+* four-state reset, ``make xcheck``: no control output unknown after both
+  resets at their minimum length, on the RTL and on the routed netlist (R2,
+  R3, S2);
+* scan flush, ``make scan-flush``: a pattern through all 20 chains (R11);
+* the mutant proofs, ``make mutant-proofs``, and the bench runs of mutant 14
+  (section above).
+
+The random-start runs ``test=reset_random`` are part of ``make test`` and of
+CI, on the RTL.
