@@ -113,8 +113,8 @@ SRAMs over the core.
      - 1,904,118
      - 65.2%
    * - route-6 again
-     - 0eb9216, clean checkout beside the locked limits
-     - the same layout (same DEF and netlist); release run SIGNOFF PASS (signoff-6), hand-off views
+     - 0eb9216 and cbd5c1c, clean checkouts beside the locked limits
+     - the same layout (same DEF and netlist); release runs SIGNOFF PASS (signoff-6, signoff-7), hand-off views
      - +0.256 (sign-off +0.479)
      - 0
      - +0.075 (sign-off +0.091)

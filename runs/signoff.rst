@@ -360,3 +360,22 @@ The block draws no fill, and TopMetal2 belongs to the chip, so these rules
 cannot pass on the block alone. They stand in ``signoff/pending`` with their
 figures, and the integration notes give the layers that the chip's fill must
 bring into range. No extra-rule marker needed a fix.
+
+signoff-7: release run at commit cbd5c1c
+----------------------------------------
+
+The same release run, ``make signoff SIGNOFF_ARGS=--release`` and ``make
+handoff`` from a clean checkout beside the locked limits, at commit cbd5c1c,
+which adds the density rows of the ``mwi-decks`` configuration to
+``signoff/pending``; the extra-rule and density run of that configuration
+ran on the same checkout's GDS. The layout is again ``route-6`` (routed DEF
+sha256 ``cddfef702513...``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: sign-off command and 8 own checks run; failed: none
+    make handoff exit 0
+
+26 minutes for ``make signoff``. The figures equal those of ``signoff-5``
+(all but the RTL simulation time). This is the run of release 1.0.

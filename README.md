@@ -18,7 +18,7 @@ frozen 2676.48 x 1338.12 um outline.
 every own check of the project passed on it: floorplan and pin order,
 TopMetal2, layout and mode timing, equivalence of the routed netlist with the
 RTL, four-state reset, scan flush through all 20 chains, coordinate latency
-on the routed netlist and the mutant proofs. The release run `signoff-6` of commit 0eb9216, with the same layout, passed
+on the routed netlist and the mutant proofs. The release run `signoff-7` of commit cbd5c1c, with the same layout, passed
 the release bars, the locked limits and the record (30 checks). Open points
 are listed below.
 
@@ -51,13 +51,14 @@ unless the row names another run; records in [runs/](runs/).
 
 ## Release 1.0
 
-Release 1.0 is commit 0eb9216. From a clean checkout of it beside the locked
+Release 1.0 is commit cbd5c1c. From a clean checkout of it beside the locked
 limits, `make signoff SIGNOFF_ARGS=--release` rebuilt the layout `route-6`
-(the same DEF and netlist as run `signoff-5` of commit 10645e8, which changed
-no design file since) and ended in SIGNOFF PASS with every own check passed
-(run `signoff-6`), and `make handoff` wrote the views. Later commits change
-only records and documents. Every figure of the table above comes from that
-layout.
+(the same routed DEF and netlist as run `signoff-5` of commit 10645e8; no
+design file changed in between) and ended in SIGNOFF PASS with every own
+check passed (run `signoff-7`), `make handoff` wrote the views, and the
+extra-rule and density run of `signoff/mwi_decks.toml` judged its GDS. Later
+commits change only records and documents. Every figure of the table above
+comes from that layout.
 
 | view (`build/flow/handoff/`) | size |
 |---|---|
