@@ -337,6 +337,11 @@ name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
      - 0 markers
      - 0 markers
      - 11 rules fail
+   * - ``route-6``, release checkout of commit cbd5c1c
+     - 3,830 s
+     - 0 markers
+     - 0 markers
+     - the same 11 rules, all in ``signoff/pending``: verdict OPEN
 
 The density rules that fail, the same on both layouts (``route-6``)::
 

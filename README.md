@@ -18,9 +18,9 @@ frozen 2676.48 x 1338.12 um outline.
 every own check of the project passed on it: floorplan and pin order,
 TopMetal2, layout and mode timing, equivalence of the routed netlist with the
 RTL, four-state reset, scan flush through all 20 chains, coordinate latency
-on the routed netlist and the mutant proofs. The release run `signoff-7` of commit cbd5c1c, with the same layout, passed
-the release bars, the locked limits and the record (30 checks). Open points
-are listed below.
+on the routed netlist and the mutant proofs. The release run `signoff-7` of
+commit cbd5c1c, on the same layout, passed the release bars, the locked
+limits and the record (30 checks). Open points are listed below.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ unless the row names another run; records in [runs/](runs/).
 | full scan and clock gating | 16,153 scan flip-flops in 20 chains (at most 819 each), flushed; 153 clock gates | [netlist-checks](runs/netlist-checks.rst) |
 | registers cloned from placed timing, slack before and after | 27 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
 | about 109,000 cells (planned size, corrected) | 85,382 synthesized; 106,764 placed | signoff-5 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers @@EXTRA_RUN@@ | signoff-5, [signoff](runs/signoff.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-5, extra-rule runs in [signoff](runs/signoff.rst) |
 | testbench coverage 90% | 99.9% of lines, 99.5% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-5 |
 | power (no limit) | 122.8 mW on the workload at the typical corner | signoff-5 |
 
@@ -73,17 +73,21 @@ comes from that layout.
 
 Closed in this release: the whole sign-off at the frozen outline, the
 register cloning record and the netlist latency record in runs/, the written
-pin order held by the floorplan check, the hand-off views, @@EXTRA_CLOSED@@.
-Open, with the reasons in the list below: metal fill, the frame limits, three
+pin order held by the floorplan check, the hand-off views, and the kit's
+extra DRC rules (0 markers on the release checkout's GDS, 3,830 s).
+Open, with the reasons in the list below: metal fill (the kit's density
+rules, OPEN with their 11 rows in `signoff/pending`), the frame limits, three
 mutant survivors with written arguments, the FIFO pointer reset path, and the
 two-step equivalence proof of the netlist with copies.
 
 ## Open points
 
-- The block holds no metal fill. The kit's density rules, run once on the
-  GDS, find Metal1 to Metal5, TopMetal1 and TopMetal2 under their minimum
-  density; the chip's fill must bring them into range
-  ([integration notes](doc/integration.rst)).
+- The block holds no metal fill. The kit's density rules on its GDS find
+  Metal1 to Metal5, TopMetal1 and TopMetal2 under their minimum density;
+  the chip's fill must bring them into range
+  ([integration notes](doc/integration.rst)). The 11 rules stand in
+  `signoff/pending` for the `mwi-decks` configuration, whose run is
+  therefore OPEN, not PASS.
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
 - Three mutants survive (14, 103, 110). The design review gives for each the
