@@ -107,7 +107,8 @@ two-step equivalence proof of the netlist with copies.
   the scan flush test, and shift timing by the shift mode.
 - The Liberty arcs were compared with the sign-off's paths on the views of
   `route-4`, not again on those of `route-6`.
-- The locked limits needed no pending item.
+- No locked limit misstates the requirements, so none stands in
+  `signoff/pending` for that reason.
 
 ## Using the repository
 
