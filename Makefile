@@ -94,3 +94,20 @@ signoff: finish views
 	done; \
 	echo "make signoff: sign-off command and $(words $(FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# RECORDS
+# Workload power of a finished layout by unit, kind and origin of its cells, from
+# a sign-off run's power folder; POWER_BASE names the figures to compare with.
+POWER_RUN ?= signoff
+POWER_DIR ?= $(BUILD)/signoff/mwi
+POWER_LAYOUT ?= $(FLOW_BUILD)
+POWER_BASE ?=
+TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power_breakdown
+
+power_breakdown:
+	python3 scripts/power_breakdown.py --power $(POWER_DIR) --netlist $(POWER_LAYOUT)/5_finish.v \
+	  --liberty $(TYPICAL_LIB) --run $(POWER_RUN) $(if $(POWER_BASE),--compare $(POWER_BASE)) \
+	  --tsv runs/power-$(POWER_RUN).tsv --rst runs/power-$(POWER_RUN).inc \
+	  --generator "(make power_breakdown POWER_RUN=$(POWER_RUN))"
