@@ -76,3 +76,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# POWER
+# Release 1.1: the workload's power at the typical corner at most 5% below
+# release 1.0's 122.8 mW (sign-off run signoff-7).
+[[goal]]
+figure = "power_mw"
+max = 116.7
