@@ -406,8 +406,9 @@ def write_rst(path, run, rows, base, generator):
             body.append(cells)
         if base:
             present = {row[1] for row in table_rows}
-            for (old_table, group), old in base.items():
-                if old_table == table and group not in present:
+            for key, old in base.items():
+                if isinstance(key, tuple) and key[0] == table and key[1] not in present:
+                    group = key[1]
                     filler = ["-"] * (len(header) - 6)
                     body.append([group, "-", "-", "-"] + filler + [f"{float(old['power_mw']):.2f}", f"{int(old['count']):,}"])
         lines += list_table(header, body) + [""]
