@@ -104,6 +104,7 @@ module mwi #(
   // window to lanes
   logic                beat_valid;
   logic [4*48-1:0]     beat_cols;
+  logic                beat_cols_new;
   logic [LANES*4-1:0]  beat_phase;
   logic [5:0]          beat_flags;
   logic [4:0]          valid_stage;
@@ -278,26 +279,27 @@ module mwi #(
   mwi_window #(
     .LANES (LANES)
   ) u_window (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .scan_en      (scan_en),
-    .cfg_width    (cfg_width),
-    .cfg_height   (cfg_height),
-    .cfg_scode    (cfg_scode),
-    .cfg_gx       (cfg_gx),
-    .pp_we        (pp_we),
-    .pp_half      (pp_half),
-    .pp_addr      (pp_addr),
-    .pp_wdata     (pp_wdata),
-    .pp_line_done (pp_line_done),
-    .pp_full      (pp_full),
-    .out_stall    (out_stall),
-    .box_free     (box_free),
-    .beat_valid   (beat_valid),
-    .beat_cols    (beat_cols),
-    .beat_phase   (beat_phase),
-    .beat_flags   (beat_flags),
-    .idle         (window_idle)
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
+    .cfg_width     (cfg_width),
+    .cfg_height    (cfg_height),
+    .cfg_scode     (cfg_scode),
+    .cfg_gx        (cfg_gx),
+    .pp_we         (pp_we),
+    .pp_half       (pp_half),
+    .pp_addr       (pp_addr),
+    .pp_wdata      (pp_wdata),
+    .pp_line_done  (pp_line_done),
+    .pp_full       (pp_full),
+    .out_stall     (out_stall),
+    .box_free      (box_free),
+    .beat_valid    (beat_valid),
+    .beat_cols     (beat_cols),
+    .beat_cols_new (beat_cols_new),
+    .beat_phase    (beat_phase),
+    .beat_flags    (beat_flags),
+    .idle          (window_idle)
   );
 
   // LANE ARRAY
@@ -319,6 +321,7 @@ module mwi #(
       .scan_en     (scan_en),
       .valid_stage (valid_stage),
       .beat_cols   (beat_cols),
+      .cols_new    (beat_cols_new),
       .beat_phase  (beat_phase[4*lane +: 4]),
       .cfg_kernel  (cfg_kernel),
       .res         (res_data[32*lane +: 32])

@@ -5,6 +5,7 @@ module mwi_lane (
   input  logic              scan_en,
   input  logic [4:0]        valid_stage,   // beat valid in cycles 0 .. 4
   input  logic [4*48-1:0]   beat_cols,     // tap k column {vy, vx} at [48k +: 48]
+  input  logic              cols_new,      // beat_cols loaded at the last edge
   input  logic [3:0]        beat_phase,    // phase fx of this lane
   input  logic [64*12-1:0]  cfg_kernel,    // w[p][k] at [(4p+k)*12 +: 12]
   output logic [31:0]       res            // {y, x}, cycle 5
@@ -21,6 +22,7 @@ module mwi_lane (
   localparam int ROUND_WIDTH   = SUM_WIDTH - SHIFT;
 
   logic clk_operand;
+  logic clk_columns;
   logic clk_partial;
   logic clk_product;
   logic clk_sum;
@@ -57,6 +59,15 @@ module mwi_lane (
     .enable  (valid_stage[0]),
     .scan_en (scan_en),
     .gclk    (clk_operand)
+  );
+
+  // The column copy loads in the cycle after beat_cols does, so in the cycle
+  // after a beat's issue it holds that beat's columns, whatever the stalls
+  mwi_clock_gate u_gate_columns (
+    .clk     (clk),
+    .enable  (cols_new),
+    .scan_en (scan_en),
+    .gclk    (clk_columns)
   );
 
   mwi_clock_gate u_gate_partial (
@@ -99,7 +110,7 @@ module mwi_lane (
     end
   end
 
-  always_ff @(posedge clk_operand) begin
+  always_ff @(posedge clk_columns) begin
     cols_q <= beat_cols;
   end
 

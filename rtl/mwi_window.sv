@@ -19,6 +19,7 @@ module mwi_window #(
   input  logic [5:0]         box_free,
   output logic               beat_valid,
   output logic [4*48-1:0]    beat_cols,
+  output logic               beat_cols_new,
   output logic [LANES*4-1:0] beat_phase,
   output logic [5:0]         beat_flags,
   output logic               idle
@@ -501,6 +502,15 @@ module mwi_window #(
       beat_cols <= '0;
     end else begin
       beat_cols <= columns_next;
+    end
+  end
+
+  // The lanes copy beat_cols in the cycle after it loads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_cols_new <= 1'b0;
+    end else begin
+      beat_cols_new <= take_start || take_crossing;
     end
   end
 

@@ -11,6 +11,7 @@ module lane_tb;
 
   logic                 beat_valid = 1'b0;
   logic [4*48-1:0]      beat_cols = '0;
+  logic                 cols_new = 1'b0;
   logic [LANES*4-1:0]   beat_phase = '0;
   logic [5:0]           beat_flags = '0;
   logic [64*12-1:0]     cfg_kernel = '0;
@@ -61,6 +62,7 @@ module lane_tb;
       .scan_en     (scan_en),
       .valid_stage (valid_stage),
       .beat_cols   (beat_cols),
+      .cols_new    (cols_new),
       .beat_phase  (beat_phase[4*lane +: 4]),
       .cfg_kernel  (cfg_kernel),
       .res         (res_data[32*lane +: 32])
@@ -223,15 +225,22 @@ module lane_tb;
       end
 
       // NEXT BEAT
+      // As in the window, the columns are often kept from one beat to the
+      // next, and cols_new is high in each cycle in which they are new
       beat_valid = issued < BEATS && !draining && $urandom_range(0, 4) != 0;
-      for (int tap = 0; tap < 4; tap++) begin
-        beat_cols[48*tap +: 24] = pick_coordinate();
-        beat_cols[48*tap+24 +: 24] = pick_coordinate();
+      cols_new = 1'b0;
+      if ($urandom_range(0, 1) == 0) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          beat_cols[48*tap +: 24] = pick_coordinate();
+          beat_cols[48*tap+24 +: 24] = pick_coordinate();
+        end
+        cols_new = 1'b1;
       end
       beat_phase = (LANES*4)'($urandom);
       beat_flags = 6'($urandom);
       if ($urandom_range(0, 3) == 0) begin
         make_tie($urandom_range(0, LANES - 1), $urandom_range(0, 1));
+        cols_new = 1'b1;
       end
       if (beat_valid) begin
         entry.cycle = cycle;

@@ -124,6 +124,7 @@ module window_tb;
   logic [5:0]           box_free;
   logic                 beat_valid;
   logic [4*48-1:0]      beat_cols;
+  logic                 beat_cols_new;
   logic [LANES*4-1:0]   beat_phase;
   logic [5:0]           beat_flags;
   logic                 window_idle;
@@ -159,6 +160,7 @@ module window_tb;
     .box_free     (box_free),
     .beat_valid   (beat_valid),
     .beat_cols    (beat_cols),
+    .beat_cols_new (beat_cols_new),
     .beat_phase   (beat_phase),
     .beat_flags   (beat_flags),
     .idle         (window_idle)
@@ -224,6 +226,25 @@ module window_tb;
         lane_data[s] <= lane_data[s-1];
         lane_flags[s] <= lane_flags[s-1];
       end
+    end
+  end
+
+  // The lanes' copy of beat_cols loads in the cycle after beat_cols does, and
+  // must hold the columns of each beat in the cycle after its issue
+  logic [4*48-1:0] columns_copy = '0;
+  logic [4*48-1:0] issued_columns = '0;
+  logic            issued = 1'b0;
+
+  always @(posedge clk) begin
+    if (beat_cols_new) begin
+      columns_copy <= beat_cols;
+    end
+    issued <= beat_valid;
+    issued_columns <= beat_cols;
+    if (rst_n && issued && columns_copy != issued_columns) begin
+      $display("FAIL cycle %0d: column copy %h differs from the columns %h of the beat issued in the cycle before",
+               cycle, columns_copy, issued_columns);
+      errors++;
     end
   end
 
