@@ -306,6 +306,7 @@ module mwi #(
   mwi_beat_delay u_beat_delay (
     .clk         (clk),
     .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_flags  (beat_flags),
     .valid_stage (valid_stage),

@@ -47,6 +47,7 @@ module mwi_bank_ctl (
   logic [7:0]  write_addr;
   logic [31:0] write_data;
   logic        write_clk;
+  logic        row_clk;
 
   // ROW ORDER
   // Row r goes to bank r mod 5 only while r <= vert_cy + 4, so it never lands
@@ -80,30 +81,47 @@ module mwi_bank_ctl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending    <= 1'b0;
-      started    <= 1'b0;
+      pending <= 1'b0;
+      started <= 1'b0;
+    end else if (frame_end) begin
+      pending <= 1'b0;
+      started <= 1'b0;
+    end else if (first_commit) begin
+      pending <= 1'b0;
+      started <= 1'b1;
+    end else if (last_commit) begin
+      started <= 1'b0;
+    end else if (pt_valid & row_first & ~started) begin
+      // The frame is pending from the first point that its row 0 offers
+      pending <= 1'b1;
+    end
+  end
+
+  // ROW COUNTERS
+  // They change only at a row commit, at the end of a frame and when its last pass is done
+  mwi_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (frame_end | row_commit | vert_frame_done),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_row  <= '0;
       write_bank <= '0;
     end else if (frame_end) begin
-      pending    <= 1'b0;
-      started    <= 1'b0;
       write_row  <= '0;
       write_bank <= '0;
     end else if (first_commit) begin
-      pending    <= 1'b0;
-      started    <= 1'b1;
       write_row  <= 8'd1;
       write_bank <= 3'd1;
     end else if (last_commit) begin
-      started    <= 1'b0;
       write_row  <= '0;
       write_bank <= '0;
     end else if (row_commit) begin
       write_row  <= write_row + 8'd1;
       write_bank <= (write_bank == 3'd4) ? 3'd0 : write_bank + 3'd1;
-    end else if (pt_valid & row_first & ~started) begin
-      // The frame is pending from the first point that its row 0 offers
-      pending <= 1'b1;
     end
   end
 
@@ -118,7 +136,7 @@ module mwi_bank_ctl (
   end
 
   // Rows for the vertical pass; a frame ended early repeats its last complete row
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_avail <= '0;
       last_row   <= '0;

@@ -287,12 +287,8 @@ module mwi_bbox #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_valid <= 1'b0;
-      segment_index <= '0;
     end else if (beat_valid) begin
       running_valid <= !beat_segment_end;
-      if (beat_segment_end) begin
-        segment_index <= beat_line_end ? 5'd0 : segment_index + 5'd1;
-      end
     end
   end
 
@@ -353,12 +349,14 @@ module mwi_bbox #(
     if (!rst_n) begin
       segment_box <= '0;
       segment_entry <= '0;
+      segment_index <= '0;
       segment_index_q <= '0;
       segment_first_line <= 1'b0;
       segment_last_line <= 1'b0;
     end else begin
       segment_box <= running_next;
       segment_entry <= entry_read;
+      segment_index <= beat_line_end ? 5'd0 : segment_index + 5'd1;
       segment_index_q <= segment_index;
       segment_first_line <= beat_first_line_q;
       segment_last_line <= beat_last_line;
@@ -480,8 +478,9 @@ module mwi_bbox #(
   // it. Every box is pushed into the ring, so the push does not depend on
   // bbox_ready, and the head loads only from the ring. bbox_ready comes late in
   // the cycle, so the next ring count is worked out for a free and for a held
-  // head, and the free head selects between them; the read pointer is one-hot
-  // to keep an increment off the path from bbox_ready.
+  // head, and the free head selects between them. The read pointer steps with
+  // the head register's gated clock, so bbox_ready reaches only the gate's
+  // enable and no increment.
   logic                  head_pop;
   logic                  head_free;
   logic                  ring_empty;
@@ -490,7 +489,7 @@ module mwi_bbox #(
   logic [4:0]            count_if_free;
   logic [4:0]            count_if_held;
   logic [4:0]            ring_write_pointer;
-  logic [RING_DEPTH-1:0] ring_read_select;
+  logic [4:0]            ring_read_pointer;
 
   assign head_pop = bbox_valid && bbox_ready;
   assign head_free = !bbox_valid || bbox_ready;
@@ -501,18 +500,8 @@ module mwi_bbox #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_count <= '0;
-      ring_write_pointer <= '0;
-      ring_read_select <= RING_DEPTH'(1);
       bbox_valid <= 1'b0;
     end else begin
-      ring_count <= head_free ? count_if_free : count_if_held;
-      if (box_push) begin
-        ring_write_pointer <= ring_write_pointer == 5'(RING_DEPTH - 1) ? 5'd0 : ring_write_pointer + 5'd1;
-      end
-      if (head_load) begin
-        ring_read_select <= {ring_read_select[RING_DEPTH-2:0], ring_read_select[RING_DEPTH-1]};
-      end
       bbox_valid <= head_load || (bbox_valid && !head_pop);
     end
   end
@@ -524,7 +513,7 @@ module mwi_bbox #(
   always_comb begin
     ring_head = '0;
     for (int e = 0; e < RING_DEPTH; e++) begin
-      if (ring_read_select[e]) begin
+      if (ring_read_pointer == 5'(e)) begin
         ring_head |= ring_box[e];
       end
     end
@@ -565,8 +554,10 @@ module mwi_bbox #(
   always_ff @(posedge head_gclk or negedge rst_n) begin
     if (!rst_n) begin
       bbox_data <= '0;
+      ring_read_pointer <= '0;
     end else begin
       bbox_data <= ring_head;
+      ring_read_pointer <= ring_read_pointer == 5'(RING_DEPTH - 1) ? 5'd0 : ring_read_pointer + 5'd1;
     end
   end
 
@@ -583,6 +574,8 @@ module mwi_bbox #(
   logic [5:0] occupied;
   logic       reserve_line;
   logic       row_open;
+  logic       count_moved;
+  logic       count_gclk;
 
   assign reserve_line = beat_valid && beat_last_line && beat_line_start;
   assign occupied = 6'(bbox_valid) + 6'(ring_count);
@@ -599,15 +592,46 @@ module mwi_bbox #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_open <= 1'b0;
+    end else if (beat_valid) begin
+      row_open <= !(beat_last_line && beat_line_end);
+    end
+  end
+
+  // BUFFER COUNTS
+  // The ring count changes with a push or a head load, the write pointer with
+  // a push, the reservation with a push or a reserved line, and the free count
+  // in the cycle after any of these or a pop. The reset sets count_moved, so
+  // that the gate also opens while the reset is held and a simulation that
+  // starts in reset gives box_free its reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_moved <= 1'b1;
+    end else begin
+      count_moved <= box_push || head_load || head_pop || reserve_line;
+    end
+  end
+
+  mwi_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (box_push || head_load || reserve_line || count_moved),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+      ring_write_pointer <= '0;
       reserved <= '0;
       box_free <= 6'(BUFFER_DEPTH);
-      row_open <= 1'b0;
     end else begin
+      ring_count <= head_free ? count_if_free : count_if_held;
+      if (box_push) begin
+        ring_write_pointer <= ring_write_pointer == 5'(RING_DEPTH - 1) ? 5'd0 : ring_write_pointer + 5'd1;
+      end
       reserved <= reserved + (reserve_line ? tile_count : 6'd0) - 6'(box_push);
       box_free <= 6'(BUFFER_DEPTH) - occupied - reserved;
-      if (beat_valid) begin
-        row_open <= !(beat_last_line && beat_line_end);
-      end
     end
   end
 

@@ -2,6 +2,7 @@
 module mwi_beat_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,    // cycle 0
   input  logic [5:0]  beat_flags,
   output logic [4:0]  valid_stage,   // beat valid in cycles 0 .. 4
@@ -25,18 +26,36 @@ module mwi_beat_delay (
   end
 
   // FLAG PIPELINE
-  // The flags load every cycle and are read only with their valid, so they need no clock gate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 1; stage <= DEPTH; stage++) begin
-        flags_q[stage] <= '0;
-      end
-    end else begin
-      flags_q[1] <= beat_flags;
-      for (int stage = 2; stage <= DEPTH; stage++) begin
-        flags_q[stage] <= flags_q[stage-1];
+  // A stage loads only while it or the stage before it holds a flag. Zero
+  // shifted into zero changes nothing, so every stage holds what it would
+  // hold if it loaded in every cycle.
+  for (genvar stage = 1; stage <= DEPTH; stage++) begin : g_flags
+    logic [5:0] flags_in;
+    logic       flags_gclk;
+    logic [5:0] flags;
+
+    if (stage == 1) begin : g_first
+      assign flags_in = beat_flags;
+    end else begin : g_next
+      assign flags_in = flags_q[stage-1];
+    end
+
+    mwi_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (|flags_in || |flags),
+      .scan_en (scan_en),
+      .gclk    (flags_gclk)
+    );
+
+    always_ff @(posedge flags_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        flags <= flags_in;
       end
     end
+
+    assign flags_q[stage] = flags;
   end
 
   // OUTPUTS

@@ -85,25 +85,42 @@ module mwi_outbuf #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_count <= '0;
       store_empty <= 1'b1;
       store_write_select <= STORE_DEPTH'(1);
-      store_read_pointer <= '0;
       coord_tvalid <= 1'b0;
       out_stall <= 1'b0;
     end else begin
-      store_count <= head_free ? count_if_free : count_if_held;
       store_empty <= head_free ? count_if_free == '0 : count_if_held == '0;
       if (store_write) begin
         store_write_select <= {store_write_select[STORE_DEPTH-2:0], store_write_select[STORE_DEPTH-1]};
       end
+      coord_tvalid <= head_load || (coord_tvalid && !head_pop);
+      out_stall <= coord_tvalid && !coord_tready;
+    end
+  end
+
+  // The store count and read pointer change only with a write into the store
+  // or a read from it
+  logic control_gclk;
+
+  mwi_clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (store_write || head_from_store),
+    .scan_en (scan_en),
+    .gclk    (control_gclk)
+  );
+
+  always_ff @(posedge control_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_count <= '0;
+      store_read_pointer <= '0;
+    end else begin
+      store_count <= head_free ? count_if_free : count_if_held;
       if (head_from_store) begin
         store_read_pointer <= store_read_pointer == POINTER_BITS'(STORE_DEPTH - 1)
                             ? '0
                             : store_read_pointer + 1'b1;
       end
-      coord_tvalid <= head_load || (coord_tvalid && !head_pop);
-      out_stall <= coord_tvalid && !coord_tready;
     end
   end
 

@@ -69,6 +69,7 @@ module mwi_parser (
 
   logic         beat_load;
   logic         beat_clk;
+  logic         row_clk;
   logic [127:0] beat;
   logic         beat_last;
   logic         beat_full;
@@ -286,7 +287,15 @@ module mwi_parser (
     beat <= rx_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The row registers change only with a flush, a row start, a point taken or a beat load
+  mwi_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (rx_flush | row_start | accept | beat_load),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_full   <= 1'b0;
       beat_last   <= 1'b0;

@@ -51,6 +51,7 @@ module mwi_rx (
   logic                    step;
   logic                    head_load;
   logic [4:0]              read_bin_after;
+  logic                    select_clk;
   logic [DEPTH-1:0]        read_select;
   logic [WORD-1:0]         read_word;
   logic                    head_valid;
@@ -230,11 +231,19 @@ module mwi_rx (
   end
 
   // One-hot copy of the read slot for the word select. It is formed anew
-  // from the Gray pointer every cycle, so a step that a reset disturbs
-  // cannot leave the two apart.
+  // from the Gray pointer at every step and in every cycle of a flush. A
+  // step that a reset disturbs can only come from clk_rst_n, which sets
+  // rx_flush at once, so the two cannot stay apart.
   assign read_bin_after = step ? read_bin + 5'd1 : read_bin;
 
-  always_ff @(posedge clk or negedge pointer_rst_n) begin
+  mwi_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (step | rx_flush),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge pointer_rst_n) begin
     if (!pointer_rst_n) begin
       read_select <= DEPTH'(1);
     end else begin

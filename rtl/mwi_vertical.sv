@@ -70,6 +70,7 @@ module mwi_vertical (
   logic         last_request;
   logic         last_write;
 
+  logic                          clk_flight;
   logic                          clk_pass;
   logic [TAPS*WEIGHT_WIDTH-1:0]  weights_q;
   logic [7:0]                    tap_row [TAPS];
@@ -242,7 +243,15 @@ module mwi_vertical (
   assign vrd_banks = vrd_en ? (tap_bank[0] | tap_bank[1] | tap_bank[2] | tap_bank[3]) : '0;
 
   // PIPELINE VALIDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valids and the write control load while a column is in flight or its write ends
+  mwi_clock_gate u_gate_flight (
+    .clk     (clk),
+    .enable  (vrd_en || (|valid_q) || pp_we),
+    .scan_en (scan_en),
+    .gclk    (clk_flight)
+  );
+
+  always_ff @(posedge clk_flight or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
@@ -347,7 +356,7 @@ module mwi_vertical (
     pp_half  <= half;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flight or negedge rst_n) begin
     if (!rst_n) begin
       pp_we        <= 1'b0;
       pp_line_done <= 1'b0;

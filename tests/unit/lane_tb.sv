@@ -47,6 +47,7 @@ module lane_tb;
   mwi_beat_delay u_delay (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_flags  (beat_flags),
     .valid_stage (valid_stage),
@@ -237,7 +238,7 @@ module lane_tb;
         cols_new = 1'b1;
       end
       beat_phase = (LANES*4)'($urandom);
-      beat_flags = 6'($urandom);
+      beat_flags = $urandom_range(0, 2) == 0 ? 6'($urandom) : 6'd0;
       if ($urandom_range(0, 3) == 0) begin
         make_tie($urandom_range(0, LANES - 1), $urandom_range(0, 1));
         cols_new = 1'b1;
