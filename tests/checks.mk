@@ -38,7 +38,7 @@ netlist-latency:
 	bash tests/run_netlist_latency.sh $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_$(subst /,_,$(basename $(LATENCY_NETLIST)))
 
 # SURVIVING MUTANTS
-# Proofs that mutants 103 and 110 change no port, and the bench runs on mutant 14
+# Proofs that mutants 106 and 111 change no port, and the bench runs on mutant 14
 .PHONY: mutant-proofs
 mutant-proofs:
 	PROOF_BUILD=$(BUILD)/proofs bash tests/formal/run_mutant_proofs.sh

@@ -83,21 +83,21 @@ SBY
 
 failed=0
 
-# MUTANT 103: window idle without its prefetch_wanted term
+# MUTANT 106: window idle without its prefetch_wanted term
 WINDOW=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_sram_256x48.sv rtl/mwi_window.sv tests/formal/window_idle.sv)
-prove mutant_103 window_idle PASS off "abc pdr" "" "${WINDOW[@]}" || failed=1
+prove mutant_106 window_idle PASS off "abc pdr" "" "${WINDOW[@]}" || failed=1
 # control: idle without its pp_full term
-prove control_103 window_idle FAIL off "abc bmc3" "-D CONTROL" "${WINDOW[@]}" || failed=1
+prove control_106 window_idle FAIL off "abc bmc3" "-D CONTROL" "${WINDOW[@]}" || failed=1
 # the assumptions leave a whole line of traffic reachable
-prove cover_103 window_idle COVER off "smtbmc yices" "-D COVER" "${WINDOW[@]}" || failed=1
+prove cover_106 window_idle COVER off "smtbmc yices" "-D COVER" "${WINDOW[@]}" || failed=1
 
-# MUTANT 110: kernel register 7 loads on every kernel beat
+# MUTANT 111: kernel register 7 loads on every kernel beat
 CONFIG=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_parser.sv rtl/mwi_config.sv)
-mutate mutant_110 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(cfg_kern_idx == beat || beat == 7)" || failed=1
-prove mutant_110 config_kernel PASS on "smtbmc z3" "" "${CONFIG[@]}" $OUT/mutant_110/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
+mutate mutant_111 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(cfg_kern_idx == beat || beat == 7)" || failed=1
+prove mutant_111 config_kernel PASS on "smtbmc z3" "" "${CONFIG[@]}" $OUT/mutant_111/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
 # control: kernel register 7 loads beat 7 instead of beat 8
-mutate control_110 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(beat == 7 ? cfg_kern_idx == 3'd6 : cfg_kern_idx == beat)" || failed=1
-prove control_110 config_kernel FAIL on "abc bmc3" "" "${CONFIG[@]}" $OUT/control_110/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
+mutate control_111 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(beat == 7 ? cfg_kern_idx == 3'd6 : cfg_kern_idx == beat)" || failed=1
+prove control_111 config_kernel FAIL on "abc bmc3" "" "${CONFIG[@]}" $OUT/control_111/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
 
 [ $failed -eq 0 ] && echo "MUTANT PROOFS PASS" || echo "MUTANT PROOFS FAIL"
 [ $failed -eq 0 ]

@@ -1,5 +1,5 @@
 // Proof that the window's idle output does not change when its prefetch_wanted term is
-// left out (mutant 103). The mutated unit differs from the original only in that
+// left out (mutant 106). The mutated unit differs from the original only in that
 // output expression, which nothing inside the unit reads, so both hold the same state
 // under the same inputs, and the proof compares the two expressions on that state.
 // Each step is one clk cycle: no register in the fan-in of idle is on a gated clock.
@@ -30,7 +30,7 @@ module window_idle (
     .cfg_width (cfg_width), .cfg_height (cfg_height), .cfg_scode (cfg_scode), .cfg_gx (cfg_gx),
     .pp_we (pp_we), .pp_half (pp_half), .pp_addr (pp_addr), .pp_wdata (48'd0),
     .pp_line_done (pp_line_done), .pp_full (pp_full), .out_stall (out_stall), .box_free (box_free),
-    .beat_valid (beat_valid), .beat_cols (beat_cols), .beat_phase (beat_phase),
+    .beat_valid (beat_valid), .beat_cols (beat_cols), .beat_cols_new (), .beat_phase (beat_phase),
     .beat_flags (beat_flags), .idle (idle)
   );
 
