@@ -355,7 +355,9 @@ to the measured count below (run ``synth-2`` in runs/, 86,149 cells and
 16,126 flip-flops before scan, clock tree and repair), with 4 lanes and the
 planned throughput. Nothing is padded. After the weight registers took
 their reset (see RTL freeze), synthesis gives 85,382 cells (sign-off run
-``signoff-5``) with the same 16,126 flip-flops.
+``signoff-5``) with the same 16,126 flip-flops. With the clock gates of
+release 1.1 (see RTL freeze) it gives 84,386 cells and 16,102 flip-flops
+(``make synth`` at commit 5cb9da8).
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +413,88 @@ Changes after the freeze:
   netlist with copies ended undecided (see the cloning record). The
   registers are loaded before any beat uses them, so no port changes. Every
   flip-flop of the kit has a reset pin, so the change costs no area.
+* Release 1.1 puts register banks that the power run of release 1.0 (run
+  ``signoff-7``, workload at the typical corner, 122.8 mW) found clocked in
+  every cycle behind clock gates that open only when the bank can change.
+  The 15 new gates bring the count to 168 (unit interfaces, section Clock
+  gates). Each bank holds in every cycle the value that it held before, so no
+  port changes, and the bench, the mutants and the equivalence of the routed
+  netlist with the RTL pass. The figures of release 1.0 were:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - registers
+       - flip-flops
+       - power
+       - clocked
+       - most changing bit
+     * - ``cols_q`` of the four lanes
+       - 768
+       - 5.28 mW
+       - 94.7% of the cycles
+       - 40.2%
+     * - ``ring_read_select`` of the box unit
+       - 31
+       - 0.21 mW
+       - 100%
+       - 0%
+     * - ``flags_q`` of the beat delay
+       - 30
+       - 0.22 mW
+       - 100%
+       - 11.8%
+     * - ``read_select`` of the receiver
+       - 16
+       - 0.11 mW
+       - 100%
+       - 0.3%
+     * - ``write_row``, ``write_bank``, ``rows_avail``, ``last_row`` of
+         the bank control
+       - 27
+       - 0.17 mW
+       - 100%
+       - 0.1%
+     * - ``ring_count``, ``ring_write_pointer``, ``reserved``,
+         ``box_free``, ``segment_index`` of the box unit
+       - 27
+       - 0.17 mW
+       - 100%
+       - 5.9%
+     * - ``store_count``, ``store_read_pointer`` of the output buffer
+       - 6
+       - 0.04 mW
+       - 100%
+       - 0%
+     * - ``column``, ``point`` and the row registers of the parser
+       - 14
+       - 0.09 mW
+       - 100%
+       - 8.5%
+     * - ``valid_q``, ``pp_we``, ``pp_line_done``, ``write_col`` of the
+         vertical pass
+       - 16
+       - 0.11 mW
+       - 100%
+       - 48.5% (``write_col`` while a pass writes)
+
+  The lanes copy ``beat_cols`` in the cycle after the window loads it, on a
+  gate that a register of the window (``beat_cols_new``) opens. ``beat_cols``
+  changes only at such a load, so the copy holds the columns of each beat in
+  the cycle after its issue, across stalls, line and frame turns and resets.
+  The box unit's read select became a 5-bit pointer on the head register's
+  gate. The window's frame geometry and line registers (60 flip-flops,
+  0.41 mW), the vertical pass's line counters and the error flags stay on the
+  ungated clock: the window's idle proof (design review, section Surviving
+  mutants) clocks every register in every step, and a gate on either of the
+  other two made synthesis build the vertical multipliers about 25% larger.
+  The parser state, ``cfg_kern_idx`` and ``commit_count`` and the vertical
+  pass's state are too small for a gate of their own.
+
+  On the layout of the change (sign-off power run ``power``) the workload
+  takes 117.7 mW: registers 54.5, combinational 29.3, clock network 19.5,
+  SRAMs 14.4 mW. ``cols_q`` is clocked in 47.4% of the cycles (3.21 mW), and
+  the other banks above in at most 53% (0.15 mW together).
 
 The outline is frozen with it and never grows. It is set at 62% utilization
 of the placed area of run ``place-2``: 1,788,588 um2 of standard cells after
