@@ -156,3 +156,170 @@ Each of ``mwi_bank_ctl``, ``mwi_vertical``, ``mwi_window``,
 ``mwi_beat_delay``, ``mwi_outbuf`` and ``mwi_bbox`` drives ``idle``: nothing
 of a frame is held or in flight there. ``frame_idle`` is their AND, a
 register in ``mwi``.
+
+Clock gates
+-----------
+
+Every gate is an ``mwi_clock_gate`` (``sg13g2_slgcp_1``, test enable
+``scan_en``) in front of the register bank that it clocks, 168 in all.
+Pipeline registers open with the valid of the data that they load. Counters,
+selects and copies open only in the cycles in which their value can change,
+so that they hold in every cycle what they would hold if they loaded in every
+cycle. A register whose reset value is not zero sits only behind a gate that
+opens while the reset is held, because an RTL simulation that starts in reset
+sees no reset edge. The gates marked 1.1 were added after the RTL freeze
+(specification, section RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - unit
+     - gate (count)
+     - opens with
+     - registers
+   * - ``mwi_rx``
+     - ``u_in_gate`` (``fab_clk``)
+     - a grid transfer
+     - grid input register
+   * -
+     - ``g_word[*].u_word_gate`` (16, ``fab_clk``)
+     - a FIFO write into the slot
+     - FIFO words
+   * -
+     - ``u_head_gate``
+     - a head load
+     - head register
+   * -
+     - ``u_select_gate`` (1.1)
+     - a read step, or ``rx_flush``
+     - ``read_select``
+   * - ``mwi_parser``
+     - ``u_beat_gate``
+     - a beat load
+     - row beat
+   * -
+     - ``u_row_gate`` (1.1)
+     - ``rx_flush``, a row start, a point taken or a beat load
+     - ``column``, ``last_column``, ``point``, ``padding``,
+       ``beat_full``, ``beat_last``
+   * - ``mwi_config``
+     - ``u_header_gate``
+     - ``cfg_hdr_we``
+     - ``cfg_width``, ``cfg_height``, ``cfg_scode``
+   * -
+     - ``u_grid_gate``
+     - ``cfg_commit``
+     - ``cfg_gx``, ``cfg_gy``
+   * -
+     - ``g_kernel[*].u_kernel_gate`` (8)
+     - kernel beat k
+     - kernel registers
+   * - ``mwi_bank_ctl``
+     - ``u_write_gate``
+     - a point accepted
+     - write stage (bank, address, data)
+   * -
+     - ``u_row_gate`` (1.1)
+     - the end of a frame, ``row_commit`` or ``vert_frame_done``
+     - ``write_row``, ``write_bank``, ``rows_avail``, ``last_row``
+   * - ``mwi_sram_256x32``, ``mwi_sram_256x48``
+     - ``u_capture_gate`` (5 and 2)
+     - a read in the cycle before
+     - read data register
+   * - ``mwi_vertical``
+     - ``u_gate_pass``
+     - the start of a pass
+     - ``weights_q``, tap rows and banks
+   * -
+     - ``u_gate_taps``, ``u_gate_partial``, ``u_gate_product``,
+       ``u_gate_sum``, ``u_gate_write``
+     - ``valid_q[2]`` to ``valid_q[6]``
+     - tap, partial product, product, sum and write registers
+   * -
+     - ``u_gate_flight`` (1.1)
+     - ``vrd_en``, any bit of ``valid_q``, or ``pp_we``
+     - ``valid_q``, ``pp_we``, ``pp_line_done``, ``write_col``
+   * - ``mwi_window``
+     - ``g_next[*].u_gate`` (5)
+     - a next-line read landing in the column
+     - next-line window
+   * -
+     - ``g_fifo[*].u_gate`` (2)
+     - a stream read landing in the entry
+     - column FIFO
+   * -
+     - ``u_pf_gate``
+     - a prefetch load
+     - prefetch column
+   * -
+     - ``u_columns_gate``
+     - a take at a line start or a crossing
+     - ``beat_cols``
+   * -
+     - ``u_beat_gate``
+     - a take
+     - ``beat_phase``, ``beat_flags``
+   * - ``mwi_lane`` (each of 4)
+     - ``u_gate_operand``
+     - ``valid_stage[0]``
+     - ``weights_q``
+   * -
+     - ``u_gate_columns`` (1.1)
+     - ``beat_cols_new``, the window's register of a ``beat_cols`` load
+     - ``cols_q``
+   * -
+     - ``u_gate_partial``, ``u_gate_product``, ``u_gate_sum``,
+       ``u_gate_result``
+     - ``valid_stage[1]`` to ``valid_stage[4]``
+     - partial products, products, sums, result
+   * - ``mwi_beat_delay``
+     - ``g_flags[*].u_gate`` (5, 1.1)
+     - a flag set in the stage or in the stage before it
+     - the flags of the stage
+   * - ``mwi_outbuf``
+     - ``u_input_gate``
+     - ``res_valid``
+     - input register
+   * -
+     - ``g_store[*].u_gate`` (7)
+     - a store write into the entry
+     - store beats
+   * -
+     - ``u_head_gate``
+     - a head load
+     - head register
+   * -
+     - ``u_control_gate`` (1.1)
+     - a store write or a read from the store
+     - ``store_count``, ``store_read_pointer``
+   * - ``mwi_bbox``
+     - ``u_lane_gate``, ``u_waiting_gate``, ``u_beat_gate``,
+       ``u_compare_gate``, ``u_tile_gate``
+     - the valid of the stage before
+     - lane, waiting beat, beat, compare and tile registers
+   * -
+     - ``u_running_gate``
+     - a beat that does not end its segment
+     - running box
+   * -
+     - ``u_segment_gate``
+     - a beat that ends its segment
+     - segment register and, from 1.1, ``segment_index``
+   * -
+     - ``g_tile[*].u_gate`` (30), ``g_ring[*].u_gate`` (31)
+     - a write into the entry
+     - tile entries, ring entries
+   * -
+     - ``u_head_gate``
+     - a head load
+     - ``bbox_data`` and, from 1.1, ``ring_read_pointer``
+   * -
+     - ``u_count_gate`` (1.1)
+     - a push, a head load, a reserved line, or ``count_moved`` (any of
+       these or a pop in the cycle before, and the reset)
+     - ``ring_count``, ``ring_write_pointer``, ``reserved``, ``box_free``
+   * - ``mwi_passthru``
+     - ``u_gate_stage1``, ``u_gate_stage2``
+     - ``pt_in_valid``, the stage-1 valid
+     - the two data stages
