@@ -268,6 +268,14 @@ can show the other three, as follows; ``make mutant-proofs`` repeats the runs.
        beat, not on beat 8 alone
      - no port shows it, proved
 
+The clock gates of release 1.1 (specification, section RTL freeze) changed
+the text of the RTL, and the mutants group (``signoff run signoff/mwi.toml
+--only lock,design,bench,coverage,mutants`` at commit a772810) draws the same
+three survivors as 14, 106 and 111, where 106 is mutant 103 above and 111 is
+mutant 110; it catches 29 of 30 over all modules and 18 of 20 in control
+logic, and proves equivalent a gate enable stuck at 1 of the new gates.
+``make mutant-proofs`` names the proofs by the new numbers.
+
 Mutant 14. The read data register of a bank feeds only the tap select of the
 vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after
 the read request of that bank, one cycle after its read data was captured. The

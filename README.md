@@ -42,7 +42,7 @@ unless the row names another run; records in [runs/](runs/).
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-5, `make check_topmetal2` |
 | west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it (95,039 floorplan checks, 0 failed) | route-6, `make check_floorplan` |
 | seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-5 |
-| full scan and clock gating | 16,153 scan flip-flops in 20 chains (at most 819 each), flushed; 153 clock gates | [netlist-checks](runs/netlist-checks.rst) |
+| full scan and clock gating | 16,153 scan flip-flops in 20 chains (at most 819 each), flushed; 153 clock gates (168 from release 1.1 on, see the specification's RTL freeze) | [netlist-checks](runs/netlist-checks.rst) |
 | registers cloned from placed timing, slack before and after | 27 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
 | about 109,000 cells (planned size, corrected) | 85,382 synthesized; 106,764 placed | signoff-5 |
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-5, extra-rule runs in [signoff](runs/signoff.rst) |
@@ -90,7 +90,8 @@ two-step equivalence proof of the netlist with copies.
   therefore OPEN, not PASS.
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
-- Three mutants survive (14, 103, 110). The design review gives for each the
+- Three mutants survive (14, 103, 110; 14, 106, 111 in the draw of the
+  release 1.1 RTL). The design review gives for each the
   argument and the run that shows it changes no port: mutant 14 rests on
   simulation of every bench run, not on a proof; 103 and 110 on proofs under
   stated assumptions.
