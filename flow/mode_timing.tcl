@@ -60,6 +60,32 @@ report_checks -path_delay max -format full_clock_expanded >> $report
 report_checks -path_delay min -format full_clock_expanded >> $report
 puts [exec head -1 $report]
 
+# HOLD BY ENDPOINT
+# The worst hold slack of every timed endpoint, one line each, so that the
+# flow's timer can be held against sign-off's endpoint by endpoint.
+set out [open $build_dir/5_finish.hold.$mode.$corner.tsv w]
+puts $out "endpoint\tslack_ns\tstartpoint"
+foreach path [find_timing_paths -path_delay min -group_path_count 10000000] {
+  puts $out [format "%s\t%.4f\t%s" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+close $out
+
+# PASS-THROUGH INPUT SLEW
+# The slew at every pin that the pass-through inputs reach in stage 1, at the
+# slow corner in the functional mode, with the cell that drives it.
+if {$mode eq "func" && $corner eq "slow"} {
+  set out [open $build_dir/5_finish.passthru_slew.rpt w]
+  puts $out "pin\tslew_ns\tdriver"
+  foreach pin [get_fanout -from [get_ports {pt_in_data* pt_in_valid}] -endpoints_only] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    puts $out [format "%s\t%.4f\t%s" [get_full_name $pin] $slew \
+      "[get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]"]
+  }
+  close $out
+}
+
 # CLONED REGISTERS
 # The worst setup slack of every cloned register together with its copies, on
 # the routed layout, beside the figures that placement recorded for it.
