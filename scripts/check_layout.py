@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Fail on router violations or negative slack of the routed layout, unless signoff/pending lists them."""
+"""Fail on router violations, negative slack or slow pass-through inputs of the routed layout, unless signoff/pending lists them."""
 import re
 import sys
 from pathlib import Path
+
+# The pass-through's stage-1 registers take their data over about 900 um of
+# wire; a slew past this at their inputs costs them power in every cycle.
+PASSTHRU_SLEW_LIMIT_NS = 0.5
+PASSTHRU_DATA_BITS = 192
 
 
 def pending_keys(path):
@@ -58,6 +63,35 @@ def main():
                         failures.append(f"{kind} slack {value:+.3f} ns in {mode} at {corner}")
         if rows != 4:
             failures.append(f"{modes_report}: {rows} of 4 mode and corner rows read")
+
+    # PASS-THROUGH INPUT SLEW
+    # Every pin that the pass-through inputs reach in stage 1, at the slow corner.
+    slew_report = flow / "5_finish.passthru_slew.rpt"
+    if not slew_report.exists():
+        failures.append(f"missing {slew_report}")
+    else:
+        data_bits = set()
+        valid_pins = 0
+        pins = []
+        for line in slew_report.read_text().splitlines()[1:]:
+            pin, slew, driver = line.split("\t")
+            pins.append((float(slew), pin, driver))
+            match = re.search(r"stage1_data\[(\d+)\]", pin)
+            if match:
+                data_bits.add(int(match.group(1)))
+            elif "stage1_valid" in pin:
+                valid_pins += 1
+        if data_bits != set(range(PASSTHRU_DATA_BITS)) or valid_pins != 1:
+            failures.append(f"{slew_report}: {len(data_bits)} of {PASSTHRU_DATA_BITS} data bits and "
+                            f"{valid_pins} of 1 valid pin read")
+        if pins:
+            slew, pin, driver = max(pins)
+            over = [entry for entry in pins if entry[0] >= PASSTHRU_SLEW_LIMIT_NS]
+            print(f"pass-through stage-1 slew, slow corner: worst {slew:.3f} ns at {pin} ({driver}), "
+                  f"{len(over)} of {len(pins)} pins at or over {PASSTHRU_SLEW_LIMIT_NS} ns")
+            if over and "passthru_slew" not in pending:
+                failures.append(f"{len(over)} pass-through stage-1 pins at or over {PASSTHRU_SLEW_LIMIT_NS} ns "
+                                f"of slew, worst {slew:.3f} ns at {pin} ({driver})")
 
     for failure in failures:
         print(f"check_layout: FAIL {failure}")
