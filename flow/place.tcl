@@ -79,6 +79,52 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $added_port_buffers added after buffer_ports, $kept_port_nets port nets kept from repair"
 
+# PASS-THROUGH INPUTS
+# Each pass-through input crosses about 900 um to its stage-1 register. The
+# buffer at the port is a buf_4 that no repair may change, and a second buffer
+# stands at the register's D pin with the long net between them kept from
+# repair. Hold delay can then go only on the short net at the register: hold
+# repair had sized the port buffers into delay cells, and later put buf_1
+# cells beside the port, either way with slews of up to 1.5 ns at stage 1.
+set block [ord::get_db_block]
+set passthru_port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set passthru_register_master [[ord::get_db] findMaster sg13g2_buf_1]
+set passthru_inputs 0
+foreach port [get_ports {pt_in_data* pt_in_valid}] {
+  set name [string map {[ _ ] _} [get_full_name $port]]
+  set port_buffer [[lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0] getInst]
+  $port_buffer swapMaster $passthru_port_master
+  $port_buffer setDoNotTouch 1
+
+  set long_net [[$port_buffer findITerm X] getNet]
+  set short_net [odb::dbNet_create $block ${name}_stage1]
+  set register_buffer [odb::dbInst_create $block $passthru_register_master ${name}_stage1_buffer]
+  set x 0
+  set y 0
+  foreach iterm [$long_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set group [[$iterm getInst] getGroup]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $short_net
+    }
+  }
+  set count [llength [$short_net getITerms]]
+  [$register_buffer findITerm A] connect $long_net
+  [$register_buffer findITerm X] connect $short_net
+  $register_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $register_buffer setPlacementStatus PLACED
+  if {$group ne "NULL"} {
+    $group addInst $register_buffer
+  }
+  $long_net setDoNotTouch 1
+  incr passthru_inputs
+}
+puts "pass-through inputs: $passthru_inputs with a [$passthru_port_master getName] at the port\
+  and a [$passthru_register_master getName] at stage 1"
+
 # LEGAL PLACEMENT AND REPAIR
 # Both corners are loaded, so each repair sees the slow and the fast one together.
 # Hold is left to the stage after the clock tree, since ideal clocks misstate it.
