@@ -246,33 +246,21 @@ estimate_parasitics -placement
 # REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
 # the fast one together.
-set sram_names [lmap sram $srams {$sram getName}]
-
-# Repair keeps 0.05 ns of hold slack in hand for the routed wires. Two kinds of
-# endpoint get 0.1 ns more, as an uncertainty on their clock pins that this
-# session alone holds (on top of the constraints' 0.05 ns): the SRAM inputs,
-# which ask up to 1.07 ns of hold at the slow corner, and the registers behind
-# data input ports, whose budget counts from the register nearest the mean clock
-# arrival, which sign-off's timer can find some 0.07 ns away from this one's.
-set hold_margin 0.05
-# The test controls reach nearly every register, so they stay out of the wider
-# margin, which would otherwise cover the whole design.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend data_inputs $port
-  }
-}
-set wide_hold_pins [concat \
-  [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
-  [get_pins -of_objects [get_cells $sram_names] -filter "name == A_CLK"]]
-set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
-
 repair_timing -setup
+
+# Hold repair keeps 0.05 ns in hand. On route-6, sign-off's hold slack less the
+# flow's at the fast corner, endpoint by endpoint, was +0.012 ns on average and
+# at worst -0.021 ns where sign-off read under 0.3 ns; this stage's estimate
+# read the routed slack of such ends within 0.013 ns for 99% of them and
+# 0.042 ns for all, and the routed repair mends what is left. The registers
+# behind data inputs and the SRAM inputs need no wider margin: sign-off read
+# them at worst 0.007 and 0.034 ns below the flow. The 0.1 ns that they had
+# on top reached 7,799 registers through the reset synchronisers and cost
+# about 6,000 hold buffers.
+set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-unset_clock_uncertainty -hold $wide_hold_pins
 estimate_parasitics -placement
 
 # CHECKPOINT

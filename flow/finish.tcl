@@ -18,26 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # REPAIR ON EXTRACTED WIRES
-# The repair keeps 0.05 ns of hold slack. The registers behind data input ports get
-# 0.1 ns more, as an uncertainty on their clock pins that this session alone
-# holds (on top of the constraints' 0.05 ns): their budget counts from the
-# register nearest the mean clock arrival, which sign-off's timer can find some
-# 0.07 ns away from this one's. The routed repair leaves the SRAM pins alone;
-# their hold rests on their early clock.
+# On route-6 sign-off read hold at worst 0.021 ns below this timer where its
+# slack was under 0.3 ns, so 0.05 ns in hand covers it.
 set hold_margin 0.05
-# The test controls reach nearly every register, so they stay out of the wider
-# margin, which would otherwise cover the whole design.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend data_inputs $port
-  }
-}
-set wide_hold_pins [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] \
-  -filter "is_register_clock == 1"]
-set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
 pnr_repair_routed $rcx_rules $hold_margin
-unset_clock_uncertainty -hold $wide_hold_pins
 global_connect
 
 # ROUTER VIOLATIONS

@@ -30,34 +30,9 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# As after the tree.
-set sram_names {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_names [$inst getName]
-  }
-}
-
-# Repair keeps 0.05 ns of hold slack in hand for the routed wires. Two kinds of
-# endpoint get 0.1 ns more, as an uncertainty on their clock pins that this
-# session alone holds (on top of the constraints' 0.05 ns): the SRAM inputs,
-# which ask up to 1.07 ns of hold at the slow corner, and the registers behind
-# data input ports, whose budget counts from the register nearest the mean clock
-# arrival, which sign-off's timer can find some 0.07 ns away from this one's.
+# The hold margin is that of the stage after the tree, from the same
+# comparison with sign-off.
 set hold_margin 0.05
-# The test controls reach nearly every register, so they stay out of the wider
-# margin, which would otherwise cover the whole design.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend data_inputs $port
-  }
-}
-set wide_hold_pins [concat \
-  [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
-  [get_pins -of_objects [get_cells $sram_names] -filter "name == A_CLK"]]
-set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
-
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -65,7 +40,6 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-unset_clock_uncertainty -hold $wide_hold_pins
 
 # ANTENNAS
 # Diodes go in on the global routes; the detailed router cures what its own
