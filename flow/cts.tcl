@@ -245,8 +245,38 @@ estimate_parasitics -placement
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
-# the fast one together.
+# the fast one together. Setup repair sizes cells before it buffers.
 repair_timing -setup
+
+# Slack that setup repair leaves above 0.35 ns goes to smaller cells. Sign-off
+# read the slow corner's setup of route-6 some 0.03 ns better than this stage's
+# estimate, so 0.35 ns here keeps sign-off above its floor of 0.31 ns.
+repair_timing -recover_power 100 -setup_margin 0.35
+
+# WEIGHT-RECODING REPEATERS
+# The recoding gates of each lane drive the partial-product selects of its
+# multipliers over long nets. Repair strings buf_1 repeaters on them, which took
+# 0.98 ns of route-6's worst path at sign-off; those on the worst paths from the
+# weight registers become buf_4.
+set recoding_repeaters {}
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_cells *weights_q*] \
+    -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_buf_1" && [regexp {^(rebuffer|fanout|load_slew)} [get_full_name $cell]]} {
+      lappend recoding_repeaters [get_full_name $cell]
+    }
+  }
+}
+set recoding_repeaters [lsort -unique $recoding_repeaters]
+foreach cell $recoding_repeaters {
+  replace_cell [get_cells $cell] sg13g2_buf_4
+}
+puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
 
 # Hold repair keeps 0.05 ns in hand. On route-6, sign-off's hold slack less the
 # flow's at the fast corner, endpoint by endpoint, was +0.012 ns on average and
