@@ -72,12 +72,21 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000000] {
 close $out
 
 # PASS-THROUGH INPUT SLEW
-# The slew at every pin that the pass-through inputs reach in stage 1, at the
-# slow corner in the functional mode, with the cell that drives it.
+# The slew at the stage-1 registers' inputs and at the far end of the long
+# nets from the port buffers, at the slow corner in the functional mode, with
+# the cell that drives each pin.
 if {$mode eq "func" && $corner eq "slow"} {
+  set port_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports {pt_in_data* pt_in_valid}]] \
+    -filter "direction == input"]]
+  set far_ends [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $port_buffers -filter "direction == output"]] \
+    -filter "direction == input"]
+  set pins [dict create]
+  foreach pin [concat [get_fanout -from [get_ports {pt_in_data* pt_in_valid}] -endpoints_only] $far_ends] {
+    dict set pins [get_full_name $pin] $pin
+  }
   set out [open $build_dir/5_finish.passthru_slew.rpt w]
   puts $out "pin\tslew_ns\tdriver"
-  foreach pin [get_fanout -from [get_ports {pt_in_data* pt_in_valid}] -endpoints_only] {
+  foreach pin [dict values $pins] {
     set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     puts $out [format "%s\t%.4f\t%s" [get_full_name $pin] $slew \

@@ -65,7 +65,8 @@ def main():
             failures.append(f"{modes_report}: {rows} of 4 mode and corner rows read")
 
     # PASS-THROUGH INPUT SLEW
-    # Every pin that the pass-through inputs reach in stage 1, at the slow corner.
+    # The stage-1 register inputs and the far end of each port buffer's net, at
+    # the slow corner.
     slew_report = flow / "5_finish.passthru_slew.rpt"
     if not slew_report.exists():
         failures.append(f"missing {slew_report}")
