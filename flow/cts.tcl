@@ -248,10 +248,12 @@ estimate_parasitics -placement
 # the fast one together. Setup repair sizes cells before it buffers.
 repair_timing -setup
 
-# Slack that setup repair leaves above 0.35 ns goes to smaller cells. Sign-off
-# read the slow corner's setup of route-6 some 0.03 ns better than this stage's
-# estimate, so 0.35 ns here keeps sign-off above its floor of 0.31 ns.
-repair_timing -recover_power 100 -setup_margin 0.35
+# Slack that setup repair leaves above 0.3 ns goes to smaller cells. Sign-off
+# has read the slow corner's setup 0.03 to 0.11 ns better than this stage's
+# estimate, which keeps it above its floor of 0.31 ns. On the placement of
+# ports-1 a margin of 0.35 ns recovered nothing, and 0.25 or 0.2 ns little more
+# than 0.3 ns for up to 0.08 ns less slack.
+repair_timing -recover_power 100 -setup_margin 0.3
 
 # WEIGHT-RECODING REPEATERS
 # The recoding gates of each lane drive the partial-product selects of its
@@ -278,11 +280,12 @@ foreach cell $recoding_repeaters {
 }
 puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
 
-# Hold repair keeps 0.05 ns in hand. On route-6, sign-off's hold slack less the
-# flow's at the fast corner, endpoint by endpoint, was +0.012 ns on average and
-# at worst -0.021 ns where sign-off read under 0.3 ns; this stage's estimate
-# read the routed slack of such ends within 0.013 ns for 99% of them and
-# 0.042 ns for all, and the routed repair mends what is left. The registers
+# Hold repair keeps 0.05 ns in hand. Sign-off's hold slack less the flow's at
+# the fast corner, endpoint by endpoint, was +0.012 ns on average on route-6
+# and +0.007 ns on ports-1, and at worst -0.021 and -0.040 ns where sign-off
+# read under 0.3 ns. This stage's estimate read the routed slack of such ends
+# of route-6 within 0.013 ns for 99% of them and 0.042 ns for all, and the
+# routed repair mends what is left. The registers
 # behind data inputs and the SRAM inputs need no wider margin: sign-off read
 # them at worst 0.007 and 0.034 ns below the flow. The 0.1 ns that they had
 # on top reached 7,799 registers through the reset synchronisers and cost
