@@ -37,6 +37,30 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
+
+# WEIGHT-RECODING REPEATERS
+# As after the tree, for the repeaters that the repairs above add: on
+# ports-2 they put two more buf_1 on the worst path.
+set recoding_repeaters {}
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_cells *weights_q*] \
+    -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_buf_1" && [regexp {^(rebuffer|fanout|load_slew)} [get_full_name $cell]]} {
+      lappend recoding_repeaters [get_full_name $cell]
+    }
+  }
+}
+set recoding_repeaters [lsort -unique $recoding_repeaters]
+foreach cell $recoding_repeaters {
+  replace_cell [get_cells $cell] sg13g2_buf_4
+}
+puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
