@@ -159,6 +159,9 @@ Neighbours
   flop stages that have no reset. Resets of ``mwi`` do not disturb the ISP to
   display path, but ``clk`` must run. After power-up ``pt_out_valid`` is
   unknown until ``pt_in_valid`` has been driven for two cycles.
+* Each ``pt_in_*`` pin meets one ``sg13g2_buf_4`` input (3.7 fF in the kit's
+  typical Liberty), from run ``ports-1`` on; on ``route-6`` it met a
+  ``buf_1`` or a delay cell (1.5 to 2.3 fF).
 * The fetch engine must not wait for a bounding box before it takes
   coordinates. Boxes leave in raster order of the 64 x 16 tiles, each after
   its tile's last line, about 15 lines after the tile's first coordinates.

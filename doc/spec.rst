@@ -591,6 +591,51 @@ the plan, the connections explain it:
   about y 1000, so the output buffer sits in the north-east corner, at and
   above the ``coord_*`` pins.
 
+Port buffers and repair
+-----------------------
+
+Every port that switches meets exactly one buffer, put in at placement after
+the scan stitch, and the net between port and buffer is kept from the later
+repairs; the finish stage fails on a port without one. The clock ports are
+left to the tree.
+
+Each pass-through input crosses about 900 um to stage 1, so it has two
+buffers: a ``sg13g2_buf_4`` at the pin, which no repair may change, and a
+``sg13g2_buf_1`` beside its stage-1 register, with the long net between them
+kept from repair. Hold delay for the input budget's minimum of 0 ns can then
+go only on the short net at the register, where hold repair sizes that
+buffer or adds cells. The slew at every stage-1 register input and at the far
+end of each long net must stay under 0.5 ns at the slow corner, which the
+layout checks hold (0.358 ns on run ``ports-3``).
+
+Timing repair runs with both corners loaded, setup at the slow corner and
+hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - repair
+   * - placement
+     - slew, capacitance and fanout, then setup on ideal clocks; timing-driven
+       global placement keeps the buffers of its own repair passes
+   * - after the tree
+     - setup, then setup slack above 0.3 ns given to smaller cells, the
+       ``buf_1`` repeaters on the 500 worst paths from the weight registers
+       sized to ``buf_4``, then hold
+   * - global routes
+     - limits, setup, the recoding repeaters again, hold
+   * - extracted wires
+     - setup and hold, each round routed and extracted again
+
+Setup repair sizes cells before it buffers. Hold repair keeps 0.05 ns in hand
+at every stage, and no endpoint gets a wider margin. The margin comes from the
+flow's hold slack set against sign-off's endpoint by endpoint: where sign-off
+read under 0.3 ns it read at worst 0.021 ns (``route-6``) and 0.040 ns
+(``ports-1``) below the flow, and the estimate after the tree read the routed
+slack of such endpoints within 0.013 ns for 99% of them. The record of runs
+``ports-1`` to ``ports-3`` gives the figures.
+
 Power grid
 ----------
 
