@@ -132,6 +132,36 @@ SRAMs over the core.
      - 0
      - 1,905,591 (without fill, own count)
      -
+   * - ports-1
+     - 30fd39b
+     - finished layout, GDS; power, slack and electrical (ports-1)
+     - +0.289 (sign-off +0.528)
+     - 0
+     - +0.077 (sign-off +0.080)
+     - none
+     - 0
+     - 1,863,322
+     - 64.1%
+   * - ports-2
+     - 19a7922
+     - finished layout, GDS; power, slack and electrical (ports-2)
+     - +0.275 (sign-off +0.456)
+     - 0
+     - +0.077 (sign-off +0.070)
+     - none
+     - 0
+     - 1,858,105
+     - 63.9%
+   * - ports-3
+     - f8e2e88
+     - finished layout, GDS; power, slack and electrical (ports-3)
+     - +0.347 (sign-off +0.371)
+     - 0
+     - +0.073 (sign-off +0.073)
+     - none
+     - 0
+     - 1,858,650
+     - 63.9%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -142,4 +172,6 @@ reset and scan flush on the routed netlist of ``route-6``), ``signoff.rst``
 (the whole sign-off runs: signoff-1 failed DRC at the SRAMs' sides,
 signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
 record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
-extra-rule and density DRC runs).
+extra-rule and density DRC runs), ``ports-repair.rst`` (pass-through port
+buffers, repair cells by purpose and the hold margins from the comparison
+with sign-off, ``ports-1`` to ``ports-3``).
