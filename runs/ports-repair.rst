@@ -360,7 +360,13 @@ What failed or went unchecked
   again against that floor.
 * The variants of global placement and setup repair listed above were judged
   by an estimate after the tree on one placement each, not at sign-off.
-* Only power, slack and electrical were run. Placement, DRC, LVS, antenna,
-  clocks (the port registers' distance from the mean arrival), equivalence
-  and the project's netlist checks (latency, four-state reset, scan flush)
-  were not run on these layouts.
+* Sign-off ran power, slack and electrical on the three layouts, and clocks
+  on ``ports-3`` alone (``build/signoff/ports-3-clocks``: 16 of 16 items,
+  skew 0.202 ns, port registers within 0.107 ns of the mean arrival, clock
+  slew 67 ps). On ``ports-3`` the project's own checks also passed:
+  equivalence of the routed netlist with the RTL (``make equiv``, 27 copies
+  merged, EQUIVALENT), scan flush through all 20 chains, the four-state reset
+  check and the netlist latency runs (4 passed, 0 failed) on the routed
+  netlist, and the floorplan check (95,039 checks, 0 failed). Placement,
+  routing, antenna, IR drop, DRC and LVS of sign-off were not run on these
+  layouts, nor were the timing views rewritten.
