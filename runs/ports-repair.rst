@@ -26,6 +26,9 @@ clock tree script did not.
      - f8e2e88
      - recoding repeaters also after the repair on global routes
 
+The commits after f8e2e88 change comments and documents only; the flow at
+commit 978ec91 rebuilt a routed netlist identical to that of ``ports-3``.
+
 Pass-through inputs
 -------------------
 
