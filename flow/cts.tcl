@@ -74,6 +74,48 @@ if {[llength $unbuffered]} {
   }
 }
 
+# CLOCK GATES
+# Placement leaves each clock gate beside the logic of its enable, up to 770 um
+# from the registers that it clocks, so that a gated branch, which in the lanes
+# runs almost every cycle, started with a long trunk of its own. Each gate moves
+# towards the centroid of its registers. Once the tree is built, a gate's clock
+# comes about 1.2 ns before that of its registers (the gate and three levels of
+# buffers), and its enable path loses that much: a gate moves only as far as
+# keeps 1.8 ns of enable slack on ideal clocks. The gates behind coord_tready
+# had 1.81 ns where placement left them, and stay.
+source $flow_dir/clock_branches.tcl
+set clock_gates [get_cells -filter "is_clock_gate"]
+set gate_slack 1.8
+set gate_ways [dict create]
+foreach gate $clock_gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] from_x from_y
+  lassign [centroid [lmap iterm [clock_pin_loads [[output_pin $inst] getNet]] {iterm_item $iterm}]] to_x to_y
+  set to_x [expr {$to_x - [$master getWidth] / 2}]
+  set to_y [expr {$to_y - [$master getHeight] / 2}]
+  dict set gate_ways [$inst getName] [list $from_x $from_y $to_x $to_y]
+}
+set moving [dict keys $gate_ways]
+foreach share {1.0 0.75 0.5 0.25 0.0} {
+  foreach name $moving {
+    lassign [dict get $gate_ways $name] from_x from_y to_x to_y
+    place_inst -name $name -location [list [expr {($from_x + $share * ($to_x - $from_x)) / $dbu}] \
+      [expr {($from_y + $share * ($to_y - $from_y)) / $dbu}]]
+  }
+  estimate_parasitics -placement
+  set short {}
+  foreach name $moving {
+    if {[enable_slack $name] < $gate_slack} {
+      lappend short $name
+    }
+  }
+  puts [format "CLOCK GATES: %d of %d moved %.0f%% of the way" [expr {[llength $moving] - [llength $short]}] \
+    [llength $moving] [expr {100 * $share}]]
+  set moving $short
+}
+detailed_placement
+
 # SRAM CLOCK PINS
 # The SRAMs' read access uses most of the period, so their clock pins get a
 # branch of their own that reaches them earlier than the registers at their
@@ -92,6 +134,19 @@ foreach sram $srams {
   $pin disconnect
 }
 
+# GATED BRANCHES
+set branch_sizes {{sg13g2_buf_1 0.030} {sg13g2_buf_2 0.060} {sg13g2_buf_4 0.120} {sg13g2_buf_8 0.240} {sg13g2_buf_16 0.480}}
+set branches {}
+foreach gate $clock_gates {
+  lappend branches [build_gated_branch [$block findInst [get_full_name $gate]] $fanout_limit \
+    [[ord::get_db] findMaster [lindex $branch_sizes 0 0]] 99]
+}
+set branch_buffers [concat {*}[concat {*}$branches]]
+detailed_placement
+puts "GATED BRANCH SIZES: [size_branch_buffers $branch_buffers $branch_sizes]"
+detailed_placement
+puts [format "GATED BRANCHES: %d buffers under %d gates" [llength $branch_buffers] [llength $clock_gates]]
+
 # REGISTER TREES
 # Leaves drive at most the fanout limit. The tree's buffers stand up to 600 um
 # apart: at 151 um (40 rows, the least that the tree builder takes) the clk tree
@@ -100,12 +155,18 @@ foreach sram $srams {
 # The skew bound keeps the port registers near the mean arrival: they must stay
 # within 300 ps of it, and the 5% derates widen the spread of a tree of about
 # 2 ns by another 100 ps each way.
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+  }
+}
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set buffer_distance 600
 set tree_skew 0.15
 clock_tree_synthesis -sink_clustering_size $fanout_limit \
   -distance_between_buffers $buffer_distance \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_8 -clk_nets $root_nets \
   {*}[pnr_clock_tree_limits $tree_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,0 +1,149 @@
+# CLOCK PINS
+# Clock pins on a net and on the buffers behind it
+proc clock_pin_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend loads {*}[clock_pin_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Worst setup slack at a clock gate's inputs other than its clock
+proc enable_slack {gate} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+    set pin_slack [get_property $pin slack_max]
+    if {![get_property $pin is_clock] && [string is double -strict $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
+}
+
+# GROUPS
+# Items are lists {object x y}. The set is cut at the median of its longer side
+# into two parts whose group counts differ by one at most, and each part again,
+# so that every group is compact and holds size items or one fewer.
+proc split_groups {items size} {
+  set count [llength $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set first_groups [expr {($groups + 1) / 2}]
+  set first_count [expr {round(double($count) * $first_groups / $groups)}]
+  concat [split_groups [lrange $sorted 0 [expr {$first_count - 1}]] $size] \
+    [split_groups [lrange $sorted $first_count end] $size]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+proc iterm_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $iterm $x $y
+}
+
+# BRANCH UNDER A GATE
+# Registers are grouped by eight under one buffer each, those buffers by eight
+# again, up to one buffer, which stands beside the gate, since the gate is too
+# weak for a long wire. Every other buffer stands at the centroid of its loads.
+# All start at the smallest size; sizes are set afterwards. The
+# result is the list of levels, leaves first, each a list of buffers.
+proc build_gated_branch {gate fanout buffer_master levels} {
+  global block dbu
+  set gate_net [[output_pin $gate] getNet]
+  set items [lmap iterm [clock_pin_loads $gate_net] {iterm_item $iterm}]
+  set base [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set level 0
+  set levels {}
+  while {1} {
+    set groups [expr {[llength $items] > $fanout ? [split_groups $items $fanout] : [list $items]}]
+    set next {}
+    set index 0
+    set buffers {}
+    foreach group $groups {
+      set name clkbranch_${level}_${index}_$base
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      [$buffer findITerm X] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+      lassign [centroid $group] x y
+      set x [expr {($x - [$buffer_master getWidth] / 2) / $dbu}]
+      set y [expr {($y - [$buffer_master getHeight] / 2) / $dbu}]
+      place_inst -name $name -location [list $x $y]
+      lappend next [list [$buffer findITerm A] {*}[centroid $group]]
+      lappend buffers $buffer
+      incr index
+    }
+    lappend levels $buffers
+    set items $next
+    incr level
+    if {[llength $items] == 1 || $level == $levels} {
+      break
+    }
+  }
+  foreach item $items {
+    [lindex $item 0] connect $gate_net
+  }
+  if {[llength $items] == 1} {
+    set top [[lindex $items 0 0] getInst]
+    lassign [$gate getLocation] x y
+    place_inst -name [$top getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $levels
+}
+
+# BUFFER SIZES
+# Each buffer takes the smallest size that drives its net's estimated load:
+# sizes is a list of {master most_load}, smallest first.
+proc size_branch_buffers {buffers sizes} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set counts [dict create]
+  foreach buffer $buffers {
+    set net [get_nets [[[$buffer findITerm X] getNet] getName]]
+    set load [get_property $net capacitance]
+    set chosen [lindex $sizes end 0]
+    foreach size $sizes {
+      lassign $size master most_load
+      if {$load <= $most_load} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen ne [[$buffer getMaster] getName]} {
+      replace_cell [get_cells [$buffer getName]] $chosen
+    }
+    dict incr counts $chosen
+  }
+  return $counts
+}
