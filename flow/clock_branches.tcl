@@ -79,15 +79,15 @@ proc build_gated_branch {gate fanout buffer_master levels} {
   set level 0
   set levels {}
   while {1} {
-    set groups [expr {[llength $items] > $fanout ? [split_groups $items $fanout] : [list $items]}]
+    set groups [split_groups $items $fanout]
     set next {}
     set index 0
     set buffers {}
     foreach group $groups {
-      set name clkbranch_${level}_${index}_$base
-      set net [odb::dbNet_create $block $name]
+      set name branch_${level}_${index}_$base
+      set net [odb::dbNet_create $block clknet_$name]
       $net setSigType CLOCK
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
       [$buffer findITerm X] connect $net
       foreach item $group {
         set iterm [lindex $item 0]
@@ -99,7 +99,7 @@ proc build_gated_branch {gate fanout buffer_master levels} {
       lassign [centroid $group] x y
       set x [expr {($x - [$buffer_master getWidth] / 2) / $dbu}]
       set y [expr {($y - [$buffer_master getHeight] / 2) / $dbu}]
-      place_inst -name $name -location [list $x $y]
+      place_inst -name clkbuf_$name -location [list $x $y]
       lappend next [list [$buffer findITerm A] {*}[centroid $group]]
       lappend buffers $buffer
       incr index
