@@ -66,25 +66,24 @@ proc iterm_item {iterm} {
 }
 
 # BRANCH UNDER A GATE
-# Registers are grouped by eight under one buffer each, those buffers by eight
-# again, up to one buffer, which stands beside the gate, since the gate is too
-# weak for a long wire. Every other buffer stands at the centroid of its loads.
-# All start at the smallest size; sizes are set afterwards. The
-# result is the list of levels, leaves first, each a list of buffers.
-proc build_gated_branch {gate fanout buffer_master levels} {
+# The gate's clock pins are grouped by eight under one buffer each, those
+# buffers by eight again, up to one buffer, which stands beside the gate, since
+# the gate is too weak for a long wire. Every other buffer stands at the
+# centroid of its loads. All start at the smallest size; sizes are set
+# afterwards. The result is the list of levels, leaves first, each a list of
+# buffers.
+proc build_gated_branch {gate fanout buffer_master} {
   global block dbu
   set gate_net [[output_pin $gate] getNet]
   set items [lmap iterm [clock_pin_loads $gate_net] {iterm_item $iterm}]
   set base [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  set level 0
   set levels {}
   while {1} {
-    set groups [split_groups $items $fanout]
-    set next {}
-    set index 0
+    set level [llength $levels]
     set buffers {}
-    foreach group $groups {
-      set name branch_${level}_${index}_$base
+    set next {}
+    foreach group [split_groups $items $fanout] {
+      set name branch_${level}_[llength $buffers]_$base
       set net [odb::dbNet_create $block clknet_$name]
       $net setSigType CLOCK
       set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
@@ -97,28 +96,21 @@ proc build_gated_branch {gate fanout buffer_master levels} {
         $iterm connect $net
       }
       lassign [centroid $group] x y
-      set x [expr {($x - [$buffer_master getWidth] / 2) / $dbu}]
-      set y [expr {($y - [$buffer_master getHeight] / 2) / $dbu}]
-      place_inst -name clkbuf_$name -location [list $x $y]
-      lappend next [list [$buffer findITerm A] {*}[centroid $group]]
+      place_inst -name clkbuf_$name -location [list [expr {($x - [$buffer_master getWidth] / 2) / $dbu}] \
+        [expr {($y - [$buffer_master getHeight] / 2) / $dbu}]]
+      lappend next [list [$buffer findITerm A] $x $y]
       lappend buffers $buffer
-      incr index
     }
     lappend levels $buffers
     set items $next
-    incr level
-    if {[llength $items] == 1 || $level == $levels} {
+    if {[llength $items] == 1} {
       break
     }
   }
-  foreach item $items {
-    [lindex $item 0] connect $gate_net
-  }
-  if {[llength $items] == 1} {
-    set top [[lindex $items 0 0] getInst]
-    lassign [$gate getLocation] x y
-    place_inst -name [$top getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
+  set top [[lindex $items 0 0] getInst]
+  [lindex $items 0 0] connect $gate_net
+  lassign [$gate getLocation] x y
+  place_inst -name [$top getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   return $levels
 }
 

@@ -135,17 +135,28 @@ foreach sram $srams {
 }
 
 # GATED BRANCHES
-set branch_sizes {{sg13g2_buf_1 0.030} {sg13g2_buf_2 0.060} {sg13g2_buf_4 0.120} {sg13g2_buf_8 0.240} {sg13g2_buf_16 0.480}}
+# Sizes go by the estimated load of each net: a leaf buffer drives up to 30 fF
+# for each unit of drive (buf_2 up to 60 fF: eight clock pins of 2.9 fF and
+# about 200 um of wire), which keeps the slew at the registers near 0.2 ns at
+# the slow corner. The levels above take half that load, so that they are
+# quick: with the leaves' ratio the lane branches took 1.0 ns, routing moved
+# them by up to 0.1 ns against each other, and setup at the end of the flow
+# fell to 0.01 ns on its own extraction; at half the ratio it kept 0.25 ns.
+set leaf_sizes {{sg13g2_buf_1 0.030} {sg13g2_buf_2 0.060} {sg13g2_buf_4 0.120} {sg13g2_buf_8 0.240} {sg13g2_buf_16 0.480}}
+set upper_sizes {{sg13g2_buf_1 0.015} {sg13g2_buf_2 0.030} {sg13g2_buf_4 0.060} {sg13g2_buf_8 0.120} {sg13g2_buf_16 0.240}}
 set branches {}
 foreach gate $clock_gates {
   lappend branches [build_gated_branch [$block findInst [get_full_name $gate]] $fanout_limit \
-    [[ord::get_db] findMaster [lindex $branch_sizes 0 0]] 99]
+    [[ord::get_db] findMaster [lindex $leaf_sizes 0 0]]]
 }
-set branch_buffers [concat {*}[concat {*}$branches]]
+set leaf_buffers [concat {*}[lmap levels $branches {lindex $levels 0}]]
+set upper_buffers [concat {*}[lmap levels $branches {concat {*}[lrange $levels 1 end]}]]
 detailed_placement
-puts "GATED BRANCH SIZES: [size_branch_buffers $branch_buffers $branch_sizes]"
+puts "GATED BRANCHES: leaves [size_branch_buffers $leaf_buffers $leaf_sizes]"
+puts "GATED BRANCHES: levels above [size_branch_buffers $upper_buffers $upper_sizes]"
 detailed_placement
-puts [format "GATED BRANCHES: %d buffers under %d gates" [llength $branch_buffers] [llength $clock_gates]]
+puts [format "GATED BRANCHES: %d buffers under %d gates" [expr {[llength $leaf_buffers] + [llength $upper_buffers]}] \
+  [llength $clock_gates]]
 
 # REGISTER TREES
 # Leaves drive at most the fanout limit. The tree's buffers stand up to 600 um
