@@ -159,13 +159,15 @@ puts [format "GATED BRANCHES: %d buffers under %d gates" [expr {[llength $leaf_b
   [llength $clock_gates]]
 
 # REGISTER TREES
-# Leaves drive at most the fanout limit. The tree's buffers stand up to 600 um
-# apart: at 151 um (40 rows, the least that the tree builder takes) the clk tree
-# was 36 levels and 3.9 ns deep and spread its registers over 0.58 ns; at 600 um
-# it has 11 levels and 1.9 ns, 0.37 ns of spread and leaf slews under 0.1 ns.
-# The skew bound keeps the port registers near the mean arrival: they must stay
-# within 300 ps of it, and the 5% derates widen the spread of a tree of about
-# 2 ns by another 100 ps each way.
+# The tree builder takes the nets of the clock ports alone: it balances the
+# gates, whose branches stand as built above, against the registers that no
+# gate clocks, and leaves the branches as they are. Its buffers stand up to
+# 600 um apart: at 151 um (40 rows, the least that the tree builder takes) the
+# clk tree was 36 levels and 3.9 ns deep. buf_4 and buf_8 serve it, since the
+# longest of its nets carries about 170 fF, and a buf_16 costs twice a buf_8's
+# 39 fJ on every edge. The skew bound keeps the port registers near the mean
+# arrival: they must stay within 300 ps of it, and the 5% derates widen the
+# spread of a tree of about 2.5 ns by another 125 ps each way.
 set root_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
