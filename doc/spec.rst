@@ -332,6 +332,63 @@ Clocks, resets and modes
 
 In the shift mode both clocks run at 40 ns and ``test_mode`` is 1.
 
+Clock tree
+~~~~~~~~~~
+
+Most of the clock power is spent behind the clock gates, since the lane gates
+pass about 95% of the ``clk`` edges in the workload. The tree is therefore
+built from the gates down, in three steps of the clock-tree stage.
+
+* Each gate moves towards the centroid of the registers that it clocks.
+  Once the tree is built, a gate's clock comes about 1.2 ns before that of
+  its registers, which its enable path loses, so a gate moves only as far as
+  keeps 1.8 ns of enable slack on ideal clocks. In run ``cts-3``, 140 of the 153 gates reached the
+  centroid, 6 went part of the way and 7 stayed beside their enable logic.
+* Under each gate the registers are cut at the median of the longer side
+  into groups of at most eight, as even as the count allows, the leaf
+  buffers again into groups of eight, up to one buffer beside the gate. The fanout of eight is the limit
+  of the kit's Liberty, which holds for clock nets too.
+* The tree builder then builds the tree from the clock ports, with buf_4 and
+  buf_8, and balances the gates' branches against the registers that no gate
+  clocks.
+
+Buffers are sized by the estimated load of their net. A leaf takes up to
+30 fF for each unit of drive, so a buf_2 drives eight clock pins of 2.9 fF
+and up to about 200 um of wire, and the slew at the registers stays near
+0.2 ns at the slow corner (116 ps at most at the typical corner after
+routing, against the limit of 150 ps). The levels above the leaves take half
+that load, so that the branches are quick and do not drift apart after
+routing. The registers' clock power hardly grows with that slew (10.7 fJ per
+edge at 0.1 ns, 11.0 fJ at 0.33 ns).
+
+The SRAM clock pins leave the clock net before the tree is built and are
+hung on it afterwards, 1.0 ns early, as described under Memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree (``cts-3``)
+     - buffers
+     - power on the workload
+   * - leaves behind gates
+     - 1,990 (buf_2 1,176, buf_4 791, buf_8 22, buf_1 1)
+     - 9.0 mW
+   * - levels above them, up to three levels in all
+     - 358
+     - 3.6 mW
+   * - tree from the clock ports, 14 levels
+     - 330, with the SRAM branches
+     - 5.0 mW
+   * - clock gates
+     - 153
+     - 0.6 mW
+
+With this tree the clock network takes 18.1 mW of the 118.7 mW on the
+workload (21.6 of 122.8 mW with the tree of release 1.0). Insertion delay is
+2.46 ns at the slow corner, the port registers stay within 0.18 ns of the
+mean arrival, and setup keeps +0.386 ns (run ``cts-3``; derivation and the
+trials that failed in the run record).
+
 Crossings are the Gray pointers through 2-flop synchronisers, the FIFO words
 as qualified data, and the reset levels through synchronisers. Reset
 behaviour, minimum reset lengths and their derivation are given in the

@@ -132,6 +132,16 @@ SRAMs over the core.
      - 0
      - 1,905,591 (without fill, own count)
      -
+   * - cts-3
+     - e9d63bb, on the placement of ``route-6``
+     - finished layout, GDS; sign-off runs cts-3 and cts-3p (power, clocks, slack, electrical, placement)
+     - +0.251 (sign-off +0.386)
+     - 0
+     - +0.055 (sign-off +0.073)
+     - 610 and 500 left by the incremental global routes of the route stage, rerouted
+     - 0
+     - 1,876,628
+     - 64.4%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -142,4 +152,5 @@ reset and scan flush on the routed netlist of ``route-6``), ``signoff.rst``
 (the whole sign-off runs: signoff-1 failed DRC at the SRAMs' sides,
 signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
 record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
-extra-rule and density DRC runs).
+extra-rule and density DRC runs), ``cts-power.rst`` (the clock tree built
+from the gates for power: runs cts-1 to cts-3, before and after).
