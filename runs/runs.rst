@@ -184,6 +184,7 @@ signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
 record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
 extra-rule and density DRC runs), ``ports-repair.rst`` (pass-through port
 buffers, repair cells by purpose and the hold margins from the comparison
-with sign-off, ``ports-1`` to ``ports-3``).
-extra-rule and density DRC runs), ``cts-power.rst`` (the clock tree built
-from the gates for power: runs cts-1 to cts-3, before and after).
+with sign-off, ``ports-1`` to ``ports-3``), ``cts-power.rst`` (the clock
+tree built from the gates for power: runs cts-1 to cts-3, before and after),
+``power-baseline.rst`` (release 1.0's power by unit, kind and cell origin)
+and ``gating.rst`` (clock gating of the registers that hold, run ``gate-1``).
