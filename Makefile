@@ -111,3 +111,24 @@ power_breakdown:
 	  --liberty $(TYPICAL_LIB) --run $(POWER_RUN) $(if $(POWER_BASE),--compare $(POWER_BASE)) \
 	  --tsv runs/power-$(POWER_RUN).tsv --rst runs/power-$(POWER_RUN).inc \
 	  --generator "(make power_breakdown POWER_RUN=$(POWER_RUN))"
+
+# Every port arc of a layout's timing views against flat timing of its routed
+# netlist, with a sign-off run's parasitics and constraints, at both corners.
+# VIEWS_RUN and VIEWS_SIGNOFF_RUN name the two runs in the record.
+VIEWS_LAYOUT ?= $(FLOW_BUILD)
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/mwi
+VIEWS_RUN ?= layout
+VIEWS_SIGNOFF_RUN ?= signoff
+VIEWS_RECORD ?= $(VIEWS_RUN)
+# The sign-off reads the platform's copy of the cell Liberty.
+VIEWS_CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: compare_views
+
+compare_views:
+	python3 scripts/compare_views.py --layout $(VIEWS_LAYOUT) --signoff $(VIEWS_SIGNOFF) \
+	  --cell-liberty $(VIEWS_CELL_LIBERTY) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
+	  --build $(BUILD)/compare_views/$(VIEWS_RECORD) --tsv $(BUILD)/compare_views/$(VIEWS_RECORD)/arcs.tsv \
+	  --layout-run $(VIEWS_RUN) --signoff-run $(VIEWS_SIGNOFF_RUN) --rst runs/views-$(VIEWS_RECORD).inc \
+	  --generator "(make compare_views VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
+	  $(filter command line,$(origin VIEWS_CELL_LIBERTY)), VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)))"
