@@ -338,6 +338,8 @@ def list_table(header, rows, widths):
     return "\n".join(lines) + "\n"
 
 
+# Arcs over the tolerance listed in the summary; the TSV holds every arc
+LISTED = 20
 CHECK_WORDS = {"setup": "setup", "hold": "hold", "max": "latest", "min": "earliest"}
 
 
@@ -441,10 +443,10 @@ def main():
             out.write(list_table(["corner", "interface", "arcs", "largest difference", "arc", "view / flat",
                                   "over"], summary_rows(results, args.tolerance), [8, 16, 8, 10, 30, 16, 8]))
             if over:
-                out.write("\nArcs over the tolerance, largest first:\n\n")
+                shown = sorted(over, key=lambda r: -abs(r["difference"]))[:LISTED]
+                out.write(f"\nThe {len(shown)} largest of the {len(over)} arcs over the tolerance:\n\n")
                 rows = [[r["corner"], f"``{r['port']}``", r["clock"], f"{CHECK_WORDS[r['check']]} {r['edge']}",
-                         f"{r['view']:.4f}", f"{r['flat']:.4f}", f"{r['difference'] * 1000:+.1f}"]
-                        for r in sorted(over, key=lambda r: -abs(r["difference"]))]
+                         f"{r['view']:.4f}", f"{r['flat']:.4f}", f"{r['difference'] * 1000:+.1f}"] for r in shown]
                 out.write(list_table(["corner", "port", "clock", "arc", "view", "flat", "difference"], rows,
                                      [8, 20, 10, 14, 10, 10, 10]))
             if problems:
