@@ -142,4 +142,6 @@ reset and scan flush on the routed netlist of ``route-6``), ``signoff.rst``
 (the whole sign-off runs: signoff-1 failed DRC at the SRAMs' sides,
 signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
 record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
-extra-rule and density DRC runs).
+extra-rule and density DRC runs), ``views-route-6.rst`` (every port arc of
+the timing views of ``route-6`` against the timing of sign-off run
+signoff-7).
