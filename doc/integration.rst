@@ -60,10 +60,12 @@ The views are written as follows:
   The shift mode has no view. The scan ports still carry the arcs of their
   functional paths.
 * In the views, setup and hold arcs include the block's 5% early and late
-  derates. Clock to output and the clock tree paths are nominal: on the
-  ``bbox_valid`` path below, the view gives 4.237 ns, the timer 4.25 ns
-  without derates and 4.46 ns with them. The chip's own 5% cell derate, applied to the
-  block's cell as to any other, therefore reproduces the block's sign-off.
+  derates. Clock to output and the clock tree paths are nominal: at the slow
+  corner the latest rising ``bbox_valid`` is 4.255 ns in the view and
+  4.468 ns with the 5% derate, and flat timing with the block's derates gives
+  4.468 ns on the same cell Liberty (comparison below). The chip's own 5%
+  cell derate, applied to the block's cell as to any other, therefore
+  reproduces the block's timing.
 * Path exceptions with ``-to`` or ``-through`` are left out of the views.
   They are the crossings' bounds to the synchronisers, which touch no port
   path. The raw resets keep their bound and have no hold arc.
@@ -77,25 +79,38 @@ Interface timing
 
 .. include:: interface_timing.inc
 
-We compared one arc of each kind with the whole sign-off run ``signoff-3`` on
-the views of layout ``route-4``, made by the same scripts (runs, whole
-sign-off). The comparison was not repeated on ``route-6``, whose views the
-table gives:
+``make compare_views`` compares every port arc of both views with flat
+timing of the routed netlist. The flat timing reads the sign-off's SPEF of
+each corner, the constraints of the functional mode as the sign-off read
+them, and the cell Liberty that the sign-off reads. Its worst setup and hold
+slacks must equal the sign-off's. Each arc counts from the clock port, and
+the view's table is read at the slews that the required ``sg13g2_buf_4``
+driver gives at the ports and at the sign-off's output loads. Clock to
+output and the clock tree paths of the views are multiplied by the 5%
+derates first. The tolerance is 5 ps on every arc, a tenth of the 50 ps hold
+uncertainty.
 
-* Setup of ``grid_tdata[53]`` at the slow corner. Sign-off's path from the
-  port to ``u_rx.in_word[53]`` takes 0.782 ns of data delay and 0.398 ns of
-  setup time, against 0.958 ns of capture clock from the ``fab_clk`` pin,
-  which gives an arc of 0.222 ns. At the same transitions (0.103 ns on
-  ``fab_clk``, 0.027 ns on the data) the slow view gives 0.229 ns.
-* Clock to output of ``bbox_valid`` at the slow corner. With the sign-off's
-  SPEF and the view's constraints the timer reaches the port 4.46 ns after
-  the clock port. The slow view gives 4.237 ns nominal, 4.449 ns with the
-  5% derate.
+The comparison of the views of ``route-6`` with sign-off run ``signoff-7``
+fails (runs, timing views of route-6). Every one of the 6,152 arcs but
+three is pessimistic by more than 5 ps. The largest is the setup of
+``bbox_ready`` at the slow corner, 1.138 ns in the view against 1.023 ns in
+the sign-off's timing. At the slow corner the median difference is +31 ps
+on setup, +26 ps on hold, +32 ps on the latest and -34 ps on the earliest
+clock to output. The
+views were written from the kit's cell Liberty (revision 0.1.4), whose pin
+capacitances are ranges, and the sign-off reads the flow platform's copy
+(revision 0.1.3), with one capacitance a pin. With revision 0.1.4 in the
+flat timing, 6,148 arcs agree within 4.0 ps, and ``err_flags[3]`` at the
+slow corner is up to 14.8 ps apart. A chip timed with revision 0.1.3 can
+therefore use the views as safe but pessimistic bounds. A chip timed with
+revision 0.1.4 gets the block's timing from them, but under that revision
+the block's own worst setup slack is +0.231 ns and its hold slack +0.060 ns
+at the fast corner, not the sign-off's +0.479 ns and +0.091 ns.
 
-Views written with the place-and-route tool's own extraction and no
-capacitance corner gave 3.94 ns for the second arc, 0.3 ns early. The flow
-now extracts as sign-off does. The fast view's clock to output is the fast
-corner's: 1.71 ns on the bounding box against 4.29 ns at the slow corner.
+The views' SPEF is the sign-off's: on ``route-6`` both corners' files equal
+the sign-off's in every line but the date. The fast view's clock to output
+is the fast corner's: 1.767 ns on the latest rising ``bbox_valid`` with the
+derate, against 4.468 ns at the slow corner.
 
 Clocks
 ------

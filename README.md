@@ -106,8 +106,13 @@ two-step equivalence proof of the netlist with copies.
   check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
-- The Liberty arcs were compared with the sign-off's paths on the views of
-  `route-4`, not again on those of `route-6`.
+- The timing views of `route-6` do not reproduce the sign-off's timing
+  (`make compare_views`, [views of route-6](runs/views-route-6.rst)): 6,149
+  of 6,152 port arcs are pessimistic by more than 5 ps, by up to 114 ps,
+  because the views were written from the kit's cell Liberty (revision
+  0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3).
+  With revision 0.1.4 in the flat timing the views agree within 4 ps, but
+  for `err_flags[3]` (up to 15 ps).
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason.
 
