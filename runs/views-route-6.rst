@@ -128,7 +128,8 @@ tolerance are those of ``err_flags[3]`` at the slow corner, by 12.5 to
 a large net, 95 fF with a 0.32 ns slew. The view writer and the flat timing
 compute that stage differently, and we did not find why.
 
-The first session fails in this run by design. Under revision 0.1.4 the
+In this run the first session's check fails, as it should, since the flat
+timing is no longer the sign-off's. Under revision 0.1.4 the
 block's worst slacks are setup +0.2311 ns at the slow corner and hold
 +0.0602 ns at the fast one, against the sign-off's +0.4788 ns and
 +0.0906 ns. The flow's own timing of ``route-6`` (+0.256 ns in the table of
