@@ -62,10 +62,10 @@ The views are written as follows:
 * In the views, setup and hold arcs include the block's 5% early and late
   derates. Clock to output and the clock tree paths are nominal: at the slow
   corner the latest rising ``bbox_valid`` is 4.255 ns in the view and
-  4.468 ns with the 5% derate, and flat timing with the block's derates gives
-  4.468 ns on the same cell Liberty (section Interface timing). The chip's own 5%
-  cell derate, applied to the block's cell as to any other, therefore
-  reproduces the block's timing.
+  4.468 ns with the 5% derate, and flat timing with the block's derates
+  gives 4.468 ns on the same cell Liberty (section Interface timing). The
+  chip's own 5% cell derate, applied to the block's cell as to any other,
+  therefore reproduces the block's timing.
 * Path exceptions with ``-to`` or ``-through`` are left out of the views.
   They are the crossings' bounds to the synchronisers, which touch no port
   path. The raw resets keep their bound and have no hold arc.
@@ -91,8 +91,9 @@ derates first. The tolerance is 5 ps on every arc, a tenth of the 50 ps hold
 uncertainty.
 
 The comparison of the views of ``route-6`` with sign-off run ``signoff-7``
-fails (runs, timing views of route-6 against sign-off run signoff-7). Every one of the 6,152 arcs but
-three is pessimistic by more than 5 ps. The largest is the setup of
+fails (runs, timing views of route-6 against sign-off run signoff-7). Every
+one of the 6,152 arcs but three is pessimistic by more than 5 ps. The
+largest is the setup of
 ``bbox_ready`` at the slow corner, 1.138 ns in the view against 1.023 ns in
 the sign-off's timing. At the slow corner the median difference is +31 ps
 on setup, +26 ps on hold, +32 ps on the latest and -34 ps on the earliest
