@@ -37,7 +37,8 @@ UNIT_PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
 PURPOSES = [
     ("clock tree", re.compile(r"^clkbuf_|_early_clock_buffer$")),
     ("scan enable", re.compile(r"^scan_enable_buffer_|^scan_en_port_buffer$")),
-    ("ports", re.compile(r"^(input|output)\d+$|_port_buffer$")),
+    ("ports", re.compile(r"^(input|output)\d+$|_port_buffer$|_stage1_buffer$")),
+    ("reset tree", re.compile(r"^reset_buffer_")),
     ("copies", re.compile(r"_copy_|__inverter$")),
     ("fanout, slew and load repair", re.compile(r"^(fanout|load_slew|max_cap|wire|max_length)\d+")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap|clone|gate_clone)\d+")),
