@@ -245,34 +245,55 @@ estimate_parasitics -placement
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
-# the fast one together.
-set sram_names [lmap sram $srams {$sram getName}]
+# the fast one together. Setup repair sizes cells before it buffers.
+repair_timing -setup
 
-# Repair keeps 0.05 ns of hold slack in hand for the routed wires. Two kinds of
-# endpoint get 0.1 ns more, as an uncertainty on their clock pins that this
-# session alone holds (on top of the constraints' 0.05 ns): the SRAM inputs,
-# which ask up to 1.07 ns of hold at the slow corner, and the registers behind
-# data input ports, whose budget counts from the register nearest the mean clock
-# arrival, which sign-off's timer can find some 0.07 ns away from this one's.
-set hold_margin 0.05
-# The test controls reach nearly every register, so they stay out of the wider
-# margin, which would otherwise cover the whole design.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend data_inputs $port
+# Slack that setup repair leaves above 0.3 ns goes to smaller cells. Sign-off
+# has read the slow corner's setup 0.03 to 0.11 ns better than this stage's
+# estimate, which keeps it above its floor of 0.31 ns. On the placement of
+# ports-1 a margin of 0.35 ns recovered nothing, and 0.25 or 0.2 ns little more
+# than 0.3 ns for up to 0.08 ns less slack.
+repair_timing -recover_power 100 -setup_margin 0.3
+
+# WEIGHT-RECODING REPEATERS
+# The recoding gates of each lane drive the partial-product selects of its
+# multipliers over long nets. Repair strings buf_1 repeaters on them, which took
+# 0.98 ns of route-6's worst path at sign-off; those on the worst paths from the
+# weight registers become buf_4.
+set recoding_repeaters {}
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_cells *weights_q*] \
+    -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_buf_1" && [regexp {^(rebuffer|fanout|load_slew)} [get_full_name $cell]]} {
+      lappend recoding_repeaters [get_full_name $cell]
+    }
   }
 }
-set wide_hold_pins [concat \
-  [get_pins -of_objects [get_fanout -from $data_inputs -endpoints_only -only_cells] -filter "is_register_clock == 1"] \
-  [get_pins -of_objects [get_cells $sram_names] -filter "name == A_CLK"]]
-set_clock_uncertainty -hold [expr {0.05 + 0.1}] $wide_hold_pins
+set recoding_repeaters [lsort -unique $recoding_repeaters]
+foreach cell $recoding_repeaters {
+  replace_cell [get_cells $cell] sg13g2_buf_4
+}
+puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
 
-repair_timing -setup
+# Hold repair keeps 0.05 ns in hand. Sign-off's hold slack less the flow's at
+# the fast corner, endpoint by endpoint, was +0.012 ns on average on route-6
+# and +0.007 ns on ports-1, and at worst -0.021 and -0.040 ns where sign-off
+# read under 0.3 ns. This stage's estimate read the routed slack of such ends
+# of route-6 within 0.013 ns for 99% of them and 0.042 ns for all, and the
+# routed repair mends what is left. The registers
+# behind data inputs and the SRAM inputs need no wider margin: sign-off read
+# them at worst 0.007 and 0.034 ns below the flow. The 0.1 ns that they had
+# on top reached 7,799 registers through the reset synchronisers and cost
+# about 6,000 hold buffers.
+set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-unset_clock_uncertainty -hold $wide_hold_pins
 estimate_parasitics -placement
 
 # CHECKPOINT

@@ -60,6 +60,41 @@ report_checks -path_delay max -format full_clock_expanded >> $report
 report_checks -path_delay min -format full_clock_expanded >> $report
 puts [exec head -1 $report]
 
+# HOLD BY ENDPOINT
+# The worst hold slack of every timed endpoint, one line each, so that the
+# flow's timer can be held against sign-off's endpoint by endpoint.
+set out [open $build_dir/5_finish.hold.$mode.$corner.tsv w]
+puts $out "endpoint\tslack_ns\tstartpoint"
+foreach path [find_timing_paths -path_delay min -group_path_count 10000000] {
+  puts $out [format "%s\t%.4f\t%s" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+close $out
+
+# PASS-THROUGH INPUT SLEW
+# The slew at the stage-1 registers' inputs and at the far end of the long
+# nets from the port buffers, at the slow corner in the functional mode, with
+# the cell that drives each pin.
+if {$mode eq "func" && $corner eq "slow"} {
+  set port_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports {pt_in_data* pt_in_valid}]] \
+    -filter "direction == input"]]
+  set far_ends [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $port_buffers -filter "direction == output"]] \
+    -filter "direction == input"]
+  set pins [dict create]
+  foreach pin [concat [get_fanout -from [get_ports {pt_in_data* pt_in_valid}] -endpoints_only] $far_ends] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set out [open $build_dir/5_finish.passthru_slew.rpt w]
+  puts $out "pin\tslew_ns\tdriver"
+  foreach pin [dict values $pins] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    puts $out [format "%s\t%.4f\t%s" [get_full_name $pin] $slew \
+      "[get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]"]
+  }
+  close $out
+}
+
 # CLONED REGISTERS
 # The worst setup slack of every cloned register together with its copies, on
 # the routed layout, beside the figures that placement recorded for it.
