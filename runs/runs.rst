@@ -162,6 +162,16 @@ SRAMs over the core.
      - 0
      - 1,858,650
      - 63.9%
+   * - cts-3
+     - e9d63bb, on the placement of ``route-6``
+     - finished layout, GDS; sign-off runs cts-3 and cts-3p (power, clocks, slack, electrical, placement)
+     - +0.251 (sign-off +0.386)
+     - 0
+     - +0.055 (sign-off +0.073)
+     - 610 and 500 left by the incremental global routes of the route stage, rerouted
+     - 0
+     - 1,876,628
+     - 64.4%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -174,4 +184,7 @@ signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
 record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
 extra-rule and density DRC runs), ``ports-repair.rst`` (pass-through port
 buffers, repair cells by purpose and the hold margins from the comparison
-with sign-off, ``ports-1`` to ``ports-3``).
+with sign-off, ``ports-1`` to ``ports-3``), ``cts-power.rst`` (the clock
+tree built from the gates for power: runs cts-1 to cts-3, before and after),
+``power-baseline.rst`` (release 1.0's power by unit, kind and cell origin)
+and ``gating.rst`` (clock gating of the registers that hold, run ``gate-1``).
