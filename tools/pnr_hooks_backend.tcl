@@ -14,8 +14,9 @@ proc pnr_buffer_case_ports {} {
 # REPAIR ON EXTRACTED WIRES
 # Setup and hold on the routed wires, each round routed and extracted again and
 # taken back where it loses.
-proc pnr_repair_routed {rules hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc pnr_repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
 }
 
 # ROUTER MARKERS
