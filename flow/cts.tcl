@@ -83,6 +83,7 @@ if {[llength $unbuffered]} {
 # buffers), and its enable path loses that much: a gate moves only as far as
 # keeps 1.8 ns of enable slack on ideal clocks. The gates behind coord_tready
 # had 1.81 ns where placement left them, and stay.
+source $flow_dir/groups.tcl
 source $flow_dir/clock_branches.tcl
 set clock_gates [get_cells -filter "is_clock_gate"]
 set gate_slack 1.8
@@ -135,15 +136,18 @@ foreach sram $srams {
 }
 
 # GATED BRANCHES
-# Sizes go by the estimated load of each net: a leaf buffer drives up to 30 fF
-# for each unit of drive (buf_2 up to 60 fF: eight clock pins of 2.9 fF and
-# about 200 um of wire), which keeps the slew at the registers near 0.2 ns at
-# the slow corner. The levels above take half that load, so that they are
-# quick: with the leaves' ratio the lane branches took 1.0 ns, routing moved
-# them by up to 0.1 ns against each other, and setup at the end of the flow
-# fell to 0.01 ns on its own extraction; at half the ratio it kept 0.25 ns.
-set leaf_sizes {{sg13g2_buf_1 0.030} {sg13g2_buf_2 0.060} {sg13g2_buf_4 0.120} {sg13g2_buf_8 0.240} {sg13g2_buf_16 0.480}}
-set upper_sizes {{sg13g2_buf_1 0.015} {sg13g2_buf_2 0.030} {sg13g2_buf_4 0.060} {sg13g2_buf_8 0.120} {sg13g2_buf_16 0.240}}
+# Sizes go by the estimated load of each net: a leaf buffer drives up to 25 fF
+# for each unit of drive (buf_2 up to 50 fF: eight clock pins of 2.9 fF and
+# about 130 um of wire), which keeps the slew at the registers near 0.2 ns at
+# the slow corner. At 30 fF a unit, the routed wires of the lane weight
+# registers' leaves, which reach the copies at their multipliers, gave 8 clock
+# pins 165 ps of slew at the typical corner on int-4, over sign-off's 150 ps.
+# The levels above take half that load, so that they are quick: with the
+# leaves' ratio the lane branches took 1.0 ns, routing moved them by up to
+# 0.1 ns against each other, and setup at the end of the flow fell to 0.01 ns
+# on its own extraction; at half the ratio it kept 0.25 ns.
+set leaf_sizes {{sg13g2_buf_1 0.025} {sg13g2_buf_2 0.050} {sg13g2_buf_4 0.100} {sg13g2_buf_8 0.200} {sg13g2_buf_16 0.400}}
+set upper_sizes {{sg13g2_buf_1 0.0125} {sg13g2_buf_2 0.025} {sg13g2_buf_4 0.050} {sg13g2_buf_8 0.100} {sg13g2_buf_16 0.200}}
 set branches {}
 foreach gate $clock_gates {
   lappend branches [build_gated_branch [$block findInst [get_full_name $gate]] $fanout_limit \

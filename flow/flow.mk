@@ -6,7 +6,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) flow/kit.tcl flow/floorplan.tcl flow/pin_order.txt flow/pin_order.tcl \
   flow/scan_swap.tcl flow/pdn.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
-PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) flow/kit.tcl flow/place.tcl flow/clone.tcl flow/place_report.tcl \
+PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl \
   flow/scan_stitch.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
 PICTURE_INPUTS := $(FLOW_BUILD)/2_place.def flow/picture.tcl
 

@@ -125,6 +125,9 @@ foreach port [get_ports {pt_in_data* pt_in_valid}] {
 puts "pass-through inputs: $passthru_inputs with a [$passthru_port_master getName] at the port\
   and a [$passthru_register_master getName] at stage 1"
 
+source $flow_dir/groups.tcl
+source $flow_dir/reset_tree.tcl
+
 # LEGAL PLACEMENT AND REPAIR
 # Both corners are loaded, so each repair sees the slow and the fast one together.
 # Hold is left to the stage after the clock tree, since ideal clocks misstate it.
