@@ -18,7 +18,12 @@ foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+
+# The cells' timing is that of the Liberty that sign-off reads, revision 0.1.3
+# in the flow platform: the kit's revision 0.1.4, which the layout stages read,
+# gives input pins a range of capacitance and made every port arc of release
+# 1.0's views up to 114 ps more pessimistic than sign-off's own timing.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_library.lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
