@@ -353,10 +353,12 @@ built from the gates down, in three steps of the clock-tree stage.
   clocks.
 
 Buffers are sized by the estimated load of their net. A leaf takes up to
-30 fF for each unit of drive, so a buf_2 drives eight clock pins of 2.9 fF
-and up to about 200 um of wire, and the slew at the registers stays near
-0.2 ns at the slow corner (116 ps at most at the typical corner after
-routing, against the limit of 150 ps). The levels above the leaves take half
+25 fF for each unit of drive, so a buf_2 drives eight clock pins of 2.9 fF
+and up to about 130 um of wire, and the slew at the registers stays near
+0.2 ns at the slow corner, under the limit of 150 ps at the typical corner
+after routing. At 30 fF a unit (run ``cts-3``, 116 ps at most) the
+leaves of the lanes' weight registers, which also reach the copies at their
+multipliers, gave 8 clock pins 165 ps on the gated RTL (run ``int-4``). The levels above the leaves take half
 that load, so that the branches are quick and do not drift apart after
 routing. The registers' clock power hardly grows with that slew (10.7 fJ per
 edge at 0.1 ns, 11.0 fJ at 0.33 ns).
@@ -781,13 +783,33 @@ hold at the fast one:
    * - extracted wires
      - setup and hold, each round routed and extracted again
 
-Setup repair sizes cells before it buffers. Hold repair keeps 0.05 ns in hand
+Setup repair sizes cells before it buffers. On the extracted wires it keeps
+0.15 ns in hand: there the flow's timer read the worst lane path (column copy
+to partial product) 0.22 ns below sign-off on ``int-2`` and ``route-6``, and
+sign-off's floor for the release is +0.31 ns. Hold repair keeps 0.05 ns in hand
 at every stage, and no endpoint gets a wider margin. The margin comes from the
 flow's hold slack set against sign-off's endpoint by endpoint: where sign-off
 read under 0.3 ns it read at worst 0.021 ns (``route-6``) and 0.040 ns
 (``ports-1``) below the flow, and the estimate after the tree read the routed
 slack of such endpoints within 0.013 ns for 99% of them. The record of runs
 ``ports-1`` to ``ports-3`` gives the figures.
+
+Reset tree
+~~~~~~~~~~
+
+Synthesis leaves each domain reset as one net from the test bypass of its
+synchroniser to every register, and repair buffers such a net in chains:
+on run ``int-2`` the compute reset reached its 7,377 reset pins through up
+to 31 buffers, and its recovery check at the SRAM capture registers had the
+least setup slack of the block at sign-off (+0.288 ns). After the scan
+stitch and the port buffers, the placement script takes out the buffers
+that global placement left on each net that reaches 64 or more reset pins,
+groups the pins by eight by median cuts, puts a ``sg13g2_buf_4`` at each
+group's centroid, and groups those buffers again (``sg13g2_buf_8``) until at
+most eight remain on the driver. The compute reset then has 1,056 buffers in
+four levels, and design repair mends slew and wire length on the upper
+levels. The recovery paths left the worst setup paths: on ``int-4`` the
+flow read them at +0.72 ns against +0.37 ns before.
 
 Power grid
 ----------
