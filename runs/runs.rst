@@ -172,6 +172,56 @@ SRAMs over the core.
      - 0
      - 1,876,628
      - 64.4%
+   * - gate-1
+     - 76049e7, gated RTL, release 1.0's flow
+     - finished layout, GDS; power, slack, clocks and electrical; 117.69 mW
+     - (sign-off +0.207)
+     - 0
+     - (sign-off +0.088)
+     - none
+     - 0
+     - 1,906,022 (Liberty areas)
+     - 65.3%
+   * - int-1
+     - 541e1b5
+     - finished layout, GDS; power, slack, clocks and electrical; 119.20 mW
+     - +0.301 (sign-off +0.456)
+     - 0
+     - +0.059 (sign-off +0.076)
+     - none
+     - 0
+     - 1,857,171 (Liberty areas)
+     - 63.9%
+   * - int-2
+     - 307c1cb
+     - finished layout, GDS; power, slack, clocks and electrical; 115.00 mW
+     - +0.086 (sign-off +0.288, a reset recovery path)
+     - 0
+     - +0.052 (sign-off +0.063)
+     - none
+     - 0
+     - 1,830,764 (Liberty areas)
+     - 63.1%
+   * - int-4
+     - 967c761 with leaves at 30 fF a unit
+     - finished layout, GDS; clocks failed (clock-pin slew 165 ps); 114.69 mW
+     - +0.268 (sign-off +0.452)
+     - 0
+     - +0.053 (sign-off +0.069)
+     - none
+     - 0
+     - 1,827,529 (Liberty areas)
+     - 63.1%
+   * - int-5
+     - 967c761
+     - finished layout, GDS; power, slack, clocks and electrical; 115.74 mW
+     - +0.306 (sign-off +0.494)
+     - 0
+     - +0.052 (sign-off +0.080)
+     - none
+     - 0
+     - 1,834,734 (Liberty areas)
+     - 63.3%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
