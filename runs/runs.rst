@@ -237,6 +237,7 @@ buffers, repair cells by purpose and the hold margins from the comparison
 with sign-off, ``ports-1`` to ``ports-3``), ``cts-power.rst`` (the clock
 tree built from the gates for power: runs cts-1 to cts-3, before and after),
 ``power-baseline.rst`` (release 1.0's power by unit, kind and cell origin),
-``gating.rst`` (clock gating of the registers that hold, run ``gate-1``) and
-``views-route-6.rst`` (every port arc of the timing views of ``route-6``
+``gating.rst`` (clock gating of the registers that hold, run ``gate-1``),
+``integration-1.1.rst`` (the three changes together, runs ``int-1`` to
+``int-5``) and ``views-route-6.rst`` (every port arc of the timing views of ``route-6``
 against the timing of sign-off run signoff-7).
