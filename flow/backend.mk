@@ -15,8 +15,8 @@ STREAM_ARGS := --top $(TOP) \
 BACKEND_HOOKS := tools/pnr_hooks.tcl tools/pnr_hooks_backend.tcl
 # The flow's constraints are listed on their own, since they need not be one of the modes' files.
 STAGE_SDC_FILES := $(sort $(SDC_FILES) $(FLOW_SDC))
-CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts.tcl flow/groups.tcl flow/clock_branches.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
-ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts.tcl flow/groups.tcl flow/recoding.tcl flow/clock_branches.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl flow/recoding.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 GDS_INPUTS := $(FLOW_BUILD)/5_finish.def flow/stream_gds.py
 FINISH_PICTURE_INPUTS := $(FLOW_BUILD)/5_finish.def flow/picture.tcl

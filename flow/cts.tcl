@@ -84,6 +84,7 @@ if {[llength $unbuffered]} {
 # keeps 1.8 ns of enable slack on ideal clocks. The gates behind coord_tready
 # had 1.81 ns where placement left them, and stay.
 source $flow_dir/groups.tcl
+source $flow_dir/recoding.tcl
 source $flow_dir/clock_branches.tcl
 set clock_gates [get_cells -filter "is_clock_gate"]
 set gate_slack 1.8
@@ -338,25 +339,7 @@ repair_timing -recover_power 100 -setup_margin 0.3
 # multipliers over long nets. Repair strings buf_1 repeaters on them, which took
 # 0.98 ns of route-6's worst path at sign-off; those on the worst paths from the
 # weight registers become buf_4.
-set recoding_repeaters {}
-foreach path [find_timing_paths -path_delay max -corner slow -from [get_cells *weights_q*] \
-    -group_path_count 500 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "sg13g2_buf_1" && [regexp {^(rebuffer|fanout|load_slew)} [get_full_name $cell]]} {
-      lappend recoding_repeaters [get_full_name $cell]
-    }
-  }
-}
-set recoding_repeaters [lsort -unique $recoding_repeaters]
-foreach cell $recoding_repeaters {
-  replace_cell [get_cells $cell] sg13g2_buf_4
-}
-puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
+size_recoding_repeaters
 
 # Hold repair keeps 0.05 ns in hand. Sign-off's hold slack less the flow's at
 # the fast corner, endpoint by endpoint, was +0.012 ns on average on route-6

@@ -8,6 +8,7 @@ source $flow_dir/../tools/pnr_hooks_backend.tcl
 read_db $build_dir/3_cts.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+source $flow_dir/recoding.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -41,25 +42,7 @@ repair_timing -setup
 # WEIGHT-RECODING REPEATERS
 # As after the tree, for the repeaters that the repairs above add: on
 # ports-2 they put two more buf_1 on the worst path.
-set recoding_repeaters {}
-foreach path [find_timing_paths -path_delay max -corner slow -from [get_cells *weights_q*] \
-    -group_path_count 500 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "sg13g2_buf_1" && [regexp {^(rebuffer|fanout|load_slew)} [get_full_name $cell]]} {
-      lappend recoding_repeaters [get_full_name $cell]
-    }
-  }
-}
-set recoding_repeaters [lsort -unique $recoding_repeaters]
-foreach cell $recoding_repeaters {
-  replace_cell [get_cells $cell] sg13g2_buf_4
-}
-puts "recoding repeaters: [llength $recoding_repeaters] buf_1 sized to buf_4"
+size_recoding_repeaters
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
