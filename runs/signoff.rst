@@ -384,3 +384,98 @@ sha256 ``cddfef702513...``)::
 
 26 minutes for ``make signoff``. The figures equal those of ``signoff-5``
 (all but the RTL simulation time). This is the run of release 1.0.
+
+signoff-8: release 1.1's layout, ``make signoff`` from a clean checkout
+-----------------------------------------------------------------------
+
+Commit dc4161f, cloned into an empty folder; ``make signoff
+SIGNOFF_ARGS=--record`` built the flow to GDS with its views, ran the
+sign-off command with the power goal of release 1.1 (at most 116.7 mW) and
+then the project's own checks, in 21.5 minutes (4 threads)::
+
+    PASS  lock design bench size coverage placement structure grid antenna
+          macros parasitics electrical corners crossings slack mutants
+          gatesim equiv power exceptions clocks constrained sdc ir rtl
+          routing lvs drc goals
+    figures: bench_pairs_per_kcycle=4000 ... power_mw=115.74 period_ns=6.25
+             setup_slack_ns=0.49391 hold_slack_ns=0.080105 ...
+    SIGNOFF PASS mwi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: sign-off command and 8 own checks run; failed: none
+
+The layout is that of run ``int-5`` (``integration-1.1.rst``), rebuilt bit
+for bit: routed netlist sha256 ``13f6b9024b3c...``, DEF ``6d9b5035ec12...``.
+``record`` was not applicable because the run wrote ``signoff.csv``.
+
+The own checks: floorplan check, TopMetal2 (no shape), layout checks (router
+0, antenna 0, slack of both modes at both corners, pass-through stage-1 slew
+at most 0.347 ns at the slow corner over 387 pins, none at 0.5 ns or more),
+equivalence of the routed netlist with its copies merged (exit 0), four-state
+reset, scan flush of all 20 chains, netlist latency (L = 7, four runs) and
+the mutant proofs (106 and 111, with their controls).
+
+Slack per mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.494
+     - +0.210
+   * - func
+     - typical
+     - +1.890
+     - +0.144
+   * - func
+     - fast
+     - +2.245
+     - +0.080
+   * - shift
+     - slow
+     - +0.929
+     - +0.210
+   * - shift
+     - typical
+     - +2.981
+     - +0.144
+   * - shift
+     - fast
+     - +4.108
+     - +0.080
+
+Other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock latency (slow), skew, slew at clock pins
+     - 2.380 ns, 0.347 ns, 114 ps
+   * - skew of the port registers about the mean arrival
+     - 0.174 ns
+   * - power on the workload (typical corner)
+     - 115.7 mW: internal 79.8, switching 35.9, clock 17.2, SRAMs 14.4,
+       leakage 0.02
+   * - static IR drop, worst rail
+     - 0.142% (1.7 mV)
+   * - DRC (main rules), LVS, router violations
+     - 0, pass, 0
+   * - cells
+     - 84,386 synthesized; 101,281 placed; 1,833,573 um2 of cells
+   * - utilization of the frozen core
+     - 63.2%
+   * - coverage, mutants
+     - 99.9% of lines, 99.0% of branches; 29 of 30, 18 of 20 in control
+       logic (survivors 14, 106 and 111, release 1.0's 14, 103 and 110 under
+       the numbers of the gated RTL's draw)
+
+The hold slack of every endpoint, the flow's against sign-off's
+(``scripts/hold_correlation.py`` on this run): at the fast corner, where
+sign-off read under 0.3 ns (19,841 endpoints in the functional mode), it
+read on average 0.012 ns above the flow and at worst 0.030 ns below it,
+inside the flow's hold margin of 0.05 ns.
