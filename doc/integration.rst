@@ -127,15 +127,15 @@ Clocks
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.128 ns
-     - 0.909 ns
+     - 2.380 ns
+     - 0.954 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.086 ns
-     - 0.463 ns
+     - 1.267 ns
+     - 0.524 ns
 
-The mean arrivals are those of sign-off run ``signoff-5`` on ``route-6``, with the
+The mean arrivals are those of sign-off run ``signoff-8`` on release 1.1's layout, with the
 ``sg13g2_buf_4`` port driver of the constraints (up to 0.1 ns of the figure).
 The hold uncertainty is 0.05 ns on both.
 
@@ -144,8 +144,8 @@ The hold uncertainty is 0.05 ns on both.
   at that arrival, which the views' clock tree paths (table above) bound.
   The least insertion of ``clk`` is the clock of an SRAM, which the block's
   tree takes early on purpose. The skew of the flip-flops' clocks is
-  0.249 ns, and the port registers lie within 0.143 ns of the mean arrival
-  (sign-off run ``signoff-5``).
+  0.347 ns, and the port registers lie within 0.174 ns of the mean arrival
+  (sign-off run ``signoff-8``).
 * Both clocks must run during a reset, at any rate up to the functional
   ones.
 * In the scan shift mode both clocks run at 40 ns (25 MHz).
@@ -221,18 +221,18 @@ location after placement. Chains start and end near the west edge.
      - 2,232
    * - ``scan_in[3..19]`` to ``scan_out[3..19]``
      - ``clk``
-     - 818 or 819
-     - 13,921
+     - 817 or 818
+     - 13,893
 
 * Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns, so
-  819 shift cycles load every chain. No chain holds two clocks, so no lockup
+  818 shift cycles load every chain. No chain holds two clocks, so no lockup
   latch is needed.
 * ``test_mode`` = 1 bypasses the reset synchronisers, so that shifting never
   pulses a domain reset. Every clock gate takes ``scan_en`` as its test
   enable.
-* The counts are those of the placement check and of the scan flush record
-  on the routed netlist of ``route-6`` (runs, netlist checks), with the 27
-  register copies of the cloning step on the ``clk`` chains.
+* The counts are those of the scan stitch and of the scan flush on the
+  routed netlist of release 1.1 (run ``signoff-8``), with the 23 register
+  copies of the cloning step on the ``clk`` chains.
 
 Physical
 --------
@@ -250,7 +250,7 @@ Physical
   horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
   net every 200 um, centred on the straps' height (182 feed points on VDD,
   189 on VSS, in the sign-off configuration). With that grid the block drops
-  3.0 mV (0.25% of 1.2 V) at the workload's 123 mW in run ``signoff-5``, so
+  1.7 mV (0.14% of 1.2 V) at the workload's 116 mW in run ``signoff-8``, so
   nearly all of the 3% limit is left to the chip's own grid. A sparser chip
   grid must be checked again.
 * Wide TopMetal2 lines need 5 um between them where one is wider than 5 um

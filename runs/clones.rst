@@ -27,8 +27,49 @@ because copies of the unreset weight registers left the equivalence check
 undecided (see the history below). The weight registers now take the compute
 reset (commit f25e958), and the condition is gone.
 
-Layout handed over: run ``route-6``
------------------------------------
+Release 1.1: run ``signoff-8``
+------------------------------
+
+Commit dc4161f, built from a clean checkout by ``make signoff``. The rule
+is unchanged; on the gated RTL and its placement 23 of the 256 candidates
+are cloned, 23 copies added (21 lane weight bits and two vertical weight
+bits), and every other candidate is listed with its reason in
+``clone-candidates-1.1.tsv``::
+
+    candidates 256, cloned 23, copies added 23
+        23 cloned
+       115 no multiplier among the loads
+       101 fewer than two multipliers with 8 loads
+        17 slack and spread within bounds
+
+Worst and mean slack of the cloned registers with their copies, setup, slow
+corner, in ns; each register's row, with its copies' names, is in
+``clones-1.1.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - worst
+     - mean
+   * - before cloning (placed)
+     - +0.480
+     - +0.653
+   * - after repair of the copies' nets (placed)
+     - +0.347
+     - +0.658
+   * - at the end of placement
+     - +0.293
+     - +0.627
+   * - routed, extracted wires
+     - +0.399
+     - +0.630
+
+The copies are merged back for the equivalence check as on ``route-6``
+(exit 0 in run ``signoff-8``'s own checks).
+
+Layout of release 1.0: run ``route-6``
+--------------------------------------
 
 Commit 10645e8, built from a clean checkout by ``make signoff``. 27 registers
 are cloned, 27 copies added; every other candidate is listed with its reason

@@ -12,73 +12,82 @@ frozen 2676.48 x 1338.12 um outline.
 
 ![routed layout](runs/layout.png)
 
-**Status:** signed off. `make signoff` from a clean checkout of commit
-10645e8 built the layout `route-6` to GDS and ended in SIGNOFF PASS (run
-`signoff-5`, 28 checks, both modes, with the frozen outline's area goal), and
-every own check of the project passed on it: floorplan and pin order,
-TopMetal2, layout and mode timing, equivalence of the routed netlist with the
-RTL, four-state reset, scan flush through all 20 chains, coordinate latency
-on the routed netlist and the mutant proofs. The release run `signoff-7` of
-commit cbd5c1c, on the same layout, passed the release bars, the locked
-limits and the record (30 checks). Open points are listed below.
+**Status:** release 1.1, signed off. `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit dc4161f built the layout of release 1.1 to
+GDS and ended in SIGNOFF PASS (run `signoff-8`, 29 checks, both modes, with
+the frozen outline's area goal and release 1.1's power goal), and every own
+check of the project passed on it: floorplan and pin order, TopMetal2,
+layout and mode timing with the pass-through's stage-1 slew, equivalence of
+the routed netlist with the RTL, four-state reset, scan flush through all 20
+chains, coordinate latency on the routed netlist and the mutant proofs. The
+release run of commit dfd75be, on the same layout, passed the release bars,
+the locked limits (with the locked testbench) and the record. Open points
+are listed below.
 
 ## Targets and results
 
-Every figure comes from run `signoff-5` on layout `route-6` (commit 10645e8),
-unless the row names another run; records in [runs/](runs/).
+Every figure comes from run `signoff-8` on the layout of release 1.1
+(commit dc4161f), unless the row names another run; records in
+[runs/](runs/), and release 1.0's figures beside them in
+[release 1.0 against 1.1](runs/release-1.1.rst).
 
 | target (the specification's) | result | run |
 |---|---|---|
-| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.479 ns func, +0.799 ns shift | signoff-5 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.091 ns (fast corner), +0.301 ns (slow) | signoff-5 |
-| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.143 ns of the mean arrival | signoff-5 |
-| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-5 bench, `make fullsize` |
-| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist of route-6 | bench, [netlist-checks](runs/netlist-checks.rst) |
+| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.494 ns func, +0.929 ns shift | signoff-8 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.080 ns (fast corner), +0.210 ns (slow) | signoff-8 |
+| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.174 ns of the mean arrival | signoff-8 |
+| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-8 bench, `make fullsize` |
+| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist | bench, signoff-8 own checks |
 | pass-through: 192 bits and valid, fixed 2 cycles | checked every cycle in every bench run, through both resets | bench |
-| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-5 |
-| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 65.2% finished | [route-1](runs/route-1.rst), signoff-5 |
-| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-5 |
-| static IR drop 3% per rail | 0.251% worst rail (3.0 mV), fed at the chip's assumed TopMetal2 crossings | signoff-5 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-5, `make check_topmetal2` |
-| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it (95,039 floorplan checks, 0 failed) | route-6, `make check_floorplan` |
-| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-5 |
-| full scan and clock gating | 16,153 scan flip-flops in 20 chains (at most 819 each), flushed; 153 clock gates (168 from release 1.1 on, see the specification's RTL freeze) | [netlist-checks](runs/netlist-checks.rst) |
-| registers cloned from placed timing, slack before and after | 27 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
-| about 109,000 cells (planned size, corrected) | 85,382 synthesized; 106,764 placed | signoff-5 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-5, extra-rule runs in [signoff](runs/signoff.rst) |
-| testbench coverage 90% | 99.9% of lines, 99.5% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-5 |
-| power (no limit) | 122.8 mW on the workload at the typical corner | signoff-5 |
+| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-8 |
+| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 63.2% finished | [route-1](runs/route-1.rst), signoff-8 |
+| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-8 |
+| static IR drop 3% per rail | 0.142% worst rail (1.7 mV), fed at the chip's assumed TopMetal2 crossings | signoff-8 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-8, `make check_topmetal2` |
+| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it | signoff-8, `make check_floorplan` |
+| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-8 |
+| full scan and clock gating | 16,125 scan flip-flops in 20 chains (at most 818 each), flushed; 168 clock gates | signoff-8 own checks |
+| registers cloned from placed timing, slack before and after | weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
+| about 109,000 cells (planned size, corrected) | 84,386 synthesized; 101,281 placed | signoff-8 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; density only with the chip's fill (11 rules listed as pending) | signoff-8, [signoff](runs/signoff.rst) |
+| testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-8 |
+| release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 115.7 mW (release 1.0: 122.8 mW) | signoff-8 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit cbd5c1c. From a clean checkout of it beside the locked
-limits, `make signoff SIGNOFF_ARGS=--release` rebuilt the layout `route-6`
-(the same routed DEF and netlist as run `signoff-5` of commit 10645e8; no
-design file changed in between) and ended in SIGNOFF PASS with every own
-check passed (run `signoff-7`), `make handoff` wrote the views, and the
-extra-rule and density run of `signoff/mwi_decks.toml` judged its GDS. Later
-commits change only records and documents. Every figure of the table above
-comes from that layout.
+Release 1.1 is commit dfd75be: the design of commit dc4161f (run
+`signoff-8`) with that run's figures recorded. Its clean checkout beside the
+locked limits ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt the
+same layout and ended in SIGNOFF PASS with every own check passed, and `make
+handoff` wrote the views (`runs/signoff.rst`, release run). Later commits change
+only records and documents.
 
-| view (`build/flow/handoff/`) | size |
-|---|---|
-| `mwi.gds`, routed layout with the kit's cells and SRAMs | 147,099,326 bytes |
-| `mwi.def`, routed layout | 138,291,887 bytes |
-| `mwi.lef`, abstract | 284,746 bytes |
-| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session | 2,465,373 and 2,543,312 bytes |
-| `mwi.v`, netlist | 22,668,161 bytes |
-| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 123,319,302 bytes each |
-| `mwi_func.sdc`, `mwi_shift.sdc`, `mwi_crossings.sdc`, constraints by mode | 3,374, 3,072 and 3,618 bytes |
-| `mwi_pin_order.txt`, the written pin order; `mwi_pins.txt`, 772 pins read back | 1,873 and 50,381 bytes |
+What changed from release 1.0, at the same function, outline and limits
+([release 1.0 against 1.1](runs/release-1.1.rst)):
 
-Closed in this release: the whole sign-off at the frozen outline, the
-register cloning record and the netlist latency record in runs/, the written
-pin order held by the floorplan check, the hand-off views, and the kit's
-extra DRC rules (0 markers on the release checkout's GDS, 3,830 s).
-Open, with the reasons in the list below: metal fill (the kit's density
-rules, OPEN with their 11 rows in `signoff/pending`), the frame limits, three
-mutant survivors with written arguments, the FIFO pointer reset path, and the
-two-step equivalence proof of the netlist with copies.
+- 15 more clock gates in the RTL: the lanes' copy of the window's columns
+  is clocked only after the window loads new ones, and control registers
+  that change only on an event take a gate ([gating](runs/gating.rst)).
+- The clock tree is built from the gates down, with sized leaf buffers
+  ([clock tree](runs/cts-power.rst)); the clock network takes 17.2 mW
+  instead of 21.6.
+- Each pass-through input has a strong buffer at the pin and its hold delay
+  at the stage-1 register, so the slew there is 0.35 ns instead of up to
+  1.35 ns; one hold margin of 0.05 ns set from the comparison with sign-off
+  cut the hold cells from 6,538 to 838 ([ports and repair](runs/ports-repair.rst)).
+- The domain resets are built as trees after placement, and routed repair
+  keeps 0.15 ns of setup in hand ([integration](runs/integration-1.1.rst)).
+- The timing views are written from the cell Liberty that sign-off reads,
+  and `make compare_views` compares every port arc with the sign-off's
+  timing.
+- Power on the workload 115.7 mW (122.8), placed cells 101,281 (106,764),
+  cell area 1,833,573 um2 (1,904,118), setup +0.494 ns (+0.479), hold
+  +0.080 ns (+0.091).
+
+Release 1.0 is commit cbd5c1c. It is rebuilt from a clean checkout of that
+commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
+`make handoff`, which gave the layout `route-6` again in the release run
+`signoff-7`; its README and records describe it.
 
 ## Open points
 
@@ -90,8 +99,8 @@ two-step equivalence proof of the netlist with copies.
   therefore OPEN, not PASS.
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
-- Three mutants survive (14, 103, 110; 14, 106, 111 in the draw of the
-  release 1.1 RTL). The design review gives for each the
+- Three mutants survive (14, 106, 111 in the draw of the release 1.1 RTL;
+  14, 103, 110 in release 1.0's). The design review gives for each the
   argument and the run that shows it changes no port: mutant 14 rests on
   simulation of every bench run, not on a proof; 103 and 110 on proofs under
   stated assumptions.
@@ -106,13 +115,16 @@ two-step equivalence proof of the netlist with copies.
   check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
-- The timing views of `route-6` do not reproduce the sign-off's timing
-  (`make compare_views`, [views of route-6](runs/views-route-6.rst)): 6,149
-  of 6,152 port arcs are pessimistic by more than 5 ps, by up to 114 ps,
-  because the views were written from the kit's cell Liberty (revision
-  0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3).
-  With revision 0.1.4 in the flat timing the views agree within 4 ps, but
-  for `err_flags[3]` (up to 15 ps).
+- The timing views of release 1.0 (`route-6`) did not reproduce the
+  sign-off's timing: they were written from the kit's cell Liberty (revision
+  0.1.4), 6,149 of 6,152 port arcs up to 114 ps pessimistic
+  ([views of route-6](runs/views-route-6.rst)). Release 1.1's views are
+  written from the revision that sign-off reads (0.1.3). The layout stages
+  still time with revision 0.1.4, which reads setup 0.19 to 0.22 ns below
+  sign-off on the worst lane paths; the flow's margins are set from that.
+- The window's geometry and line registers (0.41 mW on the workload), the
+  vertical pass's line counters and the error flags stay on the ungated
+  clock (reasons in the specification's RTL freeze section).
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason.
 
