@@ -342,8 +342,9 @@ built from the gates down, in three steps of the clock-tree stage.
 * Each gate moves towards the centroid of the registers that it clocks.
   Once the tree is built, a gate's clock comes about 1.2 ns before that of
   its registers, which its enable path loses, so a gate moves only as far as
-  keeps 1.8 ns of enable slack on ideal clocks. In run ``cts-3``, 140 of the 153 gates reached the
-  centroid, 6 went part of the way and 7 stayed beside their enable logic.
+  keeps 1.8 ns of enable slack on ideal clocks. In release 1.1 (run
+  ``signoff-8``), 153 of the 168 gates reached the centroid, 6 went part of
+  the way and the others stayed beside their enable logic.
 * Under each gate the registers are cut at the median of the longer side
   into groups of at most eight, as even as the count allows, the leaf
   buffers again into groups of eight, up to one buffer beside the gate. The fanout of eight is the limit
@@ -369,27 +370,38 @@ hung on it afterwards, 1.0 ns early, as described under Memories.
 .. list-table::
    :header-rows: 1
 
-   * - part of the tree (``cts-3``)
-     - buffers
-     - power on the workload
+   * - part of the tree
+     - buffers, ``cts-3`` (release 1.0's RTL)
+     - power, ``cts-3``
+     - buffers, ``signoff-8`` (release 1.1)
+     - power, ``signoff-8``
    * - leaves behind gates
      - 1,990 (buf_2 1,176, buf_4 791, buf_8 22, buf_1 1)
      - 9.0 mW
+     - 2,011 (buf_2 835, buf_4 1,095, buf_8 80, buf_16 1)
+     - 8.7 mW
    * - levels above them, up to three levels in all
      - 358
      - 3.6 mW
-   * - tree from the clock ports, 14 levels
-     - 330, with the SRAM branches
+     - 365
+     - 3.7 mW
+   * - tree from the clock ports, 14 levels, with the SRAM branches
+     - 330
      - 5.0 mW
+     - 290
+     - 4.2 mW
    * - clock gates
      - 153
      - 0.6 mW
+     - 168
+     - 0.7 mW
 
-With this tree the clock network takes 18.1 mW of the 118.7 mW on the
-workload (21.6 of 122.8 mW with the tree of release 1.0). Insertion delay is
-2.46 ns at the slow corner, the port registers stay within 0.18 ns of the
-mean arrival, and setup keeps +0.386 ns (run ``cts-3``; derivation and the
-trials that failed in the run record).
+With this tree the clock network of release 1.1 takes 17.2 mW of the
+115.7 mW on the workload (21.6 of 122.8 mW with the tree of release 1.0).
+Insertion delay is 2.38 ns at the slow corner, the port registers stay
+within 0.17 ns of the mean arrival, and setup keeps +0.494 ns (run
+``signoff-8``; the derivation and the trials that failed are in the run
+record of the tree).
 
 Crossings are the Gray pointers through 2-flop synchronisers, the FIFO words
 as qualified data, and the reset levels through synchronisers. Reset
