@@ -562,22 +562,16 @@ Changes after the freeze:
   The parser state, ``cfg_kern_idx`` and ``commit_count`` and the vertical
   pass's state are too small for a gate of their own.
 
-  On the layout of the change (sign-off power run ``power``) the workload
-  takes 117.7 mW: registers 54.5, combinational 29.3, clock network 19.5,
-  SRAMs 14.4 mW. ``cols_q`` is clocked in 47.4% of the cycles (3.21 mW), and
-  the other banks above in at most 53% (0.15 mW together).
-
-  The same layout (sign-off run ``timing`` of ``slack,clocks,electrical``)
-  has a setup slack of +0.207 ns in the functional mode at the slow corner,
-  against +0.479 ns on ``route-6``. The path runs from the window's
-  ``beat_phase`` through the weight select to ``weights_q`` of lane 1. The
-  operand gate of each lane now clocks only ``weights_q`` and its copies, not
-  also the 192 flip-flops of ``cols_q``, so its tree is shallower. The clock
-  reaches that register 2.11 ns after the edge, where the worst path of
-  ``route-6`` shows 2.26 ns at ``weights_q`` of lane 0. The
-  layout holds 107,534 cells and 1,904,657 um2 of cells, against 106,764 and
-  1,904,118 on ``route-6``, although synthesis gives 996 fewer cells; the
-  difference is buffering added by the layout. Both points are open.
+  On the layout of the change with release 1.0's flow (run ``gate-1``) the
+  workload takes 117.7 mW: registers 54.5, combinational 29.3, clock network
+  19.5, SRAMs 14.4 mW. ``cols_q`` is clocked in 47.4% of the cycles
+  (3.21 mW), and the other banks above in at most 53% (0.15 mW together).
+  That layout had a setup slack of +0.207 ns, from the weight load of lane 1,
+  whose operand gate now clocks only ``weights_q`` and its copies and so had
+  a shallower branch, and 107,534 placed cells. Release 1.1's clock tree,
+  reset tree and repair margins (Clock tree; Port buffers and repair) bring
+  the gated RTL to +0.494 ns, 101,281 placed cells and 115.7 mW (run
+  ``signoff-8``).
 
 The outline is frozen with it and never grows. It is set at 62% utilization
 of the placed area of run ``place-2``: 1,788,588 um2 of standard cells after
