@@ -276,6 +276,15 @@ mutant 110; it catches 29 of 30 over all modules and 18 of 20 in control
 logic, and proves equivalent a gate enable stuck at 1 of the new gates.
 ``make mutant-proofs`` names the proofs by the new numbers.
 
+Release 1.1 changes no part of the plan that the review worked through: the
+pipeline and its latency, the memories, the clocks, modes and resets, the
+port budgets and the floorplan stay as they were. Its new clock gates follow
+the plan's rule of a gate for each register bank with an enable, and the
+clock tree, reset tree, port buffers and repair margins are steps of the
+flow. No new review round was therefore run; the changed units were covered
+by the bench, the unit benches of the lane and the window's read side, the
+equivalence check and the sign-off run ``signoff-8``.
+
 Mutant 14. The read data register of a bank feeds only the tap select of the
 vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after
 the read request of that bank, one cycle after its read data was captured. The
