@@ -479,3 +479,25 @@ The hold slack of every endpoint, the flow's against sign-off's
 sign-off read under 0.3 ns (19,841 endpoints in the functional mode), it
 read on average 0.012 ns above the flow and at worst 0.030 ns below it,
 inside the flow's hold margin of 0.05 ns.
+
+signoff-9: release run of release 1.1 at commit dfd75be
+-------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` in the clean
+checkout of ``signoff-8``, moved to commit dfd75be, which adds the recorded
+figures and shares the recoding-repeater step of two stages in one
+procedure. The stages whose scripts changed ran again and gave the same
+routed netlist and DEF (sha256 ``13f6b9024b3c...``, ``6d9b5035ec12...``), so
+the GDS and the views stood::
+
+    PASS  lock         3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: sign-off command and 8 own checks run; failed: none
+    release exit 0
+
+18.5 minutes for ``make signoff``. The lock holds the limits and the
+testbench (``tb/mwi_tb.sv``, the clock gate's model and every file of
+``tests/cases/``), all unchanged. The figures equal those of ``signoff-8``.
+This is the run of release 1.1.

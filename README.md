@@ -84,6 +84,24 @@ What changed from release 1.0, at the same function, outline and limits
   cell area 1,833,573 um2 (1,904,118), setup +0.494 ns (+0.479), hold
   +0.080 ns (+0.091).
 
+The views of release 1.1 (`make handoff` at commit dfd75be, in
+`build/flow/handoff/` with their SHA256SUMS):
+
+| view | size |
+|---|---|
+| `mwi.gds`, routed layout with the kit's cells and SRAMs | 146,310,134 bytes |
+| `mwi.def`, routed layout | 135,951,360 bytes |
+| `mwi.lef`, abstract | 286,903 bytes |
+| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session, from the cell Liberty that sign-off reads | 2,479,554 and 2,444,547 bytes |
+| `mwi.v`, netlist | 22,794,939 bytes |
+| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 120,653,793 bytes each |
+| `mwi_func.sdc`, `mwi_shift.sdc`, `mwi_crossings.sdc`, constraints by mode | 3,374, 3,072 and 3,618 bytes |
+| `mwi_pin_order.txt`, the written pin order; `mwi_pins.txt`, 772 pins read back | 1,873 and 50,381 bytes |
+
+The interface table of the integration notes is written from these views,
+and `make compare_views` compared every port arc of them with the timing of
+the release run ([views of release 1.1](runs/views-1.1.rst)).
+
 Release 1.0 is commit cbd5c1c. It is rebuilt from a clean checkout of that
 commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 `make handoff`, which gave the layout `route-6` again in the release run
