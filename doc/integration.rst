@@ -90,28 +90,20 @@ output and the clock tree paths of the views are multiplied by the 5%
 derates first. The tolerance is 5 ps on every arc, a tenth of the 50 ps hold
 uncertainty.
 
-The comparison of the views of ``route-6`` with sign-off run ``signoff-7``
-fails (runs, timing views of route-6 against sign-off run signoff-7). Every
-one of the 6,152 arcs but three is pessimistic by more than 5 ps. The
-largest is the setup of
-``bbox_ready`` at the slow corner, 1.138 ns in the view against 1.023 ns in
-the sign-off's timing. At the slow corner the median difference is +31 ps
-on setup, +26 ps on hold, +32 ps on the latest and -34 ps on the earliest
-clock to output. The
-views were written from the kit's cell Liberty (revision 0.1.4), whose pin
-capacitances are ranges, and the sign-off reads the flow platform's copy
-(revision 0.1.3), with one capacitance a pin. With revision 0.1.4 in the
-flat timing, 6,148 arcs agree within 4.0 ps, and ``err_flags[3]`` at the
-slow corner is up to 14.8 ps apart. A chip timed with revision 0.1.3 can
-therefore use the views as safe but pessimistic bounds. A chip timed with
-revision 0.1.4 gets the block's timing from them, but under that revision
-the block's own worst setup slack is +0.231 ns and its hold slack +0.060 ns
-at the fast corner, not the sign-off's +0.479 ns and +0.091 ns.
+The views of release 1.1 pass: against its release run ``signoff-9`` all
+6,152 arcs agree within 3.8 ps at both corners (runs, timing views of
+release 1.1). They are written from the cell Liberty that sign-off reads,
+revision 0.1.3 of the flow platform. Release 1.0's views, written from the
+kit's revision 0.1.4, whose pin capacitances are ranges, were pessimistic
+by up to 114 ps on every arc but three (runs, timing views of route-6). A
+chip timed with revision 0.1.4 would see the block slower than these views
+give, by about as much, and needs views written from that revision (the
+views script names the cell Liberty it reads).
 
 The views' SPEF is the sign-off's: on ``route-6`` both corners' files equal
 the sign-off's in every line but the date. The fast view's clock to output
-is the fast corner's: 1.767 ns on the latest rising ``bbox_valid`` with the
-derate, against 4.468 ns at the slow corner.
+is the fast corner's: on ``route-6``, 1.767 ns on the latest rising
+``bbox_valid`` with the derate, against 4.468 ns at the slow corner.
 
 Clocks
 ------
