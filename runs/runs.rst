@@ -222,6 +222,16 @@ SRAMs over the core.
      - 0
      - 1,834,734 (Liberty areas)
      - 63.3%
+   * - signoff-8, signoff-9
+     - dc4161f (signoff-8), dfd75be (release run signoff-9)
+     - finished layout of release 1.1 (int-5 rebuilt from a clean checkout), GDS, views; whole sign-off PASS; 115.74 mW
+     - +0.306 (sign-off +0.494)
+     - 0
+     - +0.052 (sign-off +0.080)
+     - none
+     - 0
+     - 1,833,573
+     - 63.2%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -231,7 +241,8 @@ without cloning and the equivalence runs with copies), ``route-3.rst``
 reset and scan flush on the routed netlist of ``route-6``), ``signoff.rst``
 (the whole sign-off runs: signoff-1 failed DRC at the SRAMs' sides,
 signoff-2 and signoff-3 passed on ``route-4``, signoff-4 failed only the
-record on ``route-5``, signoff-5 passed on ``route-6``; the worst paths; the
+record on ``route-5``, signoff-5 passed on ``route-6``, signoff-8 and signoff-9 on release
+1.1's layout; the worst paths; the
 extra-rule and density DRC runs), ``ports-repair.rst`` (pass-through port
 buffers, repair cells by purpose and the hold margins from the comparison
 with sign-off, ``ports-1`` to ``ports-3``), ``cts-power.rst`` (the clock
@@ -239,5 +250,6 @@ tree built from the gates for power: runs cts-1 to cts-3, before and after),
 ``power-baseline.rst`` (release 1.0's power by unit, kind and cell origin),
 ``gating.rst`` (clock gating of the registers that hold, run ``gate-1``),
 ``integration-1.1.rst`` (the three changes together, runs ``int-1`` to
-``int-5``) and ``views-route-6.rst`` (every port arc of the timing views of ``route-6``
-against the timing of sign-off run signoff-7).
+``int-5``), ``release-1.1.rst`` (release 1.0 against release 1.1),
+``views-route-6.rst`` and ``views-1.1.rst`` (every port arc of the timing
+views against the timing of sign-off runs signoff-7 and signoff-9).
