@@ -655,8 +655,8 @@ of ``pt_in_data``.
 Placed units
 ~~~~~~~~~~~~
 
-The figures below come from the placement of run ``route-6``, the layout that
-is handed over (the placed DEF of its flow, before clock-tree synthesis),
+The figures below come from the placement of release 1.1 (run
+``signoff-8``, the placed DEF of its flow, before clock-tree synthesis),
 drawn by unit with the ``unit_picture`` target. A cell belongs to the unit
 that its instance name begins with. x is measured from the west edge of the
 2676 um die. The centroid is the mean of the cell centres, and the range
@@ -664,7 +664,7 @@ holds the middle 80% of the unit's cells in x (10th to 90th percentile).
 
 .. figure:: ../runs/placement-units.png
 
-   Placement of run ``route-6`` by unit
+   Placement of release 1.1 (run ``signoff-8``) by unit
 
 .. list-table::
    :header-rows: 1
@@ -674,63 +674,67 @@ holds the middle 80% of the unit's cells in x (10th to 90th percentile).
      - centroid x, y (um)
      - 80% of cells in x (um)
    * - receiver, parser, configuration
-     - 5,149
-     - 309, 825
-     - 71 to 627
+     - 5,142
+     - 309, 815
+     - 72 to 619
    * - bank control
-     - 1,167
-     - 616, 761
-     - 177 to 1654
+     - 1,170
+     - 631, 836
+     - 164 to 1642
    * - vertical pass
-     - 10,096
-     - 444, 391
-     - 194 to 664
+     - 10,055
+     - 473, 415
+     - 243 to 688
    * - window and issue
-     - 2,342
-     - 1192, 692
-     - 539 to 1493
+     - 2,344
+     - 1181, 768
+     - 697 to 1511
    * - lane 0
-     - 12,633
-     - 1105, 385
-     - 812 to 1392
+     - 12,559
+     - 1137, 945
+     - 875 to 1398
    * - lane 3
-     - 12,655
-     - 1105, 967
-     - 809 to 1393
+     - 12,551
+     - 1109, 394
+     - 827 to 1375
    * - lane 1
-     - 12,643
-     - 1687, 377
-     - 1518 to 1930
+     - 12,509
+     - 1756, 914
+     - 1569 to 1993
    * - lane 2
-     - 12,647
-     - 1757, 940
-     - 1545 to 2020
+     - 12,531
+     - 1692, 354
+     - 1499 to 1938
    * - box unit
-     - 9,177
-     - 2295, 544
-     - 2085 to 2592
+     - 9,106
+     - 2292, 565
+     - 2088 to 2592
    * - output buffer, beat delay
-     - 1,990
-     - 2466, 1114
-     - 2322 to 2629
+     - 2,019
+     - 2433, 1133
+     - 2291 to 2628
    * - pass-through
      - 388
-     - 1682, 670
-     - 859 to 2507
+     - 1683, 670
+     - 859 to 2511
    * - buffers and top level
-     - 15,831
-     - 1392, 676
-     - 261 to 2496
+     - 16,537
+     - 1385, 677
+     - 278 to 2491
 
 The units follow the west-to-east order of the data flow. The receiver FIFO
 lies at the west edge beside the grid pins, the vertical pass in the west
 third between the bank rows, the lanes in the middle in the planned 2 x 2
-(lanes 0 and 3 over the ping-pong column, lane 3 north, and lanes 1 and 2
-east of it, lane 2 under B2), and the box unit and output buffer in the east
+(lanes 0 and 3 over the ping-pong column, lane 0 north, and lanes 1 and 2
+east of it, lane 1 under B2), and the box unit and output buffer in the east
 quarter. The pass-through stages sit in their regions beside the pins. The
-buffers (10,636 from repair, 2,288 on ``scan_en``) are spread over the whole
-core; the placed DEF has no clock tree yet. Where the placement departs from
-the plan, the connections explain it:
+buffers (9,623 from repair, 2,272 on ``scan_en``, 1,056 of the reset tree)
+are spread over the whole core; the placed DEF has no clock tree yet. On
+release 1.0's placement (``route-6``) lanes 3 and 2 were the northern ones;
+the placer chooses the mirror freely, since the four lanes are alike.
+Where the placement departs from the plan, the connections explain it (the
+figures in this list are those of ``route-6``; release 1.1's placement shows
+the same):
 
 * The 768 kernel flip-flops of ``mwi_config`` lie at x 563 to 798, east of
   the receiver. Every lane selects its 48 weights from all 768 bits by its
