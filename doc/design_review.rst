@@ -84,8 +84,9 @@ plan, S1 to S4 from a second round on the plan.
        four columns are read from the window registers (specification,
        Window and issue)
      - every bench run checks L; netlist simulation of the bilinear and
-       bicubic runs on the routed netlist of the layout handed over,
-       ``route-6`` (``make netlist-latency``; runs, netlist checks)
+       bicubic runs on the routed netlist of the layout handed over
+       (``make netlist-latency``; release 1.0: ``route-6``, runs, netlist
+       checks; release 1.1: run ``signoff-8``)
    * - R8
      - Claim: output budgets include the clock insertion delay
      - not a fault as stated
@@ -336,9 +337,11 @@ Checks of the layout handed over
 --------------------------------
 
 ``make signoff`` runs the project's own netlist checks on the layout that is
-handed over, run ``route-6`` (commit 10645e8, routed netlist sha256
-``6d551e831330bbc4...``), after the sign-off command, and all pass (runs,
-netlist checks):
+handed over, after the sign-off command, and all pass: release 1.0's run
+``route-6`` (commit 10645e8, routed netlist sha256 ``6d551e831330bbc4...``;
+runs, netlist checks) and release 1.1's runs ``signoff-8`` and ``signoff-9``
+(commits dc4161f and dfd75be, routed netlist sha256
+``13f6b9024b3cb75e...``; runs, whole sign-off):
 
 * netlist latency, ``make netlist-latency``: the bilinear, workload
   (bicubic), spacing and back-pressure runs on the routed netlist, L = 7 on
