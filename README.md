@@ -55,8 +55,10 @@ Every figure comes from run `signoff-8` on the layout of release 1.1
 
 ## Release 1.1
 
-Release 1.1 is commit dfd75be: the design of commit dc4161f (run
-`signoff-8`) with that run's figures recorded. Its clean checkout beside the
+Release 1.1 is commit dfd75be: the layout of run `signoff-8` (commit
+dc4161f) with that run's figures recorded, and the weight-recoding step of
+two flow stages shared in one procedure, which rebuilds the same routed
+netlist and DEF. Its clean checkout beside the
 locked limits ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt the
 same layout and ended in SIGNOFF PASS with every own check passed, and `make
 handoff` wrote the views (`runs/signoff.rst`, release run). Later commits change
