@@ -251,7 +251,7 @@ Physical
   chip's straps over the block must be drawn to it too.
 * The block's GDS holds no metal fill, and the chip's fill must bring the
   metal layers over the block into range. The kit's density rules on the
-  block's GDS of ``route-6`` (runs, whole sign-off, extra rules and density)
+  block's GDS of release 1.1 (runs, whole sign-off, extra rules and density)
   give:
 
   .. list-table::
@@ -261,25 +261,25 @@ Physical
        - density over the block
        - the kit's range
      * - Activ
-       - 35.9%
+       - 35.6%
        - 35 to 55% (met)
      * - GatPoly
-       - 21.7%
+       - 22.1%
        - at least 15% (met)
      * - Metal1
-       - 30.7%
+       - 30.1%
        - 35 to 60%
      * - Metal2
        - 12.9%
        - 35 to 60%
      * - Metal3
-       - 16.4%
+       - 16.1%
        - 35 to 60%
      * - Metal4
        - 13.8%
        - 35 to 60%
      * - Metal5
-       - 10.5%
+       - 10.7%
        - 35 to 60%
      * - TopMetal1
        - 7.8%

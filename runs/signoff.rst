@@ -342,8 +342,18 @@ name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
      - 0 markers
      - 0 markers
      - the same 11 rules, all in ``signoff/pending``: verdict OPEN
+   * - release 1.1, release checkout of commit dfd75be
+     - 3,446 s
+     - 0 markers
+     - 0 markers
+     - the same 11 rules, all in ``signoff/pending``: verdict OPEN
 
-The density rules that fail, the same on both layouts (``route-6``)::
+On release 1.1's GDS the density table of the deck reads Metal1 30.10%,
+Metal2 12.95%, Metal3 16.10%, Metal4 13.75%, Metal5 10.67%, TopMetal1 7.83%
+and TopMetal2 0% (Activ 35.56% and GatPoly 22.06% are in range); the
+pending rows give these figures since release 1.1.
+
+The density rules that fail, the same on every layout (``route-6``)::
 
     fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
     fail rule/M2.j ... M5.j: 1 each, global Metal2 to Metal5 density under 35%
