@@ -49,7 +49,7 @@ Every figure comes from run `signoff-8` on the layout of release 1.1
 | full scan and clock gating | 16,125 scan flip-flops in 20 chains (at most 818 each), flushed; 168 clock gates | signoff-8 own checks |
 | registers cloned from placed timing, slack before and after | weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
 | about 109,000 cells (planned size, corrected) | 84,386 synthesized; 101,281 placed | signoff-8 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; density only with the chip's fill (11 rules listed as pending) | signoff-8, [signoff](runs/signoff.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-8, extra-rule run on the release checkout in [signoff](runs/signoff.rst) |
 | testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-8 |
 | release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 115.7 mW (release 1.0: 122.8 mW) | signoff-8 |
 
