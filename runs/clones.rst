@@ -407,7 +407,7 @@ of flip-flop with D, clock, reset and scan-enable pins driven from the same
 source through buffers and an even number of inverters. Such a pair starts
 equal at reset and loads the same value at every edge, so joining the copy's
 output net to the original's and removing the copy gives an equivalent
-netlist. eqcheck then proves that merged netlist equal to the RTL with the
+netlist. The equivalence checker (named in tools/) then proves that merged netlist equal to the RTL with the
 unchanged job: exit 0 in about two minutes on that netlist (30 copies merged),
 in CI on a clean clone of commit 10645e8, and in ``make signoff`` on
 ``route-6`` (27 copies merged). A copy whose data pin was moved to another

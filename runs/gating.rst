@@ -144,8 +144,8 @@ arrives at 2.11 ns against 2.26 ns on ``route-6``. The clock tree of release
 Checks run on the gated RTL and its routed netlist: the bench (35 runs),
 sign-off's lock, design, bench, coverage and mutants (29 of 30, 18 of 20; the
 survivors are the same three as release 1.0's under new numbers in the draw,
-14, 106 and 111), the equivalence of the routed netlist (eqcheck exit 0, 23
-copies merged), the four-state reset, the scan flush of 20 chains (16,125
+14, 106 and 111), the equivalence of the routed netlist (the equivalence
+checker's exit 0, 23 copies merged; the checker is named in tools/), the four-state reset, the scan flush of 20 chains (16,125
 flip-flops), the netlist latency (L = 7, four runs) and the mutant proofs.
 The unit benches of the lane and the window's read side were extended; the
 new check of the column copy was seen failing on a window whose flag was

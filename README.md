@@ -127,10 +127,10 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 - The pointer reset of the receiver FIFO (both resets low together) is an
   asynchronous path that sign-off lists as not verified; its reasoning is in
   the RTL and the interface document.
-- eqcheck does not decide the routed netlist with its register copies
+- The equivalence checker (see [tools](tools/README.rst)) does not decide the routed netlist with its register copies
   directly (exit 2 in every mode tried). The equivalence is proved in two
   steps: a structural check that each copy takes the same data, clock, reset
-  and scan enable as its original, then eqcheck on the netlist with the
+  and scan enable as its original, then the equivalence checker on the netlist with the
   copies merged ([clones](runs/clones.rst)). The sign-off's own equivalence
   check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
