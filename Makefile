@@ -1,10 +1,21 @@
 TOP := mwi
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
+
+# SPEED GRADES
+# GRADE=180 builds and signs off the 180 MHz grade, with its own constraints,
+# synthesis, layout folder and sign-off configuration. The default is the
+# 160 MHz grade.
+GRADE ?= 160
+GRADE_NAME := $(if $(filter 160,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
+GRADE_FOLDER := $(if $(filter 160,$(GRADE)),,_$(GRADE))
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
+SYNTH_DIR := $(BUILD)/synth$(GRADE_FOLDER)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-FUNC_SDC := constraints/mwi_func.sdc
-SHIFT_SDC := constraints/mwi_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_crossings.sdc
+FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
+SHIFT_SDC := constraints/$(GRADE_NAME)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_functional.sdc constraints/mwi_scan_shift.sdc \
+  constraints/mwi_crossings.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP := scripts/stamp.sh
 
@@ -19,7 +30,7 @@ define stage
 @$(STAMP) current $(1) $(2) || { $(3) && $(STAMP) record $(1) $(2); }
 endef
 
-.PHONY: all test synth early ci signoff fullsize layout_checks
+.PHONY: all test synth early ci ci_layout signoff signoff_180 views_180 fullsize layout_checks
 
 all: synth
 
@@ -38,7 +49,7 @@ synth:
 
 # The early sign-off holds the constraints of every mode to the limits.
 early: synth
-	signoff run signoff/mwi.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth$(GRADE_FOLDER)
 
 fullsize:
 	bash tests/run_fullsize.sh
@@ -49,7 +60,7 @@ fullsize:
 # flow's constraints, which are the functional ones with the test controls
 # left free.
 FLOW_NETLIST := $(SYNTH_NETLIST)
-FLOW_SDC := constraints/mwi_flow.sdc
+FLOW_SDC := constraints/$(GRADE_NAME)_flow.sdc
 include flow/flow.mk
 include flow/backend.mk
 include flow/pictures.mk
@@ -59,21 +70,43 @@ include tools/equiv.mk
 # Router and antenna violations and negative slack of either mode fail unless
 # signoff/pending lists them; TopMetal2 belongs to the chip.
 layout_checks: mode_timing check_topmetal2
-	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending
+	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending $(GRADE_NAME)
 
 # CI
-# The bench, the sign-off checks of the sources, a fresh synthesis with the early
-# sign-off, and the flow at full size through routing with its own checks and the
-# equivalence of the routed netlist.
-ci:
-	$(MAKE) test
-	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
+# The bench and the sign-off checks of the sources for both grades, then each
+# grade's layout checks, the two side by side with their threads pinned: a
+# fresh synthesis with the early sign-off, the flow at full size through
+# routing with its own checks and the early sign-off of the placed layout, and
+# the equivalence of the routed netlist.
+CI_GRADES := 160 180
+
+ci_layout:
 	rm -f $(SYNTH_NETLIST).sha256
 	$(MAKE) early
 	$(MAKE) check_floorplan
-	signoff run signoff/mwi.toml --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place$(GRADE_FOLDER)
 	$(MAKE) layout_checks
 	$(MAKE) equiv
+
+ci:
+	$(MAKE) test
+	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
+	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
+	@mkdir -p $(BUILD)
+	@jobs=""; \
+	for grade in $(CI_GRADES); do \
+	  $(MAKE) --no-print-directory ci_layout GRADE=$$grade > $(BUILD)/ci_layout_$$grade.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=""; \
+	for job in $$jobs; do \
+	  wait $$job || failed=yes; \
+	done; \
+	for grade in $(CI_GRADES); do \
+	  echo "== layout checks of the $$grade MHz grade"; \
+	  grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_$$grade.log | tail -40; \
+	done; \
+	[ -z "$$failed" ]
 
 # SIGN-OFF
 # The layout to GDS with its views, the sign-off command, and the project's own
@@ -87,7 +120,7 @@ FINAL_NETLIST_ARGS := XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(
 
 signoff: finish views
 	@failed=""; \
-	signoff run signoff/mwi.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(FINAL_NETLIST_ARGS) || failed="$$failed $$check"; \
@@ -95,11 +128,18 @@ signoff: finish views
 	echo "make signoff: sign-off command and $(words $(FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
+# The 180 MHz grade to GDS with its sign-off and own checks, and its views.
+signoff_180:
+	$(MAKE) signoff GRADE=180
+
+views_180:
+	$(MAKE) handoff GRADE=180
+
 # RECORDS
 # Workload power of a finished layout by unit, kind and origin of its cells, from
 # a sign-off run's power folder; POWER_BASE names the figures to compare with.
 POWER_RUN ?= signoff
-POWER_DIR ?= $(BUILD)/signoff/mwi
+POWER_DIR ?= $(BUILD)/signoff/$(GRADE_NAME)
 POWER_LAYOUT ?= $(FLOW_BUILD)
 POWER_BASE ?=
 TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -116,7 +156,7 @@ power_breakdown:
 # netlist, with a sign-off run's parasitics and constraints, at both corners.
 # VIEWS_RUN and VIEWS_SIGNOFF_RUN name the two runs in the record.
 VIEWS_LAYOUT ?= $(FLOW_BUILD)
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/mwi
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(GRADE_NAME)
 VIEWS_RUN ?= layout
 VIEWS_SIGNOFF_RUN ?= signoff
 VIEWS_RECORD ?= $(VIEWS_RUN)
@@ -132,3 +172,27 @@ compare_views:
 	  --layout-run $(VIEWS_RUN) --signoff-run $(VIEWS_SIGNOFF_RUN) --rst runs/views-$(VIEWS_RECORD).inc \
 	  --generator "(make compare_views VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
 	  $(filter command line,$(origin VIEWS_CELL_LIBERTY)), VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)))"
+
+# Setup endpoints of a sign-off run by path class and lane pipeline stage, with
+# the worst paths split into cell and wire delay (SPEED_SIGNOFF, the run's
+# folder); SPEED_PLACED instead times a placed checkpoint with the flow's timer.
+SPEED_RUN ?= signoff
+SPEED_SIGNOFF ?= $(BUILD)/signoff/$(GRADE_NAME)
+SPEED_PLACED ?=
+SPEED_DIR := $(BUILD)/speed/$(SPEED_RUN)
+
+.PHONY: speed_classes
+
+speed_classes:
+	@mkdir -p $(SPEED_DIR)
+ifneq ($(SPEED_PLACED),)
+	FLOW_BUILD=$(SPEED_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACED=$(SPEED_PLACED) FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_ENDPOINTS=$(SPEED_DIR)/endpoints.tsv $(PNR) flow/endpoint_slacks.tcl > $(SPEED_DIR)/endpoints.log 2>&1 \
+	  || { tail -20 $(SPEED_DIR)/endpoints.log; exit 1; }
+	python3 scripts/speed_classes.py --endpoints $(SPEED_DIR)/endpoints.tsv --run $(SPEED_RUN) \
+	  --rst runs/speed-$(SPEED_RUN).inc --generator "make speed_classes GRADE=$(GRADE) SPEED_RUN=$(SPEED_RUN)"
+else
+	python3 scripts/speed_classes.py --signoff $(SPEED_SIGNOFF) --sdc $(FUNC_SDC) --run $(SPEED_RUN) \
+	  --work $(SPEED_DIR) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
+	  --rst runs/speed-$(SPEED_RUN).inc --generator "make speed_classes GRADE=$(GRADE) SPEED_RUN=$(SPEED_RUN)"
+endif

@@ -5,7 +5,7 @@
 # name of its first stage, and the bound covers what the other clock launches
 # into it. The patterns match a level separator of / while synthesis keeps the
 # hierarchy and of . in the flat netlist.
-set crossing_bound 6.25
+set crossing_bound $compute_period
 
 # The bound covers the synchroniser's data input alone: scan_en and the scan
 # data reach the same flip-flops from the clocks' own ports and chains, and

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] mwi_func.sdc]
-
 # TEST CONTROLS
 # The flow leaves scan_en and test_mode free, so that repair also sees the shift
 # paths (scan output to scan input) and the paths from the two ports, which the

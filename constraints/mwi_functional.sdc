@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 6.25 [get_ports clk]
+create_clock -name clk -period $compute_period [get_ports clk]
 create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
 set_clock_uncertainty -setup 0.30 [get_clocks fab_clk]
@@ -19,7 +19,12 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 16 [current_design]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the inputs without a driving cell: the design that
+# places the block drives them, and a driver here would be counted into every
+# arc of the views, clock port included.
+if {$port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports pt_out_*]
 
@@ -64,8 +69,9 @@ set_input_delay {*}$compute -min 0.0 [get_ports pt_in_*]
 set_output_delay {*}$compute -max 3.1 [get_ports pt_out_*]
 set_output_delay {*}$compute -min 0.0 [get_ports pt_out_*]
 
-# error flags
-set_output_delay {*}$compute -max 3.125 [get_ports err_flags*]
+# error flags and test ports, at half the period
+set half_period [expr {$compute_period / 2.0}]
+set_output_delay {*}$compute -max $half_period [get_ports err_flags*]
 set_output_delay {*}$compute -min 0.0 [get_ports err_flags*]
 
 # compute scan chains and test controls
@@ -76,9 +82,9 @@ for {set chain 3} {$chain < 20} {incr chain} {
   lappend compute_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set test_inputs [concat $compute_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay {*}$compute -max 3.125 $test_inputs
+set_input_delay {*}$compute -max $half_period $test_inputs
 set_input_delay {*}$compute -min 0.0 $test_inputs
-set_output_delay {*}$compute -max 3.125 $compute_scan_out
+set_output_delay {*}$compute -max $half_period $compute_scan_out
 set_output_delay {*}$compute -min 0.0 $compute_scan_out
 
 source [file join [file dirname [info script]] mwi_crossings.sdc]

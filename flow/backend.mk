@@ -1,6 +1,6 @@
 THREADS ?= $(FLOW_THREADS)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS)
+BACKEND_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS)
 
 # The GDS takes the layouts of the cells and the SRAMs from the kit.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,7 +14,7 @@ STREAM_ARGS := --top $(TOP) \
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
 BACKEND_HOOKS := tools/pnr_hooks.tcl tools/pnr_hooks_backend.tcl
 # The flow's constraints are listed on their own, since they need not be one of the modes' files.
-STAGE_SDC_FILES := $(sort $(SDC_FILES) $(FLOW_SDC))
+STAGE_SDC_FILES := $(sort $(SDC_FILES) $(FLOW_SDC) constraints/mwi_flow_controls.sdc)
 CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts.tcl flow/groups.tcl flow/recoding.tcl flow/clock_branches.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl flow/recoding.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
@@ -91,23 +91,16 @@ feed_points: finish
 # corner alone and reads the functional constraints without port drivers.
 # LAYOUT_GIVEN=1 takes the finished layout in FLOW_BUILD as it is, without the
 # stages before it.
-VIEW_SDC := constraints/mwi_views.sdc
+VIEW_SDC := constraints/$(GRADE_NAME)_views.sdc
 VIEW_PREREQUISITES := $(if $(LAYOUT_GIVEN),,finish)
 EXTRACT_INPUTS := $(FLOW_BUILD)/5_finish.def flow/extract.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(FLOW_BUILD)/5_finish.nominal.spef $(VIEW_SDC) $(SDC_FILES) \
   flow/views.tcl $(TOOL_FILES)
 VIEW_ENV = $(BACKEND_ENV) FLOW_TOP=$(TOP) FLOW_VIEW_SDC=$(VIEW_SDC)
 
-.PHONY: views view_constraints
+.PHONY: views
 
-# The view's constraints are the functional ones less the port drivers: any
-# other line that differs between the two files stops the views.
-view_constraints: SHELL := /bin/bash
-view_constraints:
-	@diff <(grep -v '^ *#\|^ *$$' $(FUNC_SDC) | grep -v '^set_driving_cell ') <(grep -v '^ *#\|^ *$$' $(VIEW_SDC)) \
-	  || { echo "views: $(VIEW_SDC) differs from $(FUNC_SDC) beyond the port drivers"; exit 1; }
-
-views: $(VIEW_PREREQUISITES) view_constraints
+views: $(VIEW_PREREQUISITES)
 	$(call stage,$(FLOW_BUILD)/5_finish.nominal.spef,$(EXTRACT_INPUTS),FLOW_BUILD=$(FLOW_BUILD) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl \
 	  > $(FLOW_BUILD)/extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/extract.log; exit 1; })
@@ -120,14 +113,14 @@ views: $(VIEW_PREREQUISITES) view_constraints
 # The interface timing of the integration notes, from the two timing views and
 # the port budgets of the limits. LAYOUT_RUN names the layout run that the
 # views come from, as the table states it.
-INTERFACE_TABLE := doc/interface_timing.inc
+INTERFACE_TABLE := doc/interface_timing$(GRADE_FOLDER).inc
 
 .PHONY: interface_table
 
 interface_table: views
 	@test -n "$(LAYOUT_RUN)" || { echo "interface_table: give LAYOUT_RUN, the name of the layout run"; exit 1; }
 	python3 scripts/interface_table.py --slow $(FLOW_BUILD)/$(TOP)_slow.lib --fast $(FLOW_BUILD)/$(TOP)_fast.lib \
-	  --limits signoff/$(TOP).limits.toml --run $(LAYOUT_RUN) --out $(INTERFACE_TABLE)
+	  --limits signoff/$(GRADE_NAME).limits.toml --run $(LAYOUT_RUN) --out $(INTERFACE_TABLE)
 
 # HAND-OFF
 # The views that go to chip integration, in one folder: GDS, DEF, LEF abstract,
@@ -147,7 +140,7 @@ handoff: views
 	cp $(FLOW_BUILD)/5_finish.v $(HANDOFF)/$(TOP).v
 	cp $(FLOW_BUILD)/5_finish.slow.spef $(HANDOFF)/$(TOP)_slow.spef
 	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_crossings.sdc $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/
 	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
 	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --order flow/pin_order.txt --out $(HANDOFF)/$(TOP)_pins.txt
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS

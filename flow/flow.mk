@@ -1,7 +1,7 @@
-FLOW_BUILD := $(BUILD)/flow
+FLOW_BUILD := $(BUILD)/flow$(GRADE_FOLDER)
 FLOW_THREADS := 4
 OPENROAD ?= openroad
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) flow/kit.tcl flow/floorplan.tcl flow/pin_order.txt flow/pin_order.tcl \

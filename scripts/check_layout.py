@@ -23,6 +23,8 @@ def pending_keys(path):
 def main():
     flow = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
     pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    # the sign-off configuration's name, which keys the pending rows of its grade
+    name = sys.argv[3] if len(sys.argv) > 3 else "mwi"
     failures = []
 
     # ROUTER
@@ -37,7 +39,7 @@ def main():
                 counts[match.group(1)] = int(match.group(2))
             elif line.strip():
                 failures.append(f"{route_report}: unread line: {line.strip()}")
-        for kind, key in (("router", "mwi:routing"), ("antenna", "mwi:antenna")):
+        for kind, key in (("router", f"{name}:routing"), ("antenna", f"{name}:antenna")):
             if kind not in counts:
                 failures.append(f"{route_report}: no {kind} violation count")
             elif counts[kind] and key not in pending:
@@ -58,8 +60,8 @@ def main():
                 setup, hold = float(words[2]), float(words[5])
                 print(f"{mode} {corner}: setup {setup:+.3f} ns, hold {hold:+.3f} ns")
                 for kind, value in (("setup", setup), ("hold", hold)):
-                    key = f"mwi:slack:{kind}/{mode}/{corner}"
-                    if value < 0 and key not in pending and "mwi:slack" not in pending:
+                    key = f"{name}:slack:{kind}/{mode}/{corner}"
+                    if value < 0 and key not in pending and f"{name}:slack" not in pending:
                         failures.append(f"{kind} slack {value:+.3f} ns in {mode} at {corner}")
         if rows != 4:
             failures.append(f"{modes_report}: {rows} of 4 mode and corner rows read")
@@ -90,7 +92,7 @@ def main():
             over = [entry for entry in pins if entry[0] >= PASSTHRU_SLEW_LIMIT_NS]
             print(f"pass-through stage-1 slew, slow corner: worst {slew:.3f} ns at {pin} ({driver}), "
                   f"{len(over)} of {len(pins)} pins at or over {PASSTHRU_SLEW_LIMIT_NS} ns")
-            if over and "passthru_slew" not in pending:
+            if over and f"{name}.passthru_slew" not in pending:
                 failures.append(f"{len(over)} pass-through stage-1 pins at or over {PASSTHRU_SLEW_LIMIT_NS} ns "
                                 f"of slew, worst {slew:.3f} ns at {pin} ({driver})")
 

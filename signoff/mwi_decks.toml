@@ -1,5 +1,11 @@
 include = ["signoff/mwi.limits.toml", "signoff/power_sources.toml", "signoff/mwi_design.toml"]
 name = "mwi-decks"
+design = "design.json"
+
+# The synthesized netlist and the finished layout; -D layout=FOLDER judges a copy of it.
+[vars]
+synthesis = "build/synth"
+layout = "build/flow"
 
 # The kit's extra DRC rules and its density rules, run on their own with
 # --only drc, since the extra rules take over an hour on one core. The block
@@ -8,3 +14,12 @@ name = "mwi-decks"
 [decks]
 extra_rules = true
 density = true
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mwi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mwi_shift.sdc"]

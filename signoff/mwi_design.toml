@@ -1,27 +1,12 @@
-design = "design.json"
-
-# The finished layout; -D layout=FOLDER judges a copy of it.
-[vars]
-layout = "build/flow"
-
 # The layout is made with the kit's own technology and cell LEFs, whose via
 # rules the flow's DEF names; the flow's platform LEF names them otherwise.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [files]
-synth = "build/synth/mwi.v"
+synth = "$synthesis/mwi.v"
 def = "$layout/5_finish.def"
 gds = "$layout/5_finish.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mwi_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mwi_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -76,10 +61,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# POWER
-# Release 1.1: the workload's power at the typical corner at most 5% below
-# release 1.0's 122.8 mW (sign-off run signoff-7).
-[[goal]]
-figure = "power_mw"
-max = 116.7

@@ -1,9 +1,9 @@
 # Each check runs on the netlist or checkpoint as it stands, and builds nothing.
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(GRADE_FOLDER)
 NETLIST_SIM := tools/netlist_sim.sh
-XCHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
-SCAN_DB ?= $(BUILD)/flow/2_place.odb
-LATENCY_NETLIST ?= $(BUILD)/synth/$(TOP).v
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_DB ?= $(FLOW_BUILD)/2_place.odb
+LATENCY_NETLIST ?= $(SYNTH_NETLIST)
 
 # Log names follow the checked file's path, so that runs on different netlists stay apart
 xcheck_log = $(CHECKS_DIR)/xcheck_$(subst /,_,$(basename $(XCHECK_NETLIST))).log
@@ -41,5 +41,5 @@ netlist-latency:
 # Proofs that mutants 106 and 111 change no port, and the bench runs on mutant 14
 .PHONY: mutant-proofs
 mutant-proofs:
-	PROOF_BUILD=$(BUILD)/proofs bash tests/formal/run_mutant_proofs.sh
-	MUTANT_BUILD=$(BUILD)/mutant_14 bash tests/run_sram_capture_mutant.sh
+	PROOF_BUILD=$(BUILD)/proofs$(GRADE_FOLDER) bash tests/formal/run_mutant_proofs.sh
+	MUTANT_BUILD=$(BUILD)/mutant_14$(GRADE_FOLDER) bash tests/run_sram_capture_mutant.sh
