@@ -163,41 +163,6 @@ detailed_placement
 puts [format "GATED BRANCHES: %d buffers under %d gates" [expr {[llength $leaf_buffers] + [llength $upper_buffers]}] \
   [llength $clock_gates]]
 
-# LANE TRUNKS
-# In the 180 MHz grade each lane's six gates hang on one buffer of their own,
-# which the register tree then takes as one clock pin. A lane's pipeline
-# stages launch and capture behind different gates, and the tree split their
-# clocks two levels below the port: the 5% derates on the 1.7 ns of unshared
-# tree cost the multiply stages about 0.17 ns of setup at 5.555 ns (the speed
-# baseline). Behind the trunk only the gates and their branches are unshared.
-if {$::env(FLOW_GRADE) == 180} {
-  set trunk_buffer sg13g2_buf_16
-  set lanes [dict create]
-  foreach gate $clock_gates {
-    if {[regexp {^(g_lane\[\d+\])\.} [get_full_name $gate] -> lane]} {
-      dict lappend lanes $lane [$block findInst [get_full_name $gate]]
-    }
-  }
-  dict for {lane gates} $lanes {
-    set name trunk_[regsub -all {[^A-Za-z0-9]+} $lane _]
-    set clock_pins [lmap gate $gates {$gate findITerm CLK}]
-    set root [[lindex $clock_pins 0] getNet]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clkbuf_$name]
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $root
-    foreach pin $clock_pins {
-      $pin disconnect
-      $pin connect $net
-    }
-    lassign [centroid [lmap pin $clock_pins {iterm_item $pin}]] x y
-    place_inst -name clkbuf_$name -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    puts [format "LANE TRUNKS: %s drives %d gates" [$buffer getName] [llength $clock_pins]]
-  }
-  detailed_placement
-}
-
 # REGISTER TREES
 # The tree builder takes the nets of the clock ports alone: it balances the
 # gates, whose branches stand as built above, against the registers that no
