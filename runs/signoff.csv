@@ -15,3 +15,19 @@ mwi,setup_slack_ns,0.493908
 mwi,synth_cells,84386
 mwi,timed_endpoints,97495
 mwi,wire_length_um,6.25842e+06
+mwi_180,bench_cycles,21640
+mwi_180,bench_pairs_per_kcycle,4000
+mwi_180,cell_area_um2,1.84323e+06
+mwi_180,core_area_um2,3.51558e+06
+mwi_180,die_area_um2,3.58145e+06
+mwi_180,die_aspect,2.00018
+mwi_180,excepted_endpoints,15570
+mwi_180,exceptions,15
+mwi_180,hold_slack_ns,0.078039
+mwi_180,max_delays_ns,5.555
+mwi_180,period_ns,5.555
+mwi_180,power_mw,129.493
+mwi_180,setup_slack_ns,0.262578
+mwi_180,synth_cells,85480
+mwi_180,timed_endpoints,97614
+mwi_180,wire_length_um,6.25688e+06
