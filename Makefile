@@ -89,6 +89,7 @@ ci_layout:
 	$(MAKE) equiv
 
 ci:
+	python3 scripts/check_design_grades.py design.json design_180.json 5.555
 	$(MAKE) test
 	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
@@ -129,11 +130,15 @@ signoff: finish views
 	[ -z "$$failed" ]
 
 # The 180 MHz grade to GDS with its sign-off and own checks, and its views.
+# Either grade must drop into the same chip floorplan, so the views end with
+# the grade's LEF pins held to those of the 160 MHz grade.
 signoff_180:
 	$(MAKE) signoff GRADE=180
 
 views_180:
 	$(MAKE) handoff GRADE=180
+	$(MAKE) views GRADE=160
+	python3 scripts/lef_pins.py $(BUILD)/flow/$(TOP).lef $(BUILD)/flow_180/$(TOP).lef
 
 # RECORDS
 # Workload power of a finished layout by unit, kind and origin of its cells, from
@@ -172,6 +177,21 @@ compare_views:
 	  --layout-run $(VIEWS_RUN) --signoff-run $(VIEWS_SIGNOFF_RUN) --rst runs/views-$(VIEWS_RECORD).inc \
 	  --generator "(make compare_views VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
 	  $(filter command line,$(origin VIEWS_CELL_LIBERTY)), VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)))"
+
+# The two grades side by side, from the figures of a sign-off run of each
+# (scripts/release_table.py extract), their power records and their layouts'
+# cloning records.
+GRADES_BASE ?= signoff-8
+GRADES_NEW ?= signoff-180-1
+GRADES_BASE_CLONES ?= runs/clones-1.1.tsv
+GRADES_NEW_CLONES ?= runs/clones-180.tsv
+
+.PHONY: grades_table
+
+grades_table:
+	python3 scripts/release_table.py table runs/figures-$(GRADES_BASE).tsv runs/figures-$(GRADES_NEW).tsv \
+	  runs/power-$(GRADES_BASE).tsv runs/power-$(GRADES_NEW).tsv runs/grades-1.2.inc \
+	  $(GRADES_BASE_CLONES) $(GRADES_NEW_CLONES)
 
 # Setup endpoints of a sign-off run by path class and lane pipeline stage, with
 # the worst paths split into cell and wire delay (SPEED_SIGNOFF, the run's

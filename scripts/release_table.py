@@ -2,9 +2,10 @@
 
     release_table.py extract REPORT.json RUN OUT.tsv
         the figures of a sign-off report, one a line
-    release_table.py table BASE.tsv NEW.tsv BASE_POWER.tsv NEW_POWER.tsv OUT.inc
+    release_table.py table BASE.tsv NEW.tsv BASE_POWER.tsv NEW_POWER.tsv OUT.inc [BASE_CLONES.tsv NEW_CLONES.tsv]
         reStructuredText tables of two runs' figures and of their power and
-        cells by origin (the TSVs of scripts/power_breakdown.py)
+        cells by origin (the TSVs of scripts/power_breakdown.py), and the
+        count of cloned registers from each layout's cloning record
 """
 import json
 import sys
@@ -23,6 +24,7 @@ FIGURES = [
         ("workload_energy_nj", "workload energy (nJ)", "{:,.0f}"),
     ]),
     ("Timing", [
+        ("period_ns", "compute clock period (ns)", "{:.3f}"),
         ("setup_slack_func_slow_1p08V_125C_ns", "setup slack, func, slow (ns)", "{:+.3f}"),
         ("setup_slack_shift_slow_1p08V_125C_ns", "setup slack, shift, slow (ns)", "{:+.3f}"),
         ("hold_slack_func_fast_1p32V_m40C_ns", "hold slack, func, fast (ns)", "{:+.3f}"),
@@ -100,7 +102,15 @@ def list_table(header, body):
     return lines + [""]
 
 
-def table(base_path, new_path, base_power_path, new_power_path, out_path):
+def cloned_registers(path):
+    """Registers in a cloning record (the routed layout's clones TSV, one row each)."""
+    rows = [line for line in open(path) if line.strip() and not line.startswith("#")]
+    if not rows or not rows[0].startswith("register\t"):
+        sys.exit(f"release_table: {path} is not a cloning record")
+    return len(rows) - 1
+
+
+def table(base_path, new_path, base_power_path, new_power_path, out_path, base_clones=None, new_clones=None):
     base_run, base = read_figures(base_path)
     new_run, new = read_figures(new_path)
     _, base_power = read_power(base_power_path)
@@ -112,6 +122,9 @@ def table(base_path, new_path, base_power_path, new_power_path, out_path):
             if name not in base and name not in new:
                 sys.exit(f"release_table: figure {name} is in neither run")
             body.append([label, formatted(base.get(name), style), formatted(new.get(name), style)])
+        if title == "Size and layout" and base_clones:
+            body.append(["registers cloned from placed timing", f"{cloned_registers(base_clones):,}",
+                         f"{cloned_registers(new_clones):,}"])
         lines += [f".. rubric:: {title}", ""] + list_table(["figure", base_run, new_run], body)
 
     groups = [group for (kind, group) in base_power if kind == "added"]
@@ -132,7 +145,7 @@ def table(base_path, new_path, base_power_path, new_power_path, out_path):
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "extract":
         extract(*sys.argv[2:])
-    elif len(sys.argv) == 7 and sys.argv[1] == "table":
+    elif len(sys.argv) in (7, 9) and sys.argv[1] == "table":
         table(*sys.argv[2:])
     else:
         sys.exit(__doc__)
