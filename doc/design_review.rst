@@ -286,6 +286,18 @@ flow. No new review round was therefore run; the changed units were covered
 by the bench, the unit benches of the lane and the window's read side, the
 equivalence check and the sign-off run ``signoff-8``.
 
+Release 1.2 adds a second grade of the block with the compute clock at
+5.555 ns (180 MHz). It builds from the same RTL, so the pipeline, its
+latency, the memories, the modes, resets and the floorplan stay as the review
+worked them through. What the period changes was recomputed: the lane stages
+against their budgets at 5.555 ns (specification, section Stage budgets,
+from sign-off timing of release 1.1's layout at that period), the
+pass-through stage, which keeps 2.27 ns after its 3.1 ns budget and the
+uncertainty, and the crossings' bound of one period. No register stage
+moves between units and no unit's stage count changes, so no new review
+round was run; the grade is covered by its own sign-off runs and the
+project's checks on its layout (runs, the 180 MHz grade).
+
 Mutant 14. The read data register of a bank feeds only the tap select of the
 vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after
 the read request of that bank, one cycle after its read data was captured. The

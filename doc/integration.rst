@@ -31,9 +31,13 @@ Hand-off views
      - netlist, without filler cells
    * - ``mwi_slow.spef``, ``mwi_fast.spef``
      - parasitics of each corner
-   * - ``mwi_func.sdc``, ``mwi_shift.sdc``, ``mwi_crossings.sdc``
-     - constraints of the functional and the scan shift mode; both read the
-       crossings' file
+   * - ``mwi_func.sdc``, ``mwi_shift.sdc`` (160 MHz grade) or
+       ``mwi_180_func.sdc``, ``mwi_180_shift.sdc`` (180 MHz grade), with
+       ``mwi_functional.sdc``, ``mwi_scan_shift.sdc`` and
+       ``mwi_crossings.sdc``
+     - constraints of the functional and the scan shift mode: each grade's
+       two files set the compute period and read the modes' common
+       constraints, which read the crossings' file
    * - ``mwi_pin_order.txt``
      - the written pin order (``flow/pin_order.txt``): for each interface
        its edge, layer, first pin centre and pitch, and its ports in order
@@ -53,9 +57,10 @@ The views are written as follows:
   libraries alone. With both corners loaded, the fast view would take the
   slow corner's clock to output, which hides hold misses at the top.
 * The views read the functional constraints without the port drivers
-  (``constraints/mwi_views.sdc``). A driving cell on the clock port would
-  be counted into every arc. Make stops if this file differs from the
-  functional constraints in any other line.
+  (``constraints/mwi_views.sdc``, or ``mwi_180_views.sdc``). A driving cell
+  on the clock port would be counted into every arc. These files read the
+  same common functional constraints as the modes' files, with the drivers
+  switched off.
 * The views are of the functional mode (``scan_en`` and ``test_mode`` at 0).
   The shift mode has no view. The scan ports still carry the arcs of their
   functional paths.
@@ -141,6 +146,48 @@ The hold uncertainty is 0.05 ns on both.
 * Both clocks must run during a reset, at any rate up to the functional
   ones.
 * In the scan shift mode both clocks run at 40 ns (25 MHz).
+
+The 180 MHz grade
+-----------------
+
+The block comes in two grades with the same ports, pins, outline, function
+and latency: the compute clock at 6.25 ns (160 MHz) or at 5.555 ns
+(180 MHz) at the slow corner. The grades' LEF abstracts have the same
+outline and the same 774 pins in name, direction, layer and shape, so either
+grade drops into the same place of the chip floorplan; only the pins'
+antenna figures differ. ``make views_180`` writes the faster grade's views
+into ``build/flow_180/handoff`` and checks its pins against the 160 MHz
+grade's. The port budgets are the same in ns in both grades; the error flags
+and test ports keep half the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, 180 MHz grade
+     - period
+     - setup uncertainty
+     - mean arrival at the registers, slow
+     - mean arrival, fast
+   * - ``clk``
+     - 5.555 ns
+     - 0.19 ns
+     - 2.330 ns
+     - 0.942 ns
+   * - ``fab_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 0.30 ns
+     - 1.136 ns
+     - 0.471 ns
+
+The mean arrivals are those of sign-off run ``signoff-180-1``. The port
+registers lie within 0.155 ns of the mean arrival. The interface timing of
+the 180 MHz grade's views:
+
+.. include:: interface_timing_180.inc
+
+Its views agree with flat timing of the grade's routed netlist under the
+sign-off's parasitics and constraints within 4.4 ps on all 6,152 arcs (runs,
+timing views of the 180 MHz grade).
 
 Power-up and resets
 -------------------

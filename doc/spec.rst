@@ -408,6 +408,113 @@ as qualified data, and the reset levels through synchronisers. Reset
 behaviour, minimum reset lengths and their derivation are given in the
 interface document.
 
+Speed grades
+------------
+
+The block is built in two grades from the same RTL, testbench, outline,
+SRAMs and pins. They differ only in the compute clock's period at the slow
+corner, in the constraints that follow from it, and in a synthesis and
+layout of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - constraints
+     - sign-off configuration
+     - layout
+   * - 160 MHz
+     - 6.25 ns
+     - ``mwi_func.sdc``, ``mwi_shift.sdc``
+     - ``mwi``
+     - ``build/flow``
+   * - 180 MHz
+     - 5.555 ns
+     - ``mwi_180_func.sdc``, ``mwi_180_shift.sdc``
+     - ``mwi_180``
+     - ``build/flow_180``
+
+The port budgets stay in ns, because the wires outside the block do not get
+shorter with the clock. A pass-through stage therefore has 5.555 - 3.1 -
+0.19 = 2.27 ns left at 180 MHz, against 2.96 ns at 160 MHz. The error flags
+and the test ports keep half the period. The crossings are bounded by one
+compute period, 5.555 ns in the 180 MHz grade, in both modes.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A register-to-register path of ``clk`` must fit
+
+  t(clock to Q) + t(logic and wire) + t(setup) <= T - t(uncertainty) + skew,
+
+where skew is the capture clock's arrival less the launch clock's. Every
+delay is taken with the 5% derate of the constraints (cell and net delays of
+the data path and of the launch clock late, of the capture clock early), so
+the clock paths that launch and capture do not share add 5% of their delay
+to each side. With T = 5.555 ns and 0.19 ns of uncertainty, 5.365 ns remain
+for the register and its logic. The lanes' flip-flops take about 0.40 to
+0.56 ns from clock to Q with their loads, and 0.32 to 0.34 ns of setup
+(0.48 to 0.54 ns for the weight registers, whose data passes the scan
+multiplexer and whose reset pin loads the input). At zero skew that leaves
+about 4.55 ns of logic and wire for a lane stage, against 5.24 ns at
+6.25 ns.
+
+The sign-off timing of release 1.1's layout at 5.555 ns (run ``baseline``)
+and of the grade's first layout (run ``grade-1``) gives, for the worst path
+of each lane stage (runs/speed-baseline.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle and register
+     - budget at zero skew
+     - release 1.1 netlist, logic and wire
+     - skew
+     - grade netlist, logic and wire
+     - skew
+   * - 1 weight registers
+     - 4.39
+     - 4.18
+     - -0.19
+     - 3.98
+     - -0.04
+   * - 2 partial products
+     - 4.61
+     - 4.64
+     - -0.17
+     - 4.17
+     - -0.21
+   * - 3 products
+     - 4.55
+     - 4.31
+     - -0.27
+     - 3.94
+     - -0.18
+   * - 4 4-tap sums
+     - 4.57
+     - 4.57
+     - +0.03
+     - 4.00
+     - -0.10
+   * - 5 rounded and saturated
+     - 4.51
+     - 3.79
+     - -0.10
+     - 3.55
+     - -0.20
+
+The budget of each row is 5.365 ns less its own worst path's clock to Q and
+setup in the baseline. With release 1.1's netlist, which synthesis and repair
+built for 6.25 ns, the first multiply stage does not fit even at zero skew
+(0.03 ns over), the 4-tap sum fits by 4 ps and the product stage only at zero
+skew. Synthesized and laid out for 5.555 ns, every stage fits with 0.39 ns or
+more to spare before skew, against its own clock to Q and setup, so no register stage moves and the RTL is the same
+in both grades. The negative skew of 0.1 to 0.27 ns on the lane stages comes
+mostly from the derates on the unshared part of the tree, since the stages
+launch and capture behind different clock gates of the lane (see the speed
+record for the trunk that was tried against it).
+
 Test
 ----
 

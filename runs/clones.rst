@@ -27,6 +27,52 @@ because copies of the unreset weight registers left the equivalence check
 undecided (see the history below). The weight registers now take the compute
 reset (commit f25e958), and the condition is gone.
 
+The 180 MHz grade: run ``signoff-180-1``
+----------------------------------------
+
+Commit 1ef87b3, ``make signoff GRADE=180``. The rule is the same; its slack
+bound is a tenth of the grade's period, 0.555 ns. Every candidate with loads
+in two or more multipliers (40 of 256) is under that bound on the grade's
+placement, so all 40 are cloned, one copy each: the 32 lane weight bits and
+8 vertical weight bits that have 8 or more loads in both the x and the y
+multiplier. Every other candidate is listed with its reason in
+``clone-candidates-180.tsv``::
+
+    rule: loads in two or more multipliers with at least 8 each, worst slack
+    under 0.555 ns (a tenth of 5.55 ns) or loads spread wider than a multiplier, 262 um
+    candidates 256, cloned 40, copies added 40
+        40 cloned
+       128 no multiplier among the loads
+        88 fewer than two multipliers with 8 loads
+
+Worst and mean slack of the cloned registers with their copies, setup, slow
+corner, in ns; each register's row, with its copy's name, is in
+``clones-180.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - worst
+     - mean
+   * - before cloning (placed)
+     - -0.069
+     - +0.193
+   * - after repair of the copies' nets (placed)
+     - -0.422
+     - +0.226
+   * - at the end of placement
+     - +0.029
+     - +0.340
+   * - routed, extracted wires
+     - +0.189
+     - +0.446
+
+Right after the copies' nets are repaired, one register reads -0.422 ns,
+before the placement's own timing repair, which brings every cloned register
+to +0.029 ns or more. The copies are merged back for the equivalence check
+as on release 1.1's layout (exit 0 in run ``signoff-180-1``'s own checks).
+
 Release 1.1: run ``signoff-8``
 ------------------------------
 

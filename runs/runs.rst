@@ -232,6 +232,56 @@ SRAMs over the core.
      - 0
      - 1,833,573
      - 63.2%
+   * - baseline
+     - bb4fabe (release 1.1's layout ``int-5`` at 5.555 ns)
+     - sign-off slack and electrical only, 180 MHz grade's constraints
+     - -0.201 (sign-off)
+     - -6.554 (sign-off, 130 endpoints)
+     - +0.080 (sign-off)
+     - none
+     - 0
+     - 1,833,573
+     - 63.2%
+   * - baseline-placed
+     - bb4fabe (release 1.1's placed checkpoint at 5.555 ns)
+     - placement, flow's timer with the grade's flow constraints
+     - -0.503
+     - -192.975 (811 endpoints, with the SRAMs' clock still ideal)
+     -
+     - none (trial route)
+     -
+     - 1,833,573
+     - 63.2%
+   * - grade-1
+     - bb4fabe
+     - finished layout of the 180 MHz grade, GDS; sign-off slack and electrical
+     - +0.167 (sign-off +0.263)
+     - 0
+     - +0.052 (sign-off +0.078)
+     - none
+     - 0
+     - 1,843,233
+     - 63.5%
+   * - grade-2
+     - 46a24a2 (lane clock trunks)
+     - finished layout, GDS; sign-off slack and electrical
+     - +0.176 (sign-off +0.140)
+     - 0
+     - +0.052 (sign-off +0.070)
+     - none
+     - 0
+     - 1,842,306
+     - 63.5%
+   * - signoff-180-1
+     - 1ef87b3
+     - the 180 MHz grade's layout (grade-1 rebuilt), GDS, views; whole sign-off PASS; 129.49 mW
+     - +0.167 (sign-off +0.263)
+     - 0
+     - +0.052 (sign-off +0.078)
+     - none
+     - 0
+     - 1,843,233
+     - 63.5%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -252,4 +302,9 @@ tree built from the gates for power: runs cts-1 to cts-3, before and after),
 ``integration-1.1.rst`` (the three changes together, runs ``int-1`` to
 ``int-5``), ``release-1.1.rst`` (release 1.0 against release 1.1),
 ``views-route-6.rst`` and ``views-1.1.rst`` (every port arc of the timing
-views against the timing of sign-off runs signoff-7 and signoff-9).
+views against the timing of sign-off runs signoff-7 and signoff-9),
+``speed-baseline.rst`` (release 1.1's layout timed at 5.555 ns, by path
+class and lane stage), ``speed-180.rst`` (the 180 MHz grade's runs
+``grade-1`` and ``grade-2``), ``views-180.rst`` (the grade's views against
+signoff-180-1, and its LEF pins against the 160 MHz grade's) and
+``grades-1.2.rst`` (the two grades side by side).

@@ -511,3 +511,112 @@ the GDS and the views stood::
 testbench (``tb/mwi_tb.sv``, the clock gate's model and every file of
 ``tests/cases/``), all unchanged. The figures equal those of ``signoff-8``.
 This is the run of release 1.1.
+
+signoff-180-1: the 180 MHz grade, ``make signoff GRADE=180``
+-------------------------------------------------------------
+
+Commit 1ef87b3; ``make signoff GRADE=180 SIGNOFF_ARGS=--record`` built the
+grade's layout (run ``grade-1``, runs/speed-180.rst) to GDS with its views,
+ran ``signoff run signoff/mwi_180.toml`` with the grade's power goal (at
+most 138.2 mW) and then the project's own checks on the grade's layout, in
+19 minutes (4 threads)::
+
+    PASS  lock design bench size placement structure coverage grid antenna
+          macros parasitics electrical slack corners crossings mutants
+          gatesim equiv power exceptions clocks constrained sdc ir rtl
+          routing lvs drc goals
+    figures: bench_pairs_per_kcycle=4000 ... power_mw=129.49 period_ns=5.555
+             setup_slack_ns=0.26258 hold_slack_ns=0.078039 ... max_delays_ns=5.555
+    SIGNOFF PASS mwi_180: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: sign-off command and 8 own checks run; failed: none
+
+The bench of the grade's configuration runs the compute clock at 5.555 ns,
+so that the workload's activity, and the power, are at 180 MHz. ``record``
+was not applicable because the run wrote the grade's rows of
+``signoff.csv``. An earlier whole run on the same layout (before the rows
+were written) failed only ``record``; its own checks were not counted,
+because the layout folder was rebuilt with the scripts of run ``grade-2``
+while they ran.
+
+The own checks on the grade's layout: floorplan check (95,017 checks, pin
+positions as written), TopMetal2 (no shape), layout checks (router 0,
+antenna 0, slack of both modes at both corners, pass-through stage-1 slew
+at most 0.362 ns at the slow corner over 387 pins), equivalence of the routed netlist with its 40 copies merged
+(exit 0), four-state reset, scan flush of all 20 chains (16,142 scan
+flip-flops), netlist latency (L = 7, four runs) and the mutant proofs.
+
+Slack per mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.263
+     - +0.239
+   * - func
+     - typical
+     - +1.254
+     - +0.143
+   * - func
+     - fast
+     - +1.579
+     - +0.078
+   * - shift
+     - slow
+     - +1.058
+     - +0.239
+   * - shift
+     - typical
+     - +2.820
+     - +0.143
+   * - shift
+     - fast
+     - +3.808
+     - +0.078
+
+Other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock latency (slow), skew, slew at clock pins
+     - 2.330 ns, 0.280 ns, 120 ps
+   * - skew of the port registers about the mean arrival
+     - 0.155 ns
+   * - power on the workload (typical corner, 180 MHz)
+     - 129.5 mW: internal 89.3, switching 40.1, clock 18.8, SRAMs 16.2,
+       leakage 0.02
+   * - static IR drop, worst rail
+     - 0.237% (2.8 mV)
+   * - DRC (main rules), LVS, router violations
+     - 0, pass, 0
+   * - cells
+     - 85,480 synthesized; 101,616 placed; 1,843,233 um2 of cells
+   * - utilization of the frozen core
+     - 63.5%
+   * - coverage, mutants
+     - 99.9% of lines, 99.2% of branches; 29 of 30, 18 of 20 in control
+       logic (survivors 14, 106 and 111, as in the 160 MHz grade)
+
+The hold slack of every endpoint, the flow's against sign-off's
+(``scripts/hold_correlation.py`` on this run): at the fast corner, where
+sign-off read under 0.3 ns (19,689 endpoints in the functional mode), it
+read on average 0.012 ns above the flow and at worst 0.027 ns below it,
+inside the flow's hold margin of 0.05 ns, which the grade keeps::
+
+    mode   corner   ends  near    mean     sd      p1      p5   least near mean near least flow worst signoff worst
+    func   slow    40589    74  +0.076  0.051  +0.006  +0.013  -0.078    +0.049     +0.026     +0.194        +0.239
+    func   fast    40589 19689  +0.014  0.014  -0.021  -0.006  -0.069    +0.012     -0.027     +0.052        +0.078
+    shift  slow    49500    74  +0.110  0.079  +0.007  +0.014  -0.078    +0.049     +0.026     +0.194        +0.239
+    shift  fast    49500 19684  +0.019  0.020  -0.020  -0.007  -0.069    +0.012     -0.027     +0.052        +0.078
+
+On that earlier run's own checks, on the rebuilt folder, the same comparison
+read up to 0.28 ns apart on scan-data pins of the lanes: the flow's hold
+report came from the other layout, which is what showed the rebuild.
