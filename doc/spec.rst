@@ -11,7 +11,7 @@ so that the fetch engine can prefetch DRAM. A 193-bit bus of a neighbouring
 block crosses the partition through two pipeline stages.
 
 The partition is implemented flat in IHP SG13G2 at 160 MHz at the slow corner
-(1.08 V, 125 C). Port-level behaviour is specified in the interface document;
+(1.08 V, 125 C), and in a second grade at 180 MHz from the same RTL. Port-level behaviour is specified in the interface document;
 this document gives the structure, the number formats, the pipeline and the
 physical plan.
 
@@ -323,7 +323,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 6.25 ns
+     - 6.25 ns (5.555 ns in the 180 MHz grade, section Speed grades)
      - everything but the fabric side of the receiver
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``

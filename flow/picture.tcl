@@ -7,11 +7,13 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 read_def $build_dir/$stage.def
+set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 1.0}]
+set picture [expr {[info exists ::env(FLOW_PICTURE_OUT)] ? $::env(FLOW_PICTURE_OUT) : "$build_dir/$stage.png"}]
 
 # VIEW
 # Cells, macros, pins and the Metal5 and TopMetal1 grid. Metal1 and Metal4 are left
 # out, since the rails and the SRAM supply pins would cover the cells.
-save_image -resolution 1.0 \
+save_image -resolution $resolution \
   -display_option {Layers/Metal1 false} \
   -display_option {Layers/Metal4 false} \
-  $build_dir/$stage.png
+  $picture

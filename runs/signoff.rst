@@ -540,10 +540,11 @@ while they ran.
 
 The own checks on the grade's layout: floorplan check (95,017 checks, pin
 positions as written), TopMetal2 (no shape), layout checks (router 0,
-antenna 0, slack of both modes at both corners, pass-through stage-1 slew
-at most 0.362 ns at the slow corner over 387 pins), equivalence of the routed netlist with its 40 copies merged
-(exit 0), four-state reset, scan flush of all 20 chains (16,142 scan
-flip-flops), netlist latency (L = 7, four runs) and the mutant proofs.
+antenna 0, slack of both modes at both corners, pass-through stage-1 slew at
+most 0.362 ns at the slow corner over 387 pins), equivalence of the routed
+netlist with its 40 copies merged (exit 0), four-state reset, scan flush of
+all 20 chains (16,142 scan flip-flops), netlist latency (L = 7, four runs)
+and the mutant proofs.
 
 Slack per mode and corner (ns):
 

@@ -69,3 +69,26 @@ What was not changed
   setup path 0.096 ns below sign-off (+0.167 against +0.263 ns).
 * The SRAMs' early clock (1.0 ns planned): the SRAM read side kept
   +0.442 ns and the inputs +0.452 ns on grade-1.
+* Placement, which is timing-driven in both grades already. The baseline
+  put 0.02 ns of the failing paths' 4.6 ns in wires, so no placement
+  setting could have recovered the 0.2 ns.
+* The weight fan-out and its repeaters. The cloning rule and the sizing of
+  the weight-recoding repeaters run as at 160 MHz; the rule's slack bound,
+  a tenth of the period, already follows the grade, and the weight load
+  into the registers kept +0.350 ns on grade-1.
+* The hold margin of 0.05 ns. The flow-to-sign-off comparison of every
+  endpoint on the grade's layout (runs/signoff.rst, run ``signoff-180-1``)
+  found sign-off at worst 0.027 ns below the flow where its hold slack was
+  under 0.3 ns, inside the margin, as on release 1.1's layout (0.030 ns).
+
+The grade's routed layout
+-------------------------
+
+.. image:: layout-180.png
+
+Drawn from the DEF of ``build/flow_180`` (run ``signoff-180-1``) by
+``QT_QPA_PLATFORM=offscreen FLOW_BUILD=build/flow_180
+FLOW_PICTURE_STAGE=5_finish FLOW_PICTURE_RESOLUTION=2.67
+FLOW_PICTURE_OUT=runs/layout-180.png openroad -exit flow/picture.tcl``:
+cells, SRAMs, pins and the Metal5 and TopMetal1 grid, as for the 160 MHz
+grade's picture.

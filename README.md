@@ -1,7 +1,7 @@
 # Geranium-MWI: the `mwi` partition
 
 `mwi` is a fixed-latency mesh-warp coordinate interpolator for an automotive
-surround-view SoC, in IHP SG13G2 at 160 MHz. It takes a coarse grid of source
+surround-view SoC, in IHP SG13G2. It takes a coarse grid of source
 coordinates on a 128-bit AXI4-Stream from the fabric, interpolates it
 vertically and then horizontally with a 4-tap kernel of 16 phases, and sends
 four source coordinate pairs per cycle to the pixel fetch engine, with the
@@ -10,21 +10,30 @@ bounding box of every 64 x 16 output tile for DRAM prefetch. A neighbour's
 about 85,000 standard cells after synthesis and seven single-port SRAMs, on a
 frozen 2676.48 x 1338.12 um outline.
 
+It comes in two speed grades, built from the same RTL and testbench on the
+same outline, SRAMs and pins, so that either drops into the same chip
+floorplan:
+
+| grade | compute clock at the slow corner | sign-off configuration | constraints | layout |
+|---|---|---|---|---|
+| 160 MHz | 6.25 ns | `signoff/mwi.toml` | `constraints/mwi_func.sdc`, `mwi_shift.sdc` | `make signoff`, `build/flow/` |
+| 180 MHz | 5.555 ns | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
+
 ![routed layout](runs/layout.png)
 
-**Status:** release 1.1, signed off. `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit dc4161f built the layout of release 1.1 to
-GDS and ended in SIGNOFF PASS (run `signoff-8`, 29 checks, both modes, with
-the frozen outline's area goal and release 1.1's power goal), and every own
+**Status:** release 1.2, both grades signed off. The 160 MHz grade is
+release 1.1's layout, which release 1.2 rebuilds bit for bit (run
+`signoff-8`). The 180 MHz grade's `make signoff GRADE=180
+SIGNOFF_ARGS=--record` at commit 1ef87b3 built its layout to GDS and ended in
+SIGNOFF PASS (run `signoff-180-1`, 29 checks, both modes, three corners,
+with the outline's area goal and the grade's power goal), and every own
 check of the project passed on it: floorplan and pin order, TopMetal2,
 layout and mode timing with the pass-through's stage-1 slew, equivalence of
 the routed netlist with the RTL, four-state reset, scan flush through all 20
-chains, coordinate latency on the routed netlist and the mutant proofs. The
-release run of commit dfd75be, on the same layout, passed the release bars,
-the locked limits (with the locked testbench) and the record. Open points
-are listed below.
+chains, coordinate latency on the routed netlist and the mutant proofs.
+Open points are listed below.
 
-## Targets and results
+## Targets and results, 160 MHz grade
 
 Every figure comes from run `signoff-8` on the layout of release 1.1
 (commit dc4161f), unless the row names another run; records in
@@ -52,6 +61,72 @@ Every figure comes from run `signoff-8` on the layout of release 1.1
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-8, extra-rule run on the release checkout in [signoff](runs/signoff.rst) |
 | testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-8 |
 | release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 115.7 mW (release 1.0: 122.8 mW) | signoff-8 |
+
+## Targets and results, 180 MHz grade
+
+Every figure comes from run `signoff-180-1` (commit 1ef87b3, `make signoff
+GRADE=180`), unless the row names another run; the two grades side by side
+in [grades](runs/grades-1.2.rst), the runs that led to the grade in
+[speed baseline](runs/speed-baseline.rst) and [180 MHz grade](runs/speed-180.rst).
+
+| target | result | run |
+|---|---|---|
+| compute clock 180 MHz (5.555 ns) at the slow corner, 0.19 ns setup uncertainty, 5% derates | setup slack +0.263 ns func, +1.058 ns shift | signoff-180-1 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.078 ns (fast corner), +0.239 ns (slow) | signoff-180-1 |
+| port budgets as at 160 MHz, in ns; crossings bounded by one period, 5.555 ns | sdc, constrained and slack pass; port registers within 0.155 ns of the mean arrival | signoff-180-1 |
+| function, latency L = 7 and 4 pairs per cycle as at 160 MHz; the locked testbench unchanged | 4000 pairs per kcycle with the bench's clock at 5.555 ns; L = 7 on the routed netlist, bilinear and bicubic | signoff-180-1 and its own checks |
+| workload power at most 138.2 mW at 180 MHz (release 1.0's energy per pair) | 129.49 mW (typical corner) | signoff-180-1 |
+| frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-1 own checks, [views](runs/views-180.rst) |
+| static IR drop 3% per rail | 0.237% worst rail (2.8 mV) | signoff-180-1 |
+| maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-1 |
+| DRC and LVS as at 160 MHz, density left to the chip's fill | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density in the `mwi_180-decks` run (see Open points) | signoff-180-1 |
+| registers cloned from placed timing, slack before and after | 40 weight registers cloned; worst +0.029 ns at placement end, +0.189 ns routed | [clones](runs/clones.rst) |
+| cells within the locked ceiling; against release 1.1 | 85,480 synthesized; 101,616 placed (101,281); cell area 1,843,233 um2 (1,833,573); utilization 63.5% (63.2%) | signoff-180-1, signoff-8 |
+| testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-1 |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.4 ps | [views](runs/views-180.rst) |
+
+## Release 1.2
+
+Release 1.2 is the commit whose message begins with "Release 1.2". It adds the 180 MHz grade beside the
+160 MHz grade, which stays as released in 1.1. From a clean checkout with
+`build/` empty, `make signoff SIGNOFF_ARGS=--release` (160 MHz) and `make
+signoff GRADE=180 SIGNOFF_ARGS=--release` each ended in SIGNOFF PASS with
+every own check passed, and `make handoff` and `make views_180` wrote both
+grades' views (RELEASE_RUNS).
+
+What changed, at the same RTL, testbench, outline, SRAMs and pins:
+
+- The constraints of each mode are one common file keyed on the compute
+  period, with two small files per grade. The 160 MHz grade reads the same
+  constraints as before, and its layout rebuilds bit for bit (routed
+  netlist sha256 `13f6b9024b3c...`, DEF `6d9b5035ec12...`).
+- `GRADE=180` selects the grade's constraints, its own synthesis
+  (`build/synth_180`) and layout (`build/flow_180`), its sign-off
+  configuration with the power goal of 138.2 mW, and its checks; the
+  grade's bench runs the compute clock at 5.555 ns (`design_180.json`).
+- The grade closes with the flow of release 1.1 synthesized and laid out
+  at its own period. Release 1.1's layout at 5.555 ns missed by 0.201 ns on
+  130 endpoints, 102 of them in the lanes' first multiply stage, whose logic
+  was built for 6.25 ns ([speed baseline](runs/speed-baseline.rst)).
+  At its own period every lane stage fits its budget (specification,
+  section Stage budgets), so no RTL stage moved. A clock trunk for each
+  lane's gates gained 0.1 ns on the lanes but lost 0.24 ns at the ports,
+  and was taken out again ([180 MHz grade](runs/speed-180.rst)).
+- CI builds both grades through routing side by side and proves each
+  routed netlist equal to the RTL.
+
+The views of the 180 MHz grade (`make views_180`, in
+`build/flow_180/handoff/` with their SHA256SUMS) have the same files as the
+160 MHz grade's below, with `mwi_180_func.sdc` and `mwi_180_shift.sdc` as
+the modes' constraints; both grades' handoff folders also hold the common
+constraint files that these read (`mwi_functional.sdc`, `mwi_scan_shift.sdc`,
+`mwi_crossings.sdc`).
+
+Release 1.1 is rebuilt from a clean checkout of commit dfd75be, and release
+1.0 from one of commit cbd5c1c, each with `build/` empty, by `make signoff
+SIGNOFF_ARGS=--release` and `make handoff`; their READMEs and records
+describe them. The 160 MHz grade of release 1.2 is the same layout as
+release 1.1.
 
 ## Release 1.1
 
@@ -127,11 +202,12 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 - The pointer reset of the receiver FIFO (both resets low together) is an
   asynchronous path that sign-off lists as not verified; its reasoning is in
   the RTL and the interface document.
-- The equivalence checker (see [tools](tools/README.rst)) does not decide the routed netlist with its register copies
-  directly (exit 2 in every mode tried). The equivalence is proved in two
-  steps: a structural check that each copy takes the same data, clock, reset
-  and scan enable as its original, then the equivalence checker on the netlist with the
-  copies merged ([clones](runs/clones.rst)). The sign-off's own equivalence
+- The equivalence checker (see [tools](tools/README.rst)) does not decide
+  the routed netlist with its register copies directly (exit 2 in every mode
+  tried). The equivalence is proved in two steps: a structural check that
+  each copy takes the same data, clock, reset and scan enable as its
+  original, then the equivalence checker on the netlist with the copies
+  merged ([clones](runs/clones.rst)). The sign-off's own equivalence
   check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
@@ -141,12 +217,20 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   ([views of route-6](runs/views-route-6.rst)). Release 1.1's views are
   written from the revision that sign-off reads (0.1.3). The layout stages
   still time with revision 0.1.4, which reads setup 0.19 to 0.22 ns below
-  sign-off on the worst lane paths; the flow's margins are set from that.
+  sign-off on the worst lane paths of the 160 MHz grade and 0.096 ns below
+  on the 180 MHz grade's worst path; the flow's margins are set from that.
 - The window's geometry and line registers (0.41 mW on the workload), the
   vertical pass's line counters and the error flags stay on the ungated
   clock (reasons in the specification's RTL freeze section).
+- The 180 MHz grade's lane stages launch and capture behind different clock
+  gates, and the 5% derates on the unshared part of the tree cost them 0.1
+  to 0.2 ns of setup. A trunk for each lane's gates recovered it on the
+  lanes but moved the mean clock arrival and lost more at the ports, so the
+  grade is built without it ([180 MHz grade](runs/speed-180.rst)).
 - No locked limit misstates the requirements, so none stands in
-  `signoff/pending` for that reason.
+  `signoff/pending` for that reason; the 180 MHz grade's locked limits are
+  the 160 MHz grade's with the compute period and the crossings' bound at
+  5.555 ns.
 
 ## Using the repository
 
@@ -154,22 +238,28 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench (`make test`: 35 runs in Verilator, 24 of them from a
-random start state), the sign-off checks
-of the sources (`signoff run signoff/mwi.toml --only
-lock,design,bench,coverage,mutants`), a fresh synthesis with the early
-sign-off of the constraints, the layout flow at full size through routing
-and finishing with the floorplan check, the early sign-off on the placed
-layout, the layout checks (router and antenna violations, slack of both
-modes at both corners, no TopMetal2), and the equivalence of the routed
-netlist with the RTL.
+It checks that the 180 MHz grade's design description differs from the
+160 MHz grade's only in the compute clock, runs the testbench (`make test`:
+35 runs in Verilator, 24 of them from a random start state) and the
+sign-off checks of the sources (`signoff run signoff/mwi.toml --only
+lock,design,bench,coverage,mutants`, and `lock,design,bench` of
+`signoff/mwi_180.toml`). Then it builds both grades side by side, 4 threads
+each: a fresh synthesis with the early sign-off of the constraints, the
+layout flow at full size through routing and finishing with the floorplan
+check, the early sign-off on the placed layout, the layout checks (router
+and antenna violations, slack of both modes at both corners, no TopMetal2),
+and the equivalence of the routed netlist with the RTL.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
-changes; checkpoints in `build/flow/`), `make signoff` (the flow to GDS with
+changes; checkpoints in `build/flow/`, or `build/flow_180/` with
+`GRADE=180`), `make signoff` (the flow to GDS with
 its views, the whole sign-off, then every own check of the layout and its
 netlist, with a summary of what failed; `SIGNOFF_ARGS=--record` or
-`--release` are passed to the sign-off), `make fullsize`
+`--release` are passed to the sign-off; `make signoff_180` does the same
+for the 180 MHz grade, and `make views_180` writes its views), `make
+speed_classes` (a sign-off run's setup endpoints by path class and lane
+stage), `make fullsize`
 (full-size frames), `make bench-sim` (the workload in the four-state
 simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
