@@ -348,6 +348,20 @@ name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
      - 0 markers
      - the same 11 rules, all in ``signoff/pending``: verdict OPEN
 
+   * - the 180 MHz grade, run ``signoff-180-1``'s layout at commit 1ef87b3
+       (``signoff/mwi_180_decks.toml``)
+     - 3,444 s
+     - 0 markers
+     - 0 markers
+     - the same 11 rules, verdict FAIL before their rows for
+       ``mwi_180-decks`` were in ``signoff/pending``
+
+On the 180 MHz grade's GDS the deck reads Metal1 30.17%, Metal2 12.84%,
+Metal3 16.08%, Metal4 13.78%, Metal5 10.77%, TopMetal1 7.83% and TopMetal2
+0% (Activ 35.66% and GatPoly 22.06% in range). The grade's configuration
+``mwi_180-decks`` is ``mwi_180.toml`` with the extra rules and density on;
+its pending rows carry its name and these figures.
+
 On release 1.1's GDS the density table of the deck reads Metal1 30.10%,
 Metal2 12.95%, Metal3 16.10%, Metal4 13.75%, Metal5 10.67%, TopMetal1 7.83%
 and TopMetal2 0% (Activ 35.56% and GatPoly 22.06% are in range); the

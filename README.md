@@ -79,7 +79,7 @@ in [grades](runs/grades-1.2.rst), the runs that led to the grade in
 | frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-1 own checks, [views](runs/views-180.rst) |
 | static IR drop 3% per rail | 0.237% worst rail (2.8 mV) | signoff-180-1 |
 | maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-1 |
-| DRC and LVS as at 160 MHz, density left to the chip's fill | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density in the `mwi_180-decks` run (see Open points) | signoff-180-1 |
+| DRC and LVS as at 160 MHz, density left to the chip's fill | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending for `mwi_180-decks`) | signoff-180-1, extra-rule run in [signoff](runs/signoff.rst) |
 | registers cloned from placed timing, slack before and after | 40 weight registers cloned; worst +0.029 ns at placement end, +0.189 ns routed | [clones](runs/clones.rst) |
 | cells within the locked ceiling; against release 1.1 | 85,480 synthesized; 101,616 placed (101,281); cell area 1,843,233 um2 (1,833,573); utilization 63.5% (63.2%) | signoff-180-1, signoff-8 |
 | testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-1 |
@@ -191,7 +191,9 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   the chip's fill must bring them into range
   ([integration notes](doc/integration.rst)). The 11 rules stand in
   `signoff/pending` for the `mwi-decks` configuration, whose run is
-  therefore OPEN, not PASS.
+  therefore OPEN, not PASS, and for the 180 MHz grade's `mwi_180-decks`,
+  whose run on the grade's GDS (3,444 s) found 0 extra-rule markers and the
+  same 11 density rules under their minimum.
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
 - Three mutants survive (14, 106, 111 in the draw of the release 1.1 RTL;
