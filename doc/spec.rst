@@ -680,6 +680,10 @@ Changes after the freeze:
   the gated RTL to +0.494 ns, 101,281 placed cells and 115.7 mW (run
   ``signoff-8``).
 
+Release 1.2 changes no RTL. Its 180 MHz grade builds from the RTL of release
+1.1, since every lane stage fits its budget at 5.555 ns once synthesized for
+that period (section Stage budgets).
+
 The outline is frozen with it and never grows. It is set at 62% utilization
 of the placed area of run ``place-2``: 1,788,588 um2 of standard cells after
 placement and repair, with scan flip-flops and clock gates and without fill,
