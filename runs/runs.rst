@@ -282,6 +282,16 @@ SRAMs over the core.
      - 0
      - 1,843,233
      - 63.5%
+   * - signoff-10, signoff-180-2
+     - 504a130 (release 1.2)
+     - both grades from a clean checkout, GDS, views; whole sign-off with the release bars PASS for each; 115.74 and 129.49 mW
+     - +0.306 and +0.167 (sign-off +0.494 and +0.263)
+     - 0
+     - +0.052 and +0.052 (sign-off +0.080 and +0.078)
+     - none
+     - 0
+     - 1,833,573 and 1,843,233
+     - 63.2% and 63.5%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),

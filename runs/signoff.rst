@@ -635,3 +635,33 @@ inside the flow's hold margin of 0.05 ns, which the grade keeps::
 On that earlier run's own checks, on the rebuilt folder, the same comparison
 read up to 0.28 ns apart on scan-data pins of the lanes: the flow's hold
 report came from the other layout, which is what showed the rebuild.
+
+signoff-10 and signoff-180-2: release runs of release 1.2 at commit 504a130
+---------------------------------------------------------------------------
+
+Commit 504a130 was cloned into an empty folder beside the locked limits, with
+``build/`` empty. In it ran, one after the other, ``make signoff
+SIGNOFF_ARGS=--release`` (160 MHz grade, run ``signoff-10``), ``make
+handoff``, ``make signoff GRADE=180 SIGNOFF_ARGS=--release`` (180 MHz grade,
+run ``signoff-180-2``) and ``make views_180``::
+
+    signoff-10      PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                    SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                    make signoff: sign-off command and 8 own checks run; failed: none
+                    19.9 minutes
+    signoff-180-2   PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                    SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                    make signoff: sign-off command and 8 own checks run; failed: none
+                    20.1 minutes
+    make handoff exit 0; make views_180 exit 0, with
+    lef_pins: PASS, 774 pins and the 2676.48 x 1338.12 outline of build/flow_180/mwi.lef equal those of build/flow/mwi.lef
+
+The lock holds both grades' limits and the testbench (``tb/mwi_tb.sv``, the
+clock gate's model and every file of ``tests/cases/``), all unchanged. The
+160 MHz grade's layout is release 1.1's, bit for bit (routed DEF sha256
+``6d9b5035ec12...``, netlist ``13f6b9024b3c...``); its timing views and LEF
+equal release 1.1's, and its SPEF differs only in the date line. Its figures
+equal those of ``signoff-8``. The 180 MHz grade's layout is that of
+``signoff-180-1`` (routed DEF sha256 ``aff1157baece...``, netlist
+``6b4c4532ae31...``), and its figures equal that run's. These are the runs
+of release 1.2.

@@ -25,4 +25,10 @@ pins agree in name, direction, use, layer and shape. Only the antenna
 figures of the pins differ, since they follow each layout's own wiring. The
 check fails on a copy of the grade's LEF with one pin moved by 0.4 um.
 
+The release checkout of commit 504a130 repeated the comparison against its
+release run ``signoff-180-2`` (``make compare_views GRADE=180``) with the
+same figures, and that of the 160 MHz grade against ``signoff-10`` with
+those of release 1.1: all 6,152 arcs within 3.8 ps. Their tables are
+``views-rel12-180.inc`` and ``views-rel12-160.inc``.
+
 .. include:: views-180.inc

@@ -31,7 +31,10 @@ check of the project passed on it: floorplan and pin order, TopMetal2,
 layout and mode timing with the pass-through's stage-1 slew, equivalence of
 the routed netlist with the RTL, four-state reset, scan flush through all 20
 chains, coordinate latency on the routed netlist and the mutant proofs.
-Open points are listed below.
+The release runs of commit 504a130, release 1.2, from a clean checkout
+rebuilt both layouts and passed the release bars, the locked limits and the
+record for each grade (runs `signoff-10` and `signoff-180-2`). Open points
+are listed below.
 
 ## Targets and results, 160 MHz grade
 
@@ -87,12 +90,15 @@ in [grades](runs/grades-1.2.rst), the runs that led to the grade in
 
 ## Release 1.2
 
-Release 1.2 is the commit whose message begins with "Release 1.2". It adds the 180 MHz grade beside the
-160 MHz grade, which stays as released in 1.1. From a clean checkout with
+Release 1.2 is commit 504a130. It adds the 180 MHz grade beside the 160 MHz
+grade, which stays as released in 1.1. From a clean checkout with
 `build/` empty, `make signoff SIGNOFF_ARGS=--release` (160 MHz) and `make
 signoff GRADE=180 SIGNOFF_ARGS=--release` each ended in SIGNOFF PASS with
-every own check passed, and `make handoff` and `make views_180` wrote both
-grades' views (RELEASE_RUNS).
+every own check passed (runs `signoff-10` and `signoff-180-2`, with the
+release bars, the locked limits of both grades with the locked testbench,
+and the record), and `make handoff` and `make views_180` wrote both grades'
+views ([signoff](runs/signoff.rst), release runs). The 160 MHz grade's
+layout, timing views and LEF are release 1.1's, bit for bit.
 
 What changed, at the same RTL, testbench, outline, SRAMs and pins:
 
@@ -115,12 +121,23 @@ What changed, at the same RTL, testbench, outline, SRAMs and pins:
 - CI builds both grades through routing side by side and proves each
   routed netlist equal to the RTL.
 
-The views of the 180 MHz grade (`make views_180`, in
-`build/flow_180/handoff/` with their SHA256SUMS) have the same files as the
-160 MHz grade's below, with `mwi_180_func.sdc` and `mwi_180_shift.sdc` as
-the modes' constraints; both grades' handoff folders also hold the common
-constraint files that these read (`mwi_functional.sdc`, `mwi_scan_shift.sdc`,
-`mwi_crossings.sdc`).
+The views of the 180 MHz grade (`make views_180` at commit 504a130, in
+`build/flow_180/handoff/` with their SHA256SUMS):
+
+| view | size |
+|---|---|
+| `mwi.gds`, routed layout with the kit's cells and SRAMs | 146,260,046 bytes |
+| `mwi.def`, routed layout | 135,599,214 bytes |
+| `mwi.lef`, abstract, with the 160 MHz grade's pins and outline | 288,920 bytes |
+| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session | 2,464,603 and 2,442,638 bytes |
+| `mwi.v`, netlist | 23,050,678 bytes |
+| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 120,089,493 bytes each |
+| `mwi_180_func.sdc`, `mwi_180_shift.sdc`, constraints by mode, with the common `mwi_functional.sdc`, `mwi_scan_shift.sdc` and `mwi_crossings.sdc` that they read | 165, 193, 3,708, 3,072 and 3,629 bytes |
+| `mwi_pin_order.txt`, the written pin order; `mwi_pins.txt`, 772 pins read back | 1,873 and 50,385 bytes |
+
+The 160 MHz grade's `make handoff` of release 1.2 writes the views of
+release 1.1 listed below, with the constraints in five files
+(`mwi_func.sdc`, `mwi_shift.sdc` and the three common ones).
 
 Release 1.1 is rebuilt from a clean checkout of commit dfd75be, and release
 1.0 from one of commit cbd5c1c, each with `build/` empty, by `make signoff
