@@ -355,6 +355,12 @@ name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
      - 0 markers
      - the same 11 rules, verdict FAIL before their rows for
        ``mwi_180-decks`` were in ``signoff/pending``
+   * - the 180 MHz grade, release checkout of commit 504a130
+     - 3,313 s
+     - 0 markers
+     - 0 markers
+     - the same 11 rules, all in ``signoff/pending``: drc open
+       (``--only drc`` gives the verdict PARTIAL)
 
 On the 180 MHz grade's GDS the deck reads Metal1 30.17%, Metal2 12.84%,
 Metal3 16.08%, Metal4 13.78%, Metal5 10.77%, TopMetal1 7.83% and TopMetal2
