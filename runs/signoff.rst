@@ -356,7 +356,7 @@ name, ``mwi-decks``, so that the whole run of ``mwi.toml`` does not see them.
      - the same 11 rules, verdict FAIL before their rows for
        ``mwi_180-decks`` were in ``signoff/pending``
    * - the 180 MHz grade, release checkout of commit 504a130
-     - 3,313 s
+     - 3,310 s
      - 0 markers
      - 0 markers
      - the same 11 rules, all in ``signoff/pending``: drc open
