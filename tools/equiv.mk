@@ -3,7 +3,7 @@
 # register copies merged, equal to the RTL. The reference comes from the RTL
 # alone; the stages that synthesis writes beside its netlist only guide the
 # search. A run out of time fails.
-EQUIV_DIR = $(BUILD)/equiv$(GRADE_FOLDER)
+EQUIV_DIR = $(BUILD)/equiv$(LAYOUT_FOLDER)
 EQUIV_NETLIST = $(FLOW_BUILD)/5_finish.v
 EQUIV_STAGES = $(SYNTH_DIR)/stages
 EQUIV_THREADS := 4
