@@ -8,7 +8,16 @@ BUILD := build
 GRADE ?= 160
 GRADE_NAME := $(if $(filter 160,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
 GRADE_FOLDER := $(if $(filter 160,$(GRADE)),,_$(GRADE))
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
+# OUTLINES
+# OUTLINE=compact lays the grade out in the compact derivative's outline, from
+# the same netlist and constraints, with a layout folder, checks and sign-off
+# configuration of its own. The default is the released outline.
+OUTLINE ?= full
+OUTLINE_SUFFIX := $(if $(filter full,$(OUTLINE)),,_$(OUTLINE))
+LAYOUT_NAME := $(GRADE_NAME)$(OUTLINE_SUFFIX)
+LAYOUT_FOLDER := $(GRADE_FOLDER)$(OUTLINE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 
 SYNTH_DIR := $(BUILD)/synth$(GRADE_FOLDER)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -49,7 +58,7 @@ synth:
 
 # The early sign-off holds the constraints of every mode to the limits.
 early: synth
-	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth$(GRADE_FOLDER)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth$(LAYOUT_FOLDER)
 
 fullsize:
 	bash tests/run_fullsize.sh
@@ -70,7 +79,7 @@ include tools/equiv.mk
 # Router and antenna violations and negative slack of either mode fail unless
 # signoff/pending lists them; TopMetal2 belongs to the chip.
 layout_checks: mode_timing check_topmetal2
-	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending $(GRADE_NAME)
+	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending $(LAYOUT_NAME)
 
 # CI
 # The bench and the sign-off checks of the sources for both grades, then each
@@ -84,7 +93,7 @@ ci_layout:
 	rm -f $(SYNTH_NETLIST).sha256
 	$(MAKE) early
 	$(MAKE) check_floorplan
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place$(GRADE_FOLDER)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place$(LAYOUT_FOLDER)
 	$(MAKE) layout_checks
 	$(MAKE) equiv
 
@@ -144,7 +153,7 @@ views_180:
 # Workload power of a finished layout by unit, kind and origin of its cells, from
 # a sign-off run's power folder; POWER_BASE names the figures to compare with.
 POWER_RUN ?= signoff
-POWER_DIR ?= $(BUILD)/signoff/$(GRADE_NAME)
+POWER_DIR ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 POWER_LAYOUT ?= $(FLOW_BUILD)
 POWER_BASE ?=
 TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -157,11 +166,40 @@ power_breakdown:
 	  --tsv runs/power-$(POWER_RUN).tsv --rst runs/power-$(POWER_RUN).inc \
 	  --generator "(make power_breakdown POWER_RUN=$(POWER_RUN))"
 
+# AREA
+# Cell area by unit and origin of a finished layout against its synthesized
+# netlist, and routing usage and cell density by region of a global route on a
+# copy of its clock-tree checkpoint. AREA_RUN names the layout in the record.
+AREA_RUN ?= int-5
+AREA_LAYOUT ?= $(FLOW_BUILD)
+AREA_DIR ?= $(BUILD)/area/$(AREA_RUN)
+AREA_RECORD ?= area-baseline
+AREA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: area_breakdown
+
+area_breakdown:
+	python3 scripts/area_breakdown.py --synth $(SYNTH_NETLIST) --netlist $(AREA_LAYOUT)/5_finish.v \
+	  --def $(AREA_LAYOUT)/5_finish.def --liberty $(TYPICAL_LIB) \
+	  $(foreach master,$(SRAM_MASTERS),--liberty $(KIT_REF)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib) \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
+	  --run $(AREA_RUN) --tsv runs/$(AREA_RECORD).tsv --rst runs/$(AREA_RECORD).inc \
+	  --generator "make area_breakdown AREA_RUN=$(AREA_RUN)$(if $(filter command line,$(origin AREA_RECORD)), AREA_RECORD=$(AREA_RECORD))"
+	@mkdir -p $(AREA_DIR)
+	cp $(AREA_LAYOUT)/3_cts.odb $(AREA_DIR)/3_cts.odb
+	AREA_BUILD=$(AREA_DIR) AREA_LAYOUT=$(AREA_DIR)/3_cts.odb AREA_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(AREA_LAYOUT)/settings.tcl \
+	  FLOW_BUILD=$(AREA_DIR) FLOW_THREADS=$(FLOW_THREADS) $(PNR) flow/area_congestion.tcl > $(AREA_DIR)/area_congestion.log 2>&1 \
+	  || { tail -20 $(AREA_DIR)/area_congestion.log; exit 1; }
+	$(AREA_PYTHON) scripts/congestion_map.py --gcells $(AREA_DIR)/gcells.tsv --placement $(AREA_DIR)/placement.tsv \
+	  --overflow $(AREA_LAYOUT)/4_route.congestion.rpt --overflow $(AREA_DIR)/congestion.rpt \
+	  --tsv $(AREA_DIR)/regions.tsv --png runs/$(AREA_RECORD)-congestion.png
+
 # Every port arc of a layout's timing views against flat timing of its routed
 # netlist, with a sign-off run's parasitics and constraints, at both corners.
 # VIEWS_RUN and VIEWS_SIGNOFF_RUN name the two runs in the record.
 VIEWS_LAYOUT ?= $(FLOW_BUILD)
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(GRADE_NAME)
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 VIEWS_RUN ?= layout
 VIEWS_SIGNOFF_RUN ?= signoff
 VIEWS_RECORD ?= $(VIEWS_RUN)
@@ -197,7 +235,7 @@ grades_table:
 # the worst paths split into cell and wire delay (SPEED_SIGNOFF, the run's
 # folder); SPEED_PLACED instead times a placed checkpoint with the flow's timer.
 SPEED_RUN ?= signoff
-SPEED_SIGNOFF ?= $(BUILD)/signoff/$(GRADE_NAME)
+SPEED_SIGNOFF ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 SPEED_PLACED ?=
 SPEED_DIR := $(BUILD)/speed/$(SPEED_RUN)
 
@@ -206,7 +244,7 @@ SPEED_DIR := $(BUILD)/speed/$(SPEED_RUN)
 speed_classes:
 	@mkdir -p $(SPEED_DIR)
 ifneq ($(SPEED_PLACED),)
-	FLOW_BUILD=$(SPEED_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACED=$(SPEED_PLACED) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_BUILD=$(SPEED_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACED=$(SPEED_PLACED) FLOW_SDC=$(FLOW_SDC) \
 	  FLOW_ENDPOINTS=$(SPEED_DIR)/endpoints.tsv $(PNR) flow/endpoint_slacks.tcl > $(SPEED_DIR)/endpoints.log 2>&1 \
 	  || { tail -20 $(SPEED_DIR)/endpoints.log; exit 1; }
 	python3 scripts/speed_classes.py --endpoints $(SPEED_DIR)/endpoints.tsv --run $(SPEED_RUN) \

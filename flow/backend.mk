@@ -1,6 +1,7 @@
 THREADS ?= $(FLOW_THREADS)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS)
+BACKEND_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_THREADS=$(THREADS)
 
 # The GDS takes the layouts of the cells and the SRAMs from the kit.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,9 +16,9 @@ STREAM_ARGS := --top $(TOP) \
 BACKEND_HOOKS := tools/pnr_hooks.tcl tools/pnr_hooks_backend.tcl
 # The flow's constraints are listed on their own, since they need not be one of the modes' files.
 STAGE_SDC_FILES := $(sort $(SDC_FILES) $(FLOW_SDC) constraints/mwi_flow_controls.sdc)
-CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/cts.tcl flow/groups.tcl flow/recoding.tcl flow/clock_branches.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
-ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/route.tcl flow/recoding.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
-FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+CTS_INPUTS := $(FLOW_BUILD)/2_place.odb $(STAGE_SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/cts.tcl flow/groups.tcl flow/recoding.tcl flow/clock_branches.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+ROUTE_INPUTS := $(FLOW_BUILD)/3_cts.odb $(STAGE_SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/route.tcl flow/recoding.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
+FINISH_INPUTS := $(FLOW_BUILD)/4_route.odb $(STAGE_SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/finish.tcl $(BACKEND_HOOKS) $(TOOL_FILES)
 GDS_INPUTS := $(FLOW_BUILD)/5_finish.def flow/stream_gds.py
 FINISH_PICTURE_INPUTS := $(FLOW_BUILD)/5_finish.def flow/picture.tcl
 
@@ -55,7 +56,7 @@ MODE_REPORT := $(FLOW_BUILD)/5_finish.modes.rpt
 
 .PHONY: mode_timing
 
-mode_timing: finish
+mode_timing: finish settings
 	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(BACKEND_ENV) FLOW_TIMING_MODE=$(mode) FLOW_TIMING_CORNER=$(corner) FLOW_TIMING_SDC=$(MODE_SDC_$(mode)) \
 	  $(PNR) flow/mode_timing.tcl > $(FLOW_BUILD)/mode_timing.$(mode).$(corner).log 2>&1 \
@@ -77,11 +78,12 @@ check_topmetal2: finish
 
 # FEED POINTS
 # The IR-drop feed points where the chip's TopMetal2 rails would cross the
-# block's TopMetal1 straps, written for the sign-off configuration.
+# block's TopMetal1 straps, written for the sign-off configurations of the
+# outline.
 .PHONY: feed_points
 
 feed_points: finish
-	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources.toml
+	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources$(OUTLINE_SUFFIX).toml
 
 # TIMING VIEWS
 # The finished layout is extracted with the kit's rules by OpenROAD, from the
@@ -113,7 +115,7 @@ views: $(VIEW_PREREQUISITES)
 # The interface timing of the integration notes, from the two timing views and
 # the port budgets of the limits. LAYOUT_RUN names the layout run that the
 # views come from, as the table states it.
-INTERFACE_TABLE := doc/interface_timing$(GRADE_FOLDER).inc
+INTERFACE_TABLE := doc/interface_timing$(LAYOUT_FOLDER).inc
 
 .PHONY: interface_table
 
@@ -141,7 +143,7 @@ handoff: views
 	cp $(FLOW_BUILD)/5_finish.slow.spef $(HANDOFF)/$(TOP)_slow.spef
 	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
 	cp $(SDC_FILES) $(HANDOFF)/
-	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
-	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --order flow/pin_order.txt --out $(HANDOFF)/$(TOP)_pins.txt
+	cp $(PIN_ORDER) $(HANDOFF)/$(TOP)_pin_order.txt
+	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --order $(PIN_ORDER) --out $(HANDOFF)/$(TOP)_pins.txt
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)

@@ -24,10 +24,10 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # UTILIZATION
-# The outline is frozen: a core of 350 rows of 5536 sites, which holds the placed
-# area of run place-2 (cells 1,788,588 um2 and SRAMs 389,142 um2) at 62%.
-# Placement on it may add repair cells, but not more than two points.
-set frozen_core_area [expr {350 * 3.78 * 5536 * 0.48}]
+# The core is the outline's: its rows and sites and the utilization that
+# placement may reach are the outline's settings. The frozen outline holds the
+# placed area of run place-2 (cells 1,788,588 um2 and SRAMs 389,142 um2) at 62%.
+set outline_core_area [expr {$core_rows * 3.78 * $core_sites * 0.48}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -36,9 +36,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$placed_area / $core_area}]
 puts [format "utilization %.1f%% of the frozen core of %.0f um2" [expr {100 * $utilization}] $core_area]
-expect {abs($core_area - $frozen_core_area) < 1.0} [format "core area %.0f um2 is not the frozen %.0f um2" $core_area $frozen_core_area]
-expect {(1788588 + 389142) / $core_area <= 0.62} "the frozen core holds the freeze-time placed area above 62%"
-expect {$utilization <= 0.64} [format "utilization %.1f%% over 64%%" [expr {100 * $utilization}]]
+expect {abs($core_area - $outline_core_area) < 1.0} [format "core area %.0f um2 is not the outline's %.0f um2" $core_area $outline_core_area]
+if {$outline eq "full"} {
+  expect {(1788588 + 389142) / $core_area <= 0.62} "the frozen core holds the freeze-time placed area above 62%"
+}
+expect {$utilization <= $utilization_limit} [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {$aspect >= 1.98 && $aspect <= 2.02} [format "die aspect %.3f is not 2:1" $aspect]
@@ -141,7 +143,21 @@ foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
 # pass-through in the middle fifth of the height with each output bit facing its
 # input bit.
 source $flow_dir/pin_order.tcl
-set pin_order [read_pin_order $flow_dir/pin_order.txt $dbu]
+set pin_order [read_pin_order $flow_dir/$pin_order_file $dbu]
+
+# An outline of its own keeps the pins of the released grades' pin order on
+# the same edges and layers and in the same order along each edge.
+if {$pin_order_file ne "pin_order.txt"} {
+  set released [read_pin_order $flow_dir/pin_order.txt $dbu]
+  expect {[llength $released] == [llength $pin_order]} \
+    "[llength $pin_order] pins in $pin_order_file, [llength $released] in the released pin order"
+  foreach own $pin_order base $released {
+    lassign $own name interface edge layer position index
+    lassign $base base_name base_interface base_edge base_layer base_position base_index
+    expect {$name eq $base_name && $edge eq $base_edge && $layer eq $base_layer && $index == $base_index} \
+      "pin order entry $name on the $edge edge, $layer, place $index is $base_name on the $base_edge edge, $base_layer, place $base_index in the released pin order"
+  }
+}
 
 set sides {
   west {grid_* pt_in_* clk fab_clk rst_n fab_rst_n scan_en test_mode scan_in* scan_out*}

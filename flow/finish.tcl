@@ -19,13 +19,10 @@ read_sdc $::env(FLOW_SDC)
 
 # REPAIR ON EXTRACTED WIRES
 # On route-6 sign-off read hold at worst 0.021 ns below this timer where its
-# slack was under 0.3 ns, so 0.05 ns in hand covers it. Setup keeps 0.15 ns in
-# hand: on int-2 this timer read the worst lane path (column copy to partial
-# product) at +0.086 ns where sign-off read +0.310 ns, at the release's floor
-# of 0.31 ns, and on route-6 +0.256 ns against +0.479 ns.
-set setup_margin 0.15
+# slack was under 0.3 ns, so 0.05 ns in hand covers it. The setup margin is
+# the outline's setting.
 set hold_margin 0.05
-pnr_repair_routed $rcx_rules $setup_margin $hold_margin
+pnr_repair_routed $rcx_rules $routed_setup_margin $hold_margin
 global_connect
 
 # ROUTER VIOLATIONS

@@ -49,16 +49,12 @@ set repair_area [expr {0.12 * $cell_area}]
 set allowance [expr {$scan_growth + $tree_area + $repair_area}]
 
 # OUTLINE
-# Frozen at RTL freeze and never grown. The core holds the placed area of run
-# place-2 at 62%: 1,788,588 um2 of standard cells after placement and repair,
-# with scan flip-flops and clock gates and without fill, and 389,142 um2 of
-# SRAMs, so 3,512,468 um2 or more. The die is a 2:1 rectangle; the margin
-# around the core leaves the edge pins room for their first via.
+# Rows and sites of the core are the outline's settings. The die is a 2:1
+# rectangle; the margin around the core leaves the edge pins room for their
+# first via.
 set target_utilization 0.62
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_rows 350
-set core_sites 5536
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
 set core_area [expr {$core_rows * $row_height * $core_sites * $site_width}]
@@ -157,7 +153,7 @@ foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
 # faces an SRAM within 100 um of its edge. The file's pins and the netlist's
 # ports must be the same set.
 source $flow_dir/pin_order.tcl
-set pin_order [read_pin_order $flow_dir/pin_order.txt $dbu]
+set pin_order [read_pin_order $flow_dir/$pin_order_file $dbu]
 
 set ports {}
 foreach bterm [$block getBTerms] {

@@ -1,18 +1,37 @@
-FLOW_BUILD := $(BUILD)/flow$(GRADE_FOLDER)
+FLOW_BUILD := $(BUILD)/flow$(LAYOUT_FOLDER)
 FLOW_THREADS := 4
 OPENROAD ?= openroad
-FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_SETTINGS := $(FLOW_BUILD)/settings.tcl
+FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+
+# SETTINGS
+# The outline's settings file, with each SETTINGS_OVERRIDE="name=value ..."
+# appended as a Tcl set, is copied into the layout folder, where every stage
+# reads it. The copy is written only when its content changes, and it is an
+# input of every stage.
+OUTLINE_SETTINGS := flow/settings_$(OUTLINE).tcl
+SETTINGS_OVERRIDE ?=
+PIN_ORDER := flow/$(shell sed -n 's/^set pin_order_file //p' $(OUTLINE_SETTINGS))
+
+.PHONY: settings
+
+settings:
+	@mkdir -p $(FLOW_BUILD)
+	@{ cat $(OUTLINE_SETTINGS); $(if $(SETTINGS_OVERRIDE),echo; echo '# OVERRIDES';) \
+	  $(foreach override,$(SETTINGS_OVERRIDE),echo 'set $(subst =, ,$(override))';) } > $(FLOW_SETTINGS).new
+	@if cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS); then rm $(FLOW_SETTINGS).new; else mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS); fi
 
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) flow/kit.tcl flow/floorplan.tcl flow/pin_order.txt flow/pin_order.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
-PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl \
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/floorplan.tcl $(PIN_ORDER) \
+  flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
+PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl \
   flow/scan_stitch.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
 PICTURE_INPUTS := $(FLOW_BUILD)/2_place.def flow/picture.tcl
 
 .PHONY: floorplan place picture check_floorplan
 
-floorplan: synth
+floorplan: synth settings
 	@mkdir -p $(FLOW_BUILD)
 	$(call stage,$(FLOW_BUILD)/1_floorplan.odb,$(FLOORPLAN_INPUTS),$(FLOW_ENV) $(PNR) flow/floorplan.tcl \
 	  > $(FLOW_BUILD)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1; })

@@ -20,7 +20,13 @@ foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+
+# The cells are timed with the Liberty that the layout stages read, as the
+# outline's settings give it: the kit's or the platform's copy that sign-off reads.
+source $::env(FLOW_SETTINGS)
+set cell_liberty_dir [dict get [dict create kit $kit/sg13g2_stdcell/lib \
+  signoff $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib] $cell_liberty]
+read_liberty $cell_liberty_dir/$cell_library.lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }

@@ -7,9 +7,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # GLOBAL PLACEMENT
-# A target density a little above the cells' share of the free rows keeps related
-# logic close: at 0.60 the cells spread evenly, but worst setup slack fell by 0.2 ns.
-set placement_density 0.66
 global_placement -timing_driven -density $placement_density
 
 # REGISTER CLONING

@@ -1,5 +1,5 @@
 # Each check runs on the netlist or checkpoint as it stands, and builds nothing.
-CHECKS_DIR := $(BUILD)/checks$(GRADE_FOLDER)
+CHECKS_DIR := $(BUILD)/checks$(LAYOUT_FOLDER)
 NETLIST_SIM := tools/netlist_sim.sh
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_DB ?= $(FLOW_BUILD)/2_place.odb
@@ -41,5 +41,5 @@ netlist-latency:
 # Proofs that mutants 106 and 111 change no port, and the bench runs on mutant 14
 .PHONY: mutant-proofs
 mutant-proofs:
-	PROOF_BUILD=$(BUILD)/proofs$(GRADE_FOLDER) bash tests/formal/run_mutant_proofs.sh
-	MUTANT_BUILD=$(BUILD)/mutant_14$(GRADE_FOLDER) bash tests/run_sram_capture_mutant.sh
+	PROOF_BUILD=$(BUILD)/proofs$(LAYOUT_FOLDER) bash tests/formal/run_mutant_proofs.sh
+	MUTANT_BUILD=$(BUILD)/mutant_14$(LAYOUT_FOLDER) bash tests/run_sram_capture_mutant.sh

@@ -1,0 +1,29 @@
+# OUTLINE
+# Frozen at RTL freeze and never grown. The core holds the placed area of run
+# place-2 at 62%: 1,788,588 um2 of standard cells after placement and repair,
+# with scan flip-flops and clock gates and without fill, and 389,142 um2 of
+# SRAMs, so 3,512,468 um2 or more. Placement may add repair cells, but not more
+# than two points.
+set outline full
+set core_rows 350
+set core_sites 5536
+set utilization_limit 0.64
+
+# PINS
+set pin_order_file pin_order.txt
+
+# CELL TIMING
+# The layout stages time the cells with the kit's Liberty, revision 0.1.4.
+set cell_liberty kit
+
+# GLOBAL PLACEMENT
+# A target density a little above the cells' share of the free rows keeps related
+# logic close: at 0.60 the cells spread evenly, but worst setup slack fell by 0.2 ns.
+set placement_density 0.66
+
+# REPAIR ON EXTRACTED WIRES
+# Setup keeps 0.15 ns in hand: on int-2 the flow's timer read the worst lane
+# path (column copy to partial product) at +0.086 ns where sign-off read
+# +0.310 ns, at the release's floor of 0.31 ns, and on route-6 +0.256 ns
+# against +0.479 ns.
+set routed_setup_margin 0.15
