@@ -185,7 +185,9 @@ area_breakdown:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
 	  --run $(AREA_RUN) --tsv runs/$(AREA_RECORD).tsv --rst runs/$(AREA_RECORD).inc \
-	  --generator "make area_breakdown AREA_RUN=$(AREA_RUN)$(if $(filter command line,$(origin AREA_RECORD)), AREA_RECORD=$(AREA_RECORD))"
+	  --generator "make area_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) AREA_RUN=$(AREA_RUN)$(if \
+	  $(filter command line,$(origin AREA_RECORD)), AREA_RECORD=$(AREA_RECORD))$(if \
+	  $(filter command line,$(origin AREA_LAYOUT)), AREA_LAYOUT=$(AREA_LAYOUT))"
 	@mkdir -p $(AREA_DIR)
 	cp $(AREA_LAYOUT)/3_cts.odb $(AREA_DIR)/3_cts.odb
 	AREA_BUILD=$(AREA_DIR) AREA_LAYOUT=$(AREA_DIR)/3_cts.odb AREA_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(AREA_LAYOUT)/settings.tcl \
@@ -238,6 +240,9 @@ SPEED_RUN ?= signoff
 SPEED_SIGNOFF ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 SPEED_PLACED ?=
 SPEED_DIR := $(BUILD)/speed/$(SPEED_RUN)
+SPEED_COMMAND = make speed_classes GRADE=$(GRADE)$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if \
+  $(filter command line,$(origin FLOW_BUILD)), FLOW_BUILD=$(FLOW_BUILD)) SPEED_RUN=$(SPEED_RUN)$(if \
+  $(SPEED_PLACED), SPEED_PLACED=$(SPEED_PLACED))
 
 .PHONY: speed_classes
 
@@ -248,9 +253,9 @@ ifneq ($(SPEED_PLACED),)
 	  FLOW_ENDPOINTS=$(SPEED_DIR)/endpoints.tsv $(PNR) flow/endpoint_slacks.tcl > $(SPEED_DIR)/endpoints.log 2>&1 \
 	  || { tail -20 $(SPEED_DIR)/endpoints.log; exit 1; }
 	python3 scripts/speed_classes.py --endpoints $(SPEED_DIR)/endpoints.tsv --run $(SPEED_RUN) \
-	  --rst runs/speed-$(SPEED_RUN).inc --generator "make speed_classes GRADE=$(GRADE) SPEED_RUN=$(SPEED_RUN)"
+	  --rst runs/speed-$(SPEED_RUN).inc --generator "$(SPEED_COMMAND)"
 else
 	python3 scripts/speed_classes.py --signoff $(SPEED_SIGNOFF) --sdc $(FUNC_SDC) --run $(SPEED_RUN) \
 	  --work $(SPEED_DIR) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
-	  --rst runs/speed-$(SPEED_RUN).inc --generator "make speed_classes GRADE=$(GRADE) SPEED_RUN=$(SPEED_RUN)"
+	  --rst runs/speed-$(SPEED_RUN).inc --generator "$(SPEED_COMMAND)"
 endif

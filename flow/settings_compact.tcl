@@ -1,0 +1,31 @@
+# OUTLINE
+# The compact derivative of the 160 MHz grade: a 2:1 die of at most 90% of the
+# frozen outline's 3,581,451 um2. 332 rows of 5246 sites, with the same margins
+# around the core, give 2537.28 x 1270.08 um (3,222,549 um2, aspect 1.998).
+set outline compact
+set core_rows 332
+set core_sites 5246
+set utilization_limit 0.70
+
+# PINS
+set pin_order_file pin_order_compact.txt
+
+# CELL TIMING
+# The layout stages time the cells with the platform's copy of the cell
+# Liberty, revision 0.1.3, which sign-off reads. On release 1.1's outline this
+# freed 15,470 um2 of cells and 18 of 52 overflowing global-route edges (run
+# lever-liberty). In the compact outline it freed 8,885 um2 and 10 of 47
+# edges, and the flow's routed setup slack came within 0.04 ns of sign-off's
+# (compact-2 against compact-1).
+set cell_liberty signoff
+
+# GLOBAL PLACEMENT
+# As in the released outline: the free rows are about 64% used at placement.
+set placement_density 0.66
+
+# REPAIR ON EXTRACTED WIRES
+# The released outline's margin. It cost no cell area there (run lever-margin
+# gave release 1.1's layout bit for bit), and with the Liberty that sign-off
+# reads it covers the rest of the gap between the flow's extraction and
+# sign-off's.
+set routed_setup_margin 0.15
