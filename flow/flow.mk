@@ -9,7 +9,8 @@ FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SET
 # The outline's settings file, with each SETTINGS_OVERRIDE="name=value ..."
 # appended as a Tcl set, is copied into the layout folder, where every stage
 # reads it. The copy is written only when its content changes, and it is an
-# input of every stage.
+# input of every stage. A folder made with overrides keeps them: a call that
+# gives none stops, since it would rebuild the folder's stages without them.
 OUTLINE_SETTINGS := flow/settings_$(OUTLINE).tcl
 SETTINGS_OVERRIDE ?=
 PIN_ORDER := flow/$(shell sed -n 's/^set pin_order_file //p' $(OUTLINE_SETTINGS))
@@ -20,6 +21,12 @@ settings:
 	@mkdir -p $(FLOW_BUILD)
 	@{ cat $(OUTLINE_SETTINGS); $(if $(SETTINGS_OVERRIDE),echo; echo '# OVERRIDES';) \
 	  $(foreach override,$(SETTINGS_OVERRIDE),echo 'set $(subst =, ,$(override))';) } > $(FLOW_SETTINGS).new
+	@if [ -z "$(SETTINGS_OVERRIDE)" ] && grep -q '^# OVERRIDES' $(FLOW_SETTINGS) 2>/dev/null; then \
+	  rm $(FLOW_SETTINGS).new; \
+	  echo "settings: $(FLOW_BUILD) was made with overrides; give them again:" \
+	    "SETTINGS_OVERRIDE=\"$$(sed -n '/^# OVERRIDES/,$$ s/^set \([^ ]*\) \(.*\)/\1=\2/p' $(FLOW_SETTINGS) | xargs)\""; \
+	  exit 1; \
+	fi
 	@if cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS); then rm $(FLOW_SETTINGS).new; else mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS); fi
 
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
