@@ -82,15 +82,17 @@ layout_checks: mode_timing check_topmetal2
 	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending $(LAYOUT_NAME)
 
 # CI
-# The bench and the sign-off checks of the sources for both grades, then each
-# grade's layout checks, the two side by side with their threads pinned: a
-# fresh synthesis with the early sign-off, the flow at full size through
-# routing with its own checks and the early sign-off of the placed layout, and
-# the equivalence of the routed netlist.
+# The bench and the sign-off checks of the sources for both grades and the
+# compact derivative, then each layout's checks, all three side by side with
+# their threads pinned: the early sign-off of the synthesized netlist, the flow at
+# full size through routing with its own checks and the early sign-off of the
+# placed layout, and the equivalence of the routed netlist. Each grade is
+# synthesized afresh first, since the compact derivative shares the 160 MHz
+# grade's netlist. A layout is named GRADE or GRADE-OUTLINE.
 CI_GRADES := 160 180
+CI_LAYOUTS := 160 180 160-compact
 
 ci_layout:
-	rm -f $(SYNTH_NETLIST).sha256
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff/early_place$(LAYOUT_FOLDER)
@@ -102,19 +104,31 @@ ci:
 	$(MAKE) test
 	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
+	signoff run signoff/mwi_compact.toml --only lock,design --out $(BUILD)/signoff/sources_compact
 	@mkdir -p $(BUILD)
 	@jobs=""; \
 	for grade in $(CI_GRADES); do \
-	  $(MAKE) --no-print-directory ci_layout GRADE=$$grade > $(BUILD)/ci_layout_$$grade.log 2>&1 & \
+	  rm -f $(BUILD)/synth$$([ $$grade = 160 ] || echo _$$grade)/$(TOP).v.sha256; \
+	  $(MAKE) --no-print-directory synth GRADE=$$grade > $(BUILD)/ci_synth_$$grade.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do \
+	  wait $$job || { cat $(BUILD)/ci_synth_*.log; exit 1; }; \
+	done
+	@jobs=""; \
+	for layout in $(CI_LAYOUTS); do \
+	  grade=$${layout%%-*}; outline=$${layout#$$grade}; outline=$${outline#-}; \
+	  $(MAKE) --no-print-directory ci_layout GRADE=$$grade OUTLINE=$${outline:-full} \
+	    > $(BUILD)/ci_layout_$$layout.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	failed=""; \
 	for job in $$jobs; do \
 	  wait $$job || failed=yes; \
 	done; \
-	for grade in $(CI_GRADES); do \
-	  echo "== layout checks of the $$grade MHz grade"; \
-	  grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_$$grade.log | tail -40; \
+	for layout in $(CI_LAYOUTS); do \
+	  echo "== layout checks of $$layout"; \
+	  grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_$$layout.log | tail -40; \
 	done; \
 	[ -z "$$failed" ]
 
@@ -232,6 +246,24 @@ grades_table:
 	python3 scripts/release_table.py table runs/figures-$(GRADES_BASE).tsv runs/figures-$(GRADES_NEW).tsv \
 	  runs/power-$(GRADES_BASE).tsv runs/power-$(GRADES_NEW).tsv runs/grades-1.2.inc \
 	  $(GRADES_BASE_CLONES) $(GRADES_NEW_CLONES)
+
+# Release 1.1 and the compact derivative side by side, from a sign-off run of
+# each, their power and area records, and each layout's congestion report.
+OUTLINE_TABLE_BASE ?= signoff-8
+OUTLINE_TABLE_NEW ?= signoff-compact-1
+OUTLINE_TABLE_BASE_AREA ?= area-baseline
+OUTLINE_TABLE_NEW_AREA ?= area-compact-2
+OUTLINE_TABLE_BASE_LAYOUT ?= $(BUILD)/flow
+OUTLINE_TABLE_NEW_LAYOUT ?= $(BUILD)/flow_compact
+
+.PHONY: outline_table
+
+outline_table:
+	python3 scripts/release_table.py outline runs/figures-$(OUTLINE_TABLE_BASE).tsv runs/figures-$(OUTLINE_TABLE_NEW).tsv \
+	  runs/power-$(OUTLINE_TABLE_BASE).tsv runs/power-$(OUTLINE_TABLE_NEW).tsv \
+	  runs/$(OUTLINE_TABLE_BASE_AREA).tsv runs/$(OUTLINE_TABLE_NEW_AREA).tsv \
+	  $(OUTLINE_TABLE_BASE_LAYOUT)/4_route.congestion.rpt $(OUTLINE_TABLE_NEW_LAYOUT)/4_route.congestion.rpt \
+	  runs/compact-1.3.inc
 
 # Setup endpoints of a sign-off run by path class and lane pipeline stage, with
 # the worst paths split into cell and wire delay (SPEED_SIGNOFF, the run's

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_breakdown import PURPOSES, UNITS, buffer_tree, clock_tree, is_gate, read_areas, unit_of  # noqa: E402
+from power_breakdown import PURPOSES, UNITS, buffer_tree, clock_tree, is_gate, list_table, read_areas, unit_of  # noqa: E402
 
 SRAM_PREFIX = "RM_"
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
@@ -400,14 +400,6 @@ def write_rst(path, run, figures, generator, synth_cells, removed):
     lines += list_table(["cell", "count", "um2"], body) + [""]
     with open(path, "w") as out:
         out.write("\n".join(lines))
-
-
-def list_table(header, body):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + body:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return lines
 
 
 if __name__ == "__main__":
