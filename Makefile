@@ -178,7 +178,8 @@ power_breakdown:
 	python3 scripts/power_breakdown.py --power $(POWER_DIR) --netlist $(POWER_LAYOUT)/5_finish.v \
 	  --liberty $(TYPICAL_LIB) --run $(POWER_RUN) $(if $(POWER_BASE),--compare $(POWER_BASE)) \
 	  --tsv runs/power-$(POWER_RUN).tsv --rst runs/power-$(POWER_RUN).inc \
-	  --generator "(make power_breakdown POWER_RUN=$(POWER_RUN))"
+	  --generator "(make power_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) POWER_RUN=$(POWER_RUN)$(if \
+	  $(POWER_BASE), POWER_BASE=$(POWER_BASE)))"
 
 # AREA
 # Cell area by unit and origin of a finished layout against its synthesized
@@ -229,7 +230,7 @@ compare_views:
 	  --cell-liberty $(VIEWS_CELL_LIBERTY) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
 	  --build $(BUILD)/compare_views/$(VIEWS_RECORD) --tsv $(BUILD)/compare_views/$(VIEWS_RECORD)/arcs.tsv \
 	  --layout-run $(VIEWS_RUN) --signoff-run $(VIEWS_SIGNOFF_RUN) --rst runs/views-$(VIEWS_RECORD).inc \
-	  --generator "(make compare_views VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
+	  --generator "(make compare_views$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
 	  $(filter command line,$(origin VIEWS_CELL_LIBERTY)), VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)))"
 
 # The two grades side by side, from the figures of a sign-off run of each
@@ -250,7 +251,7 @@ grades_table:
 # Release 1.1 and the compact derivative side by side, from a sign-off run of
 # each, their power and area records, and each layout's congestion report.
 OUTLINE_TABLE_BASE ?= signoff-8
-OUTLINE_TABLE_NEW ?= signoff-compact-1
+OUTLINE_TABLE_NEW ?= signoff-compact-2
 OUTLINE_TABLE_BASE_AREA ?= area-baseline
 OUTLINE_TABLE_NEW_AREA ?= area-compact-2
 OUTLINE_TABLE_BASE_LAYOUT ?= $(BUILD)/flow
