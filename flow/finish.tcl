@@ -18,10 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # REPAIR ON EXTRACTED WIRES
-# On route-6 sign-off read hold at worst 0.021 ns below this timer where its
-# slack was under 0.3 ns, so 0.05 ns in hand covers it. The setup margin is
-# the outline's setting.
-set hold_margin 0.05
+# The setup and hold margins are the outline's settings.
 pnr_repair_routed $rcx_rules $routed_setup_margin $hold_margin
 global_connect
 

@@ -31,9 +31,7 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# The hold margin is that of the stage after the tree, from the same
-# comparison with sign-off.
-set hold_margin 0.05
+# The hold margin is the outline's, as after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

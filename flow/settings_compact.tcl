@@ -29,3 +29,12 @@ set placement_density 0.66
 # reads it covers the rest of the gap between the flow's extraction and
 # sign-off's.
 set routed_setup_margin 0.15
+
+# HOLD MARGIN
+# With the Liberty that sign-off reads, sign-off read fast-corner hold on
+# average 0.016 ns below the flow, and at worst 0.052 ns below it where it
+# read under 0.3 ns (layout compact-2 against run signoff-compact-2,
+# scripts/hold_correlation.py), past the released margin of 0.05 ns. A margin
+# of 0.07 ns covers that with 0.018 ns to spare; on compact-5 it cost 394 um2
+# of cells and gave +0.075 ns of hold at sign-off against +0.061 ns.
+set hold_margin 0.07

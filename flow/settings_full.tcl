@@ -27,3 +27,16 @@ set placement_density 0.66
 # +0.310 ns, at the release's floor of 0.31 ns, and on route-6 +0.256 ns
 # against +0.479 ns.
 set routed_setup_margin 0.15
+
+# HOLD MARGIN
+# Hold repair after the tree, on the global routes and on extracted wires
+# keeps 0.05 ns in hand. Sign-off's hold slack less the flow's at the fast
+# corner, endpoint by endpoint, was +0.012 ns on average on route-6 and
+# +0.007 ns on ports-1, and at worst -0.021 and -0.040 ns where sign-off read
+# under 0.3 ns. The tree stage's estimate read the routed slack of such ends
+# of route-6 within 0.013 ns for 99% of them and 0.042 ns for all, and the
+# routed repair mends what is left. The registers behind data inputs and the
+# SRAM inputs need no wider margin: sign-off read them at worst 0.007 and
+# 0.034 ns below the flow. The 0.1 ns that they had on top reached 7,799
+# registers through the reset synchronisers and cost about 6,000 hold buffers.
+set hold_margin 0.05
