@@ -251,9 +251,9 @@ grades_table:
 # Release 1.1 and the compact derivative side by side, from a sign-off run of
 # each, their power and area records, and each layout's congestion report.
 OUTLINE_TABLE_BASE ?= signoff-8
-OUTLINE_TABLE_NEW ?= signoff-compact-2
+OUTLINE_TABLE_NEW ?= signoff-compact-3
 OUTLINE_TABLE_BASE_AREA ?= area-baseline
-OUTLINE_TABLE_NEW_AREA ?= area-compact-2
+OUTLINE_TABLE_NEW_AREA ?= area-compact-5
 OUTLINE_TABLE_BASE_LAYOUT ?= $(BUILD)/flow
 OUTLINE_TABLE_NEW_LAYOUT ?= $(BUILD)/flow_compact
 

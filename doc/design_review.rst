@@ -67,7 +67,10 @@ plan, S1 to S4 from a second round on the plan.
      - serious
      - north B0 B1 P0 B2, south B3 B4 P1, lanes from x = 800 um to the east
        edge between and beyond the macro rows
-     - placement run: density map and layout picture (runs)
+     - placement run: density map and layout picture (runs); for the
+       compact derivative's outline, whose north row spans 78% of the core
+       width, the density by region and the placement picture of runs
+       ``compact-2`` and ``compact-5`` (runs, compact derivative)
    * - R6
      - 256x48 read access of 5.57 ns at the slow corner leaves 0.15 ns after
        derate, uncertainty and setup
@@ -297,6 +300,21 @@ uncertainty, and the crossings' bound of one period. No register stage
 moves between units and no unit's stage count changes, so no new review
 round was run; the grade is covered by its own sign-off runs and the
 project's checks on its layout (runs, the 180 MHz grade).
+
+Release 1.3 adds the compact derivative: the 160 MHz grade's netlist in a die
+10% smaller, with the same constraints and port budgets. It moves no register
+stage and no unit, and it keeps the plan's floorplan: the same SRAM rows in
+the same order, the standard-cell band across the whole width, the
+pass-through stages in their regions and the pins in the same order on the
+same edges. The findings that bear on an outline were worked through again
+on its layout. R5: the north row now spans 78% of the core width, and the
+placement of runs ``compact-2`` and ``compact-5`` holds the free rows at 64 to
+66% in each third of the width. R6: the SRAM read paths keep +0.188 ns at placement, and every
+read-data register passes sign-off. R8: stage 2 and the output registers
+stay near their pins, which the floorplan check and sign-off's ``clocks``
+check hold. No new review round was run; the derivative is covered by its
+own sign-off runs and the project's checks on its layout (runs, compact
+derivative).
 
 Mutant 14. The read data register of a bank feeds only the tap select of the
 vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after

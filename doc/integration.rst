@@ -189,6 +189,64 @@ Its views agree with flat timing of the grade's routed netlist under the
 sign-off's parasitics and constraints within 4.4 ps on all 6,152 arcs (runs,
 timing views of the 180 MHz grade).
 
+The compact derivative
+----------------------
+
+The compact derivative is the 160 MHz grade's netlist in a smaller outline:
+the same ports, function, latency, constraints and port budgets, in a die
+of 2537.28 x 1270.08 um (3,222,549 um2) instead of 2676.48 x 1338.12 um. It
+does not drop into the 160 MHz grade's place in a chip floorplan, since its
+edges and pin positions differ. ``make handoff OUTLINE=compact`` writes its
+views into ``build/flow_compact/handoff``.
+
+* Pins are on the same edges and layer, in the same order and at the same
+  pitches as in the grades. Every pin lies 34.02 um further south than in
+  the grades, measured from the die's south edge, so that the pins keep
+  their places about the middle of the lower die. The written pin order is
+  ``mwi_pin_order.txt`` in the hand-off (from
+  ``flow/pin_order_compact.txt``), and ``mwi_pins.txt`` lists every pin's
+  edge, order, layer and position as read back from the layout.
+* The supply straps are TopMetal1, 4 um wide, 100 um apart for each net, 25
+  for VDD and 25 for VSS. The static IR drop was signed off with the chip's
+  assumed TopMetal2 rails every 100 um, VDD and VSS alternating, the first
+  VDD rail at y = 35.04 um, which gives 175 feed points on VDD and 150 on
+  VSS: the block drops 1.3 mV (0.106% of 1.2 V) at the workload's 114 mW
+  (run ``signoff-compact-3``).
+* The TopMetal2, metal fill and density notes of the grades hold for the
+  derivative too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, compact derivative
+     - period
+     - setup uncertainty
+     - mean arrival at the registers, slow
+     - mean arrival, fast
+   * - ``clk``
+     - 6.25 ns
+     - 0.19 ns
+     - 2.048 ns
+     - 0.845 ns
+   * - ``fab_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 0.30 ns
+     - 1.156 ns
+     - 0.478 ns
+
+The mean arrivals are those of sign-off run ``signoff-compact-3``, 0.33 ns
+earlier at the slow corner than the 160 MHz grade's, since the tree is
+shorter. The port registers lie within 0.154 ns of the mean arrival. The
+interface timing of the derivative's views:
+
+.. include:: interface_timing_compact.inc
+
+Its views agree with flat timing of the derivative's routed netlist under the
+sign-off's parasitics and constraints within 3.0 ps on 6,150 of the 6,152
+arcs. The hold arc of ``coord_tready`` for a falling input reads 16.0 ps
+(slow) and 9.9 ps (fast) more hold than flat timing, so the view is
+pessimistic there (runs, timing views of the compact derivative).
+
 Power-up and resets
 -------------------
 

@@ -867,6 +867,116 @@ the same):
   about y 1000, so the output buffer sits in the north-east corner, at and
   above the ``coord_*`` pins.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative lays the 160 MHz grade's netlist out in a die at most
+90% of the frozen outline's, to the same constraints, port budgets and
+limits (``OUTLINE=compact``, configuration ``mwi_compact``). Release 1.1's
+free rows were 59.5% used and its fillers held 1,246,836 um2 (runs, area of
+release 1.1's layout), so the outline gives back free row space and not cell
+area. The floorplan script is the same for both outlines; the outline's
+settings (``flow/settings_compact.tcl``) give its size, pin order and cell
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact outline
+     - frozen outline
+   * - core
+     - 332 rows x 5246 sites, 2518.08 x 1254.96 um, 3,160,090 um2
+     - 350 rows x 5536 sites, 2657.28 x 1323.00 um, 3,515,581 um2
+   * - die
+     - 2537.28 x 1270.08 um, 3,222,549 um2 (89.98%), aspect 1.998
+     - 2676.48 x 1338.12 um, 3,581,451 um2, aspect 2.000
+   * - SRAM rows
+     - north B0 B1 P0 B2 ending at x 1977 um (78% of the core width), south
+       B3 B4 P1 ending at x 1519 um
+     - the same rows (74% of the core width)
+   * - band between the rows
+     - 1,017 um tall
+     - 1,085 um tall
+   * - pass-through stage 1 and 2 regions
+     - x 786 to 906 and 2277 to 2397 um, y 508 to 762 um
+     - x 832 to 952 and 2416 to 2536 um, y 535 to 803 um
+   * - TopMetal1 straps
+     - 25 VDD and 25 VSS, 100 um pitch for each net
+     - 26 VDD and 27 VSS, 100 um pitch for each net
+   * - feed points (rails every 200 um for each net)
+     - 175 VDD, 150 VSS, first VDD rail at y 35.04 um
+     - 182 VDD, 189 VSS
+
+Halos, gaps, capture strips, the strap widths and the SRAM grid are those of
+the frozen outline, since the same script places them from the core's edges.
+The pins keep the frozen outline's edges, layer, pitches and order, and every
+line of the pin order starts 34.02 um (81 tracks) further south, half the
+68.04 um by which the die is lower, so that each pin keeps its place about
+the middle of the height. The west pins then lie between 134 and 1045 um, inside
+the SRAM rows' keep-outs (131.34 and 1138.74 um), and the pass-through pins at
+44 to 56% of the height. The written order is ``flow/pin_order_compact.txt``;
+the floorplan check holds the layout to it and holds it to the frozen
+outline's order, edge and layer for every pin.
+
+.. list-table:: Pins of the compact outline, from the south end of each edge
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pitch
+     - centres (um)
+   * - west
+     - scan
+     - 3.36 um
+     - 133.98 to 265.02
+   * - west
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 3.36 um
+     - 511.98 to 522.06
+   * - west
+     - pass-through in
+     - 0.84 um
+     - 554.40 to 715.68
+   * - west
+     - grid stream
+     - 1.68 um
+     - 814.38 to 1034.46
+   * - west
+     - ``fab_rst_n``, ``fab_clk``
+     - 3.36 um
+     - 1041.18 to 1044.54
+   * - east
+     - ``err_flags``
+     - 1.68 um
+     - 369.18 to 379.26
+   * - east
+     - bounding box
+     - 1.68 um
+     - 385.98 to 495.18
+   * - east
+     - pass-through out
+     - 0.84 um
+     - 554.40 to 715.68
+   * - east
+     - coordinates
+     - 1.68 um
+     - 810.18 to 1035.30
+
+The layout stages of this outline time the cells with the Liberty that
+sign-off reads (revision 0.1.3), which on release 1.1's outline freed 15,470
+um2 of repair and hold cells and a third of the crowded global-route edges,
+and keep a hold margin of 0.07 ns (section Port buffers and repair).
+Units are placed freely by the timing-driven placer, as in the frozen
+outline, and land in the same arrangement. Holding the kernel table in a
+region or padding its cells made the global route worse (runs, compact
+derivative, runs compact-3 and compact-4).
+
+.. figure:: ../runs/placement-units-compact.png
+
+   Placement of the compact derivative by unit (run ``compact-2``, whose
+   placement ``compact-5`` keeps)
+
 Port buffers and repair
 -----------------------
 
@@ -914,6 +1024,12 @@ read under 0.3 ns it read at worst 0.021 ns (``route-6``) and 0.040 ns
 (``ports-1``) below the flow, and the estimate after the tree read the routed
 slack of such endpoints within 0.013 ns for 99% of them. The record of runs
 ``ports-1`` to ``ports-3`` gives the figures.
+
+The compact outline's layout stages read the cell Liberty that sign-off
+reads, which moves the flow's hold slack closer to sign-off's and past it:
+on layout ``compact-2`` sign-off read fast-corner hold at worst 0.052 ns below
+the flow where it read under 0.3 ns, so that outline's hold margin is
+0.07 ns. The setup margins are the frozen outline's.
 
 Reset tree
 ~~~~~~~~~~

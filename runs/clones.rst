@@ -73,11 +73,12 @@ before the placement's own timing repair, which brings every cloned register
 to +0.029 ns or more. The copies are merged back for the equivalence check
 as on release 1.1's layout (exit 0 in run ``signoff-180-1``'s own checks).
 
-The compact derivative: layout ``compact-2``
+The compact derivative: layout ``compact-5``
 --------------------------------------------
 
-Commit 00f72fa, ``make signoff OUTLINE=compact`` (runs ``signoff-compact-1``
-and ``signoff-compact-2``, the same layout). The rule and its bound of
+Commit 15e56f6, ``make signoff OUTLINE=compact SIGNOFF_ARGS=--record`` (run
+``signoff-compact-3``). The cloning is that of ``compact-2``, whose placement
+``compact-5`` keeps. The rule and its bound of
 0.625 ns are the 160 MHz grade's. On the compact placement 23 of the 256
 candidates are cloned, one copy each, all of them lane weight bits (5 in lane
 0, 5 in lane 1, 7 in lane 2, 6 in lane 3); every other candidate is listed
@@ -109,13 +110,13 @@ corner, in ns; each register's row, with its copy's name, is in
      - +0.330
      - +0.603
    * - routed, extracted wires
-     - +0.518
-     - +0.727
+     - +0.535
+     - +0.730
 
 The layout stages of this outline time the cells with the Liberty that
 sign-off reads, so these slacks are not comparable one to one with release
 1.1's below, which the kit's revision 0.1.4 timed. The copies are merged back
-for the equivalence check (23 copies, exit 0 in run ``signoff-compact-1``'s
+for the equivalence check (23 copies, exit 0 in run ``signoff-compact-3``'s
 own checks).
 
 Release 1.1: run ``signoff-8``

@@ -292,6 +292,76 @@ SRAMs over the core.
      - 0
      - 1,833,573 and 1,843,233
      - 63.2% and 63.5%
+   * - lever-margin
+     - 65e681f (release 1.1's outline, routed setup margin 0)
+     - finished layout, GDS
+     - +0.305 (routed, before repair)
+     - 0
+     - +0.053
+     - none
+     - 0
+     - 1,833,573 (release 1.1's layout bit for bit)
+     - 63.2%
+   * - lever-liberty
+     - 65e681f (release 1.1's outline, cell Liberty 0.1.3)
+     - finished layout, GDS
+     - +0.292 (routed, before repair)
+     - 0
+     - +0.064
+     - none; 34 edges over adjusted capacity
+     - 0
+     - 1,818,103
+     - 62.8%
+   * - compact-1
+     - 00f72fa with ``SETTINGS_OVERRIDE="cell_liberty=kit"`` (compact outline, released settings)
+     - finished layout, GDS; sign-off slack and electrical
+     - +0.153 (sign-off +0.335)
+     - 0
+     - +0.053 (sign-off +0.080)
+     - none; 47 edges over adjusted capacity
+     - 0
+     - 1,830,681
+     - 70.3%
+   * - compact-2
+     - 00f72fa (compact outline, cell Liberty 0.1.3)
+     - finished layout, GDS, views; whole sign-off PASS (signoff-compact-2, after signoff-compact-1 failed only the record); 114.06 mW
+     - +0.373 (sign-off +0.334)
+     - 0
+     - +0.055 (sign-off +0.061)
+     - none; 37 edges over adjusted capacity
+     - 0
+     - 1,821,795
+     - 70.0%
+   * - compact-3
+     - 00f72fa and ``compact-3.patch`` (kernel table padded)
+     - finished layout
+     - +0.369 (routed, before repair)
+     - 0
+     - +0.051
+     - none; 67 edges over adjusted capacity
+     - 0
+     - 1,818,192
+     - 69.9%
+   * - compact-4
+     - 00f72fa and ``compact-4.patch`` (kernel table in a region)
+     - finished layout
+     - +0.390 (routed, before repair)
+     - 0
+     - +0.055
+     - none; 246 edges over adjusted capacity
+     - 0
+     - 1,820,705
+     - 69.9%
+   * - compact-5
+     - 15e56f6 (compact outline, hold margin 0.07 ns)
+     - finished layout, GDS, views; whole sign-off PASS (signoff-compact-3); 114.07 mW
+     - +0.366 (sign-off +0.338)
+     - 0
+     - +0.069 (sign-off +0.075)
+     - none; 36 edges over adjusted capacity
+     - 0
+     - 1,822,189
+     - 70.0%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -317,4 +387,8 @@ views against the timing of sign-off runs signoff-7 and signoff-9),
 class and lane stage), ``speed-180.rst`` (the 180 MHz grade's runs
 ``grade-1`` and ``grade-2``), ``views-180.rst`` (the grade's views against
 signoff-180-1, and its LEF pins against the 160 MHz grade's) and
-``grades-1.2.rst`` (the two grades side by side).
+``grades-1.2.rst`` (the two grades side by side), ``area-baseline.rst``
+(release 1.1's cell area by unit and origin, its routing usage by region, and
+the runs ``lever-margin`` and ``lever-liberty``) and ``compact.rst`` (the
+compact derivative's runs ``compact-1`` to ``compact-5`` and its sign-off
+runs, with release 1.1 against the derivative).

@@ -33,17 +33,17 @@ mwi_180,timed_endpoints,97614
 mwi_180,wire_length_um,6.25688e+06
 mwi_compact,bench_cycles,21619
 mwi_compact,bench_pairs_per_kcycle,4000
-mwi_compact,cell_area_um2,1.8218e+06
+mwi_compact,cell_area_um2,1.82219e+06
 mwi_compact,core_area_um2,3.16009e+06
 mwi_compact,die_area_um2,3.22255e+06
 mwi_compact,die_aspect,1.99773
 mwi_compact,excepted_endpoints,15536
 mwi_compact,exceptions,15
-mwi_compact,hold_slack_ns,0.061115
+mwi_compact,hold_slack_ns,0.075432
 mwi_compact,max_delays_ns,6.25
 mwi_compact,period_ns,6.25
-mwi_compact,power_mw,114.058
-mwi_compact,setup_slack_ns,0.33413
+mwi_compact,power_mw,114.068
+mwi_compact,setup_slack_ns,0.338134
 mwi_compact,synth_cells,84386
 mwi_compact,timed_endpoints,97495
-mwi_compact,wire_length_um,6.01623e+06
+mwi_compact,wire_length_um,6.01664e+06

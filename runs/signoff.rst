@@ -671,3 +671,99 @@ equal those of ``signoff-8``. The 180 MHz grade's layout is that of
 ``signoff-180-1`` (routed DEF sha256 ``aff1157baece...``, netlist
 ``6b4c4532ae31...``), and its figures equal that run's. These are the runs
 of release 1.2.
+
+signoff-compact-1 to signoff-compact-3: the compact derivative, ``make signoff OUTLINE=compact``
+-----------------------------------------------------------------------------------------------
+
+The compact derivative's configuration ``signoff/mwi_compact.toml`` reads the
+160 MHz grade's locked limits and constraints and adds its own goals: the
+die at most 3,223,300 um2 and the workload's power at most 116.7 mW.
+
+* signoff-compact-1, layout ``compact-2`` on the working tree of commit
+  00f72fa: 28 checks passed and ``record`` failed, since ``runs/signoff.csv``
+  had no row for the configuration yet. All 8 own checks passed.
+* signoff-compact-2, the same layout with ``SIGNOFF_ARGS=--record``:
+  SIGNOFF PASS, 29 checks, 8 own checks passed; hold +0.061 ns. The hold
+  comparison that followed set the outline's hold margin to 0.07 ns (runs,
+  compact derivative).
+* signoff-compact-3, layout ``compact-5`` at commit 15e56f6 with
+  ``SIGNOFF_ARGS=--record``, in 19 minutes (4 threads)::
+
+    PASS  lock design bench size placement structure coverage grid antenna
+          macros parasitics electrical slack corners crossings mutants
+          gatesim equiv power exceptions clocks constrained sdc ir rtl
+          routing lvs drc goals
+    figures: ... die_area_um2=3.2225e+06 ... cell_area_um2=1.8222e+06 ...
+             power_mw=114.07 period_ns=6.25 setup_slack_ns=0.33813 hold_slack_ns=0.075432 ...
+    SIGNOFF PASS mwi_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: sign-off command and 8 own checks run; failed: none
+
+The goals check holds the locked limits' goals (throughput, aspect, SRAM
+area, the frozen outline's die area) and the derivative's own two. The own
+checks on ``compact-5``: floorplan check (89,869 checks: the written pin
+positions of ``flow/pin_order_compact.txt`` and the released order, edge and
+layer of every pin), TopMetal2 (no shape), layout checks (router 0, antenna 0,
+slack of both modes at both corners, pass-through stage-1 slew at most
+0.324 ns over 387 pins), equivalence with the 23 copies merged (exit 0),
+four-state reset, scan flush of all 20 chains (16,125 scan flip-flops),
+netlist latency (L = 7, four runs) and the mutant proofs.
+
+Slack per mode and corner of signoff-compact-3 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.338
+     - +0.233
+   * - func
+     - typical
+     - +1.749
+     - +0.139
+   * - func
+     - fast
+     - +2.220
+     - +0.075
+   * - shift
+     - slow
+     - +0.380
+     - +0.233
+   * - shift
+     - typical
+     - +2.629
+     - +0.139
+   * - shift
+     - fast
+     - +3.888
+     - +0.075
+
+Other figures of signoff-compact-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock latency (slow), skew, slew at clock pins
+     - 2.048 ns, 0.286 ns, 109 ps
+   * - skew of the port registers about the mean arrival
+     - 0.154 ns
+   * - power on the workload (typical corner)
+     - 114.07 mW: internal 78.6, switching 35.4, clock 16.4, SRAMs 14.4,
+       leakage 0.02
+   * - static IR drop, worst rail
+     - 0.106% (1.3 mV)
+   * - DRC (main rules), LVS, router violations
+     - 0, pass, 0
+   * - cells
+     - 84,386 synthesized; 100,172 placed; 1,822,189 um2 of cells
+   * - die, core, utilization
+     - 3,222,549 um2, 3,160,090 um2, 70.0%
+   * - coverage, mutants
+     - 99.9% of lines, 99.0% of branches; 29 of 30, 18 of 20 in control
+       logic (survivors 14, 106 and 111, as in the grades)

@@ -12,29 +12,34 @@ frozen 2676.48 x 1338.12 um outline.
 
 It comes in two speed grades, built from the same RTL and testbench on the
 same outline, SRAMs and pins, so that either drops into the same chip
-floorplan:
+floorplan, and in a compact derivative of the 160 MHz grade, the same
+netlist in a die 10% smaller:
 
-| grade | compute clock at the slow corner | sign-off configuration | constraints | layout |
-|---|---|---|---|---|
-| 160 MHz | 6.25 ns | `signoff/mwi.toml` | `constraints/mwi_func.sdc`, `mwi_shift.sdc` | `make signoff`, `build/flow/` |
-| 180 MHz | 5.555 ns | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
+| layout | compute clock at the slow corner | outline | sign-off configuration | constraints | layout |
+|---|---|---|---|---|---|
+| 160 MHz | 6.25 ns | 2676.48 x 1338.12 um | `signoff/mwi.toml` | `constraints/mwi_func.sdc`, `mwi_shift.sdc` | `make signoff`, `build/flow/` |
+| 180 MHz | 5.555 ns | 2676.48 x 1338.12 um | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
+| compact derivative | 6.25 ns | 2537.28 x 1270.08 um | `signoff/mwi_compact.toml` | those of the 160 MHz grade | `make signoff OUTLINE=compact`, `build/flow_compact/` |
 
 ![routed layout](runs/layout.png)
 
-**Status:** release 1.2, both grades signed off. The 160 MHz grade is
-release 1.1's layout, which release 1.2 rebuilds bit for bit (run
-`signoff-8`). The 180 MHz grade's `make signoff GRADE=180
-SIGNOFF_ARGS=--record` at commit 1ef87b3 built its layout to GDS and ended in
-SIGNOFF PASS (run `signoff-180-1`, 29 checks, both modes, three corners,
-with the outline's area goal and the grade's power goal), and every own
-check of the project passed on it: floorplan and pin order, TopMetal2,
-layout and mode timing with the pass-through's stage-1 slew, equivalence of
-the routed netlist with the RTL, four-state reset, scan flush through all 20
-chains, coordinate latency on the routed netlist and the mutant proofs.
-The release runs of commit 504a130, release 1.2, from a clean checkout
-rebuilt both layouts and passed the release bars, the locked limits and the
-record for each grade (runs `signoff-10` and `signoff-180-2`). Open points
-are listed below.
+**Status:** release 1.2's two grades signed off, and the compact derivative
+signed off for release 1.3. The 160 MHz grade is release 1.1's layout, which
+release 1.2 rebuilds bit for bit (run `signoff-8`). The 180 MHz grade's
+`make signoff GRADE=180 SIGNOFF_ARGS=--record` at commit 1ef87b3 built its
+layout to GDS and ended in SIGNOFF PASS (run `signoff-180-1`, 29 checks, both
+modes, three corners, with the outline's area goal and the grade's power
+goal), and every own check of the project passed on it: floorplan and pin
+order, TopMetal2, layout and mode timing with the pass-through's stage-1
+slew, equivalence of the routed netlist with the RTL, four-state reset, scan
+flush through all 20 chains, coordinate latency on the routed netlist and the
+mutant proofs. The release runs of commit 504a130, release 1.2, from a clean
+checkout rebuilt both layouts and passed the release bars, the locked limits
+and the record for each grade (runs `signoff-10` and `signoff-180-2`). The
+compact derivative's `make signoff OUTLINE=compact SIGNOFF_ARGS=--record` at
+commit 15e56f6 ended in SIGNOFF PASS with its die-area and power goals, and
+every own check passed (run `signoff-compact-3`). Open points are listed
+below.
 
 ## Targets and results, 160 MHz grade
 
@@ -87,6 +92,33 @@ in [grades](runs/grades-1.2.rst), the runs that led to the grade in
 | cells within the locked ceiling; against release 1.1 | 85,480 synthesized; 101,616 placed (101,281); cell area 1,843,233 um2 (1,833,573); utilization 63.5% (63.2%) | signoff-180-1, signoff-8 |
 | testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-1 |
 | hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.4 ps | [views](runs/views-180.rst) |
+
+## Targets and results, compact derivative
+
+Every figure comes from run `signoff-compact-3` (`make signoff
+OUTLINE=compact SIGNOFF_ARGS=--record` on layout `compact-5`, commit
+15e56f6), unless the row names another run; release 1.1's figures (run
+`signoff-8`) in brackets. The area baseline is in
+[area of release 1.1's layout](runs/area-baseline.rst), the runs and the
+generated table of release 1.1 against the derivative in
+[compact derivative](runs/compact.rst).
+
+| target | result | run |
+|---|---|---|
+| die at most 3,223,300 um2, 90% of release 1.1's, 2:1, long side east-west | 2537.28 x 1270.08 um, 3,222,549 um2 (3,581,451), aspect 1.998 | signoff-compact-3 |
+| workload power at most 116.7 mW, release 1.1's goal | 114.07 mW (115.74) | signoff-compact-3 |
+| the 160 MHz grade's locked limits, constraints, port budgets, netlist and testbench | lock, design and bench pass with the locked testbench; the same synthesized netlist (84,386 cells) | signoff-compact-3 |
+| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, uncertainties and derates | setup +0.338 ns func, +0.380 ns shift (+0.494, +0.929); hold +0.075 ns fast, +0.233 ns slow (+0.080, +0.210) | signoff-compact-3 |
+| port budgets; port registers near the mean arrival | sdc, constrained and slack pass; port registers within 0.154 ns of the mean arrival (0.174) | signoff-compact-3 |
+| pins on the 160 MHz grade's edges, layer and order, positions written down | the floorplan check holds the layout to `flow/pin_order_compact.txt` and that file to the released order | signoff-compact-3 own checks |
+| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.106% worst rail (1.3 mV), 175 VDD and 150 VSS feed points | signoff-compact-3 |
+| seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-3 |
+| cells and wires | 100,172 placed cells (101,281), cell area 1,822,189 um2 (1,833,573), utilization 70.0% (63.2%), signal wires 6,016,645 um (6,258,421) | signoff-compact-3 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-compact-3 |
+| registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.330 ns at placement end, +0.535 ns routed | [clones](runs/clones.rst) |
+| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-3 |
+| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-3 own checks |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; 6,150 of 6,152 port arcs within 3.0 ps, one hold arc 16.0 ps pessimistic (comparison failed, listed as open) | [views](runs/views-compact.rst) |
 
 ## Release 1.2
 
@@ -246,10 +278,24 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   to 0.2 ns of setup. A trunk for each lane's gates recovered it on the
   lanes but moved the mean clock arrival and lost more at the ports, so the
   grade is built without it ([180 MHz grade](runs/speed-180.rst)).
+- The compact derivative's layout stages time with the Liberty revision
+  that sign-off reads (0.1.3), the grades' with the kit's (0.1.4). With the
+  same revision the flow reads fast-corner hold up to 0.05 ns better than
+  sign-off near the margin, so the derivative keeps a hold margin of 0.07 ns
+  ([compact derivative](runs/compact.rst)); the grades keep their 0.05 ns.
+- The compact derivative's timing views fail the project's comparison with
+  sign-off on one arc: the hold of `coord_tready` for a falling input reads
+  16.0 ps (slow) and 9.9 ps (fast) above flat timing, against a tolerance of
+  5 ps; the other 6,150 arcs agree within 3.0 ps. The view is pessimistic
+  there, and the cause is not found
+  ([views of the compact derivative](runs/views-compact.rst)).
+- The compact derivative's worst shift-mode path is the raw `rst_n` through
+  the reset synchroniser's test bypass under the crossings' bound of one
+  period, at +0.380 ns (release 1.1: +0.929 ns).
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
-  5.555 ns.
+  5.555 ns, and the compact derivative reads the 160 MHz grade's.
 
 ## Using the repository
 
@@ -261,35 +307,43 @@ It checks that the 180 MHz grade's design description differs from the
 160 MHz grade's only in the compute clock, runs the testbench (`make test`:
 35 runs in Verilator, 24 of them from a random start state) and the
 sign-off checks of the sources (`signoff run signoff/mwi.toml --only
-lock,design,bench,coverage,mutants`, and `lock,design,bench` of
-`signoff/mwi_180.toml`). Then it builds both grades side by side, 4 threads
-each: a fresh synthesis with the early sign-off of the constraints, the
-layout flow at full size through routing and finishing with the floorplan
-check, the early sign-off on the placed layout, the layout checks (router
-and antenna violations, slack of both modes at both corners, no TopMetal2),
-and the equivalence of the routed netlist with the RTL.
+lock,design,bench,coverage,mutants`, `lock,design,bench` of
+`signoff/mwi_180.toml` and `lock,design` of `signoff/mwi_compact.toml`).
+Then it synthesizes both grades afresh and builds the three layouts (both
+grades and the compact derivative) side by side, 4 threads each: the early
+sign-off of the constraints, the layout flow at full size through routing
+and finishing with the floorplan check, the early sign-off on the placed
+layout, the layout checks (router and antenna violations, slack of both
+modes at both corners, no TopMetal2), and the equivalence of the routed
+netlist with the RTL. It took 10.4 minutes at commit 13441d8.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
 changes; checkpoints in `build/flow/`, or `build/flow_180/` with
-`GRADE=180`), `make signoff` (the flow to GDS with
+`GRADE=180`, or `build/flow_compact/` with `OUTLINE=compact`; the outline's
+settings are `flow/settings_full.tcl` or `flow/settings_compact.tcl`, and
+`SETTINGS_OVERRIDE="name=value"` changes one for a trial run in a folder
+of its own), `make signoff` (the flow to GDS with
 its views, the whole sign-off, then every own check of the layout and its
 netlist, with a summary of what failed; `SIGNOFF_ARGS=--record` or
 `--release` are passed to the sign-off; `make signoff_180` does the same
 for the 180 MHz grade, and `make views_180` writes its views), `make
 speed_classes` (a sign-off run's setup endpoints by path class and lane
-stage), `make fullsize`
+stage), `make area_breakdown` (a layout's cell area by unit and origin and
+its routing usage by region), `make outline_table` (release 1.1 against the
+compact derivative), `make fullsize`
 (full-size frames), `make bench-sim` (the workload in the four-state
 simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
 in `tests/cases/`.
 
-`make handoff` collects the hand-off views into `build/flow/handoff/`: the
+`make handoff` collects the hand-off views into `build/flow/handoff/` (or
+`build/flow_compact/handoff/` with `OUTLINE=compact`): the
 routed GDS and DEF, the LEF abstract, Liberty timing models at the slow and
 fast corners (each written in a session with that corner alone, from
 constraints without driving cells), the netlist, the SPEF of each corner, the
 constraints of each mode, the written pin order (`mwi_pin_order.txt`, from
-`flow/pin_order.txt`) and the table of every signal pin read back from the
+`flow/pin_order.txt` or `flow/pin_order_compact.txt`) and the table of every signal pin read back from the
 layout (`mwi_pins.txt`: edge, order, layer and position).
 
 The project needs the installed `signoff` command, which is the sign-off of
