@@ -31,7 +31,8 @@ Hand-off views
      - netlist, without filler cells
    * - ``mwi_slow.spef``, ``mwi_fast.spef``
      - parasitics of each corner
-   * - ``mwi_func.sdc``, ``mwi_shift.sdc`` (160 MHz grade) or
+   * - ``mwi_func.sdc``, ``mwi_shift.sdc`` (160 MHz grade and compact
+       derivative) or
        ``mwi_180_func.sdc``, ``mwi_180_shift.sdc`` (180 MHz grade), with
        ``mwi_functional.sdc``, ``mwi_scan_shift.sdc`` and
        ``mwi_crossings.sdc``

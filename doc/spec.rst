@@ -876,8 +876,8 @@ limits (``OUTLINE=compact``, configuration ``mwi_compact``). Release 1.1's
 free rows were 59.5% used and its fillers held 1,246,836 um2 (runs, area of
 release 1.1's layout), so the outline gives back free row space and not cell
 area. The floorplan script is the same for both outlines; the outline's
-settings (``flow/settings_compact.tcl``) give its size, pin order and cell
-Liberty.
+settings (``flow/settings_compact.tcl``) give its size, pin order, cell
+Liberty and hold margin.
 
 .. list-table::
    :header-rows: 1

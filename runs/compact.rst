@@ -1,4 +1,4 @@
-Compact derivative: runs compact-1 to compact-4
+Compact derivative: runs compact-1 to compact-5
 ================================================
 
 The compact derivative is the 160 MHz grade's netlist, constraints and port
@@ -88,7 +88,9 @@ Runs
 Every run routed with 0 router and 0 antenna violations. The sign-off figures
 of compact-1, compact-2 and compact-5 come from ``signoff run
 signoff/mwi_compact.toml --only slack,electrical`` on each layout; release
-1.1's from run ``signoff-8``. compact-5 is the layout of the derivative; its placement is compact-2's, since the hold margin acts from the clock-tree stage on.
+1.1's from run ``signoff-8``. compact-5 is the layout of the derivative. Its
+placement is compact-2's, since the hold margin acts from the clock-tree stage
+on.
 
 compact-1: the released settings in the compact outline
 --------------------------------------------------------
@@ -134,7 +136,8 @@ above the flow's margin of 0.05 ns. The worst placed classes
 +0.172 ns and the SRAM read paths at +0.188 ns.
 
 The congestion map (``area-compact-2-congestion.png``, ``make area_breakdown
-OUTLINE=compact AREA_RUN=compact-2 AREA_RECORD=area-compact-2``) has one
+OUTLINE=compact AREA_RUN=compact-2 AREA_RECORD=area-compact-2`` at commit
+00f72fa, whose layout folder held compact-2) has one
 region over 90% in both directions, x 600 to 700 um and y 600 to 700 um. Its
 cells are the kernel table (``u_config.g_kernel``, 768 flip-flops and their
 clock branches), the first level of the lanes' and the vertical pass's phase
@@ -151,23 +154,23 @@ compact-3: the kernel table padded (not kept)
 
 The 768 kernel flip-flops and the 1,920 cells that their outputs drive got one
 site of placement padding on each side, so that the pin cluster would spread
-(``compact-3.patch``, applied to the compact-2 commit). The global route
-got worse: 67 edges over capacity, 25 of them at x 600 to 800 um and 15 more
-at x 400 to 600 um. The padded cells spread, and the 768 kernel nets, with five loads each, grew
-longer through the same band. Hold came out at +0.039 ns in
+(``compact-3.patch``, applied to commit 00f72fa). The global route got
+worse: 67 edges over capacity, 25 of them at x 600 to 800 um and 15 more at
+x 400 to 600 um. The padded cells spread, and the 768 kernel nets, with five
+loads each, grew longer through the same band. Hold came out at +0.039 ns in
 the flow's timer, below its margin.
 
 compact-4: the kernel table in a region under the pass-through band (not kept)
 ------------------------------------------------------------------------------
 
-The kernel table and its clock gates were held in a 320 x 240 um region at
-x 540 to 860 um, just south of the pass-through band (``compact-4.patch``).
-The phase multiplexers, which the placer keeps between the table and the
-lanes, were pulled apart, and the global route ended with 246 edges over
-capacity (411 tracks). The timing-driven placer's own place for the table is
-better than either change: it sits between its five consumers, and the
-crowding there is the cost of five 768-input selects, which the global route
-and the router carry with free tracks left.
+The kernel table and its clock gates were held in a 320 x 240 um region at x
+540 to 860 um, just south of the pass-through band (``compact-4.patch``,
+applied to commit 00f72fa). The phase multiplexers, which the placer keeps
+between the table and the lanes, were pulled apart, and the global route ended
+with 246 edges over capacity (411 tracks). The timing-driven placer's own
+place for the table is better than either change: it sits between its five
+consumers, and the crowding there is the cost of five 768-input selects, which
+the global route and the router carry with free tracks left.
 
 Both patches are kept in runs/ so that the runs can be repeated; neither is
 in the flow.
@@ -191,8 +194,10 @@ read under 0.3 ns, which the margin of 0.05 ns covered. With revision 0.1.3 it
 reads 0.016 ns better on average and up to 0.052 ns better there, 2 ps past
 the margin. compact-5 sets the outline's hold margin to 0.07 ns
 (``make finish OUTLINE=compact FLOW_BUILD=build/flow_compact_5
-SETTINGS_OVERRIDE="hold_margin=0.07"``, the same settings as the commit
-that made it the outline's own). It cost 394 um2 of cells, and sign-off's
+SETTINGS_OVERRIDE="hold_margin=0.07"`` with the scripts of commit 15e56f6,
+before that commit wrote the value into the outline's settings; ``make
+finish OUTLINE=compact`` at 15e56f6 gives the same routed DEF,
+``7366bcf56ae3...``). It cost 394 um2 of cells, and sign-off's
 hold rose to +0.075 ns with setup at +0.338 ns. The global route ended with
 36 edges over capacity; its usage map is ``area-compact-5-congestion.png``
 and its cell area by origin ``area-compact-5.inc`` (``make area_breakdown
