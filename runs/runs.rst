@@ -362,6 +362,16 @@ SRAMs over the core.
      - 0
      - 1,822,189
      - 70.0%
+   * - signoff-11, signoff-180-3, signoff-compact-4
+     - 77e9752 (release 1.3)
+     - both grades and the compact derivative from a clean checkout, GDS, views; whole sign-off with the release bars PASS for each; 115.74, 129.49 and 114.07 mW
+     - +0.306, +0.167 and +0.366 (sign-off +0.494, +0.263 and +0.338)
+     - 0
+     - +0.052, +0.052 and +0.069 (sign-off +0.080, +0.078 and +0.075)
+     - none
+     - 0
+     - 1,833,573, 1,843,233 and 1,822,189
+     - 63.2%, 63.5% and 70.0%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),

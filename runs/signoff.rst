@@ -767,3 +767,86 @@ Other figures of signoff-compact-3:
    * - coverage, mutants
      - 99.9% of lines, 99.0% of branches; 29 of 30, 18 of 20 in control
        logic (survivors 14, 106 and 111, as in the grades)
+
+The compact derivative's extra rules and density: ``signoff run
+signoff/mwi_compact_decks.toml --only drc`` on the GDS of ``compact-5``
+(3,408 s, one core) ran the kit's 862 rules with the extra rules and
+density. The extra rules left no marker; the 11 density rules failed, as on
+the grades, since the block holds no fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density over the block
+     - the kit's range
+   * - Activ
+     - 36.3%
+     - 35 to 55% (met)
+   * - GatPoly
+     - 20.7%
+     - at least 15% (met)
+   * - Metal1
+     - 32.0%
+     - 35 to 60%
+   * - Metal2
+     - 14.0%
+     - 35 to 60%
+   * - Metal3
+     - 17.5%
+     - 35 to 60%
+   * - Metal4
+     - 14.6%
+     - 35 to 60%
+   * - Metal5
+     - 11.8%
+     - 35 to 60%
+   * - TopMetal1
+     - 7.8%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+
+Metal2 to Metal5 also miss the 25% coverage of 18 windows of 800 x 800 um
+each (rule Fil.h). The run ended in SIGNOFF FAIL, since the rows were not yet
+written; the 11 rules then went into ``signoff/pending`` under
+``mwi_compact-decks``. The densities are a little higher than the grades',
+since the same wires lie in a smaller die.
+
+signoff-11, signoff-180-3 and signoff-compact-4: release runs of release 1.3 at commit 77e9752
+-----------------------------------------------------------------------------------------------
+
+Commit 77e9752 was cloned into an empty folder beside the locked limits, with
+``build/`` empty. In it ran, one after the other, ``make signoff
+SIGNOFF_ARGS=--release`` (160 MHz grade, run ``signoff-11``), ``make
+handoff``, ``make signoff GRADE=180 SIGNOFF_ARGS=--release`` (180 MHz grade,
+run ``signoff-180-3``), ``make views_180``, ``make signoff OUTLINE=compact
+SIGNOFF_ARGS=--release`` (compact derivative, run ``signoff-compact-4``) and
+``make handoff OUTLINE=compact``::
+
+    signoff-11          PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                        SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        22.1 minutes
+    signoff-180-3       PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                        SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        22.4 minutes
+    signoff-compact-4   PASS  lock  2 of 2    PASS  goals  8 of 8    PASS  record  18 of 18
+                        SIGNOFF PASS mwi_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        21.4 minutes
+    make handoff exit 0; make views_180 exit 0, with
+    lef_pins: PASS, 774 pins and the 2676.48 x 1338.12 outline of build/flow_180/mwi.lef equal those of build/flow/mwi.lef
+    make handoff OUTLINE=compact exit 0
+
+The grades' layouts are release 1.2's, bit for bit (160 MHz: routed DEF
+sha256 ``6d9b5035ec12...``, netlist ``13f6b9024b3c...``; 180 MHz:
+``aff1157baece...``, ``6b4c4532ae31...``), and their figures equal those of
+``signoff-8`` and ``signoff-180-1``. The compact derivative's layout is that
+of ``signoff-compact-3`` (routed DEF ``7366bcf56ae3...``, netlist
+``a35b7fca8df0...``), and its figures equal that run's. The views were not
+compared with the release runs again; ``views-compact.rst`` compares the
+same layout's views with ``signoff-compact-3``. These are the runs of
+release 1.3.

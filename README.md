@@ -23,9 +23,9 @@ netlist in a die 10% smaller:
 
 ![routed layout](runs/layout.png)
 
-**Status:** release 1.2's two grades signed off, and the compact derivative
-signed off for release 1.3. The 160 MHz grade is release 1.1's layout, which
-release 1.2 rebuilds bit for bit (run `signoff-8`). The 180 MHz grade's
+**Status:** release 1.3, both grades and the compact derivative signed off.
+The 160 MHz grade is release 1.1's layout, which releases 1.2 and 1.3 rebuild
+bit for bit (run `signoff-8`). The 180 MHz grade's
 `make signoff GRADE=180 SIGNOFF_ARGS=--record` at commit 1ef87b3 built its
 layout to GDS and ended in SIGNOFF PASS (run `signoff-180-1`, 29 checks, both
 modes, three corners, with the outline's area goal and the grade's power
@@ -38,8 +38,10 @@ checkout rebuilt both layouts and passed the release bars, the locked limits
 and the record for each grade (runs `signoff-10` and `signoff-180-2`). The
 compact derivative's `make signoff OUTLINE=compact SIGNOFF_ARGS=--record` at
 commit 15e56f6 ended in SIGNOFF PASS with its die-area and power goals, and
-every own check passed (run `signoff-compact-3`). Open points are listed
-below.
+every own check passed (run `signoff-compact-3`). The release runs of
+commit 77e9752, release 1.3, from a clean checkout rebuilt all three layouts
+and passed the release bars for each (runs `signoff-11`, `signoff-180-3` and
+`signoff-compact-4`). Open points are listed below.
 
 ## Targets and results, 160 MHz grade
 
@@ -119,6 +121,58 @@ generated table of release 1.1 against the derivative in
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-3 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-3 own checks |
 | hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; 6,150 of 6,152 port arcs within 3.0 ps, one hold arc 16.0 ps pessimistic (comparison failed, listed as open) | [views](runs/views-compact.rst) |
+
+## Release 1.3
+
+Release 1.3 is commit 77e9752. It adds the compact derivative beside the two
+grades, which stay as released in 1.2. From a clean checkout with `build/`
+empty, `make signoff SIGNOFF_ARGS=--release` (160 MHz), `make signoff
+GRADE=180 SIGNOFF_ARGS=--release` and `make signoff OUTLINE=compact
+SIGNOFF_ARGS=--release` each ended in SIGNOFF PASS with every own check
+passed (runs `signoff-11`, `signoff-180-3` and `signoff-compact-4`, with the
+release bars, the locked limits with the locked testbench, and the record),
+and `make handoff`, `make views_180` and `make handoff OUTLINE=compact` wrote
+the views of all three ([signoff](runs/signoff.rst), release runs). Both
+grades' layouts are release 1.2's, bit for bit (160 MHz: routed netlist
+sha256 `13f6b9024b3c...`, DEF `6d9b5035ec12...`; 180 MHz: `6b4c4532ae31...`,
+`aff1157baece...`), and the compact derivative's is `compact-5` (DEF
+`7366bcf56ae3...`).
+
+What changed, at the same RTL, testbench, netlists and constraints:
+
+- Each outline has a settings file read by every layout stage
+  (`flow/settings_full.tcl`, `flow/settings_compact.tcl`): rows and sites,
+  pin order, cell Liberty, placement density and margins. `OUTLINE=compact`
+  selects the derivative's, with its own layout folder, checks and sign-off
+  configuration `signoff/mwi_compact.toml` (die at most 3,223,300 um2, power
+  at most 116.7 mW), and the floorplan check holds its written pin order to
+  the released one.
+- The derivative's die is 2537.28 x 1270.08 um (89.98% of release 1.1's). Its
+  flow reads the cell Liberty that sign-off reads, which freed 8,885
+  um2 of repair and hold cells, and keeps a hold margin of 0.07 ns,
+  set from the endpoint comparison with sign-off. Two floorplan changes at
+  the crowded kernel table were tried and not kept
+  ([compact derivative](runs/compact.rst)).
+- The area baseline breaks release 1.1's cell area down by unit and origin,
+  maps its routing usage by region, and measures the two levers: the routed
+  setup margin costs no area, the Liberty gap 15,470 um2
+  ([area baseline](runs/area-baseline.rst)).
+- CI builds the three layouts side by side through routing and proves each
+  routed netlist equal to the RTL.
+
+The views of the compact derivative (`make handoff OUTLINE=compact` at
+commit 77e9752, in `build/flow_compact/handoff/` with their SHA256SUMS):
+
+| view | size |
+|---|---|
+| `mwi.gds`, routed layout with the kit's cells and SRAMs | 143,423,884 bytes |
+| `mwi.def`, routed layout | 132,229,732 bytes |
+| `mwi.lef`, abstract, 2537.28 x 1270.08 um | 286,036 bytes |
+| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session | 2,456,469 and 2,439,754 bytes |
+| `mwi.v`, netlist | 22,717,758 bytes |
+| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 119,231,318 bytes each |
+| `mwi_func.sdc`, `mwi_shift.sdc`, constraints by mode, with the common `mwi_functional.sdc`, `mwi_scan_shift.sdc` and `mwi_crossings.sdc` that they read | 164, 192, 3,708, 3,072 and 3,629 bytes |
+| `mwi_pin_order.txt`, the derivative's written pin order; `mwi_pins.txt`, 772 pins read back | 2,057 and 50,397 bytes |
 
 ## Release 1.2
 
@@ -240,9 +294,12 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   the chip's fill must bring them into range
   ([integration notes](doc/integration.rst)). The 11 rules stand in
   `signoff/pending` for the `mwi-decks` configuration, whose run is
-  therefore OPEN, not PASS, and for the 180 MHz grade's `mwi_180-decks`,
+  therefore OPEN, not PASS, for the 180 MHz grade's `mwi_180-decks`,
   whose run on the grade's GDS (3,444 s) found 0 extra-rule markers and the
-  same 11 density rules under their minimum.
+  same 11 density rules under their minimum, and for the compact
+  derivative's `mwi_compact-decks` (3,408 s on the GDS of `compact-5`: 0
+  extra-rule markers; Metal1 32.0%, Metal2 14.0%, Metal3 17.5%, Metal4
+  14.6%, Metal5 11.8%, TopMetal1 7.8%, TopMetal2 0%).
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
 - Three mutants survive (14, 106, 111 in the draw of the release 1.1 RTL;
