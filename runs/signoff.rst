@@ -812,7 +812,9 @@ Metal2 to Metal5 also miss the 25% coverage of 18 windows of 800 x 800 um
 each (rule Fil.h). The run ended in SIGNOFF FAIL, since the rows were not yet
 written; the 11 rules then went into ``signoff/pending`` under
 ``mwi_compact-decks``. The densities are a little higher than the grades',
-since the same wires lie in a smaller die.
+since the same wires lie in a smaller die. Run again with the rows, on the
+same GDS (3,380 s), ``drc`` was OPEN: 3 of 14 items passed and each of the 11
+that failed is on the pending list.
 
 signoff-11, signoff-180-3 and signoff-compact-4: release runs of release 1.3 at commit 77e9752
 -----------------------------------------------------------------------------------------------

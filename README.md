@@ -297,8 +297,8 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   therefore OPEN, not PASS, for the 180 MHz grade's `mwi_180-decks`,
   whose run on the grade's GDS (3,444 s) found 0 extra-rule markers and the
   same 11 density rules under their minimum, and for the compact
-  derivative's `mwi_compact-decks` (3,408 s on the GDS of `compact-5`: 0
-  extra-rule markers; Metal1 32.0%, Metal2 14.0%, Metal3 17.5%, Metal4
+  derivative's `mwi_compact-decks` (3,408 s on the GDS of `compact-5`, OPEN
+  when run again with the rows: 0 extra-rule markers; Metal1 32.0%, Metal2 14.0%, Metal3 17.5%, Metal4
   14.6%, Metal5 11.8%, TopMetal1 7.8%, TopMetal2 0%).
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
