@@ -27,7 +27,12 @@ pass-through regions follow the die (stage 1 at x 786 to 906 um, stage 2 at
 x 2277 to 2397 um, both at 40 to 60% of the height). The pins keep the
 released pin order's edges, layers, pitches and order, 34.02 um further south
 (``flow/pin_order_compact.txt``), so that they keep their places about the
-middle of the height.
+middle of the height. The floorplan check holds the layout to that file and
+the file to the released pin order, pin by pin in name, edge, layer and place.
+The second comparison was seen to fail: with the released order's box bus
+written from bit 63 down in a scratch copy, the check of compact-5's
+placement failed 64 of its 89,869 checks, one for each box data pin, and
+passed again on the committed file.
 
 Runs
 ----
