@@ -372,7 +372,7 @@ sign-off of the constraints, the layout flow at full size through routing
 and finishing with the floorplan check, the early sign-off on the placed
 layout, the layout checks (router and antenna violations, slack of both
 modes at both corners, no TopMetal2), and the equivalence of the routed
-netlist with the RTL. It took 10.4 minutes at commit 13441d8.
+netlist with the RTL. It took 8.4 minutes at commit 84f08b4.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
