@@ -212,6 +212,28 @@ area_breakdown:
 	  --overflow $(AREA_LAYOUT)/4_route.congestion.rpt --overflow $(AREA_DIR)/congestion.rpt \
 	  --tsv $(AREA_DIR)/regions.tsv --png runs/$(AREA_RECORD)-congestion.png
 
+# SPARE CELLS
+# Spare cells of a finished layout by kind, with their cell area and leakage
+# from the typical Liberty, their share of the placed cells, and the distance
+# from every standard-cell site to the nearest cluster centre. SPARE_RUN names
+# the layout in the record, SPARE_RECORD the files written in runs/.
+SPARE_RUN ?= layout
+SPARE_LAYOUT ?= $(FLOW_BUILD)
+SPARE_RECORD ?= spares-$(SPARE_RUN)
+
+.PHONY: spare_table
+
+spare_table:
+	python3 scripts/spare_table.py --def $(SPARE_LAYOUT)/5_finish.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
+	  --liberty $(TYPICAL_LIB) --run $(SPARE_RUN) --tsv runs/$(SPARE_RECORD).tsv --rst runs/$(SPARE_RECORD).inc \
+	  --generator "make spare_table$(if $(filter command line,$(origin GRADE)), GRADE=$(GRADE))$(if \
+	  $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) SPARE_RUN=$(SPARE_RUN)$(if \
+	  $(filter command line,$(origin SPARE_LAYOUT)), SPARE_LAYOUT=$(SPARE_LAYOUT))$(if \
+	  $(filter command line,$(origin FLOW_BUILD)), FLOW_BUILD=$(FLOW_BUILD))$(if \
+	  $(filter command line,$(origin SPARE_RECORD)), SPARE_RECORD=$(SPARE_RECORD))"
+
 # Every port arc of a layout's timing views against flat timing of its routed
 # netlist, with a sign-off run's parasitics and constraints, at both corners.
 # VIEWS_RUN and VIEWS_SIGNOFF_RUN name the two runs in the record.

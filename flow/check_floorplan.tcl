@@ -393,7 +393,18 @@ for {set port 0} {$port < 20} {incr port} {
   puts [format "chain %2d %-7s %4d flip-flops, %d inverting links" $port [join [dict keys $clocks]] $length $inverting]
 }
 
+# Spare cells are named spare_C_R_KIND_N, with C and R the column and row of
+# their cluster's grid point; the spare flip-flops stay off the chains and are
+# checked with the other spares below.
+proc spare_fields {inst} {
+  if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z0-9_]+)_([0-9]+)$} [$inst getName] -> column row kind index]} {
+    return [list $column $row $kind $index]
+  }
+  return ""
+}
+
 set flops 0
+set spare_flop_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(dfrbp|dl[hl]|sdfbbp)} $master]} {
@@ -402,13 +413,199 @@ foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_sdfrbp} $master]} {
     continue
   }
+  if {[spare_fields $inst] ne ""} {
+    incr spare_flop_count
+    continue
+  }
   incr flops
   set name [$inst getName]
   expect {[dict exists $on_chain $name] && [dict get $on_chain $name] == 1} "$name is on no chain, or on several"
   set enable [clock_root [[$inst findITerm SCE] getNet]]
   expect {$enable eq "scan_en"} "SCE of $name comes from '$enable', not scan_en"
 }
-puts "$flops scan flip-flops, [dict size $on_chain] on chains"
+puts "$flops scan flip-flops, [dict size $on_chain] on chains, $spare_flop_count spare flip-flops"
+
+# SPARE CELLS
+# Each cluster holds the outline's mix (spare_mix) with one tie-low and one
+# tie-high cell, near its point of the outline's grid (spare_pitch and
+# spare_stagger), centred on the core. Every input of a spare is on its
+# cluster's tie nets, spare_C_R_low, or spare_C_R_high for a reset, which
+# nothing else joins; outputs are open. Repairs keep off the gates, the ties
+# and the tie nets (dont_touch), but not off the flip-flops, which the clock
+# tree builder must be free to look at. No spare flip-flop is on a chain, a
+# clock or a reset net, and no spare lies in an SRAM halo, a placement
+# blockage, a capture strip or a pass-through stage region.
+set spare_high_pins {RESET_B}
+# A cluster's two rows are about 28 um long; near the end of a row the
+# cluster moves in along it.
+set spare_reach 30.0
+set spare_clusters [dict create]
+foreach inst [$block getInsts] {
+  set fields [spare_fields $inst]
+  if {$fields ne ""} {
+    lassign $fields column row kind index
+    dict lappend spare_clusters "$column $row" $inst
+  }
+}
+expect {[dict size $spare_clusters] > 0} "no spare cell"
+
+# Counts by kind: each cluster holds the mix and the two ties, N counting from 0 within a kind
+set mix_kinds [lmap name [concat sg13g2_tielo sg13g2_tiehi $spare_mix] {regsub {^sg13g2_} $name {}}]
+set wanted {}
+set seen [dict create]
+foreach kind $mix_kinds {
+  lappend wanted ${kind}_[expr {[dict exists $seen $kind] ? [dict get $seen $kind] : 0}]
+  dict incr seen $kind
+}
+set wanted [lsort $wanted]
+set kind_counts [dict create]
+dict for {cluster cells} $spare_clusters {
+  lassign $cluster column row
+  set found {}
+  foreach inst $cells {
+    lassign [spare_fields $inst] column row kind index
+    lappend found ${kind}_$index
+    dict incr kind_counts $kind
+    expect {[regsub {^sg13g2_} [[$inst getMaster] getName] {}] eq $kind} "spare [$inst getName] is a [[$inst getMaster] getName]"
+  }
+  expect {[lsort $found] eq $wanted} "spare cluster $column $row holds [lsort $found], not the mix [join $wanted]"
+}
+set spare_total 0
+foreach kind [lsort -unique $mix_kinds] {
+  set per_cluster [llength [lsearch -all -exact $mix_kinds $kind]]
+  set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+  incr spare_total $count
+  expect {$count == $per_cluster * [dict size $spare_clusters]} \
+    "$count spare $kind, not $per_cluster in each of [dict size $spare_clusters] clusters"
+}
+expect {[dict size $kind_counts] == [llength [lsort -unique $mix_kinds]]} "spare kinds [dict keys $kind_counts] outside the mix"
+
+# Grid points: the core divided by the pitch, centred, every other row moved
+# by half a pitch in a staggered grid
+set spare_pitch_dbu [expr {round($spare_pitch * $dbu)}]
+set grid_columns [expr {int(ceil(double([$core dx]) / $spare_pitch_dbu))}]
+set grid_rows [expr {int(ceil(double([$core dy]) / $spare_pitch_dbu))}]
+set grid_x0 [expr {[$core xMin] + ([$core dx] - ($grid_columns - 1) * $spare_pitch_dbu) / 2}]
+set grid_y0 [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $spare_pitch_dbu) / 2}]
+
+# Areas without spares: SRAMs grown by their halo, the gap that the rows keep
+# from them; blockages; capture strips and pass-through stage regions.
+proc macro_halo {macro} {
+  global block
+  set box [$macro getBBox]
+  set halo ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set gap [expr {max([$row_box xMin] - [$box xMax], [$box xMin] - [$row_box xMax], \
+                       [$row_box yMin] - [$box yMax], [$box yMin] - [$row_box yMax], 0)}]
+    if {$halo eq "" || $gap < $halo} {
+      set halo $gap
+    }
+  }
+  return $halo
+}
+set spare_free_areas {}
+foreach inst [concat $banks $pingpong] {
+  set box [$inst getBBox]
+  set halo [macro_halo $inst]
+  lappend spare_free_areas [list "the halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend spare_free_areas [list "a placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend spare_free_areas [list "region [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+expect {[llength [lsearch -all -glob [lmap area $spare_free_areas {lindex $area 0}] {region capture_*}]] == 7 \
+        && [llength [lsearch -all -glob [lmap area $spare_free_areas {lindex $area 0}] {region passthru_*}]] == 2} \
+  "the capture strips and pass-through stage regions are not all found"
+
+set farthest_spare 0.0
+dict for {cluster cells} $spare_clusters {
+  lassign $cluster column row
+  set base spare_${column}_${row}
+  expect {$column < $grid_columns + ($spare_stagger && $row % 2) && $row < $grid_rows} \
+    "spare cluster $column $row is off the grid of $grid_columns x $grid_rows"
+  set point_x [expr {$grid_x0 + $column * $spare_pitch_dbu - ($spare_stagger && $row % 2 ? $spare_pitch_dbu / 2 : 0)}]
+  set point_y [expr {$grid_y0 + $row * $spare_pitch_dbu}]
+  set low [$block findNet ${base}_low]
+  set high [$block findNet ${base}_high]
+  expect {$low ne "NULL" && $high ne "NULL"} "spare cluster $column $row has no net ${base}_low or ${base}_high"
+  if {$low eq "NULL" || $high eq "NULL"} {
+    continue
+  }
+
+  # Tie nets: driven by the cluster's tie cells alone, loaded by its spares alone, kept from repair
+  foreach {net pin tie} [list $low L_LO ${base}_tielo_0 $high L_HI ${base}_tiehi_0] {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set owner [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $owner/[[$iterm getMTerm] getName]
+      }
+      expect {[string first ${base}_ $owner] == 0} "[$net getName] reaches $owner, which is no spare of its cluster"
+    }
+    expect {$drivers eq [list $tie/$pin]} "[$net getName] is driven by [join $drivers {, }], not $tie/$pin"
+    expect {[llength [$net getBTerms]] == 0} "[$net getName] reaches a port"
+    expect {[$net isDoNotTouch]} "[$net getName] is not kept from repair"
+  }
+
+  foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set flop [regexp {^sg13g2_sdfrbp} $master]
+    set tie [regexp {^sg13g2_tie} $master]
+
+    # Place: near the grid point and out of the areas without spares
+    set box [$inst getBBox]
+    set distance [microns [expr {max(abs([$box xCenter] - $point_x), abs([$box yCenter] - $point_y))}]]
+    set farthest_spare [expr {max($farthest_spare, $distance)}]
+    expect {$distance <= $spare_reach} [format "spare %s lies %.1f um from its grid point" $name $distance]
+    expect {[$inst isPlaced] && [$inst getPlacementStatus] in {FIRM LOCKED}} "spare $name is [$inst getPlacementStatus], not fixed"
+    foreach area $spare_free_areas {
+      lassign $area what x_low y_low x_high y_high
+      expect {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} \
+        "spare $name lies in $what"
+    }
+
+    # Pins: inputs on the tie nets, outputs open
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {$tie} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        set wanted [expr {$pin in $spare_high_pins ? $high : $low}]
+        expect {$net eq $wanted} "spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not [$wanted getName]"
+      } else {
+        expect {$net eq "NULL"} "spare $name/$pin drives [expr {$net eq "NULL" ? "" : [$net getName]}]"
+      }
+    }
+
+    if {$flop} {
+      expect {![$inst isDoNotTouch]} "spare flip-flop $name is under dont_touch"
+      expect {![dict exists $on_chain $name]} "spare flip-flop $name is on a scan chain"
+      set clock [[$inst findITerm CLK] getNet]
+      set root [expr {$clock eq "NULL" ? "" : [clock_root $clock]}]
+      expect {$clock eq $low && $root eq ""} "spare flip-flop $name has its clock pin on [expr {$clock eq "NULL" ? "no net" : [$clock getName]}], from '$root'"
+      set reset [[$inst findITerm RESET_B] getNet]
+      expect {$reset eq $high} "spare flip-flop $name takes its reset from [expr {$reset eq "NULL" ? "no net" : [$reset getName]}]"
+    } else {
+      expect {[$inst isDoNotTouch]} "spare $name is not kept from repair"
+    }
+  }
+}
+puts [format "%d spare cells in %d clusters, each at most %.1f um from its grid point" \
+  $spare_total [dict size $spare_clusters] $farthest_spare]
 
 puts "$checks checks, $failures failed"
 if {$failures} {

@@ -33,7 +33,7 @@ settings:
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/floorplan.tcl $(PIN_ORDER) \
   flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
 PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl \
-  flow/scan_stitch.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
+  flow/scan_stitch.tcl flow/spares.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
 PICTURE_INPUTS := $(FLOW_BUILD)/2_place.def flow/picture.tcl
 
 .PHONY: floorplan place picture check_floorplan

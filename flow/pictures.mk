@@ -16,3 +16,14 @@ unit_picture: place
 	  --out $(FLOW_BUILD)/2_place.units.png > $(FLOW_BUILD)/2_place.units.txt 2>&1 \
 	  || { cat $(FLOW_BUILD)/2_place.units.txt; exit 1; })
 	@cat $(FLOW_BUILD)/2_place.units.txt
+
+# SPARE PICTURE
+# The finished layout with each spare-cell cluster marked and a circle of
+# 100 um round it, the kernel-table area that gets none, and the capture
+# strips and pass-through stages (runs/spares-SPARE_RUN.png; SPARE_RUN and
+# SPARE_LAYOUT in the Makefile).
+.PHONY: spare_picture
+
+spare_picture:
+	$(PICTURE_PYTHON) flow/spare_picture.py --def $(SPARE_LAYOUT)/5_finish.def $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) \
+	  --title "mwi spare cells, layout $(SPARE_RUN), from $(SPARE_LAYOUT)/5_finish.def" --out runs/spares-$(SPARE_RUN).png

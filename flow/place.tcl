@@ -124,6 +124,7 @@ puts "pass-through inputs: $passthru_inputs with a [$passthru_port_master getNam
 
 source $flow_dir/groups.tcl
 source $flow_dir/reset_tree.tcl
+source $flow_dir/spares.tcl
 
 # LEGAL PLACEMENT AND REPAIR
 # Both corners are loaded, so each repair sees the slow and the fast one together.

@@ -38,3 +38,19 @@ set routed_setup_margin 0.15
 # of 0.07 ns covers that with 0.018 ns to spare; on compact-5 it cost 394 um2
 # of cells and gave +0.075 ns of hold at sign-off against +0.061 ns.
 set hold_margin 0.07
+
+# SPARE CELLS
+# The released outline's mix: 16 cells, 221.4 um2 a cluster.
+# The same two rules, on a core of 2518 x 1255 um, which takes
+# ceil(2518 / p) x ceil(1255 / p) points. At 150 um that is 17 x 9 = 153
+# points and about 127 clusters, 2.0% of the placed cells, with 99% of the
+# sites within about 107 um of a cluster; at 140 um, 162 points and about
+# 135 clusters (2.1%).
+set spare_pitch 150
+set spare_mix {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1
+  sg13g2_buf_2 sg13g2_buf_4 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1
+  sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1}
+# As in the released outline: a square grid, and no cluster in the box
+# between the quartiles of the placed kernel registers.
+set spare_stagger 0
+set spare_kernel_share 0.25

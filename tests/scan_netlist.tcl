@@ -32,15 +32,40 @@ proc clock_port {net} {
   return ""
 }
 
+# SPARE FLIP-FLOPS
+# A spare (spare_C_R_KIND_N) has its clock pin on its cluster's tie-low net,
+# driven by a tie cell, and belongs to no chain until an ECO uses it. It is
+# counted apart; one whose clock pin is not tied counts as on no clock port.
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"}]
+    }
+  }
+  return 0
+}
+
 # COUNT
 set counts [dict create]
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(dfrbp|dl[hl]|sdfbbp)} $master]} {
     incr plain
   }
   if {![regexp {^sg13g2_sdfrbp} $master]} {
+    continue
+  }
+  if {[is_tied_spare $inst]} {
+    incr spares
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -58,4 +83,5 @@ foreach port {fab_clk clk unknown} {
 }
 puts $out "+plain_flops=$plain"
 puts "sequential cells without scan: $plain"
+puts "spare scan flip-flops with the clock pin tied low, outside the chains: $spares"
 close $out
