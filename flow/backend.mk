@@ -97,7 +97,7 @@ VIEW_SDC := constraints/$(GRADE_NAME)_views.sdc
 VIEW_PREREQUISITES := $(if $(LAYOUT_GIVEN),,finish)
 EXTRACT_INPUTS := $(FLOW_BUILD)/5_finish.def flow/extract.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(FLOW_BUILD)/5_finish.nominal.spef $(VIEW_SDC) $(SDC_FILES) \
-  flow/views.tcl $(TOOL_FILES)
+  flow/views.tcl tools/pnr_hooks_views.tcl $(TOOL_FILES)
 VIEW_ENV = $(BACKEND_ENV) FLOW_TOP=$(TOP) FLOW_VIEW_SDC=$(VIEW_SDC)
 
 .PHONY: views

@@ -77,6 +77,16 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000000] {
 }
 close $out
 
+# SETUP BY ENDPOINT
+# The same for setup, for the setup margin's comparison with sign-off.
+set out [open $build_dir/5_finish.setup.$mode.$corner.tsv w]
+puts $out "endpoint\tslack_ns\tstartpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 10000000] {
+  puts $out [format "%s\t%.4f\t%s" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+close $out
+
 # PASS-THROUGH INPUT SLEW
 # The slew at the stage-1 registers' inputs and at the far end of the long
 # nets from the port buffers, at the slow corner in the functional mode, with

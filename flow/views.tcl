@@ -3,6 +3,7 @@ set corner $::env(FLOW_VIEW_CORNER)
 set view_sdc $::env(FLOW_VIEW_SDC)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(FLOW_THREADS)
+source [file join [file dirname [info script]] .. tools pnr_hooks_views.tcl]
 
 # ONE CORNER
 # With both corners loaded, the fast view would take the slow corner's clock
@@ -60,6 +61,14 @@ read_spef $build_dir/5_finish.$corner.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+
+# TIMER
+# Gate inputs that carry one signal switch one by one, as in the sign-off's
+# timing. Taken as switching together, they shortened the early delay of the
+# compact derivative's u_outbuf._1851_ (sg13g2_a22oi_1, whose B1 and A1 both
+# follow coord_tready) by 0.040 ns, and the view's hold for coord_tready's
+# falling edge read 16.0 ps (slow) and 9.9 ps (fast) above flat timing.
+pnr_views_timer
 
 # TIMING VIEW
 write_timing_model -library_name $::env(FLOW_TOP)_$corner -cell_name $::env(FLOW_TOP) \
