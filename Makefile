@@ -75,6 +75,11 @@ include flow/backend.mk
 include flow/pictures.mk
 include tools/equiv.mk
 
+# ECO REHEARSAL
+# A functional change kept as patches, applied to a copy of the sources in
+# build/eco (eco/eco.mk).
+include eco/eco.mk
+
 # CHECKS OF THE LAYOUT
 # Router and antenna violations and negative slack of either mode fail unless
 # signoff/pending lists them; TopMetal2 belongs to the chip.

@@ -1,0 +1,48 @@
+diff --git a/rtl/mwi_parser.sv b/rtl/mwi_parser.sv
+index de736a8..b568c31 100644
+--- a/rtl/mwi_parser.sv
++++ b/rtl/mwi_parser.sv
+@@ -58,6 +58,7 @@ module mwi_parser (
+   logic         header_drop;
+   logic         row_start;
+   logic         kernel_drop;
++  logic         width_unaligned;
+   logic         commit_request;
+   logic         commit_is_row;
+   logic [1:0]   commit_count;
+@@ -103,7 +104,9 @@ module mwi_parser (
+ 
+   assign row_start = rx_valid & ~rx_user & (state == IDLE);
+ 
+-  assign kernel_drop = (state == KERNEL) & rx_valid & (rx_last != (cfg_kern_idx == 3'd7));
++  // W a multiple of 4 but not of 16 drops the packet at its last kernel beat, off
++  // the header check's path (specification, section Frame width rule)
++  assign kernel_drop = (state == KERNEL) & rx_valid & ((rx_last != (cfg_kern_idx == 3'd7)) | (rx_last & width_unaligned));
+ 
+   // POINT SERIALISATION
+   assign pt_valid = (state == ROW) & beat_full & ~rx_flush;
+@@ -142,7 +145,7 @@ module mwi_parser (
+   // flush in that time cancels it.
+   assign commit_request = (accept & last_column & beat_last)
+                         | ((state == CUT) & rx_valid & rx_last)
+-                        | ((state == KERNEL) & rx_valid & rx_last & (cfg_kern_idx == 3'd7));
++                        | ((state == KERNEL) & rx_valid & rx_last & (cfg_kern_idx == 3'd7) & ~width_unaligned);
+ 
+   assign commit_now = (state == COMMIT) & (commit_count == 2'd2) & ~rx_flush;
+ 
+@@ -245,6 +248,15 @@ module mwi_parser (
+     end
+   end
+ 
++  // Set by a loaded header whose W is a multiple of 4 but not of 16
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      width_unaligned <= 1'b0;
++    end else if (header_load) begin
++      width_unaligned <= |rx_data[3:2];
++    end
++  end
++
+   // One abort for each header that meets an open frame, registered
+   assign abort_request = header_seen & wr_frame_open & ~abort_sent & ~rx_flush;
+ 
