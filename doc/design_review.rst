@@ -316,6 +316,114 @@ check hold. No new review round was run; the derivative is covered by its
 own sign-off runs and the project's checks on its layout (runs, compact
 derivative).
 
+Release 1.4 adds spare cells to every layout and a metal-only ECO
+procedure (specification, Spare cells and ECOs). Before the first run the
+plan got one round of review by reading, against the requirements, the
+floorplan and the released layouts' DEFs and Liberty, in three passes:
+ordinary operation, limits and mode changes, and budgets. P1 to P7 are
+serious; each has a run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - A state bit added behind a lane's result gate (32 flip-flops, four
+       leaves of 8) finds no leaf with a free pin: 113 of the 170 gated
+       branches have every leaf at the fanout limit of 8, and the nearest
+       free leaf of the ungated clock is 659 um away
+     - serious
+     - A spare flip-flop joins the nearest leaf of its clock and gate with
+       fewer than 8 pins; behind a full gate it joins the gate's output net
+       one level up, and the ECO's timing step must show its paths met. The
+       leaves were not rebuilt at 7 pins, which would cost clock power
+       against the 160 MHz grade's 0.96 mW of margin
+     - rehearsal ``eco-1`` (an ungated leaf); a fix behind a full gate was
+       not run
+   * - P2
+     - The kernel table's excluded box, taken over all 768 registers, was
+       349 x 518 um and left its middle up to 315 um from a cluster, and
+       the lane and vertical-pass cells that share it lost their spares
+     - serious
+     - Only the box between the quartiles of the kernel registers is left
+       without clusters
+     - spare-cell tables: distance largest and 99th percentile per layout
+   * - P3
+     - 1 to 2% and 100 um cannot both hold: a perfect hexagonal cover of
+       the 3.08 mm2 of rows needs 119 clusters, and a square grid with the
+       excluded areas about 165 (2.6%)
+     - serious
+     - The count is kept near 2% and the distance stated: about 1% of the
+       sites lie beyond about 120 um
+     - spare-cell tables of the three layouts
+   * - P4
+     - No step timed the patched layout, and no cell may be added to mend
+       it: the release's hold repair used 838 hold cells and 262 delay
+       cells, and a cluster had only two buffers
+     - serious
+     - The ECO stage times both modes and corners on extracted wires and
+       stops on a miss; each cluster has a spare delay cell in place of its
+       second inverter
+     - rehearsal ``eco-1``: slack before and after, and the sign-off
+   * - P5
+     - Every spare flip-flop fails two own checks: the floorplan check wants
+       each scan flip-flop on a chain, and the scan flush counts a
+       flip-flop with no clock as unknown
+     - serious
+     - Both checks take spares by name and tie-off, and the used spares of
+       an ECO layout by the patch's list; each was seen failing on a spare
+       with a wrong tie-off
+     - the own checks of each layout and of the rehearsal
+   * - P6
+     - The plan said only the touched nets are routed again, but the
+       incremental router also moves wires of neighbouring nets and of the
+       clock tree
+     - serious
+     - The record takes the rerouted nets from sign-off's comparison with
+       the start, and the whole layout is timed again
+     - rehearsal ``eco-1``: ``nets_rerouted`` and the timing step
+   * - P7
+     - The patch's mapping onto spare kinds had no method and its distance
+       no bound; an 11-bit compare needs 11 XNOR cells, one a cluster
+     - serious
+     - The patch cone is mapped by synthesis with only the spare kinds
+       allowed, and a bound in the settings stops the stage beyond it
+     - rehearsal ``eco-1``: patch gates by kind and distance
+   * - P8
+     - 8,693 of 16,125 registers have no reset, so joining every spare
+       flip-flop to the compute reset would fail equivalence; the plan also
+       said no repair touches constant nets, but 711 repair buffers sit on
+       one
+     - minor
+     - The spare's reset follows the patched netlist; the text is
+       corrected
+     - sign-off ``equiv`` of the rehearsal
+   * - P9
+     - Register names carry the synthesized cell type (``$_DFF_PP0_``
+       against ``$_DFFE_PP0P_``), so a change that adds an enable renames
+       a register
+     - minor
+     - The patch matches registers without that suffix
+     - rehearsal ``eco-1``: every changed register matched
+   * - P10
+     - A new error case written as the others would add ``err_flags[7]``,
+       a port that no metal-only change can add
+     - minor
+     - A fix adds no port; a new error reports through an existing bit
+     - sign-off ``frozen`` (pins, pin order) of the rehearsal
+   * - P11
+     - The plan called the kernel area the crowded one, but the central
+       band runs at 90 to 91% of its horizontal tracks and keeps full-density
+       clusters
+     - minor
+     - Text corrected; the band's overflow is compared with release 1.3
+     - spare-cell tables: global-route edges over capacity per layout
+
 Mutant 14. The read data register of a bank feeds only the tap select of the
 vertical pass, whose tap registers load on ``valid_q[2]``: two cycles after
 the read request of that bank, one cycle after its read data was captured. The

@@ -1069,3 +1069,161 @@ static drop measured on the placed design (typical corner, activity 0.2, one
 feed every 200 um along each strap): 26 mV at a 150 um pitch, 22 mV at 120 um,
 14.3 mV (1.2% of 1.2 V) at 100 um. The sign-off figure, with the feed points
 stated in the integration notes, is recorded in runs/.
+
+Spare cells and ECOs
+--------------------
+
+A late logic fix must go into the chip in metal only, with the base masks
+unchanged. Every shipped layout therefore carries spare cells, and a scripted
+ECO stage connects them on the routed database.
+
+Mix
+~~~
+
+Each cluster holds one set of the cells below, chosen for the fixes that a
+configuration rule, an enable or a state bit needs. There is no spare clock
+gate. A new gated bank would need a branch of its own in the tree, which a
+metal-only change cannot balance; a fix that needs an enable takes the
+multiplexer on the flip-flop's D input instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - any function, one level of logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - an added qualifier or term without an extra inverter
+   * - ``sg13g2_inv_1``
+     - 1
+     - polarity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - a repeater on a rerouted net; ``buf_4`` for nets of several hundred
+       micrometres or many loads
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an enable, a clear or a drop condition
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a register's hold path, or a changed source
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compares and parity
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold of a new short path, since an ECO may add no cell
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a state bit, with the asynchronous reset that every register of the
+       block has; the scan flip-flop of the rest of the design
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the cluster's tie-offs
+
+A cluster is 16 cells, 221.4 um2, with 3.10 nW of leakage at the typical
+corner (the cells' Liberty).
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Spare cells take about 1 to 2% of the placed cells, and every standard-cell
+site should lie within about 100 um (straight line) of a cluster's centre,
+so that a fix anywhere finds every kind within a short route. The two rules
+cannot both hold in full. The rows of the frozen outline cover 3.08 mm2, and
+even a perfect hexagonal cover of radius 100 um needs 119 clusters (1.9%).
+A square grid with the excluded areas below needs about 165 (2.6%). We keep
+the count near 2% and accept a larger distance for about 1% of the sites:
+the clusters sit on a square grid over the core whose pitch is an outline
+setting (``spare_pitch``, 155 um in the frozen outline and 150 um in the
+compact one, with the arithmetic in each outline's settings). Each layout's
+count, area, leakage and distances are in the runs (spare cells).
+
+No cluster is put in an SRAM halo or a gap between SRAMs, a capture strip or
+a pass-through stage region: those areas are kept for the cells that the
+floorplan puts there. The kernel table of the configuration unit
+(``u_config.g_kernel*``) gets fewer clusters. Its area is the one where the
+global route of release 1.1 ran at 84 to 88% of the vertical tracks, with up
+to 26% of the gcells full, because the lanes' and the vertical pass's phase
+selects meet the table there (runs, area of release 1.1). Spare cells there
+would take sites and pin access where the vertical tracks are tightest. The
+box between the quartiles of the placed kernel registers, found after global
+placement, gets no cluster; the rest of the table's area keeps the grid, so
+that the lane and vertical-pass cells that share it keep spares nearby. The
+central band, where the pass-through bus and the lane window cross at 90 to
+91% of the horizontal tracks, keeps the full grid: a spare cell takes no
+horizontal track until it is used, and the band's global-route overflow is
+compared with release 1.3 for every layout.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare cell is tied through its cluster's named tie cells
+(``spare_C_R_low`` and ``spare_C_R_high``), and outputs are left open. A
+spare flip-flop has its D, scan input, scan enable and clock low and its
+reset high, so it joins no scan chain (the chains are stitched before the
+spares are put in), no clock tree and no reset tree. The spare gates, their
+tie cells and tie nets are kept from repair. The spare flip-flops are not,
+since the clock-tree builder stops on a kept flip-flop; on constant nets no
+repair touches them.
+
+An ECO connects a spare flip-flop's clock to a leaf net of the same clock
+and clock gate as the patched netlist gives it, the nearest that drives
+fewer than 8 clock pins (the cells' fanout limit). Many gated branches have
+every leaf at 8: a flip-flop behind such a gate joins the gate's output net
+one level up instead, which clocks it one buffer earlier than its
+neighbours, and the ECO's timing step must show that its paths still meet
+setup and hold. The reset follows the patched netlist: a register with a
+reset joins a leaf of its domain's reset tree in the same way, and one
+without keeps its reset on the tie-high net (8,693 of the block's 16,125
+registers have no reset). The leaf gains one clock pin of about 2 fF and the
+wire to it. The flip-flop stays out of the scan chains until the next full
+layout, which the test coverage loses; the scan flush and the floorplan
+check take the used spares by name and count them outside the chains.
+
+A fix adds no port. A new error condition reports through an existing bit of
+``err_flags``.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+No tool computes a functional patch. A fix goes through these steps, each a
+make target:
+
+#. The RTL change, with the model, the cases and this document changed to
+   match, is kept as patches in ``eco/``. Make applies them to a copy of the
+   sources, and the bench runs on the copy.
+#. The copy is synthesized with the release's synthesis script. This
+   netlist is what the ECO's sign-off compares the layout with.
+#. The netlist patch: every net of both netlists gets a signature by random
+   simulation from the registers and ports, which keep their names. The
+   registers whose next state changed, and the new ones, are traced back
+   through the new netlist until a net with the signature of a net of the
+   layout is met. The gates passed are mapped onto the spare kinds. Gates of
+   the layout whose loads all move to the patch stay in place with their
+   output open.
+#. The patch's gates are mapped by synthesis with only the spare kinds
+   allowed. Each takes the nearest free spare of its kind to the centre of
+   the pins that it joins, within a bound from the settings; a gate beyond
+   it stops the stage.
+#. The touched nets lose their old wires, and global and detailed routing
+   run incrementally on Metal1 to Metal5. The router may also move wires of
+   neighbouring nets, the clock tree's among them, on those layers, so the
+   figure of nets routed again comes from the sign-off's comparison with the
+   start, not from the patch.
+#. The stage times both modes at both corners on the extracted wires. No
+   cell may be added, so a miss is mended only with spares: buffers for a
+   long net, and the spare delay cell for hold; otherwise the stage stops.
+#. The finish stage's outputs, the GDS and the views are written to a new
+   layout folder, which has its own sign-off configuration with a frozen
+   table.
+
+The base layers, from the wells to the contacts, never change. TopVia1 and
+TopMetal1, which carry only the supply grid, are held too, and TopMetal2
+belongs to the chip. At most the nine masks Metal1 to Metal5 and Via1 to
+Via4 change; each ECO's record counts them from a comparison of the two GDS
+files.
