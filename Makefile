@@ -225,6 +225,9 @@ area_breakdown:
 SPARE_RUN ?= layout
 SPARE_LAYOUT ?= $(FLOW_BUILD)
 SPARE_RECORD ?= spares-$(SPARE_RUN)
+# The kernel-table area that the spare-cell stage left without clusters, as its log gives it
+SPARE_KERNEL_BOX = $(shell sed -n 's/^SPARES kernel-table area x \(.*\) to \(.*\), y \(.*\) to \(.*\) um$$/\1 \3 \2 \4/p' \
+  $(SPARE_LAYOUT)/2_place.log)
 
 .PHONY: spare_table
 
@@ -232,7 +235,7 @@ spare_table:
 	python3 scripts/spare_table.py --def $(SPARE_LAYOUT)/5_finish.def \
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
-	  --liberty $(TYPICAL_LIB) --run $(SPARE_RUN) --tsv runs/$(SPARE_RECORD).tsv --rst runs/$(SPARE_RECORD).inc \
+	  --liberty $(TYPICAL_LIB) --run $(SPARE_RUN) --kernel-box $(SPARE_KERNEL_BOX) --tsv runs/$(SPARE_RECORD).tsv --rst runs/$(SPARE_RECORD).inc \
 	  --generator "make spare_table$(if $(filter command line,$(origin GRADE)), GRADE=$(GRADE))$(if \
 	  $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) SPARE_RUN=$(SPARE_RUN)$(if \
 	  $(filter command line,$(origin SPARE_LAYOUT)), SPARE_LAYOUT=$(SPARE_LAYOUT))$(if \

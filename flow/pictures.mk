@@ -26,4 +26,5 @@ unit_picture: place
 
 spare_picture:
 	$(PICTURE_PYTHON) flow/spare_picture.py --def $(SPARE_LAYOUT)/5_finish.def $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) \
+	  --kernel-box $(SPARE_KERNEL_BOX) \
 	  --title "mwi spare cells, layout $(SPARE_RUN), from $(SPARE_LAYOUT)/5_finish.def" --out runs/spares-$(SPARE_RUN).png

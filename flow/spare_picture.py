@@ -3,8 +3,8 @@
 Cells are grey and SRAMs tan. Each cluster (the instances named
 spare_C_R_KIND_N) is a red square at the mean place of its cells, with a
 circle of the given radius around it. The capture strips and pass-through
-stage regions are outlined in blue, the kernel-table area (the box of the
-placed kernel registers u_config.g_kernel*), which gets no cluster, in orange.
+stage regions are outlined in blue, the kernel-table area that the spare-cell
+stage left without clusters (--kernel-box, from its log) in orange.
 """
 import argparse
 import math
@@ -21,8 +21,6 @@ from unit_picture import add_text, def_sections, read_cells, read_lef_sizes  # n
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_")
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
-KERNEL_REGISTER = re.compile(r"^u_config\.g_kernel")
-REGISTER = re.compile(r"^sg13g2_s?dfrbp")
 REGION = re.compile(r"^\s*-\s+(\S+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)")
 
 CELL_COLOUR = 0xc8c8c8
@@ -38,6 +36,8 @@ def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="finished or placed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell sizes (repeat)")
+    parser.add_argument("--kernel-box", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the kernel-table area that got no cluster, um, from the placement stage's log")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--title", required=True, help="title line")
     parser.add_argument("--radius", type=float, default=100.0, help="radius of the circle round each cluster, um")
@@ -74,28 +74,21 @@ def main():
     sizes, blocks = read_lef_sizes(args.lef)
     units, die, sections = def_sections(args.def_file)
     statements = [words for words in sections["COMPONENTS"] if not FILLER.match(words[2])]
-    masters = {words[1].replace("\\", ""): words[2] for words in statements}
     cells = read_cells(statements, units, die[:2], sizes, blocks)
     regions = read_regions(args.def_file, units, die[:2])
     die_width = (die[2] - die[0]) / units
     die_height = (die[3] - die[1]) / units
 
     clusters = defaultdict(list)
-    kernel = []
     for name, is_block, x0, y0, x1, y1 in cells:
         match = SPARE.match(name)
         if match:
             clusters[match.groups()].append(((x0 + x1) / 2, (y0 + y1) / 2))
-        if KERNEL_REGISTER.match(name) and REGISTER.match(masters[name]):
-            kernel.append((x0, y0, x1, y1))
     if not clusters:
         sys.exit(f"spare_picture: no spare cell in {args.def_file}")
-    if not kernel:
-        sys.exit(f"spare_picture: no kernel register in {args.def_file}")
     centres = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
                for places in clusters.values()]
-    kernel_box = (min(box[0] for box in kernel), min(box[1] for box in kernel),
-                  max(box[2] for box in kernel), max(box[3] for box in kernel))
+    kernel_box = tuple(args.kernel_box)
 
     # LAYOUT
     layout = db.Layout()

@@ -6,8 +6,8 @@ Spares are the instances named spare_C_R_KIND_N, C and R the column and row of
 their cluster's grid point. A cluster's centre is the mean of its cells'
 centres as placed. Distances are straight-line, from each site's centre, over
 every site of every row; they are given over all sites and over the sites
-outside the kernel-table area (the box of the placed kernel registers of the
-configuration unit, u_config.g_kernel*), which gets no cluster, and over the
+outside the kernel-table area, which the spare-cell stage left without
+clusters (its box as the stage's log gives it, --kernel-box), and over the
 sites more than 100 um from it, which that gap does not reach.
 """
 import argparse
@@ -19,8 +19,6 @@ import numpy
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9_]+)_(\d+)$")
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
-KERNEL_REGISTER = re.compile(r"^u_config\.g_kernel")
-REGISTER = re.compile(r"^sg13g2_s?dfrbp")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 SITES_PER_CHUNK = 50000
 # The ring round the kernel-table area whose sites are far from a cluster because the area has none
@@ -37,6 +35,8 @@ def parse_args():
     parser.add_argument("--lef", required=True, action="append", help="LEF of the kit's cells, with the row site (repeat)")
     parser.add_argument("--liberty", required=True, help="typical Liberty of the cells, for area and leakage")
     parser.add_argument("--run", required=True, help="name of the layout, written into the tables")
+    parser.add_argument("--kernel-box", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the kernel-table area that got no cluster, um, from the placement stage's log")
     parser.add_argument("--tsv", required=True, help="figures to write")
     parser.add_argument("--rst", required=True, help="table to write")
     parser.add_argument("--generator", default="", help="command written into the table's header")
@@ -160,7 +160,6 @@ def main():
     placed_area = 0.0
     kinds = collections.Counter()
     clusters = collections.defaultdict(list)
-    kernel = []
     for name, master, x, y, orientation in components:
         if master not in sizes:
             fail(f"no LEF size for {master} of {name}")
@@ -172,8 +171,6 @@ def main():
         placed += 1
         placed_area += liberty[master][0]
         centre = (x / units + width / 2, y / units + height / 2)
-        if KERNEL_REGISTER.match(name) and REGISTER.match(master):
-            kernel.append((x / units, y / units, x / units + width, y / units + height))
         match = SPARE.match(name)
         if not match:
             continue
@@ -184,11 +181,10 @@ def main():
         clusters[(int(column), int(row))].append(centre)
     if not clusters:
         fail(f"no spare cell in {args.def_file}")
-    if not kernel:
-        fail(f"no kernel register u_config.g_kernel* in {args.def_file}")
     centres = [(sum(x for x, y in cells) / len(cells), sum(y for x, y in cells) / len(cells)) for cells in clusters.values()]
-    kernel_box = (min(box[0] for box in kernel), min(box[1] for box in kernel),
-                  max(box[2] for box in kernel), max(box[3] for box in kernel))
+    kernel_box = tuple(args.kernel_box)
+    if kernel_box[0] >= kernel_box[2] or kernel_box[1] >= kernel_box[3]:
+        fail(f"kernel-table box {kernel_box} is empty")
 
     xs, ys = site_centres(rows, sites, units)
     distances = nearest_distances(xs, ys, centres)
