@@ -79,6 +79,7 @@ include tools/equiv.mk
 # A functional change kept as patches, applied to a copy of the sources in
 # build/eco (eco/eco.mk).
 include eco/eco.mk
+include flow/eco.mk
 
 # CHECKS OF THE LAYOUT
 # Router and antenna violations and negative slack of either mode fail unless
@@ -93,7 +94,10 @@ layout_checks: mode_timing check_topmetal2
 # full size through routing with its own checks and the early sign-off of the
 # placed layout, and the equivalence of the routed netlist. Each grade is
 # synthesized afresh first, since the compact derivative shares the 160 MHz
-# grade's netlist. A layout is named GRADE or GRADE-OUTLINE.
+# grade's netlist, and the ECO rehearsal's patched sources beside them. A
+# layout is named GRADE or GRADE-OUTLINE. Last, the rehearsed ECO runs on the
+# 160 MHz layout that CI built, its netlist is proved equal to the patched
+# synthesis, and the sign-off's frozen check holds it to a metal-only change.
 CI_GRADES := 160 180
 CI_LAYOUTS := 160 180 160-compact
 
@@ -117,6 +121,8 @@ ci:
 	  $(MAKE) --no-print-directory synth GRADE=$$grade > $(BUILD)/ci_synth_$$grade.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
+	$(MAKE) --no-print-directory eco_synth > $(BUILD)/ci_synth_eco.log 2>&1 & \
+	jobs="$$jobs $$!"; \
 	for job in $$jobs; do \
 	  wait $$job || { cat $(BUILD)/ci_synth_*.log; exit 1; }; \
 	done
@@ -136,6 +142,8 @@ ci:
 	  grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_$$layout.log | tail -40; \
 	done; \
 	[ -z "$$failed" ]
+	$(MAKE) --no-print-directory eco eco_check
+	signoff run signoff/$(TOP)_eco.toml --only frozen --out $(BUILD)/signoff/eco_frozen
 
 # SIGN-OFF
 # The layout to GDS with its views, the sign-off command, and the project's own
@@ -156,6 +164,41 @@ signoff: finish views
 	done; \
 	echo "make signoff: sign-off command and $(words $(FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# The rehearsed ECO on the 160 MHz grade's finished layout: the patched
+# sources and their synthesis, the ECO stage and its views, the sign-off
+# command with the ECO's configuration, and the own checks that apply to a
+# metal-only change. The floorplan check and the mutant proofs do not apply:
+# the placement is the base layout's, which its own checks cover, and the
+# proofs are of the released RTL.
+ECO_FINAL_CHECKS := eco_check eco_layout_checks eco_masks eco_xcheck eco_scan_flush eco_width_rule eco_latency
+ECO_FLOPS = $(shell awk '$$1 ~ /^eco_flop_/ && $$2 ~ /^sdfrbp/ {print $$3}' $(ECO_BUILD)/eco.rpt)
+
+.PHONY: signoff_eco eco_xcheck eco_scan_flush eco_width_rule eco_latency
+
+signoff_eco: finish
+	$(MAKE) --no-print-directory eco eco_views
+	@failed=""; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for check in $(ECO_FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "make signoff_eco: sign-off command and $(words $(ECO_FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+eco_xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_BUILD)/5_finish.v CHECKS_DIR=$(BUILD)/checks_eco
+
+eco_scan_flush:
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(ECO_BUILD)/5_finish.odb SCAN_ECO_FLOPS="$(ECO_FLOPS)" \
+	  CHECKS_DIR=$(BUILD)/checks_eco
+
+eco_width_rule:
+	$(MAKE) --no-print-directory eco_netlist_sim NETLIST=$(ECO_BUILD)/5_finish.v
+
+eco_latency:
+	$(MAKE) --no-print-directory eco_netlist_latency NETLIST=$(ECO_BUILD)/5_finish.v
 
 # The 180 MHz grade to GDS with its sign-off and own checks, and its views.
 # Either grade must drop into the same chip floorplan, so the views end with

@@ -25,10 +25,11 @@ def main():
     pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
     # the sign-off configuration's name, which keys the pending rows of its grade
     name = sys.argv[3] if len(sys.argv) > 3 else "mwi"
+    # the router's counts; an ECO layout has them from its own stage
+    route_report = Path(sys.argv[4]) if len(sys.argv) > 4 else flow / "4_route.rpt"
     failures = []
 
     # ROUTER
-    route_report = flow / "4_route.rpt"
     if not route_report.exists():
         failures.append(f"missing {route_report}")
     else:

@@ -3,6 +3,8 @@ CHECKS_DIR := $(BUILD)/checks$(LAYOUT_FOLDER)
 NETLIST_SIM := tools/netlist_sim.sh
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_DB ?= $(FLOW_BUILD)/2_place.odb
+# Spare flip-flops that an ECO used, which stay outside the chains
+SCAN_ECO_FLOPS ?=
 LATENCY_NETLIST ?= $(SYNTH_NETLIST)
 
 # Log names follow the checked file's path, so that runs on different netlists stay apart
@@ -26,7 +28,7 @@ xcheck:
 # The netlist and its scan flip-flop count by clock are written from the checkpoint.
 scan-flush:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DB=$(SCAN_DB) CHECK_NETLIST=$(scan_name).v CHECK_FLOPS=$(scan_name).flops \
+	@CHECK_DB=$(SCAN_DB) CHECK_ECO_FLOPS="$(SCAN_ECO_FLOPS)" CHECK_NETLIST=$(scan_name).v CHECK_FLOPS=$(scan_name).flops \
 	  $(PNR) tests/scan_netlist.tcl > $(scan_name).write.log 2>&1 || { tail -n 5 $(scan_name).write.log; exit 1; }
 	@$(NETLIST_SIM) --top scan_flush_tb --log $(scan_name).log --netlist $(scan_name).v tests/scan_flush_tb.sv \
 	  $$(cat $(scan_name).flops); status=$$?; \

@@ -52,10 +52,33 @@ proc is_tied_spare {inst} {
   return 0
 }
 
+# SPARE FLIP-FLOPS USED BY AN ECO
+# A metal-only change cannot stitch a used spare into a chain, so it stays out
+# of the chains until the next full layout. Only the spares that the ECO names
+# are counted apart, and only while their scan enable stays tied low, so that
+# shift never loads them.
+set eco_flops [expr {[info exists ::env(CHECK_ECO_FLOPS)] ? $::env(CHECK_ECO_FLOPS) : ""}]
+proc is_eco_spare {inst eco_flops} {
+  if {[lsearch -exact $eco_flops [$inst getName]] < 0 || ![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"}]
+    }
+  }
+  return 0
+}
+
 # COUNT
 set counts [dict create]
 set plain 0
 set spares 0
+set used_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(dfrbp|dl[hl]|sdfbbp)} $master]} {
@@ -66,6 +89,10 @@ foreach inst [$block getInsts] {
   }
   if {[is_tied_spare $inst]} {
     incr spares
+    continue
+  }
+  if {[is_eco_spare $inst $eco_flops]} {
+    incr used_spares
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -84,4 +111,8 @@ foreach port {fab_clk clk unknown} {
 puts $out "+plain_flops=$plain"
 puts "sequential cells without scan: $plain"
 puts "spare scan flip-flops with the clock pin tied low, outside the chains: $spares"
+puts "spare scan flip-flops used by the ECO, scan enable tied low, outside the chains: $used_spares of [llength $eco_flops]"
+if {$used_spares != [llength $eco_flops]} {
+  error "scan_netlist: a flip-flop that the ECO names is not a spare with its scan enable tied low: $eco_flops"
+}
 close $out
