@@ -267,3 +267,186 @@ What was not done
 * No outline smaller than 90% was tried; the goal is met at 89.98%.
 * The extra DRC rules and the density rules run in the configuration
   ``mwi_compact-decks``, recorded in ``signoff.rst``.
+
+The worst shift-mode path: rst_n through the test bypass (release 1.4)
+----------------------------------------------------------------------
+
+In the shift mode the synchroniser's test bypass, the multiplexer ``_2281_``
+(``sg13g2_mux2_2``), passes the raw ``rst_n`` to the compute domain's reset
+tree, and the path ends on a register's recovery check. The crossings bound
+it with ``set_max_delay 6.25 -ignore_clock_latency -from`` the raw resets,
+so no clock arrival enters the check: the launch is the pin, and the
+required time is 6.25 ns less the register's recovery time. The capture
+registers' clocks, 2.463 ns (release 1.1) and 2.141 ns (compact-5) late at
+the slow corner, do not count.
+
+We timed both finished layouts at the slow corner in OpenROAD, with the
+sign-off's Liberty, its SDC helper and ``constraints/mwi_shift.sdc``, in the
+order of the sign-off's timing session, on the sign-off's parasitics. For
+compact-5 (routed DEF ``7366bcf56ae3...``) these are its sign-off run's
+SPEF, and the session read the worst shift setup slack at +0.380000 ns, the
+sign-off's figure; the sign-off's own ``setup.rpt`` shows the same path. No
+sign-off run of release 1.1's layout (routed DEF ``6d9b5035ec12...``, the
+160 MHz grade's layout since) was at hand, so its SPEF is the layout's
+nominal extraction with the slow corner's capacitance factor of 1.12, which
+on compact-5 is byte for byte the sign-off's SPEF. That session read
++0.928971 ns, the figure of ``signoff-8``.
+
+.. list-table:: The worst shift-mode setup path at the slow corner, ns
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (signoff-8)
+     - compact-5 (signoff-compact-3)
+     - change
+   * - endpoint (RESET_B)
+     - ``u_bbox.g_tile[14].box[53]`` at (2246, 954) um
+     - ``u_bbox.g_tile[5].box[6]`` at (2110, 74) um
+     -
+   * - rst_n pin to the bypass multiplexer, straight-line distance along x and y
+     - 1,038 um
+     - 1,268 um
+     - +230 um
+   * - rst_n pin to the multiplexer's input
+     - 0.605: 4 buffers, wire 0.045
+     - 1.524: 13 buffers, wire 0.048
+     - +0.919
+   * - bypass multiplexer ``_2281_``
+     - 0.171
+     - 0.196
+     - +0.025
+   * - multiplexer's output to the first reset-tree buffer
+     - 0.850: one delay cell
+     - 1.723: 11 buffers over 1,275 um
+     - +0.873
+   * - reset tree to the register
+     - 3.386: 5 tree and 14 repair buffers over 2,974 um
+     - 2.133: 6 tree buffers and 1 repair buffer over 602 um
+     - -1.253
+   * - data arrival
+     - 5.012
+     - 5.576
+     - +0.564
+   * - recovery time
+     - 0.309
+     - 0.294
+     - -0.015
+   * - slack against 6.25 ns
+     - +0.929
+     - +0.380
+     - -0.549
+
+The 0.55 ns were lost on the trunk between the pin and the multiplexer,
+which every register of the reset tree shares. It grew from 4 to 13
+buffers, and each ``sg13g2_buf_8`` costs 0.105 to 0.125 ns, while the wire
+between them costs 0.045 ns in all on release 1.1 and 0.048 ns on
+compact-5. The multiplexer stands 230 um further from the pin: it and the
+synchroniser's second stage are at x 773 and 760 um on release 1.1 and both
+at x 1,110 um on compact-5. That distance cost a few picoseconds of wire;
+the buffers cost the rest. At
+placement the compact trunk held the port buffer and three ``buf_8``, as
+release 1.1's held four. The clock-tree stage, whose repair after the
+tree removed 2,251 buffers and inserted 2,097 over the design, added nine
+(``load_slew25824`` to ``load_slew25994``). Four of these stand 3 to 9 um
+from another trunk buffer, so the trunk now has a buffer every 130 to
+170 um, and release 1.1's one every 240 to 370 um. Of the 32 cells on
+compact-5's path, 15 first appear in the clock-tree stage's database; on
+release 1.1's path none do. The flow's own timer reads the path at
++0.48 ns on the finished layout (+1.08 ns on release 1.1's, whose stages
+read the kit's Liberty).
+
+Behind the multiplexer the compact derivative gained 0.38 ns. On release
+1.1, the buffer on the multiplexer's output (``load_slew22278``) was a
+``buf_8`` until the routing stage's repair made it a delay cell
+(``sg13g2_dlygate4sd3_1``, 0.850 ns), which every reset register pays. The
+compact derivative's stages read the cell Liberty that sign-off reads and
+left 21 delay cells in the layout (release 1.1: 262), none on this net. Its
+worst register then lies at the south edge, 1,601 um from the multiplexer
+(release 1.1's: 1,613 um), behind 11 repeaters and a chain of six reset-tree
+buffers. The last five of these are buffers of the tree's lowest level
+(``reset_buffer_0_*``) in series, each a ``buf_1`` or ``buf_2`` driving 7
+or 8 pins (1.67 ns together). The tree's
+depth is not the cause: after the multiplexer the compact path has 18
+stages and release 1.1's 20.
+
+Only the worst register lost. The median reset register reads +1.79 ns on
+compact-5 and +1.40 ns on release 1.1, as the delay cell is gone. 48
+registers are under +0.6 ns on compact-5 (none on release 1.1) and 360 are
+under +1.0 ns (60).
+
+The stages, as the timer reports them (x, y of the cell's pin in um; dist
+is the distance along x and y from the previous pin, in um; times in ns)::
+
+    release 1.1: rst_n to u_bbox.g_tile[14].box[53]$_DFF_PP0_/RESET_B
+      cell instance                cell                      x, y (um)  dist   wire   cell arrival
+      rst_n (pin)                                             0,   549                       0.000
+      rebuffer7304                 sg13g2_buf_8              23,   554    26  0.016  0.133   0.148
+      load_slew24345               sg13g2_buf_8             156,   682   259  0.008  0.146   0.303
+      load_slew24334               sg13g2_buf_8             271,   807   237  0.011  0.146   0.460
+      load_slew24439               sg13g2_buf_8             641,   811   371  0.010  0.135   0.605
+      _2281_                       sg13g2_mux2_2            773,   815   133  0.005  0.166   0.776
+      load_slew22278               sg13g2_dlygate4sd3_1     776,   815     1  0.000  0.850   1.626
+      reset_buffer_2_1__1801_      sg13g2_buf_16            859,   815    79  0.005  0.257   1.888
+      fanout22415                  sg13g2_buf_8             953,   712   203  0.017  0.153   2.058
+      load_slew30886               sg13g2_buf_4             957,   493   220  0.011  0.186   2.255
+      load_slew24392               sg13g2_buf_8             966,   331   173  0.004  0.148   2.407
+      fanout22590                  sg13g2_buf_8            1244,   334   279  0.008  0.128   2.543
+      reset_buffer_0_138__1801_    sg13g2_buf_8            1390,   342   151  0.003  0.122   2.668
+      load_slew23030               sg13g2_buf_8            1542,   346   153  0.006  0.134   2.808
+      fanout22604                  sg13g2_buf_8            1718,   486   313  0.011  0.145   2.964
+      fanout22603                  sg13g2_buf_8            1845,   316   294  0.007  0.149   3.120
+      load_slew22946               sg13g2_buf_8            1968,   558   362  0.015  0.144   3.279
+      load_slew22947               sg13g2_buf_8            2195,   554   229  0.007  0.127   3.413
+      fanout22418                  sg13g2_buf_8            2197,   739   187  0.004  0.121   3.538
+      reset_buffer_2_6__1801_      sg13g2_buf_1            2219,   830   110  0.003  0.114   3.655
+      fanout22507                  sg13g2_buf_2            2225,   830     5  0.000  0.149   3.804
+      load_slew22914               sg13g2_buf_4            2234,   830    11  0.001  0.187   3.992
+      load_slew24410               sg13g2_buf_2            2241,   833    12  0.001  0.186   4.179
+      reset_buffer_1_53__1801_     sg13g2_buf_2            2243,   966   136  0.003  0.200   4.382
+      fanout22644                  sg13g2_buf_1            2244,   966     3  0.001  0.241   4.624
+      reset_buffer_0_421__1801_    sg13g2_buf_1            2238,   940    34  0.002  0.385   5.011
+      RESET_B of endpoint          sg13g2_sdfrbpq_1        2246,   954    22  0.001          5.012
+      bound 6.250, recovery 0.309, required 5.941, slack +0.929
+
+    compact-5: rst_n to u_bbox.g_tile[5].box[6]$_DFF_PP0_/RESET_B
+      cell instance                cell                      x, y (um)  dist   wire   cell arrival
+      rst_n (pin)                                             0,   515                       0.000
+      rst_n_port_buffer            sg13g2_buf_8              17,   520    21  0.016  0.125   0.140
+      load_slew25824               sg13g2_buf_8             171,   546   177  0.005  0.111   0.256
+      load_slew25976               sg13g2_buf_8             173,   543     4  0.000  0.108   0.365
+      load_slew23407               sg13g2_buf_8             306,   546   134  0.004  0.105   0.474
+      load_slew25826               sg13g2_buf_8             312,   546     3  0.000  0.111   0.586
+      load_slew25992               sg13g2_buf_8             444,   543   133  0.003  0.119   0.708
+      load_slew25827               sg13g2_buf_8             573,   543   126  0.004  0.108   0.820
+      load_slew25979               sg13g2_buf_8             567,   543     9  0.001  0.112   0.933
+      load_slew21764               sg13g2_buf_8             705,   546   138  0.003  0.107   1.043
+      load_slew25830               sg13g2_buf_8             711,   546     3  0.000  0.111   1.154
+      load_slew25994               sg13g2_buf_8             842,   505   169  0.004  0.119   1.277
+      load_slew25831               sg13g2_buf_8             973,   543   166  0.005  0.120   1.402
+      load_slew21766               sg13g2_buf_8            1104,   550   135  0.003  0.119   1.524
+      _2281_                       sg13g2_mux2_2           1109,   674   127  0.003  0.193   1.720
+      load_slew23477               sg13g2_buf_4            1113,   682     9  0.001  0.175   1.896
+      load_slew25900               sg13g2_buf_1            1236,   682   125  0.002  0.118   2.016
+      load_slew25985               sg13g2_buf_4            1234,   682     3  0.000  0.158   2.174
+      load_slew23515               sg13g2_buf_2            1359,   679   130  0.003  0.175   2.352
+      load_slew25907               sg13g2_buf_8            1482,   679   124  0.003  0.162   2.517
+      fanout22084                  sg13g2_buf_1            1641,   584   250  0.007  0.160   2.684
+      load_slew25916               sg13g2_buf_2            1712,   584    71  0.001  0.169   2.854
+      fanout21971                  sg13g2_buf_1            1777,   584    67  0.001  0.138   2.993
+      load_slew25924               sg13g2_buf_8            1780,   584     2  0.000  0.145   3.138
+      load_slew22351               sg13g2_buf_8            2058,   580   279  0.008  0.132   3.278
+      load_slew26005               sg13g2_buf_2            2085,   387   217  0.004  0.161   3.443
+      reset_buffer_1_87__1801_     sg13g2_buf_2            2088,   281   109  0.002  0.215   3.660
+      fanout22160                  sg13g2_buf_2            2022,   176   171  0.006  0.229   3.895
+      reset_buffer_0_699__1801_    sg13g2_buf_2            2022,    44   133  0.003  0.240   4.138
+      reset_buffer_0_825__1801_    sg13g2_buf_1            2082,    43    61  0.002  0.328   4.468
+      reset_buffer_0_828__1801_    sg13g2_buf_1            2136,    43    54  0.004  0.354   4.826
+      reset_buffer_0_732__1801_    sg13g2_buf_1            2137,    36     8  0.001  0.356   5.183
+      reset_buffer_0_735__1801_    sg13g2_buf_1            2126,    43    19  0.003  0.387   5.573
+      RESET_B of endpoint          sg13g2_sdfrbpq_1        2110,    74    48  0.003          5.576
+      bound 6.250, recovery 0.294, required 5.956, slack +0.380
+
+The nine trunk buffers that the clock-tree stage added account for about
+1 ns at 0.11 ns each. Keeping that stage's repair off the raw reset's
+trunk, or placing the synchroniser and its bypass nearer the pin, would act
+there; we have tried neither.
