@@ -339,6 +339,26 @@ outline_table:
 	  $(OUTLINE_TABLE_BASE_LAYOUT)/4_route.congestion.rpt $(OUTLINE_TABLE_NEW_LAYOUT)/4_route.congestion.rpt \
 	  runs/compact-1.3.inc
 
+# A layout of release 1.3 against the same layout of release 1.4 with its
+# spare cells, from a sign-off run of each (scripts/release_table.py
+# extract), the congestion report of each layout's routing stage, and the
+# spare-cell table. SPARES_TABLE_BASE_LAYOUT is the layout folder of a build
+# of release 1.3 (commit 77e9752); the central band is the rows of the
+# pass-through stage regions, split at the east edge of the configuration area.
+SPARES_TABLE_BASE ?= signoff-8
+SPARES_TABLE_NEW ?= signoff
+SPARES_TABLE_BASE_LAYOUT ?=
+SPARES_TABLE_SPARES ?= spares-r14-160
+SPARES_TABLE_BAND := $(if $(filter compact,$(OUTLINE)),508 762,535 803) 900
+
+.PHONY: spares_table
+
+spares_table:
+	@test -n "$(SPARES_TABLE_BASE_LAYOUT)" || { echo "spares_table needs SPARES_TABLE_BASE_LAYOUT, a release 1.3 layout folder"; exit 1; }
+	python3 scripts/release_table.py spares runs/figures-$(SPARES_TABLE_BASE).tsv runs/figures-$(SPARES_TABLE_NEW).tsv \
+	  $(SPARES_TABLE_BASE_LAYOUT)/4_route.congestion.rpt $(FLOW_BUILD)/4_route.congestion.rpt $(SPARES_TABLE_BAND) \
+	  runs/$(SPARES_TABLE_SPARES).tsv runs/release-1.4-$(LAYOUT_NAME).inc
+
 # Setup endpoints of a sign-off run by path class and lane pipeline stage, with
 # the worst paths split into cell and wire delay (SPEED_SIGNOFF, the run's
 # folder); SPEED_PLACED instead times a placed checkpoint with the flow's timer.

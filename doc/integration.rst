@@ -400,3 +400,74 @@ Physical
   GatPoly are in range without it. Fill inside the block's outline must be
   drawn from the block's GDS, so that it keeps the kit's spacing to the
   block's wires.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Every layout of release 1.4 holds spare cells, so that a late logic fix in
+the block needs new masks for Metal1 to Metal5 and Via1 to Via4 only. The
+clusters stand on a square grid over the standard-cell rows, none in the
+SRAM halos, the capture strips, the pass-through stage regions or the middle
+of the configuration unit's kernel table. Each cluster has the 16 cells
+below; the tables and pictures of each layout are in the runs (spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - use in a fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``, ``sg13g2_inv_1``
+     - logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - terms, enables and compares
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - repeaters and hold delay
+   * - ``sg13g2_sdfrbpq_1``
+     - a state bit
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the cluster's tie-offs
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - grid pitch
+     - clusters
+     - spare cells
+     - share of the placed cells
+     - distance from a site to a cluster: 99% within / farthest
+   * - 160 MHz grade
+     - 155 um
+     - 135
+     - 2,160
+     - 2.1%
+     - 120 / 173 um
+   * - 180 MHz grade
+     - 155 um
+     - 135
+     - 2,160
+     - 2.1%
+     - 120 / 173 um
+   * - compact derivative
+     - 150 um
+     - 127
+     - 2,032
+     - 2.0%
+     - 107 / 149 um
+
+Spare instances are named ``spare_C_R_KIND_N`` after their grid column and
+row; their inputs sit on the cluster's tie nets ``spare_C_R_low`` and
+``spare_C_R_high``, and their outputs are open. They hold no state that
+matters: a spare flip-flop has its clock tied low and its reset high, and
+is on no scan chain. The views show no spare.
+
+A fix is made by the block's team as a script on the released database
+(specification, Spare cells and ECOs): the changed RTL is resynthesized, the
+netlist patch is found and mapped onto spares, only the touched nets are
+routed again, and the result is signed off against the released layout
+with a frozen table that holds every base layer, the pins and TopMetal1. The
+chip then gets a new GDS, netlist, SPEF and views with the same LEF. A used
+spare flip-flop is not scanned until the next full layout. The procedure was
+rehearsed on the 160 MHz grade (runs, metal-only ECO rehearsal).

@@ -1215,9 +1215,11 @@ make target:
    neighbouring nets, the clock tree's among them, on those layers, so the
    figure of nets routed again comes from the sign-off's comparison with the
    start, not from the patch.
-#. The stage times both modes at both corners on the extracted wires. No
-   cell may be added, so a miss is mended only with spares: buffers for a
-   long net, and the spare delay cell for hold; otherwise the stage stops.
+#. The stage reports the timing of the patched layout on extracted wires,
+   and the ECO's layout checks time both modes at both corners and fail on
+   a miss. No cell may be added, so a miss can be mended only with spares:
+   another choice of spares, a spare buffer for a long net, or the spare
+   delay cell for hold.
 #. The finish stage's outputs, the GDS and the views are written to a new
    layout folder, which has its own sign-off configuration with a frozen
    table.

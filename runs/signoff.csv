@@ -1,20 +1,20 @@
 name,figure,value
 mwi,bench_cycles,21619
 mwi,bench_pairs_per_kcycle,4000
-mwi,cell_area_um2,1.83357e+06
+mwi,cell_area_um2,1.84693e+06
 mwi,core_area_um2,3.51558e+06
 mwi,die_area_um2,3.58145e+06
 mwi,die_aspect,2.00018
-mwi,excepted_endpoints,15536
+mwi,excepted_endpoints,15534
 mwi,exceptions,15
-mwi,hold_slack_ns,0.080105
+mwi,hold_slack_ns,0.069234
 mwi,max_delays_ns,6.25
 mwi,period_ns,6.25
-mwi,power_mw,115.743
-mwi,setup_slack_ns,0.493908
+mwi,power_mw,114.323
+mwi,setup_slack_ns,0.306449
 mwi,synth_cells,84386
-mwi,timed_endpoints,97495
-mwi,wire_length_um,6.25842e+06
+mwi,timed_endpoints,97488
+mwi,wire_length_um,6.23485e+06
 mwi_180,bench_cycles,21640
 mwi_180,bench_pairs_per_kcycle,4000
 mwi_180,cell_area_um2,1.84323e+06
@@ -47,3 +47,19 @@ mwi_compact,setup_slack_ns,0.338134
 mwi_compact,synth_cells,84386
 mwi_compact,timed_endpoints,97495
 mwi_compact,wire_length_um,6.01664e+06
+mwi_eco,bench_cycles,21619
+mwi_eco,bench_pairs_per_kcycle,4000
+mwi_eco,cell_area_um2,1.84693e+06
+mwi_eco,core_area_um2,3.51558e+06
+mwi_eco,die_area_um2,3.58145e+06
+mwi_eco,die_aspect,2.00018
+mwi_eco,excepted_endpoints,15536
+mwi_eco,exceptions,15
+mwi_eco,hold_slack_ns,0.069234
+mwi_eco,max_delays_ns,6.25
+mwi_eco,period_ns,6.25
+mwi_eco,power_mw,114.331
+mwi_eco,setup_slack_ns,0.306449
+mwi_eco,synth_cells,84348
+mwi_eco,timed_endpoints,97492
+mwi_eco,wire_length_um,6.23816e+06

@@ -1,0 +1,251 @@
+Metal-only ECO rehearsal (release 1.4)
+======================================
+
+We rehearsed a late functional change on the 160 MHz grade's finished
+layout of release 1.4 (run ``r14-160``), in metal only, and signed it off
+with its own configuration (``signoff/mwi_eco.toml``), which holds the base
+layers, pins, pin order, outline and placement, and TopMetal1 with its vias.
+The change and its layout stay out of the released design: the patches are
+in ``eco/`` and make applies them to a copy of the sources
+(specification, Spare cells and ECOs, for the procedure).
+
+The change
+----------
+
+The frame width W must be a multiple of 16, where the released block takes
+any multiple of 4. A configuration packet whose W is a multiple of 4 but not
+of 16 is invalid: it is dropped whole, sets ``err_flags[4]`` and leaves no
+configuration active. The rule is not added to the header check, which is a
+long path from the FIFO head to the parser's state, the FIFO pop and the
+configuration enables. One new register in the parser,
+``width_unaligned``, takes ``|rx_data[3:2]`` when the header is loaded, and
+the packet is dropped at its last kernel beat through the existing check
+that drops a packet whose ``grid_tlast`` comes on the wrong beat; the commit
+of that beat is held off by the same register. So the packet waits for the
+frame in flight like a valid one, its kernel beats are taken, and then it is
+dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - what it changes
+   * - ``eco/rtl.patch``
+     - the parser: the register, the drop term and the commit's hold-off
+   * - ``eco/model.patch``
+     - the model's validity rule, and the case generator: ten cases that
+       used a W that is a multiple of 4 but not of 16 move to the next
+       multiple of 16, the errors case gains a packet with W = 100, and a
+       new case ``width_rule`` sends W = 100, 72 and 1916 behind a frame in
+       flight, inside a started frame and with no configuration active, each
+       followed by a valid configuration and a frame
+   * - ``eco/bench.patch``
+     - the bench's list of runs: ``test=width_rule`` as the twelfth run
+   * - ``eco/doc.patch``
+     - the interface document (Configuration packet, ``err_flags[4]``), a
+       specification section on the rule and its reason, and the integration
+       notes' frame limits
+
+``make eco_bench`` ran the whole bench on the patched copy: 36 of 36 runs
+passed, the twelve runs and the 24 random-start runs. With the patched cases
+on the released RTL, ``errors`` and ``width_rule`` fail; with the rule put
+into the header check instead, ``width_rule`` fails, since it checks that
+the packet waits for the frame in flight. ``make eco_synth`` gave 84,355
+cells against the release's 84,393, with the new register
+``u_parser.width_unaligned`` (register counts 16,102 and 16,103).
+
+The netlist patch
+-----------------
+
+``scripts/eco_patch.py`` sets the resynthesized netlist against the
+layout's. Net names of synthesis are not kept, so it matches the two by
+function. Every net gets a signature from 8,192 random words on the cut
+points that both netlists name (ports, registers by name with clones folded
+onto their original, SRAM pins, tie cells), with ``scan_en`` held low. Nets
+that the random words never set, such as the 32-bit marker compare behind
+``header_load``, get 246 further patterns from a SAT solver. Every endpoint
+whose signature is unchanged is then proved equal by SAT sweeping, so no
+change rests on signatures alone. Six register inputs changed
+(``u_parser.state[1]``, ``state[2]``, ``commit_count[1:0]``,
+``commit_is_row`` and ``err_flags[4]``) and one register is new; 24,403
+endpoints were proved unchanged. Each changed next state is written as the
+layout's old next-state net and a few of its other nets, proved by SAT, and
+the result is mapped by synthesis onto the spare kinds alone. The patch is
+17 gates and one flip-flop, and six register pins move from their old net to
+the patch; no gate of the layout loses all its loads. The script finally
+proves the patched layout netlist equal to the resynthesized one at every
+endpoint.
+
+Run eco-1
+---------
+
+``make signoff_eco`` at commit eadbd51: the ECO stage (``flow/eco.tcl``) on
+``build/flow`` (r14-160, routed DEF ``8c674ff28b55...``) into
+``build/eco/flow``, its views, the sign-off of ``signoff/mwi_eco.toml`` and
+the own checks. The stage ran in 13.0 s (1 min 36 s for make with the patch
+and the GDS).
+
+.. list-table:: Spares used; the distance is from the spare to the centre of the pins that it joins
+   :header-rows: 1
+
+   * - patch cell
+     - function
+     - spare
+     - distance (um)
+     - farthest pin (um)
+   * - ``eco_flop_1``
+     - the register ``u_parser.width_unaligned``
+     - ``spare_3_6_sdfrbpq_1_0``
+     - 42.6
+     - 98.1
+   * - 14 gates
+     - 5 AND, 4 OR, 2 NAND, 2 inverters, 1 NOR, 1 multiplexer
+     - clusters 3_6 (9 spares), 3_5 (3), 4_6 (3), 2_5, 2_6, 3_4
+     - 8.2 to 158.7
+     - up to 248.4
+   * - 3 gates
+     - an AND and an OR taken by a spare multiplexer, two NANDs by the
+       cluster's AOI and OAI cells, since the cluster's own cell of the kind
+       was taken
+     - clusters 3_5, 3_6, 4_6
+     - 28.5 to 158.7
+     - up to 164.0
+
+The flip-flop's clock joined the leaf ``clknet_leaf_70_clk`` of a receiver
+register 18.6 um away, which had 4 sinks: the leaf's arrival moved from
+2.433 to 2.439 ns at the slow corner, and its clock pin adds 2.79 fF slow
+and 3.20 fF fast. Its reset joined the compute reset net ``net22431`` (5
+loads), as the resynthesized register has a reset. Its scan enable stays
+tied low, outside the chains.
+
+44 nets were routed again by the stage: the 18 new nets (the patch's 17 and
+the new register's output), the 6 old next-state nets of the moved register
+pins, which the patch also reads, 8 tie nets that lost pins, the clock leaf,
+the reset net and 10 other nets that the new gates read. Router and antenna violations: 0.
+Cells added, removed, moved or resized: 0. Supply shapes changed: 0.
+
+.. list-table:: Timing of the flow's mode timing, both modes, ns
+   :header-rows: 1
+
+   * - check
+     - r14-160
+     - eco-1
+   * - setup, func, slow
+     - +0.350
+     - +0.350
+   * - hold, func, fast
+     - +0.071
+     - +0.071
+   * - hold, func, slow
+     - +0.189
+     - +0.212
+   * - setup, shift, slow
+     - +0.950
+     - +0.950
+
+Sign-off
+--------
+
+Run ``signoff-eco-1`` (``make signoff_eco SIGNOFF_ARGS=--record``, commit
+eadbd51, 18 minutes with the views) ended in SIGNOFF PASS with 30 checks,
+and all 7 own checks that apply passed: the patch script's proof of the ECO
+netlist against the resynthesized one at all 24,411 endpoints, the layout
+checks (router and antenna violations, both modes at both corners, the
+pass-through's stage-1 slew, no TopMetal2), the mask comparison, the
+four-state reset check on the ECO netlist, the scan flush of all 20 chains
+with the used spare counted apart, the width rule's case on the ECO netlist
+(the packet dropped, ``err_flags[4]`` set, the next frame bit-exact), and the
+coordinate latency on the ECO netlist with the patched cases (L = 7). The
+floorplan check and the mutant proofs were not run: the placement is
+r14-160's, which its own checks passed in run ``signoff-12``, and the proofs
+are of the released RTL.
+
+.. list-table:: Sign-off of the base layout (signoff-12) and of the ECO layout (signoff-eco-1)
+   :header-rows: 1
+
+   * - figure
+     - r14-160
+     - eco-1
+   * - ``frozen``: base layers, pins, pin order, outline, placement, TopMetal1, TopVia1
+     - -
+     - 0 changes each
+   * - cells added, removed, resized, moved
+     - -
+     - 0, 0, 0, 0
+   * - nets routed again (``nets_rerouted``)
+     - -
+     - 55 (44 touched by the stage, 11 neighbours moved by the router)
+   * - ``equiv`` against the resynthesized netlist, ``rtl`` against the patched RTL
+     - -
+     - pass, pass
+   * - bench on the patched copy (12 runs with ``test=width_rule``), gate-level simulation
+     - -
+     - 16 of 16, 24 of 24
+   * - setup slack, worst (ns)
+     - +0.306
+     - +0.306
+   * - hold slack, worst (ns)
+     - +0.069
+     - +0.069
+   * - workload power, typical corner (mW)
+     - 114.32
+     - 114.33
+   * - signal wire length (um)
+     - 6,234,852
+     - 6,238,163
+   * - DRC, LVS
+     - 0 markers, pass
+     - 0 markers, pass
+
+The GDS files of r14-160 and eco-1, compared layer by layer
+(``make eco_masks``), differ on nine masks, Metal1 to Metal5 and Via1 to
+Via4; every base layer, TopVia1, TopMetal1 and the pin and text layers are
+the same. The comparison flagged 11 layers on a GDS changed on purpose (a
+TopMetal1 box added, a Metal2 shape removed, a cell moved).
+
+.. include:: eco-1-masks.inc
+
+Failed attempts
+---------------
+
+These were made on a development layout with spares (the first cut of the
+spare-cell stage, whose kernel-table area took the box of all kernel
+registers), each a patch of the same change:
+
+* Copying the resynthesized netlist's cone back to nets of the layout needed
+  64 spare gates: random words never set ``header_load``, so its nets found
+  no match, and the copy went deep into the marker compare. SAT patterns for
+  such nets brought it to 28.
+* Writing each register's next state as its old net and a few others gave
+  19 gates with 8 inverters; laid out, the worst path read -0.098 ns with an
+  inverter and an AOI after ``state[2]``'s old logic.
+* Change detection by signatures of 512 words missed all six changes and gave
+  a wrong patch that passed its own signature check. SAT sweeping of the
+  unchanged endpoints replaced it.
+* Taking the scarcest kind first put an AND gate 243 um away: -0.255 ns.
+* The kept form (17 gates, the old logic through one gate) routed with the
+  flow's timer at +0.059 ns, but the timing views, which read the sign-off's
+  Liberty and capacitance, gave -0.027 ns at ``u_parser.state[1]``. The
+  nearest spares stood about 140 um from the parser's state registers,
+  because the kernel-table area around them had no cluster. With the
+  release's smaller kernel-table area the parser has a cluster (3_6) in
+  reach, and eco-1 keeps the flow's slack.
+
+What the procedure does not do
+------------------------------
+
+* It mends no timing miss. The stage reports the patched layout's timing,
+  and the ECO's layout checks fail on a miss; only another choice of spares,
+  or a spare buffer or delay cell, by hand, could follow. The same patch on
+  the 180 MHz grade's layout r14-180 (``make eco GRADE=180``, 18 gates and
+  one flip-flop, 13.8 s, no router violation) reads -0.153 ns at the slow
+  corner on ``u_rx.rx_flush`` to ``u_parser.state[1]``: that path has
+  +0.14 ns in the grade's layout, and the patch puts one AND gate (0.29 ns)
+  after its old logic. On the compact derivative's layout r14-compact the
+  patch (17 gates and one flip-flop, 16.6 s) keeps the flow's slack,
+  +0.321 ns. Neither was signed off.
+* A flip-flop behind a clock gate whose leaves are full joins the gate's
+  output net one level up; that case was not run.
+* The new flip-flop is not scanned until the next full layout.
+* The patch is proved against the resynthesized netlist, not against the
+  RTL; the sign-off's ``rtl`` check covers that.
