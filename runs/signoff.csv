@@ -17,36 +17,36 @@ mwi,timed_endpoints,97488
 mwi,wire_length_um,6.23485e+06
 mwi_180,bench_cycles,21640
 mwi_180,bench_pairs_per_kcycle,4000
-mwi_180,cell_area_um2,1.84323e+06
+mwi_180,cell_area_um2,1.85334e+06
 mwi_180,core_area_um2,3.51558e+06
 mwi_180,die_area_um2,3.58145e+06
 mwi_180,die_aspect,2.00018
-mwi_180,excepted_endpoints,15570
+mwi_180,excepted_endpoints,15568
 mwi_180,exceptions,15
-mwi_180,hold_slack_ns,0.078039
+mwi_180,hold_slack_ns,0.058825
 mwi_180,max_delays_ns,5.555
 mwi_180,period_ns,5.555
-mwi_180,power_mw,129.493
-mwi_180,setup_slack_ns,0.262578
+mwi_180,power_mw,127.95
+mwi_180,setup_slack_ns,0.144777
 mwi_180,synth_cells,85480
-mwi_180,timed_endpoints,97614
-mwi_180,wire_length_um,6.25688e+06
+mwi_180,timed_endpoints,97607
+mwi_180,wire_length_um,6.19564e+06
 mwi_compact,bench_cycles,21619
 mwi_compact,bench_pairs_per_kcycle,4000
-mwi_compact,cell_area_um2,1.82219e+06
+mwi_compact,cell_area_um2,1.8462e+06
 mwi_compact,core_area_um2,3.16009e+06
 mwi_compact,die_area_um2,3.22255e+06
 mwi_compact,die_aspect,1.99773
 mwi_compact,excepted_endpoints,15536
 mwi_compact,exceptions,15
-mwi_compact,hold_slack_ns,0.075432
+mwi_compact,hold_slack_ns,0.072912
 mwi_compact,max_delays_ns,6.25
 mwi_compact,period_ns,6.25
-mwi_compact,power_mw,114.068
-mwi_compact,setup_slack_ns,0.338134
+mwi_compact,power_mw,114.039
+mwi_compact,setup_slack_ns,0.223051
 mwi_compact,synth_cells,84386
 mwi_compact,timed_endpoints,97495
-mwi_compact,wire_length_um,6.01664e+06
+mwi_compact,wire_length_um,6.04078e+06
 mwi_eco,bench_cycles,21619
 mwi_eco,bench_pairs_per_kcycle,4000
 mwi_eco,cell_area_um2,1.84693e+06
