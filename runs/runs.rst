@@ -372,6 +372,66 @@ SRAMs over the core.
      - 0
      - 1,833,573, 1,843,233 and 1,822,189
      - 63.2%, 63.5% and 70.0%
+   * - f1-160
+     - 7606f02 with cell_liberty=signoff hold_margin=0.07 (no spares)
+     - finished layout, GDS; sign-off slack and electrical PASS
+     - +0.307 (sign-off +0.269)
+     - 0
+     - +0.072 (sign-off +0.059)
+     - none; 32 edges over adjusted capacity
+     - 0
+     - 1,819,473
+     - 63.0%
+   * - r14-160
+     - f437521 (spares, Liberty 0.1.3, hold margin 0.07 ns)
+     - finished layout, GDS, views; whole sign-off PASS (signoff-12); 114.32 mW
+     - +0.350 (sign-off +0.306)
+     - 0
+     - +0.071 (sign-off +0.069)
+     - none; 28 edges over adjusted capacity
+     - 0
+     - 1,846,932
+     - 63.6%
+   * - r14-180
+     - f437521 (spares, Liberty 0.1.3, hold margin 0.07 ns)
+     - finished layout, GDS, views; sign-off of the recorded figures PASS (signoff-180-4); 127.95 mW
+     - +0.195 (sign-off +0.145)
+     - 0
+     - +0.073 (sign-off +0.059)
+     - none; 61 edges over adjusted capacity
+     - 0
+     - 1,853,342
+     - 63.8%
+   * - r14-180k
+     - f437521 with cell_liberty=kit hold_margin=0.05
+     - finished layout, GDS; sign-off slack and electrical PASS (not kept)
+     - +0.169 (sign-off +0.229)
+     - 0
+     - +0.061 (sign-off +0.090)
+     - none; 76 edges over adjusted capacity
+     - 0
+     - 1,875,429
+     - 64.6%
+   * - r14-compact
+     - f437521 (spares)
+     - finished layout, GDS, views; sign-off of the recorded figures PASS (signoff-compact-5); 114.04 mW
+     - +0.321 (sign-off +0.223)
+     - 0
+     - +0.070 (sign-off +0.073)
+     - none; 30 edges over adjusted capacity
+     - 0
+     - 1,846,201
+     - 70.7%
+   * - eco-1
+     - eadbd51 (the rehearsed ECO on r14-160)
+     - ECO layout, GDS, views; whole sign-off PASS with frozen (signoff-eco-1); 114.33 mW
+     - +0.350 (sign-off +0.306)
+     - 0
+     - +0.071 (sign-off +0.069)
+     - none
+     - 0
+     - 1,846,932
+     - 63.6%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -401,4 +461,7 @@ signoff-180-1, and its LEF pins against the 160 MHz grade's) and
 (release 1.1's cell area by unit and origin, its routing usage by region, and
 the runs ``lever-margin`` and ``lever-liberty``) and ``compact.rst`` (the
 compact derivative's runs ``compact-1`` to ``compact-5`` and its sign-off
-runs, with release 1.1 against the derivative).
+runs, with release 1.1 against the derivative), ``spares.rst`` (release
+1.4: the spare cells of the three layouts, the grades' cell Liberty and
+margins, runs ``f1-160`` and ``r14-*``) and ``eco.rst`` (the rehearsed
+metal-only ECO, run ``eco-1``).

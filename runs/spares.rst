@@ -199,6 +199,28 @@ their quartiles is 174 x 230 um on r14-160.
 
 .. include:: spares-r14-compact.inc
 
+Layouts
+-------
+
+Drawn from each finished DEF by ``QT_QPA_PLATFORM=offscreen
+FLOW_BUILD=build/flow FLOW_PICTURE_STAGE=5_finish
+FLOW_PICTURE_RESOLUTION=2.67 FLOW_PICTURE_OUT=runs/layout-r14-160.png
+openroad -exit flow/picture.tcl`` (``build/flow_180`` and
+``build/flow_compact`` for the others): cells, SRAMs, pins and the Metal5
+and TopMetal1 grid.
+
+.. figure:: layout-r14-160.png
+
+   Layout r14-160
+
+.. figure:: layout-r14-180.png
+
+   Layout r14-180
+
+.. figure:: layout-r14-compact.png
+
+   Layout r14-compact
+
 What was not met
 ----------------
 
