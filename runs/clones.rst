@@ -27,6 +27,46 @@ because copies of the unreset weight registers left the equivalence check
 undecided (see the history below). The weight registers now take the compute
 reset (commit f25e958), and the condition is gone.
 
+Release 1.4: layouts r14-160, r14-180 and r14-compact
+-----------------------------------------------------
+
+The three layouts of release 1.4 (spares.rst) clone by the same rule; the
+180 MHz grade's bound is a tenth of its period, 0.555 ns. Their placements
+differ from release 1.3's, since the layout stages now read the Liberty that
+sign-off reads and the spare cells take sites, so the set of cloned
+registers differs too. Each register's row, with its copies and its slack
+at each step, is in ``clones-r14-160.tsv``, ``clones-r14-180.tsv`` and
+``clones-r14-compact.tsv``, and every other candidate with its reason in
+``clone-candidates-r14-*.tsv``. Worst slack of the cloned registers with
+their copies, setup, slow corner, in ns (mean in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - r14-160, 22 cloned
+     - r14-180, 39 cloned
+     - r14-compact, 23 cloned
+   * - before cloning (placed)
+     - +0.542 (+0.730)
+     - +0.129 (+0.270)
+     - +0.328 (+0.692)
+   * - after repair of the copies' nets (placed)
+     - +0.398 (+0.749)
+     - -0.350 (+0.477)
+     - +0.571 (+0.778)
+   * - at the end of placement
+     - +0.372 (+0.657)
+     - +0.136 (+0.464)
+     - +0.411 (+0.609)
+   * - routed, extracted wires
+     - +0.428 (+0.635)
+     - +0.320 (+0.557)
+     - +0.432 (+0.626)
+
+The copies are merged back for the equivalence check, which passed in the
+own checks of runs ``signoff-12`` and of the release runs.
+
 The 180 MHz grade: run ``signoff-180-1``
 ----------------------------------------
 

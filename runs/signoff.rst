@@ -852,3 +852,31 @@ of ``signoff-compact-3`` (routed DEF ``7366bcf56ae3...``, netlist
 compared with the release runs again; ``views-compact.rst`` compares the
 same layout's views with ``signoff-compact-3``. These are the runs of
 release 1.3.
+
+signoff-12, signoff-180-4, signoff-compact-5 and signoff-eco-1: release 1.4's layouts with spare cells
+-------------------------------------------------------------------------------------------------------
+
+The three layouts of release 1.4 (runs ``r14-160``, ``r14-180`` and
+``r14-compact``, spares.rst) and the rehearsed ECO on the first (``eco-1``,
+eco.rst):
+
+* ``signoff-12``: ``make signoff SIGNOFF_ARGS=--record`` at commit f437521
+  with the working tree's records, on r14-160. SIGNOFF PASS, 29 checks;
+  all 8 own checks passed. Power 114.32 mW (goal at most 116.7), setup
+  +0.306 ns func and +0.771 ns shift, hold +0.069 ns fast and +0.250 ns
+  slow, 102,327 placed cells, 1,846,932 um2, IR drop 0.109%.
+* ``signoff-180-4`` and ``signoff-compact-5``: ``signoff run
+  signoff/mwi_180.toml`` and ``signoff/mwi_compact.toml`` with ``--record
+  --only bench,size,placement,structure,routing,parasitics,power,slack,
+  exceptions,constrained,goals``, which renews the recorded figures of
+  those checks. Each passed its 11 checks, the goals among them: 127.95 mW
+  (goal at most 138.2) and 114.04 mW (at most 116.7), setup +0.145 and
+  +0.223 ns, hold +0.059 and +0.073 ns, and the derivative's die
+  3,222,549 um2 (at most 3,223,300). The whole sign-off of both layouts is
+  in their release runs.
+* ``signoff-eco-1``: ``make signoff_eco SIGNOFF_ARGS=--record`` at commit
+  eadbd51. SIGNOFF PASS, 30 checks, with ``frozen`` (7 of 7: base layers,
+  pins, pin order, outline, placement, TopMetal1, TopVia1, 0 changes each;
+  55 nets routed again), ``equiv`` against the resynthesized patched
+  netlist and ``rtl`` against the patched RTL; all 7 own checks that apply
+  passed. Power 114.33 mW, setup +0.306 ns, hold +0.069 ns.
