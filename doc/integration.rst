@@ -67,7 +67,7 @@ The views are written as follows:
   functional paths.
 * In the views, setup and hold arcs include the block's 5% early and late
   derates. Clock to output and the clock tree paths are nominal: at the slow
-  corner the latest rising ``bbox_valid`` is 4.255 ns in the view and
+  corner the latest rising ``bbox_valid`` of release 1.1 is 4.255 ns in the view and
   4.468 ns with the 5% derate, and flat timing with the block's derates
   gives 4.468 ns on the same cell Liberty (section Interface timing). The
   chip's own 5% cell derate, applied to the block's cell as to any other,
@@ -96,9 +96,11 @@ output and the clock tree paths of the views are multiplied by the 5%
 derates first. The tolerance is 5 ps on every arc, a tenth of the 50 ps hold
 uncertainty.
 
-The views of release 1.1 pass: against its release run ``signoff-9`` all
-6,152 arcs agree within 3.8 ps at both corners (runs, timing views of
-release 1.1). They are written from the cell Liberty that sign-off reads,
+The views of release 1.4 pass: against the sign-off run of each layout all
+6,152 arcs agree within 3.9 ps (160 MHz grade), 4.8 ps (180 MHz grade) and
+3.9 ps (compact derivative) at both corners (runs, timing views of release
+1.4). They time a gate's inputs that carry one signal one by one, as the
+sign-off does. They are written from the cell Liberty that sign-off reads,
 revision 0.1.3 of the flow platform. Release 1.0's views, written from the
 kit's revision 0.1.4, whose pin capacitances are ranges, were pessimistic
 by up to 114 ps on every arc but three (runs, timing views of route-6). A
@@ -125,15 +127,15 @@ Clocks
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.380 ns
-     - 0.954 ns
+     - 2.416 ns
+     - 0.966 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.267 ns
-     - 0.524 ns
+     - 1.183 ns
+     - 0.485 ns
 
-The mean arrivals are those of sign-off run ``signoff-8`` on release 1.1's layout, with the
+The mean arrivals are those of sign-off run ``signoff-13`` on release 1.4's layout, with the
 ``sg13g2_buf_4`` port driver of the constraints (up to 0.1 ns of the figure).
 The hold uncertainty is 0.05 ns on both.
 
@@ -142,8 +144,8 @@ The hold uncertainty is 0.05 ns on both.
   at that arrival, which the views' clock tree paths (table above) bound.
   The least insertion of ``clk`` is the clock of an SRAM, which the block's
   tree takes early on purpose. The skew of the flip-flops' clocks is
-  0.347 ns, and the port registers lie within 0.174 ns of the mean arrival
-  (sign-off run ``signoff-8``).
+  0.370 ns, and the port registers lie within 0.187 ns of the mean arrival
+  (sign-off run ``signoff-13``).
 * Both clocks must run during a reset, at any rate up to the functional
   ones.
 * In the scan shift mode both clocks run at 40 ns (25 MHz).
@@ -303,8 +305,9 @@ a gap at each line turn.
 Scan
 ----
 
-Every flip-flop is on a chain of its own clock's flip-flops, stitched by
-location after placement. Chains start and end near the west edge.
+Every flip-flop but the spare ones is on a chain of its own clock's
+flip-flops, stitched by location after placement. Chains start and end near
+the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +323,7 @@ location after placement. Chains start and end near the west edge.
    * - ``scan_in[3..19]`` to ``scan_out[3..19]``
      - ``clk``
      - 817 or 818
-     - 13,893
+     - 13,892
 
 * Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns, so
   818 shift cycles load every chain. No chain holds two clocks, so no lockup
@@ -329,8 +332,9 @@ location after placement. Chains start and end near the west edge.
   pulses a domain reset. Every clock gate takes ``scan_en`` as its test
   enable.
 * The counts are those of the scan stitch and of the scan flush on the
-  routed netlist of release 1.1 (run ``signoff-8``), with the 23 register
-  copies of the cloning step on the ``clk`` chains.
+  routed netlist of release 1.4 (run ``signoff-13``), with the 22 register
+  copies of the cloning step on the ``clk`` chains. The 135 spare
+  flip-flops are on no chain.
 
 Physical
 --------
@@ -348,7 +352,7 @@ Physical
   horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
   net every 200 um, centred on the straps' height (182 feed points on VDD,
   189 on VSS, in the sign-off configuration). With that grid the block drops
-  1.7 mV (0.14% of 1.2 V) at the workload's 116 mW in run ``signoff-8``, so
+  1.3 mV (0.11% of 1.2 V) at the workload's 114 mW in run ``signoff-13``, so
   nearly all of the 3% limit is left to the chip's own grid. A sparser chip
   grid must be checked again.
 * Wide TopMetal2 lines need 5 um between them where one is wider than 5 um
