@@ -174,23 +174,23 @@ and test ports keep half the period.
    * - ``clk``
      - 5.555 ns
      - 0.19 ns
-     - 2.330 ns
-     - 0.942 ns
+     - 1.964 ns
+     - 0.813 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.136 ns
-     - 0.471 ns
+     - 1.181 ns
+     - 0.498 ns
 
-The mean arrivals are those of sign-off run ``signoff-180-1``. The port
-registers lie within 0.155 ns of the mean arrival. The interface timing of
-the 180 MHz grade's views:
+The mean arrivals are those of sign-off run ``signoff-180-5`` (release
+1.4). The port registers lie within 0.122 ns of the mean arrival. The
+interface timing of the 180 MHz grade's views:
 
 .. include:: interface_timing_180.inc
 
 Its views agree with flat timing of the grade's routed netlist under the
-sign-off's parasitics and constraints within 4.4 ps on all 6,152 arcs (runs,
-timing views of the 180 MHz grade).
+sign-off's parasitics and constraints within 4.8 ps on all 6,152 arcs (runs,
+timing views of release 1.4).
 
 The compact derivative
 ----------------------
@@ -213,8 +213,8 @@ views into ``build/flow_compact/handoff``.
   for VDD and 25 for VSS. The static IR drop was signed off with the chip's
   assumed TopMetal2 rails every 100 um, VDD and VSS alternating, the first
   VDD rail at y = 35.04 um, which gives 175 feed points on VDD and 150 on
-  VSS: the block drops 1.3 mV (0.106% of 1.2 V) at the workload's 114 mW
-  (run ``signoff-compact-3``).
+  VSS: the block drops 2.1 mV (0.176% of 1.2 V) at the workload's 114 mW
+  (run ``signoff-compact-6``, release 1.4).
 * The TopMetal2, metal fill and density notes of the grades hold for the
   derivative too.
 
@@ -229,26 +229,27 @@ views into ``build/flow_compact/handoff``.
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.048 ns
-     - 0.845 ns
+     - 2.237 ns
+     - 0.909 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.156 ns
+     - 1.158 ns
      - 0.478 ns
 
-The mean arrivals are those of sign-off run ``signoff-compact-3``, 0.33 ns
-earlier at the slow corner than the 160 MHz grade's, since the tree is
-shorter. The port registers lie within 0.154 ns of the mean arrival. The
-interface timing of the derivative's views:
+The mean arrivals are those of sign-off run ``signoff-compact-6`` (release
+1.4), 0.18 ns earlier at the slow corner than the 160 MHz grade's, since the
+tree is shorter. The port registers lie within 0.173 ns of the mean arrival.
+The interface timing of the derivative's views:
 
 .. include:: interface_timing_compact.inc
 
 Its views agree with flat timing of the derivative's routed netlist under the
-sign-off's parasitics and constraints within 3.0 ps on 6,150 of the 6,152
-arcs. The hold arc of ``coord_tready`` for a falling input reads 16.0 ps
-(slow) and 9.9 ps (fast) more hold than flat timing, so the view is
-pessimistic there (runs, timing views of the compact derivative).
+sign-off's parasitics and constraints within 3.9 ps on all 6,152 arcs (runs,
+timing views of release 1.4). Release 1.3's views read the hold of
+``coord_tready`` for a falling input 16.0 ps above flat timing; the views
+now time a gate's inputs that carry one signal one by one, as the sign-off
+does (runs, timing views of the compact derivative).
 
 Power-up and resets
 -------------------

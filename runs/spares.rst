@@ -199,6 +199,44 @@ their quartiles is 174 x 230 um on r14-160.
 
 .. include:: spares-r14-compact.inc
 
+Release 1.3 against release 1.4
+-------------------------------
+
+Each table is written by ``make spares_table`` from the figures of a
+sign-off run of each release's layout, the routing stage's congestion
+report of each (release 1.3's from a build of commit 77e9752), and the
+layout's spare-cell table. The release 1.4 runs are the release runs from a
+clean checkout of commit 982fb8b, which rebuilt the r14 layouts bit for bit.
+The central band is the rows of the pass-through stage regions, split at
+x 900 um, east of the configuration area; finding F2 is its part east of
+the configuration area, where the pass-through bus and the lane window
+cross.
+
+* 160 MHz grade: the global route's overflow fell from 47 to 28 gcells, and
+  in the band east of the configuration area from 13 to 4.
+* 180 MHz grade: 59 against 61 gcells in all; the band fell from 57 to 54,
+  and its eastern part stayed at 2.
+* Compact derivative: 35 against 30 gcells; the band fell from 27 to 24. Its
+  eastern part holds 9 gcells over capacity against 7, with the same 9
+  tracks over.
+
+160 MHz grade (``make spares_table SPARES_TABLE_NEW=signoff-13
+SPARES_TABLE_BASE_LAYOUT=...``):
+
+.. include:: release-1.4-mwi.inc
+
+180 MHz grade (``make spares_table GRADE=180
+SPARES_TABLE_BASE=signoff-180-1 SPARES_TABLE_NEW=signoff-180-5
+SPARES_TABLE_SPARES=spares-r14-180 SPARES_TABLE_BASE_LAYOUT=...``):
+
+.. include:: release-1.4-mwi_180.inc
+
+Compact derivative (``make spares_table OUTLINE=compact
+SPARES_TABLE_BASE=signoff-compact-3 SPARES_TABLE_NEW=signoff-compact-6
+SPARES_TABLE_SPARES=spares-r14-compact SPARES_TABLE_BASE_LAYOUT=...``):
+
+.. include:: release-1.4-mwi_compact.inc
+
 Layouts
 -------
 

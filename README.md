@@ -13,114 +13,176 @@ frozen 2676.48 x 1338.12 um outline.
 It comes in two speed grades, built from the same RTL and testbench on the
 same outline, SRAMs and pins, so that either drops into the same chip
 floorplan, and in a compact derivative of the 160 MHz grade, the same
-netlist in a die 10% smaller:
+netlist in a die 10% smaller. Every layout holds spare-cell clusters, so
+that a late logic fix can go into the chip in metal only, and the procedure
+was rehearsed and signed off on the 160 MHz grade:
 
 | layout | compute clock at the slow corner | outline | sign-off configuration | constraints | layout |
 |---|---|---|---|---|---|
 | 160 MHz | 6.25 ns | 2676.48 x 1338.12 um | `signoff/mwi.toml` | `constraints/mwi_func.sdc`, `mwi_shift.sdc` | `make signoff`, `build/flow/` |
 | 180 MHz | 5.555 ns | 2676.48 x 1338.12 um | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
 | compact derivative | 6.25 ns | 2537.28 x 1270.08 um | `signoff/mwi_compact.toml` | those of the 160 MHz grade | `make signoff OUTLINE=compact`, `build/flow_compact/` |
+| ECO rehearsal (not released) | 6.25 ns | the 160 MHz grade's | `signoff/mwi_eco.toml` | those of the 160 MHz grade | `make signoff_eco`, `build/eco/flow/` |
 
-![routed layout](runs/layout.png)
+![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
 
-**Status:** release 1.3, both grades and the compact derivative signed off.
-The 160 MHz grade is release 1.1's layout, which releases 1.2 and 1.3 rebuild
-bit for bit (run `signoff-8`). The 180 MHz grade's
-`make signoff GRADE=180 SIGNOFF_ARGS=--record` at commit 1ef87b3 built its
-layout to GDS and ended in SIGNOFF PASS (run `signoff-180-1`, 29 checks, both
-modes, three corners, with the outline's area goal and the grade's power
-goal), and every own check of the project passed on it: floorplan and pin
-order, TopMetal2, layout and mode timing with the pass-through's stage-1
-slew, equivalence of the routed netlist with the RTL, four-state reset, scan
-flush through all 20 chains, coordinate latency on the routed netlist and the
-mutant proofs. The release runs of commit 504a130, release 1.2, from a clean
-checkout rebuilt both layouts and passed the release bars, the locked limits
-and the record for each grade (runs `signoff-10` and `signoff-180-2`). The
-compact derivative's `make signoff OUTLINE=compact SIGNOFF_ARGS=--record` at
-commit 15e56f6 ended in SIGNOFF PASS with its die-area and power goals, and
-every own check passed (run `signoff-compact-3`). The release runs of
-commit 77e9752, release 1.3, from a clean checkout rebuilt all three layouts
-and passed the release bars for each (runs `signoff-11`, `signoff-180-3` and
-`signoff-compact-4`). Open points are listed below.
+**Status:** release 1.4 (commit 982fb8b), all three layouts signed off with
+their goals, and the rehearsed metal-only ECO signed off with its frozen
+table. Each layout was built again from a clean checkout with `build/`
+empty and passed `make signoff SIGNOFF_ARGS=--release` with every own check
+(runs `signoff-13`, `signoff-180-5` and `signoff-compact-6`), and the
+rehearsal passed `make signoff_eco SIGNOFF_ARGS=--release` with the own
+checks that apply (run `signoff-eco-2`); see Release 1.4 below. Open points
+are listed below.
 
 ## Targets and results, 160 MHz grade
 
-Every figure comes from run `signoff-8` on the layout of release 1.1
-(commit dc4161f), unless the row names another run; records in
-[runs/](runs/), and release 1.0's figures beside them in
-[release 1.0 against 1.1](runs/release-1.1.rst).
+Every figure comes from run `signoff-13`, the release run of release 1.4
+(`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+982fb8b), unless the row names another run; it gave the figures of run
+`signoff-12` (`make signoff SIGNOFF_ARGS=--record` on layout `r14-160`).
+Release 1.3's figures (run `signoff-8`) are in brackets, and the generated
+table of the two is in [spare cells](runs/spares.rst).
 
 | target (the specification's) | result | run |
 |---|---|---|
-| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.494 ns func, +0.929 ns shift | signoff-8 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.080 ns (fast corner), +0.210 ns (slow) | signoff-8 |
-| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.174 ns of the mean arrival | signoff-8 |
-| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-8 bench, `make fullsize` |
-| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist | bench, signoff-8 own checks |
+| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.306 ns func, +0.771 ns shift (+0.494, +0.929) | signoff-13 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.069 ns (fast corner), +0.250 ns (slow) (+0.080, +0.210) | signoff-13 |
+| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.187 ns of the mean arrival | signoff-13 |
+| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-13 bench, `make fullsize` |
+| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist | bench, signoff-13 own checks |
 | pass-through: 192 bits and valid, fixed 2 cycles | checked every cycle in every bench run, through both resets | bench |
-| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-8 |
-| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 63.2% finished | [route-1](runs/route-1.rst), signoff-8 |
-| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-8 |
-| static IR drop 3% per rail | 0.142% worst rail (1.7 mV), fed at the chip's assumed TopMetal2 crossings | signoff-8 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-8, `make check_topmetal2` |
-| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it | signoff-8, `make check_floorplan` |
-| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-8 |
-| full scan and clock gating | 16,125 scan flip-flops in 20 chains (at most 818 each), flushed; 168 clock gates | signoff-8 own checks |
-| registers cloned from placed timing, slack before and after | weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
-| about 109,000 cells (planned size, corrected) | 84,386 synthesized; 101,281 placed | signoff-8 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-8, extra-rule run on the release checkout in [signoff](runs/signoff.rst) |
-| testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-8 |
-| release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 115.7 mW (release 1.0: 122.8 mW) | signoff-8 |
+| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-13 |
+| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 63.6% finished, spares included | [route-1](runs/route-1.rst), signoff-13 |
+| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-13 |
+| static IR drop 3% per rail | 0.109% worst rail (1.3 mV), fed at the chip's assumed TopMetal2 crossings | signoff-13 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-13, `make check_topmetal2` |
+| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it | signoff-13, `make check_floorplan` |
+| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-13 |
+| full scan and clock gating | 16,124 scan flip-flops in 20 chains (at most 818 each), flushed; 135 spare flip-flops outside the chains; 168 clock gates | signoff-13 own checks |
+| registers cloned from placed timing, slack before and after | 22 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
+| about 109,000 cells (planned size, corrected) | 84,386 synthesized; 102,327 placed, 2,160 of them spare cells | signoff-13 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-13 |
+| testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-13 |
+| release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 114.32 mW (release 1.3: 115.74 mW) | signoff-13 |
 
 ## Targets and results, 180 MHz grade
 
-Every figure comes from run `signoff-180-1` (commit 1ef87b3, `make signoff
-GRADE=180`), unless the row names another run; the two grades side by side
-in [grades](runs/grades-1.2.rst), the runs that led to the grade in
-[speed baseline](runs/speed-baseline.rst) and [180 MHz grade](runs/speed-180.rst).
+Every figure comes from run `signoff-180-5`, the release run of release 1.4
+(`make signoff GRADE=180 SIGNOFF_ARGS=--release` from a clean checkout of
+commit 982fb8b), unless the row names another run; release 1.3's figures
+(run `signoff-180-1`) are in brackets. The runs that led to the grade are in
+[speed baseline](runs/speed-baseline.rst) and [180 MHz grade](runs/speed-180.rst),
+and release 1.4's in [spare cells](runs/spares.rst).
 
 | target | result | run |
 |---|---|---|
-| compute clock 180 MHz (5.555 ns) at the slow corner, 0.19 ns setup uncertainty, 5% derates | setup slack +0.263 ns func, +1.058 ns shift | signoff-180-1 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.078 ns (fast corner), +0.239 ns (slow) | signoff-180-1 |
-| port budgets as at 160 MHz, in ns; crossings bounded by one period, 5.555 ns | sdc, constrained and slack pass; port registers within 0.155 ns of the mean arrival | signoff-180-1 |
-| function, latency L = 7 and 4 pairs per cycle as at 160 MHz; the locked testbench unchanged | 4000 pairs per kcycle with the bench's clock at 5.555 ns; L = 7 on the routed netlist, bilinear and bicubic | signoff-180-1 and its own checks |
-| workload power at most 138.2 mW at 180 MHz (release 1.0's energy per pair) | 129.49 mW (typical corner) | signoff-180-1 |
-| frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-1 own checks, [views](runs/views-180.rst) |
-| static IR drop 3% per rail | 0.237% worst rail (2.8 mV) | signoff-180-1 |
-| maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-1 |
-| DRC and LVS as at 160 MHz, density left to the chip's fill | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending for `mwi_180-decks`) | signoff-180-1, extra-rule run in [signoff](runs/signoff.rst) |
-| registers cloned from placed timing, slack before and after | 40 weight registers cloned; worst +0.029 ns at placement end, +0.189 ns routed | [clones](runs/clones.rst) |
-| cells within the locked ceiling; against release 1.1 | 85,480 synthesized; 101,616 placed (101,281); cell area 1,843,233 um2 (1,833,573); utilization 63.5% (63.2%) | signoff-180-1, signoff-8 |
-| testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-1 |
-| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.4 ps | [views](runs/views-180.rst) |
+| compute clock 180 MHz (5.555 ns) at the slow corner, 0.19 ns setup uncertainty, 5% derates | setup slack +0.145 ns func, +0.729 ns shift (+0.263, +1.058) | signoff-180-5 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.059 ns (fast corner), +0.228 ns (slow) (+0.078, +0.239) | signoff-180-5 |
+| port budgets as at 160 MHz, in ns; crossings bounded by one period, 5.555 ns | sdc, constrained and slack pass; port registers within 0.122 ns of the mean arrival | signoff-180-5 |
+| function, latency L = 7 and 4 pairs per cycle as at 160 MHz; the locked testbench unchanged | 4000 pairs per kcycle with the bench's clock at 5.555 ns; L = 7 on the routed netlist, bilinear and bicubic | signoff-180-5 and its own checks |
+| workload power at most 138.2 mW at 180 MHz (release 1.0's energy per pair) | 127.95 mW (129.49), typical corner | signoff-180-5 |
+| frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-5 own checks, `make views_180` |
+| static IR drop 3% per rail | 0.161% worst rail (1.9 mV) | signoff-180-5 |
+| maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-5 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-180-5 |
+| registers cloned from placed timing, slack before and after | 39 weight registers cloned; worst +0.136 ns at placement end, +0.320 ns routed | [clones](runs/clones.rst) |
+| cells within the locked ceiling | 85,480 synthesized; 102,732 placed (101,616), 2,160 of them spare cells; cell area 1,853,342 um2 (1,843,233); utilization 63.8% (63.5%) | signoff-180-5 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
+| testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-5 |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.8 ps | [views of release 1.4](runs/views-1.4.rst) |
 
 ## Targets and results, compact derivative
 
-Every figure comes from run `signoff-compact-3` (`make signoff
-OUTLINE=compact SIGNOFF_ARGS=--record` on layout `compact-5`, commit
-15e56f6), unless the row names another run; release 1.1's figures (run
-`signoff-8`) in brackets. The area baseline is in
-[area of release 1.1's layout](runs/area-baseline.rst), the runs and the
-generated table of release 1.1 against the derivative in
-[compact derivative](runs/compact.rst).
+Every figure comes from run `signoff-compact-6`, the release run of release
+1.4 (`make signoff OUTLINE=compact SIGNOFF_ARGS=--release` from a clean
+checkout of commit 982fb8b), unless the row names another run; release
+1.3's figures (run `signoff-compact-3`) are in brackets. The area baseline is
+in [area of release 1.1's layout](runs/area-baseline.rst), the derivative's
+runs in [compact derivative](runs/compact.rst), and release 1.4's in
+[spare cells](runs/spares.rst).
 
 | target | result | run |
 |---|---|---|
-| die at most 3,223,300 um2, 90% of release 1.1's, 2:1, long side east-west | 2537.28 x 1270.08 um, 3,222,549 um2 (3,581,451), aspect 1.998 | signoff-compact-3 |
-| workload power at most 116.7 mW, release 1.1's goal | 114.07 mW (115.74) | signoff-compact-3 |
-| the 160 MHz grade's locked limits, constraints, port budgets, netlist and testbench | lock, design and bench pass with the locked testbench; the same synthesized netlist (84,386 cells) | signoff-compact-3 |
-| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, uncertainties and derates | setup +0.338 ns func, +0.380 ns shift (+0.494, +0.929); hold +0.075 ns fast, +0.233 ns slow (+0.080, +0.210) | signoff-compact-3 |
-| port budgets; port registers near the mean arrival | sdc, constrained and slack pass; port registers within 0.154 ns of the mean arrival (0.174) | signoff-compact-3 |
-| pins on the 160 MHz grade's edges, layer and order, positions written down | the floorplan check holds the layout to `flow/pin_order_compact.txt` and that file to the released order | signoff-compact-3 own checks |
-| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.106% worst rail (1.3 mV), 175 VDD and 150 VSS feed points | signoff-compact-3 |
-| seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-3 |
-| cells and wires | 100,172 placed cells (101,281), cell area 1,822,189 um2 (1,833,573), utilization 70.0% (63.2%), signal wires 6,016,645 um (6,258,421) | signoff-compact-3 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-compact-3 |
-| registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.330 ns at placement end, +0.535 ns routed | [clones](runs/clones.rst) |
-| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-3 |
-| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-3 own checks |
-| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; 6,150 of 6,152 port arcs within 3.0 ps, one hold arc 16.0 ps pessimistic (comparison failed, listed as open) | [views](runs/views-compact.rst) |
+| die at most 3,223,300 um2, 90% of release 1.1's, 2:1, long side east-west | 2537.28 x 1270.08 um, 3,222,549 um2, aspect 1.998 | signoff-compact-6 |
+| workload power at most 116.7 mW, release 1.1's goal | 114.04 mW (114.07) | signoff-compact-6 |
+| the 160 MHz grade's locked limits, constraints, port budgets, netlist and testbench | lock, design and bench pass with the locked testbench; the same synthesized netlist (84,386 cells) | signoff-compact-6 |
+| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, uncertainties and derates | setup +0.223 ns func, +0.867 ns shift (+0.338, +0.380); hold +0.073 ns fast, +0.239 ns slow (+0.075, +0.233) | signoff-compact-6 |
+| port budgets; port registers near the mean arrival | sdc, constrained and slack pass; port registers within 0.173 ns of the mean arrival (0.154) | signoff-compact-6 |
+| pins on the 160 MHz grade's edges, layer and order, positions written down | the floorplan check holds the layout to `flow/pin_order_compact.txt` and that file to the released order | signoff-compact-6 own checks |
+| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.176% worst rail (2.1 mV), 175 VDD and 150 VSS feed points | signoff-compact-6 |
+| seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-6 |
+| cells and wires | 102,266 placed cells (100,172), 2,032 of them spare cells, cell area 1,846,201 um2 (1,822,189), utilization 70.7% (70.0%), signal wires 6,040,781 um (6,016,645) | signoff-compact-6 |
+| spare cells for a metal-only fix | 127 clusters of 16 cells, 2.0% of the placed cells; 99% of the sites within 107 um of a cluster | [spare cells](runs/spares.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-compact-6 |
+| registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.411 ns at placement end, +0.432 ns routed | [clones](runs/clones.rst) |
+| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-6 |
+| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-6 own checks |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; all 6,152 port arcs within 3.9 ps | [views of release 1.4](runs/views-1.4.rst) |
+
+## Release 1.4
+
+Release 1.4 is commit 982fb8b. Every layout now holds spare-cell clusters
+for a metal-only fix, the grades' layout stages read the cell Liberty that
+sign-off reads, and a functional change was rehearsed in metal only on the
+160 MHz grade and signed off against its layout. Function, RTL, testbench,
+constraints, port budgets, pin orders, outlines and SRAMs are release 1.3's.
+From a clean checkout with `build/` empty, one after the other:
+
+| run | command | result |
+|---|---|---|
+| `signoff-13` | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, every own check passed |
+| `signoff-180-5` | `make signoff GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS, every own check passed |
+| `signoff-compact-6` | `make signoff OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS, every own check passed |
+| `signoff-eco-2` | `make signoff_eco SIGNOFF_ARGS=--release` | SIGNOFF PASS with frozen, every own check that applies passed |
+
+`make handoff`, `make views_180` (the 180 MHz grade's LEF pins equal to the
+160 MHz grade's) and `make handoff OUTLINE=compact` wrote the views of the
+three layouts, and `make compare_views` passed for each
+([signoff](runs/signoff.rst), release runs).
+
+What changed:
+
+- A spare-cell stage in placement (`flow/spares.tcl`) lays clusters of 16
+  cells on a square grid of the outline's pitch (155 um, compact 150 um):
+  2-input logic, an inverter, two buffers, AOI and OAI, a multiplexer, XOR
+  and XNOR, a delay cell, a scan flip-flop with reset and their tie cells,
+  with inputs tied, outputs open, and none in SRAM halos, capture strips,
+  pass-through stages or the kernel table's crowded middle. 135 clusters in
+  each grade and 127 in the compact derivative, about 2% of the placed
+  cells; 99% of the sites lie within 120 um (107 um) of a cluster. The plan
+  is in the specification (Spare cells and ECOs), with one round of review
+  (design review, P1 to P11), and the runs in [spare cells](runs/spares.rst).
+- Both grades time their layout stages with the cell Liberty that sign-off
+  reads and keep a hold margin of 0.07 ns, both set from the endpoint
+  comparison with sign-off (`scripts/hold_correlation.py --check hold` and
+  `--check setup`). The 160 MHz grade lost setup slack it did not need
+  (+0.306 ns against +0.494) for 14,100 um2 less repair. The 180 MHz grade
+  reads +0.145 ns against +0.229 ns with the kit's revision, for 22,086 um2
+  less cell area and 61 overflowing global-route gcells against 76
+  ([spare cells](runs/spares.rst)).
+- A metal-only ECO procedure: the change as patches in `eco/` (the
+  requirements' place for an ECO's RTL and test changes; `make eco_sources`
+  applies them to a copy in `build/eco/src`), its synthesis (`make
+  eco_synth`), the netlist patch by signatures and SAT against the layout's
+  netlist, mapped onto spare kinds (`scripts/eco_patch.py`, `make
+  eco_patch`), and the ECO stage (`flow/eco.tcl`, `make eco`), which
+  connects spares and routes only the touched nets again, then writes a
+  layout folder through GDS and views. It takes `GRADE` and `OUTLINE`.
+- The rehearsal: the frame width W must be a multiple of 16. 17 spare gates
+  and one spare flip-flop, 13 s for the stage, no cell added or moved, and
+  only Metal1 to Metal5 and Via1 to Via4 changed. `signoff/mwi_eco.toml`
+  holds the base layers, pins, pin order, outline, placement and TopMetal1
+  with its vias against the 160 MHz layout, with the patched RTL and the
+  resynthesized netlist ([ECO rehearsal](runs/eco.rst)).
+- The timing views time a gate's inputs that carry one signal one by one,
+  as sign-off does, which mends the compact derivative's `coord_tready` hold
+  arc (16.0 ps over flat timing in release 1.3, now -1.0 ps)
+  ([views of the compact derivative](runs/views-compact.rst)).
+- CI builds the three layouts with their spares, then runs the ECO on the
+  160 MHz layout that it built, proves its netlist against the patched
+  synthesis, and runs the sign-off's frozen check on it.
 
 ## Release 1.3
 
@@ -289,7 +351,7 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 
 ## Open points
 
-- The block holds no metal fill. The kit's density rules on its GDS find
+- The block holds no metal fill. The kit's density rules on release 1.3's GDS found
   Metal1 to Metal5, TopMetal1 and TopMetal2 under their minimum density;
   the chip's fill must bring them into range
   ([integration notes](doc/integration.rst)). The 11 rules stand in
@@ -319,14 +381,11 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   check passes on the netlist with copies.
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
-- The timing views of release 1.0 (`route-6`) did not reproduce the
-  sign-off's timing: they were written from the kit's cell Liberty (revision
-  0.1.4), 6,149 of 6,152 port arcs up to 114 ps pessimistic
-  ([views of route-6](runs/views-route-6.rst)). Release 1.1's views are
-  written from the revision that sign-off reads (0.1.3). The layout stages
-  still time with revision 0.1.4, which reads setup 0.19 to 0.22 ns below
-  sign-off on the worst lane paths of the 160 MHz grade and 0.096 ns below
-  on the 180 MHz grade's worst path; the flow's margins are set from that.
+- All layout stages now time with the cell Liberty that sign-off reads
+  (revision 0.1.3). On the 180 MHz grade this leaves +0.145 ns of setup
+  slack at sign-off, against +0.229 ns with the kit's revision 0.1.4, which
+  buys that slack with 22,086 um2 of repair cells and 15 more overflowing
+  global-route gcells ([spare cells](runs/spares.rst)).
 - The window's geometry and line registers (0.41 mW on the workload), the
   vertical pass's line counters and the error flags stay on the ungated
   clock (reasons in the specification's RTL freeze section).
@@ -335,20 +394,23 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   to 0.2 ns of setup. A trunk for each lane's gates recovered it on the
   lanes but moved the mean clock arrival and lost more at the ports, so the
   grade is built without it ([180 MHz grade](runs/speed-180.rst)).
-- The compact derivative's layout stages time with the Liberty revision
-  that sign-off reads (0.1.3), the grades' with the kit's (0.1.4). With the
-  same revision the flow reads fast-corner hold up to 0.05 ns better than
-  sign-off near the margin, so the derivative keeps a hold margin of 0.07 ns
-  ([compact derivative](runs/compact.rst)); the grades keep their 0.05 ns.
-- The compact derivative's timing views fail the project's comparison with
-  sign-off on one arc: the hold of `coord_tready` for a falling input reads
-  16.0 ps (slow) and 9.9 ps (fast) above flat timing, against a tolerance of
-  5 ps; the other 6,150 arcs agree within 3.0 ps. The view is pessimistic
-  there, and the cause is not found
-  ([views of the compact derivative](runs/views-compact.rst)).
-- The compact derivative's worst shift-mode path is the raw `rst_n` through
-  the reset synchroniser's test bypass under the crossings' bound of one
-  period, at +0.380 ns (release 1.1: +0.929 ns).
+- Spare cells: 1% of the sites lie more than 120 um (107 um in the compact
+  outline) from a cluster, up to 173 um (149 um), around the kernel table's
+  middle, which gets none; a grid that met 100 um everywhere would need
+  about 2.6% of spares. A spare flip-flop behind a clock gate whose leaves
+  are full joins the gate's net one level up, which was not rehearsed
+  ([spare cells](runs/spares.rst)).
+- The ECO procedure mends no timing miss by itself: the same patch on the
+  180 MHz grade's layout reads -0.153 ns on the parser's state path, and
+  only a hand-made choice of spares could follow. A used spare flip-flop is
+  not scanned until the next full layout ([ECO rehearsal](runs/eco.rst)).
+- The extra DRC rules and the density rules were not run on release 1.4's
+  layouts; release 1.3's runs found 0 extra-rule markers on each layout.
+- In release 1.3 the compact derivative's worst shift-mode path read
+  +0.380 ns (release 1.1: +0.929 ns), on nine repair buffers that the
+  clock-tree stage put on the trunk from `rst_n` to the test bypass; the
+  record gives it stage by stage ([compact derivative](runs/compact.rst)).
+  Release 1.4's compact layout reads +0.867 ns in shift mode.
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
@@ -372,7 +434,11 @@ sign-off of the constraints, the layout flow at full size through routing
 and finishing with the floorplan check, the early sign-off on the placed
 layout, the layout checks (router and antenna violations, slack of both
 modes at both corners, no TopMetal2), and the equivalence of the routed
-netlist with the RTL. It took 8.4 minutes at commit 84f08b4.
+netlist with the RTL. Beside the two grades it synthesizes the ECO
+rehearsal's patched sources; last it runs the ECO on the 160 MHz layout that
+it built (`make eco eco_check`) and the sign-off's frozen check on the
+result (`signoff run signoff/mwi_eco.toml --only frozen`). It took 12.5
+minutes at commit 745a232 on a clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
@@ -388,7 +454,13 @@ for the 180 MHz grade, and `make views_180` writes its views), `make
 speed_classes` (a sign-off run's setup endpoints by path class and lane
 stage), `make area_breakdown` (a layout's cell area by unit and origin and
 its routing usage by region), `make outline_table` (release 1.1 against the
-compact derivative), `make fullsize`
+compact derivative), `make spare_table` and `make spare_picture` (a
+layout's spare cells), `make spares_table` (a layout of release 1.3
+against release 1.4), the ECO targets `make eco_sources`, `eco_bench`,
+`eco_synth`, `eco_patch`, `eco`, `eco_check`, `eco_timing`,
+`eco_layout_checks`, `eco_masks` and `eco_views` (each takes `GRADE` and
+`OUTLINE`; `ECO_BASE` and `ECO_BUILD` name the layouts), `make signoff_eco`
+(the rehearsal's sign-off and own checks), `make fullsize`
 (full-size frames), `make bench-sim` (the workload in the four-state
 simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
