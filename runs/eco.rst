@@ -197,6 +197,11 @@ are of the released RTL.
      - 0 markers, pass
      - 0 markers, pass
 
+The release run ``signoff-eco-2`` (``make signoff_eco
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 982fb8b) rebuilt
+the same ECO layout bit for bit (DEF ``e444e9c92fe2...``) and passed 31
+checks, the record among them, and the 7 own checks.
+
 The GDS files of r14-160 and eco-1, compared layer by layer
 (``make eco_masks``), differ on nine masks, Metal1 to Metal5 and Via1 to
 Via4; every base layer, TopVia1, TopMetal1 and the pin and text layers are

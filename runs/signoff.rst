@@ -880,3 +880,41 @@ eco.rst):
   55 nets routed again), ``equiv`` against the resynthesized patched
   netlist and ``rtl`` against the patched RTL; all 7 own checks that apply
   passed. Power 114.33 mW, setup +0.306 ns, hold +0.069 ns.
+
+signoff-13, signoff-180-5, signoff-compact-6 and signoff-eco-2: release runs of release 1.4 at commit 982fb8b
+-------------------------------------------------------------------------------------------------------------
+
+Commit 982fb8b was cloned into an empty folder beside the locked limits, with
+``build/`` empty. In it ran, one after the other, ``make signoff
+SIGNOFF_ARGS=--release`` (160 MHz grade, run ``signoff-13``), ``make signoff
+GRADE=180 SIGNOFF_ARGS=--release`` (``signoff-180-5``), ``make signoff
+OUTLINE=compact SIGNOFF_ARGS=--release`` (``signoff-compact-6``) and ``make
+signoff_eco SIGNOFF_ARGS=--release`` (the ECO rehearsal on the 160 MHz
+layout just built, ``signoff-eco-2``); then ``make handoff``, ``make
+views_180`` and ``make handoff OUTLINE=compact``::
+
+    signoff-13          PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                        SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        19.9 minutes with synthesis and layout
+    signoff-180-5       PASS  lock  3 of 3    PASS  goals  7 of 7    PASS  record  18 of 18
+                        SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        20.0 minutes
+    signoff-compact-6   PASS  lock  2 of 2    PASS  goals  8 of 8    PASS  record  18 of 18
+                        SIGNOFF PASS mwi_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        19.7 minutes
+    signoff-eco-2       PASS  lock  2 of 2    PASS  frozen  7 of 7    PASS  goals  7 of 7    PASS  record  18 of 18
+                        SIGNOFF PASS mwi_eco: 31 passed; not applicable: rebuilt, levels, faults
+                        make signoff_eco: sign-off command and 7 own checks run; failed: none
+                        19.9 minutes with the patched synthesis, the patch, the ECO stage and its views
+    make handoff exit 0; make views_180 exit 0, with
+    lef_pins: PASS, 774 pins and the 2676.48 x 1338.12 outline of build/flow_180/mwi.lef equal those of build/flow/mwi.lef
+    make handoff OUTLINE=compact exit 0
+
+Each layout is the one of the record runs, bit for bit (routed DEF sha256
+``8c674ff28b55...``, ``7af3c6ac5e91...`` and ``2ed3a47f3c44...``; the ECO
+layout ``e444e9c92fe2...``), and each run's figures equal those that it
+shares with ``signoff-12``, ``signoff-180-4``, ``signoff-compact-5`` and
+``signoff-eco-1``. These are the runs of release 1.4.

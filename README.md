@@ -142,6 +142,20 @@ From a clean checkout with `build/` empty, one after the other:
 three layouts, and `make compare_views` passed for each
 ([signoff](runs/signoff.rst), release runs).
 
+The views of release 1.4, in `build/flow/handoff/`, `build/flow_180/handoff/`
+and `build/flow_compact/handoff/`, each with its SHA256SUMS:
+
+| view | 160 MHz grade | 180 MHz grade | compact derivative |
+|---|---|---|---|
+| `mwi.gds`, routed layout with the kit's cells and SRAMs | 146,110,050 bytes | 145,960,468 | 144,018,308 |
+| `mwi.def`, routed layout | 135,804,351 | 135,497,414 | 132,867,410 |
+| `mwi.lef`, abstract | 287,231 | 291,071 | 287,946 |
+| `mwi_slow.lib`, `mwi_fast.lib`, timing views, one corner a session | 2,483,100 and 2,446,674 | 2,461,085 and 2,511,547 | 2,467,001 and 2,465,771 |
+| `mwi.v`, netlist | 22,882,526 | 23,128,354 | 22,880,044 |
+| `mwi_slow.spef`, `mwi_fast.spef`, parasitics | 120,628,649 each | 120,121,158 each | 120,065,185 each |
+| constraints by mode and the three common files that they read | 5 files | 5 files | 5 files |
+| `mwi_pin_order.txt`, the written pin order; `mwi_pins.txt`, pins read back | 1,873 and 50,381 | 1,873 and 50,385 | 2,057 and 50,397 |
+
 What changed:
 
 - A spare-cell stage in placement (`flow/spares.tcl`) lays clusters of 16
