@@ -1208,8 +1208,8 @@ make target:
    output open.
 #. The patch's gates are mapped by synthesis with only the spare kinds
    allowed. Each takes the nearest free spare of its kind to the centre of
-   the pins that it joins, within a bound from the settings; a gate beyond
-   it stops the stage.
+   the pins that it joins, within 300 um (``ECO_SPARE_DISTANCE``, written
+   into the ECO folder's settings); a gate beyond it stops the stage.
 #. The touched nets lose their old wires, and global and detailed routing
    run incrementally on Metal1 to Metal5. The router may also move wires of
    neighbouring nets, the clock tree's among them, on those layers, so the
