@@ -918,3 +918,19 @@ Each layout is the one of the record runs, bit for bit (routed DEF sha256
 layout ``e444e9c92fe2...``), and each run's figures equal those that it
 shares with ``signoff-12``, ``signoff-180-4``, ``signoff-compact-5`` and
 ``signoff-eco-1``. These are the runs of release 1.4.
+
+Extra rules and density on release 1.4's 160 MHz layout
+--------------------------------------------------------
+
+``signoff run signoff/mwi_decks.toml --only drc`` on r14-160's GDS
+(``build/flow``, the release's layout), 3,379 s on one core::
+
+    OPEN  drc          3 of 14 items passed, 3379 s
+          deck pass ran 862 KLayout rules, density
+          rule/M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c, M2Fil.h to M5Fil.h: fail, each on the pending list
+
+The extra rules found no marker; the 11 density rules fail as on release
+1.1's layout, with Metal1 30.2%, Metal2 12.9%, Metal3 16.0%, Metal4 13.7%,
+Metal5 10.7%, TopMetal1 7.8% and TopMetal2 0% against their minimums. The
+180 MHz grade's and the compact derivative's release 1.4 layouts were not
+run.

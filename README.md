@@ -63,7 +63,7 @@ table of the two is in [spare cells](runs/spares.rst).
 | registers cloned from placed timing, slack before and after | 22 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
 | about 109,000 cells (planned size, corrected) | 84,386 synthesized; 102,327 placed, 2,160 of them spare cells | signoff-13 |
 | spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-13 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-13, extra-rule run in [signoff](runs/signoff.rst) |
 | testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-13 |
 | release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 114.32 mW (release 1.3: 115.74 mW) | signoff-13 |
 
@@ -418,8 +418,13 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   180 MHz grade's layout reads -0.153 ns on the parser's state path, and
   only a hand-made choice of spares could follow. A used spare flip-flop is
   not scanned until the next full layout ([ECO rehearsal](runs/eco.rst)).
-- The extra DRC rules and the density rules were not run on release 1.4's
-  layouts; release 1.3's runs found 0 extra-rule markers on each layout.
+- The extra DRC rules and the density rules ran on release 1.4's 160 MHz
+  layout (`signoff run signoff/mwi_decks.toml --only drc`, 3,379 s): OPEN,
+  0 extra-rule markers, and the 11 density rules under their minimum as
+  before (Metal1 30.2%, Metal2 12.9%, Metal3 16.0%, Metal4 13.7%, Metal5
+  10.7%, TopMetal1 7.8%, TopMetal2 0%), each on the pending list. They were
+  not run on the 180 MHz grade's and the compact derivative's layouts of
+  release 1.4; release 1.3's runs found 0 extra-rule markers on each.
 - In release 1.3 the compact derivative's worst shift-mode path read
   +0.380 ns (release 1.1: +0.929 ns), on nine repair buffers that the
   clock-tree stage put on the trunk from `rst_n` to the test bypass; the
