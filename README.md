@@ -200,8 +200,10 @@ What changed:
 
 ## Release 1.3
 
-Release 1.3 is commit 77e9752. It adds the compact derivative beside the two
-grades, which stay as released in 1.2. From a clean checkout with `build/`
+Release 1.3 is commit 77e9752, and is rebuilt from a clean checkout of that
+commit with `build/` empty by the commands below; its README and records
+describe it. It adds the compact derivative beside the two grades, which
+stay as released in 1.2. From a clean checkout with `build/`
 empty, `make signoff SIGNOFF_ARGS=--release` (160 MHz), `make signoff
 GRADE=180 SIGNOFF_ARGS=--release` and `make signoff OUTLINE=compact
 SIGNOFF_ARGS=--release` each ended in SIGNOFF PASS with every own check
