@@ -459,7 +459,8 @@ netlist with the RTL. Beside the two grades it synthesizes the ECO
 rehearsal's patched sources; last it runs the ECO on the 160 MHz layout that
 it built (`make eco eco_check`) and the sign-off's frozen check on the
 result (`signoff run signoff/mwi_eco.toml --only frozen`). It took 12.5
-minutes at commit 745a232 on a clean clone with an empty HOME.
+minutes at commit 745a232 and 12.0 minutes at commit 0a740e0, each on a
+clean clone with an empty HOME.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
