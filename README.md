@@ -460,7 +460,12 @@ rehearsal's patched sources; last it runs the ECO on the 160 MHz layout that
 it built (`make eco eco_check`) and the sign-off's frozen check on the
 result (`signoff run signoff/mwi_eco.toml --only frozen`). It took 12.5
 minutes at commit 745a232 and 12.0 minutes at commit 0a740e0, each on a
-clean clone with an empty HOME.
+clean clone with an empty HOME. The clone's `build/` reached 6.3 GB at
+commit 12901c2. `.ci/run` first checks that the clone's disk has at least
+10 GB free (`CI_MIN_FREE_GB`) and stops with a message if not: CI of commit
+12901c2 once failed after 399 s when the machine's disk filled up (errno 28
+while writing the 160 MHz GDS), and passed on the same commit once old
+build folders were removed.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
