@@ -362,40 +362,60 @@ Physical
   chip's straps over the block must be drawn to it too.
 * The block's GDS holds no metal fill, and the chip's fill must bring the
   metal layers over the block into range. The kit's density rules on the
-  block's GDS of release 1.1 (runs, whole sign-off, extra rules and density)
-  give:
+  GDS of each release 1.4 layout (Whole sign-off of the finished layout,
+  section Extra rules and density on release 1.4's layouts) give:
 
   .. list-table::
      :header-rows: 1
 
      * - layer
-       - density over the block
+       - 160 MHz
+       - 180 MHz
+       - compact
        - the kit's range
      * - Activ
-       - 35.6%
+       - 35.60%
+       - 35.65%
+       - 36.41%
        - 35 to 55% (met)
      * - GatPoly
-       - 22.1%
+       - 21.98%
+       - 21.98%
+       - 20.50%
        - at least 15% (met)
      * - Metal1
-       - 30.1%
+       - 30.19%
+       - 30.23%
+       - 32.21%
        - 35 to 60%
      * - Metal2
-       - 12.9%
+       - 12.93%
+       - 12.85%
+       - 13.97%
        - 35 to 60%
      * - Metal3
-       - 16.1%
+       - 16.03%
+       - 15.92%
+       - 17.55%
        - 35 to 60%
      * - Metal4
-       - 13.8%
+       - 13.67%
+       - 13.62%
+       - 14.66%
        - 35 to 60%
      * - Metal5
-       - 10.7%
+       - 10.70%
+       - 10.74%
+       - 11.80%
        - 35 to 60%
      * - TopMetal1
-       - 7.8%
+       - 7.83%
+       - 7.83%
+       - 7.79%
        - 25 to 70%
      * - TopMetal2
+       - 0%
+       - 0%
        - 0%
        - 25 to 70%
 

@@ -919,8 +919,8 @@ layout ``e444e9c92fe2...``), and each run's figures equal those that it
 shares with ``signoff-12``, ``signoff-180-4``, ``signoff-compact-5`` and
 ``signoff-eco-1``. These are the runs of release 1.4.
 
-Extra rules and density on release 1.4's 160 MHz layout
---------------------------------------------------------
+Extra rules and density on release 1.4's layouts
+-------------------------------------------------
 
 ``signoff run signoff/mwi_decks.toml --only drc`` on r14-160's GDS
 (``build/flow``, the release's layout), 3,379 s on one core::
@@ -929,8 +929,75 @@ Extra rules and density on release 1.4's 160 MHz layout
           deck pass ran 862 KLayout rules, density
           rule/M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c, M2Fil.h to M5Fil.h: fail, each on the pending list
 
-The extra rules found no marker; the 11 density rules fail as on release
-1.1's layout, with Metal1 30.2%, Metal2 12.9%, Metal3 16.0%, Metal4 13.7%,
-Metal5 10.7%, TopMetal1 7.8% and TopMetal2 0% against their minimums. The
-180 MHz grade's and the compact derivative's release 1.4 layouts were not
-run.
+The 180 MHz grade's and the compact derivative's layouts were run the same
+way in the clean checkout of the release commit 982fb8b, on the GDS of the
+release runs ``signoff-180-5`` and ``signoff-compact-6``, side by side on
+one core each: ``signoff run signoff/mwi_180_decks.toml --only drc``
+(3,343 s) and ``signoff run signoff/mwi_compact_decks.toml --only drc``
+(3,198 s). The report of each gives, in short::
+
+    OPEN  drc          3 of 14 items passed
+          gds/wires, gds/cells: pass
+          deck: pass, ran 862 KLayout rules, density
+          rule/M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c, M2Fil.h to M5Fil.h: fail, each on the pending list
+          drc_violations 79 (7 global density markers, 18 windows for each Fil.h rule)
+
+On all three layouts the extra rules found no marker, and the same 11
+density rules fail. The densities, from the density table of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - 160 MHz
+     - 180 MHz
+     - compact
+     - the kit's range
+   * - Activ
+     - 35.60%
+     - 35.65%
+     - 36.41%
+     - 35 to 55%
+   * - GatPoly
+     - 21.98%
+     - 21.98%
+     - 20.50%
+     - at least 15%
+   * - Metal1
+     - 30.19%
+     - 30.23%
+     - 32.21%
+     - 35 to 60%
+   * - Metal2
+     - 12.93%
+     - 12.85%
+     - 13.97%
+     - 35 to 60%
+   * - Metal3
+     - 16.03%
+     - 15.92%
+     - 17.55%
+     - 35 to 60%
+   * - Metal4
+     - 13.67%
+     - 13.62%
+     - 14.66%
+     - 35 to 60%
+   * - Metal5
+     - 10.70%
+     - 10.74%
+     - 11.80%
+     - 35 to 60%
+   * - TopMetal1
+     - 7.83%
+     - 7.83%
+     - 7.79%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 25 to 70%
+
+The pending rows of the three configurations give these release 1.4
+figures as their reasons.

@@ -86,7 +86,7 @@ and release 1.4's in [spare cells](runs/spares.rst).
 | frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-5 own checks, `make views_180` |
 | static IR drop 3% per rail | 0.161% worst rail (1.9 mV) | signoff-180-5 |
 | maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-5 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-180-5 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-180-5, extra-rule run in [signoff](runs/signoff.rst) |
 | registers cloned from placed timing, slack before and after | 39 weight registers cloned; worst +0.136 ns at placement end, +0.320 ns routed | [clones](runs/clones.rst) |
 | cells within the locked ceiling | 85,480 synthesized; 102,732 placed (101,616), 2,160 of them spare cells; cell area 1,853,342 um2 (1,843,233); utilization 63.8% (63.5%) | signoff-180-5 |
 | spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
@@ -115,7 +115,7 @@ runs in [compact derivative](runs/compact.rst), and release 1.4's in
 | seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-6 |
 | cells and wires | 102,266 placed cells (100,172), 2,032 of them spare cells, cell area 1,846,201 um2 (1,822,189), utilization 70.7% (70.0%), signal wires 6,040,781 um (6,016,645) | signoff-compact-6 |
 | spare cells for a metal-only fix | 127 clusters of 16 cells, 2.0% of the placed cells; 99% of the sites within 107 um of a cluster | [spare cells](runs/spares.rst) |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; the extra rules and density were not run on release 1.4's layout | signoff-compact-6 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-compact-6, extra-rule run in [signoff](runs/signoff.rst) |
 | registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.411 ns at placement end, +0.432 ns routed | [clones](runs/clones.rst) |
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-6 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-6 own checks |
@@ -367,17 +367,14 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 
 ## Open points
 
-- The block holds no metal fill. The kit's density rules on release 1.3's GDS found
-  Metal1 to Metal5, TopMetal1 and TopMetal2 under their minimum density;
-  the chip's fill must bring them into range
-  ([integration notes](doc/integration.rst)). The 11 rules stand in
-  `signoff/pending` for the `mwi-decks` configuration, whose run is
-  therefore OPEN, not PASS, for the 180 MHz grade's `mwi_180-decks`,
-  whose run on the grade's GDS (3,444 s) found 0 extra-rule markers and the
-  same 11 density rules under their minimum, and for the compact
-  derivative's `mwi_compact-decks` (3,408 s on the GDS of `compact-5`, OPEN
-  when run again with the rows: 0 extra-rule markers; Metal1 32.0%, Metal2 14.0%, Metal3 17.5%, Metal4
-  14.6%, Metal5 11.8%, TopMetal1 7.8%, TopMetal2 0%).
+- The block holds no metal fill. The kit's density rules on release 1.4's
+  GDS of all three layouts find Metal1 to Metal5, TopMetal1 and TopMetal2
+  under their minimum density (Metal1 30.19%, 30.23% and 32.21% for the
+  160 MHz grade, the 180 MHz grade and the compact derivative; every
+  figure is in the [integration notes](doc/integration.rst)); the chip's
+  fill must bring them into range. The 11 rules stand in `signoff/pending`
+  for the `mwi-decks`, `mwi_180-decks` and `mwi_compact-decks`
+  configurations, whose runs are therefore OPEN, not PASS.
 - The frame limits W >= 64 (a multiple of 4) and H >= 16 are rules of this
   block that the requirements do not state; they are open with the customer.
 - Three mutants survive (14, 106, 111 in the draw of the release 1.1 RTL;
@@ -420,13 +417,12 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   180 MHz grade's layout reads -0.153 ns on the parser's state path, and
   only a hand-made choice of spares could follow. A used spare flip-flop is
   not scanned until the next full layout ([ECO rehearsal](runs/eco.rst)).
-- The extra DRC rules and the density rules ran on release 1.4's 160 MHz
-  layout (`signoff run signoff/mwi_decks.toml --only drc`, 3,379 s): OPEN,
-  0 extra-rule markers, and the 11 density rules under their minimum as
-  before (Metal1 30.2%, Metal2 12.9%, Metal3 16.0%, Metal4 13.7%, Metal5
-  10.7%, TopMetal1 7.8%, TopMetal2 0%), each on the pending list. They were
-  not run on the 180 MHz grade's and the compact derivative's layouts of
-  release 1.4; release 1.3's runs found 0 extra-rule markers on each.
+- The extra DRC rules and the density rules ran on each release 1.4
+  layout (`signoff run signoff/mwi_decks.toml --only drc` and its
+  `mwi_180_decks.toml` and `mwi_compact_decks.toml` counterparts: 3,379 s,
+  3,343 s and 3,198 s): each is OPEN with 0 extra-rule markers and the 11
+  density rules under their minimum, each on the pending list
+  ([sign-off](runs/signoff.rst)).
 - In release 1.3 the compact derivative's worst shift-mode path read
   +0.380 ns (release 1.1: +0.929 ns), on nine repair buffers that the
   clock-tree stage put on the trunk from `rst_n` to the test bypass; the
