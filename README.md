@@ -462,7 +462,7 @@ commit 12901c2. `.ci/run` first checks that the clone's disk has at least
 12901c2 once failed after 399 s when the machine's disk filled up (errno 28
 while writing the 160 MHz GDS), and passed on the same commit once old
 build folders were removed; at commit 4589a05, with the check, it passed in
-12.2 minutes.
+12.2 minutes, and at commit 4229ab4 in 11.7 minutes.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
