@@ -493,3 +493,80 @@ runs, netlist checks) and release 1.1's runs ``signoff-8`` and ``signoff-9``
 
 The random-start runs ``test=reset_random`` are part of ``make test`` and of
 CI, on the RTL.
+
+2048-wide derivative (release 1.5)
+----------------------------------
+
+Release 1.5 adds the 2048-wide derivative with 512-word memories
+(specification, section 2048-wide derivative). One round of review by
+reading of the derivative's requirement, before its plan was written, found the
+four faults below. Each is serious and is covered by a run or test of the
+derivative; none of these has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W1
+     - The 512x32 read takes 6.38 to 6.69 ns at the slow corner over its
+       Liberty table, more than the 6.25 ns period. A lead planned at
+       1.0 ns came out at 0.88 to 1.42 ns after the released tree (run
+       ``route-1``), so a lead planned near the middle of the table leaves
+       the SRAM with the shortest lead up to about 0.3 ns short of read
+       setup. A longer lead takes the time from the SRAM inputs, where the
+       180 MHz grade's worst path already ends (+0.145 ns, from
+       ``u_bank_ctl.write_valid`` to ``A_ADDR`` of bank 2)
+     - serious
+     - The lead is planned on the table's worst read, the capture setup of
+       0.33 ns, the derates on the unshared clock branches (up to 0.17 ns)
+       and the tree's spread (0.12 ns below to 0.53 ns above the plan):
+       1.6 ns, with 1.48 to 2.13 ns expected. At 2.13 ns the released input
+       paths miss by about 0.3 ns, so each memory gets its own write flag,
+       write address, read flag and read address registers at its pins, and
+       a lead bounded for the far bank alone is not used (specification,
+       Read timing of the derivative)
+     - to be run: the derivative's clock-tree and finish reports of the
+       nine leads, the shortest against the reads and the longest against
+       the inputs, and its sign-off timing of every read-data register and
+       SRAM input in both modes at both corners
+   * - W2
+     - W = 1988 to 2048 (32 tiles) and H mod 16 = 1: line H - 1 is the last
+       line of a tile row right after the last line of the row above, and
+       its first beat waits about 15 cycles until the 32 boxes of that row
+       have left. A case marked full-rate then fails the testbench's gap
+       check
+     - serious
+     - The buffer stays at 32 boxes, as the testbench's room model holds.
+       The specification states that full rate at 32 tiles also needs
+       H mod 16 not 1, and the gap (Box buffer at 32 tiles); the case
+       generator does not mark such a frame full-rate, and the integration
+       notes say so
+     - to be run: a case of the derivative with 32 tiles and H mod 16 = 1
+       in its bench runs
+   * - W3
+     - W = 2048, bicubic, near-identity grid: the nodes at px = 2048 and
+       2048 + S lie past +2047.9375 and are saturated, so the last grid
+       cell of each line is off by up to 0.5625, 1.125 and 2.3125 px at
+       S = 8, 16 and 32 (the model's kernel table), and by 1/16 px with
+       bilinear. The block computes exactly what the model computes from
+       those nodes, so no check sees it
+     - serious
+     - The formats stay. The specification (Columns past the source) and
+       the integration notes state the rule for the chip's grid generator
+       and the bound
+     - to be run: one 2048-wide near-identity bicubic case that records
+       the error of the last cell
+   * - W4
+     - The model's frame check and the documents change for the derivative.
+       The ECO rehearsal's patches apply with no fuzz, stop applying, and
+       ``make eco`` in CI and the rehearsal's release sign-off fail
+     - serious
+     - The patches are brought onto the new sources in the same commit. At
+       the released setting the rehearsal's ECO netlist and its frozen
+       check against the 160 MHz layout come out as in release 1.4
+     - to be run: CI's ECO step and the rehearsal's release sign-off

@@ -35,6 +35,10 @@ Parameters
      - 7
      - coordinate latency L in ``clk`` cycles
 
+The frame limits, field and counter widths, memory depths and tiles per row
+are set in one package, with a second set for the 2048-wide derivative
+(section 2048-wide derivative).
+
 Number formats
 --------------
 
@@ -68,6 +72,8 @@ and two after it in each direction:
 * The taps of pixel px are the stored grid columns cx .. cx+3. Column cx+1 is
   the node at px = cx * S.
 * At W = 1920 and S = 8, Gx = 243, so one grid row fits a 256-word bank.
+  The 2048-wide derivative, with Gx up to 259, takes 512-word memories
+  (section 2048-wide derivative).
 
 Arithmetic
 ----------
@@ -1229,3 +1235,817 @@ TopMetal1, which carry only the supply grid, are held too, and TopMetal2
 belongs to the chip. At most the nine masks Metal1 to Metal5 and Via1 to
 Via4 change; each ECO's record counts them from a comparison of the two GDS
 files.
+
+2048-wide derivative
+--------------------
+
+A derivative SoC dewarps its four cameras at 2048 x 1536 and needs the block
+to take frames up to 2048 pixels wide. The released block stops at 1920,
+the limit of its requirements, and its 256-word banks hold a grid row of Gx
+points up to W = 2024 at S = 8 (Gx = 256). At W = 2048 and S = 8, Gx = 259.
+The derivative (sign-off configuration ``mwi_wide``)
+takes the kit's 512-word SRAMs and is laid out in an outline of its own. It
+is selected by the define ``MWI_WIDE`` in its own design description
+(``design_wide.json``), which sets one set of parameters in the package
+``mwi_frame_pkg``: the frame limits, the widths of the width field and of the
+column counters, the memory depth and address width, and the tiles per tile
+row. Without the define the package gives the released values, and the
+equivalence check is to prove that setting equal to the RTL of release 1.4.
+
+The derivative changes the frame limit, the memories and what follows from
+them. These stay as in the 160 MHz grade:
+
+* the function and the number formats, bit-exact to the model for bilinear
+  and bicubic tables, and coordinates signed 16 bit with 4 fraction bits
+  (+2047.9375 covers a 2048-pixel source);
+* W a multiple of 4, 64 <= W, 16 <= H <= 1536, spacing 8, 16 or 32, and the
+  kernel table of 16 phases x 4 taps;
+* latency L = 7 for every kernel, and 4 coordinate pairs per cycle
+  (``LANES`` = 4);
+* the grid and coordinate streams, the box link, the pass-through and their
+  port budgets;
+* the clocks, modes, uncertainties and derates, full scan and clock gating;
+* the maximum fanout of 16, the IR-drop limit of 3% per rail, the signal
+  and grid layers, with TopMetal2 left to the chip;
+* the pins, edges, layer and pin order.
+
+A width over 2048 is refused exactly as a width over 1920 is refused by the
+released block: the configuration packet is dropped whole and
+``err_flags[4]`` is set (interface document, section Configuration packet).
+The outline is a 2:1 rectangle, long side east-west, set at the derivative's
+RTL freeze from its placed area at 62% utilization and never grown after.
+The derivative's workload power goal is 122.5 mW at the typical corner, the
+160 MHz grade's 116.7 mW with 5% for the larger memories and die.
+
+Geometry of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Gx at S = 8
+     - Gx at S = 16
+     - Gx at S = 32
+     - tiles per tile row
+   * - 1920 (released limit)
+     - 243
+     - 123
+     - 63
+     - 30
+   * - 1924
+     - 244
+     - 124
+     - 64
+     - 31
+   * - 1984
+     - 251
+     - 127
+     - 65
+     - 31
+   * - 1988
+     - 252
+     - 128
+     - 66
+     - 32
+   * - 2024
+     - 256
+     - 130
+     - 67
+     - 32
+   * - 2028
+     - 257
+     - 130
+     - 67
+     - 32
+   * - 2048 (derivative's limit)
+     - 259
+     - 131
+     - 67
+     - 32
+   * - 2052 (refused)
+     - 260
+     - 132
+     - 68
+     - 33
+
+A grid row uses words 0 to Gx - 1 of a bank, and a vertical result row the
+same words of a ping-pong half: at most 259 of the 512 words. A 256-word
+bank would hold every width up to 2024. Only the widths 2028 to 2048 at
+S = 8 need words 256 to 258, and the kit has no depth between 256 and 512.
+
+Full rate needs Gx + 8 + 5 <= W / 4 (section Window and issue): at W = 2048
+and S = 8 that is 272 <= 512. A 2048-wide line takes 512 cycles and a
+2048 x 1536 frame 786,432 cycles, plus a frame turn of about 1,600 cycles
+(5 x 259 writes, one vertical pass and the next-line window). Four cameras
+at 2048 x 1536 and 30 frames/s and one 1920 x 1080 view at 60 frames/s need
+125.5 million beats/s, 78% of the 160 MHz cycles.
+
+Box buffer at 32 tiles
+^^^^^^^^^^^^^^^^^^^^^^
+
+The box unit keeps 32 tile entries (``TILES``, 30 in the released block) and
+its buffer stays at 32 boxes, one tile row exactly at W = 1988 to 2048, as
+the testbench's room model holds. The issue rule (section Window and issue)
+lets the first beat of a tile row's last line go only when the buffer has
+room for every box of that row, and the boxes of a last line are reserved
+from its first beat until they are pushed. When H mod 16 = 1, the last line
+H - 1 is the last line of a one-line tile row and follows right after line
+H - 2, the last line of the row above. Its first beat then waits until the
+32nd box of line H - 2 has left: that box is pushed 11 cycles after its
+beat's issue cycle (beat, segment, compare and tile registers), leaves the
+head register with ``bbox_ready`` high, and the registered free count and
+room check see the space about 15 cycles after that issue cycle. So a frame
+with 32 tiles (W = 1988 to 2048) and H mod 16 = 1 has one gap of about 15
+cycles before its last line and is not a full-rate frame; its other lines
+and every frame with H mod 16 not 1, 2048 x 1536 among them, run at full
+rate. At 31 tiles or fewer the room check passes with the last box still
+in flight (design review, W2).
+
+Columns past the source
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid has two columns after the frame. At W = 2048 the nodes of columns
+Gx - 2 and Gx - 1 stand at px = 2048 and 2048 + S, so a near-identity grid
+would give them x = 2048 and 2048 + S, past the largest coordinate,
++2047.9375. Such a value cannot be written. We state the rule for the chip's
+grid generator: a node past the range is written as +2047.9375 (the
+saturated value; a wrapped value would be far worse), and the coordinates of
+the last grid cell of each line are then off by at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - S = 8
+     - S = 16
+     - S = 32
+   * - bicubic of the model (a = -0.5)
+     - 0.5625 px
+     - 1.125 px
+     - 2.3125 px
+   * - bilinear
+     - 0.0625 px
+     - 0.0625 px
+     - 0.0625 px
+
+We computed these with the model's own kernel tables and arithmetic
+(``bicubic_kernel`` and ``bilinear_kernel`` of the reference model, the
+vertical pass on identical rows and the horizontal pass with its rounding)
+over every pixel of a 2048-wide line, once with the two nodes saturated and
+once with the exact values in wider arithmetic. The worst pixel is at phase
+10 of the last cell (px = 2045, 2042 and 2036 at S = 8, 16 and 32), where the
+bicubic weights are (-45, 399, 745, -75)/1024. The error is then
+(75 (16 S + 1) - 745) / 16384 px before the output rounding, about 0.07 S:
+the outer tap's weight times the S + 1/16 px lost at the last node. The
+error is confined to the last S pixels of a line. The bilinear table takes
+only the node at 2048, one LSB short, so its error is at most 1/16 px. The
+block computes from the nodes it is given exactly what the model computes,
+so no check of the block sees it. The derivative's cases include one
+2048-wide near-identity bicubic frame that records the figure (design
+review, W3). Rows stay within range, since H <= 1536 puts the last row node
+at 1536 + 2 S <= 1600.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro (LEF size)
+     - word
+   * - B0 .. B4
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um)
+     - grid point of one column, ``{y, x}``
+   * - P0, P1, bits 31:0 (``u_macro_low``)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um)
+     - ``{vy[7:0], vx[23:0]}`` of one column
+   * - P0, P1, bits 47:32 (``u_macro_high``)
+     - RM_IHPSG13_1P_512x16_c2_bm_bist (236.80 x 191.34 um)
+     - ``vy[23:8]`` of one column
+
+The kit has no 512 x 48 macro, so each ping-pong half is a 512x32 and a
+512x16 side by side at one address. The areas, from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - choice for one half
+     - area
+   * - 512x32 + 512x16, both 191.34 um tall (chosen)
+     - 79,720 + 45,309 = 125,029 um2
+   * - one 512x64, 16 bits unused
+     - 784.48 x 191.34 = 150,102 um2
+   * - two 256x48, one for each half of the address range
+     - 2 x 596.48 x 118.78 = 141,700 um2
+
+The pair is the smallest. Two 256x48 would also need either a multiplexer
+between ``A_DOUT`` and the capture register, which the read timing does not
+allow, or a second capture register of 48 bits and a multiplexer after it.
+All nine macros are 512x32 or 512x16, 191.34 um tall, so they line up in the
+two macro rows. In all: seven 512x32 and two 512x16, 5 x 79,720 + 2 x
+125,029 = 648,658 um2, against 389,142 um2 of the released seven SRAMs.
+
+Each wrapper keeps the released tie-offs and behaviour (section Memories):
+``A_DLY`` tied to 1, BIST inputs tied off with ``A_BIST_EN`` = 0, ``A_BM``
+all ones, ``A_MEN`` low when idle and while ``scan_en`` is high, and
+``A_DOUT`` straight into a capture register placed at the pins. The half's
+wrapper (``mwi_sram_512x48``) drives both macros from the same clock,
+enables, write data bits and address, and captures the 48 bits in one
+register behind one capture gate, so that the pair reads and writes as one
+memory.
+
+Read timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-word macros read 1.0 to 1.26 ns later than the 256-word ones, and
+their read access is longer than the clock period at the slow corner. The
+kit's Liberty gives, for ``A_DOUT`` after ``A_CLK`` (rise and fall; the table
+runs over the ``A_CLK`` slew, 0.008 to 0.595 ns, and the ``A_DOUT`` load,
+0.8 to 64 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro and corner
+     - lightest slew and load
+     - middle (0.107 ns, 10 fF)
+     - worst (0.595 ns, 64 fF)
+   * - 512x32, slow
+     - 6.38, 6.27 ns
+     - 6.45, 6.33 ns
+     - 6.69, 6.55 ns
+   * - 512x16, slow
+     - 6.25, 6.14 ns
+     - 6.31, 6.20 ns
+     - 6.56, 6.42 ns
+   * - 512x32, fast
+     - 2.34, 2.30 ns
+     - 2.36, 2.33 ns
+     - 2.46, 2.42 ns
+   * - 512x16, fast
+     - 2.29, 2.26 ns
+     - 2.32, 2.28 ns
+     - 2.42, 2.37 ns
+   * - 256x32 and 256x48 (released), slow
+     - 5.13 and 5.26 ns
+     - 5.19 and 5.32 ns
+     - 5.44 and 5.57 ns
+
+The 512x32 reads 1.25 ns later than the 256x32 at every point of the table.
+On the finished layouts of release 1.4 the 256-word reads are timed near the
+middle of their tables, at 5.15 to 5.34 ns (from each SRAM's read slack and
+lead), so at those points the 512x32 reads in 6.40 to 6.54 ns. The input
+constraints of the 512-word macros are those of the 256-word ones, apart
+from ``A_DIN``:
+
+.. list-table:: Input constraints of the 512-word macros (at a clock slew of
+   0.14 ns and a data slew of 0.2 ns, the larger of rise and fall; the
+   table's largest value in brackets)
+   :header-rows: 1
+
+   * - pin
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``A_ADDR``
+     - -0.54 (-0.07) ns
+     - 0.79 (1.38) ns
+     - -0.13 (0.11) ns
+     - 0.29 (0.64) ns
+   * - ``A_DIN``, 512x32
+     - -0.60 (-0.22) ns
+     - 0.77 (1.07) ns
+     - -0.10 (0.06) ns
+     - 0.22 (0.43) ns
+   * - ``A_DIN``, 512x16
+     - -0.43 (-0.05) ns
+     - 0.60 (0.90) ns
+     - -0.04 (0.12) ns
+     - 0.16 (0.36) ns
+   * - ``A_MEN``
+     - 0.50 (0.97) ns
+     - 0.32 (0.91) ns
+     - 0.25 (0.51) ns
+     - 0.12 (0.48) ns
+   * - ``A_WEN``
+     - 0.49 (0.97) ns
+     - 0.32 (0.91) ns
+     - 0.25 (0.50) ns
+     - 0.12 (0.48) ns
+   * - ``A_REN``
+     - 0.18 (0.65) ns
+     - 0.35 (0.94) ns
+     - 0.13 (0.38) ns
+     - 0.14 (0.49) ns
+
+Read lead
+^^^^^^^^^
+
+The released lead of 1.0 ns was set in the clock-tree script from two
+limits: the 256x48 read, 5.57 x 1.05 + 0.25 ns of capture setup + 0.19 ns of
+uncertainty = 6.29 ns of the 6.25 ns period, and the SRAM inputs' hold of up
+to 1.07 ns at the slow corner against about 0.4 ns of clock to output and
+wire. The script taps the register tree one level further up until the
+SRAM's clock pin arrives the planned amount before the mean clock of its
+read-data registers, so the lead comes in steps of a tree level.
+
+A read-data register (``sg13g2_sdfrbpq_1``, the scan flip-flop of the
+design, timed with the cell Liberty that the layout stages and sign-off
+read) has a setup of 0.31 to 0.33 ns on the released read paths, not the
+0.25 ns that the script assumed. Sign-off applies the 5% derates of the
+constraints to the SRAM's access and to the clock branches below the point
+where the SRAM's branch leaves the tree (late on the SRAM's, early on the
+register's), with the common part credited. The lead that the flow reports
+(the late arrival at the registers less that at the SRAM pin, on the mean of
+the registers) was 0.12 to 0.17 ns larger than the lead that the timed read
+path sees, on all 21 SRAMs of release 1.4's three layouts (the read paths in
+the clock-tree stage reports of the layouts of runs ``signoff-13``,
+``signoff-180-5`` and ``signoff-compact-6``).
+
+The lead is therefore planned on the table's worst read and on the measured
+spread of the released tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - read at the table's worst, 6.69 ns x 1.05
+     - 7.02 ns
+   * - plus capture setup 0.33 ns and uncertainty 0.19 ns, less the period
+     - timed lead of at least 1.29 ns
+   * - plus the derates on the unshared branches, 0.17 ns at most
+     - reported lead of at least 1.46 ns, on the SRAM with the shortest lead
+   * - spread of the released tree: a planned 1.0 ns came out at 0.88 to
+       1.42 ns after routing on the first layout (runs, first routed layout),
+       and at 1.05 to 1.53 ns on release 1.4's layouts, which is 0.12 ns
+       below to 0.53 ns above the plan
+     - planned lead 1.46 + 0.12 = 1.58 ns, set at 1.6 ns
+   * - expected leads of the finished layout
+     - 1.48 to 2.13 ns
+
+At the shortest lead the read keeps 1.48 - 0.17 - 1.29 = +0.02 ns with every
+worst case at once (table corner, derate loss, spread), and +0.17 to +0.32 ns
+at the released layouts' points (6.40 to 6.54 ns, which need a timed lead of
+0.99 to 1.14 ns). The tree of release 1.4 is about 2.4 ns deep and its SRAM
+branches leave it about 1 ns below the root, so the tap of a 1.6 ns lead
+lies one or two levels higher.
+A lead of about 1.35 ns, which follows from 0.25 ns of setup and no derate
+on the clock branches, would leave the shortest lead short by about 0.2 ns
+(design review, W1). A lead closes the read, so the read path keeps the
+released structure: ``A_DOUT`` straight into the capture register, one
+cycle after the SRAM's clock edge.
+
+Inputs at the longest lead
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same derates make the lead about 0.07 ns longer for the paths into the
+SRAM's inputs, which are launched on the register tree and captured at the
+early SRAM clock. At the longest lead, 2.13 + 0.07 = 2.2 ns, the slow corner
+leaves for clock to output, logic and wire of each input path 6.25 - 0.19 -
+2.2 - setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - at the released point
+     - at the table's worst setup
+     - released lead of 1.0 ns, at the released point
+   * - ``A_ADDR``
+     - 4.40 ns
+     - 3.93 ns
+     - 5.53 ns
+   * - ``A_DIN``
+     - 4.46 ns
+     - 4.08 ns
+     - 5.59 ns
+   * - ``A_MEN``, ``A_WEN``
+     - 3.36 ns
+     - 2.89 ns
+     - 4.49 ns
+   * - ``A_REN``
+     - 3.68 ns
+     - 3.21 ns
+     - 4.81 ns
+
+The released input paths do not fit that. The worst setup path of the 180
+MHz grade (run ``signoff-180-5``, +0.145 ns) runs from
+``u_bank_ctl.write_valid`` to ``A_ADDR`` of bank 2 in 4.56 ns: a clock to
+output of 0.67 ns into 145 fF, the bank decode, and a ``buf_1`` driving 217 fF
+across the band with a slew of 1.37 ns. At 6.25 ns and a lead of 2.13 ns that
+path misses by about 0.3 ns (+0.145 + 0.695 - 1.07 x (2.13 - 1.05)), and B2
+lies 97 um further east in the derivative. Moved to the longest lead and to
+6.25 ns in the same way, the worst input path of each bank in the flow's
+timing of release 1.4's three layouts keeps -0.16 to +0.49 ns, and that of
+each half +0.32 ns or more, before the gap between the flow's timing and
+sign-off (0.16 ns for the worst 5% of endpoints, 0.40 ns on the path above).
+A lead bounded for the far bank alone does not close either: the read needs
+1.46 ns and the released path to B2 allows about 1.9 ns, a window narrower
+than the 0.65 ns spread of the tree.
+
+So the derivative gives each of the seven memories its own registers for
+the inputs that are shared today: its write flag (the write valid decoded
+for the memory), the write address, its read flag and the read address. For
+a bank they copy registers of the bank control and of the vertical pass, and
+for a half those of the vertical pass and of the window. Each copy is
+loaded with the same next value as the register that it copies, so each
+memory sees the same values in the same cycles as with the shared registers.
+The copies stand in the memory's capture strip (First floorplan),
+so an input path is a clock to output, the address multiplexer and a short
+wire, about 0.9 ns, and keeps about 2 ns at the table's worst ``A_MEN``
+setup at any lead up to 2.2 ns. The paths into the copies cross the band on
+an ordinary clock with a full period, which the released paths of 4.6 ns fit
+with 1.1 ns to spare. The copies are 20 flip-flops a memory, 140 in all, and
+the write data keeps its shared registers, since ``A_DIN`` has the most room.
+
+Hold
+^^^^
+
+At the fast corner the lead is 0.39 to 0.42 of the slow corner's in release
+1.4's layouts, so the longest lead is about 0.85 ns there, 0.90 ns as hold
+times it. The read-data register holds when the fastest read, the 512x16's
+2.26 ns x 0.95 = 2.15 ns, comes after the lead, the register's hold and the
+uncertainty: 2.15 - 0.90 - 0.10 - 0.05 = +1.10 ns, with 0.10 ns the largest
+hold of ``sg13g2_sdfrbpq_1`` in its fast table. The read registers hold for
+a fast-corner lead up to 2.0 ns.
+
+The SRAM inputs gain hold with the longer lead. At the shortest lead (1.48 ns,
+1.38 ns as hold times it at the slow corner, 0.55 ns at the fast) a copy
+register at the pins with 0.5 ns of clock to output and multiplexer at the
+slow corner, 0.19 ns at the fast, meets the table's largest ``A_ADDR`` hold
+of 1.38 and 0.64 ns with +0.45 and +0.05 ns, and the released point's 0.79
+and 0.29 ns with +1.04 and +0.40 ns, each after the 0.05 ns uncertainty. Hold
+repair mends what is left, with the outline's hold margin.
+
+Checks
+^^^^^^
+
+The derivative's settings give the clock-tree script the planned lead of
+1.6 ns. After the tree, and again on the finished layout, the flow's SRAM
+report gives for each of the nine macros its lead, the setup slack of every
+read-data register, and the setup and hold slack of every SRAM input, at
+both corners. The shortest lead is checked against the reads and the longest
+against the inputs, and sign-off times every read-data register and every
+SRAM input in both modes at both corners (design review, W1).
+
+Bank and ping-pong addressing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word address is 9 bits (``BANK_ADDR_BITS``, 8 in the released block).
+Row r of a frame is written into bank r mod 5 and column c into word c, for
+c = 0 .. Gx - 1, as in section Banks. The vertical pass reads word c of its
+four banks and writes the vertical result of column c into word c of the
+half that it fills, and the window reads word c of the full half. Address
+bit 8 is set only for columns 256 to 258, at W >= 2028 and S = 8. The two
+macros of a half share ``A_ADDR``, ``A_MEN``, ``A_WEN`` and ``A_REN``, so a
+word of the half is always written and read in both in the same cycle. The
+clock pin of each macro has its own early branch after the tree (section
+Read timing of the derivative), but both come from the same clock net.
+
+Units of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The package ``mwi_frame_pkg`` holds the parameters that differ, and no other
+file tests the define but to choose the SRAM wrappers. The input copies of
+the read timing are built where a parameter of the package asks for them,
+so that the released setting keeps its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - released
+     - derivative
+   * - ``FRAME_WIDTH_MAX``
+     - 1920
+     - 2048
+   * - ``WIDTH_BITS`` (width field, pixel column counters)
+     - 11
+     - 12
+   * - ``BANK_WORDS``, ``BANK_ADDR_BITS`` (and ``COLUMN_BITS``, Gx and the
+       grid column counters)
+     - 256, 8
+     - 512, 9
+   * - ``TILES_PER_ROW``
+     - 30
+     - 32
+   * - ``FRAME_HEIGHT_MAX``, ``HEIGHT_BITS``, ``ROW_BITS``
+     - 1536, 11, 8
+     - the same
+
+By unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change in the derivative
+   * - ``mwi_parser``
+     - a header is valid up to W = 2048; the column counter and ``pt_col``
+       are 9 bits. Padding, cutting at Gx and the error events are as
+       released
+   * - ``mwi_config``
+     - ``cfg_width`` 12 bits, ``cfg_gx`` 9 bits (Gx up to 259); the height,
+       Gy and the kernel table are unchanged
+   * - ``mwi_bank_ctl``
+     - write address 9 bits; five ``mwi_sram_512x32`` wrappers; a write
+       flag and a write address register for each bank
+   * - ``mwi_vertical``
+     - read and write column counters and ``vrd_addr``, ``pp_addr`` 9 bits;
+       a read flag and a read address register for each bank, a write flag
+       and a write address register for each half. Rows, weights, the eight
+       multipliers and the pipeline are unchanged
+   * - ``mwi_window``
+     - ping-pong read address 9 bits, pixel column counters 12 bits; two
+       ``mwi_sram_512x48`` wrappers; a read flag and a read address register
+       for each half. Issue rule, windows and flags are unchanged
+   * - ``mwi_bbox``
+     - 32 tile entries (``TILES`` = ``TILES_PER_ROW``), ``cfg_width`` 12 bits;
+       the box buffer stays at 32 boxes and the tile index at 5 bits
+   * - ``mwi_sram_512x32``, ``mwi_sram_512x48``
+     - new wrappers with the released wrappers' tie-offs, ``A_MEN`` rule,
+       capture register and capture gate
+   * - ``mwi_lane``, ``mwi_mul``, ``mwi_beat_delay``, ``mwi_outbuf``
+     - none: the coordinate formats, L = 7 and the beat path are unchanged
+   * - ``mwi_rx``, ``mwi_passthru``, ``mwi_sync``, ``mwi_reset_sync``,
+       ``mwi_clock_gate``
+     - none
+   * - ``mwi``
+     - the widths of the configuration and bank buses
+
+Size and outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We estimate the derivative's placed area by unit from the areas of release
+1.1's placement by unit (section Placed units, run ``signoff-8``), adding what
+the derivative builds. The box unit holds 62 boxes of 64 bits in 345,298 um2,
+about 5,570 um2 a box with its share of the merge and read logic, so two more
+tile entries add about 11,100 um2. A flip-flop of the kind the design uses
+(``sg13g2_sdfrbpq_1``) is 63.5 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - released (um2)
+     - derivative, estimate (um2)
+     - what changes
+   * - lanes (4)
+     - 721,995
+     - 721,995
+     -
+   * - vertical pass
+     - 150,044
+     - 155,000
+     - 9-bit columns, 70 copy registers
+   * - receiver, parser, configuration
+     - 232,655
+     - 233,500
+     - 9-bit column counter, 12-bit width field
+   * - window and issue
+     - 66,184
+     - 69,000
+     - 9-bit address, 12-bit pixel counters, 20 copy registers
+   * - bank control
+     - 22,885
+     - 27,000
+     - 9-bit address, 50 copy registers
+   * - box unit
+     - 345,298
+     - 356,400
+     - two tile entries
+   * - output buffer, beat delay
+     - 87,848
+     - 87,848
+     -
+   * - pass-through
+     - 24,574
+     - 24,574
+     -
+   * - buffers and top level
+     - 122,408
+     - 122,408
+     -
+   * - standard cells
+     - 1,773,891
+     - about 1,797,700 (+23,800)
+     -
+   * - SRAMs
+     - 389,142
+     - 648,658
+     - seven 512x32, two 512x16
+
+Synthesis should give about 84,800 cells against the released 84,386 (section
+Size). The released outline was sized from run ``place-2``, 1,788,588 um2 of
+standard cells after placement and repair. With about 23,800 um2 more and
+648,658 um2 of SRAMs, 62% utilization needs a core of (1,812,400 + 648,658) /
+0.62 = 3,969,500 um2. The first outline of the derivative is therefore 372
+rows of 5882 sites: a core of 2823.36 x 1406.16 um (3,970,096 um2) and a die
+of 2842.56 x 1421.28 um (4,040,074 um2, aspect 2.000), with the released
+margins of 9.60 um east and west and 7.56 um north and south. The placement of
+release 1.4's 160 MHz layout (run ``signoff-13``) has 1,795,726 um2 of
+standard cells; on that base the core needs 3,981,000 um2, one row more (373
+rows of 5898 sites). The outline is set at the derivative's RTL freeze from
+its placed area at 62% by the floorplan script's own count, as the released
+outline was, and stands in the derivative's settings from then on. Until then
+these figures are an estimate.
+
+First floorplan
+~~~~~~~~~~~~~~~
+
+The derivative keeps the arrangement of the frozen outline (section
+Floorplan), since it follows the data flow and every layout of the block has
+closed in it. The macros stand in two rows along the north and south edges of
+the core, pins facing the standard-cell band: north B0 B1 P0 B2, south B3 B4
+P1. Each ping-pong half is its two macros side by side, the 512x32 (bits 31:0,
+``u_macro_low``) to the west and the 512x16 (bits 47:32, ``u_macro_high``) to
+the east, so that P0 lies over P1 and the ping-pong column stands where the
+vertical pass meets the window and the lanes. B0, B1, B3 and B4 lie at the
+west end beside the receiver and the vertical pass. B2 stays east of P0, as in
+the frozen outline, and moves 97.28 um further east with the wider half (about
+1,400 um east of the vertical pass's centroid). Its inputs have the longest
+paths, which the input copies of the read timing keep at its pins.
+
+::
+
+  N | B0 | B1 | P0 low | P0 high | B2 |                          out buffer |
+    |  receiver, FIFO      window          lane 0       lane 1              |
+  W |== pt_in ======[stage 1]=========================[stage 2]== pt_out ===| E
+    |  vertical pass                       lane 3       lane 2    box unit  |
+  S | B3 | B4 | P1 low | P1 high |                                          |
+
+The script places every macro from the core's edges and the macros' own LEF
+sizes, so it computes the same positions for any core. With w32 = 416.64 um,
+w16 = 236.80 um, h = 191.34 um, the gap g = 84 sites = 40.32 um, and the core
+from (xl, yl) to (xu, yu):
+
+.. list-table:: Macro positions (lower-left corner; estimated core of 372 rows
+   of 5882 sites, xl = 9.60, yl = 7.56, xu = 2832.96, yu = 1413.72 um)
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y, orientation
+     - estimated x, y (um)
+   * - B0 (512x32)
+     - xl
+     - yu - h, R0
+     - 9.60, 1222.38
+   * - B1 (512x32)
+     - xl + w32 + g
+     - yu - h, R0
+     - 466.56, 1222.38
+   * - P0 low (512x32)
+     - xl + 2 (w32 + g)
+     - yu - h, R0
+     - 923.52, 1222.38
+   * - P0 high (512x16)
+     - xl + 3 w32 + 3 g
+     - yu - h, R0
+     - 1380.48, 1222.38
+   * - B2 (512x32)
+     - xl + 3 w32 + w16 + 4 g
+     - yu - h, R0
+     - 1657.60, 1222.38
+   * - B3 (512x32)
+     - xl
+     - yl, MX
+     - 9.60, 7.56
+   * - B4 (512x32)
+     - xl + w32 + g
+     - yl, MX
+     - 466.56, 7.56
+   * - P1 low (512x32)
+     - xl + 2 (w32 + g)
+     - yl, MX
+     - 923.52, 7.56
+   * - P1 high (512x16)
+     - xl + 3 w32 + 3 g
+     - yl, MX
+     - 1380.48, 7.56
+
+This is the released row procedure with the half's two macros in the list in
+place of one: each macro starts one gap east of the one before. The north row
+is 4 w32 + w16 + 4 g = 2,064.64 um long (73% of the estimated core width,
+74% in the frozen outline) and the south row 3 w32 + w16 + 3 g = 1,607.68 um
+(57%). The east quarter of the core, which holds the box unit and the output
+buffer, and the east edge's pins face no macro. The band between the rows is
+yu - yl - 2 h = 1,023.48 um tall (1,085.44 um in the frozen outline), and
+1,013.48 um of it holds rows.
+
+Rows, halos and gaps are those of the frozen outline. Rows stop 5 um short of
+each pin edge and of each macro side (the wells near the SRAMs' sides, see
+Floorplan). A hard placement blockage fills each of the seven gaps (four in
+the north row, three in the south, counting the gap inside each half) from
+the core edge to the end of the pin halo, h + 5 um = 196.34 um deep. Gaps
+and halos take about 74,000 um2 of rows beside the 648,658 um2 of the
+macros.
+
+Each SRAM wrapper has one read-data capture strip, 20 um deep, just past the
+pin halo (y from yu - h - 25 to yu - h - 5 in the north row, yl + h + 5 to yl
++ h + 25 in the south), which holds the wrapper's ``rdata`` and ``read_q``
+registers and its ``u_capture_gate``, and also the memory's own copies of the
+write flag, write address, read flag and read address (section Read timing of
+the derivative), so that its input paths stay short. A bank's strip spans its
+macro (416.64 um). A half's strip spans both of its macros and the gap between
+them, from the low macro's west side to the high macro's east side (693.76
+um): the gap's blockage ends at the pin halo, so the strip is continuous, and
+``rdata[31:0]`` lies along the low macro's pins and ``rdata[47:32]`` along the
+high one's. The script finds a wrapper's macros as the block instances whose
+names end in ``u_macro``, ``u_macro_low`` or ``u_macro_high`` under the
+wrapper's instance. Each of the nine macros gets its own early clock branch in
+the clock-tree stage, measured against the mean clock arrival of the capture
+registers that its own ``A_DOUT`` feeds, and the floorplan check holds every
+capture register within 30 um of its own macro's pin edge.
+
+The pass-through stage regions are computed from the die as in the frozen
+outline: stage 1 at a third of the die width (x 887.52 to 1007.52 um at the
+estimated die), stage 2 from 260 to 140 um short of the east edge (x 2582.56
+to 2702.56 um), both in the middle fifth of the die height (y 568.51 to 852.77
+um), clear of the macro rows and their strips. The input segment grows with
+the die from about 890 to about 950 um. The slew at the stage-1 inputs, 0.358
+ns on the frozen outline against the limit of 0.5 ns (section Port buffers and
+repair), grows at most with the square of the length, to about 0.41 ns.
+
+Pins keep the 160 MHz grade's edges, layer, pitches and order. Every line of
+its pin order moves north by half the difference of the die heights, rounded
+to the 0.42 um track, so that each pin keeps its place about the middle of
+the height: (1421.28 - 1338.12) / 2 = 41.58 um, 99 tracks, at the estimated
+die. The west pins then lie from 209.58 to 1120.14 um, between the keep-outs
+of the bank rows at yl + h + 5 = 203.90 um and the die height less 203.90 um
+(1217.38 um). The rule keeps the scan pins clear of B3 for any core of 370
+rows or more; on a lower die the scan line starts one pitch north of the
+south keep-out and the other lines keep the rule. The derivative's pin order
+is written in its own file, and the floorplan check holds it to the 160 MHz
+order, edge and layer for every pin.
+
+.. list-table:: Pins at the estimated die, from the south end of each edge
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pitch
+     - centres (um)
+   * - west
+     - scan
+     - 3.36 um
+     - 209.58 to 340.62
+   * - west
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 3.36 um
+     - 587.58 to 597.66
+   * - west
+     - pass-through in
+     - 0.84 um
+     - 630.00 to 791.28
+   * - west
+     - grid stream
+     - 1.68 um
+     - 889.98 to 1110.06
+   * - west
+     - ``fab_rst_n``, ``fab_clk``
+     - 3.36 um
+     - 1116.78 to 1120.14
+   * - east
+     - ``err_flags``
+     - 1.68 um
+     - 444.78 to 454.86
+   * - east
+     - bounding box
+     - 1.68 um
+     - 461.58 to 570.78
+   * - east
+     - pass-through out
+     - 0.84 um
+     - 630.00 to 791.28
+   * - east
+     - coordinates
+     - 1.68 um
+     - 885.78 to 1110.90
+
+The power grid is the frozen outline's, drawn by the same script (section
+Power grid). TopMetal1 straps 4 um wide, VDD and VSS 5 um apart, 100 um
+pitch for each net, cross the whole core height, 28 of each net on the
+estimated core. Over each macro the Metal5 macro grid (3 um straps at 20 um
+for each net) crosses the Metal4 supply pins over the macro's whole 191.34 um
+height, 9 or 10 straps of each net against 5 or 6 over the 118.78 um macros,
+and joins the TopMetal1 straps that cross the macro. At a 100 um pitch for
+each net every macro, down to the 236.8 um of the 512x16, lies under at least
+two straps of each net. The feed points are written from the final DEF as for
+the released layouts: the chip's assumed TopMetal2 rails, one every 100 um
+alternating VDD and VSS, are centred on the straps' height. On the estimated
+core (straps from y 7.56 to 1413.72 um) that is 15 rails, the first VDD rail
+at y = 10.64 um, 8 of VDD and 7 of VSS, so 224 feed points on VDD and 196 on
+VSS. Each macro row lies under one rail of each net (VDD at 10.64 and VSS at
+110.64 um over the south row, VSS at 1310.64 and VDD at 1410.64 um over the
+north row). The block draws nothing on TopMetal2. The strap pitch, and so the
+local drop through the Metal1 rails and via stacks, is unchanged; with the
+5% more power of the derivative's goal we expect about 15 mV of static drop
+against the released 14.3 mV and the limit of 36 mV, to be measured at its
+sign-off.

@@ -1,8 +1,7 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index cab6241..a49dab8 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -294,8 +294,8 @@ Neighbours
+@@ -297,8 +297,8 @@
  Frame limits
  ------------
  
@@ -14,10 +13,9 @@ index cab6241..a49dab8 100644
  Frames narrower than about 128 pixels at S = 8 run below the full rate, with
  a gap at each line turn.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 77f9ac1..6105f95 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -192,12 +192,18 @@ A configuration packet has exactly 9 beats.
+@@ -192,12 +192,18 @@
       - ignored
  
  A configuration is valid when the marker matches, 64 <= W <= 1920 with W a
@@ -37,7 +35,7 @@ index 77f9ac1..6105f95 100644
  A valid configuration becomes active once the frame in flight, if any, has
  left both output ports: every coordinate beat and every box of it has been
  accepted. Until then the packet waits at the parser, and the grid stream
-@@ -326,7 +332,9 @@ does not clear them. No error stops the block or cuts a frame short.
+@@ -326,7 +332,9 @@
       - the frame is completed as for bit 2
     * - 4
       - invalid configuration packet
@@ -49,12 +47,11 @@ index 77f9ac1..6105f95 100644
       - beat dropped while no configuration is active
       - dropped (before any configuration, after a reset, after an invalid
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 235939a..4dcd077 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -69,6 +69,26 @@ and two after it in each direction:
-   the node at px = cx * S.
- * At W = 1920 and S = 8, Gx = 243, so one grid row fits a 256-word bank.
+@@ -75,6 +75,26 @@
+   The 2048-wide derivative, with Gx up to 259, takes 512-word memories
+   (section 2048-wide derivative).
  
 +W is a multiple of 16 (interface document, section Configuration packet), so
 +at S = 8 and 16 a line always ends on the last pixel of a grid cell; only at
