@@ -1,6 +1,7 @@
 {
   "top": "mwi",
   "files": [
+    "rtl/mwi_frame_pkg.sv",
     "rtl/mwi_sync.sv",
     "rtl/mwi_reset_sync.sv",
     "rtl/mwi_clock_gate.sv",

@@ -1,5 +1,5 @@
 // Mesh-warp coordinate interpolator partition: grid receiver, vertical pass, lane array, outputs and pass-through.
-module mwi #(
+module mwi import mwi_frame_pkg::*; #(
   parameter int LANES = 4,
   parameter int LATENCY = 7,
   parameter int CHAINS = 20
@@ -65,17 +65,17 @@ module mwi #(
 
   // configuration bus
   logic             cfg_active;
-  logic [10:0]      cfg_width;
-  logic [10:0]      cfg_height;
+  logic [WIDTH_BITS-1:0]  cfg_width;
+  logic [HEIGHT_BITS-1:0] cfg_height;
   logic [1:0]       cfg_scode;
-  logic [7:0]       cfg_gx;
-  logic [7:0]       cfg_gy;
+  logic [COLUMN_BITS-1:0] cfg_gx;
+  logic [ROW_BITS-1:0]    cfg_gy;
   logic [64*12-1:0] cfg_kernel;
 
   // parser to bank writer
   logic         pt_valid;
   logic [31:0]  pt_data;
-  logic [7:0]   pt_col;
+  logic [COLUMN_BITS-1:0] pt_col;
   logic         pt_ready;
   logic         row_commit;
   logic         row_first;
@@ -84,19 +84,19 @@ module mwi #(
 
   // bank writer and vertical pass
   logic          frame_run;
-  logic [7:0]    rows_avail;
-  logic [7:0]    last_row;
+  logic [ROW_BITS-1:0] rows_avail;
+  logic [ROW_BITS-1:0] last_row;
   logic [5*32-1:0] bank_rdata;
   logic          vrd_en;
-  logic [7:0]    vrd_addr;
+  logic [BANK_ADDR_BITS-1:0] vrd_addr;
   logic [4:0]    vrd_banks;
-  logic [7:0]    vert_cy;
+  logic [ROW_BITS-1:0] vert_cy;
   logic          vert_frame_done;
 
   // vertical pass and window
   logic         pp_we;
   logic         pp_half;
-  logic [7:0]   pp_addr;
+  logic [BANK_ADDR_BITS-1:0] pp_addr;
   logic [47:0]  pp_wdata;
   logic         pp_line_done;
   logic [1:0]   pp_full;

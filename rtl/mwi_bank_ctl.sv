@@ -1,14 +1,14 @@
 // Grid-row banks: bank writer, vertical read port, row bookkeeping and frame completion.
-module mwi_bank_ctl (
+module mwi_bank_ctl import mwi_frame_pkg::*; (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
 
-  input  logic [7:0]    cfg_gy,
+  input  logic [ROW_BITS-1:0] cfg_gy,
 
   input  logic          pt_valid,
   input  logic [31:0]   pt_data,
-  input  logic [7:0]    pt_col,
+  input  logic [COLUMN_BITS-1:0] pt_col,
   output logic          pt_ready,
   input  logic          row_commit,
   input  logic          row_first,
@@ -17,13 +17,13 @@ module mwi_bank_ctl (
   output logic          wr_frame_open,
 
   output logic          frame_run,
-  output logic [7:0]    rows_avail,
-  output logic [7:0]    last_row,
+  output logic [ROW_BITS-1:0] rows_avail,
+  output logic [ROW_BITS-1:0] last_row,
   output logic [5*32-1:0] bank_rdata,
   input  logic          vrd_en,
-  input  logic [7:0]    vrd_addr,
+  input  logic [BANK_ADDR_BITS-1:0] vrd_addr,
   input  logic [4:0]    vrd_banks,
-  input  logic [7:0]    vert_cy,
+  input  logic [ROW_BITS-1:0] vert_cy,
   input  logic          vert_frame_done,
 
   output logic          ev_cfg_in_frame,
@@ -34,7 +34,7 @@ module mwi_bank_ctl (
 
   logic        pending;
   logic        started;
-  logic [7:0]  write_row;
+  logic [ROW_BITS-1:0] write_row;
   logic [2:0]  write_bank;
   logic        row_allowed;
   logic        allowed;
@@ -44,7 +44,7 @@ module mwi_bank_ctl (
   logic        last_commit;
   logic        write_valid;
   logic [2:0]  write_bank_q;
-  logic [7:0]  write_addr;
+  logic [BANK_ADDR_BITS-1:0] write_addr;
   logic [31:0] write_data;
   logic        write_clk;
   logic        row_clk;
@@ -53,7 +53,7 @@ module mwi_bank_ctl (
   // Row r goes to bank r mod 5 only while r <= vert_cy + 4, so it never lands
   // in one of the four banks that the vertical pass reads. Row 0 of a frame
   // waits until the previous frame's last vertical pass has ended.
-  assign row_allowed = started ? ({1'b0, write_row} <= {1'b0, vert_cy} + 9'd4) : ~frame_run;
+  assign row_allowed = started ? ({1'b0, write_row} <= {1'b0, vert_cy} + (ROW_BITS + 1)'(4)) : ~frame_run;
 
   // The permission is registered, so it is one cycle old. Every change that
   // withdraws it (a row commit, the end of a frame) is followed by two or more
@@ -74,7 +74,7 @@ module mwi_bank_ctl (
 
   assign frame_end = (abort_cfg | rx_flush) & wr_frame_open;
 
-  assign last_commit = row_commit & started & (write_row + 8'd1 == cfg_gy);
+  assign last_commit = row_commit & started & (write_row + ROW_BITS'(1) == cfg_gy);
 
   // FRAME STATE
   assign first_commit = row_commit & ~started;
@@ -114,13 +114,13 @@ module mwi_bank_ctl (
       write_row  <= '0;
       write_bank <= '0;
     end else if (first_commit) begin
-      write_row  <= 8'd1;
+      write_row  <= ROW_BITS'(1);
       write_bank <= 3'd1;
     end else if (last_commit) begin
       write_row  <= '0;
       write_bank <= '0;
     end else if (row_commit) begin
-      write_row  <= write_row + 8'd1;
+      write_row  <= write_row + ROW_BITS'(1);
       write_bank <= (write_bank == 3'd4) ? 3'd0 : write_bank + 3'd1;
     end
   end
@@ -142,12 +142,12 @@ module mwi_bank_ctl (
       last_row   <= '0;
     end else if (frame_end & started) begin
       rows_avail <= cfg_gy;
-      last_row   <= write_row - 8'd1;
+      last_row   <= write_row - ROW_BITS'(1);
     end else if (first_commit & ~frame_end) begin
-      rows_avail <= 8'd1;
-      last_row   <= cfg_gy - 8'd1;
+      rows_avail <= ROW_BITS'(1);
+      last_row   <= cfg_gy - ROW_BITS'(1);
     end else if (row_commit & ~frame_end) begin
-      rows_avail <= write_row + 8'd1;
+      rows_avail <= write_row + ROW_BITS'(1);
     end else if (vert_frame_done) begin
       rows_avail <= '0;
     end
@@ -200,7 +200,11 @@ module mwi_bank_ctl (
 
     assign read_here = vrd_en & vrd_banks[bank];
 
+`ifdef MWI_WIDE
+    mwi_sram_512x32 u_sram (
+`else
     mwi_sram_256x32 u_sram (
+`endif
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),

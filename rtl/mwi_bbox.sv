@@ -1,11 +1,11 @@
 // Bounding boxes of 64 x 16 output tiles, box buffer and the bbox_* port.
-module mwi_bbox #(
+module mwi_bbox import mwi_frame_pkg::*; #(
   parameter int LANES = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic [10:0]         cfg_width,
+  input  logic [WIDTH_BITS-1:0] cfg_width,
   input  logic                res_valid,
   input  logic [LANES*32-1:0] res_data,
   input  logic [5:0]          res_flags,
@@ -17,7 +17,7 @@ module mwi_bbox #(
 );
 
   // A box is {y_max, x_max, y_min, x_min}
-  localparam int TILES = 30;
+  localparam int TILES = TILES_PER_ROW;
   localparam int BUFFER_DEPTH = 32;
   localparam int RING_DEPTH = BUFFER_DEPTH - 1;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
@@ -280,7 +280,7 @@ module mwi_bbox #(
   // RUNNING BOX OF THE SEGMENT
   logic [63:0] running_next;
   logic        running_gclk;
-  logic [4:0]  segment_index;
+  logic [TILE_INDEX_BITS-1:0] segment_index;
 
   assign running_next = choose(beat_take, beat_box_q, running_box);
 
@@ -315,7 +315,7 @@ module mwi_bbox #(
   logic [63:0] segment_box;
   logic [63:0] segment_entry;
   logic [63:0] entry_read;
-  logic [4:0]  segment_index_q;
+  logic [TILE_INDEX_BITS-1:0] segment_index_q;
   logic        segment_first_line;
   logic        segment_last_line;
   logic        segment_gclk;
@@ -324,7 +324,7 @@ module mwi_bbox #(
   always_comb begin
     entry_read = '0;
     for (int t = 0; t < TILES; t++) begin
-      if (segment_index == 5'(t)) begin
+      if (segment_index == TILE_INDEX_BITS'(t)) begin
         entry_read = tile_entry[t];
       end
     end
@@ -356,7 +356,7 @@ module mwi_bbox #(
     end else begin
       segment_box <= running_next;
       segment_entry <= entry_read;
-      segment_index <= beat_line_end ? 5'd0 : segment_index + 5'd1;
+      segment_index <= beat_line_end ? TILE_INDEX_BITS'(0) : segment_index + TILE_INDEX_BITS'(1);
       segment_index_q <= segment_index;
       segment_first_line <= beat_first_line_q;
       segment_last_line <= beat_last_line;
@@ -372,7 +372,7 @@ module mwi_bbox #(
   logic [3:0]  entry_take;
   logic [63:0] compare_box;
   logic [63:0] compare_entry;
-  logic [4:0]  compare_index;
+  logic [TILE_INDEX_BITS-1:0] compare_index;
   logic        compare_last_line;
   logic        compare_gclk;
 
@@ -411,7 +411,7 @@ module mwi_bbox #(
   // The only source of the tile entries and of the box buffer.
   logic        tile_valid;
   logic [63:0] tile_box;
-  logic [4:0]  tile_index;
+  logic [TILE_INDEX_BITS-1:0] tile_index;
   logic        tile_last_line;
   logic        tile_gclk;
 
@@ -586,7 +586,7 @@ module mwi_bbox #(
     if (!rst_n) begin
       tile_count <= '0;
     end else begin
-      tile_count <= 6'((12'(cfg_width) + 12'd63) >> 6);
+      tile_count <= 6'(((WIDTH_BITS + 1)'(cfg_width) + (WIDTH_BITS + 1)'(63)) >> 6);
     end
   end
 

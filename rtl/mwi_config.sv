@@ -1,5 +1,5 @@
 // Active frame and kernel registers, loaded from configuration packets.
-module mwi_config (
+module mwi_config import mwi_frame_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -13,18 +13,18 @@ module mwi_config (
   input  logic             cfg_drop,
 
   output logic             cfg_active,
-  output logic [10:0]      cfg_width,
-  output logic [10:0]      cfg_height,
+  output logic [WIDTH_BITS-1:0]  cfg_width,
+  output logic [HEIGHT_BITS-1:0] cfg_height,
   output logic [1:0]       cfg_scode,
-  output logic [7:0]       cfg_gx,
-  output logic [7:0]       cfg_gy,
+  output logic [COLUMN_BITS-1:0] cfg_gx,
+  output logic [ROW_BITS-1:0]    cfg_gy,
   output logic [64*12-1:0] cfg_kernel
 );
 
   logic       header_clk;
   logic       grid_clk;
-  logic [7:0] columns;
-  logic [7:0] rows;
+  logic [COLUMN_BITS-1:0] columns;
+  logic [ROW_BITS-1:0]    rows;
 
   // FRAME REGISTERS
   mwi_clock_gate u_header_gate (
@@ -40,8 +40,8 @@ module mwi_config (
       cfg_height <= '0;
       cfg_scode  <= '0;
     end else begin
-      cfg_width  <= cfg_hdr[10:0];
-      cfg_height <= cfg_hdr[26:16];
+      cfg_width  <= cfg_hdr[WIDTH_BITS-1:0];
+      cfg_height <= cfg_hdr[16 +: HEIGHT_BITS];
       cfg_scode  <= cfg_hdr[33:32];
     end
   end
@@ -50,16 +50,16 @@ module mwi_config (
   always_comb begin
     case (cfg_scode)
       2'd0: begin
-        columns = 8'(cfg_width[10:3]) + 8'(|cfg_width[2:0]) + 8'd3;
-        rows    = 8'(cfg_height[10:3]) + 8'(|cfg_height[2:0]) + 8'd3;
+        columns = COLUMN_BITS'(cfg_width[WIDTH_BITS-1:3]) + COLUMN_BITS'(|cfg_width[2:0]) + COLUMN_BITS'(3);
+        rows    = ROW_BITS'(cfg_height[HEIGHT_BITS-1:3]) + ROW_BITS'(|cfg_height[2:0]) + ROW_BITS'(3);
       end
       2'd1: begin
-        columns = 8'(cfg_width[10:4]) + 8'(|cfg_width[3:0]) + 8'd3;
-        rows    = 8'(cfg_height[10:4]) + 8'(|cfg_height[3:0]) + 8'd3;
+        columns = COLUMN_BITS'(cfg_width[WIDTH_BITS-1:4]) + COLUMN_BITS'(|cfg_width[3:0]) + COLUMN_BITS'(3);
+        rows    = ROW_BITS'(cfg_height[HEIGHT_BITS-1:4]) + ROW_BITS'(|cfg_height[3:0]) + ROW_BITS'(3);
       end
       default: begin
-        columns = 8'(cfg_width[10:5]) + 8'(|cfg_width[4:0]) + 8'd3;
-        rows    = 8'(cfg_height[10:5]) + 8'(|cfg_height[4:0]) + 8'd3;
+        columns = COLUMN_BITS'(cfg_width[WIDTH_BITS-1:5]) + COLUMN_BITS'(|cfg_width[4:0]) + COLUMN_BITS'(3);
+        rows    = ROW_BITS'(cfg_height[HEIGHT_BITS-1:5]) + ROW_BITS'(|cfg_height[4:0]) + ROW_BITS'(3);
       end
     endcase
   end

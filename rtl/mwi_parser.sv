@@ -1,5 +1,5 @@
 // Packet parser: configuration packets, grid rows to points, commit delay and error events.
-module mwi_parser (
+module mwi_parser import mwi_frame_pkg::*; (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -12,7 +12,7 @@ module mwi_parser (
   output logic         rx_pop,
 
   input  logic         frame_idle,
-  input  logic [7:0]   cfg_gx,
+  input  logic [COLUMN_BITS-1:0] cfg_gx,
 
   output logic         cfg_hdr_we,
   output logic [127:0] cfg_hdr,
@@ -24,7 +24,7 @@ module mwi_parser (
 
   output logic         pt_valid,
   output logic [31:0]  pt_data,
-  output logic [7:0]   pt_col,
+  output logic [COLUMN_BITS-1:0] pt_col,
   input  logic         pt_ready,
   output logic         row_commit,
   output logic         row_first,
@@ -75,7 +75,7 @@ module mwi_parser (
   logic         beat_full;
   logic [1:0]   point;
   logic         padding;
-  logic [7:0]   column;
+  logic [COLUMN_BITS-1:0] column;
   logic         accept;
   logic         last_column;
   logic         beat_done;
@@ -89,10 +89,10 @@ module mwi_parser (
 
   assign header_valid = marker_match
                       & (rx_data[15:0] >= 16'd64)
-                      & (rx_data[15:0] <= 16'd1920)
+                      & (rx_data[15:0] <= 16'(FRAME_WIDTH_MAX))
                       & (rx_data[1:0] == 2'd0)
                       & (rx_data[31:16] >= 16'd16)
-                      & (rx_data[31:16] <= 16'd1536)
+                      & (rx_data[31:16] <= 16'(FRAME_HEIGHT_MAX))
                       & (rx_data[33:32] != 2'd3)
                       & ~rx_last;
 
@@ -112,7 +112,7 @@ module mwi_parser (
 
   assign pt_col = column;
 
-  assign row_first = pt_valid & (column == 8'd0);
+  assign row_first = pt_valid & (column == COLUMN_BITS'(0));
 
   assign accept = pt_valid & pt_ready;
 
@@ -313,8 +313,8 @@ module mwi_parser (
         last_column <= 1'b0;
         padding     <= 1'b0;
       end else if (accept) begin
-        column      <= column + 8'd1;
-        last_column <= column + 8'd2 == cfg_gx;
+        column      <= column + COLUMN_BITS'(1);
+        last_column <= column + COLUMN_BITS'(2) == cfg_gx;
       end
 
       if (beat_load) begin

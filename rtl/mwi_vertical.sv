@@ -1,28 +1,28 @@
 // Vertical pass: 4-tap filter of four grid rows into one intermediate row of the ping-pong buffer.
-module mwi_vertical (
+module mwi_vertical import mwi_frame_pkg::*; (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   // configuration
-  input  logic [10:0]       cfg_height,
+  input  logic [HEIGHT_BITS-1:0] cfg_height,
   input  logic [1:0]        cfg_scode,
-  input  logic [7:0]        cfg_gx,
-  input  logic [7:0]        cfg_gy,
+  input  logic [COLUMN_BITS-1:0] cfg_gx,
+  input  logic [ROW_BITS-1:0] cfg_gy,
   input  logic [64*12-1:0]  cfg_kernel,
   // bank control
   input  logic              frame_run,
-  input  logic [7:0]        rows_avail,
-  input  logic [7:0]        last_row,
+  input  logic [ROW_BITS-1:0] rows_avail,
+  input  logic [ROW_BITS-1:0] last_row,
   input  logic [5*32-1:0]   bank_rdata,
   output logic              vrd_en,
-  output logic [7:0]        vrd_addr,
+  output logic [BANK_ADDR_BITS-1:0] vrd_addr,
   output logic [4:0]        vrd_banks,
-  output logic [7:0]        vert_cy,
+  output logic [ROW_BITS-1:0] vert_cy,
   output logic              vert_frame_done,
   // ping-pong buffer
   output logic              pp_we,
   output logic              pp_half,
-  output logic [7:0]        pp_addr,
+  output logic [BANK_ADDR_BITS-1:0] pp_addr,
   output logic [47:0]       pp_wdata,
   output logic              pp_line_done,
   input  logic [1:0]        pp_full,
@@ -52,19 +52,19 @@ module mwi_vertical (
 
   state_t state;
 
-  logic [10:0]  line;            // py of the next or current pass
-  logic [7:0]   row_base;        // cy of the next or current pass
-  logic         cell_step;       // the next pass has row base one above the previous pass
-  logic         frame_last_pass; // the pass in progress is line H-1
-  logic         half;            // half that the next or current pass writes
-  logic [7:0]   write_col;
-  logic [7:0]   last_col;        // Gx-1
-  logic         line_last;       // line is H-1
+  logic [HEIGHT_BITS-1:0] line;            // py of the next or current pass
+  logic [ROW_BITS-1:0]    row_base;        // cy of the next or current pass
+  logic                   cell_step;       // the next pass has row base one above the previous pass
+  logic                   frame_last_pass; // the pass in progress is line H-1
+  logic                   half;            // half that the next or current pass writes
+  logic [COLUMN_BITS-1:0] write_col;
+  logic [COLUMN_BITS-1:0] last_col;        // Gx-1
+  logic                   line_last;       // line is H-1
 
   logic [4:0]   cell_mask;
   logic         cell_last_line;
   logic [3:0]   phase;
-  logic [8:0]   rows_needed;
+  logic [ROW_BITS:0] rows_needed;
   logic         rows_ready;
   logic         start;
   logic         last_request;
@@ -73,9 +73,9 @@ module mwi_vertical (
   logic                          clk_flight;
   logic                          clk_pass;
   logic [TAPS*WEIGHT_WIDTH-1:0]  weights_q;
-  logic [7:0]                    tap_row [TAPS];
+  logic [ROW_BITS-1:0]           tap_row [TAPS];
   logic [BANKS-1:0]              tap_bank [TAPS];
-  logic [7:0]                    tap_row_next [TAPS];
+  logic [ROW_BITS-1:0]           tap_row_next [TAPS];
   logic [BANKS-1:0]              tap_bank_next [TAPS];
 
   logic [DEPTH:1]                valid_q;
@@ -110,7 +110,7 @@ module mwi_vertical (
 
   // START CONDITION
   // Rows cy .. cy+3 are complete, or the frame has all its rows (real or repeated)
-  assign rows_needed  = {1'b0, row_base} + 9'd4;
+  assign rows_needed  = {1'b0, row_base} + (ROW_BITS + 1)'(4);
   assign rows_ready   = {1'b0, rows_avail} >= rows_needed || rows_avail == cfg_gy;
   assign start        = state == WAIT && frame_run && rows_ready && !pp_full[half];
   assign last_request = state == READ && vrd_addr == last_col;
@@ -124,8 +124,8 @@ module mwi_vertical (
       last_col  <= '0;
       line_last <= 1'b0;
     end else begin
-      last_col  <= cfg_gx - 8'd1;
-      line_last <= line == cfg_height - 11'd1;
+      last_col  <= cfg_gx - COLUMN_BITS'(1);
+      line_last <= line == cfg_height - HEIGHT_BITS'(1);
     end
   end
 
@@ -154,7 +154,7 @@ module mwi_vertical (
             vrd_en          <= 1'b0;
             frame_last_pass <= line_last;
           end else begin
-            vrd_addr <= vrd_addr + 8'd1;
+            vrd_addr <= vrd_addr + BANK_ADDR_BITS'(1);
           end
         end
         DRAIN: begin
@@ -187,8 +187,8 @@ module mwi_vertical (
         row_base  <= '0;
         cell_step <= 1'b0;
       end else begin
-        line      <= line + 11'd1;
-        row_base  <= row_base + 8'(cell_last_line);
+        line      <= line + HEIGHT_BITS'(1);
+        row_base  <= row_base + ROW_BITS'(cell_last_line);
         cell_step <= cell_last_line;
       end
     end
@@ -203,10 +203,10 @@ module mwi_vertical (
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap_row
     always_comb begin
       if (line == '0) begin
-        tap_row_next[tap] = last_row > 8'(tap) ? 8'(tap) : last_row;
+        tap_row_next[tap] = last_row > ROW_BITS'(tap) ? ROW_BITS'(tap) : last_row;
         tap_bank_next[tap] = BANKS'(1) << tap_row_next[tap][2:0];
       end else if (cell_step && tap_row[tap] < last_row) begin
-        tap_row_next[tap] = tap_row[tap] + 8'd1;
+        tap_row_next[tap] = tap_row[tap] + ROW_BITS'(1);
         tap_bank_next[tap] = {tap_bank[tap][BANKS-2:0], tap_bank[tap][BANKS-1]};
       end else begin
         tap_row_next[tap] = tap_row[tap];
@@ -367,7 +367,7 @@ module mwi_vertical (
       if (last_write) begin
         write_col <= '0;
       end else if (valid_q[DEPTH]) begin
-        write_col <= write_col + 8'd1;
+        write_col <= write_col + COLUMN_BITS'(1);
       end
     end
   end

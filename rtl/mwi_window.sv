@@ -1,17 +1,17 @@
 // Ping-pong halves, column window and beat issue for the lane array.
-module mwi_window #(
+module mwi_window import mwi_frame_pkg::*; #(
   parameter int LANES = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [10:0]        cfg_width,
-  input  logic [10:0]        cfg_height,
+  input  logic [WIDTH_BITS-1:0]  cfg_width,
+  input  logic [HEIGHT_BITS-1:0] cfg_height,
   input  logic [1:0]         cfg_scode,
-  input  logic [7:0]         cfg_gx,
+  input  logic [COLUMN_BITS-1:0] cfg_gx,
   input  logic               pp_we,
   input  logic               pp_half,
-  input  logic [7:0]         pp_addr,
+  input  logic [BANK_ADDR_BITS-1:0] pp_addr,
   input  logic [47:0]        pp_wdata,
   input  logic               pp_line_done,
   output logic [1:0]         pp_full,
@@ -30,10 +30,10 @@ module mwi_window #(
   // FRAME GEOMETRY
   // Held in registers to keep the adders off the issue paths. The configuration
   // only changes while the window is idle, so the cycle of delay is never seen.
-  logic [7:0]  last_column;
-  logic [7:0]  last_cell;
-  logic [10:0] last_px;
-  logic [10:0] last_py;
+  logic [COLUMN_BITS-1:0] last_column;
+  logic [COLUMN_BITS-1:0] last_cell;
+  logic [WIDTH_BITS-1:0]  last_px;
+  logic [HEIGHT_BITS-1:0] last_py;
   logic [5:0]  tile_count;
   logic        five_columns;
 
@@ -46,19 +46,19 @@ module mwi_window #(
       tile_count <= '0;
       five_columns <= 1'b0;
     end else begin
-      last_column <= cfg_gx - 8'd1;
-      last_cell <= cfg_gx - 8'd4;
-      last_px <= cfg_width - 11'(LANES);
-      last_py <= cfg_height - 11'd1;
-      tile_count <= 6'((12'(cfg_width) + 12'd63) >> 6);
-      five_columns <= cfg_gx == 8'd5;
+      last_column <= cfg_gx - COLUMN_BITS'(1);
+      last_cell <= cfg_gx - COLUMN_BITS'(4);
+      last_px <= cfg_width - WIDTH_BITS'(LANES);
+      last_py <= cfg_height - HEIGHT_BITS'(1);
+      tile_count <= 6'(((WIDTH_BITS + 1)'(cfg_width) + (WIDTH_BITS + 1)'(63)) >> 6);
+      five_columns <= cfg_gx == COLUMN_BITS'(5);
     end
   end
 
   // POSITION OF THE NEXT BEAT
   // The flags of the next beat are registers, worked out when the position moves.
-  logic [10:0] next_px;
-  logic [10:0] next_py;
+  logic [WIDTH_BITS-1:0]  next_px;
+  logic [HEIGHT_BITS-1:0] next_py;
   logic [4:0]  next_offset;
   logic        at_line_start;
   logic [4:0]  start_select;
@@ -68,35 +68,35 @@ module mwi_window #(
   logic        at_last_line;
   logic        at_tile_row_end;
   logic        box_room;
-  logic [10:0] following_px;
-  logic [10:0] following_py;
-  logic [7:0]  following_cell;
+  logic [WIDTH_BITS-1:0]  following_px;
+  logic [HEIGHT_BITS-1:0] following_py;
+  logic [COLUMN_BITS-1:0] following_cell;
   logic [4:0]  following_offset;
 
-  assign following_px = at_line_end ? 11'd0 : next_px + 11'(LANES);
+  assign following_px = at_line_end ? WIDTH_BITS'(0) : next_px + WIDTH_BITS'(LANES);
 
   always_comb begin
     if (!at_line_end) begin
       following_py = next_py;
     end else if (at_last_line) begin
-      following_py = 11'd0;
+      following_py = HEIGHT_BITS'(0);
     end else begin
-      following_py = next_py + 11'd1;
+      following_py = next_py + HEIGHT_BITS'(1);
     end
   end
 
   always_comb begin
     case (cfg_scode)
       2'd0: begin
-        following_cell = following_px[10:3];
+        following_cell = COLUMN_BITS'(following_px[WIDTH_BITS-1:3]);
         following_offset = {2'b00, following_px[2:0]};
       end
       2'd1: begin
-        following_cell = {1'b0, following_px[10:4]};
+        following_cell = COLUMN_BITS'(following_px[WIDTH_BITS-1:4]);
         following_offset = {1'b0, following_px[3:0]};
       end
       default: begin
-        following_cell = {2'b00, following_px[10:5]};
+        following_cell = COLUMN_BITS'(following_px[WIDTH_BITS-1:5]);
         following_offset = following_px[4:0];
       end
     endcase
@@ -179,7 +179,7 @@ module mwi_window #(
   logic [1:0]  half_read_next_line;
   logic [1:0]  half_read_stream;
   logic [1:0]  half_enable;
-  logic [7:0]  half_addr [2];
+  logic [BANK_ADDR_BITS-1:0] half_addr [2];
   logic [47:0] half_rdata [2];
   logic [1:0]  full_set;
   logic [1:0]  full_clear;
@@ -188,7 +188,7 @@ module mwi_window #(
   logic [2:0]  next_line_count;
   logic        stream_read;
   logic        stream_half;
-  logic [7:0]  stream_column;
+  logic [COLUMN_BITS-1:0] stream_column;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign half_write[h] = pp_we && pp_half == h;
@@ -200,13 +200,17 @@ module mwi_window #(
       if (half_write[h]) begin
         half_addr[h] = pp_addr;
       end else if (half_read_next_line[h]) begin
-        half_addr[h] = {5'd0, next_line_count};
+        half_addr[h] = BANK_ADDR_BITS'(next_line_count);
       end else begin
         half_addr[h] = stream_column;
       end
     end
 
+`ifdef MWI_WIDE
+    mwi_sram_512x48 u_sram (
+`else
     mwi_sram_256x48 u_sram (
+`endif
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
@@ -221,7 +225,7 @@ module mwi_window #(
     // The flag drops in the cycle of the read of the last column, so the vertical
     // pass writes the half at the earliest one cycle after that read.
     assign full_set[h] = pp_line_done && pp_half == h;
-    assign full_clear[h] = (half_read_next_line[h] && {5'd0, next_line_count} == last_column)
+    assign full_clear[h] = (half_read_next_line[h] && COLUMN_BITS'(next_line_count) == last_column)
                         || (half_read_stream[h] && stream_column == last_column);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -327,7 +331,7 @@ module mwi_window #(
     if (!rst_n) begin
       stream_ok <= '0;
       stream_half <= 1'b0;
-      stream_column <= 8'(NEXT_COLUMNS);
+      stream_column <= COLUMN_BITS'(NEXT_COLUMNS);
       stream_tag1_valid <= 1'b0;
       stream_tag1_half <= 1'b0;
       stream_tag2_valid <= 1'b0;
@@ -339,9 +343,9 @@ module mwi_window #(
       if (stream_finish) begin
         stream_ok[stream_half] <= 1'b0;
         stream_half <= !stream_half;
-        stream_column <= 8'(NEXT_COLUMNS);
+        stream_column <= COLUMN_BITS'(NEXT_COLUMNS);
       end else if (stream_read) begin
-        stream_column <= stream_column + 8'd1;
+        stream_column <= stream_column + COLUMN_BITS'(1);
       end
       // read tags
       stream_tag1_valid <= stream_read;
@@ -483,7 +487,7 @@ module mwi_window #(
   end
 
   // beat flags
-  assign flags_next[0] = at_line_start && next_py == 11'd0;
+  assign flags_next[0] = at_line_start && next_py == HEIGHT_BITS'(0);
   assign flags_next[1] = next_px[5:0] == 6'(64 - LANES) || at_line_end;
   assign flags_next[2] = at_tile_row_end;
   assign flags_next[3] = at_line_end && at_last_line;
@@ -534,7 +538,7 @@ module mwi_window #(
   // IDLE
   assign idle = !issue_valid
              && at_line_start
-             && next_py == 11'd0
+             && next_py == HEIGHT_BITS'(0)
              && pp_full == 2'b00
              && next_line_count == 3'd0
              && !next_line_tag1_valid

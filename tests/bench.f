@@ -3,6 +3,7 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behaviora
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 tb/models/sg13g2_slgcp_1.sv
+rtl/mwi_frame_pkg.sv
 rtl/mwi_sync.sv
 rtl/mwi_reset_sync.sv
 rtl/mwi_clock_gate.sv

@@ -84,7 +84,7 @@ SBY
 failed=0
 
 # MUTANT 106: window idle without its prefetch_wanted term
-WINDOW=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_sram_256x48.sv rtl/mwi_window.sv tests/formal/window_idle.sv)
+WINDOW=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_frame_pkg.sv rtl/mwi_clock_gate.sv rtl/mwi_sram_256x48.sv rtl/mwi_window.sv tests/formal/window_idle.sv)
 prove mutant_106 window_idle PASS off "abc pdr" "" "${WINDOW[@]}" || failed=1
 # control: idle without its pp_full term
 prove control_106 window_idle FAIL off "abc bmc3" "-D CONTROL" "${WINDOW[@]}" || failed=1
@@ -92,7 +92,7 @@ prove control_106 window_idle FAIL off "abc bmc3" "-D CONTROL" "${WINDOW[@]}" ||
 prove cover_106 window_idle COVER off "smtbmc yices" "-D COVER" "${WINDOW[@]}" || failed=1
 
 # MUTANT 111: kernel register 7 loads on every kernel beat
-CONFIG=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_clock_gate.sv rtl/mwi_parser.sv rtl/mwi_config.sv)
+CONFIG=(tb/models/sg13g2_slgcp_1.sv rtl/mwi_frame_pkg.sv rtl/mwi_clock_gate.sv rtl/mwi_parser.sv rtl/mwi_config.sv)
 mutate mutant_111 mwi_config.sv mwi_config "(cfg_kern_idx == beat)" "(cfg_kern_idx == beat || beat == 7)" || failed=1
 prove mutant_111 config_kernel PASS on "smtbmc z3" "" "${CONFIG[@]}" $OUT/mutant_111/mwi_config_mutant.sv tests/formal/config_kernel.sv || failed=1
 # control: kernel register 7 loads beat 7 instead of beat 8

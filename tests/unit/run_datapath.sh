@@ -37,7 +37,7 @@ run_bench mul_tb "$RTL_DIR/mwi_mul.sv" "$RTL_DIR/mwi_clock_gate.sv" "$GATE_MODEL
 run_bench lane_tb "$RTL_DIR/mwi_lane.sv" "$RTL_DIR/mwi_mul.sv" "$RTL_DIR/mwi_beat_delay.sv" \
   "$RTL_DIR/mwi_clock_gate.sv" "$GATE_MODEL"
 
-run_bench vertical_tb "$RTL_DIR/mwi_vertical.sv" "$RTL_DIR/mwi_mul.sv" "$RTL_DIR/mwi_sram_256x32.sv" \
+run_bench vertical_tb "$RTL_DIR/mwi_frame_pkg.sv" "$RTL_DIR/mwi_vertical.sv" "$RTL_DIR/mwi_mul.sv" "$RTL_DIR/mwi_sram_256x32.sv" \
   "$SRAM_DIR/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$SRAM_DIR/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$RTL_DIR/mwi_clock_gate.sv" "$GATE_MODEL"
 

@@ -9,6 +9,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 status=0
 
 common=(
+  "$root/rtl/mwi_frame_pkg.sv"
   "$root/rtl/mwi_clock_gate.sv"
   "$root/rtl/mwi_sram_256x48.sv"
   "$root/tb/models/sg13g2_slgcp_1.sv"

@@ -13,6 +13,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONA
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/mwi_frame_pkg.sv" \
   "$root/rtl/mwi_clock_gate.sv" \
   "$root/rtl/mwi_sync.sv" \
   "$root/rtl/mwi_reset_sync.sv" \
