@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 0ca282d..6e22645 100644
+index 70b47d9..c62f1d0 100644
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,8 @@
+@@ -67,7 +67,8 @@
        "+test=reset_clk +seed=8",
        "+test=reset_both +seed=9",
        "+test=config_wait +seed=10",

@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 2954059..778bc8d 100644
+index f09de0e..78cf7b1 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -153,8 +153,10 @@ class Case:
+@@ -207,8 +207,10 @@ class Case:
              self.frame_modes.append((self.props, self.coord_mode, self.box_mode))
          del self.frame_modes[len(self.receiver.frames):]
  
@@ -13,7 +13,7 @@ index 2954059..778bc8d 100644
          beats = m.config_packet(config.width, config.height, config.scode, config.kernel,
                                  filler=self.filler, **options)
          self.send(beats)
-@@ -419,6 +421,10 @@ def write_hex(path, words, digits, options=""):
+@@ -475,6 +477,10 @@ def write_hex(path, words, digits, options=""):
  
  # CASES
  
@@ -24,7 +24,7 @@ index 2954059..778bc8d 100644
  def config_of(width, height, spacing, kernel):
      return m.Config(width, height, {8: 0, 16: 1, 32: 2}[spacing], kernel)
  
-@@ -439,11 +445,11 @@ def case_bilinear():
+@@ -501,11 +507,11 @@ def case_bilinear(derivative=False):
      kernel = m.bilinear_kernel()
      case.gap(40)
      case.output_modes(coord=(READY_RANDOM, 180))
@@ -38,16 +38,16 @@ index 2954059..778bc8d 100644
      case.config(config)
      case.frame(random_grid(config, case.rng))
      case.frame(extreme_grid(config, case.rng))
-@@ -454,7 +460,7 @@ def case_bilinear():
- def case_spacing():
-     case = Case("spacing", 303, 60000)
+@@ -521,7 +527,7 @@ def case_bilinear(derivative=False):
+ def case_spacing(derivative=False):
+     case = Case("spacing", 303, 120000 if derivative else 60000, limits=limits_of(derivative))
      case.output_modes(props=PROP_CONTINUOUS)
 -    for width, height, spacing in ((244, 50, 16), (196, 71, 32), (1920, 33, 32)):
 +    for width, height, spacing in ((256, 50, 16), (208, 71, 32), (1920, 33, 32)):
          config = config_of(width, height, spacing, m.bicubic_kernel())
          if width == 1920:
              # Boxes leave one every 64 cycles and only while no coordinate beat is on the
-@@ -464,10 +470,10 @@ def case_spacing():
+@@ -531,10 +537,10 @@ def case_spacing(derivative=False):
              case.output_modes(box=(READY_WHILE_COORD_IDLE, 64))
          case.config(config)
          case.frame(lens_grid(config, case.rng))
@@ -60,7 +60,7 @@ index 2954059..778bc8d 100644
      case.config(config)
      case.frame(extreme_grid(config, case.rng))
      case.frame(random_grid(config, case.rng))
-@@ -493,7 +499,7 @@ def case_backpressure():
+@@ -579,7 +585,7 @@ def case_backpressure(derivative=False):
      case.frame(lens_grid(narrow, case.rng))
      # Wider than 512 pixels, so that beats from pixel 512 on wait in the issue registers
      for spacing in (8, 16):
@@ -69,7 +69,7 @@ index 2954059..778bc8d 100644
          case.config(wide)
          case.output_modes(coord=(READY_RANDOM, 160), box=(READY_RANDOM, 90))
          case.frame(lens_grid(wide, case.rng))
-@@ -509,7 +515,7 @@ def case_ready_after_valid():
+@@ -601,7 +607,7 @@ def case_ready_after_valid():
      case.output_modes(coord=(READY_AFTER_VALID, 3), box=(READY_AFTER_VALID, 5))
      for width, height, spacing, kernel in ((256, 20, 8, m.bicubic_kernel()),
                                             (64, 16, 32, m.bilinear_kernel()),
@@ -78,8 +78,8 @@ index 2954059..778bc8d 100644
          config = config_of(width, height, spacing, kernel)
          case.config(config)
          case.frame(lens_grid(config, case.rng))
-@@ -526,7 +532,7 @@ def case_errors():
-     case = Case("errors", 606, 120000, filler=True)
+@@ -619,7 +625,7 @@ def case_errors(derivative=False):
+     case = Case("errors", 606, 160000 if derivative else 120000, filler=True, limits=limits)
      case.output_modes(coord=(READY_RANDOM, 230), box=(READY_RANDOM, 200))
      small = config_of(64, 16, 8, m.bicubic_kernel())
 -    other = config_of(72, 20, 16, m.bilinear_kernel())
@@ -87,16 +87,16 @@ index 2954059..778bc8d 100644
  
      def good_frame(config):
          case.config(config)
-@@ -588,6 +594,7 @@ def case_errors():
+@@ -682,6 +688,7 @@ def case_errors(derivative=False):
          dict(width=60, height=16, scode=0),
-         dict(width=1924, height=16, scode=0),
+         dict(width=limits.max_width + 4, height=16, scode=0),
          dict(width=130, height=16, scode=0),
 +        dict(width=100, height=16, scode=0),
          dict(width=64, height=15, scode=0),
          dict(width=64, height=1540, scode=0),
          dict(width=64, height=16, scode=3),
-@@ -660,7 +667,7 @@ def reset_case(name, seed, kind):
-     case = Case(name, seed, 150000)
+@@ -761,7 +768,7 @@ def reset_case(name, seed, kind, derivative=False):
+     case = Case(name, seed, 200000 if derivative else 150000, limits=limits_of(derivative))
      case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
      config = config_of(64, 48, 8, m.bicubic_kernel())
 -    after = config_of(68, 16, 16, m.bilinear_kernel())
@@ -104,7 +104,7 @@ index 2954059..778bc8d 100644
      for index in range(8):
          clean_reset(case)
          case.config(config)
-@@ -723,7 +730,7 @@ def settled_fabric_resets(case, config, after):
+@@ -865,7 +872,7 @@ def settled_fabric_resets(case, config, after):
  def case_config_wait():
      case = Case("config_wait", 1010, 60000)
      first = config_of(256, 32, 8, m.bicubic_kernel())
@@ -113,7 +113,7 @@ index 2954059..778bc8d 100644
      hold = 1600 // HOLD_UNIT_CYCLES
      case.config(first)
      case.output_modes(coord=(READY_HOLD_END, hold))
-@@ -781,13 +788,58 @@ def case_reset_random():
+@@ -928,13 +935,58 @@ def case_reset_random():
      first = config_of(64, 32, 8, m.bicubic_kernel())
      case.config(first)
      case.frame(lens_grid(first, case.rng))
@@ -173,36 +173,36 @@ index 2954059..778bc8d 100644
  CASES = {
      "workload": case_workload,
      "bilinear": case_bilinear,
-@@ -801,6 +853,7 @@ CASES = {
+@@ -948,6 +1000,7 @@ CASES = {
      "config_wait": case_config_wait,
      "box_room": case_box_room,
      "reset_random": case_reset_random,
 +    "width_rule": case_width_rule,
  }
  
- 
+ # The derivative's cases (option --wide), one folder per run of the released
 diff --git a/model/mwi_model.py b/model/mwi_model.py
-index 45ba078..c55f621 100644
+index 5267bd4..09c52bd 100644
 --- a/model/mwi_model.py
 +++ b/model/mwi_model.py
-@@ -92,11 +92,21 @@ def check_kernel(kernel):
-             assert -2048 <= weight <= 2047
+@@ -108,11 +108,21 @@ RELEASED_LIMITS = FrameLimits(max_width=1920, max_height=1536)
+ WIDE_LIMITS = FrameLimits(max_width=2048, max_height=1536)
  
  
--def config_is_valid(width, height, scode):
+-def config_is_valid(width, height, scode, limits=RELEASED_LIMITS):
 +# Frame limits (interface: Configuration packet). A header outside
 +# header_is_valid is dropped at once. W a multiple of 4 but not of 16 passes it:
 +# the packet waits for the frame in flight like a valid one, its kernel beats
 +# are taken, and it is dropped at its last beat. Either way the packet sets
 +# err_flags[4] and leaves no configuration active, which is all that this
 +# packet-level model sees.
-+def header_is_valid(width, height, scode):
-     return (64 <= width <= 1920 and width % 4 == 0 and 16 <= height <= 1536
-             and scode in SPACING_CODES)
++def header_is_valid(width, height, scode, limits=RELEASED_LIMITS):
+     return (64 <= width <= limits.max_width and width % 4 == 0
+             and 16 <= height <= limits.max_height and scode in SPACING_CODES)
  
  
-+def config_is_valid(width, height, scode):
-+    return header_is_valid(width, height, scode) and width % 16 == 0
++def config_is_valid(width, height, scode, limits=RELEASED_LIMITS):
++    return header_is_valid(width, height, scode, limits) and width % 16 == 0
 +
 +
  # PACKET ENCODING

@@ -4,6 +4,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mwi_model as m  # noqa: E402
@@ -104,6 +106,45 @@ def clamp16(value):
     return max(-32768, min(32767, value))
 
 
+# Source x = output px plus shift_x, source y = (1 + e) py plus a shift under
+# 1/4 px, in Q12.4. Also gives the nodes unsaturated, as the grid generator
+# would compute them without the 16-bit format: at W = 2048 and shift_x >= 0
+# the last two columns, at px = 2048 and 2048 + S, lie past +2047.9375.
+def near_identity_grid(config, rng, shift_x=0.0):
+    scale_y = 1.0 + rng.uniform(-0.002, 0.002)
+    shift_y = rng.uniform(-0.25, 0.25)
+    exact = []
+    for r in range(config.gy):
+        py = (r - 1) * config.spacing
+        exact.append([(round((px + shift_x) * 16), round((py * scale_y + shift_y) * 16))
+                      for px in ((c - 1) * config.spacing for c in range(config.gx))])
+    rows = [[(clamp16(x), clamp16(y)) for x, y in row] for row in exact]
+    return rows, exact
+
+
+# Largest difference between the coordinates of the saturated grid, which the
+# block computes, and those of the same grid unsaturated (design review, section
+# 2048-wide derivative, W3)
+def saturation_error(config, rows, exact_rows):
+    xs, ys = m.frame_coordinates(config, rows)
+    exact_xs, exact_ys = m.frame_coordinates(config, exact_rows)
+    # The exact coordinates must not reach the output's own saturation
+    assert max(np.abs(exact_xs).max(), np.abs(exact_ys).max()) < 32767
+    error = np.maximum(np.abs(xs - exact_xs), np.abs(ys - exact_ys))
+    columns = np.nonzero(error.max(axis=0))[0]
+    first = int(columns[0]) if len(columns) else None
+    return int(error.max()), first
+
+
+def saturation_note(config, rows, exact_rows, kernel_name="bicubic"):
+    sixteenths, first = saturation_error(config, rows, exact_rows)
+    where = f"px {first} to {config.width - 1}" if first is not None else "no pixel"
+    saturated = [c for c in range(config.gx) if rows[0][c][0] != exact_rows[0][c][0]]
+    return (f"W = {config.width}, H = {config.height}, S = {config.spacing}, {kernel_name}: "
+            f"{sixteenths / 16:.4f} px ({sixteenths} sixteenths) at most, in {where}; "
+            f"saturated grid columns {saturated} of Gx = {config.gx}")
+
+
 def random_kernel(rng):
     table = []
     for _ in range(16):
@@ -111,22 +152,33 @@ def random_kernel(rng):
     return tuple(table)
 
 
-# Specification, section Window and issue
+# Boxes that the box buffer holds (interface: Bounding boxes)
+BOX_BUFFER = 32
+
+
+# Specification, section Window and issue. A frame with a tile for every entry of
+# the box buffer (32 tiles, W from 1988 to 2048, which only the 2048-wide
+# derivative takes) and H mod 16 = 1 ends with a tile row of one line right
+# behind the last line of the row above: its room check waits for all 32 boxes
+# of that row to leave, and the stream has a gap (design review, section
+# 2048-wide derivative, W2). Such a frame is not full-rate.
 def full_rate(config):
+    if m.ceil_div(config.width, m.TILE_WIDTH) >= BOX_BUFFER and config.height % m.TILE_HEIGHT == 1:
+        return False
     return config.gx + 8 + 5 <= config.width // m.LANES
 
 
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed, max_cycles, filler=False):
+    def __init__(self, name, seed, max_cycles, filler=False, limits=m.RELEASED_LIMITS):
         self.name = name
         self.rng = random.Random(seed)
         self.max_cycles = max_cycles
         self.filler = self.random_bits if filler else None
         self.commands = []
         self.groups = []  # each a list of alternatives
-        self.receiver = m.Receiver()
+        self.receiver = m.Receiver(limits)
         self.snapshot = self.receiver.clone()
         self.history = []  # beats fed since the snapshot
         self.grouped_frames = 0  # frames of the receiver already in groups
@@ -135,6 +187,8 @@ class Case:
         self.box_mode = (READY_HIGH, 0)
         self.flag_ref = NO_GROUP
         self.frame_modes = []
+        self.sent_configs = []  # (width, height, scode, kernel, sent by config) for the folder's README
+        self.notes = []  # figures that the case records, for the folder's README
 
     def random_bits(self, bits):
         return self.rng.getrandbits(bits)
@@ -158,6 +212,7 @@ class Case:
         beats = m.config_packet(config.width, config.height, config.scode, config.kernel,
                                 filler=self.filler, **options)
         self.send(beats)
+        self.sent_configs.append((config.width, config.height, config.scode, config.kernel, True))
         return beats
 
     # A configuration behind a frame in flight waits until the frame has left both
@@ -183,6 +238,7 @@ class Case:
     def raw_config(self, width, height, scode, kernel, **options):
         beats = m.config_packet(width, height, scode, kernel, filler=self.filler, **options)
         self.send(beats)
+        self.sent_configs.append((width, height, scode, kernel, False))
         return beats
 
     # beats cuts the row short or lengthens it with random points
@@ -423,6 +479,12 @@ def config_of(width, height, spacing, kernel):
     return m.Config(width, height, {8: 0, 16: 1, 32: 2}[spacing], kernel)
 
 
+# Frame limits of the cases: the released block's, or with derivative those of
+# the 2048-wide derivative mwi_wide, whose cases add the frames that only it takes
+def limits_of(derivative):
+    return m.WIDE_LIMITS if derivative else m.RELEASED_LIMITS
+
+
 def case_workload():
     case = Case("workload", 101, 60000)
     config = config_of(640, 64, 8, m.bicubic_kernel())
@@ -434,8 +496,8 @@ def case_workload():
     return case
 
 
-def case_bilinear():
-    case = Case("bilinear", 202, 60000)
+def case_bilinear(derivative=False):
+    case = Case("bilinear", 202, 90000 if derivative else 60000, limits=limits_of(derivative))
     kernel = m.bilinear_kernel()
     case.gap(40)
     case.output_modes(coord=(READY_RANDOM, 180))
@@ -447,12 +509,17 @@ def case_bilinear():
     case.config(config)
     case.frame(random_grid(config, case.rng))
     case.frame(extreme_grid(config, case.rng))
+    if derivative:
+        # The widest frame with the bilinear kernel, at S = 8: Gx = 259
+        config = config_of(2048, 16, 8, kernel)
+        case.config(config)
+        case.frame(lens_grid(config, case.rng))
     case.finish()
     return case
 
 
-def case_spacing():
-    case = Case("spacing", 303, 60000)
+def case_spacing(derivative=False):
+    case = Case("spacing", 303, 120000 if derivative else 60000, limits=limits_of(derivative))
     case.output_modes(props=PROP_CONTINUOUS)
     for width, height, spacing in ((244, 50, 16), (196, 71, 32), (1920, 33, 32)):
         config = config_of(width, height, spacing, m.bicubic_kernel())
@@ -471,12 +538,31 @@ def case_spacing():
     case.config(config)
     case.frame(extreme_grid(config, case.rng))
     case.frame(random_grid(config, case.rng))
+    if derivative:
+        wide_spacing_frames(case)
     case.finish()
     return case
 
 
-def case_backpressure():
-    case = Case("backpressure", 404, 90000)
+# The widest frame at each spacing, with the bicubic kernel on a near-identity
+# grid, boxes taken at once. At S = 8, Gx = 259 reaches the last bank words
+# that the 256-word banks lack, and H = 17 gives six grid rows, so bank B0 is
+# written twice; the frame has 32 tiles and H mod 16 = 1, so it is not full-rate
+# (design review, section 2048-wide derivative, W2). At S = 16 and 32 the frames
+# are full-rate. Each frame records the error that the saturated columns past
+# the frame's right edge give (W3).
+def wide_spacing_frames(case):
+    case.output_modes(props=PROP_CONTINUOUS)
+    for height, spacing in ((17, 8), (16, 16), (16, 32)):
+        config = config_of(2048, height, spacing, m.bicubic_kernel())
+        rows, exact_rows = near_identity_grid(config, case.rng)
+        case.config(config)
+        case.frame(rows)
+        case.notes.append(saturation_note(config, rows, exact_rows))
+
+
+def case_backpressure(derivative=False):
+    case = Case("backpressure", 404, 120000 if derivative else 90000, limits=limits_of(derivative))
     config = config_of(256, 32, 8, m.bicubic_kernel())
     case.config(config)
     case.output_modes(coord=(READY_RANDOM, 128), props=PROP_CONTINUOUS)
@@ -499,6 +585,12 @@ def case_backpressure():
         case.frame(lens_grid(wide, case.rng))
         case.output_modes(coord=(READY_BURSTS, 6), box=(READY_BURSTS, 30))
         case.frame(lens_grid(wide, case.rng))
+    if derivative:
+        # Stalls while the lanes read the halves' words past 256 (S = 8, Gx = 259)
+        widest = config_of(2048, 16, 8, m.bicubic_kernel())
+        case.config(widest)
+        case.output_modes(coord=(READY_RANDOM, 160), box=(READY_RANDOM, 90))
+        case.frame(lens_grid(widest, case.rng))
     case.finish()
     return case
 
@@ -522,8 +614,9 @@ def clean_reset(case):
     case.compute_reset(delay_ps=3300)
 
 
-def case_errors():
-    case = Case("errors", 606, 120000, filler=True)
+def case_errors(derivative=False):
+    limits = limits_of(derivative)
+    case = Case("errors", 606, 160000 if derivative else 120000, filler=True, limits=limits)
     case.output_modes(coord=(READY_RANDOM, 230), box=(READY_RANDOM, 200))
     small = config_of(64, 16, 8, m.bicubic_kernel())
     other = config_of(72, 20, 16, m.bilinear_kernel())
@@ -583,10 +676,11 @@ def case_errors():
     case.idle(40)
     good_frame(small)
 
-    # invalid configurations, one kind at a time
+    # invalid configurations, one kind at a time; the second is one step over the
+    # widest frame: 1924, and 2052 for the derivative
     invalid = (
         dict(width=60, height=16, scode=0),
-        dict(width=1924, height=16, scode=0),
+        dict(width=limits.max_width + 4, height=16, scode=0),
         dict(width=130, height=16, scode=0),
         dict(width=64, height=15, scode=0),
         dict(width=64, height=1540, scode=0),
@@ -601,6 +695,13 @@ def case_errors():
         case.row(lens_grid(small, case.rng)[0])
         case.checkpoint()
         good_frame(other)
+
+    # the derivative takes 1924, one step over the released block's limit, and
+    # 2048, its own limit
+    if derivative:
+        for width, spacing in ((1924, 16), (2048, 32)):
+            clean_reset(case)
+            good_frame(config_of(width, 16, spacing, m.bicubic_kernel()))
 
     # a header of one beat while a configuration is active
     clean_reset(case)
@@ -656,8 +757,8 @@ def reset_phase_ps(index):
     return 300 + index * 1250
 
 
-def reset_case(name, seed, kind):
-    case = Case(name, seed, 150000)
+def reset_case(name, seed, kind, derivative=False):
+    case = Case(name, seed, 200000 if derivative else 150000, limits=limits_of(derivative))
     case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
     config = config_of(64, 48, 8, m.bicubic_kernel())
     after = config_of(68, 16, 16, m.bilinear_kernel())
@@ -692,8 +793,49 @@ def reset_case(name, seed, kind):
         case.checkpoint()
     if kind == RESET_FAB:
         settled_fabric_resets(case, config, after)
+    if derivative:
+        wide_resets(case, kind, after)
     case.finish()
     return case
+
+
+# Two more resets of the run's kind, in a 2048-wide frame at S = 8 (Gx = 259, 65
+# beats a grid row, Gy = 5, so every row has a bank of its own): first while
+# rows 0 to 2 are in and a few beats of row 3 are on their way, before the
+# first line can start; then with the whole grid in and the first line leaving.
+# Each is followed by a frame of the run's small size, checked whole.
+def wide_resets(case, kind, after):
+    config = config_of(2048, 16, 8, m.bicubic_kernel())
+    for index in range(2):
+        clean_reset(case)
+        case.config(config)
+        rows = lens_grid(config, case.rng)
+        delay = 2 * FAB_PERIOD_PS + reset_phase_ps(2 + 3 * index)
+        if index == 0:
+            case.frame(rows, 0, 3)
+            case.idle(40)
+            tail = m.row_packet(rows[3])[:6]
+        else:
+            if kind != RESET_FAB:
+                # A reset of rst_n may cut the frame in flight at any beat, so a
+                # frame before it is checked whole
+                case.frame(lens_grid(config, case.rng))
+                case.checkpoint()
+            # 300 fab_clk cycles, about 480 clk cycles: inside the first line
+            case.frame(rows)
+            case.idle(300)
+            tail = []
+        if kind == RESET_FAB:
+            # With the whole grid in and idle, every beat is committed
+            case.fabric_reset(delay, tail, settled=index == 1)
+        elif kind == RESET_CLK:
+            case.compute_reset(delay, tail)
+        else:
+            fab_length = FAB_RST_N_MIN_PS if index else RST_N_MIN_PS
+            case.compute_reset(delay, tail, kind=RESET_BOTH, fab_length_ps=fab_length)
+        case.config(after)
+        case.frame(lens_grid(after, case.rng))
+        case.checkpoint()
 
 
 def settled_fabric_resets(case, config, after):
@@ -753,8 +895,8 @@ def case_config_wait():
 # bbox_ready low from the start of each frame, released a few boxes at a time
 # whenever the coordinate stream stops; the bench checks each stop against the
 # box room rule (interface: Bounding boxes)
-def case_box_room():
-    case = Case("box_room", 1111, 90000)
+def case_box_room(derivative=False):
+    case = Case("box_room", 1111, 120000 if derivative else 90000, limits=limits_of(derivative))
     frames = (
         # 16 tiles a tile row: two tile rows fill the buffer exactly
         (1024, 64, 16),
@@ -763,6 +905,11 @@ def case_box_room():
         # 8 tiles: four tile rows fill the buffer, released 3 boxes at a time
         (512, 96, 3),
     )
+    if derivative:
+        # 32 tiles: one tile row fills the buffer exactly, and the one-line tile
+        # row behind it stops with no box taken and again with 31 taken, one
+        # short, before the last box of the row above leaves
+        frames += ((2048, 17, 31),)
     for width, height, release in frames:
         config = config_of(width, height, 8, m.bicubic_kernel())
         case.output_modes(box=(READY_ROOM, release))
@@ -803,9 +950,28 @@ CASES = {
     "reset_random": case_reset_random,
 }
 
+# The derivative's cases (option --wide), one folder per run of the released
+# list, written into tests/cases_wide. A run that has no 2048-wide frame is the
+# released one: the workload stays that of the released grades, so that its
+# power and throughput figures compare with theirs.
+WIDE_CASES = {
+    "workload": case_workload,
+    "bilinear": lambda: case_bilinear(derivative=True),
+    "spacing": lambda: case_spacing(derivative=True),
+    "backpressure": lambda: case_backpressure(derivative=True),
+    "ready_after_valid": case_ready_after_valid,
+    "errors": lambda: case_errors(derivative=True),
+    "reset_fab": lambda: reset_case("reset_fab", 707, RESET_FAB, derivative=True),
+    "reset_clk": lambda: reset_case("reset_clk", 808, RESET_CLK, derivative=True),
+    "reset_both": lambda: reset_case("reset_both", 909, RESET_BOTH, derivative=True),
+    "config_wait": case_config_wait,
+    "box_room": lambda: case_box_room(derivative=True),
+    "reset_random": case_reset_random,
+}
 
-def case_fullsize(name, width, height, spacing, seed):
-    case = Case(name, seed, 4000000)
+
+def case_fullsize(name, width, height, spacing, seed, limits=m.RELEASED_LIMITS):
+    case = Case(name, seed, 4000000, limits=limits)
     config = config_of(width, height, spacing, m.bicubic_kernel())
     case.output_modes(props=PROP_CONTINUOUS | PROP_FIGURE)
     case.config(config)
@@ -819,19 +985,149 @@ FULLSIZE = {
     "full_1920x1080_s16": lambda: case_fullsize("full_1920x1080_s16", 1920, 1080, 16, 1212),
 }
 
+# The derivative's full-size frame (options --fullsize --wide)
+WIDE_FULLSIZE = {
+    "full_2048x1536_s8": lambda: case_fullsize("full_2048x1536_s8", 2048, 1536, 8, 1313,
+                                               m.WIDE_LIMITS),
+}
+
+
+# README OF THE DERIVATIVE'S FOLDER
+
+def kernel_name(kernel):
+    if kernel == m.bicubic_kernel():
+        return "bicubic"
+    if kernel == m.bilinear_kernel():
+        return "bilinear"
+    return "random kernel"
+
+
+def packets(count):
+    return f"{count} packet{'s' if count > 1 else ''}"
+
+
+# Configurations in the order first sent, each with its packet count: the valid
+# ones, then the packets sent as raw fields, which are refused for their fields
+# or for their length or marker
+def format_lines(case):
+    valid = {}
+    raw = {}
+    for width, height, scode, kernel, checked in case.sent_configs:
+        if checked:
+            key = (width, height, m.SPACING_CODES[scode], kernel_name(kernel))
+            valid[key] = valid.get(key, 0) + 1
+        else:
+            key = (width, height, scode)
+            raw[key] = raw.get(key, 0) + 1
+    lines = []
+    for (width, height, spacing, name), count in valid.items():
+        wide = ", over the released limit" if width > m.RELEASED_LIMITS.max_width else ""
+        lines.append(f"  - {width} x {height}, S = {spacing}, {name}: {packets(count)}{wide}")
+    for (width, height, scode), count in raw.items():
+        inside = m.config_is_valid(width, height, scode, case.receiver.limits)
+        fields = "fields within the limits" if inside else "fields outside the limits"
+        lines.append(f"  - raw: W = {width}, H = {height}, spacing code {scode}: "
+                     f"{packets(count)}, {fields}")
+    return lines
+
+
+# The error of W3 from the model alone, no case running it: for each kernel and
+# spacing, the largest over a shift of the source x from -1/2 to +1/2 px in
+# steps of 1/16 px, with the shift that gives it
+def saturation_sweep_notes():
+    rng = random.Random(2048)
+    notes = []
+    for kernel in (m.bicubic_kernel(), m.bilinear_kernel()):
+        for spacing in (8, 16, 32):
+            config = config_of(2048, 16, spacing, kernel)
+            worst = None
+            for sixteenths in range(-8, 9):
+                rows, exact_rows = near_identity_grid(config, rng, sixteenths / 16)
+                error, _ = saturation_error(config, rows, exact_rows)
+                if worst is None or error > worst[0]:
+                    worst = (error, sixteenths)
+            notes.append(f"{kernel_name(kernel)}, S = {spacing}: {worst[0] / 16:.4f} px "
+                         f"({worst[0]} sixteenths) at most, first at a shift of {worst[1]}/16 px")
+    return notes
+
+
+def write_wide_readme(folder, cases, summaries):
+    lines = [
+        "Cases of the 2048-wide derivative mwi_wide",
+        "==========================================",
+        "",
+        "Generated by ``python3 model/gen_cases.py --wide`` (do not edit): every",
+        "file of this folder, this one included. The files have the formats of the",
+        "released block's cases, one folder per run; the bench reads a folder",
+        "through ``+casedir``. The model checks frames against the derivative's",
+        "limits: 64 <= W <= 2048 with W a multiple of 4, 16 <= H <= 1536.",
+        "A run without a frame over 1920 pixels wide is the released one.",
+        "",
+        "Runs",
+        "----",
+        "",
+    ]
+    for name, case in cases.items():
+        lines.append(f"{name}: {summaries[name]}")
+        lines.append("")
+        lines += format_lines(case)
+        lines.append("")
+    lines += [
+        "Saturation past the right edge (design review, 2048-wide derivative, W3)",
+        "------------------------------------------------------------------------",
+        "",
+        "At W = 2048 the grid columns at px = 2048 and 2048 + S lie past",
+        "+2047.9375 and saturate. The figure is the largest difference between the",
+        "coordinates that the block computes from the saturated grid and those of",
+        "the same grid unsaturated, both by the model's arithmetic. Frames of the",
+        "spacing run:",
+        "",
+    ]
+    for case in cases.values():
+        lines += [f"- {note}" for note in case.notes]
+    lines += [
+        "",
+        "These grids map x to itself (no shift). With the source x shifted by -1/2",
+        "to +1/2 px in steps of 1/16 px, from the model alone (no run):",
+        "",
+    ]
+    lines += [f"- {note}" for note in saturation_sweep_notes()]
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--out", help="folder of the case folders (default tests/cases, "
+                        "or tests/cases_wide with --wide)")
     parser.add_argument("--fullsize", action="store_true", help="write the full-size frames instead")
+    parser.add_argument("--wide", action="store_true",
+                        help="the cases of the 2048-wide derivative mwi_wide")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    table = FULLSIZE if args.fullsize else CASES
+    out = args.out or os.path.join(ROOT, "tests", "cases_wide" if args.wide else "cases")
+    if args.wide:
+        table = WIDE_FULLSIZE if args.fullsize else WIDE_CASES
+        options = " --wide --fullsize --out " + out if args.fullsize else " --wide"
+    else:
+        table = FULLSIZE if args.fullsize else CASES
+        options = " --fullsize --out " + out if args.fullsize else ""
+    cases = {}
+    summaries = {}
     for name in args.names or table:
         case = table[name]()
-        options = " --fullsize --out " + args.out if args.fullsize else ""
-        counts = case.write(os.path.join(args.out, name), options)
-        print(f"{name}: {counts[0]} commands, {counts[1]} beats, {counts[2]} boxes, {counts[3]} alternatives")
+        counts = case.write(os.path.join(out, name), options)
+        summaries[name] = (f"{counts[0]} commands, {counts[1]} beats, {counts[2]} boxes, "
+                           f"{counts[3]} alternatives")
+        cases[name] = case
+        print(f"{name}: {summaries[name]}")
+        for note in case.notes:
+            print(f"  {note}")
+    if args.wide and not args.fullsize:
+        if args.names:
+            print("README.rst not written: it covers every run")
+        else:
+            write_wide_readme(out, cases, summaries)
 
 
 if __name__ == "__main__":

@@ -92,9 +92,25 @@ def check_kernel(kernel):
             assert -2048 <= weight <= 2047
 
 
-def config_is_valid(width, height, scode):
-    return (64 <= width <= 1920 and width % 4 == 0 and 16 <= height <= 1536
-            and scode in SPACING_CODES)
+# FRAME LIMITS
+
+# The widest and tallest frame that a configuration may give (interface:
+# Configuration packet). The released block takes frames up to 1920 x 1536; the
+# 2048-wide derivative mwi_wide takes frames up to 2048 x 1536 and keeps every
+# other frame rule.
+@dataclass(frozen=True)
+class FrameLimits:
+    max_width: int
+    max_height: int
+
+
+RELEASED_LIMITS = FrameLimits(max_width=1920, max_height=1536)
+WIDE_LIMITS = FrameLimits(max_width=2048, max_height=1536)
+
+
+def config_is_valid(width, height, scode, limits=RELEASED_LIMITS):
+    return (64 <= width <= limits.max_width and width % 4 == 0
+            and 16 <= height <= limits.max_height and scode in SPACING_CODES)
 
 
 # PACKET ENCODING
@@ -285,6 +301,7 @@ class Frame:
 # Frames that the block will send are appended to frames, in order
 @dataclass
 class Receiver:
+    limits: FrameLimits = RELEASED_LIMITS
     config: Config = None
     flags: int = 0
     frames: list = field(default_factory=list)
@@ -361,7 +378,7 @@ class Receiver:
         height = (header >> 16) & MASK16
         scode = (header >> 32) & 3
         marker_ok = (header >> 96) & 0xFFFFFFFF == MARKER
-        if len(beats) == 9 and marker_ok and config_is_valid(width, height, scode):
+        if len(beats) == 9 and marker_ok and config_is_valid(width, height, scode, self.limits):
             kernel = []
             for phase in range(16):
                 beat = beats[1 + phase // 2].data
