@@ -15,17 +15,51 @@ GRADE_FOLDER := $(if $(filter 160,$(GRADE)),,_$(GRADE))
 # configuration of its own. The default is the released outline.
 OUTLINE ?= full
 OUTLINE_SUFFIX := $(if $(filter full,$(OUTLINE)),,_$(OUTLINE))
-LAYOUT_NAME := $(GRADE_NAME)$(OUTLINE_SUFFIX)
-LAYOUT_FOLDER := $(GRADE_FOLDER)$(OUTLINE_SUFFIX)
+
+# VARIANTS
+# VARIANT=wide builds the 2048-wide derivative mwi_wide: its own design
+# description (design_wide.json, with its sources, its define and its SRAMs),
+# synthesis (build/synth_wide), layout folder (build/flow_wide), settings
+# (flow/settings_wide.tcl), checks and sign-off configuration
+# (signoff/mwi_wide.toml). It is the 160 MHz grade in an outline of its own,
+# so it takes neither GRADE nor OUTLINE. The default is the released design.
+VARIANT ?= released
+ifeq ($(VARIANT),released)
+VARIANT_SUFFIX :=
+else ifeq ($(VARIANT),wide)
+VARIANT_SUFFIX := _wide
+ifneq ($(GRADE) $(OUTLINE),160 full)
+$(error VARIANT=wide is the 160 MHz grade in its own outline; give it no GRADE or OUTLINE)
+endif
+else
+$(error VARIANT is released or wide, not $(VARIANT))
+endif
+
+LAYOUT_NAME := $(GRADE_NAME)$(VARIANT_SUFFIX)$(OUTLINE_SUFFIX)
+LAYOUT_FOLDER := $(GRADE_FOLDER)$(VARIANT_SUFFIX)$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 
-SYNTH_DIR := $(BUILD)/synth$(GRADE_FOLDER)
+# DESIGN DESCRIPTION
+# Sources, defines and SRAM masters come from the variant's design description.
+# The SRAM masters are exported, so that every layout script and check reads
+# the same ones (FLOW_SRAM_MASTERS, in flow/kit.tcl), and so is the design
+# description, for the simulations of the checks (MWI_DESIGN, in
+# tools/netlist_sim.sh).
+DESIGN := design$(VARIANT_SUFFIX).json
+export MWI_DESIGN := $(DESIGN)
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+  print(" ".join(value if isinstance(value, list) else [f"{key}={item}" for key, item in value.items()]))' $(DESIGN) $(1))
+RTL_FILES := $(call design_list,files)
+RTL_DEFINES := $(call design_list,defines)
+SRAM_MASTERS := $(call design_list,macros)
+export FLOW_SRAM_MASTERS := $(SRAM_MASTERS)
+
+SYNTH_DIR := $(BUILD)/synth$(GRADE_FOLDER)$(VARIANT_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
 SHIFT_SDC := constraints/$(GRADE_NAME)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/mwi_functional.sdc constraints/mwi_scan_shift.sdc \
   constraints/mwi_crossings.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
@@ -48,7 +82,7 @@ test:
 	bash tests/run_bench.sh
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) scripts/unit_cells.py
+SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) scripts/unit_cells.py
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -88,18 +122,23 @@ layout_checks: mode_timing check_topmetal2
 	python3 scripts/check_layout.py $(FLOW_BUILD) signoff/pending $(LAYOUT_NAME)
 
 # CI
-# The bench and the sign-off checks of the sources for both grades and the
-# compact derivative, then each layout's checks, all three side by side with
-# their threads pinned: the early sign-off of the synthesized netlist, the flow at
-# full size through routing with its own checks and the early sign-off of the
-# placed layout, and the equivalence of the routed netlist. Each grade is
-# synthesized afresh first, since the compact derivative shares the 160 MHz
-# grade's netlist, and the ECO rehearsal's patched sources beside them. A
-# layout is named GRADE or GRADE-OUTLINE. Last, the rehearsed ECO runs on the
-# 160 MHz layout that CI built, its netlist is proved equal to the patched
-# synthesis, and the sign-off's frozen check holds it to a metal-only change.
+# The bench and the sign-off checks of the sources for both grades, the
+# compact derivative and the 2048-wide derivative, then each layout's checks,
+# the three released layouts side by side with their threads pinned: the early
+# sign-off of the synthesized netlist, the flow at full size through routing
+# with its own checks and the early sign-off of the placed layout, and the
+# equivalence of the routed netlist. Each grade is synthesized afresh first,
+# since the compact derivative shares the 160 MHz grade's netlist, and the ECO
+# rehearsal's patched sources beside them. A layout is named GRADE or
+# GRADE-OUTLINE. The 2048-wide derivative follows in a second wave, with its
+# own synthesis afresh and the same checks, on CI_WIDE_THREADS threads, so that
+# no wave asks for more threads than the machine's 15 cores. Last, the
+# rehearsed ECO runs on the 160 MHz layout that CI built, its netlist is proved
+# equal to the patched synthesis, and the sign-off's frozen check holds it to a
+# metal-only change.
 CI_GRADES := 160 180
 CI_LAYOUTS := 160 180 160-compact
+CI_WIDE_THREADS := 8
 
 ci_layout:
 	$(MAKE) early
@@ -114,6 +153,7 @@ ci:
 	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
 	signoff run signoff/mwi_compact.toml --only lock,design --out $(BUILD)/signoff/sources_compact
+	signoff run signoff/mwi_wide.toml --only lock,design,bench --out $(BUILD)/signoff/sources_wide
 	@mkdir -p $(BUILD)
 	@jobs=""; \
 	for grade in $(CI_GRADES); do \
@@ -142,6 +182,12 @@ ci:
 	  grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_$$layout.log | tail -40; \
 	done; \
 	[ -z "$$failed" ]
+	@rm -f $(BUILD)/synth_wide/$(TOP).v.sha256; \
+	$(MAKE) --no-print-directory ci_layout VARIANT=wide FLOW_THREADS=$(CI_WIDE_THREADS) SYNTH_THREADS=$(CI_WIDE_THREADS) \
+	  > $(BUILD)/ci_layout_wide.log 2>&1; status=$$?; \
+	echo "== layout checks of wide"; \
+	grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_wide.log | tail -40; \
+	exit $$status
 	$(MAKE) --no-print-directory eco eco_check
 	signoff run signoff/$(TOP)_eco.toml --only frozen --out $(BUILD)/signoff/eco_frozen
 
@@ -226,7 +272,7 @@ power_breakdown:
 	python3 scripts/power_breakdown.py --power $(POWER_DIR) --netlist $(POWER_LAYOUT)/5_finish.v \
 	  --liberty $(TYPICAL_LIB) --run $(POWER_RUN) $(if $(POWER_BASE),--compare $(POWER_BASE)) \
 	  --tsv runs/power-$(POWER_RUN).tsv --rst runs/power-$(POWER_RUN).inc \
-	  --generator "(make power_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) POWER_RUN=$(POWER_RUN)$(if \
+	  --generator "(make power_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) POWER_RUN=$(POWER_RUN)$(if \
 	  $(POWER_BASE), POWER_BASE=$(POWER_BASE)))"
 
 # AREA
@@ -248,7 +294,7 @@ area_breakdown:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
 	  --run $(AREA_RUN) --tsv runs/$(AREA_RECORD).tsv --rst runs/$(AREA_RECORD).inc \
-	  --generator "make area_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) AREA_RUN=$(AREA_RUN)$(if \
+	  --generator "make area_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) AREA_RUN=$(AREA_RUN)$(if \
 	  $(filter command line,$(origin AREA_RECORD)), AREA_RECORD=$(AREA_RECORD))$(if \
 	  $(filter command line,$(origin AREA_LAYOUT)), AREA_LAYOUT=$(AREA_LAYOUT))"
 	@mkdir -p $(AREA_DIR)
@@ -280,7 +326,7 @@ spare_table:
 	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
 	  --liberty $(TYPICAL_LIB) --run $(SPARE_RUN) --kernel-box $(SPARE_KERNEL_BOX) --tsv runs/$(SPARE_RECORD).tsv --rst runs/$(SPARE_RECORD).inc \
 	  --generator "make spare_table$(if $(filter command line,$(origin GRADE)), GRADE=$(GRADE))$(if \
-	  $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) SPARE_RUN=$(SPARE_RUN)$(if \
+	  $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) SPARE_RUN=$(SPARE_RUN)$(if \
 	  $(filter command line,$(origin SPARE_LAYOUT)), SPARE_LAYOUT=$(SPARE_LAYOUT))$(if \
 	  $(filter command line,$(origin FLOW_BUILD)), FLOW_BUILD=$(FLOW_BUILD))$(if \
 	  $(filter command line,$(origin SPARE_RECORD)), SPARE_RECORD=$(SPARE_RECORD))"
@@ -300,10 +346,11 @@ VIEWS_CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 compare_views:
 	python3 scripts/compare_views.py --layout $(VIEWS_LAYOUT) --signoff $(VIEWS_SIGNOFF) \
-	  --cell-liberty $(VIEWS_CELL_LIBERTY) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
+	  --cell-liberty $(VIEWS_CELL_LIBERTY) $(foreach master,$(SRAM_MASTERS),--sram-master $(master)) \
+	  --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
 	  --build $(BUILD)/compare_views/$(VIEWS_RECORD) --tsv $(BUILD)/compare_views/$(VIEWS_RECORD)/arcs.tsv \
 	  --layout-run $(VIEWS_RUN) --signoff-run $(VIEWS_SIGNOFF_RUN) --rst runs/views-$(VIEWS_RECORD).inc \
-	  --generator "(make compare_views$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE)) VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
+	  --generator "(make compare_views$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) VIEWS_RUN=$(VIEWS_RUN) VIEWS_SIGNOFF_RUN=$(VIEWS_SIGNOFF_RUN) VIEWS_RECORD=$(VIEWS_RECORD)$(if \
 	  $(filter command line,$(origin VIEWS_CELL_LIBERTY)), VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)))"
 
 # The two grades side by side, from the figures of a sign-off run of each
@@ -366,7 +413,7 @@ SPEED_RUN ?= signoff
 SPEED_SIGNOFF ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 SPEED_PLACED ?=
 SPEED_DIR := $(BUILD)/speed/$(SPEED_RUN)
-SPEED_COMMAND = make speed_classes GRADE=$(GRADE)$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if \
+SPEED_COMMAND = make speed_classes GRADE=$(GRADE)$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT))$(if \
   $(filter command line,$(origin FLOW_BUILD)), FLOW_BUILD=$(FLOW_BUILD)) SPEED_RUN=$(SPEED_RUN)$(if \
   $(SPEED_PLACED), SPEED_PLACED=$(SPEED_PLACED))
 

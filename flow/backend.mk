@@ -3,9 +3,9 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) \
   FLOW_THREADS=$(THREADS)
 
-# The GDS takes the layouts of the cells and the SRAMs from the kit.
+# The GDS takes the layouts of the cells and the SRAMs from the kit, the SRAMs
+# being those of the design description (SRAM_MASTERS, in the Makefile).
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 STREAM_ARGS := --top $(TOP) \
   --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
@@ -66,6 +66,23 @@ mode_timing: finish settings
 	  printf 'ns; failing counts the endpoints with negative slack. Paths: 5_finish.modes.MODE.CORNER.rpt\n'; } > $(MODE_REPORT)
 	@cat $(MODE_REPORT)
 
+# SRAM TIMING
+# For each SRAM of a checkpoint (SRAM_TIMING_STAGE, 3_cts after the tree or
+# 5_finish), at each corner in a session of its own, in the functional mode:
+# its clock lead over its read-data registers and the worst setup and hold
+# slack of those registers and of its inputs (STAGE.srams.CORNER.rpt).
+SRAM_TIMING_STAGE ?= 5_finish
+
+.PHONY: sram_timing
+
+sram_timing:
+	@test -f $(FLOW_BUILD)/$(SRAM_TIMING_STAGE).odb || { echo "sram_timing: no $(FLOW_BUILD)/$(SRAM_TIMING_STAGE).odb"; exit 1; }
+	@$(foreach corner,$(TIMING_CORNERS),\
+	  $(BACKEND_ENV) FLOW_SRAM_STAGE=$(SRAM_TIMING_STAGE) FLOW_TIMING_CORNER=$(corner) FLOW_TIMING_SDC=$(FUNC_SDC) \
+	  $(PNR) flow/sram_timing.tcl > $(FLOW_BUILD)/sram_timing.$(SRAM_TIMING_STAGE).$(corner).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/sram_timing.$(SRAM_TIMING_STAGE).$(corner).log; exit 1; };)
+	@cat $(foreach corner,$(TIMING_CORNERS),$(FLOW_BUILD)/$(SRAM_TIMING_STAGE).srams.$(corner).rpt)
+
 # TOPMETAL2
 # TopMetal2 belongs to the chip: the check fails on any shape of it in the GDS,
 # and measures the kit's wide-line spacing on what it finds.
@@ -79,11 +96,11 @@ check_topmetal2: finish
 # FEED POINTS
 # The IR-drop feed points where the chip's TopMetal2 rails would cross the
 # block's TopMetal1 straps, written for the sign-off configurations of the
-# outline.
+# outline or variant.
 .PHONY: feed_points
 
 feed_points: finish
-	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources$(OUTLINE_SUFFIX).toml
+	python3 flow/feed_points.py --def $(FLOW_BUILD)/5_finish.def --out signoff/power_sources$(VARIANT_SUFFIX)$(OUTLINE_SUFFIX).toml
 
 # TIMING VIEWS
 # The finished layout is extracted with the kit's rules by OpenROAD, from the

@@ -40,6 +40,13 @@ expect {abs($core_area - $outline_core_area) < 1.0} [format "core area %.0f um2 
 if {$outline eq "full"} {
   expect {(1788588 + 389142) / $core_area <= 0.62} "the frozen core holds the freeze-time placed area above 62%"
 }
+# An outline set at its own RTL freeze gives the placed area that it was set
+# from, standard cells and SRAMs in um2 (freeze_placed_area).
+if {[info exists freeze_placed_area]} {
+  lassign $freeze_placed_area freeze_cells freeze_srams
+  expect {($freeze_cells + $freeze_srams) / $core_area <= 0.62} \
+    [format "the core of %.0f um2 holds the freeze-time placed area of %.0f um2 above 62%%" $core_area [expr {$freeze_cells + $freeze_srams}]]
+}
 expect {$utilization <= $utilization_limit} [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -47,26 +54,27 @@ expect {$aspect >= 1.98 && $aspect <= 2.02} [format "die aspect %.3f is not 2:1"
 
 # MACROS
 # North row B0 B1 P0 B2 unflipped, south row B3 B4 P1 mirrored, each flush with its
-# core edge and ordered west to east, P0 over P1, all inside the core and fixed.
-proc macros_of {master_name} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [list [$inst getName] $inst]
-    }
-  }
-  lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}
-}
-set banks [macros_of $bank_master]
-set pingpong [macros_of $pingpong_master]
-expect {[llength $banks] == 5 && [llength $pingpong] == 2} "[llength $banks] banks and [llength $pingpong] ping-pong halves"
-lassign $banks B0 B1 B2 B3 B4
-lassign $pingpong P0 P1
+# core edge and ordered west to east, P0 over P1, all inside the core and fixed: the
+# outline's macro_rows and macro_stacks, by SRAM group (flow/macros.tcl).
+source $flow_dir/macros.tcl
+set groups [sram_groups $block]
+expect {[llength [lsearch -all -glob [dict keys $groups] B*]] == 5 && [llength [lsearch -all -glob [dict keys $groups] P*]] == 2} \
+  "SRAM groups [dict keys $groups], not 5 banks and 2 ping-pong halves"
+set listed_groups [concat {*}[dict values $macro_rows]]
+expect {[lsort $listed_groups] eq [lsort [dict keys $groups]]} \
+  "macro_rows lists [lsort $listed_groups], the design has the SRAM groups [lsort [dict keys $groups]]"
+set sram_macros [concat {*}[dict values $groups]]
 
-foreach {row orientation edge} [list [list $B0 $B1 $P0 $B2] R0 north [list $B3 $B4 $P1] MX south] {
+# The macros of a row from west to east, groups in the row's order
+proc row_macros {row_groups} {
+  global groups
+  concat {*}[lmap group $row_groups {expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}}]
+}
+
+dict for {edge row_groups} $macro_rows {
+  set orientation [row_orientation $edge]
   set west_edge [$core xMin]
-  foreach inst $row {
+  foreach inst [row_macros $row_groups] {
     set box [$inst getBBox]
     set name [$inst getName]
     expect {[$inst getOrient] eq $orientation} "$name is [$inst getOrient], not $orientation"
@@ -82,16 +90,42 @@ foreach {row orientation edge} [list [list $B0 $B1 $P0 $B2] R0 north [list $B3 $
     set west_edge [$box xMax]
   }
 }
-set upper [$P0 getBBox]
-set lower [$P1 getBBox]
-expect {[$upper xMin] == [$lower xMin] && [$upper xMax] == [$lower xMax]} "P0 does not lie over P1"
+
+# The macros of a group share their pin edge and stand side by side, group_gap_sites apart
+set group_gap_dbu [expr {round($group_gap_sites * 0.48 * $dbu)}]
+dict for {group members} $groups {
+  foreach west [lrange $members 0 end-1] east [lrange $members 1 end] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    expect {[$west getOrient] eq [$east getOrient] && ([$west getOrient] eq "R0" ? [$west_box yMin] == [$east_box yMin] : [$west_box yMax] == [$east_box yMax])} \
+      "the macros of $group, [$west getName] and [$east getName], do not share their pin edge"
+    expect {[$east_box xMin] - [$west_box xMax] == $group_gap_dbu} \
+      [format "the macros of %s stand %.2f um apart, not %.2f um" $group [microns [expr {[$east_box xMin] - [$west_box xMax]}]] [microns $group_gap_dbu]]
+  }
+}
+
+# Groups one over the other: the same west and east edges
+proc group_span {group} {
+  global groups
+  set members [dict get $groups $group]
+  list [[[lindex $members 0] getBBox] xMin] [[[lindex $members end] getBBox] xMax]
+}
+foreach stack $macro_stacks {
+  lassign $stack upper_group lower_group
+  if {![dict exists $groups $upper_group] || ![dict exists $groups $lower_group]} {
+    expect {0} "macro_stacks names $upper_group and $lower_group, which are not both SRAM groups"
+    continue
+  }
+  expect {[group_span $upper_group] eq [group_span $lower_group]} "$upper_group does not lie over $lower_group"
+}
 
 # CAPTURE REGISTERS
 # The read data register of each SRAM wrapper lies within 30 um of the pin edge.
-foreach inst [concat $banks $pingpong] {
+dict for {group members} $groups {
+  set inst [lindex $members 0]
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
-  set wrapper [string map {/ . \\ {}} [regsub {[./]u_macro$} [$inst getName] {}]]
+  set wrapper [sram_wrapper $inst]
   set found 0
   set farthest 0.0
   foreach cell [$block getInsts] {
@@ -105,7 +139,8 @@ foreach inst [concat $banks $pingpong] {
 
 # KEEP-OUTS
 # The gap between two macros of a row holds a placement blockage and no cell.
-foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
+dict for {edge row_groups} $macro_rows {
+  set row [row_macros $row_groups]
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set x_low [[$west getBBox] xMax]
     set x_high [[$east getBBox] xMin]
@@ -181,7 +216,7 @@ foreach entry $pin_order {
   }
   expect {$edge eq $expected} "pin order puts $name of $interface on the $edge edge, not the '$expected' edge"
   expect {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} "pin order puts $name on $layer"
-  set macro [pin_facing_macro $block [concat $banks $pingpong] $edge $position [expr {100 * $dbu}] [expr {5 * $dbu}]]
+  set macro [pin_facing_macro $block $sram_macros $edge $position [expr {100 * $dbu}] [expr {5 * $dbu}]]
   expect {$macro eq ""} "pin order puts $name in front of $macro"
 }
 
@@ -505,7 +540,7 @@ proc macro_halo {macro} {
   return $halo
 }
 set spare_free_areas {}
-foreach inst [concat $banks $pingpong] {
+foreach inst $sram_macros {
   set box [$inst getBBox]
   set halo [macro_halo $inst]
   lappend spare_free_areas [list "the halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
@@ -520,7 +555,7 @@ foreach region [$block getRegions] {
     lappend spare_free_areas [list "region [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-expect {[llength [lsearch -all -glob [lmap area $spare_free_areas {lindex $area 0}] {region capture_*}]] == 7 \
+expect {[llength [lsearch -all -glob [lmap area $spare_free_areas {lindex $area 0}] {region capture_*}]] == [dict size $groups] \
         && [llength [lsearch -all -glob [lmap area $spare_free_areas {lindex $area 0}] {region passthru_*}]] == 2} \
   "the capture strips and pass-through stage regions are not all found"
 

@@ -200,8 +200,11 @@ estimate_parasitics -placement
 # ask up to 1.07 ns of hold on their inputs at the slow corner, where the
 # registers that feed them give about 0.4 ns of clock to output and wire. An
 # early clock of 1 ns serves both, and is taken from the 5 ns that the address
-# and data paths have to spare.
-set sram_clock_early 1.0
+# and data paths have to spare. The outline's settings may plan another lead
+# (sram_clock_early), as the derivative's do for its 512-word SRAMs.
+if {![info exists sram_clock_early]} {
+  set sram_clock_early 1.0
+}
 set branch_buffer sg13g2_buf_8
 
 # Registers that take A_DOUT, directly or behind buffers and inverters
@@ -295,6 +298,7 @@ foreach sram $srams {
   [$branch findITerm X] connect $branch_net
   set input [$branch findITerm A]
 
+  set tried {}
   for {set level [expr {[llength $taps] - 1}]} {$level >= 0} {incr level -1} {
     set tap [lindex $taps $level]
     if {[$input getNet] ne "NULL"} {
@@ -304,12 +308,30 @@ foreach sram $srams {
     place_at_driver $branch $tap
     estimate_parasitics -placement
     set early [expr {[mean_clock_arrival_of $registers] - [clock_arrival $clock_pin]}]
+    lappend tried [list $level $early]
     if {$early >= $sram_clock_early} {
       break
     }
   }
+
+  # No level gave the planned lead: the branch goes back to the level that
+  # came nearest. A far SRAM's branch from the root crosses the die on its
+  # own and may arrive later than one from a level that stands nearer to it.
+  if {$level < 0} {
+    lassign [lindex [lsort -real -decreasing -index 1 $tried] 0] level early
+    set tap [lindex $taps $level]
+    if {$tap ne [$input getNet]} {
+      $input disconnect
+      $input connect $tap
+      place_at_driver $branch $tap
+      estimate_parasitics -placement
+      set early [expr {[mean_clock_arrival_of $registers] - [clock_arrival $clock_pin]}]
+    }
+  }
   puts [format "SRAM CLOCK %s: tap %s, %d levels above its registers, early by %.3f ns of %.3f before buffering" \
     $name [$tap getName] [expr {[llength $taps] - 1 - $level}] $early $sram_clock_early]
+  puts "SRAM CLOCK $name: early by level above its registers, ns:[join [lmap entry $tried {
+    format { %d %.3f} [expr {[llength $taps] - 1 - [lindex $entry 0]}] [lindex $entry 1]}] {}]"
 }
 repair_clock_nets
 detailed_placement

@@ -6,7 +6,11 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 # From the DEF, since this session cannot read the checkpoint.
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+# The SRAM masters of the design description, as the Makefile exports them.
+if {![info exists ::env(FLOW_SRAM_MASTERS)] || [llength $::env(FLOW_SRAM_MASTERS)] == 0} {
+  error "FLOW_SRAM_MASTERS names no SRAM master; the Makefile takes them from the design description"
+}
+foreach master $::env(FLOW_SRAM_MASTERS) {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $build_dir/5_finish.def

@@ -87,25 +87,15 @@ make_tracks TopMetal1
 # macro's bottom edge: the north row keeps R0 and the south row is mirrored (MX), so
 # that every pin row faces the standard-cell band. Each row starts at the west core
 # edge and is flush with its north or south core edge. The 40 um gaps keep the end
-# pins of neighbouring macros apart for their escape on Metal2 and Metal3.
-proc macros_of {master_name} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  lsort -dictionary $found
+# pins of neighbouring macros apart for their escape on Metal2 and Metal3. The rows
+# are the outline's setting macro_rows, by SRAM group (flow/macros.tcl); the macros
+# of a two-macro group stand side by side, group_gap_sites apart.
+source $flow_dir/macros.tcl
+set groups [sram_groups $block]
+if {[dict size $groups] != 7} {
+  error "floorplan: expected 5 banks and 2 ping-pong halves, found the SRAM groups [dict keys $groups]"
 }
-
-set banks [macros_of $bank_master]
-set pingpong [macros_of $pingpong_master]
-if {[llength $banks] != 5 || [llength $pingpong] != 2} {
-  error "floorplan: expected 5 banks and 2 ping-pong halves, found $banks and $pingpong"
-}
-lassign $banks B0 B1 B2 B3 B4
-lassign $pingpong P0 P1
+check_macro_rows $groups
 
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
@@ -113,20 +103,32 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set macro_gap [expr {84 * $site_width}]
+set group_gap [expr {$group_gap_sites * $site_width}]
 
-proc place_row {names y orientation} {
-  global block dbu core_lx macro_gap
+# The macros of a row from west to east, groups in the row's order
+proc row_macros {row_groups} {
+  global groups
+  concat {*}[lmap group $row_groups {dict get $groups $group}]
+}
+
+proc place_row {row_groups edge} {
+  global groups dbu core_lx core_ly core_uy macro_gap group_gap
   set x $core_lx
-  foreach name $names {
-    set master [[$block findInst $name] getMaster]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    set x [expr {$x + [$master getWidth] / double($dbu) + $macro_gap}]
+  foreach group $row_groups {
+    set members [dict get $groups $group]
+    foreach inst $members {
+      set master [$inst getMaster]
+      set y [expr {$edge eq "north" ? $core_uy - [$master getHeight] / double($dbu) : $core_ly}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [row_orientation $edge] -exact
+      set gap [expr {$inst eq [lindex $members end] ? $macro_gap : $group_gap}]
+      set x [expr {$x + [$master getWidth] / double($dbu) + $gap}]
+    }
   }
 }
 
-set macro_height [expr {[[[$block findInst $B0] getMaster] getHeight] / double($dbu)}]
-place_row [list $B0 $B1 $P0 $B2] [expr {$core_uy - $macro_height}] R0
-place_row [list $B3 $B4 $P1] $core_ly MX
+dict for {edge row_groups} $macro_rows {
+  place_row $row_groups $edge
+}
 
 # ROWS, HALOS AND GAPS
 # Rows stop 5 um short of the pin edge, where the capture registers and the address
@@ -137,10 +139,11 @@ place_row [list $B3 $B4 $P1] $core_ly MX
 set pin_halo 5.0
 set side_halo 5.0
 cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo -row_min_width $macro_gap
-foreach row [list [list $B0 $B1 $P0 $B2] [list $B3 $B4 $P1]] {
+dict for {edge row_groups} $macro_rows {
+  set row [row_macros $row_groups]
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    set west_box [[$block findInst $west] getBBox]
-    set east_box [[$block findInst $east] getBBox]
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
     set y_low [expr {max([$west_box yMin] / double($dbu) - $pin_halo, $core_ly)}]
     set y_high [expr {min([$west_box yMax] / double($dbu) + $pin_halo, $core_uy)}]
     create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] $y_low \
@@ -180,7 +183,7 @@ if {[llength $missing] || [llength $unknown]} {
 
 set pin_reach [expr {round(100 * $dbu)}]
 set pin_keepout [expr {round($pin_halo * $dbu)}]
-set macros [lmap name [concat $banks $pingpong] {$block findInst $name}]
+set macros [concat {*}[dict values $groups]]
 foreach entry $pin_order {
   lassign $entry name interface edge layer position
   set macro [pin_facing_macro $block $macros $edge $position $pin_reach $pin_keepout]
@@ -243,11 +246,13 @@ proc cell_region {name x_low y_low x_high y_high prefixes} {
 # The SRAM's read data leaves about 0.15 ns at the slow corner, so the capture
 # register of each wrapper and its clock gate take a 20 um strip along the pin edge,
 # just past the halo. Timing-driven placement alone left some of them 200 um away.
+# The strip of a two-macro wrapper runs along both pin edges and the gap between them.
 set capture_depth 20.0
-foreach name [concat $banks $pingpong] {
-  set inst [$block findInst $name]
+dict for {group members} $groups {
+  set inst [lindex $members 0]
   set box [$inst getBBox]
-  set wrapper [plain_name [regsub {[./]u_macro$} $name {}]]
+  set x_high [expr {[[[lindex $members end] getBBox] xMax] / double($dbu)}]
+  set wrapper [sram_wrapper $inst]
   if {[$inst getOrient] eq "R0"} {
     set y_high [expr {[$box yMin] / double($dbu) - $pin_halo}]
     set y_low [expr {$y_high - $capture_depth}]
@@ -256,7 +261,7 @@ foreach name [concat $banks $pingpong] {
     set y_high [expr {$y_low + $capture_depth}]
   }
   cell_region "capture_[regsub -all {[^A-Za-z0-9]+} $wrapper _]" \
-    [expr {[$box xMin] / double($dbu)}] $y_low [expr {[$box xMax] / double($dbu)}] $y_high \
+    [expr {[$box xMin] / double($dbu)}] $y_low $x_high $y_high \
     [list $wrapper.rdata $wrapper.read_q $wrapper.u_capture_gate.]
 }
 

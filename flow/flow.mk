@@ -6,12 +6,13 @@ FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SET
   FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 # SETTINGS
-# The outline's settings file, with each SETTINGS_OVERRIDE="name=value ..."
-# appended as a Tcl set, is copied into the layout folder, where every stage
-# reads it. The copy is written only when its content changes, and it is an
-# input of every stage. A folder made with overrides keeps them: a call that
-# gives none stops, since it would rebuild the folder's stages without them.
-OUTLINE_SETTINGS := flow/settings_$(OUTLINE).tcl
+# The outline's settings file (the variant's, for VARIANT=wide), with each
+# SETTINGS_OVERRIDE="name=value ..." appended as a Tcl set, is copied into the
+# layout folder, where every stage reads it. The copy is written only when its
+# content changes, and it is an input of every stage. A folder made with
+# overrides keeps them: a call that gives none stops, since it would rebuild
+# the folder's stages without them.
+OUTLINE_SETTINGS := flow/settings_$(if $(VARIANT_SUFFIX),$(VARIANT),$(OUTLINE)).tcl
 SETTINGS_OVERRIDE ?=
 PIN_ORDER := flow/$(shell sed -n 's/^set pin_order_file //p' $(OUTLINE_SETTINGS))
 
@@ -30,9 +31,9 @@ settings:
 	@if cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS); then rm $(FLOW_SETTINGS).new; else mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS); fi
 
 # Each stage runs again when its inputs or its checkpoint differ from the stamp (stage, in the Makefile).
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/floorplan.tcl $(PIN_ORDER) \
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/floorplan.tcl flow/macros.tcl $(PIN_ORDER) \
   flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
-PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl \
+PLACE_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/kit.tcl flow/place.tcl flow/groups.tcl flow/reset_tree.tcl flow/clone.tcl flow/place_report.tcl flow/macros.tcl \
   flow/scan_stitch.tcl flow/spares.tcl tools/pnr_hooks.tcl $(TOOL_FILES)
 PICTURE_INPUTS := $(FLOW_BUILD)/2_place.def flow/picture.tcl
 

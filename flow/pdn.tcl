@@ -47,7 +47,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAM GRID
 # The SRAM's supply pins run upright on Metal4 over its whole height. Metal5 straps
 # cross them and climb to the TopMetal1 straps of the core grid.
-define_pdn_grid -name sram -macro -cells [list $bank_master $pingpong_master] -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -spacing $sram_strap_spacing \
   -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

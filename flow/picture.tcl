@@ -4,8 +4,13 @@ set stage [expr {[info exists ::env(FLOW_PICTURE_STAGE)] ? $::env(FLOW_PICTURE_S
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+# The SRAM masters of the design description, as the Makefile exports them.
+if {![info exists ::env(FLOW_SRAM_MASTERS)] || [llength $::env(FLOW_SRAM_MASTERS)] == 0} {
+  error "FLOW_SRAM_MASTERS names no SRAM master; the Makefile takes them from the design description"
+}
+foreach master $::env(FLOW_SRAM_MASTERS) {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_def $build_dir/$stage.def
 set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 1.0}]
 set picture [expr {[info exists ::env(FLOW_PICTURE_OUT)] ? $::env(FLOW_PICTURE_OUT) : "$build_dir/$stage.png"}]

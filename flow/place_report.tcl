@@ -6,10 +6,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Cell area by region: west of the ping-pong column, the column, and east of it
+source $flow_dir/macros.tcl
 set pingpong_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $pingpong_master} {
-    lappend pingpong_boxes [$inst getBBox]
+dict for {group members} [sram_groups $block] {
+  if {[string match P* $group]} {
+    foreach inst $members {
+      lappend pingpong_boxes [$inst getBBox]
+    }
   }
 }
 set column_west [tcl::mathfunc::min {*}[lmap box $pingpong_boxes {$box xMin}]]

@@ -12,7 +12,11 @@ set corner_files [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_files $corner] cell_library sram_corner
-set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+# The SRAM masters of the design description, as the Makefile exports them.
+if {![info exists ::env(FLOW_SRAM_MASTERS)] || [llength $::env(FLOW_SRAM_MASTERS)] == 0} {
+  error "FLOW_SRAM_MASTERS names no SRAM master; the Makefile takes them from the design description"
+}
+set sram_masters $::env(FLOW_SRAM_MASTERS)
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {

@@ -17,7 +17,6 @@ CORNERS = [
     ("slow", "slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_125C"),
     ("fast", "fast_1p32V_m40C", "fast_1p32V_m40C", "fast_1p32V_m55C"),
 ]
-SRAM_MASTERS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 MODE = "func"
 
 # INTERFACES
@@ -120,9 +119,9 @@ def run_session(args, phase, corner, sdc, out):
     kit = os.path.join(args.kit, "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
             os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-    lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in SRAM_MASTERS]
+    lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in args.sram_master]
     liberty = [os.path.join(args.cell_liberty, f"sg13g2_stdcell_{cell_corner}.lib")]
-    liberty += [os.path.join(kit, "sg13g2_sram", "lib", f"{master}_{sram_corner}.lib") for master in SRAM_MASTERS]
+    liberty += [os.path.join(kit, "sg13g2_sram", "lib", f"{master}_{sram_corner}.lib") for master in args.sram_master]
     for path in lefs + liberty + [args.netlist, sdc]:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
@@ -371,6 +370,8 @@ def main():
     parser.add_argument("--cell-liberty", required=True, help="folder of the cell Liberty files that the sign-off read")
     parser.add_argument("--kit", default=os.environ.get("PDK_ROOT", ""), help="the kit's root (PDK_ROOT)")
     parser.add_argument("--top", default="mwi")
+    parser.add_argument("--sram-master", action="append", required=True,
+                        help="SRAM master of the design description (repeat)")
     parser.add_argument("--slow-view", help="slow view, if not the layout's")
     parser.add_argument("--fast-view", help="fast view, if not the layout's")
     parser.add_argument("--netlist", help="routed netlist, if not the layout's")

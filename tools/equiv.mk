@@ -9,9 +9,10 @@ EQUIV_STAGES = $(SYNTH_DIR)/stages
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 900
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The SRAMs and defines are those of the design description (SRAM_MASTERS and
+# RTL_DEFINES, in the Makefile).
 EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+  $(foreach master,$(SRAM_MASTERS),$(EQUIV_KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
 # The scan chains are stitched after synthesis: scan_en is held at 0, and
 # scan_out, which the RTL ties off, leaves both designs.
@@ -27,7 +28,7 @@ equiv:
 	mkdir -p $(EQUIV_DIR)/in
 
 # REFERENCE
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(TOP) $(foreach define,$(RTL_DEFINES),-D $(define)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
@@ -42,7 +43,7 @@ equiv:
 
 # NETLIST, HINTS AND JOB
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	python3 tools/equiv_job.py --design design.json --netlist $(EQUIV_DIR)/merged.v \
+	python3 tools/equiv_job.py --design $(DESIGN) --netlist $(EQUIV_DIR)/merged.v \
 	  --folder $(EQUIV_DIR) --reference $(EQUIV_DIR)/in/ref.v --stages $(EQUIV_DIR)/in/stages \
 	  $(foreach lib,$(EQUIV_LIBS),--liberty $(lib)) \
 	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \

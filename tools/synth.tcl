@@ -1,18 +1,34 @@
 lassign $argv out_dir top sdc threads
 set sources [lrange $argv 4 end]
 
+# DESIGN DESCRIPTION
+# The SRAM masters and the defines of the design description, which the
+# Makefile passes in SYNTH_MACROS and SYNTH_DEFINES (name or name=value).
+if {![info exists ::env(SYNTH_MACROS)] || [llength $::env(SYNTH_MACROS)] == 0} {
+  error "synth: SYNTH_MACROS names no SRAM master of the design description"
+}
+set macros $::env(SYNTH_MACROS)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+
 # LIBRARIES
 # The standard cells come first, because the first Liberty file sets the time unit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 
 # The LEF files give the wires of the process in place of the wire-load model.
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
 
 # CELL CHOICE
 # Scan flip-flops are swapped in after the floorplan, and every clock gate is an
@@ -49,7 +65,7 @@ set_keep_hierarchy -all -across
 set_thread_count $threads
 
 # DESIGN
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # CLOCK GATES

@@ -2,7 +2,10 @@
 GATESYN := gatesyn
 SYNTH_THREADS := 4
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_COMMAND = $(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL_FILES)
+# The design description's defines and SRAM masters reach the script by the
+# environment (RTL_DEFINES and SRAM_MASTERS, in the Makefile).
+SYNTH_COMMAND = SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_MACROS="$(SRAM_MASTERS)" \
+  $(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL_FILES)
 
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's command line; -exit ends it after the stage script.
