@@ -1585,7 +1585,8 @@ spread of the released tree:
        1.42 ns after routing on the first layout (runs, first routed layout),
        and at 1.05 to 1.53 ns on release 1.4's layouts, which is 0.12 ns
        below to 0.53 ns above the plan
-     - planned lead 1.46 + 0.12 = 1.58 ns, set at 1.6 ns
+     - planned lead 1.46 + 0.12 = 1.58 ns, set at 1.6 ns in the first plan
+       and at 1.4 ns after the first layouts (Inputs at the longest lead)
    * - expected leads of the finished layout
      - 1.48 to 2.13 ns
 
@@ -1649,20 +1650,65 @@ A lead bounded for the far bank alone does not close either: the read needs
 1.46 ns and the released path to B2 allows about 1.9 ns, a window narrower
 than the 0.65 ns spread of the tree.
 
-So the derivative gives each of the seven memories its own registers for
-the inputs that are shared today: its write flag (the write valid decoded
-for the memory), the write address, its read flag and the read address. For
-a bank they copy registers of the bank control and of the vertical pass, and
-for a half those of the vertical pass and of the window. Each copy is
-loaded with the same next value as the register that it copies, so each
-memory sees the same values in the same cycles as with the shared registers.
-The copies stand in the memory's capture strip (First floorplan),
-so an input path is a clock to output, the address multiplexer and a short
-wire, about 0.9 ns, and keeps about 2 ns at the table's worst ``A_MEN``
-setup at any lead up to 2.2 ns. The paths into the copies cross the band on
-an ordinary clock with a full period, which the released paths of 4.6 ns fit
-with 1.1 ns to spare. The copies are 20 flip-flops a memory, 140 in all, and
-the write data keeps its shared registers, since ``A_DIN`` has the most room.
+These estimates led the first plan to give each of the seven memories its
+own registers for the inputs that are shared today (a write flag, the write
+address, a read flag and the read address, 140 flip-flops in all), with the
+lead planned at 1.6 ns. The review of the plan (design review, WP3) found
+that the window has no registers to copy, since a half's enable and address
+are formed in the cycle of the read. The derivative's first layouts were
+therefore built with the released input structure and timed at sign-off
+(``--only slack``, slow and fast corners) before any copy was written:
+
+.. list-table:: SRAM clock lead and SRAM timing at sign-off, slow corner
+   :header-rows: 1
+
+   * - layout
+     - planned lead
+     - leads after routing
+     - worst read-data setup
+     - worst SRAM input setup
+     - sign-off slack
+   * - ``wide-lead16``
+     - 1.6 ns
+     - 1.61 to 1.98 ns
+     - +0.48 ns
+     - +0.34 ns
+     - pass
+   * - ``wide-3``
+     - 1.6 ns
+     - 1.40 to 1.82 ns
+     - +0.25 ns
+     - -0.00003 ns, ``A_MEN`` of P1's 512x32 at a lead of 1.81 ns
+     - fail
+   * - ``wide-2``
+     - 1.4 ns
+     - 1.48 to 1.77 ns
+     - +0.49 ns
+     - +0.42 ns
+     - pass
+   * - ``wide-4``
+     - 1.4 ns
+     - 1.41 to 1.62 ns
+     - +0.26 ns
+     - +0.54 ns
+     - pass
+
+On these layouts the released input paths, repaired by the flow at the
+derivative's period, fit the longest leads that the tree gave, except on
+``wide-3``, where a lead planned at 1.6 ns came out 0.2 ns above the plan at
+a half and its memory enable, the input with the largest setup, missed. The
+derivative therefore keeps the released input structure, builds no copy
+registers, and plans the lead at 1.4 ns. The tree taps the register tree
+level by level until the SRAM's clock arrives that early, so the leads come
+out 0 to 0.35 ns above the plan, except on the far bank B2 (design review,
+WP1), which stops at the level that comes nearest: 1.19 ns after the tree
+on estimated wires, with a read estimate of -0.17 ns there, and 1.41 ns
+after routing, where its read keeps +0.26 ns at sign-off. At the shortest
+routed lead the read keeps the margin only because the routed reads lie
+near the middle of the table: at the table's worst read the timed lead of
+1.41 - 0.14 ns would leave about -0.02 ns. On ``wide-4`` the read-data
+setup, the SRAM input setup and hold are, for each macro, in the
+derivative's record (run ``wide-4``).
 
 Hold
 ^^^^
@@ -1675,19 +1721,16 @@ uncertainty: 2.15 - 0.90 - 0.10 - 0.05 = +1.10 ns, with 0.10 ns the largest
 hold of ``sg13g2_sdfrbpq_1`` in its fast table. The read registers hold for
 a fast-corner lead up to 2.0 ns.
 
-The SRAM inputs gain hold with the longer lead. At the shortest lead (1.48 ns,
-1.38 ns as hold times it at the slow corner, 0.55 ns at the fast) a copy
-register at the pins with 0.5 ns of clock to output and multiplexer at the
-slow corner, 0.19 ns at the fast, meets the table's largest ``A_ADDR`` hold
-of 1.38 and 0.64 ns with +0.45 and +0.05 ns, and the released point's 0.79
-and 0.29 ns with +1.04 and +0.40 ns, each after the 0.05 ns uncertainty. Hold
-repair mends what is left, with the outline's hold margin.
+The SRAM inputs gain hold with the longer lead, and hold repair mends what
+is left, with the outline's hold margin of 0.07 ns. On layout ``wide-4`` the
+fast-corner leads are 0.59 to 0.70 ns, every SRAM input holds by +0.44 ns or
+more at sign-off, and every read-data register by +1.52 ns or more.
 
 Checks
 ^^^^^^
 
 The derivative's settings give the clock-tree script the planned lead of
-1.6 ns. After the tree, and again on the finished layout, the flow's SRAM
+1.4 ns. After the tree, and again on the finished layout, the flow's SRAM
 report gives for each of the nine macros its lead, the setup slack of every
 read-data register, and the setup and hold slack of every SRAM input, at
 both corners. The shortest lead is checked against the reads and the longest
@@ -1712,9 +1755,9 @@ Units of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The package ``mwi_frame_pkg`` holds the parameters that differ, and no other
-file tests the define but to choose the SRAM wrappers. The input copies of
-the read timing are built where a parameter of the package asks for them,
-so that the released setting keeps its registers:
+file tests the define but to choose the SRAM wrappers. The derivative
+builds no register that the released block lacks (section Read timing of the
+derivative, Inputs at the longest lead):
 
 .. list-table::
    :header-rows: 1
@@ -1754,17 +1797,14 @@ By unit:
      - ``cfg_width`` 12 bits, ``cfg_gx`` 9 bits (Gx up to 259); the height,
        Gy and the kernel table are unchanged
    * - ``mwi_bank_ctl``
-     - write address 9 bits; five ``mwi_sram_512x32`` wrappers; a write
-       flag and a write address register for each bank
+     - write address 9 bits; five ``mwi_sram_512x32`` wrappers
    * - ``mwi_vertical``
-     - read and write column counters and ``vrd_addr``, ``pp_addr`` 9 bits;
-       a read flag and a read address register for each bank, a write flag
-       and a write address register for each half. Rows, weights, the eight
-       multipliers and the pipeline are unchanged
+     - read and write column counters and ``vrd_addr``, ``pp_addr`` 9 bits.
+       Rows, weights, the eight multipliers and the pipeline are unchanged
    * - ``mwi_window``
      - ping-pong read address 9 bits, pixel column counters 12 bits; two
-       ``mwi_sram_512x48`` wrappers; a read flag and a read address register
-       for each half. Issue rule, windows and flags are unchanged
+       ``mwi_sram_512x48`` wrappers. Issue rule, windows and flags are
+       unchanged
    * - ``mwi_bbox``
      - 32 tile entries (``TILES`` = ``TILES_PER_ROW``), ``cfg_width`` 12 bits;
        the box buffer stays at 32 boxes and the tile index at 5 bits
@@ -1803,7 +1843,7 @@ tile entries add about 11,100 um2. A flip-flop of the kind the design uses
    * - vertical pass
      - 150,044
      - 155,000
-     - 9-bit columns, 70 copy registers
+     - 9-bit columns
    * - receiver, parser, configuration
      - 232,655
      - 233,500
@@ -1811,11 +1851,11 @@ tile entries add about 11,100 um2. A flip-flop of the kind the design uses
    * - window and issue
      - 66,184
      - 69,000
-     - 9-bit address, 12-bit pixel counters, 20 copy registers
+     - 9-bit address, 12-bit pixel counters
    * - bank control
      - 22,885
      - 27,000
-     - 9-bit address, 50 copy registers
+     - 9-bit address
    * - box unit
      - 345,298
      - 356,400
@@ -1853,8 +1893,22 @@ release 1.4's 160 MHz layout (run ``signoff-13``) has 1,795,726 um2 of
 standard cells; on that base the core needs 3,981,000 um2, one row more (373
 rows of 5898 sites). The outline is set at the derivative's RTL freeze from
 its placed area at 62% by the floorplan script's own count, as the released
-outline was, and stands in the derivative's settings from then on. Until then
-these figures are an estimate.
+outline was, and stands in the derivative's settings from then on. The
+estimates above were made before the derivative's first layouts, and those of
+the vertical pass, the window and the bank control include 140 input copy
+registers (about 8,900 um2) that the derivative does not build (section Read
+timing of the derivative).
+
+The derivative's RTL was frozen with its first layout in the estimated
+outline (run ``wide-place-1``), which placed 1,825,960 um2 of standard cells
+after placement and repair, with scan flip-flops, clock gates and 135 spare
+clusters (29,889 um2) and without fill, and 648,658 um2 of SRAMs: 2,474,618
+um2, which at 62% needs a core of 3,991,319 um2 or more. The derivative's
+outline is therefore 373 rows of 5898 sites: a core of 2831.04 x 1409.94 um
+(3,991,597 um2; 5897 sites would give 3,990,920 um2) and a die of 2850.24 x
+1425.06 um (4,061,763 um2, aspect 2.000). It never grows: the derivative's
+configuration holds the die to at most 4,061,770 um2, and the floorplan check
+holds the core to the placed area of the freeze.
 
 First floorplan
 ~~~~~~~~~~~~~~~
@@ -1870,7 +1924,8 @@ vertical pass meets the window and the lanes. B0, B1, B3 and B4 lie at the
 west end beside the receiver and the vertical pass. B2 stays east of P0, as in
 the frozen outline, and moves 97.28 um further east with the wider half (about
 1,400 um east of the vertical pass's centroid). Its inputs have the longest
-paths, which the input copies of the read timing keep at its pins.
+paths; on layout ``wide-4`` they keep +0.54 ns at sign-off at a lead of
+1.41 ns.
 
 ::
 
@@ -1950,9 +2005,7 @@ macros.
 Each SRAM wrapper has one read-data capture strip, 20 um deep, just past the
 pin halo (y from yu - h - 25 to yu - h - 5 in the north row, yl + h + 5 to yl
 + h + 25 in the south), which holds the wrapper's ``rdata`` and ``read_q``
-registers and its ``u_capture_gate``, and also the memory's own copies of the
-write flag, write address, read flag and read address (section Read timing of
-the derivative), so that its input paths stay short. A bank's strip spans its
+registers and its ``u_capture_gate``. A bank's strip spans its
 macro (416.64 um). A half's strip spans both of its macros and the gap between
 them, from the low macro's west side to the high macro's east side (693.76
 um): the gap's blockage ends at the pin halo, so the strip is continuous, and
@@ -1983,7 +2036,10 @@ of the bank rows at yl + h + 5 = 203.90 um and the die height less 203.90 um
 rows or more; on a lower die the scan line starts one pitch north of the
 south keep-out and the other lines keep the rule. The derivative's pin order
 is written in its own file, and the floorplan check holds it to the 160 MHz
-order, edge and layer for every pin.
+order, edge and layer for every pin. In the frozen outline (373 rows, die
+height 1425.06 um) the lines move north by 104 tracks, 43.68 um, and the west
+pins lie from 211.68 to 1122.24 um, between the keep-outs at 203.90 and
+1221.16 um; the north macro row stands at y = 1226.16 um.
 
 .. list-table:: Pins at the estimated die, from the south end of each edge
    :header-rows: 1
@@ -2046,6 +2102,9 @@ VSS. Each macro row lies under one rail of each net (VDD at 10.64 and VSS at
 110.64 um over the south row, VSS at 1310.64 and VDD at 1410.64 um over the
 north row). The block draws nothing on TopMetal2. The strap pitch, and so the
 local drop through the Metal1 rails and via stacks, is unchanged; with the
-5% more power of the derivative's goal we expect about 15 mV of static drop
-against the released 14.3 mV and the limit of 36 mV, to be measured at its
-sign-off.
+5% more power of the derivative's goal we expect a static drop near the
+1.3 mV that sign-off measured on release 1.4's 160 MHz layout (run
+``signoff-13``), scaled by the power, about 1.4 mV, against the limit of 36 mV;
+the strap-pitch study's 14.3 mV (section Power grid), at an activity of 0.2,
+stays the grid's design margin (design review, WP5). The sign-off of the
+frozen outline measures it.
