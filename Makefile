@@ -131,14 +131,14 @@ layout_checks: mode_timing check_topmetal2
 # since the compact derivative shares the 160 MHz grade's netlist, and the ECO
 # rehearsal's patched sources beside them. A layout is named GRADE or
 # GRADE-OUTLINE. The 2048-wide derivative follows in a second wave, with its
-# own synthesis afresh and the same checks, on CI_WIDE_THREADS threads, so that
-# no wave asks for more threads than the machine's 15 cores. Last, the
+# own synthesis afresh and the same checks, on the 8 threads that its layout
+# is pinned to, so that no wave asks for more threads than the machine's 15
+# cores. Last, the
 # rehearsed ECO runs on the 160 MHz layout that CI built, its netlist is proved
 # equal to the patched synthesis, and the sign-off's frozen check holds it to a
 # metal-only change.
 CI_GRADES := 160 180
 CI_LAYOUTS := 160 180 160-compact
-CI_WIDE_THREADS := 8
 
 ci_layout:
 	$(MAKE) early
@@ -153,7 +153,7 @@ ci:
 	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
 	signoff run signoff/mwi_compact.toml --only lock,design --out $(BUILD)/signoff/sources_compact
-	signoff run signoff/mwi_wide.toml --only lock,design,bench --out $(BUILD)/signoff/sources_wide
+	signoff run signoff/mwi_wide.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_wide
 	@mkdir -p $(BUILD)
 	@jobs=""; \
 	for grade in $(CI_GRADES); do \
@@ -183,7 +183,7 @@ ci:
 	done; \
 	[ -z "$$failed" ]
 	@rm -f $(BUILD)/synth_wide/$(TOP).v.sha256; \
-	$(MAKE) --no-print-directory ci_layout VARIANT=wide FLOW_THREADS=$(CI_WIDE_THREADS) SYNTH_THREADS=$(CI_WIDE_THREADS) \
+	$(MAKE) --no-print-directory ci_layout VARIANT=wide \
 	  > $(BUILD)/ci_layout_wide.log 2>&1; status=$$?; \
 	echo "== layout checks of wide"; \
 	grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_wide.log | tail -40; \

@@ -1,5 +1,8 @@
 FLOW_BUILD := $(BUILD)/flow$(LAYOUT_FOLDER)
-FLOW_THREADS := 4
+# Threads are pinned, so that a layout repeats exactly: 4 for the released
+# layouts, and 8 for the 2048-wide derivative, whose layouts were all made
+# with 8 (runs wide-place-1 to wide-4).
+FLOW_THREADS := $(if $(filter wide,$(VARIANT)),8,4)
 OPENROAD ?= openroad
 FLOW_SETTINGS := $(FLOW_BUILD)/settings.tcl
 FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) \

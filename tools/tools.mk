@@ -1,6 +1,8 @@
 # SYNTHESIS
 GATESYN := gatesyn
-SYNTH_THREADS := 4
+# Threads are pinned, as the layout's (flow/flow.mk): 8 for the 2048-wide
+# derivative, 4 for the released netlists.
+SYNTH_THREADS := $(if $(filter wide,$(VARIANT)),8,4)
 SYNTH_SCRIPT := tools/synth.tcl
 # The design description's defines and SRAM masters reach the script by the
 # environment (RTL_DEFINES and SRAM_MASTERS, in the Makefile).
