@@ -501,7 +501,7 @@ Release 1.5 adds the 2048-wide derivative with 512-word memories
 (specification, section 2048-wide derivative). One round of review by
 reading of the derivative's requirement, before its plan was written, found the
 four faults below. Each is serious and is covered by a run or test of the
-derivative; none of these has run yet.
+derivative, named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -524,16 +524,20 @@ derivative; none of these has run yet.
      - serious
      - The lead is planned on the table's worst read, the capture setup of
        0.33 ns, the derates on the unshared clock branches (up to 0.17 ns)
-       and the tree's spread (0.12 ns below to 0.53 ns above the plan):
-       1.6 ns, with 1.48 to 2.13 ns expected. At 2.13 ns the released input
-       paths miss by about 0.3 ns, so each memory gets its own write flag,
-       write address, read flag and read address registers at its pins, and
-       a lead bounded for the far bank alone is not used (specification,
-       Read timing of the derivative)
-     - to be run: the derivative's clock-tree and finish reports of the
-       nine leads, the shortest against the reads and the longest against
-       the inputs, and its sign-off timing of every read-data register and
-       SRAM input in both modes at both corners
+       and the tree's spread: 1.6 ns in the first plan, which also gave
+       each memory its own input registers. The first layouts, with the
+       released input structure, showed the inputs holding at the leads
+       that the tree gives, and a lead planned at 1.6 ns failing by
+       0.00003 ns at a half's ``A_MEN`` where it came out at 1.81 ns
+       (``wide-3``). The derivative keeps the released input structure
+       and plans 1.4 ns (specification, Read timing of the derivative)
+     - runs ``wide-lead16``, ``wide-2``, ``wide-3`` and ``wide-4``: the
+       flow's SRAM reports after the tree and on the finished layout, and
+       sign-off slack at both corners of each. On ``wide-4`` (whole
+       sign-off ``signoff-wide-1``) the leads are 1.41 to 1.62 ns, the
+       worst read-data setup +0.26 ns (B2), the worst SRAM input setup
+       +0.54 ns, input hold +0.44 ns or more and read-data hold +1.52 ns
+       or more at the fast corner
    * - W2
      - W = 1988 to 2048 (32 tiles) and H mod 16 = 1: line H - 1 is the last
        line of a tile row right after the last line of the row above, and
@@ -546,8 +550,11 @@ derivative; none of these has run yet.
        H mod 16 not 1, and the gap (Box buffer at 32 tiles); the case
        generator does not mark such a frame full-rate, and the integration
        notes say so
-     - to be run: a case of the derivative with 32 tiles and H mod 16 = 1
-       in its bench runs
+     - the derivative's run ``test=spacing``: a near-identity frame of
+       2048 x 17 at S = 8 (32 tiles, H mod 16 = 1), not marked full-rate,
+       passes on the RTL and in the sign-off's bench and gate-level runs
+       (``signoff-wide-1``); marked full-rate, the testbench fails it with
+       its gap check (tried once on the case generator's output)
    * - W3
      - W = 2048, bicubic, near-identity grid: the nodes at px = 2048 and
        2048 + S lie past +2047.9375 and are saturated, so the last grid
@@ -559,8 +566,10 @@ derivative; none of these has run yet.
      - The formats stay. The specification (Columns past the source) and
        the integration notes state the rule for the chip's grid generator
        and the bound
-     - to be run: one 2048-wide near-identity bicubic case that records
-       the error of the last cell
+     - the near-identity 2048-wide bicubic frames of the derivative's run
+       ``test=spacing``; the case generator records the error of the last
+       cell in the cases' notes: 0.5625, 1.125 and 2.3125 px at S = 8, 16
+       and 32
    * - W4
      - The model's frame check and the documents change for the derivative.
        The ECO rehearsal's patches apply with no fuzz, stop applying, and
@@ -569,4 +578,178 @@ derivative; none of these has run yet.
      - The patches are brought onto the new sources in the same commit. At
        the released setting the rehearsal's ECO netlist and its frozen
        check against the 160 MHz layout come out as in release 1.4
-     - to be run: CI's ECO step and the rehearsal's release sign-off
+     - the patches were brought onto the new sources in the commits that
+       changed them, and apply with no fuzz; CI's ECO step and the
+       rehearsal's release sign-off of release 1.5 run them
+
+Review of the derivative's plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan (specification, section 2048-wide derivative) then got one round of
+review by reading, against the derivative's requirement, the requirements and
+the plan's first floorplan. Cases were worked through at the frame limits
+(W = 64, 1924, 2048 and 2052, H = 16 and 1536, each spacing), through errors,
+resets and scan shift, and the budgets were recomputed from the kit's LEF,
+Liberty and datasheets, the RTL, the reference model and release 1.4's
+records, among them the clock-tree stage reports of runs ``signoff-13``,
+``signoff-180-5`` and ``signoff-compact-6``. Nothing was synthesized, placed
+or simulated, so the figures of WP1 that rest on release 1.4's clock tree are
+estimates. WP1 to WP3 are serious. The last column gives what has since
+covered each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - WP1
+     - B2's read at the slow corner. In release 1.4's 160 MHz layout the
+       root buffer of the tree sits at x 443, y 624 um with its output at
+       0.27 ns, the read-data registers of every SRAM are clocked at 2.39
+       to 2.43 ns, and an SRAM branch takes about 0.42 ns per mm from its
+       tap (0.20 ns on B2's branch of 470 um, 0.68 ns on B0's of 1,620 um).
+       The
+       derivative's B2 has its clock pin at x 1,860, y 1,222 um, about
+       2.0 mm from the root, so no tap gives it more than about 1.3 ns of
+       lead, against the 1.46 ns that the plan needs on its shortest lead
+       and the 1.6 ns that it plans. A long branch also slows the read.
+       B0's read at the end of its branch was timed at 5.41 ns, against
+       5.19 to 5.25 ns behind short branches, and at that point of the
+       table the 512x32 reads in 6.66 ns. B2 then misses read setup by
+       about 0.15 ns. P0's 512x16 (clock pin at x 1,493 um) reaches about
+       1.46 ns, which is enough for its faster read
+     - serious
+     - The plan gives each macro's reachable lead: the clock arrival at its
+       strip less the earliest tap and the branch from there. Where that
+       is below the macro's read (B2), the plan adds lead that no tap can
+       give, for example a fixed delay at the root of the register tree
+       below the point where the SRAM branches are tapped (the port
+       budgets count from the mean arrival at the registers and do not
+       see it), or it places B2 nearer the root. The clock-tree stage
+       stops on a macro whose lead stays below its read's need instead of
+       keeping the level that came nearest
+     - Adopted in part. B2 stays east of P0 and no delay was added at the
+       root of the register tree; the stage keeps the level that comes
+       nearest, and the SRAM reports and sign-off judge the read. Runs
+       ``wide-2`` to ``wide-4``: B2's lead is 1.19 ns after the tree on
+       estimated wires (read estimate -0.17 ns) and 1.41 ns after routing,
+       where its read keeps +0.22 ns in the flow and +0.26 ns at sign-off
+       (``signoff-wide-1``). B2 is the shortest lead of the nine, as the
+       finding says
+   * - WP2
+     - Consecutive reads at the slow corner. The vertical pass reads each
+       of its four banks in every cycle of a pass (259 cycles at W = 2048
+       and S = 8) and writes a half in every cycle as well.
+       The 512x32 read takes 6.27 to 6.69 ns and the 512x16 read 6.14 to
+       6.56 ns, so the macro gets its next clock edge 6.25 ns after a read
+       that has not yet reached ``A_DOUT``. The kit's datasheet calls the
+       macro a one-cycle access and gives no cycle time, and its Liberty
+       has no minimum period on ``A_CLK``, only a pulse width of 0.4 ns.
+       No timing check and no simulation model of the flow can show an
+       access that is cut short
+     - serious
+     - The plan states that each macro must complete an access in one
+       6.25 ns period at the slow corner although its read is longer, and
+       the minimum cycle time is measured before the derivative's RTL
+       freeze. If it is over 6.25 ns, the macros (fixed by the locked
+       macro area) cannot be read in consecutive cycles at the slow
+       corner, and the plan changes the read path or the item is listed
+       as pending with its figure
+     - to be run: a transistor-level simulation of the kit's netlists of
+       the 512x32 and the 512x16 with the kit's models at 1.08 V and
+       125 C, ``A_DLY`` tied to 1, at a 6.25 ns period: reads of
+       complementary words at alternating addresses in consecutive cycles,
+       and a write followed by reads, with ``A_DOUT`` checked against the
+       words written
+   * - WP3
+     - The plan gives each half a read flag and a read address register
+       that copy window registers and load the same next value. The window
+       has no such registers: a half's enable and address are formed in
+       the cycle of the read, the enable from the next-line and stream
+       reads (the stream read needs the column FIFO's count, which the
+       same cycle's issue changes through the prefetch pop) and the
+       address by a multiplexer under that enable. A register can hold
+       them only if it forms the next cycle's read from this cycle's issue
+       decision, or if the read is requested one cycle earlier, which
+       moves the next-line window and the full-rate rule Gx + 8 + 5 <=
+       W / 4. The plan gives neither, nor a path budget for it. The copies
+       also sit in three units (bank control, vertical pass, window),
+       while the floorplan script fills a memory's strip with the cells
+       under its wrapper (``rdata``, ``read_q``, ``u_capture_gate``). The
+       copies are then placed freely, and a copy left beside its unit
+       gives B2's ``A_ADDR`` the released path, which misses by about
+       0.3 ns at the longest lead
+     - serious
+     - Each SRAM wrapper registers its own request (memory enable, write
+       enable, address) from next-cycle values that the units form, so
+       that the registers lie under the wrapper and in its strip, and each
+       takes ``rst_n`` with value 0 like the registers it replaces. For a
+       half the window forms the next cycle's read from the current
+       cycle's issue decision and FIFO pop, and the plan gives that path's
+       budget from the window to the strip. An assertion compares each
+       registered request in every cycle with the request that the
+       released structure forms, and the check that a bank is never
+       written and read in one cycle moves to the registered request
+     - Not needed: the derivative builds no input copies (W1). Sign-off of
+       ``wide-4`` (``signoff-wide-1``) times every SRAM input with the
+       released structure: setup +0.54 ns or more, hold +0.44 ns or more
+   * - WP4
+     - The plan takes the derate loss on the read as at most 0.17 ns, the
+       largest seen at leads near 1.0 ns. On all 21 SRAMs of release 1.4's
+       clock-tree reports the loss (0.119 to 0.166 ns) is a tenth of the
+       register branch's delay below the tap, within about 0.01 ns, and
+       that branch is at least the lead plus the SRAM's own branch. At the
+       shortest expected lead of 1.48 ns with a branch of 0.5 to 0.8 ns
+       the loss is 0.19 to 0.22 ns, so the read at the table's worst keeps
+       about -0.03 to 0.00 ns, not +0.02 ns. The hold leads of the SRAM
+       inputs fall alike, to about 1.27 ns at the slow corner and 0.51 ns
+       at the fast one (the plan: 1.38 and 0.55 ns), leaving +0.01 ns
+       against the table's largest ``A_ADDR`` hold at the fast corner
+     - minor
+     - The plan takes the loss as a tenth of the register branch below
+       the tap, (lead + SRAM branch) / 10 at least, and plans 1.65 ns
+       (expected 1.53 to 2.18 ns), or keeps 1.6 ns and states the
+       worst-case margin as about -0.03 ns, resting on the check after the
+       tree. The hold figures are corrected, and hold repair covers the
+       fast corner
+     - The specification now states the worst-case margin at the shortest
+       routed lead (about -0.02 ns at the table's worst read), which the
+       routed reads, near the middle of the table, do not reach: B2 keeps
+       +0.26 ns at sign-off (``signoff-wide-1``). The difference between
+       each macro's reported lead and its timed read was not tabulated
+   * - WP5
+     - The plan expects about 15 mV of static drop against "the released
+       14.3 mV". That figure is the strap-pitch study on a placed design at
+       an activity of 0.2 (specification, Power grid). Release 1.4's
+       sign-off measured 1.3 mV (0.109%, run ``signoff-13``), 1.9 mV at
+       180 MHz and 2.1 mV on the compact outline, so the expectation is
+       ten times the released figure, and a result several times the
+       released one would read as expected
+     - minor
+     - The plan sets its expectation from the released sign-off figures
+       scaled by the power goal (about 1.4 mV) and keeps the pitch study
+       as the grid's design margin
+     - The specification's expectation is corrected. Sign-off of ``wide-4``
+       (``signoff-wide-1``) measured 2.5 mV on VDD (0.21%) and 1.75 mV on
+       VSS, against 1.3 mV on ``signoff-13``: about twice, for 6% more
+       power; the cause of the difference was not analysed, and both lie
+       far below the limit of 36 mV
+
+The review found no fault in the geometry table, the address widths and
+address bit 8, the box unit at 32 tiles beyond W2, the rule and bounds of
+W3 (recomputed with the model's kernel tables), the memory areas and the
+Liberty figures that the plan quotes, the input budgets at the longest lead
+with the request registers at the pins, the fast-corner hold of the
+read-data registers, the outline arithmetic, the macro positions, halos,
+gaps and strips, the pin shift and keep-outs, the pass-through regions and
+the stage-1 slew, the straps and feed points of the power grid, the scan
+and reset behaviour of the request registers (``A_MEN`` stays low under
+``scan_en`` in the wrapper), and the two macros of a half, which share
+every input and one capture register. By the kit's typical-corner access
+energies at release 1.1's enable rates the nine macros take about 5.4 mW
+more than the released seven (14.4 mW in run ``signoff-13``), so the
+workload is estimated at about 121 mW against the goal of 122.5 mW.
