@@ -1,6 +1,9 @@
 # Each check runs on the netlist or checkpoint as it stands, and builds nothing.
+# Every check takes the variant's design description (DESIGN): its defines and
+# SRAM models, and in the bench runs the plusargs of its runs, which at
+# VARIANT=wide read the derivative's cases (+casedir=tests/cases_wide/RUN).
 CHECKS_DIR := $(BUILD)/checks$(LAYOUT_FOLDER)
-NETLIST_SIM := tools/netlist_sim.sh
+NETLIST_SIM := tools/netlist_sim.sh --design $(DESIGN)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_DB ?= $(FLOW_BUILD)/2_place.odb
 # Spare flip-flops that an ECO used, which stay outside the chains
@@ -37,11 +40,18 @@ scan-flush:
 
 # NETLIST LATENCY
 netlist-latency:
-	bash tests/run_netlist_latency.sh $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_$(subst /,_,$(basename $(LATENCY_NETLIST)))
+	MWI_DESIGN=$(DESIGN) bash tests/run_netlist_latency.sh $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_$(subst /,_,$(basename $(LATENCY_NETLIST)))
 
 # SURVIVING MUTANTS
-# Proofs that mutants 106 and 111 change no port, and the bench runs on mutant 14
+# Proofs that mutants 106 and 111 change no port, and the bench runs on the
+# mutant of the bank wrapper's read-data capture: number 14 in the released
+# design's mutant run (rtl/mwi_sram_256x32.sv), 15 in the derivative's
+# (rtl/mwi_sram_512x32.sv, sign-off run of signoff/mwi_wide.toml --only mutants).
+# Both on the variant's RTL, with its defines and SRAM wrappers.
+CAPTURE_MUTANT := $(if $(filter wide,$(VARIANT)),15,14)
+
 .PHONY: mutant-proofs
 mutant-proofs:
-	PROOF_BUILD=$(BUILD)/proofs$(LAYOUT_FOLDER) bash tests/formal/run_mutant_proofs.sh
-	MUTANT_BUILD=$(BUILD)/mutant_14$(LAYOUT_FOLDER) bash tests/run_sram_capture_mutant.sh
+	MWI_DESIGN=$(DESIGN) PROOF_BUILD=$(BUILD)/proofs$(LAYOUT_FOLDER) bash tests/formal/run_mutant_proofs.sh
+	MWI_DESIGN=$(DESIGN) CAPTURE_MUTANT=$(CAPTURE_MUTANT) MUTANT_BUILD=$(BUILD)/mutant_$(CAPTURE_MUTANT)$(LAYOUT_FOLDER) \
+	  bash tests/run_sram_capture_mutant.sh

@@ -1,6 +1,8 @@
 // Proof that kernel register 7 holds the same weights whether it loads on every kernel
-// beat or on beat 8 alone, whenever no configuration packet is open.
-module config_kernel (
+// beat or on beat 8 alone, whenever no configuration packet is open. The width of Gx is the
+// frame package's, of the released block or, with the define MWI_WIDE, of the 2048-wide
+// derivative.
+module config_kernel import mwi_frame_pkg::*; (
   input logic         rst_n_free,
   input logic         rx_valid_free,
   input logic [127:0] rx_data_free,
@@ -52,7 +54,7 @@ module config_kernel (
   logic [127:0] cfg_kern_data;
   logic         cfg_commit;
   logic         cfg_drop;
-  logic [7:0]   cfg_gx;
+  logic [COLUMN_BITS-1:0] cfg_gx;
   logic [767:0] kernel [2];
 
   mwi_parser u_parser (

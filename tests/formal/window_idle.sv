@@ -3,16 +3,18 @@
 // output expression, which nothing inside the unit reads, so both hold the same state
 // under the same inputs, and the proof compares the two expressions on that state.
 // Each step is one clk cycle: no register in the fan-in of idle is on a gated clock.
-module window_idle (
+// Field widths and frame limits are the frame package's, of the released block or, with
+// the define MWI_WIDE, of the 2048-wide derivative.
+module window_idle import mwi_frame_pkg::*; (
   input logic        clk,
   input logic        rst_n,
-  input logic [10:0] cfg_width,
-  input logic [10:0] cfg_height,
+  input logic [WIDTH_BITS-1:0]  cfg_width,
+  input logic [HEIGHT_BITS-1:0] cfg_height,
   input logic [1:0]  cfg_scode,
-  input logic [7:0]  cfg_gx,
+  input logic [COLUMN_BITS-1:0] cfg_gx,
   input logic        pp_we,
   input logic        pp_half,
-  input logic [7:0]  pp_addr,
+  input logic [BANK_ADDR_BITS-1:0] pp_addr,
   input logic        pp_line_done,
   input logic        out_stall,
   input logic [5:0]  box_free
@@ -52,14 +54,16 @@ module window_idle (
   // changes only while the block is idle, and a frame reaches the window only after the
   // vertical pass has written a line, so it has held for two cycles whenever the window
   // is not idle.
-  logic [10:0] spacing;
-  logic [7:0]  columns;
-  logic [31:0] cfg_now;
-  logic [31:0] cfg_q1 = '0;
-  logic [31:0] cfg_q2 = '0;
+  localparam int CFG_BITS = WIDTH_BITS + HEIGHT_BITS + 2 + COLUMN_BITS;
 
-  assign spacing = cfg_scode == 2'd0 ? 11'd8 : cfg_scode == 2'd1 ? 11'd16 : 11'd32;
-  assign columns = 8'((cfg_width + spacing - 11'd1) / spacing + 11'd3);
+  logic [WIDTH_BITS-1:0]  spacing;
+  logic [COLUMN_BITS-1:0] columns;
+  logic [CFG_BITS-1:0]    cfg_now;
+  logic [CFG_BITS-1:0]    cfg_q1 = '0;
+  logic [CFG_BITS-1:0]    cfg_q2 = '0;
+
+  assign spacing = cfg_scode == 2'd0 ? WIDTH_BITS'(8) : cfg_scode == 2'd1 ? WIDTH_BITS'(16) : WIDTH_BITS'(32);
+  assign columns = COLUMN_BITS'((cfg_width + spacing - WIDTH_BITS'(1)) / spacing + WIDTH_BITS'(3));
   assign cfg_now = {cfg_width, cfg_height, cfg_scode, cfg_gx};
 
   always_ff @(posedge clk) begin
@@ -69,8 +73,8 @@ module window_idle (
 
   always_comb begin
     if (!idle) begin
-      assume (cfg_width >= 11'd64 && cfg_width <= 11'd1920 && cfg_width[1:0] == 2'd0);
-      assume (cfg_height >= 11'd16 && cfg_height <= 11'd1536);
+      assume (cfg_width >= WIDTH_BITS'(64) && cfg_width <= WIDTH_BITS'(FRAME_WIDTH_MAX) && cfg_width[1:0] == 2'd0);
+      assume (cfg_height >= HEIGHT_BITS'(16) && cfg_height <= HEIGHT_BITS'(FRAME_HEIGHT_MAX));
       assume (cfg_scode != 2'd3);
       assume (cfg_gx == columns);
       assume (cfg_now == cfg_q1 && cfg_q1 == cfg_q2);
@@ -83,7 +87,7 @@ module window_idle (
   logic idle_mutant;
   assign idle_mutant = !u_window.issue_valid
                     && u_window.at_line_start
-                    && u_window.next_py == 11'd0
+                    && u_window.next_py == HEIGHT_BITS'(0)
                     && u_window.next_line_count == 3'd0
                     && !u_window.next_line_tag1_valid
                     && !u_window.next_line_tag2_valid
@@ -97,7 +101,7 @@ module window_idle (
   logic idle_mutant;
   assign idle_mutant = !u_window.issue_valid
                     && u_window.at_line_start
-                    && u_window.next_py == 11'd0
+                    && u_window.next_py == HEIGHT_BITS'(0)
                     && u_window.pp_full == 2'b00
                     && u_window.next_line_count == 3'd0
                     && !u_window.next_line_tag1_valid
