@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f09de0e..78cf7b1 100644
+index f09de0e..4d25bcf 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -207,8 +207,10 @@ class Case:
@@ -9,7 +9,7 @@ index f09de0e..78cf7b1 100644
 +    # A valid configuration; raw_config sends any fields
      def config(self, config, **options):
          m.check_kernel(config.kernel)
-+        assert m.config_is_valid(config.width, config.height, config.scode)
++        assert m.config_is_valid(config.width, config.height, config.scode, self.receiver.limits)
          beats = m.config_packet(config.width, config.height, config.scode, config.kernel,
                                  filler=self.filler, **options)
          self.send(beats)
@@ -95,6 +95,20 @@ index f09de0e..78cf7b1 100644
          dict(width=64, height=15, scode=0),
          dict(width=64, height=1540, scode=0),
          dict(width=64, height=16, scode=3),
+@@ -696,10 +703,10 @@ def case_errors(derivative=False):
+         case.checkpoint()
+         good_frame(other)
+ 
+-    # the derivative takes 1924, one step over the released block's limit, and
+-    # 2048, its own limit
++    # the derivative takes 1936, one step of 16 over the released block's limit,
++    # and 2048, its own limit
+     if derivative:
+-        for width, spacing in ((1924, 16), (2048, 32)):
++        for width, spacing in ((1936, 16), (2048, 32)):
+             clean_reset(case)
+             good_frame(config_of(width, 16, spacing, m.bicubic_kernel()))
+ 
 @@ -761,7 +768,7 @@ def reset_case(name, seed, kind, derivative=False):
      case = Case(name, seed, 200000 if derivative else 150000, limits=limits_of(derivative))
      case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))

@@ -8,13 +8,18 @@
 # layout's netlist equal to the resynthesized one. eco_timing times the base and the
 # ECO layout in each mode and corner as mode_timing does, and eco_masks
 # compares their GDS files layer by layer. GRADE and OUTLINE choose the
-# constraints; ECO_BASE and ECO_BUILD follow them.
+# constraints; ECO_BASE and ECO_BUILD follow them. VARIANT=wide takes the
+# derivative's finished layout (build/flow_wide) and the synthesis of its
+# patched copy (build/eco_wide/synth), into build/eco_wide/flow.
 ECO_BASE ?= $(FLOW_BUILD)
-ECO_BUILD ?= $(BUILD)/eco/flow$(LAYOUT_FOLDER)
-ECO_NEW ?= $(BUILD)/eco/synth/$(TOP).v
+ECO_BUILD ?= $(ECO_DIR)/flow$(GRADE_FOLDER)$(OUTLINE_SUFFIX)
+ECO_NEW ?= $(ECO_DIR)/synth/$(TOP).v
 ECO_PATCH := $(ECO_BUILD)/eco_patch.tcl
 ECO_SETTINGS := $(ECO_BUILD)/settings.tcl
-ECO_THREADS := $(FLOW_THREADS)
+# The ECO's synthesis and stages run on 4 threads at every grade, outline and
+# variant, whatever threads the base layout was made with, so that an ECO
+# layout repeats exactly: the rehearsal's runs were made so.
+ECO_THREADS := 4
 
 # A spare may stand this far (um, Manhattan) from the centroid of the pins it
 # joins. Clusters stand on a grid of 150 um, so the nearest one lies within
@@ -106,7 +111,7 @@ eco_timing:
 eco_layout_checks: eco_timing
 	tr ';' '\n' < $(ECO_BUILD)/eco.rpt | sed -n 's/^ *\(\(router\|antenna\) violations: [0-9]*\)$$/\1/p' \
 	  > $(ECO_BUILD)/eco.route.rpt
-	python3 scripts/check_layout.py $(ECO_BUILD) signoff/pending $(TOP)_eco $(ECO_BUILD)/eco.route.rpt
+	python3 scripts/check_layout.py $(ECO_BUILD) signoff/pending $(TOP)$(VARIANT_SUFFIX)_eco $(ECO_BUILD)/eco.route.rpt
 	$(GDS_PYTHON) flow/check_topmetal2.py --gds $(ECO_BUILD)/5_finish.gds --top $(TOP)
 
 # MASKS
