@@ -432,3 +432,6 @@ else
 	  --work $(SPEED_DIR) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
 	  --rst runs/speed-$(SPEED_RUN).inc --generator "$(SPEED_COMMAND)"
 endif
+
+# RECORDS OF THE 2048-WIDE DERIVATIVE
+include flow/records_wide.mk

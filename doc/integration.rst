@@ -251,6 +251,189 @@ timing views of release 1.4). Release 1.3's views read the hold of
 now time a gate's inputs that carry one signal one by one, as the sign-off
 does (runs, timing views of the compact derivative).
 
+The 2048-wide derivative
+------------------------
+
+The 2048-wide derivative ``mwi_wide`` takes frames up to 2048 x 1536. It has
+the 160 MHz grade's ports, function, latency L = 7, throughput, clocks,
+modes, constraints and port budgets, nine 512-word SRAMs instead of seven
+256-word ones, and an outline of its own: a die of 2850.24 x 1425.06 um
+(4,061,763 um2) instead of 2676.48 x 1338.12 um. It does not drop into the
+160 MHz grade's place in a chip floorplan. ``make handoff VARIANT=wide``
+writes its views into ``build/flow_wide/handoff``, with the files of the
+table above and the 160 MHz grade's constraint files.
+
+* Frames: 64 <= W <= 2048 with W a multiple of 4, 16 <= H <= 1536 and S in
+  {8, 16, 32}. A width over 2048 is dropped with ``err_flags[4]``, as a
+  width over 1920 is by the grades. Every other frame rule is the grades'.
+* Pins are on the same edges and layer, in the same order and at the same
+  pitches as in the grades. Every pin lies 43.68 um (104 tracks) further
+  north than in the grades, measured from the die's south edge, so that the
+  pins keep their places about the middle of the taller die. The west pins
+  lie from 211.68 to 1122.24 um, between the SRAM rows. The written pin order
+  is ``mwi_pin_order.txt`` in the hand-off (from ``flow/pin_order_wide.txt``),
+  and the floorplan check holds it to the 160 MHz grade's order, edge and
+  layer for every pin. The LEF abstract has the grades' 774 pins.
+* The supply straps are TopMetal1, 4 um wide, 100 um apart for each net, 28
+  for VDD and 28 for VSS. The static IR drop was signed off with the chip's
+  assumed TopMetal2 rails every 100 um, VDD and VSS alternating, the first
+  VDD rail at y = 12.53 um, which gives 224 feed points on VDD and 196 on
+  VSS: the block drops 2.5 mV (0.209% of 1.2 V) at the workload's 121 mW
+  (run ``signoff-wide-1``).
+* The TopMetal2 and metal fill notes of the grades hold for the derivative
+  too. Its density has not been measured.
+
+Memories and their clock lead
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid-row banks B0 to B4 are ``RM_IHPSG13_1P_512x32_c2_bm_bist``. Each
+ping-pong half P0 and P1 is a 512x32 (bits 31:0) and a
+``RM_IHPSG13_1P_512x16_c2_bm_bist`` (bits 47:32) side by side at one
+address. The nine macros take 648,658 um2 in two rows along the north and
+south edges (north B0 B1 P0 B2, south B3 B4 P1).
+
+The 512-word macros read in 6.27 to 6.69 ns at the slow corner, longer than
+the 6.25 ns period, so each macro's clock pin is clocked early against its
+read-data registers: 1.4 ns is planned in the clock-tree stage, against the
+grades' 1.0 ns. The least insertion of ``clk`` in the views (0.593 ns at the
+slow corner) is therefore an SRAM's clock pin. After routing the leads are
+(layout ``wide-4``, the flow's SRAM reports, with the worst read-data setup
+slack of each macro at sign-off, run ``signoff-wide-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - macro
+     - lead, slow
+     - lead, fast
+     - read-data setup, slow
+   * - B0, B1
+     - 512x32
+     - 1.506, 1.529 ns
+     - 0.640, 0.652 ns
+     - +0.361, +0.405 ns
+   * - B2
+     - 512x32
+     - 1.409 ns
+     - 0.590 ns
+     - +0.258 ns
+   * - B3, B4
+     - 512x32
+     - 1.608, 1.624 ns
+     - 0.688, 0.695 ns
+     - +0.467, +0.495 ns
+   * - P0, bits 31:0 and 47:32
+     - 512x32, 512x16
+     - 1.496, 1.463 ns
+     - 0.633, 0.616 ns
+     - +0.391, +0.472 ns
+   * - P1, bits 31:0 and 47:32
+     - 512x32, 512x16
+     - 1.606, 1.572 ns
+     - 0.689, 0.669 ns
+     - +0.473, +0.556 ns
+
+Every SRAM input keeps +0.54 ns of setup or more at the slow corner and
++0.44 ns of hold or more at the fast corner, and every read-data register
++1.52 ns of hold (run ``signoff-wide-1``).
+
+The kit gives no minimum cycle time for the 512-word macros: their data
+sheet calls them one-cycle memories, and their Liberty has no minimum period
+on ``A_CLK``, only a pulse width of 0.4 ns. The vertical pass reads four
+banks and writes a half in every cycle of a pass, so the derivative assumes
+that a macro completes an access in one 6.25 ns period at the slow corner
+although its read is longer. No timing check can show an access cut short. This
+assumption is open (design review, WP2) until a transistor-level simulation
+of the kit's macros at the slow corner settles it.
+
+Power, clocks and scan
+^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's workload power goal is 122.5 mW at the typical corner, the
+160 MHz grade's 116.7 mW with 5% for the larger memories and die. Run
+``signoff-wide-1`` measured 121.11 mW, of which the nine SRAMs take
+19.89 mW (the 160 MHz grade's seven: 14.39 mW, run ``signoff-13``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, 2048-wide derivative
+     - period
+     - setup uncertainty
+     - mean arrival at the registers, slow
+     - mean arrival, fast
+   * - ``clk``
+     - 6.25 ns
+     - 0.19 ns
+     - 2.148 ns
+     - 0.893 ns
+   * - ``fab_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 0.30 ns
+     - 1.366 ns
+     - 0.579 ns
+
+The mean arrivals are those of run ``signoff-wide-1``, 0.27 ns earlier at
+the slow corner than the 160 MHz grade's. The port registers lie within
+0.195 ns of the mean arrival. The scan chains are those of the grades in
+number and clock: ``scan_in[0..2]`` carry 744 ``fab_clk`` flip-flops each,
+``scan_in[3..19]`` 828 or 829 ``clk`` flip-flops each (14,091, with the 80
+register copies of the cloning step), so 829 shift cycles load every chain.
+The interface timing of the derivative's views:
+
+.. include:: interface_timing_wide.inc
+
+Its views agree with flat timing of the derivative's routed netlist under the
+sign-off's parasitics and constraints within 4.2 ps on all 6,152 arcs at
+both corners (``make compare_views VARIANT=wide`` on layout ``wide-4``).
+
+Full rate at 32 tiles
+^^^^^^^^^^^^^^^^^^^^^
+
+Frames from 1988 to 2048 pixels wide have 32 tiles a tile row, and the box
+buffer holds 32 boxes, one tile row exactly. Such a frame runs at full rate
+when H mod 16 is not 1, 2048 x 1536 among them. When H mod 16 = 1, the last
+line is a one-line tile row that follows right after the last line of the
+row above, and its first beat waits until the 32nd box of that row has left:
+one gap of about 15 cycles before the last line (specification, section Box
+buffer at 32 tiles; design review, W2). The frame still leaves with all its
+lines, flags and boxes. A source that needs every line at full rate keeps H
+mod 16 from 1 at these widths, or allows that gap.
+
+Columns past a 2048-wide source
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid has two columns after the frame. At W = 2048 their nodes stand at
+px = 2048 and 2048 + S, past the largest coordinate, +2047.9375. The chip's
+grid generator must write such a node as +2047.9375, the saturated value,
+never a wrapped one. The coordinates of the last grid cell of each line, its
+last S pixels, are then off by at most (specification, section Columns past
+the source; design review, W3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - S = 8
+     - S = 16
+     - S = 32
+   * - bicubic of the reference model (a = -0.5), a grid that maps x to itself
+     - 0.5625 px
+     - 1.125 px
+     - 2.3125 px
+   * - bilinear, the same grid
+     - 0.0625 px
+     - 0.0625 px
+     - 0.0625 px
+
+The block computes from the nodes it is given what the model computes, so
+no check of the block sees the error. It grows with how far past the range
+the nodes would lie: with the grid's x shifted by up to half a pixel the
+model gives up to 0.5625, 1.1875 and 2.375 px for bicubic and 0.5 px for
+bilinear (the derivative's cases, section Saturation past the right edge).
+Rows stay within range, since H <= 1536.
+
 Power-up and resets
 -------------------
 

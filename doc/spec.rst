@@ -1901,8 +1901,8 @@ timing of the derivative).
 
 The derivative's RTL was frozen with its first layout in the estimated
 outline (run ``wide-place-1``), which placed 1,825,960 um2 of standard cells
-after placement and repair, with scan flip-flops, clock gates and 135 spare
-clusters (29,889 um2) and without fill, and 648,658 um2 of SRAMs: 2,474,618
+after placement and repair, with scan flip-flops, clock gates and 132 spare
+clusters of a first pitch of 157 um (2,112 cells, 29,225 um2) and without fill, and 648,658 um2 of SRAMs: 2,474,618
 um2, which at 62% needs a core of 3,991,319 um2 or more. The derivative's
 outline is therefore 373 rows of 5898 sites: a core of 2831.04 x 1409.94 um
 (3,991,597 um2; 5897 sites would give 3,990,920 um2) and a die of 2850.24 x

@@ -1,7 +1,7 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -297,8 +297,8 @@
+@@ -480,8 +480,8 @@
  Frame limits
  ------------
  

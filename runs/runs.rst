@@ -432,6 +432,56 @@ SRAMs over the core.
      - 0
      - 1,846,932
      - 63.6%
+   * - wide-place-1
+     - before 77192c1 (2048-wide derivative, estimated outline of 372 rows of 5882 sites, spare pitch 157 um)
+     - placement; the derivative's outline frozen from its placed area
+     - -0.987 (SRAM reads, ideal clocks)
+     - -251.6
+     - -0.070 (before the tree)
+     - none (trial route)
+     -
+     - 1,825,960 (placed)
+     - 62.3%
+   * - wide-lead16
+     - before 77192c1 (frozen outline of 373 rows of 5898 sites, spare pitch 158 um, SRAM lead 1.6 ns)
+     - finished layout, GDS; sign-off slack PASS
+     - +0.349 (sign-off +0.316)
+     - 0
+     - +0.072 (sign-off +0.071)
+     - none; 23 edges over adjusted capacity
+     - 0
+     - 1,887,114
+     - 63.5%
+   * - wide-2
+     - before 77192c1 (spare pitch 158 um, SRAM lead 1.4 ns)
+     - finished layout, GDS; sign-off slack PASS
+     - +0.160 (sign-off +0.059)
+     - 0
+     - +0.069 (sign-off +0.069)
+     - none; 31 edges over adjusted capacity
+     - 0
+     - 1,894,584
+     - 63.7%
+   * - wide-3
+     - before 77192c1 (spare pitch 155 um, SRAM lead 1.6 ns)
+     - finished layout, GDS, views; sign-off slack FAIL by 26 fs at ``A_MEN`` of P1's 512x32
+     - +0.211 (sign-off -0.00003)
+     - 0
+     - +0.072 (sign-off +0.073)
+     - none; 23 edges over adjusted capacity
+     - 0
+     - 1,896,302
+     - 63.8%
+   * - wide-4
+     - before 77192c1, whose settings it has (spare pitch 155 um, SRAM lead 1.4 ns)
+     - finished layout, GDS, views; whole sign-off with every check but the record PASS (signoff-wide-1); SIGNOFF PASS with the record written and every own check (signoff-wide-2); 121.11 mW
+     - +0.172 (sign-off +0.136)
+     - 0
+     - +0.072 (sign-off +0.065)
+     - none; 18 edges over adjusted capacity
+     - 0
+     - 1,882,884
+     - 63.4%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -463,5 +513,7 @@ the runs ``lever-margin`` and ``lever-liberty``) and ``compact.rst`` (the
 compact derivative's runs ``compact-1`` to ``compact-5`` and its sign-off
 runs, with release 1.1 against the derivative), ``spares.rst`` (release
 1.4: the spare cells of the three layouts, the grades' cell Liberty and
-margins, runs ``f1-160`` and ``r14-*``) and ``eco.rst`` (the rehearsed
-metal-only ECO, run ``eco-1``).
+margins, runs ``f1-160`` and ``r14-*``), ``eco.rst`` (the rehearsed
+metal-only ECO, run ``eco-1``) and ``wide.rst`` (the 2048-wide derivative's
+runs ``wide-place-1`` to ``wide-4`` and its sign-off runs ``signoff-wide-1`` and ``signoff-wide-2``,
+with the table of the derivative against the 160 MHz grade).

@@ -63,3 +63,19 @@ mwi_eco,setup_slack_ns,0.306449
 mwi_eco,synth_cells,84348
 mwi_eco,timed_endpoints,97492
 mwi_eco,wire_length_um,6.23816e+06
+mwi_wide,bench_cycles,21619
+mwi_wide,bench_pairs_per_kcycle,4000
+mwi_wide,cell_area_um2,1.88288e+06
+mwi_wide,core_area_um2,3.9916e+06
+mwi_wide,die_area_um2,4.06176e+06
+mwi_wide,die_aspect,2.00008
+mwi_wide,excepted_endpoints,15928
+mwi_wide,exceptions,15
+mwi_wide,hold_slack_ns,0.064641
+mwi_wide,max_delays_ns,6.25
+mwi_wide,period_ns,6.25
+mwi_wide,power_mw,121.112
+mwi_wide,setup_slack_ns,0.136168
+mwi_wide,synth_cells,86691
+mwi_wide,timed_endpoints,98945
+mwi_wide,wire_length_um,6.27226e+06

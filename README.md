@@ -13,7 +13,10 @@ frozen 2676.48 x 1338.12 um outline.
 It comes in two speed grades, built from the same RTL and testbench on the
 same outline, SRAMs and pins, so that either drops into the same chip
 floorplan, and in a compact derivative of the 160 MHz grade, the same
-netlist in a die 10% smaller. Every layout holds spare-cell clusters, so
+netlist in a die 10% smaller. A 2048-wide derivative takes frames up to
+2048 x 1536 with 512-word SRAMs, from the same RTL with one define
+(`MWI_WIDE`, in its design description `design_wide.json`), in an outline
+of its own. Every layout holds spare-cell clusters, so
 that a late logic fix can go into the chip in metal only, and the procedure
 was rehearsed and signed off on the 160 MHz grade:
 
@@ -22,6 +25,7 @@ was rehearsed and signed off on the 160 MHz grade:
 | 160 MHz | 6.25 ns | 2676.48 x 1338.12 um | `signoff/mwi.toml` | `constraints/mwi_func.sdc`, `mwi_shift.sdc` | `make signoff`, `build/flow/` |
 | 180 MHz | 5.555 ns | 2676.48 x 1338.12 um | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
 | compact derivative | 6.25 ns | 2537.28 x 1270.08 um | `signoff/mwi_compact.toml` | those of the 160 MHz grade | `make signoff OUTLINE=compact`, `build/flow_compact/` |
+| 2048-wide derivative | 6.25 ns | 2850.24 x 1425.06 um | `signoff/mwi_wide.toml` | those of the 160 MHz grade | `make signoff VARIANT=wide`, `build/flow_wide/` |
 | ECO rehearsal (not released) | 6.25 ns | the 160 MHz grade's | `signoff/mwi_eco.toml` | those of the 160 MHz grade | `make signoff_eco`, `build/eco/flow/` |
 
 ![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
@@ -120,6 +124,36 @@ runs in [compact derivative](runs/compact.rst), and release 1.4's in
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-6 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-6 own checks |
 | hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; all 6,152 port arcs within 3.9 ps | [views of release 1.4](runs/views-1.4.rst) |
+
+## Targets and results, 2048-wide derivative
+
+The derivative's requirement is in the specification (section 2048-wide
+derivative), its locked limits in `signoff/mwi_wide.limits.toml`, and its
+runs in [2048-wide derivative](runs/wide.rst). Every figure comes from run
+`signoff-wide-1` (`make signoff VARIANT=wide` on layout `wide-4`, DEF
+22b87893bec6), unless the row names another run. That run passed every
+check but the record, which had no row yet; run `signoff-wide-2` (`make
+signoff VARIANT=wide SIGNOFF_ARGS=--record`, the same DEF) gave SIGNOFF PASS
+with the same figures and every own check, with the derivative's own cases
+and mutant 15 in the netlist checks.
+
+| target | result | run |
+|---|---|---|
+| frames up to 2048 x 1536, W a multiple of 4; W over 2048 refused; spacing 8, 16, 32; bit-exact to the model | the derivative's cases (`tests/cases_wide`): 2048-wide frames at S = 8 (Gx = 259), 16 and 32, bilinear and bicubic, W = 2052 refused, 1924 and 2048 accepted, all three resets; 11 of 11 runs pass on the RTL and in gate-level simulation | signoff-wide-1 bench and gatesim |
+| latency L = 7, 4 pairs per cycle, the locked testbench unchanged | 4000 pairs per kcycle; L = 7 on every beat on the routed netlist with the derivative's cases; 2048 x 1536 at S = 8 in `make fullsize` | signoff-wide-1, own checks |
+| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, the 160 MHz grade's uncertainties, derates and port budgets | setup +0.136 ns func, +0.988 ns shift; hold +0.065 ns fast, +0.234 ns slow; port registers within 0.173 ns of the mean arrival | signoff-wide-1 |
+| SRAM read of up to 6.69 ns in a 6.25 ns period (design review W1) | SRAM clock lead planned at 1.4 ns, 1.41 to 1.62 ns after routing; worst read-data setup +0.26 ns (B2), worst SRAM input setup +0.54 ns | wide-4, signoff-wide-1 |
+| seven 512x32 and two 512x16 SRAMs, 648,658 um2 (locked goal) | 648,658 um2 placed; each ping-pong half a 512x32 and a 512x16 side by side | signoff-wide-1 |
+| 2:1 outline, long side east-west, set at RTL freeze from the placed area at 62%, never grows | 373 rows of 5898 sites from run wide-place-1 (62.0%); die 2850.24 x 1425.06 um, 4,061,763 um2 (goal at most 4,061,770), aspect 2.000 | signoff-wide-1 |
+| workload power at most 122.5 mW (typical corner) | 121.11 mW, SRAMs 19.89 mW, clock 17.44 mW | signoff-wide-1 |
+| pins on the 160 MHz grade's edges, layer and order | the floorplan check holds the layout to `flow/pin_order_wide.txt` and that file to the released order | signoff-wide-1 own checks |
+| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.209% worst rail (2.5 mV), 224 VDD and 196 VSS feed points | signoff-wide-1 |
+| maximum fanout 16; signals on Metal1 to Metal5, TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-wide-1 |
+| cells within the locked ceiling of 220,000 | 86,691 synthesized; 105,175 placed, 2,160 of them spare cells; cell area 1,882,885 um2; utilization 63.4% finished | signoff-wide-1 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.05% of the placed cells; 99% of the sites within 136 um of a cluster; the ECO stage ran once on the layout with the rehearsal's patch: 21 spares, 9 masks, frozen 7 of 7 | [ECO on the derivative](runs/eco-wide.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-wide-1 |
+| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-1 |
+| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-2 own checks |
 
 ## Release 1.4
 
