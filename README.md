@@ -462,6 +462,31 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   clock-tree stage put on the trunk from `rst_n` to the test bypass; the
   record gives it stage by stage ([compact derivative](runs/compact.rst)).
   Release 1.4's compact layout reads +0.867 ns in shift mode.
+- 2048-wide derivative:
+  - The kit gives no cycle time for the 512-word SRAMs, whose read at the
+    slow corner (up to 6.69 ns) is longer than the period, and the
+    derivative reads and writes them in consecutive cycles. That a macro
+    completes an access in 6.25 ns at the slow corner is assumed, not shown
+    (design review, WP2).
+  - The far bank B2 gets the shortest SRAM clock lead (1.41 ns after
+    routing, 1.19 ns after the tree); its read keeps +0.26 ns at sign-off,
+    but at the Liberty table's worst read the shortest lead would leave
+    about -0.02 ns (specification, Read timing of the derivative).
+  - Spare cells: 99% of the sites lie within 136 um of a cluster, up to
+    183 um (the 160 MHz grade: 120 and 173 um); the taller SRAM rows and
+    their halos take 50 points of the grid ([2048-wide derivative](runs/wide.rst)).
+  - The static IR drop is 2.5 mV, about twice the 160 MHz grade's 1.3 mV
+    for 6% more power; the cause was not analysed (limit 36 mV).
+  - Synthesis gives the vertical pass 1,908 more cells than at the released
+    setting; the cause was not analysed.
+  - `make area_breakdown` stops on every layout with spare cells (it has no
+    class for them), so the derivative's record counts area by unit from
+    the routed netlist instead of by cell origin.
+  - The ECO stage ran once on the derivative's layout (run `eco-wide-1`,
+    [ECO on the derivative](runs/eco-wide.rst)); no whole sign-off of that
+    ECO was run, and CI does not run it.
+  - The extra DRC and density rules of `mwi_wide-decks` have not run to
+    the end on the derivative's GDS.
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
