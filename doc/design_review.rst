@@ -659,12 +659,16 @@ covered each finding.
        macro area) cannot be read in consecutive cycles at the slow
        corner, and the plan changes the read path or the item is listed
        as pending with its figure
-     - to be run: a transistor-level simulation of the kit's netlists of
-       the 512x32 and the 512x16 with the kit's models at 1.08 V and
-       125 C, ``A_DLY`` tied to 1, at a 6.25 ns period: reads of
-       complementary words at alternating addresses in consecutive cycles,
-       and a write followed by reads, with ``A_DOUT`` checked against the
-       words written
+     - In part: a transistor-level simulation of the kit's netlist of the
+       512x16 with the kit's models (``tests/sram_cycle``, ngspice, no wire
+       parasitics), at 6.25 ns, writes two complementary words and reads
+       them back in three consecutive cycles: at the slow corner (1.08 V,
+       125 C) and the typical one each read returns the right word at the
+       capture point (edge + 6.25 + 1.45 ns), with access times of 4.97 and
+       3.14 ns, about 80% of the kit's figures since the netlist has no
+       wires; at 4.5 ns, with the next edge before the data settles, the
+       reads also pass. The 512x32 was not simulated, and no netlist with
+       parasitics was; the assumption stays open
    * - WP3
      - The plan gives each half a read flag and a read address register
        that copy window registers and load the same next value. The window

@@ -467,7 +467,11 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     slow corner (up to 6.69 ns) is longer than the period, and the
     derivative reads and writes them in consecutive cycles. That a macro
     completes an access in 6.25 ns at the slow corner is assumed, not shown
-    (design review, WP2).
+    (design review, WP2). A transistor-level simulation of the kit's
+    netlist of the 512x16, without wire parasitics, read back the right
+    words in three consecutive cycles at 6.25 ns at the slow corner, and
+    at 4.5 ns ([SRAM read cycle](tests/sram_cycle/README.rst)); the 512x32
+    and a netlist with parasitics were not simulated.
   - The far bank B2 gets the shortest SRAM clock lead (1.41 ns after
     routing, 1.19 ns after the tree); its read keeps +0.26 ns at sign-off,
     but at the Liberty table's worst read the shortest lead would leave
