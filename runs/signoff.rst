@@ -673,7 +673,7 @@ equal those of ``signoff-8``. The 180 MHz grade's layout is that of
 of release 1.2.
 
 signoff-compact-1 to signoff-compact-3: the compact derivative, ``make signoff OUTLINE=compact``
------------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------------
 
 The compact derivative's configuration ``signoff/mwi_compact.toml`` reads the
 160 MHz grade's locked limits and constraints and adds its own goals: the
@@ -918,6 +918,69 @@ Each layout is the one of the record runs, bit for bit (routed DEF sha256
 layout ``e444e9c92fe2...``), and each run's figures equal those that it
 shares with ``signoff-12``, ``signoff-180-4``, ``signoff-compact-5`` and
 ``signoff-eco-1``. These are the runs of release 1.4.
+
+signoff-14, signoff-180-6, signoff-compact-7, signoff-wide-3 and signoff-eco-3: release runs of release 1.5 at commit b333247
+------------------------------------------------------------------------------------------------------------------------------
+
+Commit b333247 was cloned into an empty folder beside the locked limits, with
+``build/`` empty. In it ran, one after the other, ``make signoff
+SIGNOFF_ARGS=--release`` (160 MHz grade, run ``signoff-14``), ``make signoff
+GRADE=180 SIGNOFF_ARGS=--release`` (``signoff-180-6``), ``make signoff
+OUTLINE=compact SIGNOFF_ARGS=--release`` (``signoff-compact-7``), ``make
+signoff VARIANT=wide SIGNOFF_ARGS=--release`` (the 2048-wide derivative,
+``signoff-wide-3``) and ``make signoff_eco SIGNOFF_ARGS=--release``
+(``signoff-eco-3``); then ``make handoff``, ``make views_180``, ``make
+handoff OUTLINE=compact`` and ``make handoff VARIANT=wide``::
+
+    signoff-14          SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        21.0 minutes with synthesis and layout
+    signoff-180-6       SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        21.0 minutes
+    signoff-compact-7   SIGNOFF PASS mwi_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        21.1 minutes
+    signoff-wide-3      SIGNOFF PASS mwi_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                        make signoff: sign-off command and 8 own checks run; failed: none
+                        22.9 minutes
+    signoff-eco-3       SIGNOFF PASS mwi_eco: 31 passed; not applicable: rebuilt, levels, faults
+                        make signoff_eco: sign-off command and 7 own checks run; failed: none
+                        20.9 minutes
+    make handoff exit 0; make views_180 exit 0, with
+    lef_pins: PASS, 774 pins and the 2676.48 x 1338.12 outline of build/flow_180/mwi.lef equal those of build/flow/mwi.lef
+    make handoff OUTLINE=compact exit 0; make handoff VARIANT=wide exit 0
+
+The released layouts are release 1.4's bit for bit (routed DEF sha256
+``8c674ff28b55...``, ``7af3c6ac5e91...`` and ``2ed3a47f3c44...``; the ECO
+layout ``e444e9c92fe2...``), and the derivative's is that of its layout
+``wide-4`` (``22b87893bec6...``). Each run's figures equal those of
+``signoff-13``, ``signoff-180-5``, ``signoff-compact-6``, ``signoff-wide-1``
+and ``signoff-eco-2``, the RTL simulation time aside
+(``figures-signoff-14.tsv`` and the others of this release, written by
+``scripts/release_table.py extract``).
+
+Extra rules and density on the derivative's layout
+--------------------------------------------------
+
+``signoff run signoff/mwi_wide_decks.toml --only drc -D
+layout=build/flow_wide_decks`` on a copy of layout wide-4's DEF and GDS
+(the DEF of the release run ``signoff-wide-3``), 3,829 s, before the
+derivative's pending rows were written::
+
+    FAIL  drc          3 of 15 items passed, 3829 s
+          gds/wires, gds/cells, deck: pass
+          rule/AFil.g, M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c: fail, 1 global marker each
+          rule/M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h: fail, 21 windows each
+          drc_violations 92
+
+The extra rules found no marker. The density table of the run: Activ
+34.96% (35 to 55%), GatPoly 22.17% (at least 15%), Metal1 29.83%, Metal2
+13.84%, Metal3 16.95%, Metal4 14.96%, Metal5 11.45% (35 to 60% each),
+TopMetal1 7.78% and TopMetal2 0% (25 to 70%). Besides the 11 density rules
+of the released layouts, the Activ density falls 0.04 points under its
+minimum: the SRAMs take 16.0% of the die, against 10.9% in the released
+outline. The 12 rules stand in ``signoff/pending`` for ``mwi_wide-decks``.
 
 Extra rules and density on release 1.4's layouts
 -------------------------------------------------

@@ -30,14 +30,13 @@ was rehearsed and signed off on the 160 MHz grade:
 
 ![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
 
-**Status:** release 1.4 (commit 982fb8b), all three layouts signed off with
-their goals, and the rehearsed metal-only ECO signed off with its frozen
-table. Each layout was built again from a clean checkout with `build/`
-empty and passed `make signoff SIGNOFF_ARGS=--release` with every own check
-(runs `signoff-13`, `signoff-180-5` and `signoff-compact-6`), and the
-rehearsal passed `make signoff_eco SIGNOFF_ARGS=--release` with the own
-checks that apply (run `signoff-eco-2`); see Release 1.4 below. Open points
-are listed below.
+**Status:** release 1.5 (commit b333247): the three released layouts, the
+2048-wide derivative and the rehearsed metal-only ECO, each signed off with
+its goals. Each was built again from a clean checkout with `build/` empty
+and passed its `--release` sign-off with every own check (runs
+`signoff-14`, `signoff-180-6`, `signoff-compact-7`, `signoff-wide-3` and
+`signoff-eco-3`); see Release 1.5 below. The released layouts are release
+1.4's bit for bit. Open points are listed below.
 
 ## Targets and results, 160 MHz grade
 
@@ -154,6 +153,64 @@ and mutant 15 in the netlist checks.
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-wide-1 |
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-1 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-2 own checks |
+
+## Release 1.5
+
+Release 1.5 is commit b333247. It adds the 2048-wide derivative `mwi_wide`:
+frames up to 2048 x 1536 with nine 512-word SRAMs, selected by the define
+`MWI_WIDE` in its own design description, laid out in its own outline and
+signed off beside the three released layouts. The three released layouts
+keep their function, RTL behaviour, testbench, constraints, port budgets,
+pin orders, outlines and SRAMs; each rebuilt bit for bit (DEF 8c674ff28b55,
+7af3c6ac5e91 and 2ed3a47f3c44, the ECO rehearsal's e444e9c92fe2, as in
+release 1.4). From a clean checkout with `build/` empty, one after the other:
+
+| run | command | result | time |
+|---|---|---|---|
+| `signoff-14` | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 30 checks; all 8 own checks passed | 21.0 min |
+| `signoff-180-6` | `make signoff GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS, 30 checks; all 8 own checks passed | 21.0 min |
+| `signoff-compact-7` | `make signoff OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS, 30 checks; all 8 own checks passed | 21.1 min |
+| `signoff-wide-3` | `make signoff VARIANT=wide SIGNOFF_ARGS=--release` | SIGNOFF PASS, 30 checks with the die-area and power goals; all 8 own checks passed | 22.9 min |
+| `signoff-eco-3` | `make signoff_eco SIGNOFF_ARGS=--release` | SIGNOFF PASS, 31 checks with frozen; all 7 own checks that apply passed | 20.9 min |
+
+Each release run's figures equal those of the run that its targets table
+cites (`signoff-13`, `signoff-180-5`, `signoff-compact-6`, `signoff-wide-1`;
+the rehearsal's `signoff-eco-2`), the simulation time aside
+(`runs/figures-signoff-14.tsv` and the others of this release). Each
+`make signoff` wrote its layout's views (`build/flow*/handoff/`, each
+with its SHA256SUMS); the derivative's are in `build/flow_wide/handoff/`
+(GDS 148,660,496 bytes, DEF 138,864,771, LEF 289,171 with the 774 pins of the grades, slow and fast Liberty 2,467,259 and 2,451,250, netlist 23,472,300, SPEF 121,913,504 each, the pin order and pins read back; the 180 MHz grade's LEF pins equal the 160 MHz grade's (lef_pins PASS), and the other views are release 1.4's byte for byte in size).
+
+What changed:
+
+- The specification's section 2048-wide derivative: the geometry (Gx up to
+  259, 32 tiles), the memories (five 512x32 banks, each ping-pong half a
+  512x32 and a 512x16 at one address), the read-timing plan, addressing,
+  the units, size and the first floorplan of nine macros. The design review
+  has the order's findings W1 to W4 and the plan's review WP1 to WP5, each
+  with its run or test.
+- RTL: the package `rtl/mwi_frame_pkg.sv` holds the frame limits, widths,
+  memory depth and tiles, selected by `MWI_WIDE`; the wrappers
+  `mwi_sram_512x32` and `mwi_sram_512x48`. The released setting is proved
+  equivalent to release 1.4 in both directions (`tools/equiv_release.sh`).
+- The model takes its frame limit as a parameter; `tests/cases_wide` holds
+  the derivative's cases for the same 11 runs; `make fullsize` adds
+  2048 x 1536 at S = 8.
+- Flow: `VARIANT=wide` with its own synthesis, layout, checks and sign-off
+  folders, `flow/settings_wide.tcl` (outline frozen at 373 rows of 5898
+  sites from run wide-place-1, pin order, spare pitch 155 um, SRAM clock
+  lead 1.4 ns), the nine-macro floorplan, the power grid, a per-SRAM timing
+  report (`make sram_timing`) and 8 pinned threads.
+- The derivative's own checks read its cases and wrappers; the ECO stage
+  ran once on its layout (run `eco-wide-1`).
+- Records: [2048-wide derivative](runs/wide.rst) with its generated table
+  against the 160 MHz grade, [ECO on the derivative](runs/eco-wide.rst), the
+  [SRAM read cycle](tests/sram_cycle/README.rst), and the integration notes'
+  section on the derivative.
+- CI adds the derivative's sources checks with coverage and mutants, its
+  synthesis and its layout through routing with the equivalence proof, as a
+  second wave; it passed on a clean clone with an empty HOME in 19.6 min at
+  b333247.
 
 ## Release 1.4
 
@@ -489,8 +546,13 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   - The ECO stage ran once on the derivative's layout (run `eco-wide-1`,
     [ECO on the derivative](runs/eco-wide.rst)); no whole sign-off of that
     ECO was run, and CI does not run it.
-  - The extra DRC and density rules of `mwi_wide-decks` have not run to
-    the end on the derivative's GDS.
+  - The extra DRC and density rules of `mwi_wide-decks` (`signoff run
+    signoff/mwi_wide_decks.toml --only drc`, 3,829 s, on layout wide-4's
+    GDS, the release's DEF) found 0 extra-rule markers and 12 density rules
+    under their minimum with no fill drawn: the 11 of the released layouts
+    and the Activ density, 34.96% against at least 35%. The 12 stand in
+    `signoff/pending` for `mwi_wide-decks`; the run before those rows was
+    FAIL, and a run with them had not ended at this writing.
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
