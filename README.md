@@ -210,7 +210,7 @@ What changed:
 - CI adds the derivative's sources checks with coverage and mutants, its
   synthesis and its layout through routing with the equivalence proof, as a
   second wave; it passed on a clean clone with an empty HOME in 19.6 min at
-  b333247.
+  b333247 and in 21.2 min at d4ed565.
 
 ## Release 1.4
 
