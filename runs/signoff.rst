@@ -981,6 +981,13 @@ TopMetal1 7.78% and TopMetal2 0% (25 to 70%). Besides the 11 density rules
 of the released layouts, the Activ density falls 0.04 points under its
 minimum: the SRAMs take 16.0% of the die, against 10.9% in the released
 outline. The 12 rules stand in ``signoff/pending`` for ``mwi_wide-decks``.
+With them, the same command on the GDS of the release run ``signoff-wide-3``
+(``-D layout=`` the release checkout's ``build/flow_wide``), 3,733 s, gave::
+
+    OPEN  drc          3 of 15 items passed, 3733 s
+    SIGNOFF PARTIAL mwi_wide-decks (not signed off): 0 passed; open: drc
+
+with the same 12 rules failing, each on the pending list.
 
 Extra rules and density on release 1.4's layouts
 -------------------------------------------------

@@ -552,7 +552,8 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     under their minimum with no fill drawn: the 11 of the released layouts
     and the Activ density, 34.96% against at least 35%. The 12 stand in
     `signoff/pending` for `mwi_wide-decks`; the run before those rows was
-    FAIL, and a run with them had not ended at this writing.
+    FAIL, and the run with them on the GDS of the release run
+    `signoff-wide-3` is OPEN (3,733 s), not PASS.
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
