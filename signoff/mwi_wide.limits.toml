@@ -123,4 +123,8 @@ figure = "macro_area_um2"
 min = 648500
 max = 648800
 
-# The derivative's outline is set at its RTL freeze from the placed area at 62% utilization, and never grows.
+# Frozen outline: 2850.24 x 1425.06 um (4,061,763 um2) at the derivative's RTL freeze, set from its placed area at
+# 62% utilization; it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 4061770
