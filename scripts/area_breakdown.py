@@ -15,6 +15,10 @@ ANTENNA = "sg13g2_antennanp"
 RECODING_SIZE = "sg13g2_buf_4"
 RECODING_NAMES = re.compile(r"^(rebuffer|fanout|load_slew)\d+$")
 WEIGHT_REGISTERS = re.compile(r"weights_q")
+# Spare cells: spare_C_R_KIND_N, with C and R their cluster's grid point, on that cluster's tie nets only
+SPARE_PREFIX = "spare_"
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9_]+)_(\d+)$")
+SPARES = "spare cells"
 
 # Origins of the cells that the flow adds, by the purpose that scripts/power_breakdown.py gives their names
 ADDED = {
@@ -44,6 +48,7 @@ ORIGINS = [
     "tie cells",
     "antenna diodes",
     "taps",
+    SPARES,
 ]
 
 
@@ -51,7 +56,8 @@ def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--netlist", required=True, help="routed netlist, fillers removed")
-    parser.add_argument("--def", dest="def_file", required=True, help="finished DEF of the same layout, for die, rows and fillers")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="finished DEF of the same layout, for die, rows and fillers, and its other components against the netlist")
     parser.add_argument("--liberty", required=True, action="append", help="typical Liberty of the cells and of the SRAMs")
     parser.add_argument("--lef", required=True, action="append", help="LEF of the cells and the SRAMs, to check the areas")
     parser.add_argument("--run", required=True, help="name of the layout, written into the tables")
@@ -101,12 +107,15 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    """Die area, row area and core box in um, and the filler count and area by master."""
+    """Die area, row area and core box in um, the filler count and area by master, and the other components by name."""
     units = None
     die = None
     rows = []
     fillers = collections.Counter()
+    others = {}
     component = re.compile(r"^\s*-\s+(\S+)\s+(sg13g2_fill_\d+)\b")
+    any_component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+    section = False
     with open(path) as lines:
         for line in lines:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -118,13 +127,22 @@ def read_def(path):
                 words = line.split()
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 rows.append((x, y, x + count * step))
+            elif line.startswith("COMPONENTS "):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                section = False
             else:
                 match = component.match(line)
                 if match:
                     fillers[match.group(2)] += 1
-    if units is None or die is None or not rows:
-        fail(f"{path}: units, die area or rows missing")
-    return units, die, rows, fillers
+                elif section and line.lstrip().startswith("- "):
+                    match = any_component.match(line)
+                    if not match:
+                        fail(f"{path}: unread component: {line.strip()}")
+                    others[match.group(1).replace("\\", "")] = match.group(2)
+    if units is None or die is None or not rows or not others:
+        fail(f"{path}: units, die area, rows or components missing")
+    return units, die, rows, fillers, others
 
 
 # ORIGINS
@@ -153,6 +171,22 @@ def input_cone_registers(netlist, drivers, name, limit=2000):
     return registers
 
 
+def check_spare(name, master, pins, synth):
+    """A spare is named spare_C_R_KIND_N, is a sg13g2_KIND, and has pins on its cluster's tie nets only."""
+    match = SPARE.match(name)
+    if not match:
+        fail(f"instance {name} ({master}) starts as a spare but is not named spare_C_R_KIND_N")
+    column, row, kind, _ = match.groups()
+    if master != f"sg13g2_{kind}":
+        fail(f"spare {name} is a {master}, not a sg13g2_{kind}")
+    if name in synth:
+        fail(f"spare {name} is in the synthesized netlist")
+    ties = (f"spare_{column}_{row}_low", f"spare_{column}_{row}_high")
+    for pin, net in pins.items():
+        if net and net not in ties:
+            fail(f"spare {name} has pin {pin} on net {net}, not on its cluster's tie nets; a connected spare has no class")
+
+
 def classify(synth, routed, areas):
     """Each routed instance -> origin; and the area rows of every origin."""
     drivers = {}
@@ -172,7 +206,7 @@ def classify(synth, routed, areas):
         rows[origin][0] += count
         rows[origin][1] += area
 
-    for name, (master, _) in routed.items():
+    for name, (master, pins) in routed.items():
         if master not in areas:
             fail(f"{name}: master {master} has no area in the Liberty")
         if FILLER.match(master):
@@ -180,6 +214,13 @@ def classify(synth, routed, areas):
         if master.startswith(SRAM_PREFIX):
             origin_of[name] = "SRAMs"
             add("SRAMs", 1, areas[master])
+            continue
+
+        # Spare cells, apart from every unit and origin
+        if name.startswith(SPARE_PREFIX):
+            check_spare(name, master, pins, synth)
+            origin_of[name] = SPARES
+            add(SPARES, 1, areas[master])
             continue
 
         # Synthesized cells keep their names; the area splits into its parts
@@ -234,7 +275,15 @@ def main():
     lef_sizes = read_lef_sizes(args.lef)
     synth = read_netlist(args.synth)
     routed = read_netlist(args.netlist)
-    units, die, def_rows, fillers = read_def(args.def_file)
+    units, die, def_rows, fillers, components = read_def(args.def_file)
+
+    # The DEF's components other than fillers against the routed netlist's instances
+    for name, master in components.items():
+        if routed.get(name, (None,))[0] != master:
+            fail(f"DEF component {name} ({master}) is not in the routed netlist as a {master}")
+    for name in routed:
+        if name not in components:
+            fail(f"routed instance {name} is not a component of the DEF")
 
     # Liberty areas against the LEF sizes of every master used
     used = {master for master, _ in routed.values()} | {master for master, _ in synth.values()} | set(fillers)
@@ -299,12 +348,14 @@ def main():
         if master.startswith(SRAM_PREFIX):
             continue
         unit = unit_of(name)
-        if unit == "top level" and name not in synth:
+        if origin_of[name] == SPARES:
+            unit = SPARES
+        elif unit == "top level" and name not in synth:
             unit = outside
         entry = routed_by_unit[unit]
         entry[0] += 1
         entry[1] += areas[master]
-    for unit in [unit for unit, _ in UNITS] + ["top level", outside]:
+    for unit in [unit for unit, _ in UNITS] + ["top level", outside, SPARES]:
         synthesized = synthesized_by_unit.get(unit, [0, 0.0])
         placed = routed_by_unit.get(unit, [0, 0.0])
         figures.append(("unit", unit, f"{synthesized[0]}/{placed[0]}", f"{synthesized[1]:.2f}/{placed[1]:.2f}"))
@@ -320,7 +371,7 @@ def main():
     # Delay cells that hold repair made of cells of other origins
     delays = collections.defaultdict(lambda: [0, 0.0])
     for name, (master, _) in routed.items():
-        if master.startswith("sg13g2_dlygate") and origin_of[name] != "hold cells":
+        if master.startswith("sg13g2_dlygate") and origin_of[name] not in ("hold cells", SPARES):
             delays[origin_of[name]][0] += 1
             delays[origin_of[name]][1] += areas[master]
     for origin, (count, area) in sorted(delays.items()):
@@ -333,6 +384,9 @@ def main():
     figures.append(("liberty against lef", "routed netlist by the LEF's sizes", len(routed), lef_total))
     for master, count in sorted(fillers.items()):
         figures.append(("fillers", master, count, count * areas[master]))
+    spare_kinds = collections.Counter(master for name, (master, _) in routed.items() if origin_of[name] == SPARES)
+    for master, count in sorted(spare_kinds.items()):
+        figures.append((SPARES, master, count, count * areas[master]))
     figures.append(("taps", "tap cells in the LEF and the Liberty", len(tap_masters), 0.0))
 
     write_tsv(args.tsv, args.run, figures)
@@ -393,6 +447,13 @@ def write_rst(path, run, figures, generator, synth_cells, removed):
     body = [[group, f"{count:,}", f"{area:+,.0f}" if not group.startswith("routed") else f"{area:,.0f}"]
             for group, count, area in by_table["liberty against lef"]]
     lines += list_table(["master", "routed cells", "um2 (Liberty less LEF)"], body) + [""]
+
+    if by_table[SPARES]:
+        lines += [".. rubric:: Spare cells by kind", ""]
+        body = [[group, f"{count:,}", f"{area:,.0f}"] for group, count, area in by_table[SPARES]]
+        body.append(["total", f"{sum(count for _, count, _ in by_table[SPARES]):,}",
+                     f"{sum(area for _, _, area in by_table[SPARES]):,.0f}"])
+        lines += list_table(["cell", "count", "um2"], body) + [""]
 
     lines += [".. rubric:: Fillers, apart from the cell area", ""]
     body = [[group, f"{count:,}", f"{area:,.0f}"] for group, count, area in by_table["fillers"]]
