@@ -132,13 +132,19 @@ layout_checks: mode_timing check_topmetal2
 # rehearsal's patched sources beside them. A layout is named GRADE or
 # GRADE-OUTLINE. The 2048-wide derivative follows in a second wave, with its
 # own synthesis afresh and the same checks, on the 8 threads that its layout
-# is pinned to, so that no wave asks for more threads than the machine's 15
-# cores. Last, the
-# rehearsed ECO runs on the 160 MHz layout that CI built, its netlist is proved
-# equal to the patched synthesis, and the sign-off's frozen check holds it to a
-# metal-only change.
+# is pinned to, beside the 180 MHz grade's synthesis of the ECO rehearsal's
+# patched sources, so that no wave asks for more threads than the machine's
+# 15 cores. Last, the rehearsed ECO runs on each of the four layouts that CI
+# built, in two waves of 4 threads a job, with its repair and scan steps: its
+# netlist is proved equal to the patched synthesis, and the sign-off's frozen
+# check holds it to a metal-only change.
 CI_GRADES := 160 180
 CI_LAYOUTS := 160 180 160-compact
+CI_ECO_WAVES := "160 180 synth-wide" "160-compact wide"
+
+ci_eco:
+	$(MAKE) --no-print-directory eco eco_check
+	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD)/signoff/eco_frozen$(LAYOUT_FOLDER)
 
 ci_layout:
 	$(MAKE) early
@@ -183,13 +189,35 @@ ci:
 	done; \
 	[ -z "$$failed" ]
 	@rm -f $(BUILD)/synth_wide/$(TOP).v.sha256; \
+	$(MAKE) --no-print-directory eco_synth GRADE=180 > $(BUILD)/ci_synth_eco_180.log 2>&1 & synth=$$!; \
 	$(MAKE) --no-print-directory ci_layout VARIANT=wide \
 	  > $(BUILD)/ci_layout_wide.log 2>&1; status=$$?; \
 	echo "== layout checks of wide"; \
 	grep -v '^make\|^scripts/stamp' $(BUILD)/ci_layout_wide.log | tail -40; \
+	wait $$synth || { cat $(BUILD)/ci_synth_eco_180.log; exit 1; }; \
 	exit $$status
-	$(MAKE) --no-print-directory eco eco_check
-	signoff run signoff/$(TOP)_eco.toml --only frozen --out $(BUILD)/signoff/eco_frozen
+	@for wave in $(CI_ECO_WAVES); do \
+	  jobs=""; \
+	  for layout in $$wave; do \
+	    case $$layout in \
+	      synth-wide) target="eco_synth VARIANT=wide";; \
+	      wide) target="ci_eco VARIANT=wide";; \
+	      *) grade=$${layout%%-*}; outline=$${layout#$$grade}; outline=$${outline#-}; \
+	         target="ci_eco GRADE=$$grade OUTLINE=$${outline:-full}";; \
+	    esac; \
+	    $(MAKE) --no-print-directory $$target > $(BUILD)/ci_eco_$$layout.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  failed=""; \
+	  for job in $$jobs; do \
+	    wait $$job || failed=yes; \
+	  done; \
+	  for layout in $$wave; do \
+	    echo "== ECO on $$layout"; \
+	    grep -v '^make\|^scripts/stamp' $(BUILD)/ci_eco_$$layout.log | tail -25; \
+	  done; \
+	  [ -z "$$failed" ] || exit 1; \
+	done
 
 # SIGN-OFF
 # The layout to GDS with its views, the sign-off command, and the project's own
@@ -199,7 +227,7 @@ ci:
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check_floorplan check_topmetal2 layout_checks equiv xcheck scan-flush netlist-latency mutant-proofs
 FINAL_NETLIST_ARGS := XCHECK_NETLIST=$(FLOW_BUILD)/5_finish.v LATENCY_NETLIST=$(FLOW_BUILD)/5_finish.v \
-  SCAN_DB=$(FLOW_BUILD)/5_finish.odb
+  SCAN_DB=$(FLOW_BUILD)/5_finish.odb SCAN_DESCRIPTION=$(FLOW_BUILD)/scan_chains.tsv
 
 signoff: finish views
 	@failed=""; \
@@ -211,12 +239,15 @@ signoff: finish views
 	echo "make signoff: sign-off command and $(words $(FINAL_CHECKS)) own checks run; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# The rehearsed ECO on the 160 MHz grade's finished layout: the patched
-# sources and their synthesis, the ECO stage and its views, the sign-off
-# command with the ECO's configuration, and the own checks that apply to a
+# The rehearsed ECO on a layout's finished database (GRADE, OUTLINE and VARIANT
+# choose it, as for signoff): the patched sources and their synthesis, the ECO
+# stage and its views, the sign-off command with the layout's ECO
+# configuration (signoff/LAYOUT_eco.toml), and the own checks that apply to a
 # metal-only change. The floorplan check and the mutant proofs do not apply:
 # the placement is the base layout's, which its own checks cover, and the
 # proofs are of the released RTL.
+ECO_CONFIG := signoff/$(LAYOUT_NAME)_eco.toml
+ECO_CHECKS_DIR := $(BUILD)/checks_eco$(LAYOUT_FOLDER)
 ECO_FINAL_CHECKS := eco_check eco_layout_checks eco_masks eco_xcheck eco_scan_flush eco_width_rule eco_latency
 ECO_FLOPS = $(shell awk '$$1 ~ /^eco_flop_/ && $$2 ~ /^sdfrbp/ {print $$3}' $(ECO_BUILD)/eco.rpt)
 
@@ -225,7 +256,7 @@ ECO_FLOPS = $(shell awk '$$1 ~ /^eco_flop_/ && $$2 ~ /^sdfrbp/ {print $$3}' $(EC
 signoff_eco: finish
 	$(MAKE) --no-print-directory eco eco_views
 	@failed=""; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(ECO_FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -234,11 +265,11 @@ signoff_eco: finish
 	[ -z "$$failed" ]
 
 eco_xcheck:
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_BUILD)/5_finish.v CHECKS_DIR=$(BUILD)/checks_eco
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_BUILD)/5_finish.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 eco_scan_flush:
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(ECO_BUILD)/5_finish.odb SCAN_ECO_FLOPS="$(ECO_FLOPS)" \
-	  CHECKS_DIR=$(BUILD)/checks_eco
+	  SCAN_DESCRIPTION=$(ECO_BUILD)/scan_chains.tsv CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 eco_width_rule:
 	$(MAKE) --no-print-directory eco_netlist_sim NETLIST=$(ECO_BUILD)/5_finish.v
@@ -294,7 +325,8 @@ area_breakdown:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
 	  --run $(AREA_RUN) --tsv runs/$(AREA_RECORD).tsv --rst runs/$(AREA_RECORD).inc \
-	  --generator "make area_breakdown$(if $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) AREA_RUN=$(AREA_RUN)$(if \
+	  --generator "make area_breakdown$(if $(filter command line,$(origin GRADE)), GRADE=$(GRADE))$(if \
+	  $(filter command line,$(origin OUTLINE)), OUTLINE=$(OUTLINE))$(if $(filter command line,$(origin VARIANT)), VARIANT=$(VARIANT)) AREA_RUN=$(AREA_RUN)$(if \
 	  $(filter command line,$(origin AREA_RECORD)), AREA_RECORD=$(AREA_RECORD))$(if \
 	  $(filter command line,$(origin AREA_LAYOUT)), AREA_LAYOUT=$(AREA_LAYOUT))"
 	@mkdir -p $(AREA_DIR)

@@ -1179,17 +1179,28 @@ repair touches them.
 
 An ECO connects a spare flip-flop's clock to a leaf net of the same clock
 and clock gate as the patched netlist gives it, the nearest that drives
-fewer than 8 clock pins (the cells' fanout limit). Many gated branches have
-every leaf at 8: a flip-flop behind such a gate joins the gate's output net
-one level up instead, which clocks it one buffer earlier than its
-neighbours, and the ECO's timing step must show that its paths still meet
-setup and hold. The reset follows the patched netlist: a register with a
-reset joins a leaf of its domain's reset tree in the same way, and one
-without keeps its reset on the tie-high net (8,693 of the block's 16,125
-registers have no reset). The leaf gains one clock pin of about 2 fF and the
-wire to it. The flip-flop stays out of the scan chains until the next full
-layout, which the test coverage loses; the scan flush and the floorplan
-check take the used spares by name and count them outside the chains.
+fewer than 8 clock pins (the cells' fanout limit). The leaf gains one clock
+pin of about 2 fF and the wire to it. The reset follows the patched
+netlist: a register with a reset joins a leaf of its domain's reset tree in
+the same way, and one without keeps its reset on the tie-high net (8,693 of
+the block's 16,125 registers have no reset). The flip-flop then joins a scan
+chain in metal (Scan in metal only, below).
+
+Many gated branches have every leaf at 8. The rule for a flip-flop behind
+such a gate is:
+
+* It joins the net that drives the full leaf's buffer, one level up, and so
+  on up the branch's buffers to the first net with room. It is then clocked
+  one buffer stage (about 0.1 to 0.2 ns at the slow corner) earlier than
+  its neighbours, and the timing repair step must show that its paths still
+  meet setup and hold.
+* It is never taken past the clock gate. If the gate's own output net is
+  full, the stage stops and names the gate, since a flip-flop above the gate
+  would lose its enable, and a metal-only change cannot add a gate.
+* The reset net is followed up its buffers by the same rule.
+
+The rule was run once with the fanout bound set to 1, so that every leaf
+counts as full (runs, metal-only ECO).
 
 A fix adds no port. A new error condition reports through an existing bit of
 ``err_flags``.
@@ -1213,28 +1224,156 @@ make target:
    the layout whose loads all move to the patch stay in place with their
    output open.
 #. The patch's gates are mapped by synthesis with only the spare kinds
-   allowed. Each takes the nearest free spare of its kind to the centre of
-   the pins that it joins, within 300 um (``ECO_SPARE_DISTANCE``, written
-   into the ECO folder's settings); a gate beyond it stops the stage.
+   allowed, in the form in which the old next-state net enters the last
+   gate before the register. Each gate takes a free spare of its kind
+   within 300 um of the centre of the pins that it joins
+   (``ECO_SPARE_DISTANCE``, written into the ECO folder's settings); a gate
+   with no spare of its kind or realizations in reach stops the stage. A
+   gate that drives a register's moved pin takes the spare that shortens
+   the path from its latest input's driver through the spare to the
+   register; the others take the nearest.
+#. A new flip-flop's clock, reset and scan connections are made (Tie-off,
+   above, and Scan in metal only, below).
 #. The touched nets lose their old wires, and global and detailed routing
    run incrementally on Metal1 to Metal5. The router may also move wires of
    neighbouring nets, the clock tree's among them, on those layers, so the
    figure of nets routed again comes from the sign-off's comparison with the
    start, not from the patch.
-#. The stage reports the timing of the patched layout on extracted wires,
-   and the ECO's layout checks time both modes at both corners and fail on
-   a miss. No cell may be added, so a miss can be mended only with spares:
-   another choice of spares, a spare buffer for a long net, or the spare
-   delay cell for hold.
-#. The finish stage's outputs, the GDS and the views are written to a new
-   layout folder, which has its own sign-off configuration with a frozen
-   table.
+#. The timing repair step (below) mends the endpoints that the patch left
+   below the flow's margins, with spares only, and the stage fails if an
+   endpoint misses at either corner after it.
+#. The finish stage's outputs, the scan description, the GDS and the views
+   are written to a new layout folder, which has its own sign-off
+   configuration with a frozen table. ``make signoff_eco`` with the layout's
+   switch (``GRADE=180``, ``OUTLINE=compact`` or ``VARIANT=wide``) runs all
+   of it, and the ECO's layout checks time both modes at both corners.
 
 The base layers, from the wells to the contacts, never change. TopVia1 and
 TopMetal1, which carry only the supply grid, are held too, and TopMetal2
 belongs to the chip. At most the nine masks Metal1 to Metal5 and Via1 to
 Via4 change; each ECO's record counts them from a comparison of the two GDS
 files.
+
+Timing repair in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds gates and wire to paths of the old logic, and a metal-only
+change can add, move or resize no cell. The repair step of the ECO stage
+(``flow/eco_repair.tcl``) therefore works with free spares and wires only.
+It runs on the routed patch, on extracted wires, at the slow corner for
+setup and the fast corner for hold, with the flow's constraints and
+margins (0.15 ns setup, 0.07 ns hold, from the outline's settings).
+
+* An endpoint is a target when its slack is under the margin and under its
+  own slack in the base layout, less 1 ps. An endpoint that the base layout
+  already had under the margin is held to its base slack, not to the margin.
+* For each of the five worst setup targets the step takes the worst path
+  and lists the levers that apply to each stage, the slowest stage first.
+  Each lever is made, the touched nets are routed globally, the design is
+  timed on global-route estimates and the edit is taken back. The one that
+  gains most at the target, without making the worst setup or hold slack of
+  the block worse than before it or than the margin, is made again and
+  kept. A trial is judged by its gain against the same estimate without
+  it, since global-route estimates read about 0.25 ns worse than extraction
+  at this size.
+* The kept edits are routed in detail and extracted, and the next round
+  starts from the new targets. At most three rounds run
+  (``ECO_REPAIR_ROUNDS``).
+* The stage fails if an endpoint has negative slack at either corner after
+  the last round, and lists every target that stays under its margin.
+
+The levers, and when each applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - applies when
+     - in the stage
+   * - the spare chosen by the timing of the cone that it joins
+     - a patch gate drives a register's moved pin, so its wires lie on a
+       path of the old logic
+     - at the choice of spares; in repair, a patch gate on the path moves to
+       the free spare of its realizations that shortens the path's detour
+       through it by 10 um or more
+   * - the late input at the last gate
+     - a register's next state changes; the patch then reads the old
+       next-state net at its last gate, so the old logic gains one gate and
+       its wire, and nothing more
+     - at the netlist patch (``scripts/eco_patch.py``, the kept form)
+   * - a spare buffer to split a load
+     - a driver on the path has loads off the path whose slack is at least
+       0.45 ns (the margin and 0.3 ns for the buffer)
+     - repair, a ``buf_4`` or ``buf_2`` within 100 um of the driver
+       (``ECO_REPAIR_DISTANCE``)
+   * - a spare buffer to cut a long wire
+     - the driver and the path's load stand 100 um or more apart
+     - repair, a buffer within 30% of the length from the wire's middle; it
+       drives the path's load and the loads nearer to it than to the driver
+   * - a weak driver's load moved to a stronger spare of the same function
+     - the path's driver is a ``buf_1`` or ``buf_2``; the spare mix holds no
+       stronger gate of another function
+     - repair, a ``buf_4`` (or ``buf_2`` for a ``buf_1``) within 100 um takes
+       the input and every load; the weak one stays with its output open
+   * - a spare delay cell for hold
+     - a hold target whose setup slack is at least 0.75 ns (the margin and
+       0.6 ns for the cell at the slow corner)
+     - repair, the ``dlygate4sd3_1`` within 100 um in front of the endpoint
+   * - a critical net routed again on the upper signal layers
+     - not used: the router already chooses layers with their resistance in
+       view, and the patch's nets are short; an upper-layer rule for one net
+       would need a second global route with other layer bounds, which the
+       incremental router does not take
+     - no
+
+Scan in metal only
+~~~~~~~~~~~~~~~~~~
+
+A used spare flip-flop joins a scan chain in the same stage, so that the
+fix costs no test coverage.
+
+* The chain is that of the nearest scanned flip-flop on the same clock
+  port. The spare goes right after it: its scan input takes the net that
+  reached the next scan input (behind any repair buffers or inverter pairs
+  on the way, which stay), and its output drives that next scan input, or
+  the ``scan_out`` port where the chosen flip-flop was the last.
+* Its scan enable joins the enable net of the chosen flip-flop, or of the
+  next one, whichever drives fewer than 8 pins; a flip-flop whose neighbours
+  have no room is passed for the next nearest.
+* Its clock is the functional leaf from Tie-off, which is a leaf of the
+  chain's clock, so the chain keeps one clock and needs no lockup latch.
+  Shift hold through the new links is timed by the repair step, since the
+  flow's constraints leave the scan enable free.
+* The chain is one flip-flop longer (819 where it held 818). The shift
+  count of the tester's patterns follows the longest chain, so it may grow
+  by one, and the patterns must be generated again from the new netlist.
+* The stage reports the chain, the place and the distance. The views write
+  the scan description of every layout (``mwi_scan.def``, a DEF SCANCHAINS
+  section in chain order, and ``scan_chains.tsv``), and the scan flush holds
+  the lengths that it shifts to that description.
+
+Limits
+~~~~~~
+
+The procedure stops rather than make a change that the layout cannot carry:
+
+* A patch gate with no free spare of its kind, or of another kind that
+  realizes it, within ``ECO_SPARE_DISTANCE`` stops the stage before any
+  edit. It reports the gate, its kind, the nearest spare and its distance,
+  and the bound (for example ``eco: the nearest free spare for eco_gate_6
+  (and2_1), spare_4_6_and2_1_0, is 139.0 um from the logic it joins, over
+  the bound of 100.0 um``). The bound may be raised for one ECO, with the
+  timing that the repair step then reports.
+* A new flip-flop whose clock branch is full up to its gate stops the stage
+  (Tie-off).
+* A repair lever that finds no free spare in reach is passed, and the stage
+  reports it (``split of NET: no free spare buffer within 100.0 um of its
+  driver``). When no lever gains, repair ends, and an endpoint still
+  negative fails the stage with the list of misses. The region around a
+  cluster holds one buffer of each drive and one delay cell, so a fix that
+  needs more than about two buffers in one place exhausts it; the next
+  clusters lie 155 um away.
+* In each case the fix needs another form of the patch, or a full layout.
 
 2048-wide derivative
 --------------------

@@ -3,7 +3,8 @@
 # patches below. eco_sources copies the sources to build/eco/src, applies the
 # patches there, writes the cases again with the patched generator and points
 # the copy's design.json into the copy; eco_bench runs the whole bench on it,
-# eco_synth synthesizes it as synth does for the 160 MHz grade,
+# eco_synth synthesizes it as synth does for the grade (GRADE=180 into
+# ECO_DIR/synth_180, with the copy's design_180.json for its sign-off),
 # eco_netlist_sim NETLIST=FILE runs the width rule's case on a netlist, and
 # eco_netlist_latency NETLIST=FILE the latency check on the copy's cases.
 # With VARIANT=wide the copy is build/eco_wide/src: the same patches, which
@@ -15,7 +16,8 @@ ECO_DIR := $(BUILD)/eco$(VARIANT_SUFFIX)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/doc.patch
 ECO_COPIED := rtl model tests doc tb tools
-ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/design_json.py design.json $(if $(VARIANT_SUFFIX),$(DESIGN)) \
+ECO_DESIGNS := design.json design_180.json $(if $(VARIANT_SUFFIX),$(DESIGN))
+ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/design_json.py $(ECO_DESIGNS) \
   $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | sort)
 ECO_DESIGN := $(ECO_SRC)/$(DESIGN)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -47,14 +49,14 @@ export ECO_WIDE_DESIGN
 
 eco_sources:
 	$(call stage,$(ECO_SRC)/design.json,$(ECO_INPUTS),rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) \
-	  && cp -r $(ECO_COPIED) design.json $(if $(VARIANT_SUFFIX),$(DESIGN)) $(ECO_SRC) \
+	  && cp -r $(ECO_COPIED) $(ECO_DESIGNS) $(ECO_SRC) \
 	  && for patch in $(ECO_PATCHES); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(CURDIR)/$$patch \
 	       || { echo "$$patch does not apply"; exit 1; }; done \
 	  && rm -rf $(ECO_SRC)/tests/cases && python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log \
 	  $(if $(VARIANT_SUFFIX),&& rm -rf $(ECO_SRC)/tests/cases_wide \
 	    && python3 $(ECO_SRC)/model/gen_cases.py --wide > $(ECO_DIR)/gen_cases_wide.log \
 	    && python3 -c "$$ECO_WIDE_DESIGN" $(ECO_SRC) $(DESIGN)) \
-	  && python3 eco/design_json.py $(ECO_SRC))
+	  && python3 eco/design_json.py $(ECO_SRC) && python3 eco/design_json.py $(ECO_SRC) design_180.json)
 
 # The derivative's bench runs from its description, as its sign-off runs it:
 # the copy's derivative RTL on the copy's cases.
@@ -62,11 +64,11 @@ eco_bench: eco_sources
 ifeq ($(VARIANT_SUFFIX),)
 	BENCH_BUILD=$(CURDIR)/$(ECO_DIR)/bench bash $(ECO_SRC)/tests/run_bench.sh
 else
-	signoff run signoff/$(TOP)$(VARIANT_SUFFIX)_eco.toml --only design,bench -j $(ECO_THREADS) --out $(ECO_DIR)/bench
+	signoff run signoff/$(LAYOUT_NAME)_eco.toml --only design,bench -j $(ECO_THREADS) --out $(ECO_DIR)/bench
 endif
 
 eco_synth: eco_sources
-	$(MAKE) --no-print-directory synth GRADE=160 $(if $(VARIANT_SUFFIX),VARIANT=$(VARIANT)) SYNTH_DIR=$(ECO_DIR)/synth \
+	$(MAKE) --no-print-directory synth GRADE=$(GRADE) $(if $(VARIANT_SUFFIX),VARIANT=$(VARIANT)) SYNTH_DIR=$(ECO_DIR)/synth$(GRADE_FOLDER) \
 	  SYNTH_THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL_FILES)"
 
 eco_netlist_sim: eco_sources

@@ -116,6 +116,12 @@ EXTRACT_INPUTS := $(FLOW_BUILD)/5_finish.def flow/extract.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/5_finish.odb $(FLOW_BUILD)/5_finish.nominal.spef $(VIEW_SDC) $(SDC_FILES) \
   flow/views.tcl tools/pnr_hooks_views.tcl $(TOOL_FILES)
 VIEW_ENV = $(BACKEND_ENV) FLOW_TOP=$(TOP) FLOW_VIEW_SDC=$(VIEW_SDC)
+# The scan description: every chain in order as a DEF SCANCHAINS section, and
+# a table of the chains' clocks and lengths, which the scan flush holds to the
+# lengths that it shifts.
+SCAN_DEF := $(FLOW_BUILD)/$(TOP)_scan.def
+SCAN_TABLE := $(FLOW_BUILD)/scan_chains.tsv
+SCAN_INPUTS := $(FLOW_BUILD)/5_finish.odb flow/scan_chains.tcl flow/kit.tcl
 
 .PHONY: views
 
@@ -127,6 +133,10 @@ views: $(VIEW_PREREQUISITES)
 	  > $(FLOW_BUILD)/view_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_slow.log; exit 1; })
 	$(call stage,$(FLOW_BUILD)/$(TOP)_fast.lib,$(VIEW_INPUTS),$(VIEW_ENV) FLOW_VIEW_CORNER=fast $(PNR) flow/views.tcl \
 	  > $(FLOW_BUILD)/view_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/view_fast.log; exit 1; })
+	$(call stage,$(SCAN_DEF),$(SCAN_INPUTS),$(BACKEND_ENV) SCAN_LAYOUT=$(FLOW_BUILD)/5_finish.odb SCAN_DEF=$(SCAN_DEF) \
+	  SCAN_TABLE=$(SCAN_TABLE) $(PNR) flow/scan_chains.tcl > $(FLOW_BUILD)/scan_chains.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/scan_chains.log; exit 1; })
+	@tail -1 $(FLOW_BUILD)/scan_chains.log
 
 # INTERFACE TABLE
 # The interface timing of the integration notes, from the two timing views and
@@ -144,7 +154,7 @@ interface_table: views
 # HAND-OFF
 # The views that go to chip integration, in one folder: GDS, DEF, LEF abstract,
 # Liberty at the slow and fast corners, netlist, SPEF of each corner, the
-# constraints of each mode, and the signal pin order.
+# constraints of each mode, the signal pin order and the scan description.
 HANDOFF := $(FLOW_BUILD)/handoff
 
 .PHONY: handoff
@@ -161,6 +171,7 @@ handoff: views
 	cp $(FLOW_BUILD)/5_finish.fast.spef $(HANDOFF)/$(TOP)_fast.spef
 	cp $(SDC_FILES) $(HANDOFF)/
 	cp $(PIN_ORDER) $(HANDOFF)/$(TOP)_pin_order.txt
+	cp $(SCAN_DEF) $(HANDOFF)/$(TOP)_scan.def
 	python3 flow/pin_order.py --def $(FLOW_BUILD)/5_finish.def --order $(PIN_ORDER) --out $(HANDOFF)/$(TOP)_pins.txt
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)

@@ -13,7 +13,7 @@
 # patched copy (build/eco_wide/synth), into build/eco_wide/flow.
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BUILD ?= $(ECO_DIR)/flow$(GRADE_FOLDER)$(OUTLINE_SUFFIX)
-ECO_NEW ?= $(ECO_DIR)/synth/$(TOP).v
+ECO_NEW ?= $(ECO_DIR)/synth$(GRADE_FOLDER)/$(TOP).v
 ECO_PATCH := $(ECO_BUILD)/eco_patch.tcl
 ECO_SETTINGS := $(ECO_BUILD)/settings.tcl
 # The ECO's synthesis and stages run on 4 threads at every grade, outline and
@@ -29,6 +29,11 @@ ECO_SPARE_DISTANCE ?= 300
 # A new flip-flop joins a clock leaf or reset net only below the Liberty's
 # fanout limit of 8.
 ECO_LEAF_FANOUT ?= 8
+# The repair step takes spare buffers and delay cells within 100 um of the
+# pin they serve, a wire of about 20 fF on Metal2 to Metal4, and runs at most
+# three rounds of edits, each routed and extracted.
+ECO_REPAIR_DISTANCE ?= 100
+ECO_REPAIR_ROUNDS ?= 3
 
 # The Liberty gives the cells' functions, the corner does not matter.
 ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -38,7 +43,7 @@ ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 ECO_PATCH_ARGS ?= --inserted-port 'scan_out*' --hold scan_en=0
 ECO_PATCH_INPUTS := $(ECO_BASE)/5_finish.v $(ECO_NEW) scripts/eco_patch.py
 ECO_NEW_PREREQUISITE := $(if $(filter file,$(origin ECO_NEW)),eco_synth)
-ECO_STAGE_INPUTS := $(ECO_BASE)/5_finish.odb $(ECO_PATCH) $(ECO_SETTINGS) $(STAGE_SDC_FILES) flow/kit.tcl flow/eco.tcl \
+ECO_STAGE_INPUTS := $(ECO_BASE)/5_finish.odb $(ECO_PATCH) $(ECO_SETTINGS) $(STAGE_SDC_FILES) flow/kit.tcl flow/eco.tcl flow/eco_repair.tcl \
   $(BACKEND_HOOKS) $(TOOL_FILES)
 ECO_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(ECO_BUILD) FLOW_SETTINGS=$(ECO_SETTINGS) FLOW_SDC=$(FLOW_SDC) \
   FLOW_THREADS=$(ECO_THREADS) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH)
@@ -57,7 +62,8 @@ eco_patch: $(ECO_NEW_PREREQUISITE)
 eco_settings:
 	@mkdir -p $(ECO_BUILD)
 	@{ cat $(ECO_BASE)/settings.tcl; echo; echo '# ECO'; \
-	  echo 'set eco_spare_distance $(ECO_SPARE_DISTANCE)'; echo 'set eco_leaf_fanout $(ECO_LEAF_FANOUT)'; } > $(ECO_SETTINGS).new
+	  echo 'set eco_spare_distance $(ECO_SPARE_DISTANCE)'; echo 'set eco_leaf_fanout $(ECO_LEAF_FANOUT)'; \
+  echo 'set eco_repair_distance $(ECO_REPAIR_DISTANCE)'; echo 'set eco_repair_rounds $(ECO_REPAIR_ROUNDS)'; } > $(ECO_SETTINGS).new
 	@if cmp -s $(ECO_SETTINGS).new $(ECO_SETTINGS); then rm $(ECO_SETTINGS).new; else mv $(ECO_SETTINGS).new $(ECO_SETTINGS); fi
 
 eco: eco_patch eco_settings
@@ -111,7 +117,7 @@ eco_timing:
 eco_layout_checks: eco_timing
 	tr ';' '\n' < $(ECO_BUILD)/eco.rpt | sed -n 's/^ *\(\(router\|antenna\) violations: [0-9]*\)$$/\1/p' \
 	  > $(ECO_BUILD)/eco.route.rpt
-	python3 scripts/check_layout.py $(ECO_BUILD) signoff/pending $(TOP)$(VARIANT_SUFFIX)_eco $(ECO_BUILD)/eco.route.rpt
+	python3 scripts/check_layout.py $(ECO_BUILD) signoff/pending $(LAYOUT_NAME)_eco $(ECO_BUILD)/eco.route.rpt
 	$(GDS_PYTHON) flow/check_topmetal2.py --gds $(ECO_BUILD)/5_finish.gds --top $(TOP)
 
 # MASKS

@@ -41,6 +41,12 @@ proc slack_row {label} {
 }
 set timing_before [slack_row before]
 
+# ENDPOINTS BELOW THE FLOW'S MARGINS AT THE START
+# The repair step holds these to their own slack, the rest to the margins.
+source $flow_dir/eco_repair.tcl
+set base_setup [endpoint_slacks max slow $routed_setup_margin]
+set base_hold [endpoint_slacks min fast $hold_margin]
+
 # PLACEMENT AND SUPPLY GRID AT THE START
 # Every cell with its master, place and status, and the supply nets' shapes by
 # layer, to show at the end that the stage moved no cell and no supply shape.
@@ -321,6 +327,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tie net of every input of each free spare, so that a spare that the
+# repair step gives up goes back to them.
+set spare_ties [dict create]
+foreach insts [dict values $spare_pool] {
+  foreach inst $insts {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend ties [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    dict set spare_ties [$inst getName] $ties
+  }
+}
+
 # Each element takes the nearest free spare of its options to its estimate; a
 # spare of another kind counts 20 um farther, so that its own kind is kept
 # where the two stand close. The elements that drive a moved pin go first, the
@@ -328,8 +349,45 @@ foreach inst [$block getInsts] {
 # to a path of the old logic; the rest follow, the scarcest kinds first. A
 # second round repeats the choice with the places of the spares taken in the
 # first.
+#
+# An element that drives a moved pin is placed by the timing of the cone it
+# joins: its spare is the one that makes the detour shortest from the driver
+# of its latest base input (the least setup slack) through the spare to the
+# moved pin, since that input carries the old logic's path.
 set distance_limit [expr {round($eco_spare_distance * [$block getDefUnits])}]
 set other_kind_penalty [expr {round(20 * [$block getDefUnits])}]
+
+proc late_input_point {name} {
+  global elements made_by
+  set element [dict get $elements $name]
+  set best ""
+  foreach {pin names} [dict get $element pins] {
+    if {[output_pin [dict get $element master] $pin] || [dict exists $made_by [lindex $names 0]]} {
+      continue
+    }
+    set net [nearest_net $names [dict get $element point]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$driver eq ""} {
+        continue
+      }
+      set slack [get_property $driver slack_max]
+      if {$best eq "" || $slack < $best_slack} {
+        set best [inst_center [$iterm getInst]]
+        set best_slack $slack
+      }
+    }
+  }
+  return $best
+}
+
+foreach name [dict keys $elements] {
+  dict set elements $name late ""
+  dict set elements $name load ""
+}
 foreach item $patch_moves {
   lassign $item inst_name pin old new
   set slack [get_property [get_pins "$inst_name/$pin"] slack_max]
@@ -339,6 +397,8 @@ foreach item $patch_moves {
         set known [dict get $elements $name slack]
         if {$known eq "" || $slack < $known} {
           dict set elements $name slack $slack
+          dict set elements $name load [inst_center [$block findInst $inst_name]]
+          dict set elements $name late [late_input_point $name]
         }
       }
     }
@@ -369,6 +429,8 @@ proc choose_spares {check} {
   }}} [dict keys $elements]]
   foreach name $order {
     set point [dict get $elements $name point]
+    set late [dict get $elements $name late]
+    set load [dict get $elements $name load]
     set best ""
     set option_index 0
     foreach option [dict get $elements $name options] {
@@ -379,7 +441,11 @@ proc choose_spares {check} {
           if {[dict exists $taken [$inst getName]]} {
             continue
           }
-          set d [expr {[distance [inst_center $inst] $point] + $penalty}]
+          if {$late ne ""} {
+            set d [expr {[distance $late [inst_center $inst]] + [distance [inst_center $inst] $load] + $penalty}]
+          } else {
+            set d [expr {[distance [inst_center $inst] $point] + $penalty}]
+          }
           if {$best eq "" || $d < $best_score} {
             set best $inst
             set best_score $d
@@ -414,10 +480,18 @@ foreach name [dict keys $elements] {
   }
 }
 choose_spares 1
+set taken_spares [dict create]
+foreach name [dict keys $elements] {
+  dict set taken_spares [[dict get $elements $name spare] getName] 1
+}
 
 # CLOCK AND RESET OF THE NEW FLIP-FLOPS
 # The nearest reference register whose clock leaf and reset net have a free
-# load under the Liberty's fanout limit gives both nets.
+# load under the Liberty's fanout limit gives both nets. Where every leaf of
+# the references is full, the nearest reference's leaf is followed up through
+# the tree's buffers to the first net with room; that net is never taken past
+# a clock gate, which would leave the flip-flop ungated, and the reset net is
+# followed in the same way through the reset tree's buffers.
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -426,6 +500,32 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+
+proc net_with_room {net tree} {
+  global eco_leaf_fanout
+  set start [$net getName]
+  set levels 0
+  while {[sink_count $net] >= $eco_leaf_fanout} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      error "eco: the $tree net $start and the nets above it up to [$net getName] have $eco_leaf_fanout loads or\
+        more, and [$net getName] is driven by [expr {$driver eq {} ? {a port} : [[$driver getMaster] getName]}],\
+        past which the flip-flop would leave its branch"
+    }
+    set net [[$driver findITerm A] getNet]
+    incr levels
+  }
+  if {$levels} {
+    note "the $tree net $start has $eco_leaf_fanout loads or more; the flip-flop joins [$net getName], $levels\
+      buffer levels up, with [sink_count $net] loads"
+  }
+  return $net
 }
 
 set touched [dict create]
@@ -459,13 +559,33 @@ foreach name [dict keys $elements] {
       set best_distance $d
     }
   }
-  if {$best eq ""} {
-    error "eco: no reference register of [dict get $elements $name register] has a clock leaf and reset net\
-      with fewer than $eco_leaf_fanout loads"
+  if {$best ne ""} {
+    dict set elements $name reference $best
+    dict set elements $name clock_net [[$best findITerm CLK] getNet]
+    dict set elements $name reset_net [[$best findITerm RESET_B] getNet]
+  } else {
+    foreach reference [dict get $elements $name references] {
+      set inst [$block findInst $reference]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set d [distance [inst_center $inst] $point]
+      if {$best eq "" || $d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no reference register of [dict get $elements $name register] is in the layout"
+    }
+    dict set elements $name reference $best
+    dict set elements $name clock_net [net_with_room [[$best findITerm CLK] getNet] clock]
+    if {[dict get $elements $name reset] eq "reference"} {
+      dict set elements $name reset_net [net_with_room [[$best findITerm RESET_B] getNet] reset]
+    } else {
+      dict set elements $name reset_net [[$best findITerm RESET_B] getNet]
+    }
   }
-  dict set elements $name reference $best
-  dict set elements $name clock_net [[$best findITerm CLK] getNet]
-  dict set elements $name reset_net [[$best findITerm RESET_B] getNet]
   note [format "%s (%s): clock leaf %s (%d loads), reset net %s (%d loads), from reference %s %.1f um away" \
     $name [dict get $elements $name register] [[dict get $elements $name clock_net] getName] \
     [sink_count [dict get $elements $name clock_net]] [[dict get $elements $name reset_net] getName] \
@@ -498,6 +618,200 @@ foreach name [dict keys $elements] {
     set leaf [dict get $elements $name clock_net]
     dict set elements $name leaf_before [arrival_summary [leaf_arrivals $leaf]]
   }
+}
+
+# SCAN OF THE NEW FLIP-FLOPS
+# A used spare flip-flop joins the chain of the nearest scanned flip-flop on
+# the same clock port, right after it: its scan input takes that flip-flop's
+# output, its own output drives the scan input (or the scan_out port) that
+# followed, and its scan enable joins the enable net of that flip-flop, or of
+# the one that followed, whichever has room under the fanout limit. Its clock
+# is already the functional leaf that the chain's flip-flops share by clock.
+proc clock_port {net} {
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The scan input or scan_out port that a chain flip-flop's output feeds, with
+# the net that reaches it. Repair may have put buffers, inverter pairs or
+# delay cells between the two, on the functional net's tree; they stay where
+# they are, and the search follows them.
+proc is_scan_repeater {inst} {
+  regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc scan_successor {flop} {
+  set nets [list [[$flop findITerm Q] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list pin $iterm $net]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port $bterm $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_scan_repeater [$iterm getInst]]} {
+        lappend nets [repeater_output [$iterm getInst]]
+      }
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The chain's scan_in port, and the flip-flop's place on it counted from there
+proc chain_place {flop} {
+  set place 1
+  set inst $flop
+  while {$place < 100000} {
+    set net [[$inst findITerm SCD] getNet]
+    set driver [net_driver $net]
+    while {[llength [$net getBTerms]] == 0 && $driver ne "" && [is_scan_repeater $driver]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      set driver [net_driver $net]
+    }
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $place]
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_sdfrbp} [[$driver getMaster] getName]]} {
+      error "eco: the scan input of [$inst getName] comes from neither a chain flip-flop nor a scan_in port"
+    }
+    set inst $driver
+    incr place
+  }
+  error "eco: the chain of [$flop getName] has no start"
+}
+
+# The first scan input behind a scan_in port, through its input buffers
+proc chain_head {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [$iterm getInst]
+      }
+      if {[$iterm isInputSignal] && [is_scan_repeater [$iterm getInst]]} {
+        lappend nets [repeater_output [$iterm getInst]]
+      }
+    }
+  }
+  error "eco: no scan input follows the port $port"
+}
+
+proc chain_length {port} {
+  set flop [chain_head $port]
+  set length 1
+  while {$length < 100000} {
+    lassign [scan_successor $flop] kind item net
+    if {$kind ne "pin"} {
+      return $length
+    }
+    set flop [$item getInst]
+    incr length
+  }
+  error "eco: the chain of $port does not end"
+}
+
+# The scan enable tree keeps the cells' fanout limit of 8.
+set scan_enable_fanout 8
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[scan_successor $inst] ne ""} {
+    lappend chain_flops $inst
+  }
+}
+
+foreach name [dict keys $elements] {
+  if {![dict get $elements $name flop]} {
+    continue
+  }
+  set spare [dict get $elements $name spare]
+  set point [inst_center $spare]
+  set port [clock_port [dict get $elements $name clock_net]]
+  set ranked {}
+  foreach inst $chain_flops {
+    lappend ranked [list $inst [distance [inst_center $inst] $point]]
+  }
+  set chosen ""
+  foreach entry [lsort -integer -index 1 $ranked] {
+    set inst [lindex $entry 0]
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne $port} {
+      continue
+    }
+    lassign [scan_successor $inst] kind next feed
+    set enable ""
+    foreach candidate [list $inst [expr {$kind eq "pin" ? [$next getInst] : ""}]] {
+      if {$candidate ne "" && [sink_count [[$candidate findITerm SCE] getNet]] < $scan_enable_fanout} {
+        set enable [[$candidate findITerm SCE] getNet]
+        break
+      }
+    }
+    if {$enable ne ""} {
+      set chosen $inst
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "eco: no scanned flip-flop on $port has an enable net with room for $name"
+  }
+  dict set elements $name scan_after $chosen
+  dict set elements $name scan_next [scan_successor $chosen]
+  dict set elements $name scan_enable $enable
+  dict set elements $name scan_chain [chain_place $chosen]
+  dict set elements $name scan_distance [lindex $entry 1]
 }
 
 # EDITS
@@ -579,6 +893,35 @@ foreach item $patch_moves {
   connect_pin $inst $pin $net
 }
 
+# Scan: the new flip-flop goes into its chain after the chosen flip-flop.
+foreach name [dict keys $elements] {
+  if {![dict get $elements $name flop]} {
+    continue
+  }
+  set spare [dict get $elements $name spare]
+  set after [dict get $elements $name scan_after]
+  lassign [dict get $elements $name scan_next] kind next feed
+  set output [[$spare findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    error "eco: $name on [$spare getName] has no output net for its chain"
+  }
+  connect_pin $spare SCD $feed
+  if {$kind eq "pin"} {
+    connect_pin [$next getInst] SCD $output
+  } else {
+    touch [$next getNet]
+    $next disconnect
+    $next connect $output
+    touch $output
+  }
+  connect_pin $spare SCE [dict get $elements $name scan_enable]
+  lassign [dict get $elements $name scan_chain] port place
+  note [format "%s (%s) joins the chain of %s after %s (place %d), %.1f um away; enable net %s (%d loads); the chain now\
+    holds %d flip-flops" $name [$spare getName] $port [$after getName] $place [um [dict get $elements $name scan_distance]] \
+    [[dict get $elements $name scan_enable] getName] [sink_count [dict get $elements $name scan_enable]] \
+    [chain_length $port]]
+}
+
 # The tie nets of the used clusters keep their dont_touch.
 foreach net [dict values $touched] {
   if {[regexp {^spare_\d+_\d+_(low|high)$} [$net getName]]} {
@@ -612,6 +955,89 @@ if {$violations > 0} {
   set violations [router_violations $violations_report]
 }
 set antenna_violations [check_antennas]
+
+# TIMING REPAIR
+# Rounds of edits on the routed patch: each endpoint below its target (the
+# flow's margin, or its own slack at the start where that was lower) gets the
+# levers that apply to its worst path, each tried and taken back, and keeps the
+# best. The kept edits are routed in detail and extracted before the next round.
+set repair_bound [expr {round($eco_repair_distance * [$block getDefUnits])}]
+set repair_long_wire [expr {round(100 * [$block getDefUnits])}]
+set repair_gain_distance [expr {round(10 * [$block getDefUnits])}]
+# A load split off behind a buffer must have this much setup slack to take
+# the buffer's delay; the delay cell needs about 0.5 ns of setup at the slow
+# corner on top of the margin.
+set repair_split_floor [expr {$routed_setup_margin + 0.3}]
+set repair_delay_setup [expr {$routed_setup_margin + 0.6}]
+set repair_min_gain 0.005
+set repair_trials 8
+set repair_kept {}
+
+proc extracted_targets {} {
+  global rcx_rules routed_setup_margin hold_margin base_setup base_hold
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  list [repair_targets max slow $routed_setup_margin $base_setup] [repair_targets min fast $hold_margin $base_hold]
+}
+
+lassign [extracted_targets] setup_targets hold_targets
+set targets_before [list [llength $setup_targets] [llength $hold_targets]]
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  note [format "repair round %d: %d setup and %d hold endpoints below their targets" $round [llength $setup_targets] \
+    [llength $hold_targets]]
+  if {![llength $setup_targets] && ![llength $hold_targets]} {
+    break
+  }
+  set kept 0
+  foreach target [lrange $setup_targets 0 4] {
+    lassign $target endpoint slack goal
+    note [format " setup at %s: %.3f ns, target %.3f ns" $endpoint $slack $goal]
+    set made [repair_endpoint $endpoint max [setup_candidates $endpoint]]
+    if {$made ne ""} {
+      note "  kept: $made"
+      lappend repair_kept $made
+      incr kept
+    }
+  }
+  foreach target [lrange $hold_targets 0 4] {
+    lassign $target endpoint slack goal
+    note [format " hold at %s: %.3f ns, target %.3f ns" $endpoint $slack $goal]
+    set made [repair_endpoint $endpoint min [list [list 0 [list lever_delay $endpoint]]]]
+    if {$made ne ""} {
+      note "  kept: $made"
+      lappend repair_kept $made
+      incr kept
+    }
+  }
+  foreach line $lever_notes {
+    note "  $line"
+  }
+  set lever_notes {}
+  if {!$kept} {
+    note "repair round $round: no lever gains"
+    break
+  }
+
+  # The kept edits' nets lose their old wires and are routed in detail.
+  global_route -start_incremental
+  foreach net [dict values $repair_nets] {
+    touch $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set repair_nets [dict create]
+  global_route -end_incremental
+  detailed_route -verbose 1 -bridge_antennas
+  global_connect
+  set violations [router_violations $violations_report]
+  if {$violations > 0} {
+    pnr_mend_route
+    set violations [router_violations $violations_report]
+  }
+  set antenna_violations [check_antennas]
+  lassign [extracted_targets] setup_targets hold_targets
+}
 
 # PLACEMENT AND SUPPLY GRID AT THE END
 set placement_end [placement_snapshot $block]
@@ -683,6 +1109,19 @@ foreach name [dict keys $elements] {
       its clock pin adds [join $loads { and }] fF (slow and fast corner) and its wire"
   }
 }
+note "repair: [llength $repair_kept] edits kept, [dict size $repair_spares] spares taken; endpoints below their targets\
+  before [join $targets_before { setup, }] hold, after [llength $setup_targets] setup, [llength $hold_targets] hold"
+foreach line $repair_kept {
+  note "  $line"
+}
+set misses {}
+foreach target [concat $setup_targets $hold_targets] {
+  lassign $target endpoint slack goal
+  note [format "  below target: %s %.3f ns (target %.3f)" $endpoint $slack $goal]
+  if {$slack < 0} {
+    lappend misses $endpoint
+  }
+}
 note "nets rerouted: [dict size $touched]"
 foreach net_name [lsort -dictionary [dict keys $touched]] {
   note "  $net_name"
@@ -706,4 +1145,7 @@ if {[llength $placement_faults] || [llength $supply_faults]} {
 }
 if {$violations > 0} {
   error "eco: $violations router violations are left; see $violations_report"
+}
+if {[llength $misses]} {
+  error "eco: [llength $misses] endpoints miss after repair, with no lever left that gains: [lrange $misses 0 4]; see $report_file"
 }

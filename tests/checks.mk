@@ -6,8 +6,11 @@ CHECKS_DIR := $(BUILD)/checks$(LAYOUT_FOLDER)
 NETLIST_SIM := tools/netlist_sim.sh --design $(DESIGN)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_DB ?= $(FLOW_BUILD)/2_place.odb
-# Spare flip-flops that an ECO used, which stay outside the chains
+# Spare flip-flops that an ECO used and stitched into the chains
 SCAN_ECO_FLOPS ?=
+# The layout's scan description (written with the views), whose chain lengths
+# the flush must shift; the placed checkpoint has none
+SCAN_DESCRIPTION ?=
 LATENCY_NETLIST ?= $(SYNTH_NETLIST)
 
 # Log names follow the checked file's path, so that runs on different netlists stay apart
@@ -37,6 +40,8 @@ scan-flush:
 	  $$(cat $(scan_name).flops); status=$$?; \
 	  grep '^SCAN' $(scan_name).log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS$$' $(scan_name).log
+	@if [ -n "$(SCAN_DESCRIPTION)" ]; then python3 scripts/scan_lengths.py --table $(SCAN_DESCRIPTION) --log $(scan_name).log; \
+	  else echo "scan description: none given for $(SCAN_DB), lengths not compared"; fi
 
 # NETLIST LATENCY
 netlist-latency:

@@ -53,10 +53,10 @@ proc is_tied_spare {inst} {
 }
 
 # SPARE FLIP-FLOPS USED BY AN ECO
-# A metal-only change cannot stitch a used spare into a chain, so it stays out
-# of the chains until the next full layout. Only the spares that the ECO names
-# are counted apart, and only while their scan enable stays tied low, so that
-# shift never loads them.
+# The ECO stitches each spare flip-flop that it uses into a chain of its
+# clock, so these count with their clock's flip-flops, which the chains must
+# hold. Each one that the ECO names must be a spare whose scan enable is no
+# longer tied low.
 set eco_flops [expr {[info exists ::env(CHECK_ECO_FLOPS)] ? $::env(CHECK_ECO_FLOPS) : ""}]
 proc is_eco_spare {inst eco_flops} {
   if {[lsearch -exact $eco_flops [$inst getName]] < 0 || ![string match spare_* [$inst getName]]} {
@@ -68,10 +68,10 @@ proc is_eco_spare {inst eco_flops} {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"}]
+      return [expr {[[[$iterm getInst] getMaster] getName] ne "sg13g2_tielo"}]
     }
   }
-  return 0
+  return [expr {[llength [$net getBTerms]] > 0}]
 }
 
 # COUNT
@@ -93,7 +93,6 @@ foreach inst [$block getInsts] {
   }
   if {[is_eco_spare $inst $eco_flops]} {
     incr used_spares
-    continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {$port eq ""} {
@@ -111,8 +110,8 @@ foreach port {fab_clk clk unknown} {
 puts $out "+plain_flops=$plain"
 puts "sequential cells without scan: $plain"
 puts "spare scan flip-flops with the clock pin tied low, outside the chains: $spares"
-puts "spare scan flip-flops used by the ECO, scan enable tied low, outside the chains: $used_spares of [llength $eco_flops]"
+puts "spare scan flip-flops used by the ECO, on the scan enable and counted with their clock: $used_spares of [llength $eco_flops]"
 if {$used_spares != [llength $eco_flops]} {
-  error "scan_netlist: a flip-flop that the ECO names is not a spare with its scan enable tied low: $eco_flops"
+  error "scan_netlist: a flip-flop that the ECO names is not a spare on the scan enable: $eco_flops"
 }
 close $out
