@@ -1360,10 +1360,11 @@ The procedure stops rather than make a change that the layout cannot carry:
 * A patch gate with no free spare of its kind, or of another kind that
   realizes it, within ``ECO_SPARE_DISTANCE`` stops the stage before any
   edit. It reports the gate, its kind, the nearest spare and its distance,
-  and the bound (for example ``eco: the nearest free spare for eco_gate_6
-  (and2_1), spare_4_6_and2_1_0, is 139.0 um from the logic it joins, over
-  the bound of 100.0 um``). The bound may be raised for one ECO, with the
-  timing that the repair step then reports.
+  and the bound. With the bound at 100 um on the 160 MHz grade the stage
+  stopped with ``eco: the nearest free spare for eco_gate_12 (or2_1),
+  spare_4_6_mux2_1_0, is 134.4 um from the logic it joins, over the bound
+  of 100.0 um``. The bound may be raised for one ECO, with the timing that
+  the repair step then reports.
 * A new flip-flop whose clock branch is full up to its gate stops the stage
   (Tie-off).
 * A repair lever that finds no free spare in reach is passed, and the stage
