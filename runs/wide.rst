@@ -272,6 +272,226 @@ copies the flow's other pictures).
 
    Spare-cell clusters of wide-4
 
+Static IR drop against the 160 MHz grade
+----------------------------------------
+
+The release runs give the derivative a worst static drop of 2.50 mV on VDD
+(0.209%) and 1.75 mV on VSS, against 1.31 mV and 1.19 mV on the 160 MHz
+grade, for 121.1 mW against 114.3 mW (``signoff-wide-3`` on wide-4's DEF
+``22b87893bec6...``, ``signoff-14`` on the 160 MHz DEF ``8c674ff28b55...``).
+The mean drop is the same on both, 0.27 mV on each net. We read both runs'
+drop maps (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``), their cell power
+(``power/instances.tsv``), the final DEFs and the feed points of
+``signoff/power_sources.toml`` and ``signoff/power_sources_wide.toml`` with
+``scripts/ir_compare.py``, run by hand on the release build folder. The
+script stops if the worst point of a map differs from its log's figure, and
+we saw it stop on a copy of the map with one voltage changed. The window in
+the table is a square of 100 um about the worst point, cut at the core edge.
+
+.. list-table:: Worst static drop of each net; signoff-14 (160 MHz) and signoff-wide-3 (derivative)
+   :header-rows: 1
+
+   * - figure
+     - 160 MHz, VDD
+     - derivative, VDD
+     - 160 MHz, VSS
+     - derivative, VSS
+   * - worst drop, mV
+     - 1.313
+     - 2.504
+     - 1.194
+     - 1.745
+   * - worst cell
+     - ``input19146`` (``pt_in_data[24]``)
+     - ``input18772`` (``pt_in_data[130]``)
+     - a lane 3 cell
+     - ``input18900`` (``pt_in_data[73]``)
+   * - location, um
+     - 11.5, 608.1
+     - 11.5, 744.2
+     - 1301.3, 408.2
+     - 11.4, 695.1
+   * - nearest strap of the net, distance, um
+     - x = 68.6, 57.1
+     - x = 68.6, 57.1
+     - x = 1259.6, 41.7
+     - x = 59.6, 48.2
+   * - nearest feed point, distance (along the strap), um
+     - 58.1 (11.0)
+     - 89.1 (68.4)
+     - 98.4 (89.2)
+     - 51.2 (17.4)
+   * - drop where the worst rail meets the strap, mV
+     - 0.517
+     - 0.680
+     - 1.091
+     - 0.677
+   * - largest step between two cells on the worst rail, mV
+     - 0.770
+     - 1.677
+     - 0.514
+     - 0.833
+   * - worst drop on any other rail, mV
+     - 1.283
+     - 1.573
+     - 1.191
+     - 1.391
+   * - power density in the window, mW/mm2
+     - 189.2
+     - 246.7
+     - 64.1
+     - 280.7
+   * - input buffers in the window, count, mW
+     - 88, 0.98
+     - 111, 1.28
+     - 0
+     - 115, 1.34
+   * - Metal5 straps in the window
+     - 0
+     - 0
+     - 0
+     - 0
+   * - nearest SRAM, um
+     - 482 (B3)
+     - 482 (B0)
+     - 282 (P1)
+     - 496 (B3)
+
+The grid is drawn alike on both layouts. The TopMetal1 straps are 4 um wide
+at 100 um for each net, the first VDD strap at x = 68.6 um and the first VSS
+strap at x = 59.6 um, so 26 and 27 straps on the 160 MHz core and 28 of each
+net on the derivative's. The feed points lie on the same 100 um x 200 um
+grid for each net, 182 and 189 on the 160 MHz layout and 224 and 196 on the
+derivative. The mean power density of the core is lower on the derivative
+(30.3 against 32.5 mW/mm2). The worst VDD rail of the derivative is whole in
+the DEF from the core edge to the east end, with its full via stack at the
+strap, and the grid check of both runs finds no shape cut off. Metal5
+straps lie only over the SRAMs, as the grid intends, and every worst point
+is 280 um or more from a macro. The macro rows therefore block no strap or
+rail near the worst points.
+
+Both worst VDD points, and the derivative's worst VSS point, lie at the
+west edge in the column of the 193 pass-through input buffers
+(``sg13g2_buf_4``, about 11 uW each, for the wire to stage 1). That column
+lies west of the first strap pair, so its rails are fed from the east end
+only. In the VDD windows these buffers draw over 99% of the power, and 92%
+in the derivative's VSS window, at 6 to 9 times the core's mean density. Two causes make the derivative's figure larger:
+
+* The strap part of the drop grows from 0.52 to 0.68 mV. The pass-through
+  pins of the 160 MHz grade (y from 588.4 to 749.7 um) hold the VDD rail at
+  y = 619.06 um, so the worst cell is 11 um from a feed point along its
+  strap. The derivative's pins (632.1 to 793.4 um) lie between the VDD
+  rails at 612.53 and 812.53 um, so the strap carries the column's current
+  over up to 100 um. Both follow from the outline, since the pins are
+  centred on the die height and the feed rails on the straps' height.
+* Most of the drop on the worst rail is one step between two neighbouring
+  cells, 0.77 mV from x = 52.8 to 55.6 um on the 160 MHz layout and 1.68 mV
+  from x = 50.9 to 60.0 um on the derivative. The cells west of the step
+  draw 70 and 89 uA (16 cells of each rail, 8 and 9 of them input buffers,
+  by their sign-off power at 1.2 V). Over those lengths the Metal1 rail
+  (0.44 um at 0.135 ohm/sq) has 0.9 and 2.8 ohm, which gives 0.06 and
+  0.25 mV. The solver's network gives 11 and 19 ohm there. We did not find
+  what in that network causes it, and the worst figure of both layouts
+  rests on one such rail. Away from the worst rail the derivative's worst
+  is 1.57 mV, against 1.28 mV on the 160 MHz grade.
+
+The cause is therefore not a fault of the grid. The derivative's figure
+follows from where its outline puts the pass-through pins against the feed
+rails, and from the local step on one rail, which both layouts show. We
+made no change to the grid. The derivative's 2.50 mV is 7% of the limit of
+36 mV.
+
+Not checked: the cause of the step in the solver's network; the current
+file (``ir/*.current.csv``), which we used only for the check above; a
+sign-off drop run with the feed rails moved by half a pitch, which would
+show the share of the rail phase directly; and dynamic drop.
+
+Cells of the vertical pass
+--------------------------
+
+Synthesis of release 1.5 at commit b333247 (``build/synth/mwi.v`` and
+``build/synth_wide/mwi.v`` of the release build folder, flat netlists) gives
+the vertical pass 10,535 and 12,443 cells, 970 and 974 of them flip-flops.
+We counted the instances under ``u_vertical`` in both netlists, the
+registers by name stem and the other cells by kind and by sub-instance, and
+read ``cells_by_module.txt`` (whose areas the table gives) and
+``estimate.txt`` of both folders. The counting script was run by hand and is
+not part of the repository.
+
+Only four registers differ, each by one bit: ``write_col``, ``last_col``,
+``vrd_addr`` and ``pp_addr`` have 9 bits against 8. These are the
+``COLUMN_BITS`` and ``BANK_ADDR_BITS`` of ``mwi_frame_pkg``, both
+``$clog2(BANK_WORDS)``, with ``BANK_WORDS`` = 512 under ``MWI_WIDE``. Every
+other register is the same: ``line`` keeps 11 bits (``HEIGHT_BITS``),
+``row_base`` and ``tap_row`` keep 8 (``ROW_BITS``), and the vertical pass
+uses no ``WIDTH_BITS`` field. Each multiplier keeps its 16-bit data and
+12-bit weight (``COORD_WIDTH`` and ``WEIGHT_WIDTH`` are local parameters
+of ``mwi_vertical``), with the same 72 registers.
+
+.. list-table:: Cells of u_vertical at synthesis, release 1.5 (commit b333247)
+   :header-rows: 1
+
+   * - part
+     - 160 MHz
+     - derivative
+     - difference
+   * - flip-flops, counted in the parts below
+     - 970
+     - 974
+     - +4 (four 9-bit counters and addresses)
+   * - eight multipliers (``g_tap[*].u_mul_x``, ``u_mul_y``), cells
+     - 7,136
+     - 9,324
+     - +2,188
+   * - eight multipliers, area, um2
+     - 91,842
+     - 109,554
+     - +17,712
+   * - rest of the pass (``mwi_vertical`` itself), cells
+     - 3,391
+     - 3,110
+     - -281
+   * - rest of the pass, area, um2
+     - 47,899
+     - 45,891
+     - -2,008
+   * - seven clock gates with their enable logic (``u_gate_*``)
+     - 8
+     - 9
+     - +1
+   * - all
+     - 10,535
+     - 12,443
+     - +1,908
+
+In the multipliers ``sg13g2_nand2_1`` goes from 722 to 1,978 (+1,256),
+``sg13g2_a21oi_1`` from 647 to 1,117, ``sg13g2_nor2_1`` from 909 to 1,354
+and ``sg13g2_xnor2_1`` from 670 to 1,064, while ``sg13g2_a22oi_1`` falls from
+691 to 189 and ``sg13g2_a221oi_1`` from 209 to 7. The 160 MHz netlist builds
+its partial products mostly of AND-OR cells, as a recoded (Booth)
+multiplier does, and the derivative's mostly of two-input NANDs, one for
+each bit pair (16 x 12 = 192 for each multiplier), with more adder cells. The rest of the pass loses 128
+``sg13g2_inv_1`` and most of its buffers. The RTL and the registers of the
+multipliers are the same, so this difference is a mapping choice of
+synthesis and not the width. In ``estimate.txt`` the worst paths of the
+160 MHz build include the vertical pass's multiplier paths (slack +0.009 to
++0.028 ns). In the derivative's the worst are the 512x32 reads (-0.021 ns),
+and no vertical path is among the 24 listed. We take this as the likely reason for the
+other choice, but have not shown it.
+
+The width accounts for the 4 flip-flops and the carry and compare logic of
+one more bit on four counters, which we estimate at a few tens of cells. The
+specification's estimate of about 5,000 um2 more for the vertical pass
+(section Size and outline of the derivative) included input copy registers
+that the derivative does not build. The growth is therefore plausible for
+the mapping, and not for the width change alone.
+
+Not checked: a synthesis of the derivative's vertical pass with the mapping
+of the 160 MHz build, or with the read paths cut, which would show the
+choice's cause and its timing. The cells of the width change cannot be
+told apart by name in the flat netlist, so their count above is an
+estimate.
+
 What was not done
 -----------------
 
