@@ -493,36 +493,52 @@ a gap at each line turn.
 Scan
 ----
 
-Every flip-flop but the spare ones is on a chain of its own clock's
+Every flip-flop but the unused spare ones is on a chain of its own clock's
 flip-flops, stitched by location after placement. Chains start and end near
-the west edge.
+the west edge. ``scan_in[0..2]`` to ``scan_out[0..2]`` carry the
+``fab_clk`` flip-flops and ``scan_in[3..19]`` to ``scan_out[3..19]`` the
+``clk`` ones. The order of every chain is in the layout's scan description
+(``mwi_scan.def``, a DEF SCANCHAINS section, in the hand-off folder).
 
-.. list-table::
+.. list-table:: Flip-flops a chain, from the scan descriptions of the released layouts and of their ECO layouts
    :header-rows: 1
 
-   * - chains
-     - clock
-     - flip-flops a chain
-     - flip-flops
-   * - ``scan_in[0..2]`` to ``scan_out[0..2]``
-     - ``fab_clk``
-     - 744
-     - 2,232
-   * - ``scan_in[3..19]`` to ``scan_out[3..19]``
-     - ``clk``
-     - 817 or 818
-     - 13,892
+   * - layout
+     - ``fab_clk`` chains
+     - ``clk`` chains
+     - scanned flip-flops
+   * - 160 MHz grade
+     - 3 of 744
+     - 14 of 817, 3 of 818
+     - 16,124
+   * - 180 MHz grade
+     - 3 of 744
+     - 14 of 818, 3 of 819
+     - 16,141
+   * - compact derivative
+     - 3 of 744
+     - 13 of 817, 4 of 818
+     - 16,125
+   * - 2048-wide derivative
+     - 3 of 744
+     - 2 of 828, 15 of 829
+     - 16,323
+   * - each ECO layout
+     - as its base
+     - one chain one longer, with the used spare flip-flop
+     - one more
 
-* Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns, so
-  818 shift cycles load every chain. No chain holds two clocks, so no lockup
-  latch is needed.
+* Shift with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns.
+  The longest chain sets the shift count: 818, 819, 818 and 829 cycles on
+  the four layouts, and 830 on the derivative's ECO layout. No chain holds
+  two clocks, so no lockup latch is needed.
 * ``test_mode`` = 1 bypasses the reset synchronisers, so that shifting never
   pulses a domain reset. Every clock gate takes ``scan_en`` as its test
   enable.
-* The counts are those of the scan stitch and of the scan flush on the
-  routed netlist of release 1.4 (run ``signoff-13``), with the 22 register
-  copies of the cloning step on the ``clk`` chains. The 135 spare
-  flip-flops are on no chain.
+* The counts include the register copies of the cloning step on the ``clk``
+  chains. The scan flush shifts every chain of the routed netlist and holds
+  its length to the scan description. The unused spare flip-flops (135 on
+  the 160 MHz grade) are on no chain.
 
 Physical
 --------
@@ -675,11 +691,43 @@ row; their inputs sit on the cluster's tie nets ``spare_C_R_low`` and
 matters: a spare flip-flop has its clock tied low and its reset high, and
 is on no scan chain. The views show no spare.
 
-A fix is made by the block's team as a script on the released database
-(specification, Spare cells and ECOs): the changed RTL is resynthesized, the
-netlist patch is found and mapped onto spares, only the touched nets are
-routed again, and the result is signed off against the released layout
-with a frozen table that holds every base layer, the pins and TopMetal1. The
-chip then gets a new GDS, netlist, SPEF and views with the same LEF. A used
-spare flip-flop is not scanned until the next full layout. The procedure was
-rehearsed on the 160 MHz grade (runs, metal-only ECO rehearsal).
+Metal-only ECO procedure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A late logic fix is made by the block's team as a script on the released
+database of whichever layout the chip carries (specification, Spare cells and
+ECOs). A chip team that takes such a fix can expect these steps, all run by
+one command from a checkout of the release commit:
+
+#. The fix is written as patches in ``eco/``: the RTL, the model and its
+   cases, the bench's list of runs and the documents. The released sources
+   stay as they are, so the released layout rebuilds bit for bit.
+#. ``make signoff_eco`` with the layout's switch (none for the 160 MHz
+   grade, ``GRADE=180``, ``OUTLINE=compact`` or ``VARIANT=wide``) rebuilds
+   the released layout if the build folder lacks it, applies the patches to
+   a copy of the sources, runs the bench on the copy, synthesizes it, and
+   finds the netlist patch by comparing the two netlists by function.
+#. The ECO stage connects free spare cells for the patch, puts a new
+   flip-flop on a clock leaf and reset net of its domain and into the
+   nearest scan chain, routes only the touched nets again, and repairs any
+   path that the patch left under the flow's margins with spare buffers,
+   spare delay cells or another choice of spares. It stops with a message,
+   before or after the edit, where no spare lies in reach, a clock branch is
+   full up to its gate, or an endpoint still misses.
+#. The new layout is signed off against the released one with the layout's
+   ECO configuration, whose frozen table holds every base layer, the pins,
+   pin order, outline, placement, TopMetal1 and TopVia1, with the same
+   limits and goals as the released layout, and the project's own checks:
+   the proof of the ECO netlist against the new synthesis, both modes at
+   both corners, the mask comparison, the four-state reset check, the scan
+   flush with the new flip-flop in its chain, the fix's own case on the
+   netlist, and the latency.
+
+The chip then gets a new GDS, DEF, netlist, SPEF at both corners, timing
+views and scan description, with the same LEF and pins. Only Metal1 to
+Metal5 and Via1 to Via4 change. The scan chain that took the new flip-flop
+is one longer, so the test patterns must be generated again from the new
+netlist and scan description.
+
+The procedure was rehearsed on all four layouts with release 1.4's change
+(W a multiple of 16); the records are in the runs (metal-only ECO).

@@ -1191,16 +1191,18 @@ such a gate is:
 
 * It joins the net that drives the full leaf's buffer, one level up, and so
   on up the branch's buffers to the first net with room. It is then clocked
-  one buffer stage (about 0.1 to 0.2 ns at the slow corner) earlier than
-  its neighbours, and the timing repair step must show that its paths still
-  meet setup and hold.
+  earlier than its neighbours by one buffer stage a level, 0.1 to 0.2 ns at
+  the slow corner (0.38 ns in the run with two levels), and the timing
+  repair step must show that its paths still meet setup and hold.
 * It is never taken past the clock gate. If the gate's own output net is
   full, the stage stops and names the gate, since a flip-flop above the gate
   would lose its enable, and a metal-only change cannot add a gate.
 * The reset net is followed up its buffers by the same rule.
 
-The rule was run once with the fanout bound set to 1, so that every leaf
-counts as full (runs, metal-only ECO).
+The rule was run twice on the 160 MHz grade with the fanout bound lowered
+(``ECO_LEAF_FANOUT``): at 2 the flip-flop's leaf counted as full and it
+joined a net two buffer levels up, and at 1 every net counted as full and
+the stage stopped at the clock port (runs, metal-only ECO).
 
 A fix adds no port. A new error condition reports through an existing bit of
 ``err_flags``.
@@ -1264,23 +1266,33 @@ It runs on the routed patch, on extracted wires, at the slow corner for
 setup and the fast corner for hold, with the flow's constraints and
 margins (0.15 ns setup, 0.07 ns hold, from the outline's settings).
 
-* An endpoint is a target when its slack is under the margin and under its
-  own slack in the base layout, less 1 ps. An endpoint that the base layout
-  already had under the margin is held to its base slack, not to the margin.
+* An endpoint is a target when its slack is under its target and under its
+  own slack in the base layout, less 1 ps. The hold target is the margin.
+  The setup target is the margin and a reserve of 0.05 ns
+  (``ECO_SETUP_RESERVE``), because the patch's paths carry wires to spares
+  50 to 150 um away, on which sign-off's larger capacitance costs more than
+  on the flow's average path: on the 180 MHz grade's rehearsal an endpoint
+  at +0.169 ns after repair to the bare margin read -0.006 ns at sign-off.
+  An endpoint that the base layout already had under its target is held to
+  its base slack.
 * For each of the five worst setup targets the step takes the worst path
   and lists the levers that apply to each stage, the slowest stage first.
   Each lever is made, the touched nets are routed globally, the design is
-  timed on global-route estimates and the edit is taken back. The one that
-  gains most at the target, without making the worst setup or hold slack of
-  the block worse than before it or than the margin, is made again and
-  kept. A trial is judged by its gain against the same estimate without
-  it, since global-route estimates read about 0.25 ns worse than extraction
-  at this size.
-* The kept edits are routed in detail and extracted, and the next round
-  starts from the new targets. At most three rounds run
+  timed on global-route estimates and the edit is taken back. A trial is
+  judged by its gain against the same estimate without it, since
+  global-route estimates read about 0.25 ns worse than extraction at this
+  size. It is fair when the block's worst setup and hold slack, and the
+  setup and hold slack over both corners of every pin on the nets that it
+  changes, stay at or above their value without it or their targets. The
+  fair trial that gains most is made again and kept.
+* After the trials the kept edits' nets, and every net of a trial taken back
+  whose wires the global router took, are routed in detail and extracted,
+  and the next round starts from the new targets. At most three rounds run
   (``ECO_REPAIR_ROUNDS``).
 * The stage fails if an endpoint has negative slack at either corner after
-  the last round, and lists every target that stays under its margin.
+  the last round, or if a net that had wires at the start has none, and it
+  lists every target that stays under its target. The unused spares and
+  the tie nets get back their dont_touch.
 
 The levers, and when each applies:
 
@@ -1303,9 +1315,10 @@ The levers, and when each applies:
      - at the netlist patch (``scripts/eco_patch.py``, the kept form)
    * - a spare buffer to split a load
      - a driver on the path has loads off the path whose slack is at least
-       0.45 ns (the margin and 0.3 ns for the buffer)
-     - repair, a ``buf_4`` or ``buf_2`` within 100 um of the driver
-       (``ECO_REPAIR_DISTANCE``)
+       0.5 ns (the setup target and 0.3 ns for the buffer)
+     - repair, a ``buf_4`` or ``buf_2`` within 160 um of the driver
+       (``ECO_REPAIR_DISTANCE``; every site lies within 155 um of a cluster
+       on the 155 um grid)
    * - a spare buffer to cut a long wire
      - the driver and the path's load stand 100 um or more apart
      - repair, a buffer within 30% of the length from the wire's middle; it
@@ -1313,12 +1326,13 @@ The levers, and when each applies:
    * - a weak driver's load moved to a stronger spare of the same function
      - the path's driver is a ``buf_1`` or ``buf_2``; the spare mix holds no
        stronger gate of another function
-     - repair, a ``buf_4`` (or ``buf_2`` for a ``buf_1``) within 100 um takes
+     - repair, a ``buf_4`` (or ``buf_2`` for a ``buf_1``) within 160 um takes
        the input and every load; the weak one stays with its output open
    * - a spare delay cell for hold
-     - a hold target whose setup slack is at least 0.75 ns (the margin and
-       0.6 ns for the cell at the slow corner)
-     - repair, the ``dlygate4sd3_1`` within 100 um in front of the endpoint
+     - a hold target whose setup slack is at least 1.1 ns (the setup target
+       and 0.9 ns, since the cell takes 0.54 to 0.82 ns at the slow corner for
+       1 to 39 fF of load)
+     - repair, the ``dlygate4sd3_1`` within 160 um in front of the endpoint
    * - a critical net routed again on the upper signal layers
      - not used: the router already chooses layers with their resistance in
        view, and the patch's nets are short; an upper-layer rule for one net
@@ -1344,9 +1358,11 @@ fix costs no test coverage.
   chain's clock, so the chain keeps one clock and needs no lockup latch.
   Shift hold through the new links is timed by the repair step, since the
   flow's constraints leave the scan enable free.
-* The chain is one flip-flop longer (819 where it held 818). The shift
-  count of the tester's patterns follows the longest chain, so it may grow
-  by one, and the patterns must be generated again from the new netlist.
+* The chain is one flip-flop longer. In the rehearsals the chains taken
+  grew from 817 to 818 (160 MHz grade and compact derivative), 818 to 819
+  (180 MHz grade) and 829 to 830 (2048-wide derivative, whose longest
+  chain, and with it the shift count, grows by one). The tester's patterns
+  must be generated again from the new netlist.
 * The stage reports the chain, the place and the distance. The views write
   the scan description of every layout (``mwi_scan.def``, a DEF SCANCHAINS
   section in chain order, and ``scan_chains.tsv``), and the scan flush holds
@@ -1368,7 +1384,7 @@ The procedure stops rather than make a change that the layout cannot carry:
 * A new flip-flop whose clock branch is full up to its gate stops the stage
   (Tie-off).
 * A repair lever that finds no free spare in reach is passed, and the stage
-  reports it (``split of NET: no free spare buffer within 100.0 um of its
+  reports it (``split of NET: no free spare buffer within 160.0 um of its
   driver``). When no lever gains, repair ends, and an endpoint still
   negative fails the stage with the list of misses. The region around a
   cluster holds one buffer of each drive and one delay cell, so a fix that

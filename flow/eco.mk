@@ -22,18 +22,22 @@ ECO_SETTINGS := $(ECO_BUILD)/settings.tcl
 ECO_THREADS := 4
 
 # A spare may stand this far (um, Manhattan) from the centroid of the pins it
-# joins. Clusters stand on a grid of 150 um, so the nearest one lies within
-# 150 um of any point; a patch of some 20 gates takes the kinds of several
-# clusters, the second and third nearest of which lie up to about 300 um away.
+# joins. Clusters stand on a grid of 155 um (150 um in the compact outline),
+# so the nearest one lies within 155 um of any point; a patch of some 20 gates
+# takes the kinds of several clusters, the second and third nearest of which
+# lie up to about 300 um away.
 ECO_SPARE_DISTANCE ?= 300
 # A new flip-flop joins a clock leaf or reset net only below the Liberty's
 # fanout limit of 8.
 ECO_LEAF_FANOUT ?= 8
-# The repair step takes spare buffers and delay cells within 100 um of the
-# pin they serve, a wire of about 20 fF on Metal2 to Metal4, and runs at most
-# three rounds of edits, each routed and extracted.
-ECO_REPAIR_DISTANCE ?= 100
+# The repair step takes spare buffers and delay cells within 160 um of the
+# pin they serve, so that every site has a cluster in reach, and runs at most
+# three rounds of edits, each routed and extracted. It repairs setup to the
+# flow's margin and a reserve of 0.05 ns for the patch's long wires to its
+# spares (specification, Timing repair in metal only).
+ECO_REPAIR_DISTANCE ?= 160
 ECO_REPAIR_ROUNDS ?= 3
+ECO_SETUP_RESERVE ?= 0.05
 
 # The Liberty gives the cells' functions, the corner does not matter.
 ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -63,7 +67,8 @@ eco_settings:
 	@mkdir -p $(ECO_BUILD)
 	@{ cat $(ECO_BASE)/settings.tcl; echo; echo '# ECO'; \
 	  echo 'set eco_spare_distance $(ECO_SPARE_DISTANCE)'; echo 'set eco_leaf_fanout $(ECO_LEAF_FANOUT)'; \
-  echo 'set eco_repair_distance $(ECO_REPAIR_DISTANCE)'; echo 'set eco_repair_rounds $(ECO_REPAIR_ROUNDS)'; } > $(ECO_SETTINGS).new
+  echo 'set eco_repair_distance $(ECO_REPAIR_DISTANCE)'; echo 'set eco_repair_rounds $(ECO_REPAIR_ROUNDS)'; \
+  echo 'set eco_setup_reserve $(ECO_SETUP_RESERVE)'; } > $(ECO_SETTINGS).new
 	@if cmp -s $(ECO_SETTINGS).new $(ECO_SETTINGS); then rm $(ECO_SETTINGS).new; else mv $(ECO_SETTINGS).new $(ECO_SETTINGS); fi
 
 eco: eco_patch eco_settings

@@ -41,10 +41,48 @@ proc slack_row {label} {
 }
 set timing_before [slack_row before]
 
+# The worst endpoint of setup at the slow corner and of hold at the fast one
+proc worst_paths {label} {
+  set row [list $label]
+  foreach {delay corner} {max slow min fast} {
+    set end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack] 0]
+    lappend row [format "%s %.3f ns at %s" [expr {$delay eq "max" ? "setup slow" : "hold fast"}] \
+      [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+  return $row
+}
+set worst_before [worst_paths before]
+
+# The worst of the patch's own endpoints, the register pins that the patch
+# moves and the new flip-flops' data pins (given once the flip-flops have their spares)
+set patch_endpoints {}
+proc patch_paths {label} {
+  set row [list $label]
+  foreach {delay corner} {max slow min fast} {
+    set worst ""
+    foreach name $::patch_endpoints {
+      set slack [pin_slack $name $delay $corner]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+        set at $name
+      }
+    }
+    lappend row [expr {$worst eq "" ? "none" : [format "%s %.3f ns at %s" \
+      [expr {$delay eq "max" ? "setup slow" : "hold fast"}] $worst $at]}]
+  }
+  return $row
+}
+
 # ENDPOINTS BELOW THE FLOW'S MARGINS AT THE START
 # The repair step holds these to their own slack, the rest to the margins.
 source $flow_dir/eco_repair.tcl
-set base_setup [endpoint_slacks max slow $routed_setup_margin]
+# Setup is repaired to the flow's margin and a reserve: the patch's paths
+# carry wires to spares 50 to 150 um away, on which sign-off's larger
+# capacitance costs more than on the flow's average path (on the 180 MHz
+# grade's rehearsal +0.169 ns here read -0.006 ns at sign-off).
+set eco_setup_target [expr {$routed_setup_margin + $eco_setup_reserve}]
+set base_setup [endpoint_slacks max slow $eco_setup_target]
 set base_hold [endpoint_slacks min fast $hold_margin]
 
 # PLACEMENT AND SUPPLY GRID AT THE START
@@ -84,6 +122,22 @@ proc supply_snapshot {block} {
 }
 set placement_start [placement_snapshot $block]
 set supply_start [supply_snapshot $block]
+set routed_start {}
+set spare_dont_touch {}
+set tie_dont_touch {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_start [$net getName]
+  }
+  if {[regexp {^spare_\d+_\d+_(low|high)$} [$net getName]]} {
+    lappend tie_dont_touch [$net getName] [$net isDoNotTouch]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_dont_touch [$inst getName] [$inst isDoNotTouch]
+  }
+}
 
 # PATCH
 # The patch file is a list of commands: gate, flop, move, dead and gone.
@@ -108,6 +162,11 @@ proc gone {register} {
   lappend ::patch_gone $register
 }
 source $patch_file
+foreach item $patch_moves {
+  lassign $item inst_name pin
+  lappend patch_endpoints "$inst_name/$pin"
+}
+set patch_before [patch_paths before]
 note "patch $patch_file: [llength $patch_gates] gates, [llength $patch_flops] flip-flops,\
   [llength $patch_moves] pins moved, [llength $patch_dead] dead gates, [llength $patch_gone] registers gone"
 
@@ -432,6 +491,7 @@ proc choose_spares {check} {
     set late [dict get $elements $name late]
     set load [dict get $elements $name load]
     set best ""
+    set nearest ""
     set option_index 0
     foreach option [dict get $elements $name options] {
       set kind [lindex $option 0]
@@ -439,6 +499,17 @@ proc choose_spares {check} {
       if {[dict exists $spare_pool $kind]} {
         foreach inst [dict get $spare_pool $kind] {
           if {[dict exists $taken [$inst getName]]} {
+            continue
+          }
+
+          # The bound holds in the second round: a spare beyond it is only
+          # remembered, as the nearest, for the report.
+          set reach [distance [inst_center $inst] $point]
+          if {$nearest eq "" || $reach < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $reach
+          }
+          if {$check && $reach > $distance_limit} {
             continue
           }
           if {$late ne ""} {
@@ -455,13 +526,12 @@ proc choose_spares {check} {
       }
       incr option_index
     }
-    if {$best eq ""} {
+    if {$nearest eq ""} {
       error "eco: no free spare of kind [dict get $elements $name kind] or its other realizations is left for $name"
     }
-    set best_distance [distance [inst_center $best] $point]
-    if {$check && $best_distance > $distance_limit} {
+    if {$best eq ""} {
       error [format "eco: the nearest free spare for %s (%s), %s, is %.1f um from the logic it joins,\
-        over the bound of %.1f um" $name [dict get $elements $name kind] [$best getName] [um $best_distance] \
+        over the bound of %.1f um" $name [dict get $elements $name kind] [$nearest getName] [um $nearest_distance] \
         [um $distance_limit]]
     }
     dict set taken [$best getName] 1
@@ -774,10 +844,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach name [dict keys $elements] {
-  if {![dict get $elements $name flop]} {
-    continue
-  }
+# The place of one new flip-flop, chosen on the chains as they stand, so that
+# a second new flip-flop sees the first in its chain and on its enable net
+proc choose_chain_place {name} {
+  global elements chain_flops scan_enable_fanout
   set spare [dict get $elements $name spare]
   set point [inst_center $spare]
   set port [clock_port [dict get $elements $name clock_net]]
@@ -898,6 +968,7 @@ foreach name [dict keys $elements] {
   if {![dict get $elements $name flop]} {
     continue
   }
+  choose_chain_place $name
   set spare [dict get $elements $name spare]
   set after [dict get $elements $name scan_after]
   lassign [dict get $elements $name scan_next] kind next feed
@@ -965,21 +1036,31 @@ set repair_bound [expr {round($eco_repair_distance * [$block getDefUnits])}]
 set repair_long_wire [expr {round(100 * [$block getDefUnits])}]
 set repair_gain_distance [expr {round(10 * [$block getDefUnits])}]
 # A load split off behind a buffer must have this much setup slack to take
-# the buffer's delay; the delay cell needs about 0.5 ns of setup at the slow
-# corner on top of the margin.
-set repair_split_floor [expr {$routed_setup_margin + 0.3}]
-set repair_delay_setup [expr {$routed_setup_margin + 0.6}]
+# the buffer's delay. The delay cell takes 0.54 to 0.82 ns at the slow corner
+# for 1 to 39 fF of load (the cells' Liberty), so its endpoint needs 0.9 ns
+# on top of the target. Both floors are read on the global-route estimate of
+# the trial; each trial is then judged on the pins of its nets.
+set repair_split_floor [expr {$eco_setup_target + 0.3}]
+set repair_delay_setup [expr {$eco_setup_target + 0.9}]
 set repair_min_gain 0.005
 set repair_trials 8
 set repair_kept {}
 
 proc extracted_targets {} {
-  global rcx_rules routed_setup_margin hold_margin base_setup base_hold
+  global rcx_rules eco_setup_target hold_margin base_setup base_hold
   extract_parasitics -ext_model_file $rcx_rules -for_timing
-  list [repair_targets max slow $routed_setup_margin $base_setup] [repair_targets min fast $hold_margin $base_hold]
+  list [repair_targets max slow $eco_setup_target $base_setup] [repair_targets min fast $hold_margin $base_hold]
 }
 
 lassign [extracted_targets] setup_targets hold_targets
+set timing_patched [slack_row patched]
+set worst_patched [worst_paths patched]
+foreach name [dict keys $elements] {
+  if {[dict get $elements $name flop]} {
+    lappend patch_endpoints "[[dict get $elements $name spare] getName]/D"
+  }
+}
+set patch_patched [patch_paths patched]
 set targets_before [list [llength $setup_targets] [llength $hold_targets]]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   note [format "repair round %d: %d setup and %d hold endpoints below their targets" $round [llength $setup_targets] \
@@ -1012,12 +1093,14 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     note "  $line"
   }
   set lever_notes {}
-  if {!$kept} {
-    note "repair round $round: no lever gains"
+  if {![dict size $trial_nets]} {
+    note "repair round $round: no lever applies"
     break
   }
 
-  # The kept edits' nets lose their old wires and are routed in detail.
+  # The kept edits' nets lose their old wires, and they and every net of a
+  # trial taken back whose wires the global router took are routed in
+  # detail; the targets then come from extraction again.
   global_route -start_incremental
   foreach net [dict values $repair_nets] {
     touch $net
@@ -1028,6 +1111,13 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
   set repair_nets [dict create]
   global_route -end_incremental
+  foreach net_name [dict keys $trial_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      touch $net
+    }
+  }
+  set trial_nets [dict create]
   detailed_route -verbose 1 -bridge_antennas
   global_connect
   set violations [router_violations $violations_report]
@@ -1037,6 +1127,33 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
   set antenna_violations [check_antennas]
   lassign [extracted_targets] setup_targets hold_targets
+  if {!$kept} {
+    note "repair round $round: no lever gains"
+    break
+  }
+}
+
+# WIRES AT THE END
+# A net that had wires at the start must have them still.
+set unrouted {}
+foreach net_name $routed_start {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    lappend unrouted $net_name
+  }
+}
+
+# SPARES KEPT FROM REPAIR
+# The unused spares and every tie net get back the dont_touch that they had
+# at the start, which the trials took off.
+foreach {name flag} $spare_dont_touch {
+  set inst [$block findInst $name]
+  if {![dict exists $taken_spares $name]} {
+    $inst setDoNotTouch $flag
+  }
+}
+foreach {name flag} $tie_dont_touch {
+  [$block findNet $name] setDoNotTouch $flag
 }
 
 # PLACEMENT AND SUPPLY GRID AT THE END
@@ -1063,6 +1180,8 @@ if {$supply_end ne $supply_start} {
 # TIMING AFTER
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set timing_after [slack_row after]
+set worst_after [worst_paths after]
+set patch_after [patch_paths after]
 
 # CHECKPOINT
 write_db $build_dir/5_finish.odb
@@ -1127,14 +1246,23 @@ foreach net_name [lsort -dictionary [dict keys $touched]] {
   note "  $net_name"
 }
 note "router violations: $violations; antenna violations: $antenna_violations"
+note "nets without the wires they had at the start: [llength $unrouted]"
 note "cells added, removed, moved or resized: [llength $placement_faults]"
 foreach fault [lrange $placement_faults 0 19] {
   note "  $fault"
 }
 note "supply shapes changed: [llength $supply_faults]"
 note [format "%-7s %s" timing "slow setup WNS, TNS; slow hold WNS, TNS; fast setup WNS, TNS; fast hold WNS, TNS (ns, flow constraints)"]
-foreach row [list $timing_before $timing_after] {
+foreach row [list $timing_before $timing_patched $timing_after] {
   note [format "%-7s %s" [lindex $row 0] [join [lrange $row 1 end] " "]]
+}
+note "worst endpoints (flow constraints): before is the base layout, patched the routed patch before repair"
+foreach row [list $worst_before $worst_patched $worst_after] {
+  note [format "%-7s %s" [lindex $row 0] [join [lrange $row 1 end] "; "]]
+}
+note "worst of the patch's endpoints (moved register pins, new flip-flops' data pins)"
+foreach row [list $patch_before $patch_patched $patch_after] {
+  note [format "%-7s %s" [lindex $row 0] [join [lrange $row 1 end] "; "]]
 }
 set out [open $report_file w]
 puts $out [join $report_lines \n]
@@ -1145,6 +1273,9 @@ if {[llength $placement_faults] || [llength $supply_faults]} {
 }
 if {$violations > 0} {
   error "eco: $violations router violations are left; see $violations_report"
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets that had wires at the start have none: [lrange $unrouted 0 4]"
 }
 if {[llength $misses]} {
   error "eco: [llength $misses] endpoints miss after repair, with no lever left that gains: [lrange $misses 0 4]; see $report_file"

@@ -60,17 +60,54 @@ set ::repair_nets [dict create]
 set ::repair_spares [dict create]
 set ::repair_count 0
 
+# Every net that a trial touches, kept or taken back: the global router may
+# have taken its detailed wires, so it is routed in detail again after the round.
+set ::trial_nets [dict create]
+
 proc journal_connect {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     $iterm disconnect
+    dict set ::trial_nets [$old getName] 1
   }
   if {$net ne "NULL"} {
     $net setDoNotTouch 0
     $iterm connect $net
+    dict set ::trial_nets [$net getName] 1
   }
   lappend ::journal [list connect $iterm $old $net]
+}
+
+# The pins of the nets that the journal touches, with their worst setup and
+# hold slack over both corners
+proc journal_pins {} {
+  set pins [dict create]
+  foreach entry $::journal {
+    if {[lindex $entry 0] ne "connect"} {
+      continue
+    }
+    foreach net [lrange $entry 2 3] {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        dict set pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  dict keys $pins
+}
+
+proc pin_slacks {names} {
+  set slacks [dict create]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set slacks $name [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  return $slacks
 }
 
 proc journal_new_net {name} {
@@ -481,12 +518,39 @@ proc repair_endpoint {endpoint delay candidates} {
     }
     incr tried
     lassign [estimate_state $endpoint $delay] slack setup hold
+    set pins [journal_pins]
+    set after [pin_slacks $pins]
     set gain [expr {$slack - $start}]
-    set fair [expr {$setup >= min($worst_setup, $::routed_setup_margin) - 0.001 \
-      && $hold >= min($worst_hold, $::hold_margin) - 0.001}]
-    note [format "  trial %-60s gain %+.3f ns (estimate), worst setup %.3f, worst hold %.3f%s" $made $gain $setup \
-      $hold [expr {$fair ? "" : ", refused"}]]
     undo_lever
+    estimate_parasitics -global_routing
+    set before [pin_slacks $pins]
+
+    # Fair: the block's worst setup and hold, and every pin on the edit's
+    # nets at either corner, stay at or above their slack without the edit
+    # or the targets
+    set fair [expr {$setup >= min($worst_setup, $::eco_setup_target) - 0.001 \
+      && $hold >= min($worst_hold, $::hold_margin) - 0.001}]
+    set worse ""
+    dict for {name slacks} $after {
+      if {![dict exists $before $name]} {
+        continue
+      }
+      lassign $slacks setup_after hold_after
+      lassign [dict get $before $name] setup_before hold_before
+      set setup_worse [expr {$setup_after < min($setup_before, $::eco_setup_target) - 0.001}]
+      set hold_worse [expr {$hold_after < min($hold_before, $::hold_margin) - 0.001}]
+      if {$name eq $endpoint} {
+        set setup_worse [expr {$delay eq "min" && $setup_worse}]
+        set hold_worse [expr {$delay eq "max" && $hold_worse}]
+      }
+      if {$setup_worse || $hold_worse} {
+        set fair 0
+        set worse $name
+        break
+      }
+    }
+    note [format "  trial %-60s gain %+.3f ns (estimate), worst setup %.3f, worst hold %.3f%s" $made $gain $setup \
+      $hold [expr {$fair ? "" : ($worse ne "" ? ", refused for $worse" : ", refused")}]]
     if {$fair && $gain > $best_gain} {
       set best $command
       set best_gain $gain

@@ -232,13 +232,15 @@ sizes). The vertical pass and the box unit account for 25,204 um2 of it
 (typical Liberty areas): synthesis gives the vertical pass 1,908 more cells
 (12,443 against 10,535, with 4 more flip-flops) and the box unit 128 more
 flip-flops for its two more tile entries. The flow's register copies (80
-against 22) and its fanout and slew repair add 8,742 um2. We have not
-analysed the vertical pass's growth further. The specification estimated
+against 22) and its fanout and slew repair add 8,742 um2. The vertical
+pass's growth is a different mapping of its multipliers (section Cells of
+the vertical pass, below). The specification estimated
 about 5,000 um2 for it, input copy registers included, which the derivative
 does not build. The SRAMs take 5.50 mW more, and the clock tree 0.92 mW. The
 static drop is 2.50 mV, about twice release 1.4's and above the plan's
 expectation of about 1.4 mV, with the grid unchanged and 224 and 196 feed
-points, against a limit of 36 mV.
+points, against a limit of 36 mV (section Static IR drop against the 160 MHz
+grade, below).
 The spare cells of wide-4 are in ``wide-spares.inc``.
 
 Pictures
@@ -495,12 +497,14 @@ estimate.
 What was not done
 -----------------
 
-* ``make area_breakdown`` stops on every layout with spare cells
+* ``make area_breakdown`` stopped on every layout with spare cells
   (``instance spare_0_2_a21oi_1_0 (sg13g2_a21oi_1) matches no class of
   cells that the flow adds``, on wide-4 and on r14-160 alike), so this
   record has no cell area by origin as the compact derivative's has. The
   table's area by unit is counted from the routed netlist by instance name
-  instead.
+  instead. The script now counts the spare cells as their own part, and
+  wide-4's area by origin is in the area record of release 1.6
+  (``area-r16-wide``).
 * The kit's SRAM data sheet and Liberty give no cycle time for the
   512-word macros, whose read is longer than the period (design review,
   WP2). No run here shows that a macro completes an access in 6.25 ns at
