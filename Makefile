@@ -144,7 +144,7 @@ CI_ECO_WAVES := "160 180 synth-wide" "160-compact wide"
 
 ci_eco:
 	$(MAKE) --no-print-directory eco eco_check
-	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD)/signoff/eco_frozen$(LAYOUT_FOLDER)
+	signoff run $(ECO_CONFIG) --only frozen -j $(ECO_THREADS) --out $(BUILD)/signoff/eco_frozen$(LAYOUT_FOLDER)
 
 ci_layout:
 	$(MAKE) early
@@ -464,6 +464,20 @@ else
 	  --work $(SPEED_DIR) --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
 	  --rst runs/speed-$(SPEED_RUN).inc --generator "$(SPEED_COMMAND)"
 endif
+
+# ECO RECORD
+# The ECO stage's figures on the four layouts, read from their ECO folders
+# once make signoff_eco has run on each (ECO_RUN names the runs in the table).
+ECO_RUN ?= eco-16
+ECO_RECORD ?= eco-16
+
+.PHONY: eco_table
+
+eco_table:
+	python3 scripts/eco_table.py --layout "160 MHz=$(BUILD)/eco/flow" --layout "180 MHz=$(BUILD)/eco/flow_180" \
+	  --layout "compact=$(BUILD)/eco/flow_compact" --layout "2048-wide=$(BUILD)/eco_wide/flow" --run $(ECO_RUN) \
+	  --rst runs/$(ECO_RECORD).inc --tsv runs/$(ECO_RECORD).tsv \
+	  --generator "make eco_table ECO_RUN=$(ECO_RUN) ECO_RECORD=$(ECO_RECORD)"
 
 # RECORDS OF THE 2048-WIDE DERIVATIVE
 include flow/records_wide.mk

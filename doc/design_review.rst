@@ -740,8 +740,11 @@ covered each finding.
      - The specification's expectation is corrected. Sign-off of ``wide-4``
        (``signoff-wide-1``) measured 2.5 mV on VDD (0.21%) and 1.75 mV on
        VSS, against 1.3 mV on ``signoff-13``: about twice, for 6% more
-       power; the cause of the difference was not analysed, and both lie
-       far below the limit of 36 mV
+       power; both lie far below the limit of 36 mV. The cause is in the
+       derivative's record (Static IR drop against the 160 MHz grade): the
+       pass-through input buffer column at the west edge, whose pins fall
+       between two VDD feed rails in the larger outline, and no fault of the
+       grid
 
 The review found no fault in the geometry table, the address widths and
 address bit 8, the box unit at 32 tiles beyond W2, the rule and bounds of
@@ -757,3 +760,129 @@ every input and one capture register. By the kit's typical-corner access
 energies at release 1.1's enable rates the nine macros take about 5.4 mW
 more than the released seven (14.4 mW in run ``signoff-13``), so the
 workload is estimated at about 121 mW against the goal of 122.5 mW.
+
+Release 1.6: the metal-only ECO on every layout
+-----------------------------------------------
+
+Release 1.6 adds a timing repair step and a scan step to the ECO stage and
+runs the procedure on all four layouts (specification, Spare cells and ECOs,
+sections Timing repair in metal only, Scan in metal only and Limits). The new
+steps got one round of review by reading, against the requirements, the
+released layouts and the first ECO runs of the four layouts (``eco-16-*``),
+before the sign-off runs. E1 and E2 are serious; every finding has a fix and
+a run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A trial that is taken back leaves nets without wires: in the run
+       with the repair reach at 10 um on the 180 MHz grade the refused cut
+       of ``net7351`` left that net and the tie net ``spare_2_4_low``
+       unrouted, with the spare flip-flop's clock and scan inputs floating,
+       while the report gave 0 router violations
+     - serious
+     - Every net of a trial, kept or taken back, whose wires the global
+       router took is routed in detail after the round, and the stage fails
+       if a net that had wires at the start has none
+     - run ``eco-16-reach2``: 0 nets without their wires, the miss reported
+       from the last extraction; the line ``nets without the wires they
+       had at the start`` in every ECO report
+   * - E2
+     - A trial was judged only by the block's worst setup at the slow
+       corner and worst hold at the fast one: an edit could take another
+       endpoint from +0.5 to -0.4 ns (the estimate's worst was -0.411 ns)
+       or cut a split load's hold, and be kept
+     - serious
+     - Each trial is also judged on the setup and hold slack over both
+       corners of every pin on the nets that it changes, against the slack
+       without it or the targets
+     - runs ``eco-16-180`` (trials refused for ``_2446_/A_N``,
+       ``rebuffer7351/X``, ``u_parser._125_/A``) and the sign-off of each
+       ECO layout
+   * - E3
+     - Trials took the dont_touch off unused spares and tie nets
+       (``spare_2_4_buf_4_0``, ``spare_2_4_low``), against Tie-off
+     - minor
+     - The stage gives every unused spare and tie net back the flag it had
+       at the start
+     - the ECO stage's last step in each run
+   * - E4
+     - The delay cell takes 0.66 to 0.82 ns at the slow corner for 23 to
+       39 fF, not the 0.6 ns that its floor allowed; the floors are read on
+       global-route estimates, not on extraction as the plan said
+     - minor
+     - Floor raised to the setup target and 0.9 ns, and the plan says which
+       timing the floors read; each trial's own pin check decides
+     - specification, Timing repair in metal only
+   * - E5
+     - A gate that drives a moved pin took its spare by detour, and the
+       bound was then tested on the centroid: the stage could stop with a
+       spare in reach and name a spare that was not the nearest
+     - minor
+     - The bound holds while choosing, and the stop names the nearest spare
+     - run ``eco-16-bound100`` (ECO_SPARE_DISTANCE=100 on the 160 MHz grade)
+   * - E6
+     - Two new flip-flops that pick the same chain flip-flop would both take
+       its output, and two that pick an enable net with 7 loads would take
+       it to 9
+     - minor
+     - Each new flip-flop's chain place and enable net are chosen after the
+       one before it is stitched
+     - not run: every patch so far has one flip-flop
+   * - E7
+     - The scan flush compares the chains' lengths with the scan
+       description, not the order of the flip-flops in it
+     - minor
+     - None in this release: the description is written from the same
+       database that the flush's netlist is written from
+     - open (README)
+   * - E8
+     - The ECO folders held reports of earlier runs, one of them made with
+       the 160 MHz grade's synthesis for the 180 MHz layout
+     - minor
+     - The 180 MHz ECO takes the patched copy synthesized at its grade
+       (``build/eco/synth_180``); the records come from the release runs
+       from a clean checkout
+     - the release runs
+   * - E9
+     - The ECO record still said that the procedure mends no timing miss and
+       scans no new flip-flop, and the climbing runs were recorded nowhere
+     - minor
+     - The ECO record gains a section for release 1.6 with every run
+     - runs, metal-only ECO
+   * - E10
+     - A reach of 100 um on a 155 um grid leaves about a quarter of the core
+       with no spare buffer or delay cell in reach; 5 of 8 levers of the
+       first 180 MHz run were passed for that reason
+     - minor
+     - Reach 160 um, so that every site has a cluster in reach
+     - ``ECO_REPAIR_DISTANCE``, runs ``eco-16-*``
+   * - E11
+     - The climb gave one buffer stage, 0.1 to 0.2 ns, but two levels
+       clocked the flip-flop 0.383 ns early
+     - minor
+     - Text corrected; the repair step times its paths
+     - run ``eco-16-fanout2``
+
+Findings of the review of release 1.5, each with its fix or run:
+
+* R1, ``make area_breakdown`` stopped on every layout with spare cells.
+  The script counts spare cells as their own part and stops on a spare that
+  breaks the naming or tie rules; the records of all four layouts are in
+  the runs (Area of the released layouts with spare cells).
+* R2, the derivative's IR drop. The cause is the outline's place of the
+  pass-through pins between two feed rails, and a step on one rail that
+  both layouts show; the grid has no fault and is unchanged (the
+  derivative's record, Static IR drop against the 160 MHz grade).
+* R3, the vertical pass's 1,908 cells. A different mapping of its eight
+  unchanged multipliers (+2,188 cells); the width change gives four
+  flip-flops (the derivative's record, Cells of the vertical pass).
+* R4, the 512x32's consecutive reads (WP2): see the SRAM read cycle record
+  (``tests/sram_cycle``).

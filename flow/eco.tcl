@@ -1134,11 +1134,12 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 }
 
 # WIRES AT THE END
-# A net that had wires at the start must have them still.
+# A net that had wires at the start must have them still, unless the patch
+# left it with one pin (a tie net whose spares were all used).
 set unrouted {}
 foreach net_name $routed_start {
   set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $net_name
   }
 }

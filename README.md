@@ -17,8 +17,10 @@ netlist in a die 10% smaller. A 2048-wide derivative takes frames up to
 2048 x 1536 with 512-word SRAMs, from the same RTL with one define
 (`MWI_WIDE`, in its design description `design_wide.json`), in an outline
 of its own. Every layout holds spare-cell clusters, so
-that a late logic fix can go into the chip in metal only, and the procedure
-was rehearsed and signed off on the 160 MHz grade:
+that a late logic fix can go into the chip in metal only. The procedure
+repairs the fix's timing and scans its new flip-flops in metal, and was
+rehearsed on each of the four layouts, each ECO layout with a sign-off
+configuration of its own:
 
 | layout | compute clock at the slow corner | outline | sign-off configuration | constraints | layout |
 |---|---|---|---|---|---|
@@ -26,7 +28,10 @@ was rehearsed and signed off on the 160 MHz grade:
 | 180 MHz | 5.555 ns | 2676.48 x 1338.12 um | `signoff/mwi_180.toml` | `constraints/mwi_180_func.sdc`, `mwi_180_shift.sdc` | `make signoff_180`, `build/flow_180/` |
 | compact derivative | 6.25 ns | 2537.28 x 1270.08 um | `signoff/mwi_compact.toml` | those of the 160 MHz grade | `make signoff OUTLINE=compact`, `build/flow_compact/` |
 | 2048-wide derivative | 6.25 ns | 2850.24 x 1425.06 um | `signoff/mwi_wide.toml` | those of the 160 MHz grade | `make signoff VARIANT=wide`, `build/flow_wide/` |
-| ECO rehearsal (not released) | 6.25 ns | the 160 MHz grade's | `signoff/mwi_eco.toml` | those of the 160 MHz grade | `make signoff_eco`, `build/eco/flow/` |
+| ECO rehearsal on the 160 MHz grade (not released) | 6.25 ns | the 160 MHz grade's | `signoff/mwi_eco.toml` | those of the 160 MHz grade | `make signoff_eco`, `build/eco/flow/` |
+| ECO rehearsal on the 180 MHz grade (not released) | 5.555 ns | the 180 MHz grade's | `signoff/mwi_180_eco.toml` | those of the 180 MHz grade | `make signoff_eco GRADE=180`, `build/eco/flow_180/` |
+| ECO rehearsal on the compact derivative (not released) | 6.25 ns | the compact derivative's | `signoff/mwi_compact_eco.toml` | those of the 160 MHz grade | `make signoff_eco OUTLINE=compact`, `build/eco/flow_compact/` |
+| ECO rehearsal on the 2048-wide derivative (not released) | 6.25 ns | the derivative's | `signoff/mwi_wide_eco.toml` | those of the 160 MHz grade | `make signoff_eco VARIANT=wide`, `build/eco_wide/flow/` |
 
 ![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
 
