@@ -45,9 +45,16 @@ open(f"{copy}/{name}", "a").write("\n")
 endef
 export ECO_WIDE_DESIGN
 
-.PHONY: eco_sources eco_bench eco_synth eco_netlist_sim eco_netlist_latency
+.PHONY: eco_sources eco_sources_copy eco_bench eco_synth eco_netlist_sim eco_netlist_latency
 
+# Two make calls on one copy take turns: without the lock, one read the
+# copy's description while the other wrote it, and synthesized the released
+# RTL as the patched netlist.
 eco_sources:
+	@mkdir -p $(ECO_DIR)
+	@flock $(ECO_DIR)/sources.lock $(MAKE) --no-print-directory eco_sources_copy
+
+eco_sources_copy:
 	$(call stage,$(ECO_SRC)/design.json,$(ECO_INPUTS),rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) \
 	  && cp -r $(ECO_COPIED) $(ECO_DESIGNS) $(ECO_SRC) \
 	  && for patch in $(ECO_PATCHES); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(CURDIR)/$$patch \
