@@ -659,16 +659,22 @@ covered each finding.
        macro area) cannot be read in consecutive cycles at the slow
        corner, and the plan changes the read path or the item is listed
        as pending with its figure
-     - In part: a transistor-level simulation of the kit's netlist of the
-       512x16 with the kit's models (``tests/sram_cycle``, ngspice, no wire
-       parasitics), at 6.25 ns, writes two complementary words and reads
-       them back in three consecutive cycles: at the slow corner (1.08 V,
-       125 C) and the typical one each read returns the right word at the
-       capture point (edge + 6.25 + 1.45 ns), with access times of 4.97 and
-       3.14 ns, about 80% of the kit's figures since the netlist has no
-       wires; at 4.5 ns, with the next edge before the data settles, the
-       reads also pass. The 512x32 was not simulated, and no netlist with
-       parasitics was; the assumption stays open
+     - In part: a transistor-level simulation of the kit's netlists with
+       the kit's models (``tests/sram_cycle``, ngspice), at 6.25 ns, writes
+       two complementary words and reads them back in three consecutive
+       cycles. The 512x16 (whole array, no wire parasitics) returns the
+       right word at the capture point (edge + 6.25 + 1.45 ns) at the slow
+       corner (1.08 V, 125 C) and the typical one, with access times of
+       4.97 and 3.14 ns. The 512x32, with its array cut to the two
+       addressed rows and the other cells kept as bit-line load, passes at
+       the slow corner with an access of 5.06 ns both without and with an
+       estimate of the bit-line and word-line wiring from the macro's
+       geometry, and with three times that wiring. The wiring lowers the
+       sense amplifier's smallest input differential from 0.70 to 0.58 V
+       and leaves the access as it is. At 4.5 ns, with the next edge before the data settle, the
+       reads also pass. The accesses are about 80% of the kit's figures:
+       the kit has no extracted netlist, and the wires outside the array,
+       coupling and mismatch are not simulated. The assumption stays open
    * - WP3
      - The plan gives each half a read flag and a read address register
        that copy window registers and load the same next value. The window

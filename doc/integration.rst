@@ -345,10 +345,13 @@ banks and writes a half in every cycle of a pass, so the derivative assumes
 that a macro completes an access in one 6.25 ns period at the slow corner
 although its read is longer. No timing check can show an access cut short. This
 assumption is open (design review, WP2). A transistor-level simulation of the
-kit's netlist of the 512x16 without wire parasitics (``tests/sram_cycle``)
-returned the right word at the capture point in three consecutive reads at
-6.25 ns at the slow corner, and also at 4.5 ns, where the next clock edge
-comes before the data settles; the 512x32 and a netlist with parasitics were
+kit's netlists (``tests/sram_cycle``) returned the right word at the capture
+point in three consecutive reads at 6.25 ns at the slow corner, and also at
+4.5 ns, where the next clock edge comes before the data settles. It did so
+for the 512x16 without wire parasitics, and for the 512x32 with its array
+cut to the addressed rows, without and with an estimate of the bit-line and
+word-line wiring (access 5.06 ns in both). The kit has no extracted netlist
+of the macros, so the wiring outside the array, coupling and mismatch were
 not simulated.
 
 Power, clocks and scan

@@ -3,6 +3,8 @@
 # Usage: tests/sram_cycle/run.sh [CORNER...]    (corners: slow typ; default: slow)
 # Each corner runs as one single-threaded ngspice process; the corners given
 # run side by side. Results go to build/sram_cycle/CORNER/.
+# SRAM_CYCLE_OPTIONS: more options of "sram_cycle.py deck" (macro, stimulus,
+# wire load, row cut); SRAM_CYCLE_SUFFIX: added to each corner's folder name.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
@@ -13,14 +15,17 @@ corners=("$@")
 export PDK=ihp-sg13g2 OMP_NUM_THREADS=1
 ngspice=${NGSPICE:-/usr/local/bin/ngspice}
 [ -x "$ngspice" ] || { echo "error: $ngspice not found" >&2; exit 1; }
+python=${PYTHON_EXE:-python3}
+suffix=${SRAM_CYCLE_SUFFIX:-}
+read -r -a options <<< "${SRAM_CYCLE_OPTIONS:-}"
 
-python3 "$here/sram_cycle.py" deck --build "$build" --corners "${corners[@]}"
-python3 "$here/sram_cycle.py" selftest "$build/${corners[0]}"
+"$python" "$here/sram_cycle.py" deck --build "$build" --corners "${corners[@]}" --suffix "$suffix" "${options[@]}"
+"$python" "$here/sram_cycle.py" selftest "$build/${corners[0]}$suffix"
 
 pids=()
 for c in "${corners[@]}"; do
   (
-    cd "$build/$c"
+    cd "$build/$c$suffix"
     rm -f result.txt
     start=$(date +%s)
     rc=0
@@ -33,7 +38,8 @@ done
 status=0
 for p in "${pids[@]}"; do wait "$p" || status=1; done
 for c in "${corners[@]}"; do
-  grep -q "all results written" "$build/$c/ngspice.log" || { echo "$c: ngspice did not finish" >&2; status=1; }
-  python3 "$here/sram_cycle.py" check "$build/$c" | tee "$build/$c/check.txt" || status=1
+  f=$build/$c$suffix
+  grep -q "all results written" "$f/ngspice.log" || { echo "$c: ngspice did not finish" >&2; status=1; }
+  "$python" "$here/sram_cycle.py" check "$f" | tee "$f/check.txt" || status=1
 done
 exit $status
