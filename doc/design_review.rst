@@ -797,7 +797,7 @@ a run or check that covers it.
      - Every net of a trial, kept or taken back, whose wires the global
        router took is routed in detail after the round, and the stage fails
        if a net that had wires at the start has none
-     - run ``eco-16-reach2``: 0 nets without their wires, the miss reported
+     - run ``eco-16-reach``: 0 nets without their wires, the miss reported
        from the last extraction; the line ``nets without the wires they
        had at the start`` in every ECO report
    * - E2

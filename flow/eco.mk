@@ -52,7 +52,7 @@ ECO_STAGE_INPUTS := $(ECO_BASE)/5_finish.odb $(ECO_PATCH) $(ECO_SETTINGS) $(STAG
 ECO_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(ECO_BUILD) FLOW_SETTINGS=$(ECO_SETTINGS) FLOW_SDC=$(FLOW_SDC) \
   FLOW_THREADS=$(ECO_THREADS) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH)
 
-.PHONY: eco_patch eco eco_settings eco_check eco_timing eco_layout_checks eco_masks eco_views
+.PHONY: eco_patch eco eco_settings eco_check eco_timing eco_layout_checks eco_masks eco_views eco_handoff
 
 eco_patch: $(ECO_NEW_PREREQUISITE)
 	@mkdir -p $(ECO_BUILD)
@@ -132,6 +132,9 @@ eco_masks:
 	  --top $(TOP) --tsv $(ECO_BUILD)/masks.tsv --rst $(ECO_BUILD)/masks.rst
 	@cat $(ECO_BUILD)/masks.tsv
 
-# Views of the ECO layout, as of a finished one
+# Views of the ECO layout, as of a finished one, and its hand-off folder
 eco_views:
 	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1
+
+eco_handoff:
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1

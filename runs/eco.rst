@@ -236,8 +236,8 @@ registers), each a patch of the same change:
   release's smaller kernel-table area the parser has a cluster (3_6) in
   reach, and eco-1 keeps the flow's slack.
 
-What the procedure does not do
-------------------------------
+What the procedure of release 1.4 did not do
+--------------------------------------------
 
 * It mends no timing miss. The stage reports the patched layout's timing,
   and the ECO's layout checks fail on a miss; only another choice of spares,
@@ -252,5 +252,137 @@ What the procedure does not do
 * A flip-flop behind a clock gate whose leaves are full joins the gate's
   output net one level up; that case was not run.
 * The new flip-flop is not scanned until the next full layout.
+* The patch is proved against the resynthesized netlist, not against the
+  RTL; the sign-off's ``rtl`` check covers that.
+
+Release 1.6: the procedure on every layout
+------------------------------------------
+
+Release 1.6 makes the ECO stage repair the patch's timing and scan its new
+flip-flop in metal only (specification, Spare cells and ECOs, sections Timing
+repair in metal only, Scan in metal only and Limits), and runs the same
+change on all four layouts. ``make eco`` with the layout's switch runs it:
+runs ``eco-16-160``, ``eco-16-180``, ``eco-16-compact`` and ``eco-16-wide``
+(``build/eco/flow``, ``build/eco/flow_180``, ``build/eco/flow_compact``,
+``build/eco_wide/flow``), each on 4 threads from the layout's released DEF
+(``8c674ff28b55...``, ``7af3c6ac5e91...``, ``2ed3a47f3c44...``,
+``22b87893bec6...``), at commit 5e80c63. The 180 MHz grade's patch now comes
+from the patched copy synthesized at that grade (``build/eco/synth_180``):
+19 gates and one flip-flop, against the 160 MHz synthesis's 17.
+
+.. include:: eco-16.inc
+
+The 180 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The routed patch reads -0.139 ns at ``u_parser.state[1]``, whose path runs
+from ``u_rx.rx_flush`` at the west edge through ``_2448_`` and the parser's
+next-state logic to the patch's AND gate, 89 um from the register at the
+nearest cluster (2_4); in the base layout the endpoint had +0.654 ns. The
+repair step tried the levers of each stage of that path on global-route
+estimates, eight trials a round:
+
+* Round 1 kept a split of ``_1948_``: its four loads off the path went behind
+  the spare ``buf_2`` of cluster 3_5, 27.5 um from the driver (+0.325 ns
+  estimated). The trials refused include a cut of the 344 um net
+  ``net7351`` (it took ``rebuffer7351/X`` below its own slack) and splits of
+  ``_1941_`` and ``u_parser._016_`` (each took a load of the path's cone
+  below its slack).
+* Round 2, at +0.164 ns against the target of 0.20 ns, kept a split of
+  ``u_parser._014_`` (two loads behind the ``buf_2`` of cluster 2_4, 127 um
+  away, +0.147 ns estimated).
+* After round 2 the endpoint reads +0.252 ns, and the block's worst setup is
+  the base layout's +0.195 ns at a lane product register.
+
+Before the reserve, a repair to the bare margin of 0.15 ns (one split, the
+endpoint at +0.169 ns) read -0.006 ns on that endpoint at sign-off (run
+``signoff-eco-180-1``, ``make signoff_eco GRADE=180`` at commit b8cbe92,
+which failed only ``slack`` and ``record`` and passed all 7 own checks). The
+setup target then gained a reserve of 0.05 ns (specification, Timing repair
+in metal only), and the sign-off's slack and electrical checks on
+``eco-16-180`` (run ``slack-eco-180-2``) passed with +0.064 ns of setup and
++0.059 ns of hold.
+
+Scan
+~~~~
+
+Each ECO layout's new flip-flop joined the chain of the nearest scanned
+flip-flop of its clock, 12.8 to 41.1 um away, on an enable net with 6 or 7
+loads. The chain grew by one: 817 to 818 on chain 6 of the 160 MHz grade
+and of the compact derivative, 818 to 819 on chain 10 of the 180 MHz grade,
+and 829 to 830 on chain 7 of the 2048-wide derivative. The views write each
+layout's scan description (``mwi_scan.def``, ``scan_chains.tsv``), and the
+scan flush holds the lengths that it shifts to it. On a bad input, the
+180 MHz grade's released description against the ECO layout's flush, the
+comparison failed with ``SCAN DESCRIPTION FAIL chain 10: shifted 819 on
+clk, described 818 on clk``.
+
+Limits
+~~~~~~
+
+Four runs of the 180 MHz grade's and the 160 MHz grade's ECO with a bound
+lowered show what the procedure does at its limits, each into a folder of
+its own (``ECO_BUILD``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - result
+   * - ``eco-16-reach``
+     - 180 MHz, ``ECO_REPAIR_DISTANCE=10``
+     - every lever passed (``split of _1948_: no free spare buffer within
+       10.0 um of its driver``); the stage failed with ``eco: 1 endpoints
+       miss after repair, with no lever left that gains:
+       {u_parser.state[1]$_DFFE_PP0P_/D}``, the endpoint at -0.107 ns after
+       the last extraction, and no net left without its wires
+   * - ``eco-16-bound100``
+     - 160 MHz, ``ECO_SPARE_DISTANCE=100``
+     - the stage stopped before any edit: ``eco: the nearest free spare for
+       eco_gate_12 (or2_1), spare_4_6_mux2_1_0, is 134.4 um from the logic
+       it joins, over the bound of 100.0 um``
+   * - ``eco-16-fanout2``
+     - 160 MHz, ``ECO_LEAF_FANOUT=2``
+     - the flip-flop's leaf (4 loads) counted as full; it joined
+       ``clknet_9_2_0_clk`` two buffer levels up, clocked 0.383 ns earlier
+       at the slow corner, and its reset joined a net seven buffer levels up
+       the reset tree; no endpoint fell below its target (the patch's worst
+       setup +0.591 ns, hold +0.285 ns), and the stage passed
+   * - ``eco-16-fanout1``
+     - 160 MHz, ``ECO_LEAF_FANOUT=1``
+     - every net counted as full up to the port: ``eco: the clock net
+       clknet_leaf_70_clk and the nets above it up to clk have 1 loads or
+       more, and clk is driven by a port, past which the flip-flop would
+       leave its branch``
+
+No run put a flip-flop behind a clock gate whose leaves are full: the
+rehearsal's register is on the ungated clock. The climb stops at a clock
+gate in the same way as at the port.
+
+Failed attempts of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The first repair aimed at the bare margin and read -0.006 ns at sign-off
+  (above).
+* The first trials left nets without wires when they were taken back, and
+  took the dont_touch off unused spares (design review, E1 and E3). In the
+  run with a reach of 10 um the refused cut left ``net7351`` and the tie net
+  ``spare_2_4_low`` unrouted, and the report still gave 0 router
+  violations.
+* Two ``make eco`` calls started together on the released variant, after a
+  document change had made the patched copy stale, both wrote the copy: one
+  failed, and the other read the copy's description before it pointed into
+  the copy and synthesized the released RTL as the patched netlist. Both
+  were stopped; the copy is now written under a lock.
+
+What the procedure does not do
+------------------------------
+
+* It cannot add, move or resize a cell, so a miss that no spare in reach
+  mends needs another form of the patch or a full layout.
+* The scan flush checks each chain's length against the scan description,
+  not the order of its flip-flops.
+* A fix with more than one new flip-flop was not run.
 * The patch is proved against the resynthesized netlist, not against the
   RTL; the sign-off's ``rtl`` check covers that.

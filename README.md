@@ -506,13 +506,20 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 - Spare cells: 1% of the sites lie more than 120 um (107 um in the compact
   outline) from a cluster, up to 173 um (149 um), around the kernel table's
   middle, which gets none; a grid that met 100 um everywhere would need
-  about 2.6% of spares. A spare flip-flop behind a clock gate whose leaves
-  are full joins the gate's net one level up, which was not rehearsed
-  ([spare cells](runs/spares.rst)).
-- The ECO procedure mends no timing miss by itself: the same patch on the
-  180 MHz grade's layout reads -0.153 ns on the parser's state path, and
-  only a hand-made choice of spares could follow. A used spare flip-flop is
-  not scanned until the next full layout ([ECO rehearsal](runs/eco.rst)).
+  about 2.6% of spares ([spare cells](runs/spares.rst)).
+- Metal-only ECO ([ECO rehearsal](runs/eco.rst)):
+  - A spare flip-flop behind a clock gate whose leaves are full climbs the
+    branch's buffers to the first net with room and stops at the gate. The
+    climb ran on the ungated clock with the fanout bound lowered (runs
+    `eco-16-fanout2` and `eco-16-fanout1`), not behind a gate.
+  - The scan flush checks each chain's length against the scan
+    description, not the order of its flip-flops (design review, E7).
+  - A fix with more than one new flip-flop was not run (E6).
+  - The repair step's setup reserve of 0.05 ns rests on one endpoint, the
+    180 MHz grade's, whose flow-to-sign-off gap was 0.175 to 0.19 ns
+    against the flow's margin of 0.15 ns.
+  - A miss that no spare within 160 um mends needs another form of the
+    patch or a full layout; the stage stops and says so.
 - The extra DRC rules and the density rules ran on each release 1.4
   layout (`signoff run signoff/mwi_decks.toml --only drc` and its
   `mwi_180_decks.toml` and `mwi_compact_decks.toml` counterparts: 3,379 s,
@@ -529,11 +536,14 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     slow corner (up to 6.69 ns) is longer than the period, and the
     derivative reads and writes them in consecutive cycles. That a macro
     completes an access in 6.25 ns at the slow corner is assumed, not shown
-    (design review, WP2). A transistor-level simulation of the kit's
-    netlist of the 512x16, without wire parasitics, read back the right
-    words in three consecutive cycles at 6.25 ns at the slow corner, and
-    at 4.5 ns ([SRAM read cycle](tests/sram_cycle/README.rst)); the 512x32
-    and a netlist with parasitics were not simulated.
+    (design review, WP2). Transistor-level simulations of the kit's
+    netlists read back the right words in three consecutive cycles at
+    6.25 ns at the slow corner, and at 4.5 ns: the 512x16 whole and without
+    wire parasitics, and the 512x32 with its array cut to the two addressed
+    rows, without and with an estimate of the bit-line and word-line wiring
+    (access 5.06 ns in both; [SRAM read cycle](tests/sram_cycle/README.rst)).
+    The kit has no extracted netlist of the macros, so the wiring outside
+    the array, coupling and mismatch were not simulated.
   - The far bank B2 gets the shortest SRAM clock lead (1.41 ns after
     routing, 1.19 ns after the tree); its read keeps +0.26 ns at sign-off,
     but at the Liberty table's worst read the shortest lead would leave
@@ -542,15 +552,16 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     183 um (the 160 MHz grade: 120 and 173 um); the taller SRAM rows and
     their halos take 50 points of the grid ([2048-wide derivative](runs/wide.rst)).
   - The static IR drop is 2.5 mV, about twice the 160 MHz grade's 1.3 mV
-    for 6% more power; the cause was not analysed (limit 36 mV).
+    for 6% more power (limit 36 mV). It peaks in the pass-through input
+    buffer column at the west edge, whose pins fall between two VDD feed
+    rails in the larger outline; the grid has no fault. The solver's
+    network shows a step on one Metal1 rail of 11 to 19 ohm where the
+    rail's own resistance is 0.9 to 2.8 ohm, on both layouts, for which no
+    cause was found ([2048-wide derivative](runs/wide.rst)).
   - Synthesis gives the vertical pass 1,908 more cells than at the released
-    setting; the cause was not analysed.
-  - `make area_breakdown` stops on every layout with spare cells (it has no
-    class for them), so the derivative's record counts area by unit from
-    the routed netlist instead of by cell origin.
-  - The ECO stage ran once on the derivative's layout (run `eco-wide-1`,
-    [ECO on the derivative](runs/eco-wide.rst)); no whole sign-off of that
-    ECO was run, and CI does not run it.
+    setting: its eight unchanged multipliers are mapped differently (+2,188
+    cells), and the width change adds four flip-flops; why synthesis chose
+    another mapping was not shown.
   - The extra DRC and density rules of `mwi_wide-decks` (`signoff run
     signoff/mwi_wide_decks.toml --only drc`, 3,829 s, on layout wide-4's
     GDS, the release's DEF) found 0 extra-rule markers and 12 density rules
@@ -573,27 +584,26 @@ The test command, which CI runs, is
 It checks that the 180 MHz grade's design description differs from the
 160 MHz grade's only in the compute clock, runs the testbench (`make test`:
 35 runs in Verilator, 24 of them from a random start state) and the
-sign-off checks of the sources (`signoff run signoff/mwi.toml --only
-lock,design,bench,coverage,mutants`, `lock,design,bench` of
+sign-off checks of the sources (`lock,design,bench,coverage,mutants` of
+`signoff/mwi.toml` and `signoff/mwi_wide.toml`, `lock,design,bench` of
 `signoff/mwi_180.toml` and `lock,design` of `signoff/mwi_compact.toml`).
-Then it synthesizes both grades afresh and builds the three layouts (both
-grades and the compact derivative) side by side, 4 threads each: the early
-sign-off of the constraints, the layout flow at full size through routing
-and finishing with the floorplan check, the early sign-off on the placed
-layout, the layout checks (router and antenna violations, slack of both
-modes at both corners, no TopMetal2), and the equivalence of the routed
-netlist with the RTL. Beside the two grades it synthesizes the ECO
-rehearsal's patched sources; last it runs the ECO on the 160 MHz layout that
-it built (`make eco eco_check`) and the sign-off's frozen check on the
-result (`signoff run signoff/mwi_eco.toml --only frozen`). It took 12.5
-minutes at commit 745a232 and 12.0 minutes at commit 0a740e0, each on a
-clean clone with an empty HOME. The clone's `build/` reached 6.3 GB at
-commit 12901c2. `.ci/run` first checks that the clone's disk has at least
-10 GB free (`CI_MIN_FREE_GB`) and stops with a message if not: CI of commit
-12901c2 once failed after 399 s when the machine's disk filled up (errno 28
-while writing the 160 MHz GDS), and passed on the same commit once old
-build folders were removed; at commit 4589a05, with the check, it passed in
-12.2 minutes, and at commit 4229ab4 in 11.7 minutes.
+Then it synthesizes both grades afresh, with the ECO rehearsal's patched
+sources beside them, and builds the three released layouts (both grades and
+the compact derivative) side by side, 4 threads each: the early sign-off of
+the constraints, the layout flow at full size through routing and finishing
+with the floorplan check, the early sign-off on the placed layout, the
+layout checks (router and antenna violations, slack of both modes at both
+corners, no TopMetal2), and the equivalence of the routed netlist with the
+RTL. The 2048-wide derivative follows with the same checks on its 8
+threads, beside the 180 MHz grade's synthesis of the patched sources. Last,
+the rehearsed ECO runs on each of the four layouts that CI built, in two
+waves of 4 threads a job (`make ci_eco` with the layout's switch): the ECO
+stage with its repair and scan steps, the proof of the ECO netlist against
+the patched synthesis (`eco_check`) and the sign-off's frozen check of the
+layout's ECO configuration. No wave asks for more than 12 of the machine's
+15 cores. `.ci/run` first checks that the clone's disk has at least 10 GB
+free (`CI_MIN_FREE_GB`) and stops with a message if not: CI of commit
+12901c2 once failed after 399 s when the machine's disk filled up.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
@@ -613,9 +623,13 @@ compact derivative), `make spare_table` and `make spare_picture` (a
 layout's spare cells), `make spares_table` (a layout of release 1.3
 against release 1.4), the ECO targets `make eco_sources`, `eco_bench`,
 `eco_synth`, `eco_patch`, `eco`, `eco_check`, `eco_timing`,
-`eco_layout_checks`, `eco_masks` and `eco_views` (each takes `GRADE` and
-`OUTLINE`; `ECO_BASE` and `ECO_BUILD` name the layouts), `make signoff_eco`
-(the rehearsal's sign-off and own checks), `make fullsize`
+`eco_layout_checks`, `eco_masks`, `eco_views` and `eco_handoff` (each takes `GRADE`,
+`OUTLINE` and `VARIANT`; `ECO_BASE` and `ECO_BUILD` name the layouts, and
+`ECO_SPARE_DISTANCE`, `ECO_LEAF_FANOUT`, `ECO_REPAIR_DISTANCE`,
+`ECO_REPAIR_ROUNDS` and `ECO_SETUP_RESERVE` the procedure's bounds), `make
+signoff_eco` (the rehearsal's sign-off and own checks on the layout that the
+switches choose), `make eco_table` (the ECO record of the four layouts),
+`make fullsize`
 (full-size frames), `make bench-sim` (the workload in the four-state
 simulator), and the project's own netlist checks `make xcheck`, `scan-flush`
 and `netlist-latency`. `python3 model/gen_cases.py` rewrites the test cases
@@ -627,8 +641,10 @@ routed GDS and DEF, the LEF abstract, Liberty timing models at the slow and
 fast corners (each written in a session with that corner alone, from
 constraints without driving cells), the netlist, the SPEF of each corner, the
 constraints of each mode, the written pin order (`mwi_pin_order.txt`, from
-`flow/pin_order.txt` or `flow/pin_order_compact.txt`) and the table of every signal pin read back from the
-layout (`mwi_pins.txt`: edge, order, layer and position).
+`flow/pin_order.txt` or `flow/pin_order_compact.txt`), the table of every signal pin read back from the
+layout (`mwi_pins.txt`: edge, order, layer and position) and the scan
+description (`mwi_scan.def`: every chain in order, as a DEF SCANCHAINS
+section).
 
 The project needs the installed `signoff` command, which is the sign-off of
 this block, and the tools named in [tools/README.rst](tools/README.rst), which
