@@ -247,9 +247,12 @@ again, as in release 1.4.
 What was not done
 -----------------
 
-* No whole sign-off of ``signoff/mwi_wide_eco.toml`` was run, and ``make
-  signoff_eco`` serves the 160 MHz grade's configuration only; the views,
-  four-state reset check and scan flush of the ECO layout were not run.
-* The new flip-flop is not scanned until the next full layout.
+* No whole sign-off of ``signoff/mwi_wide_eco.toml`` was run for this
+  record, and ``make signoff_eco`` then served the 160 MHz grade's
+  configuration only; the views, four-state reset check and scan flush of
+  the ECO layout were not run. Release 1.6 runs all of them on every layout,
+  the derivative's included (metal-only ECO rehearsal, section Release 1.6).
+* The new flip-flop was not scanned in this run; from release 1.6 the stage
+  stitches it into its nearest chain.
 * The ECO stage and its synthesis run on 4 threads at every variant; the
   derivative's own layout is made on 8.

@@ -482,6 +482,46 @@ SRAMs over the core.
      - 0
      - 1,882,884
      - 63.4%
+   * - eco-16-160
+     - 5e80c63 (the ECO stage of release 1.6 on r14-160)
+     - ECO layout; repair found no target; new flip-flop in chain 6 (818)
+     - +0.350
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 1,846,932
+     - 63.6%
+   * - eco-16-180
+     - 5e80c63 (on r14-180)
+     - ECO layout; the patch read -0.139 ns, two load splits in repair brought its endpoint to +0.252 ns; chain 10 (819)
+     - +0.195
+     - 0
+     - +0.073
+     - none
+     - 0
+     - 1,853,342
+     - 63.8%
+   * - eco-16-compact
+     - 5e80c63 (on r14-compact)
+     - ECO layout; repair found no target; chain 6 (818)
+     - +0.321
+     - 0
+     - +0.070
+     - none
+     - 0
+     - 1,846,201
+     - 70.7%
+   * - eco-16-wide
+     - 5e80c63 (on wide-4)
+     - ECO layout; repair found no target; chain 7 (830)
+     - +0.173
+     - 0
+     - +0.072
+     - none
+     - 0
+     - 1,882,885
+     - 63.4%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -514,6 +554,10 @@ compact derivative's runs ``compact-1`` to ``compact-5`` and its sign-off
 runs, with release 1.1 against the derivative), ``spares.rst`` (release
 1.4: the spare cells of the three layouts, the grades' cell Liberty and
 margins, runs ``f1-160`` and ``r14-*``), ``eco.rst`` (the rehearsed
-metal-only ECO, run ``eco-1``) and ``wide.rst`` (the 2048-wide derivative's
+metal-only ECO, run ``eco-1``, and release 1.6's runs ``eco-16-*`` on all
+four layouts) and ``wide.rst`` (the 2048-wide derivative's
 runs ``wide-place-1`` to ``wide-4`` and its sign-off runs ``signoff-wide-1`` and ``signoff-wide-2``,
-with the table of the derivative against the 160 MHz grade).
+with the table of the derivative against the 160 MHz grade), ``eco-wide.rst``
+(the first ECO on the derivative, run ``eco-wide-1``) and ``area-r16.rst``
+(the area of the four released layouts by unit and origin, spare cells
+apart).
