@@ -31,6 +31,22 @@ mwi_180,setup_slack_ns,0.144777
 mwi_180,synth_cells,85480
 mwi_180,timed_endpoints,97607
 mwi_180,wire_length_um,6.19564e+06
+mwi_180_eco,bench_cycles,21640
+mwi_180_eco,bench_pairs_per_kcycle,4000
+mwi_180_eco,cell_area_um2,1.85334e+06
+mwi_180_eco,core_area_um2,3.51558e+06
+mwi_180_eco,die_area_um2,3.58145e+06
+mwi_180_eco,die_aspect,2.00018
+mwi_180_eco,excepted_endpoints,15570
+mwi_180_eco,exceptions,15
+mwi_180_eco,hold_slack_ns,0.058729
+mwi_180_eco,max_delays_ns,5.555
+mwi_180_eco,period_ns,5.555
+mwi_180_eco,power_mw,127.962
+mwi_180_eco,setup_slack_ns,0.063927
+mwi_180_eco,synth_cells,85493
+mwi_180_eco,timed_endpoints,97614
+mwi_180_eco,wire_length_um,6.19971e+06
 mwi_compact,bench_cycles,21619
 mwi_compact,bench_pairs_per_kcycle,4000
 mwi_compact,cell_area_um2,1.8462e+06
@@ -47,6 +63,22 @@ mwi_compact,setup_slack_ns,0.223051
 mwi_compact,synth_cells,84386
 mwi_compact,timed_endpoints,97495
 mwi_compact,wire_length_um,6.04078e+06
+mwi_compact_eco,bench_cycles,21619
+mwi_compact_eco,bench_pairs_per_kcycle,4000
+mwi_compact_eco,cell_area_um2,1.8462e+06
+mwi_compact_eco,core_area_um2,3.16009e+06
+mwi_compact_eco,die_area_um2,3.22255e+06
+mwi_compact_eco,die_aspect,1.99773
+mwi_compact_eco,excepted_endpoints,15538
+mwi_compact_eco,exceptions,15
+mwi_compact_eco,hold_slack_ns,0.072912
+mwi_compact_eco,max_delays_ns,6.25
+mwi_compact_eco,period_ns,6.25
+mwi_compact_eco,power_mw,114.049
+mwi_compact_eco,setup_slack_ns,0.208437
+mwi_compact_eco,synth_cells,84348
+mwi_compact_eco,timed_endpoints,97502
+mwi_compact_eco,wire_length_um,6.04468e+06
 mwi_eco,bench_cycles,21619
 mwi_eco,bench_pairs_per_kcycle,4000
 mwi_eco,cell_area_um2,1.84693e+06
@@ -79,3 +111,19 @@ mwi_wide,setup_slack_ns,0.136168
 mwi_wide,synth_cells,86691
 mwi_wide,timed_endpoints,98945
 mwi_wide,wire_length_um,6.27226e+06
+mwi_wide_eco,bench_cycles,21619
+mwi_wide_eco,bench_pairs_per_kcycle,4000
+mwi_wide_eco,cell_area_um2,1.88288e+06
+mwi_wide_eco,core_area_um2,3.9916e+06
+mwi_wide_eco,die_area_um2,4.06176e+06
+mwi_wide_eco,die_aspect,2.00008
+mwi_wide_eco,excepted_endpoints,15930
+mwi_wide_eco,exceptions,15
+mwi_wide_eco,hold_slack_ns,0.064641
+mwi_wide_eco,max_delays_ns,6.25
+mwi_wide_eco,period_ns,6.25
+mwi_wide_eco,power_mw,121.123
+mwi_wide_eco,setup_slack_ns,0.136084
+mwi_wide_eco,synth_cells,86667
+mwi_wide_eco,timed_endpoints,98952
+mwi_wide_eco,wire_length_um,6.27652e+06
