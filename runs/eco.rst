@@ -360,6 +360,71 @@ No run put a flip-flop behind a clock gate whose leaves are full: the
 rehearsal's register is on the ungated clock. The climb stops at a clock
 gate in the same way as at the port.
 
+Sign-off of the new ECO configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three ECO configurations without a record row were signed off with
+``--record`` in a clean checkout of commit fb3b6b4, one at a time, each
+rebuilding its base layout first (``make signoff_eco SWITCH
+SIGNOFF_ARGS=--record``). Each ECO layout repeated ``eco-16-*`` bit for bit
+(DEF ``9307496ae135...``, ``8742da04ca40...`` and ``dff823c1e26c...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - result
+     - setup / hold (ns)
+     - power (mW)
+     - nets routed again (``frozen``)
+     - time
+   * - ``signoff-eco-wide-1``
+     - ``signoff/mwi_wide_eco.toml``
+     - SIGNOFF PASS, 30 checks, frozen 7 of 7; all 7 own checks passed
+     - +0.136 / +0.065
+     - 121.12
+     - 74
+     - 22 min
+   * - ``signoff-eco-180-2``
+     - ``signoff/mwi_180_eco.toml``
+     - SIGNOFF PASS, 30 checks, frozen 7 of 7; all 7 own checks passed
+     - +0.064 / +0.059
+     - 127.96
+     - 63
+     - 27 min
+   * - ``signoff-eco-compact-1``
+     - ``signoff/mwi_compact_eco.toml``
+     - SIGNOFF PASS, 30 checks, frozen 7 of 7; all 7 own checks passed
+     - +0.208 / +0.073
+     - 114.05
+     - 51
+     - 28 min
+
+Their figures are in ``figures-signoff-eco-wide-1.tsv``,
+``figures-signoff-eco-180-2.tsv`` and ``figures-signoff-eco-compact-1.tsv``
+(``scripts/release_table.py extract``), and those of the failed first run on
+the 180 MHz grade in ``figures-signoff-eco-180-1.tsv``. Against the release
+runs of their base layouts (release 1.5):
+
+* The derivative keeps its setup and hold, +0.136 and +0.065 ns.
+* The compact derivative's worst setup is now the patch's endpoint
+  ``u_parser.state[2]``, +0.208 ns against the base's +0.223 ns in a lane;
+  the flow gave that endpoint +0.465 ns, a gap of 0.257 ns.
+* The 180 MHz grade's worst setup is the repaired endpoint
+  ``u_parser.state[1]``, +0.064 ns against the base's +0.145 ns; the flow
+  gave it +0.252 ns, a gap of 0.188 ns.
+
+So the gap between the flow's timing and sign-off's on the patch's paths was
+0.175 to 0.257 ns in these runs, against the 0.20 ns that the repair step's
+target leaves; a patch repaired to its target in the flow can still miss at
+sign-off by up to about 0.06 ns, and the sign-off then fails it. Both ECO
+layouts here met sign-off.
+The runs' own checks include the scan flush with the new flip-flop in its
+chain, and its lengths held to the scan description. A first run of
+``signoff/mwi_wide_eco.toml`` without ``--record`` was stopped after its
+``frozen`` check had passed, to make room for these.
+
 Failed attempts of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -515,9 +515,13 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
   - The scan flush checks each chain's length against the scan
     description, not the order of its flip-flops (design review, E7).
   - A fix with more than one new flip-flop was not run (E6).
-  - The repair step's setup reserve of 0.05 ns rests on one endpoint, the
-    180 MHz grade's, whose flow-to-sign-off gap was 0.175 to 0.19 ns
-    against the flow's margin of 0.15 ns.
+  - The repair step aims setup at the flow's margin and a reserve, 0.20 ns
+    in all, but on the patch's paths the flow read 0.175 to 0.257 ns more
+    than sign-off (the 180 MHz grade's and the compact derivative's
+    parser endpoints). A patch repaired to its target can so miss at
+    sign-off by up to about 0.06 ns; the sign-off fails it, and
+    `ECO_SETUP_RESERVE` must then be raised for that ECO. The cause of the
+    larger gap on these paths was not analysed.
   - A miss that no spare within 160 um mends needs another form of the
     patch or a full layout; the stage stops and says so.
 - The extra DRC rules and the density rules ran on each release 1.4
