@@ -695,7 +695,7 @@ matters: a spare flip-flop has its clock tied low and its reset high, and
 is on no scan chain. The views show no spare.
 
 Metal-only ECO procedure
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 A late logic fix is made by the block's team as a script on the released
 database of whichever layout the chip carries (specification, Spare cells and

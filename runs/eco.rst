@@ -425,6 +425,13 @@ chain, and its lengths held to the scan description. A first run of
 ``signoff/mwi_wide_eco.toml`` without ``--record`` was stopped after its
 ``frozen`` check had passed, to make room for these.
 
+The release runs at commit 75e6858 then passed all four ECO configurations
+with ``--release`` and every own check (``signoff-eco-4``,
+``signoff-eco-180-3``, ``signoff-eco-compact-2``, ``signoff-eco-wide-2``;
+sign-off, section of release 1.6), on the same ECO layouts; the 160 MHz
+grade's ECO layout is ``45d684373fe5...``, with 58 nets routed again by the
+sign-off's count.
+
 Failed attempts of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -35,13 +35,14 @@ configuration of its own:
 
 ![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
 
-**Status:** release 1.5 (commit b333247): the three released layouts, the
-2048-wide derivative and the rehearsed metal-only ECO, each signed off with
-its goals. Each was built again from a clean checkout with `build/` empty
-and passed its `--release` sign-off with every own check (runs
-`signoff-14`, `signoff-180-6`, `signoff-compact-7`, `signoff-wide-3` and
-`signoff-eco-3`); see Release 1.5 below. The released layouts are release
-1.4's bit for bit. Open points are listed below.
+**Status:** release 1.6 (commit 75e6858): the four released layouts and the
+rehearsed metal-only ECO on each of them, every one signed off with its
+goals. Each was built again from a clean checkout with `build/` empty and
+passed its `--release` sign-off with every own check (runs `signoff-15`,
+`signoff-180-7`, `signoff-compact-8`, `signoff-wide-4`, `signoff-eco-4`,
+`signoff-eco-180-3`, `signoff-eco-compact-2` and `signoff-eco-wide-2`); see
+Release 1.6 below. The released layouts are release 1.5's bit for bit. Open
+points are listed below.
 
 ## Targets and results, 160 MHz grade
 
@@ -71,6 +72,7 @@ table of the two is in [spare cells](runs/spares.rst).
 | registers cloned from placed timing, slack before and after | 22 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
 | about 109,000 cells (planned size, corrected) | 84,386 synthesized; 102,327 placed, 2,160 of them spare cells | signoff-13 |
 | spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 17 spare gates and 1 spare flip-flop, stitched into chain 6 (818); no repair needed; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-4, [ECO rehearsal](runs/eco.rst) |
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-13, extra-rule run in [signoff](runs/signoff.rst) |
 | testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-13 |
 | release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 114.32 mW (release 1.3: 115.74 mW) | signoff-13 |
@@ -98,6 +100,7 @@ and release 1.4's in [spare cells](runs/spares.rst).
 | registers cloned from placed timing, slack before and after | 39 weight registers cloned; worst +0.136 ns at placement end, +0.320 ns routed | [clones](runs/clones.rst) |
 | cells within the locked ceiling | 85,480 synthesized; 102,732 placed (101,616), 2,160 of them spare cells; cell area 1,853,342 um2 (1,843,233); utilization 63.8% (63.5%) | signoff-180-5 |
 | spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 19 spare gates and 1 spare flip-flop, chain 10 (819); the repair step's two load splits took the patch's endpoint from -0.139 to +0.252 ns in the flow; sign-off setup +0.064 ns, hold +0.059 ns; 9 masks; frozen 7 of 7 | signoff-eco-180-3, [ECO rehearsal](runs/eco.rst) |
 | testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-5 |
 | hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.8 ps | [views of release 1.4](runs/views-1.4.rst) |
 
@@ -123,6 +126,7 @@ runs in [compact derivative](runs/compact.rst), and release 1.4's in
 | seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-6 |
 | cells and wires | 102,266 placed cells (100,172), 2,032 of them spare cells, cell area 1,846,201 um2 (1,822,189), utilization 70.7% (70.0%), signal wires 6,040,781 um (6,016,645) | signoff-compact-6 |
 | spare cells for a metal-only fix | 127 clusters of 16 cells, 2.0% of the placed cells; 99% of the sites within 107 um of a cluster | [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 17 spare gates and 1 spare flip-flop, chain 6 (818); no repair needed; sign-off setup +0.208 ns at the patch's endpoint; 9 masks; frozen 7 of 7 | signoff-eco-compact-2, [ECO rehearsal](runs/eco.rst) |
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-compact-6, extra-rule run in [signoff](runs/signoff.rst) |
 | registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.411 ns at placement end, +0.432 ns routed | [clones](runs/clones.rst) |
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-6 |
@@ -154,10 +158,79 @@ and mutant 15 in the netlist checks.
 | static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.209% worst rail (2.5 mV), 224 VDD and 196 VSS feed points | signoff-wide-1 |
 | maximum fanout 16; signals on Metal1 to Metal5, TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-wide-1 |
 | cells within the locked ceiling of 220,000 | 86,691 synthesized; 105,175 placed, 2,160 of them spare cells; cell area 1,882,885 um2; utilization 63.4% finished | signoff-wide-1 |
-| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.05% of the placed cells; 99% of the sites within 136 um of a cluster; the ECO stage ran once on the layout with the rehearsal's patch: 21 spares, 9 masks, frozen 7 of 7 | [ECO on the derivative](runs/eco-wide.rst) |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.05% of the placed cells; 99% of the sites within 136 um of a cluster | [spare cells](runs/wide.rst) |
+| the rehearsed fix as a metal-only ECO | 20 spare gates and 1 spare flip-flop, chain 7 (830); no repair needed; sign-off setup +0.136 ns, hold +0.065 ns, 121.12 mW; 9 masks; frozen 7 of 7 | signoff-eco-wide-2, [ECO rehearsal](runs/eco.rst) |
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-wide-1 |
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-1 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-2 own checks |
+
+## Release 1.6
+
+Release 1.6 is commit 75e6858. It makes the metal-only ECO a production
+procedure: the ECO stage now repairs the fix's timing with spare cells and
+stitches its new flip-flop into a scan chain, both in metal only, and the
+procedure is rehearsed and signed off on each of the four layouts. The four
+released layouts keep their RTL, netlists, constraints, pin orders,
+outlines, SRAMs and layouts, and each rebuilt bit for bit (DEF
+8c674ff28b55, 7af3c6ac5e91, 2ed3a47f3c44 and 22b87893bec6). From a clean
+checkout with `build/` empty, one after the other:
+
+| run | command | result | figures | time |
+|---|---|---|---|---|
+| `signoff-15` | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.306, hold +0.069 ns, 114.32 mW | 22.7 min |
+| `signoff-180-7` | `make signoff GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.145, hold +0.059 ns, 127.95 mW | 22.1 min |
+| `signoff-compact-8` | `make signoff OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.223, hold +0.073 ns, 114.04 mW | 19.7 min |
+| `signoff-wide-4` | `make signoff VARIANT=wide SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.136, hold +0.065 ns, 121.11 mW | 21.7 min |
+| `signoff-eco-4` | `make signoff_eco SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.306, hold +0.069 ns, 114.33 mW | 20.9 min |
+| `signoff-eco-180-3` | `make signoff_eco GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_180_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.064, hold +0.059 ns, 127.96 mW | 21.8 min |
+| `signoff-eco-compact-2` | `make signoff_eco OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_compact_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.208, hold +0.073 ns, 114.05 mW | 20.8 min |
+| `signoff-eco-wide-2` | `make signoff_eco VARIANT=wide SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_wide_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.136, hold +0.065 ns, 121.12 mW | 24.2 min |
+
+After the runs, `make handoff`, `make views_180` (lef_pins PASS, 774 pins), `make handoff OUTLINE=compact` and `make handoff VARIANT=wide` wrote the views of the four layouts, each with its scan description `mwi_scan.def`.
+Each release run's figures equal those of the run before it on the same
+layout (`signoff-14`, `signoff-180-6`, `signoff-compact-7`,
+`signoff-wide-3`; the ECO record runs `signoff-eco-180-2`,
+`signoff-eco-compact-1` and `signoff-eco-wide-1`), the RTL simulation time
+aside (`runs/figures-signoff-15.tsv` and the others of this release; [sign-off](runs/signoff.rst)).
+
+ECO by layout (runs `eco-16-*` and the ECO release runs; the generated
+table of every figure is in the [ECO record](runs/eco.rst)):
+
+| layout | patch | repair | the patch's worst setup in the flow: routed patch, after repair | sign-off setup / hold | new flip-flop | nets routed again: stage / sign-off | masks | stage time | ECO DEF |
+|---|---|---|---|---|---|---|---|---|---|
+| 160 MHz | 17 gates, 1 flip-flop | none needed | +0.633, +0.633 ns | +0.306 / +0.069 ns (base's) | chain 6, 817 to 818 | 46 / 58 | 9: Metal1 to Metal5, Via1 to Via4 | 15.6 s | 45d684373fe5 |
+| 180 MHz | 19 gates, 1 flip-flop | 2 load splits behind spare `buf_2` cells | -0.139, +0.252 ns | +0.064 / +0.059 ns | chain 10, 818 to 819 | 53 / 63 | 9 | 49.7 s | 8742da04ca40 |
+| compact | 17 gates, 1 flip-flop | none needed | +0.465, +0.465 ns | +0.208 / +0.073 ns | chain 6, 817 to 818 | 47 / 51 | 9 | 14.5 s | dff823c1e26c |
+| 2048-wide | 20 gates, 1 flip-flop | none needed | +0.330, +0.330 ns | +0.136 / +0.065 ns (base's) | chain 7, 829 to 830 | 50 / 74 | 9 | 18.8 s | 9307496ae135 |
+
+What changed:
+
+- The specification's section Spare cells and ECOs gains Timing repair in
+  metal only, Scan in metal only and Limits, and the rule for a flip-flop
+  behind a full clock branch. One round of review by reading found 11
+  faults, 2 of them serious, each in the design review (E1 to E11) with its
+  fix and run.
+- The ECO stage (`flow/eco.tcl`, `flow/eco_repair.tcl`): spares chosen by
+  the timing of the cone that they join; a repair step that tries load
+  splits, wire cuts, stronger buffers, another choice of spares and the
+  spare delay cell on global-route estimates, keeps the best fair edit and
+  routes and extracts it, up to three rounds, to the flow's margins with a
+  setup reserve of 0.05 ns; the new flip-flop joins its nearest chain; the
+  stage fails on a miss, an unrouted net, a full clock branch or a spare out
+  of reach, and says which.
+- The views write every layout's scan description (`mwi_scan.def`,
+  `scan_chains.tsv`), and the scan flush holds its lengths to it.
+- Sign-off configurations for the ECOs of the 180 MHz grade and the compact
+  derivative (`signoff/mwi_180_eco.toml`, `signoff/mwi_compact_eco.toml`),
+  and `make signoff_eco` with the layout's switch; the 180 MHz ECO takes the
+  patched copy synthesized at its grade.
+- Findings of the review of release 1.5: `make area_breakdown` counts spare
+  cells apart and ran on all four layouts ([area](runs/area-r16.rst)); the
+  derivative's IR drop and vertical-pass cells are analysed in its
+  [record](runs/wide.rst); the 512x32 was simulated in consecutive reads
+  with an estimate of its wiring ([SRAM read cycle](tests/sram_cycle/README.rst)).
+- CI runs the ECO stage with its repair and scan steps, the ECO netlist's
+  proof and the frozen check on each of the four layouts that it builds.
 
 ## Release 1.5
 
@@ -605,9 +678,11 @@ waves of 4 threads a job (`make ci_eco` with the layout's switch): the ECO
 stage with its repair and scan steps, the proof of the ECO netlist against
 the patched synthesis (`eco_check`) and the sign-off's frozen check of the
 layout's ECO configuration. No wave asks for more than 12 of the machine's
-15 cores. `.ci/run` first checks that the clone's disk has at least 10 GB
-free (`CI_MIN_FREE_GB`) and stops with a message if not: CI of commit
-12901c2 once failed after 399 s when the machine's disk filled up.
+15 cores. It passed on a clean clone with an empty HOME at commit a9a6fdc
+in 28.9 minutes (1,733 s), with a sign-off run beside it. `.ci/run` first
+checks that the clone's disk has at least 10 GB free (`CI_MIN_FREE_GB`) and
+stops with a message if not: CI of commit 12901c2 once failed after 399 s
+when the machine's disk filled up.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `finish`, `views` (each stage is redone when the content of its inputs
