@@ -78,8 +78,11 @@ endef
 all: synth
 
 # TEST
+# The bench's runs, then the receiver path's unit bench, which also asserts
+# that the parser reads every beat in IDLE as a packet's first beat.
 test:
 	bash tests/run_bench.sh
+	bash tests/unit/run_receiver.sh
 
 # SYNTHESIS
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) scripts/unit_cells.py

@@ -67,7 +67,8 @@
       "+test=reset_clk +seed=8",
       "+test=reset_both +seed=9",
       "+test=config_wait +seed=10",
-      "+test=box_room +seed=11"
+      "+test=box_room +seed=11",
+      "+test=packet_start +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -892,3 +892,49 @@ Findings of the review of release 1.5, each with its fix or run:
   flip-flops (the derivative's record, Cells of the vertical pass).
 * R4, the 512x32's consecutive reads (WP2): see the SRAM read cycle record
   (``tests/sram_cycle``).
+
+Release 1.7: packet start in the parser
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - While no configuration was active, the parser took any beat that it
+       read with ``grid_tuser`` = 1 and the marker for a configuration
+       header, also a beat further into a packet. After an invalid
+       configuration packet, or after a reset with the source carrying on
+       with its packet, a grid row whose later beat looks like a valid
+       header, with ``grid_tlast`` eight beats after it, became the active
+       configuration, and the rows behind it came out as a frame
+       (interface document, sections Grid stream and Resets)
+     - serious
+     - ``packet_first`` in the parser marks the next beat read as the first
+       of a packet: set by a reset and while ``rx_flush`` is high, and
+       loaded with ``rx_last`` at each pop. The header check in HUNT
+       requires it; in IDLE the last beat read ended a packet. The model
+       follows the same rule, and the interface document states which beat
+       is a packet's first after each reset
+     - case ``packet_start`` of the bench (``+test=packet_start``) on both
+       grades and the derivative, and the assertion of the receiver bench
+       (``tests/unit/rx_tb.sv``) that ``packet_first`` is high in IDLE
+
+The case ``packet_start`` sends, each scenario after ``rst_n`` at an idle
+point and followed by a valid frame: a grid row whose beat 1, 2 or 7 is
+header-like, behind a configuration packet that fails a frame limit (H = 8);
+such a row as the first packet after ``rst_n`` (beat 1) and after
+``fab_rst_n`` alone (beat 3); one with ``grid_tlast`` three beats after that
+beat; ``rst_n`` alone once a row's first beat was taken, the source carrying
+on with the header-like beat at beat 6 or 9; and the one exception that the
+interface document states, a tail whose first beat accepted after ``rst_n``
+is header-like. The rows of a 128 x 32 frame at S = 8 follow each row.
+Built with the parser of release 1.6 (commit 1ceafcd), the bench fails the
+case at its first scenario, with coordinate beats where none are expected.
+In a probe, not kept, each scenario alone also failed on that parser and
+passed on the mended one.

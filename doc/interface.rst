@@ -395,10 +395,15 @@ are cleared only while both resets are low together, so at power-up both
 resets must be asserted together.
 
 After either reset, grid beats are dropped (bit 5) until a valid configuration
-packet arrives. A beat counts as the start of a configuration packet only when
-``grid_tuser`` is 1 and the marker matches, so the tail of a packet that a
-reset interrupted is never taken for a new packet, and a tail that happens to
-hold the marker fails the length check.
+packet arrives. A beat starts a configuration packet then only when it is the
+first beat of a packet, ``grid_tuser`` is 1 and the marker matches. After
+``rst_n``, ``fab_rst_n`` or both, the first beat of a packet is the first beat
+accepted once ``grid_tready`` has risen (section Ready after a reset; beats
+accepted before are discarded), and from then on each beat after a beat with
+``grid_tlast``. The tail of a packet that a reset interrupted is therefore
+dropped up to its ``grid_tlast``, unless its first beat accepted after the
+reset has ``grid_tuser`` = 1 and the marker: that beat is taken as a
+configuration header.
 
 ``grid_tready`` is high only when both sides of the receiver are out of reset
 and the discard has ended. It rises at the ``fab_clk`` edge that section Ready

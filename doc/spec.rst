@@ -672,8 +672,8 @@ Changes after the freeze:
   ungated clock: the window's idle proof (design review, section Surviving
   mutants) clocks every register in every step, and a gate on either of the
   other two made synthesis build the vertical multipliers about 25% larger.
-  The parser state, ``cfg_kern_idx`` and ``commit_count`` and the vertical
-  pass's state are too small for a gate of their own.
+  The parser state, ``packet_first``, ``cfg_kern_idx`` and ``commit_count``
+  and the vertical pass's state are too small for a gate of their own.
 
   On the layout of the change with release 1.0's flow (run ``gate-1``) the
   workload takes 117.7 mW: registers 54.5, combinational 29.3, clock network
@@ -1405,8 +1405,7 @@ is selected by the define ``MWI_WIDE`` in its own design description
 (``design_wide.json``), which sets one set of parameters in the package
 ``mwi_frame_pkg``: the frame limits, the widths of the width field and of the
 column counters, the memory depth and address width, and the tiles per tile
-row. Without the define the package gives the released values, and the
-equivalence check is to prove that setting equal to the RTL of release 1.4.
+row. Without the define the package gives the released values.
 
 The derivative changes the frame limit, the memories and what follows from
 them. These stay as in the 160 MHz grade:

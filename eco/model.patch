@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f09de0e..4d25bcf 100644
+index 68cbec5..fac5463 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -207,8 +207,10 @@ class Case:
@@ -13,7 +13,7 @@ index f09de0e..4d25bcf 100644
          beats = m.config_packet(config.width, config.height, config.scode, config.kernel,
                                  filler=self.filler, **options)
          self.send(beats)
-@@ -475,6 +477,10 @@ def write_hex(path, words, digits, options=""):
+@@ -492,6 +494,10 @@ def write_hex(path, words, digits, options=""):
  
  # CASES
  
@@ -24,7 +24,7 @@ index f09de0e..4d25bcf 100644
  def config_of(width, height, spacing, kernel):
      return m.Config(width, height, {8: 0, 16: 1, 32: 2}[spacing], kernel)
  
-@@ -501,11 +507,11 @@ def case_bilinear(derivative=False):
+@@ -518,11 +524,11 @@ def case_bilinear(derivative=False):
      kernel = m.bilinear_kernel()
      case.gap(40)
      case.output_modes(coord=(READY_RANDOM, 180))
@@ -38,7 +38,7 @@ index f09de0e..4d25bcf 100644
      case.config(config)
      case.frame(random_grid(config, case.rng))
      case.frame(extreme_grid(config, case.rng))
-@@ -521,7 +527,7 @@ def case_bilinear(derivative=False):
+@@ -538,7 +544,7 @@ def case_bilinear(derivative=False):
  def case_spacing(derivative=False):
      case = Case("spacing", 303, 120000 if derivative else 60000, limits=limits_of(derivative))
      case.output_modes(props=PROP_CONTINUOUS)
@@ -47,7 +47,7 @@ index f09de0e..4d25bcf 100644
          config = config_of(width, height, spacing, m.bicubic_kernel())
          if width == 1920:
              # Boxes leave one every 64 cycles and only while no coordinate beat is on the
-@@ -531,10 +537,10 @@ def case_spacing(derivative=False):
+@@ -548,10 +554,10 @@ def case_spacing(derivative=False):
              case.output_modes(box=(READY_WHILE_COORD_IDLE, 64))
          case.config(config)
          case.frame(lens_grid(config, case.rng))
@@ -60,7 +60,7 @@ index f09de0e..4d25bcf 100644
      case.config(config)
      case.frame(extreme_grid(config, case.rng))
      case.frame(random_grid(config, case.rng))
-@@ -579,7 +585,7 @@ def case_backpressure(derivative=False):
+@@ -596,7 +602,7 @@ def case_backpressure(derivative=False):
      case.frame(lens_grid(narrow, case.rng))
      # Wider than 512 pixels, so that beats from pixel 512 on wait in the issue registers
      for spacing in (8, 16):
@@ -69,7 +69,7 @@ index f09de0e..4d25bcf 100644
          case.config(wide)
          case.output_modes(coord=(READY_RANDOM, 160), box=(READY_RANDOM, 90))
          case.frame(lens_grid(wide, case.rng))
-@@ -601,7 +607,7 @@ def case_ready_after_valid():
+@@ -618,7 +624,7 @@ def case_ready_after_valid():
      case.output_modes(coord=(READY_AFTER_VALID, 3), box=(READY_AFTER_VALID, 5))
      for width, height, spacing, kernel in ((256, 20, 8, m.bicubic_kernel()),
                                             (64, 16, 32, m.bilinear_kernel()),
@@ -78,7 +78,7 @@ index f09de0e..4d25bcf 100644
          config = config_of(width, height, spacing, kernel)
          case.config(config)
          case.frame(lens_grid(config, case.rng))
-@@ -619,7 +625,7 @@ def case_errors(derivative=False):
+@@ -636,7 +642,7 @@ def case_errors(derivative=False):
      case = Case("errors", 606, 160000 if derivative else 120000, filler=True, limits=limits)
      case.output_modes(coord=(READY_RANDOM, 230), box=(READY_RANDOM, 200))
      small = config_of(64, 16, 8, m.bicubic_kernel())
@@ -87,7 +87,7 @@ index f09de0e..4d25bcf 100644
  
      def good_frame(config):
          case.config(config)
-@@ -682,6 +688,7 @@ def case_errors(derivative=False):
+@@ -699,6 +705,7 @@ def case_errors(derivative=False):
          dict(width=60, height=16, scode=0),
          dict(width=limits.max_width + 4, height=16, scode=0),
          dict(width=130, height=16, scode=0),
@@ -95,7 +95,7 @@ index f09de0e..4d25bcf 100644
          dict(width=64, height=15, scode=0),
          dict(width=64, height=1540, scode=0),
          dict(width=64, height=16, scode=3),
-@@ -696,10 +703,10 @@ def case_errors(derivative=False):
+@@ -713,10 +720,10 @@ def case_errors(derivative=False):
          case.checkpoint()
          good_frame(other)
  
@@ -109,7 +109,7 @@ index f09de0e..4d25bcf 100644
              clean_reset(case)
              good_frame(config_of(width, 16, spacing, m.bicubic_kernel()))
  
-@@ -761,7 +768,7 @@ def reset_case(name, seed, kind, derivative=False):
+@@ -778,7 +785,7 @@ def reset_case(name, seed, kind, derivative=False):
      case = Case(name, seed, 200000 if derivative else 150000, limits=limits_of(derivative))
      case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
      config = config_of(64, 48, 8, m.bicubic_kernel())
@@ -118,7 +118,7 @@ index f09de0e..4d25bcf 100644
      for index in range(8):
          clean_reset(case)
          case.config(config)
-@@ -865,7 +872,7 @@ def settled_fabric_resets(case, config, after):
+@@ -882,7 +889,7 @@ def settled_fabric_resets(case, config, after):
  def case_config_wait():
      case = Case("config_wait", 1010, 60000)
      first = config_of(256, 32, 8, m.bicubic_kernel())
@@ -127,7 +127,7 @@ index f09de0e..4d25bcf 100644
      hold = 1600 // HOLD_UNIT_CYCLES
      case.config(first)
      case.output_modes(coord=(READY_HOLD_END, hold))
-@@ -928,13 +935,58 @@ def case_reset_random():
+@@ -1029,13 +1036,58 @@ def case_reset_random():
      first = config_of(64, 32, 8, m.bicubic_kernel())
      case.config(first)
      case.frame(lens_grid(first, case.rng))
@@ -187,16 +187,16 @@ index f09de0e..4d25bcf 100644
  CASES = {
      "workload": case_workload,
      "bilinear": case_bilinear,
-@@ -948,6 +1000,7 @@ CASES = {
+@@ -1049,6 +1101,7 @@ CASES = {
      "config_wait": case_config_wait,
      "box_room": case_box_room,
      "reset_random": case_reset_random,
 +    "width_rule": case_width_rule,
+     "packet_start": case_packet_start,
  }
  
- # The derivative's cases (option --wide), one folder per run of the released
 diff --git a/model/mwi_model.py b/model/mwi_model.py
-index 5267bd4..09c52bd 100644
+index e395c8c..dbb63a4 100644
 --- a/model/mwi_model.py
 +++ b/model/mwi_model.py
 @@ -108,11 +108,21 @@ RELEASED_LIMITS = FrameLimits(max_width=1920, max_height=1536)

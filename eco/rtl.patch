@@ -1,8 +1,8 @@
 diff --git a/rtl/mwi_parser.sv b/rtl/mwi_parser.sv
-index de736a8..b568c31 100644
+index 65b8eba..6fd8257 100644
 --- a/rtl/mwi_parser.sv
 +++ b/rtl/mwi_parser.sv
-@@ -58,6 +58,7 @@ module mwi_parser (
+@@ -59,6 +59,7 @@ module mwi_parser import mwi_frame_pkg::*; (
    logic         header_drop;
    logic         row_start;
    logic         kernel_drop;
@@ -10,7 +10,7 @@ index de736a8..b568c31 100644
    logic         commit_request;
    logic         commit_is_row;
    logic [1:0]   commit_count;
-@@ -103,7 +104,9 @@ module mwi_parser (
+@@ -106,7 +107,9 @@ module mwi_parser import mwi_frame_pkg::*; (
  
    assign row_start = rx_valid & ~rx_user & (state == IDLE);
  
@@ -21,7 +21,7 @@ index de736a8..b568c31 100644
  
    // POINT SERIALISATION
    assign pt_valid = (state == ROW) & beat_full & ~rx_flush;
-@@ -142,7 +145,7 @@ module mwi_parser (
+@@ -145,7 +148,7 @@ module mwi_parser import mwi_frame_pkg::*; (
    // flush in that time cancels it.
    assign commit_request = (accept & last_column & beat_last)
                          | ((state == CUT) & rx_valid & rx_last)
@@ -30,7 +30,7 @@ index de736a8..b568c31 100644
  
    assign commit_now = (state == COMMIT) & (commit_count == 2'd2) & ~rx_flush;
  
-@@ -245,6 +248,15 @@ module mwi_parser (
+@@ -261,6 +264,15 @@ module mwi_parser import mwi_frame_pkg::*; (
      end
    end
  

@@ -335,6 +335,23 @@ class Case:
         self.flag_ref = NO_GROUP
         self.take_snapshot()
 
+    # rst_n alone while the source carries on with its packet: it holds its next
+    # beat through the reset and sends the rest once grid_tready rises. The words
+    # that the fabric side takes in the first fab_clk edges of the reset are
+    # discarded with the FIFO, so the first beat read after the reset is one of
+    # the first four given; the model reads them all, and a caller puts no beat
+    # that could start a packet among them.
+    def compute_reset_carry_on(self, delay_ps, beats):
+        self.group_new_frames()
+        self.group_open_frame(())
+        self.reset_command(RESET_CLK, delay_ps, RST_N_MIN_PS, FAB_RST_N_MIN_PS, len(self.groups))
+        self.receiver.compute_reset()
+        self.grouped_frames = len(self.receiver.frames)
+        self.flag_ref = NO_GROUP
+        self.take_snapshot()
+        self.send(beats)
+        self.commands.append((OP_WAIT_RESET, 0))
+
     # The frame that a compute reset cuts may have sent any prefix of its lines
     def group_open_frame(self, tail):
         receiver = self.receiver.clone()
@@ -920,6 +937,90 @@ def case_box_room(derivative=False):
     return case
 
 
+# A grid row packet whose beat at position holds the marker with grid_tuser set
+# and the fields of a valid header (W, H and S of config), followed by kernel
+# beats of config and grid_tlast; beats before it hold random points.
+def header_like_packet(case, config, position, kernel_beats=8):
+    beats = []
+    for index in range(position):
+        points = [(case.rng.randrange(1 << 16), case.rng.randrange(1 << 16)) for _ in range(4)]
+        word = 0
+        for j, (x, y) in enumerate(points):
+            word |= m.point_word(x, y) << (32 * j)
+        beats.append(m.Beat(word, 0, 0 if index == 0 else case.rng.getrandbits(1)))
+    beats += m.config_packet(config.width, config.height, config.scode, config.kernel,
+                             filler=case.filler, last_beat=kernel_beats)
+    return beats
+
+
+# Only a packet's first beat can start a configuration packet (interface: Grid
+# stream, Resets): after a reset the first beat read, then each beat after
+# grid_tlast. A beat further into a packet that looks like a valid header, with
+# grid_tlast eight beats after it, is dropped with the rest of its packet while
+# no configuration is active, and so are the rows that follow.
+def case_packet_start(derivative=False):
+    case = Case("packet_start", 1414, 90000, filler=True, limits=limits_of(derivative))
+    case.output_modes(coord=(READY_RANDOM, 220), box=(READY_RANDOM, 200))
+    config = config_of(128, 32, 8, m.bilinear_kernel())
+    other = config_of(80, 20, 16, m.bicubic_kernel())
+
+    def good_frame(frame_config):
+        case.config(frame_config)
+        case.frame(lens_grid(frame_config, case.rng))
+        case.checkpoint()
+
+    def header_like_row_and_frame(position, kernel_beats=8):
+        case.send(header_like_packet(case, config, position, kernel_beats))
+        case.frame(lens_grid(config, case.rng))
+        case.checkpoint()
+
+    # behind a configuration packet that fails a frame limit (H = 8)
+    for position in (1, 2, 7):
+        clean_reset(case)
+        good_frame(config)
+        case.raw_config(128, 8, 0, config.kernel)
+        header_like_row_and_frame(position)
+        good_frame(other)
+
+    # the first packet after rst_n, and after fab_rst_n alone, from a packet boundary
+    clean_reset(case)
+    header_like_row_and_frame(1)
+    good_frame(other)
+    clean_reset(case)
+    good_frame(config)
+    case.fabric_reset(reset_phase_ps(2), settled=True)
+    header_like_row_and_frame(3)
+    good_frame(other)
+
+    # grid_tlast three beats after the header-like beat: no length check is made
+    clean_reset(case)
+    header_like_row_and_frame(1, kernel_beats=3)
+    good_frame(config)
+
+    # rst_n alone once a packet's first beat is taken, the source carrying on
+    for position in (6, 9):
+        clean_reset(case)
+        good_frame(config)
+        packet = header_like_packet(case, config, position)
+        case.send(packet[:1])
+        case.compute_reset_carry_on(300, packet[1:])
+        case.frame(lens_grid(config, case.rng))
+        case.checkpoint()
+        good_frame(other)
+
+    # a tail whose first beat read after rst_n is header-like starts a
+    # configuration packet: the source offers it only after the reset
+    clean_reset(case)
+    good_frame(other)
+    packet = header_like_packet(case, config, 1)
+    case.send(packet[:1])
+    case.compute_reset(300)
+    case.send(packet[1:])
+    case.frame(lens_grid(config, case.rng))
+    case.finish()
+    return case
+
+
 # Traffic after the bench has applied the resets to a random start state (bench
 # plusarg +start); the first beat is offered in the first cycle after the release
 def case_reset_random():
@@ -948,6 +1049,7 @@ CASES = {
     "config_wait": case_config_wait,
     "box_room": case_box_room,
     "reset_random": case_reset_random,
+    "packet_start": case_packet_start,
 }
 
 # The derivative's cases (option --wide), one folder per run of the released
@@ -967,6 +1069,7 @@ WIDE_CASES = {
     "config_wait": case_config_wait,
     "box_room": lambda: case_box_room(derivative=True),
     "reset_random": case_reset_random,
+    "packet_start": lambda: case_packet_start(derivative=True),
 }
 
 

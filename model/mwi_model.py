@@ -310,6 +310,7 @@ class Receiver:
     frame_config: Config = None
     frame_rows: list = None  # None: no frame open
     row_zero_seen: bool = False
+    packet_first: bool = True  # the next beat is the first of a packet
 
     def clone(self):
         return copy.deepcopy(self)
@@ -340,10 +341,13 @@ class Receiver:
     def start_packet(self, beat):
         is_header = beat.user == 1 and (beat.data >> 96) & 0xFFFFFFFF == MARKER
         if self.config is None:
-            # Without an active configuration only a header starts a packet, and
-            # every other beat is dropped on its own (interface: Resets)
-            self.packet_kind = "config" if is_header else "dropped"
+            # Without an active configuration only a header at a packet's first
+            # beat starts a packet, and every other beat is dropped on its own
+            # (interface: Resets)
+            self.packet_kind = "config" if is_header and self.packet_first else "dropped"
             return
+        # With a configuration active the last beat read ended a packet
+        assert self.packet_first
         # While a configuration is active, tuser alone marks a configuration packet, and
         # one without the marker is invalid (interface: Error flags)
         if beat.user == 1:
@@ -358,6 +362,7 @@ class Receiver:
     def accept(self, beat):
         if not self.packet:
             self.start_packet(beat)
+        self.packet_first = beat.last == 1
         if self.packet_kind == "dropped":
             self.set_flag(FLAG_NO_CONFIG)
             return
@@ -409,12 +414,14 @@ class Receiver:
 
     def fabric_reset(self):
         self.packet = []
+        self.packet_first = True
         self.packet_kind = None
         self.end_frame_early(FLAG_RESET_IN_FRAME)
         self.config = None
 
     def compute_reset(self):
         self.packet = []
+        self.packet_first = True
         self.packet_kind = None
         self.frame_rows = None
         self.frame_config = None

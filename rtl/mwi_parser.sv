@@ -52,6 +52,7 @@ module mwi_parser import mwi_frame_pkg::*; (
   state_t       state;
   state_t       state_next;
   logic         marker_match;
+  logic         packet_first;
   logic         header_seen;
   logic         header_valid;
   logic         header_load;
@@ -84,8 +85,10 @@ module mwi_parser import mwi_frame_pkg::*; (
   // HEADER CHECKS
   assign marker_match = rx_data[127:96] == MARKER;
 
-  // A header is a first beat with tuser set; while hunting it also needs the marker
-  assign header_seen = rx_valid & rx_user & ((state == IDLE) | ((state == HUNT) & marker_match));
+  // A header is a packet's first beat with tuser set; while hunting it also needs
+  // the marker. In IDLE every beat is a first beat, since a packet is committed
+  // only at its tlast; in HUNT packet_first tells.
+  assign header_seen = rx_valid & rx_user & ((state == IDLE) | ((state == HUNT) & packet_first & marker_match));
 
   assign header_valid = marker_match
                       & (rx_data[15:0] >= 16'd64)
@@ -210,6 +213,19 @@ module mwi_parser import mwi_frame_pkg::*; (
       state <= HUNT;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // PACKET POSITION
+  // The next beat read is the first of a packet: after a reset, once its flush
+  // has ended, and after each beat with tlast.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_first <= 1'b1;
+    end else if (rx_flush) begin
+      packet_first <= 1'b1;
+    end else if (rx_pop) begin
+      packet_first <= rx_last;
     end
   end
 

@@ -19,6 +19,7 @@ RUNS=(
   "+test=reset_both +seed=9"
   "+test=config_wait +seed=10"
   "+test=box_room +seed=11"
+  "+test=packet_start +seed=13"
 )
 
 # RANDOM START

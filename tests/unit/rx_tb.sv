@@ -520,6 +520,17 @@ module rx_tb;
     config_seen <= {cfg_width, cfg_height, cfg_scode, cfg_gx, cfg_gy, cfg_kernel};
   end
 
+  // Packet position: in IDLE the last beat read ended a packet, so the header
+  // check takes every beat there as a first beat without packet_first
+  always @(posedge clk) begin
+    if (clk_rst_n && u_parser.state == u_parser.IDLE) begin
+      checks++;
+      if (u_parser.packet_first !== 1'b1) begin
+        fail("parser in IDLE with packet_first low");
+      end
+    end
+  end
+
   // Commit rule: a row or configuration commits three or more cycles after
   // its last beat left the FIFO, and never when the flush rose in between
   int cycles_since_last = 0;
