@@ -146,8 +146,9 @@ The hold uncertainty is 0.05 ns on both.
   tree takes early on purpose. The skew of the flip-flops' clocks is
   0.370 ns, and the port registers lie within 0.187 ns of the mean arrival
   (sign-off run ``signoff-13``).
-* Both clocks must run during a reset, at any rate up to the functional
-  ones.
+* Both clocks run without a stop in the functional mode, at any rate up to
+  the functional ones. The rates and windows of the interface document are
+  given at the functional clocks.
 * In the scan shift mode both clocks run at 40 ns (25 MHz).
 
 The 180 MHz grade
@@ -405,8 +406,11 @@ line is a one-line tile row that follows right after the last line of the
 row above, and its first beat waits until the 32nd box of that row has left:
 one gap of about 15 cycles before the last line (specification, section Box
 buffer at 32 tiles; design review, W2). The frame still leaves with all its
-lines, flags and boxes. A source that needs every line at full rate keeps H
-mod 16 from 1 at these widths, or allows that gap.
+lines, flags and boxes. Frames from 1924 to 1980 pixels wide have 31 tiles,
+the last of n = (W - 1920) / 4 beats a line, and with H mod 16 = 1 their last
+line waits 16 - n cycles for the two last boxes of the row above. W = 1984
+and 30 tiles or fewer run without a gap. A source that needs every line at
+full rate keeps H mod 16 from 1 at these widths, or allows that gap.
 
 Columns past a 2048-wide source
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -470,8 +474,9 @@ Neighbours
   typical Liberty), from run ``ports-1`` on; on ``route-6`` it met a
   ``buf_1`` or a delay cell (1.5 to 2.3 fF).
 * The fetch engine must not wait for a bounding box before it takes
-  coordinates. Boxes leave in raster order of the 64 x 16 tiles, each after
-  its tile's last line, about 15 lines after the tile's first coordinates.
+  coordinates. Boxes leave in raster order of the 64 x 16 tiles, each once
+  its tile's last line has been issued, about 15 lines after the tile's first
+  coordinates.
   Up to 32 boxes wait while ``bbox_ready`` is low. Issue of a tile row's
   last line waits until the buffer has room for all its boxes, so none is
   dropped.
@@ -490,8 +495,8 @@ Frame limits
 The block accepts 64 <= W <= 1920 with W a multiple of 4, 16 <= H <= 1536
 and S in {8, 16, 32}. The lower limits and the multiple of 4 are rules of this
 block that the requirements do not state; they are open with the customer.
-Frames narrower than about 128 pixels at S = 8 run below the full rate, with
-a gap at each line turn.
+Frames with Gx + 13 > W / 4 (at S = 8, narrower than 128 pixels) can run below
+the full rate, with a gap of at most Gx + 13 - W / 4 cycles at a line turn.
 
 Scan
 ----
@@ -547,6 +552,7 @@ Physical
 --------
 
 * The outline is 2676.48 x 1338.12 um and is frozen.
+* The block holds no decoupling cells. Its free sites hold filler cells only.
 * Signal pins are on Metal3, placed from the written pin order. West edge:
   grid stream, pass-through inputs, clocks, resets and test ports. East
   edge: coordinates, boxes, pass-through outputs and ``err_flags``. Each

@@ -214,9 +214,11 @@ first, and Gy rows make a frame. The configuration stays active for the
 following frames until a new one becomes active: the row after the last row
 of a frame is row 0 of the next frame.
 
-A row that ends before Gx points is padded by repeating its last point and
-sets ``err_flags[0]``. A row of more than Gx points is cut at Gx and sets
-``err_flags[1]``; its remaining beats are dropped up to ``grid_tlast``.
+A row that ends before Gx points is padded by repeating its last point (point
+3 of its last beat) and sets ``err_flags[0]``. A row of more than Gx points is
+cut at Gx and sets ``err_flags[1]`` once the beat that holds point Gx - 1
+comes without ``grid_tlast``; its remaining beats are dropped up to
+``grid_tlast``.
 
 Coordinate stream
 -----------------
@@ -282,8 +284,9 @@ holds the minimum and maximum of the x and of the y coordinates of all pixels
 of the tile, as sent on ``coord_tdata``. It is a valid/ready transfer:
 ``bbox_valid`` stays high with the same data until ``bbox_ready`` is high.
 
-The box of a tile can only leave after the tile's last line, about 15 lines
-after the tile's first coordinates. A receiver must not wait for a box before
+The box of a tile can only leave after the tile's last line has been issued,
+about 15 lines after the tile's first coordinates; it can leave before that
+line's coordinates are accepted. A receiver must not wait for a box before
 it takes coordinates. While ``bbox_ready`` is low, boxes wait in a 32-entry
 buffer. Issue of the first beat of the last line of a tile row waits until the
 buffer has room for all boxes of that tile row. Nothing is dropped.
@@ -322,23 +325,26 @@ does not clear them. No error stops the block or cuts a frame short.
      - the frame is completed, its missing rows repeat its last complete
        row; the configuration then waits for the frame to leave
    * - 3
-     - fabric reset while a started frame still misses rows
+     - fabric reset while a started frame still misses rows (not one that a
+       configuration packet has already ended)
      - the frame is completed as for bit 2
    * - 4
      - invalid configuration packet
-     - dropped whole; no configuration active until a valid one
+     - dropped whole, and its remaining beats set no other flag; no
+       configuration active until a valid one
    * - 5
      - beat dropped while no configuration is active
      - dropped (before any configuration, after a reset, after an invalid
        configuration)
    * - 6
      - pending frame discarded
-     - a fabric reset arrived after the first beat of a frame's row 0 and
-       before that row was complete: the partial row is dropped and the
-       frame produces no output
+     - a fabric reset arrived while a frame was pending (below): the partial
+       row is dropped and the frame produces no output
 
-A frame is pending from the first beat of its row 0 until row 0 is complete,
-and started from then on. A row packet always completes at its
+A frame is pending once the first beat of its row 0 has left the receiver FIFO
+for the parser, until row 0 is complete, and started from then on. A row 0
+whose first beat is still in the FIFO at a fabric reset is discarded with the
+FIFO and sets no flag. A row packet always completes at its
 ``grid_tlast`` (padded if short), and the parser takes a configuration header
 only after the previous row's commit, so a configuration packet always meets
 a started frame and ends it with bit 2. Only a fabric reset can discard a
@@ -443,7 +449,7 @@ Ready after a reset
 Edges are counted from the later of the two releases. Edge 1 is the first
 rising ``fab_clk`` edge after it, and ``grid_tready`` rises at edge n when it is
 low before edge n and high after it. A release of both at once counts as a
-release of ``fab_rst_n``. At the functional clocks (6.25 ns and 10 ns):
+release of ``fab_rst_n``. At the functional clocks (6.25 or 5.555 ns and 10 ns):
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +464,7 @@ release of ``fab_rst_n``. At the functional clocks (6.25 ns and 10 ns):
        words in the FIFO at the assertion
      - 7 to 11
 
-We derived the window from the receiver, the reset synchroniser, the 2-flop
+The window follows from the receiver, the reset synchroniser, the 2-flop
 synchroniser and the top level. Every stage on the path is a register and adds
 one edge of its own clock.
 

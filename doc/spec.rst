@@ -192,8 +192,11 @@ single-word writes in 4 cycles.
 Frames do not overlap in the banks: the first row of a frame is written only
 after the last vertical pass of the previous frame has ended, and every frame
 starts at bank 0. The frame turn therefore costs 5 x Gx writes, one vertical
-pass and the next-line window, about 1,500 cycles at W = 1920 and S = 8. This
-is outside the throughput figure.
+pass and the next-line window, about 1,500 cycles at W = 1920 and S = 8 from
+the end of the frame's last vertical pass. Since the turn overlaps the output
+of the last lines, at the ports it is at most 6 Gx + 115 cycles between a
+frame's last beat and the next frame's first, with the grid stream keeping up
+and ``coord_tready`` high. This is outside the throughput figure.
 
 The vertical pass of line py may start when the rows cy .. cy+3 are complete
 and a ping-pong half is free. When a frame has been ended early (see Errors),
@@ -238,7 +241,8 @@ never holds more than L + 1 beats.
 
 Full rate holds when Gx + 8 + 5 <= W / LANES (the vertical pass, its pipeline
 and the next-line reads fit within one line). At S = 8 this is W >= 128.
-Narrower frames run at a lower rate, with a gap at each line turn.
+Narrower frames can run below the full rate, with a gap of at most
+Gx + 13 - W / LANES cycles at a line turn.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -1516,8 +1520,10 @@ room check see the space about 15 cycles after that issue cycle. So a frame
 with 32 tiles (W = 1988 to 2048) and H mod 16 = 1 has one gap of about 15
 cycles before its last line and is not a full-rate frame; its other lines
 and every frame with H mod 16 not 1, 2048 x 1536 among them, run at full
-rate. At 31 tiles or fewer the room check passes with the last box still
-in flight (design review, W2).
+rate. At 31 tiles whose last tile has n < 16 beats a line (W = 1924 to
+1980), the two last boxes of the row above are still counted, so H mod 16 =
+1 gives one gap of 16 - n cycles before the last line. 31 full tiles, and 30
+or fewer, run at full rate (design review, W2).
 
 Columns past the source
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -39,8 +39,8 @@ if {$violations > 0} {
 }
 
 # FILL
-# Filler cells only: the decoupling cells break the kit's Metal1 spacing rule
-# (M1.b) next to some neighbours.
+# Filler cells only: the block holds no decoupling cells (integration notes,
+# section Physical).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
