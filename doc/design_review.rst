@@ -924,6 +924,20 @@ Release 1.7: packet start in the parser
      - case ``packet_start`` of the bench (``+test=packet_start``) on both
        grades and the derivative, and the assertion of the receiver bench
        (``tests/unit/rx_tb.sv``) that ``packet_first`` is high in IDLE
+   * - E12
+     - The ECO's patch joined a gate input to a net that already had 8
+       loads: on the compact derivative's layout of release 1.7 the net
+       ``_1805_`` of an ``inv_1`` went to 9, and sign-off's electrical check
+       failed on fanout in both modes at every corner (run
+       ``slack-eco-compact-17``), while the stage had passed
+     - serious
+     - Nets over the cells' fanout limit are targets of the repair step: a
+       spare buffer near the driver takes the loads with the most setup
+       slack, as few as bring the driver to the limit, and the stage fails
+       if a net stays over it (specification, Timing repair in metal only)
+     - run ``eco-17-compact`` (2 of the 9 loads behind a spare ``buf_4``),
+       the sign-off's electrical check of every ECO layout, and run
+       ``eco-17-reach`` (no buffer in reach: the stage fails)
 
 The case ``packet_start`` sends, each scenario after ``rst_n`` at an idle
 point and followed by a valid frame: a grid row whose beat 1, 2 or 7 is

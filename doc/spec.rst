@@ -1293,10 +1293,17 @@ margins (0.15 ns setup, 0.07 ns hold, from the outline's settings).
   whose wires the global router took, are routed in detail and extracted,
   and the next round starts from the new targets. At most three rounds run
   (``ECO_REPAIR_ROUNDS``).
+* A net with more loads than the cells' fanout limit of 8 (their Liberty's
+  ``default_max_fanout``, which sign-off's electrical check holds), tie nets
+  aside, is a target too: a patch gate's input can join a net that already
+  has 8 loads. In each round such a net gets a spare buffer near its driver,
+  which takes the loads with the most setup slack, as few as bring the
+  driver to the limit, each with at least the split floor below; the trial
+  is judged as fair or not as above, and kept if fair.
 * The stage fails if an endpoint has negative slack at either corner after
-  the last round, or if a net that had wires at the start has none, and it
-  lists every target that stays under its target. The unused spares and
-  the tie nets get back their dont_touch.
+  the last round, if a net stays over the fanout limit, or if a net that had
+  wires at the start has none, and it lists every target that stays under
+  its target. The unused spares and the tie nets get back their dont_touch.
 
 The levers, and when each applies:
 

@@ -1061,14 +1061,24 @@ foreach name [dict keys $elements] {
   }
 }
 set patch_patched [patch_paths patched]
-set targets_before [list [llength $setup_targets] [llength $hold_targets]]
+set fanout_nets [fanout_targets]
+set targets_before [list [llength $setup_targets] [llength $hold_targets] [llength $fanout_nets]]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-  note [format "repair round %d: %d setup and %d hold endpoints below their targets" $round [llength $setup_targets] \
-    [llength $hold_targets]]
-  if {![llength $setup_targets] && ![llength $hold_targets]} {
+  note [format "repair round %d: %d setup and %d hold endpoints below their targets, %d nets over the fanout limit" \
+    $round [llength $setup_targets] [llength $hold_targets] [llength $fanout_nets]]
+  if {![llength $setup_targets] && ![llength $hold_targets] && ![llength $fanout_nets]} {
     break
   }
   set kept 0
+  foreach net_name $fanout_nets {
+    note [format " fanout of %s: %d loads, limit %d" $net_name [sink_count [$block findNet $net_name]] $fanout_limit]
+    set made [repair_fanout $net_name]
+    if {$made ne ""} {
+      note "  kept: $made"
+      lappend repair_kept $made
+      incr kept
+    }
+  }
   foreach target [lrange $setup_targets 0 4] {
     lassign $target endpoint slack goal
     note [format " setup at %s: %.3f ns, target %.3f ns" $endpoint $slack $goal]
@@ -1127,6 +1137,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
   set antenna_violations [check_antennas]
   lassign [extracted_targets] setup_targets hold_targets
+  set fanout_nets [fanout_targets]
   if {!$kept} {
     note "repair round $round: no lever gains"
     break
@@ -1230,7 +1241,8 @@ foreach name [dict keys $elements] {
   }
 }
 note "repair: [llength $repair_kept] edits kept, [dict size $repair_spares] spares taken; endpoints below their targets\
-  before [join $targets_before { setup, }] hold, after [llength $setup_targets] setup, [llength $hold_targets] hold"
+  before [lindex $targets_before 0] setup, [lindex $targets_before 1] hold, after [llength $setup_targets] setup,\
+  [llength $hold_targets] hold; nets over the fanout limit before [lindex $targets_before 2], after [llength $fanout_nets]"
 foreach line $repair_kept {
   note "  $line"
 }
@@ -1280,4 +1292,7 @@ if {[llength $unrouted]} {
 }
 if {[llength $misses]} {
   error "eco: [llength $misses] endpoints miss after repair, with no lever left that gains: [lrange $misses 0 4]; see $report_file"
+}
+if {[llength $fanout_nets]} {
+  error "eco: [llength $fanout_nets] nets have more than $fanout_limit loads after repair: [lrange $fanout_nets 0 4]; see $report_file"
 }

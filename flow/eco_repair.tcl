@@ -220,6 +220,17 @@ proc new_net_name {} {
 # apply; a lever that finds no spare in reach says so in the report.
 set ::lever_notes {}
 
+# The spare buffer joins the net and drives the given loads on a new net
+proc buffer_loads {buffer net loads} {
+  journal_take $buffer
+  journal_connect [$buffer findITerm A] $net
+  set split [journal_new_net [new_net_name]]
+  journal_connect [$buffer findITerm X] $split
+  foreach iterm $loads {
+    journal_connect $iterm $split
+  }
+}
+
 # A spare buffer takes the driver's loads other than the path's, so that the
 # driver sees only the path's load and the buffer.
 proc lever_split {net_name load_pin slack_floor} {
@@ -247,13 +258,7 @@ proc lever_split {net_name load_pin slack_floor} {
     lappend ::lever_notes "split of $net_name: no free spare buffer within [um $::repair_bound] um of its driver"
     return ""
   }
-  journal_take $buffer
-  journal_connect [$buffer findITerm A] $net
-  set split [journal_new_net [new_net_name]]
-  journal_connect [$buffer findITerm X] $split
-  foreach iterm $others {
-    journal_connect $iterm $split
-  }
+  buffer_loads $buffer $net $others
   format "split %s: %d loads behind %s, %.1f um from the driver" $net_name [llength $others] [$buffer getName] \
     [um [distance [inst_center $buffer] $point]]
 }
@@ -418,6 +423,102 @@ proc lever_delay {pin_name} {
   format "delay for %s: %s, %.1f um away" $pin_name [$spare getName] [um [distance [inst_center $spare] $point]]
 }
 
+# FANOUT
+# The cells' Liberty gives every output at most 8 loads (default_max_fanout),
+# and the sign-off's electrical check holds every net to it. A patch gate's
+# input can join a net that already has 8 loads.
+set ::fanout_limit 8
+
+# The nets with more loads than the limit, tie nets aside: a tie cell's
+# output has no fanout limit, and the spare clusters' tie nets hold up to 29
+# spare inputs.
+proc fanout_targets {} {
+  set targets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [sink_count $net] <= $::fanout_limit} {
+      continue
+    }
+    set tie 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tie 1
+      }
+    }
+    if {!$tie} {
+      lappend targets [$net getName]
+    }
+  }
+  return $targets
+}
+
+# A spare buffer near the driver takes the loads with the most setup slack,
+# as few as bring the driver to the limit; each must have the split floor.
+proc lever_fanout {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads [list [expr {$pin eq "" ? -1e9 : [get_property $pin slack_max]}] $iterm]
+    }
+  }
+  set move [expr {[llength $loads] - $::fanout_limit + 1}]
+  if {$driver eq "" || $move > $::fanout_limit} {
+    lappend ::lever_notes "fanout of $net_name: [llength $loads] loads, driven by no cell or too many for one buffer"
+    return ""
+  }
+  set moved [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$move - 1}]]
+  if {[lindex $moved end 0] < $::repair_split_floor} {
+    set floor_loads [llength [lmap entry $loads {expr {[lindex $entry 0] >= $::repair_split_floor ? 1 : [continue]}}]]
+    lappend ::lever_notes [format "fanout of %s: %d of its %d loads have the split floor of %.3f ns, %d needed" \
+      $net_name $floor_loads [llength $loads] $::repair_split_floor $move]
+    return ""
+  }
+  set point [inst_center [$driver getInst]]
+  set buffer [free_spare {buf_4 buf_2} $point $::repair_bound]
+  if {$buffer eq ""} {
+    lappend ::lever_notes "fanout of $net_name: no free spare buffer within [um $::repair_bound] um of its driver"
+    return ""
+  }
+  buffer_loads $buffer $net [lmap entry $moved {lindex $entry 1}]
+  format "fanout of %s: %d of its %d loads behind %s, %.1f um from the driver" $net_name $move [llength $loads] \
+    [$buffer getName] [um [distance [inst_center $buffer] $point]]
+}
+
+# The lever is tried, judged as a timing trial with no endpoint, and kept if
+# fair. Returns the kept edit, or "".
+proc repair_fanout {net_name} {
+  estimate_parasitics -global_routing
+  set worst_setup [worst_slack -max -corner slow]
+  set worst_hold [worst_slack -min -corner fast]
+  set command [list lever_fanout $net_name]
+  set made [run_lever $command]
+  if {$made eq ""} {
+    undo_lever
+    return ""
+  }
+  estimate_parasitics -global_routing
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set pins [journal_pins]
+  set after [pin_slacks $pins]
+  undo_lever
+  estimate_parasitics -global_routing
+  set before [pin_slacks $pins]
+  lassign [trial_fair "" max $worst_setup $worst_hold $setup $hold $before $after] fair worse
+  note [format "  trial %-60s worst setup %.3f, worst hold %.3f%s" $made $setup $hold \
+    [expr {$fair ? "" : ($worse ne "" ? ", refused for $worse" : ", refused")}]]
+  if {!$fair} {
+    return ""
+  }
+  set made [run_lever $command]
+  journal_keep
+  return $made
+}
+
 proc element_of {inst_name} {
   dict for {name element} $::elements {
     if {[[dict get $element spare] getName] eq $inst_name} {
@@ -475,6 +576,33 @@ proc setup_candidates {endpoint} {
 }
 
 # TRIALS
+# Fair: the block's worst setup and hold, and every pin on the edit's nets at
+# either corner, stay at or above their slack without the edit or the
+# targets. The endpoint under repair ("" for none) is judged only on the other
+# check than the one repaired. Returns whether it is fair and the first pin
+# that it makes worse.
+proc trial_fair {endpoint delay worst_setup worst_hold setup hold before after} {
+  set fair [expr {$setup >= min($worst_setup, $::eco_setup_target) - 0.001 \
+    && $hold >= min($worst_hold, $::hold_margin) - 0.001}]
+  dict for {name slacks} $after {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign $slacks setup_after hold_after
+    lassign [dict get $before $name] setup_before hold_before
+    set setup_worse [expr {$setup_after < min($setup_before, $::eco_setup_target) - 0.001}]
+    set hold_worse [expr {$hold_after < min($hold_before, $::hold_margin) - 0.001}]
+    if {$name eq $endpoint} {
+      set setup_worse [expr {$delay eq "min" && $setup_worse}]
+      set hold_worse [expr {$delay eq "max" && $hold_worse}]
+    }
+    if {$setup_worse || $hold_worse} {
+      return [list 0 $name]
+    }
+  }
+  list $fair ""
+}
+
 proc estimate_state {endpoint delay} {
   estimate_parasitics -global_routing
   list [pin_slack $endpoint $delay [expr {$delay eq "max" ? "slow" : "fast"}]] \
@@ -525,30 +653,7 @@ proc repair_endpoint {endpoint delay candidates} {
     estimate_parasitics -global_routing
     set before [pin_slacks $pins]
 
-    # Fair: the block's worst setup and hold, and every pin on the edit's
-    # nets at either corner, stay at or above their slack without the edit
-    # or the targets
-    set fair [expr {$setup >= min($worst_setup, $::eco_setup_target) - 0.001 \
-      && $hold >= min($worst_hold, $::hold_margin) - 0.001}]
-    set worse ""
-    dict for {name slacks} $after {
-      if {![dict exists $before $name]} {
-        continue
-      }
-      lassign $slacks setup_after hold_after
-      lassign [dict get $before $name] setup_before hold_before
-      set setup_worse [expr {$setup_after < min($setup_before, $::eco_setup_target) - 0.001}]
-      set hold_worse [expr {$hold_after < min($hold_before, $::hold_margin) - 0.001}]
-      if {$name eq $endpoint} {
-        set setup_worse [expr {$delay eq "min" && $setup_worse}]
-        set hold_worse [expr {$delay eq "max" && $hold_worse}]
-      }
-      if {$setup_worse || $hold_worse} {
-        set fair 0
-        set worse $name
-        break
-      }
-    }
+    lassign [trial_fair $endpoint $delay $worst_setup $worst_hold $setup $hold $before $after] fair worse
     note [format "  trial %-60s gain %+.3f ns (estimate), worst setup %.3f, worst hold %.3f%s" $made $gain $setup \
       $hold [expr {$fair ? "" : ($worse ne "" ? ", refused for $worse" : ", refused")}]]
     if {$fair && $gain > $best_gain} {
