@@ -448,6 +448,86 @@ Failed attempts of release 1.6
   the copy and synthesized the released RTL as the patched netlist. Both
   were stopped; the copy is now written under a lock.
 
+Release 1.7: the procedure on the new layouts
+---------------------------------------------
+
+Release 1.7 adds one flip-flop to the parser (design review, P1), so every
+layout is built again. ``make eco`` with the layout's switch ran the same
+patches (brought onto the new sources) on each new layout at commit 7aa0122,
+4 threads each: runs ``eco-17-160``, ``eco-17-180``, ``eco-17-compact`` and
+``eco-17-wide``, from the DEFs ``a11c9f29db14...``, ``a95334b49e2b...``,
+``6889cf7880e7...`` and ``3efd1dd2da02...``, to the ECO DEFs
+``4f98ce26ef81...``, ``54be45d12555...``, ``ac3edd4c096e...`` and
+``c1447a795d19...``.
+
+.. include:: eco-17.inc
+
+Fanout
+~~~~~~
+
+On the compact derivative the patch joined an input to ``_1805_``, the
+net of an ``inv_1`` that already had 8 loads. The stage of commit c16fa46
+passed, and the sign-off's slack and electrical checks of that ECO layout
+(run ``slack-eco-compact-17``, ``signoff run signoff/mwi_compact_eco.toml
+--only slack,electrical``) failed on fanout, 9 against at most 8, in both
+modes at every corner. The repair step now takes such nets as targets
+(design review, E12): in ``eco-17-compact`` it kept 2 of the 9 loads behind
+``spare_3_6_buf_4_0``, 47.7 um from the driver, and both checks then passed
+(run ``slack-eco-compact-17b``: setup +0.313 ns, hold +0.069 ns). With the
+repair reach at 10 um (run ``eco-17-reach``, ``make eco OUTLINE=compact
+ECO_BUILD=build/eco/flow_compact_reach ECO_REPAIR_DISTANCE=10``) the lever
+found no buffer (``fanout of _1805_: no free spare buffer within 10.0 um of
+its driver``) and the stage failed with ``eco: 1 nets have more than 8 loads
+after repair: _1805_``.
+
+Setup at sign-off and the flow's capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's slack and electrical checks of each ECO layout at 7aa0122
+(runs ``record-slack-17-*``, with ``--record``) read setup +0.117 ns
+(160 MHz), +0.058 ns (180 MHz), +0.313 ns (compact) and +0.088 ns
+(2048-wide), hold +0.074, +0.060, +0.069 and +0.061 ns. On the 160 MHz
+grade the flow gave the patch's endpoint ``u_parser.state[1]`` +0.393 ns,
+over the repair target of 0.20 ns, so nothing was repaired, and the
+sign-off gives that endpoint +0.117 ns, a gap of 0.276 ns.
+
+The cause is the capacitance at the slow corner. The flow's timing, in the
+layout stages and in the ECO stage, reads one extraction with the kit's
+rules, which hold a single model, and takes it at both corners as it is.
+The sign-off takes the capacitance 12% higher at the slow corner (as the
+timing views do, ``flow/views.tcl``). ``scripts/cap_scale_path.tcl`` times
+the path from ``u_rx.head[1]`` to ``u_parser.state[1]`` three ways on the
+160 MHz ECO layout (run ``gap-17``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - the path's slack
+     - the block's worst setup
+   * - the flow's extraction
+     - +0.404 ns
+     - +0.393 ns
+   * - the same, capacitance x 1.12
+     - +0.084 ns
+     - +0.084 ns
+   * - the sign-off's SPEF of the slow corner
+     - +0.117 ns
+     - +0.117 ns
+
+The path runs from the FIFO head through the header check's marker compare,
+a ``nor4_1`` that drives 34 fF with a slew of 0.94 ns, and a ``nor2b_1``
+with 8 loads (0.81 ns), to the patch's spare ``and2_1``: on such weak,
+slow stages the delay follows the load closely, and the 12% cost 0.32 ns.
+The same timing of the base layout (runs ``gap-17-base``) gives its worst
+setup as +0.399 ns with the flow's extraction and +0.291 ns scaled, against
++0.334 ns at sign-off, which the flow's margin of 0.15 ns covers. The ECO
+stage's targets therefore do not hold a patch path of such stages to the
+sign-off: the repair step would see this endpoint under its target only
+with the scaled capacitance. Every ECO layout passed the sign-off without
+that, and the procedure is unchanged in this release (README, open
+points).
+
 What the procedure does not do
 ------------------------------
 
