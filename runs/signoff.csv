@@ -5,7 +5,7 @@ mwi,cell_area_um2,1.84693e+06
 mwi,core_area_um2,3.51558e+06
 mwi,die_area_um2,3.58145e+06
 mwi,die_aspect,2.00018
-mwi,excepted_endpoints,15534
+mwi,excepted_endpoints,15536
 mwi,exceptions,15
 mwi,hold_slack_ns,0.073608
 mwi,max_delays_ns,6.25
@@ -21,7 +21,7 @@ mwi_180,cell_area_um2,1.85334e+06
 mwi_180,core_area_um2,3.51558e+06
 mwi_180,die_area_um2,3.58145e+06
 mwi_180,die_aspect,2.00018
-mwi_180,excepted_endpoints,15568
+mwi_180,excepted_endpoints,15564
 mwi_180,exceptions,15
 mwi_180,hold_slack_ns,0.059778
 mwi_180,max_delays_ns,5.555
@@ -37,7 +37,7 @@ mwi_180_eco,cell_area_um2,1.85334e+06
 mwi_180_eco,core_area_um2,3.51558e+06
 mwi_180_eco,die_area_um2,3.58145e+06
 mwi_180_eco,die_aspect,2.00018
-mwi_180_eco,excepted_endpoints,15570
+mwi_180_eco,excepted_endpoints,15566
 mwi_180_eco,exceptions,15
 mwi_180_eco,hold_slack_ns,0.059793
 mwi_180_eco,max_delays_ns,5.555
@@ -53,7 +53,7 @@ mwi_compact,cell_area_um2,1.8462e+06
 mwi_compact,core_area_um2,3.16009e+06
 mwi_compact,die_area_um2,3.22255e+06
 mwi_compact,die_aspect,1.99773
-mwi_compact,excepted_endpoints,15536
+mwi_compact,excepted_endpoints,15550
 mwi_compact,exceptions,15
 mwi_compact,hold_slack_ns,0.069424
 mwi_compact,max_delays_ns,6.25
@@ -69,7 +69,7 @@ mwi_compact_eco,cell_area_um2,1.8462e+06
 mwi_compact_eco,core_area_um2,3.16009e+06
 mwi_compact_eco,die_area_um2,3.22255e+06
 mwi_compact_eco,die_aspect,1.99773
-mwi_compact_eco,excepted_endpoints,15538
+mwi_compact_eco,excepted_endpoints,15552
 mwi_compact_eco,exceptions,15
 mwi_compact_eco,hold_slack_ns,0.069429
 mwi_compact_eco,max_delays_ns,6.25
@@ -85,7 +85,7 @@ mwi_eco,cell_area_um2,1.84693e+06
 mwi_eco,core_area_um2,3.51558e+06
 mwi_eco,die_area_um2,3.58145e+06
 mwi_eco,die_aspect,2.00018
-mwi_eco,excepted_endpoints,15536
+mwi_eco,excepted_endpoints,15538
 mwi_eco,exceptions,15
 mwi_eco,hold_slack_ns,0.073624
 mwi_eco,max_delays_ns,6.25
@@ -101,7 +101,7 @@ mwi_wide,cell_area_um2,1.88288e+06
 mwi_wide,core_area_um2,3.9916e+06
 mwi_wide,die_area_um2,4.06176e+06
 mwi_wide,die_aspect,2.00008
-mwi_wide,excepted_endpoints,15928
+mwi_wide,excepted_endpoints,15930
 mwi_wide,exceptions,15
 mwi_wide,hold_slack_ns,0.061042
 mwi_wide,max_delays_ns,6.25
@@ -117,7 +117,7 @@ mwi_wide_eco,cell_area_um2,1.88288e+06
 mwi_wide_eco,core_area_um2,3.9916e+06
 mwi_wide_eco,die_area_um2,4.06176e+06
 mwi_wide_eco,die_aspect,2.00008
-mwi_wide_eco,excepted_endpoints,15930
+mwi_wide_eco,excepted_endpoints,15932
 mwi_wide_eco,exceptions,15
 mwi_wide_eco,hold_slack_ns,0.060695
 mwi_wide_eco,max_delays_ns,6.25
