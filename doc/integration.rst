@@ -96,10 +96,10 @@ output and the clock tree paths of the views are multiplied by the 5%
 derates first. The tolerance is 5 ps on every arc, a tenth of the 50 ps hold
 uncertainty.
 
-The views of release 1.4 pass: against the sign-off run of each layout all
-6,152 arcs agree within 3.9 ps (160 MHz grade), 4.8 ps (180 MHz grade) and
-3.9 ps (compact derivative) at both corners (runs, timing views of release
-1.4). They time a gate's inputs that carry one signal one by one, as the
+The views of release 1.7 pass: against the sign-off run of each layout all
+6,152 arcs agree within 3.9 ps (160 MHz grade), 3.7 ps (180 MHz grade),
+3.5 ps (compact derivative) and 3.7 ps (2048-wide derivative) at both
+corners (runs, timing views of release 1.7). They time a gate's inputs that carry one signal one by one, as the
 sign-off does. They are written from the cell Liberty that sign-off reads,
 revision 0.1.3 of the flow platform. Release 1.0's views, written from the
 kit's revision 0.1.4, whose pin capacitances are ranges, were pessimistic
@@ -127,15 +127,15 @@ Clocks
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.416 ns
-     - 0.966 ns
+     - 2.374 ns
+     - 0.969 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.183 ns
-     - 0.485 ns
+     - 1.153 ns
+     - 0.478 ns
 
-The mean arrivals are those of sign-off run ``signoff-13`` on release 1.4's layout, with the
+The mean arrivals are those of sign-off run ``signoff-17`` on release 1.7's layout, with the
 ``sg13g2_buf_4`` port driver of the constraints (up to 0.1 ns of the figure).
 The hold uncertainty is 0.05 ns on both.
 
@@ -144,8 +144,8 @@ The hold uncertainty is 0.05 ns on both.
   at that arrival, which the views' clock tree paths (table above) bound.
   The least insertion of ``clk`` is the clock of an SRAM, which the block's
   tree takes early on purpose. The skew of the flip-flops' clocks is
-  0.370 ns, and the port registers lie within 0.187 ns of the mean arrival
-  (sign-off run ``signoff-13``).
+  0.316 ns, and the port registers lie within 0.178 ns of the mean arrival
+  (sign-off run ``signoff-17``).
 * Both clocks run without a stop in the functional mode, at any rate up to
   the functional ones. The rates and windows of the interface document are
   given at the functional clocks.
@@ -175,23 +175,23 @@ and test ports keep half the period.
    * - ``clk``
      - 5.555 ns
      - 0.19 ns
-     - 1.964 ns
-     - 0.813 ns
+     - 2.275 ns
+     - 0.919 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.181 ns
-     - 0.498 ns
+     - 1.138 ns
+     - 0.470 ns
 
-The mean arrivals are those of sign-off run ``signoff-180-5`` (release
-1.4). The port registers lie within 0.122 ns of the mean arrival. The
+The mean arrivals are those of sign-off run ``signoff-180-8`` (release
+1.7). The port registers lie within 0.156 ns of the mean arrival. The
 interface timing of the 180 MHz grade's views:
 
 .. include:: interface_timing_180.inc
 
 Its views agree with flat timing of the grade's routed netlist under the
-sign-off's parasitics and constraints within 4.8 ps on all 6,152 arcs (runs,
-timing views of release 1.4).
+sign-off's parasitics and constraints within 3.7 ps on all 6,152 arcs (runs,
+timing views of release 1.7).
 
 The compact derivative
 ----------------------
@@ -214,8 +214,8 @@ views into ``build/flow_compact/handoff``.
   for VDD and 25 for VSS. The static IR drop was signed off with the chip's
   assumed TopMetal2 rails every 100 um, VDD and VSS alternating, the first
   VDD rail at y = 35.04 um, which gives 175 feed points on VDD and 150 on
-  VSS: the block drops 2.1 mV (0.176% of 1.2 V) at the workload's 114 mW
-  (run ``signoff-compact-6``, release 1.4).
+  VSS: the block drops 1.5 mV (0.124% of 1.2 V) at the workload's 114 mW
+  (run ``signoff-compact-9``, release 1.7).
 * The TopMetal2, metal fill and density notes of the grades hold for the
   derivative too.
 
@@ -230,24 +230,24 @@ views into ``build/flow_compact/handoff``.
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.237 ns
-     - 0.909 ns
+     - 2.095 ns
+     - 0.865 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.158 ns
-     - 0.478 ns
+     - 1.153 ns
+     - 0.477 ns
 
-The mean arrivals are those of sign-off run ``signoff-compact-6`` (release
-1.4), 0.18 ns earlier at the slow corner than the 160 MHz grade's, since the
-tree is shorter. The port registers lie within 0.173 ns of the mean arrival.
+The mean arrivals are those of sign-off run ``signoff-compact-9`` (release
+1.7), 0.28 ns earlier at the slow corner than the 160 MHz grade's, since the
+tree is shorter. The port registers lie within 0.153 ns of the mean arrival.
 The interface timing of the derivative's views:
 
 .. include:: interface_timing_compact.inc
 
 Its views agree with flat timing of the derivative's routed netlist under the
-sign-off's parasitics and constraints within 3.9 ps on all 6,152 arcs (runs,
-timing views of release 1.4). Release 1.3's views read the hold of
+sign-off's parasitics and constraints within 3.5 ps on all 6,152 arcs (runs,
+timing views of release 1.7). Release 1.3's views read the hold of
 ``coord_tready`` for a falling input 16.0 ps above flat timing; the views
 now time a gate's inputs that carry one signal one by one, as the sign-off
 does (runs, timing views of the compact derivative).
@@ -279,8 +279,8 @@ table above and the 160 MHz grade's constraint files.
   for VDD and 28 for VSS. The static IR drop was signed off with the chip's
   assumed TopMetal2 rails every 100 um, VDD and VSS alternating, the first
   VDD rail at y = 12.53 um, which gives 224 feed points on VDD and 196 on
-  VSS: the block drops 2.5 mV (0.209% of 1.2 V) at the workload's 121 mW
-  (run ``signoff-wide-1``).
+  VSS: the block drops 2.0 mV (0.169% of 1.2 V) at the workload's 120 mW
+  (run ``signoff-wide-5``).
 * The TopMetal2 and metal fill notes of the grades hold for the derivative
   too. Its density has not been measured.
 
@@ -296,10 +296,11 @@ south edges (north B0 B1 P0 B2, south B3 B4 P1).
 The 512-word macros read in 6.27 to 6.69 ns at the slow corner, longer than
 the 6.25 ns period, so each macro's clock pin is clocked early against its
 read-data registers: 1.4 ns is planned in the clock-tree stage, against the
-grades' 1.0 ns. The least insertion of ``clk`` in the views (0.593 ns at the
+grades' 1.0 ns. The least insertion of ``clk`` in the views (0.422 ns at the
 slow corner) is therefore an SRAM's clock pin. After routing the leads are
-(layout ``wide-4``, the flow's SRAM reports, with the worst read-data setup
-slack of each macro at sign-off, run ``signoff-wide-1``):
+(layout ``r17-wide``, the flow's SRAM reports, ``make sram_timing
+VARIANT=wide``, with the worst read-data setup slack of each macro at
+sign-off, run ``signoff-wide-5``, ``scripts/sram_slacks.py``):
 
 .. list-table::
    :header-rows: 1
@@ -311,33 +312,34 @@ slack of each macro at sign-off, run ``signoff-wide-1``):
      - read-data setup, slow
    * - B0, B1
      - 512x32
-     - 1.506, 1.529 ns
-     - 0.640, 0.652 ns
-     - +0.361, +0.405 ns
+     - 1.675, 1.697 ns
+     - 0.722, 0.728 ns
+     - +0.585, +0.608 ns
    * - B2
      - 512x32
-     - 1.409 ns
-     - 0.590 ns
-     - +0.258 ns
+     - 1.184 ns
+     - 0.509 ns
+     - +0.088 ns
    * - B3, B4
      - 512x32
-     - 1.608, 1.624 ns
-     - 0.688, 0.695 ns
-     - +0.467, +0.495 ns
+     - 1.663, 1.635 ns
+     - 0.715, 0.704 ns
+     - +0.567, +0.542 ns
    * - P0, bits 31:0 and 47:32
      - 512x32, 512x16
-     - 1.496, 1.463 ns
-     - 0.633, 0.616 ns
-     - +0.391, +0.472 ns
+     - 1.475, 1.448 ns
+     - 0.632, 0.618 ns
+     - +0.395, +0.486 ns
    * - P1, bits 31:0 and 47:32
      - 512x32, 512x16
-     - 1.606, 1.572 ns
-     - 0.689, 0.669 ns
-     - +0.473, +0.556 ns
+     - 1.441, 1.568 ns
+     - 0.617, 0.659 ns
+     - +0.347, +0.570 ns
 
-Every SRAM input keeps +0.54 ns of setup or more at the slow corner and
-+0.44 ns of hold or more at the fast corner, and every read-data register
-+1.52 ns of hold (run ``signoff-wide-1``).
+B2's read is the derivative's worst setup path. Every SRAM input keeps
++0.555 ns of setup or more at the slow corner and +0.383 ns of hold or more
+at the fast corner, and every read-data register +1.47 ns of hold (run
+``signoff-wide-5``; ``runs/wide-srams-signoff-wide-5.tsv``).
 
 The kit gives no minimum cycle time for the 512-word macros: their data
 sheet calls them one-cycle memories, and their Liberty has no minimum period
@@ -360,8 +362,8 @@ Power, clocks and scan
 
 The derivative's workload power goal is 122.5 mW at the typical corner, the
 160 MHz grade's 116.7 mW with 5% for the larger memories and die. Run
-``signoff-wide-1`` measured 121.11 mW, of which the nine SRAMs take
-19.89 mW (the 160 MHz grade's seven: 14.39 mW, run ``signoff-13``).
+``signoff-wide-5`` measured 120.45 mW, of which the nine SRAMs take
+19.89 mW (the 160 MHz grade's seven: 14.39 mW, run ``signoff-17``).
 
 .. list-table::
    :header-rows: 1
@@ -374,27 +376,28 @@ The derivative's workload power goal is 122.5 mW at the typical corner, the
    * - ``clk``
      - 6.25 ns
      - 0.19 ns
-     - 2.148 ns
-     - 0.893 ns
+     - 2.177 ns
+     - 0.912 ns
    * - ``fab_clk``
      - 10.0 ns, asynchronous to ``clk``
      - 0.30 ns
-     - 1.366 ns
-     - 0.579 ns
+     - 1.147 ns
+     - 0.475 ns
 
-The mean arrivals are those of run ``signoff-wide-1``, 0.27 ns earlier at
+The mean arrivals are those of run ``signoff-wide-5``, 0.20 ns earlier at
 the slow corner than the 160 MHz grade's. The port registers lie within
-0.195 ns of the mean arrival. The scan chains are those of the grades in
+0.140 ns of the mean arrival. The scan chains are those of the grades in
 number and clock: ``scan_in[0..2]`` carry 744 ``fab_clk`` flip-flops each,
-``scan_in[3..19]`` 828 or 829 ``clk`` flip-flops each (14,091, with the 80
+``scan_in[3..19]`` 828 or 829 ``clk`` flip-flops each (14,092, with the 80
 register copies of the cloning step), so 829 shift cycles load every chain.
 The interface timing of the derivative's views:
 
 .. include:: interface_timing_wide.inc
 
 Its views agree with flat timing of the derivative's routed netlist under the
-sign-off's parasitics and constraints within 4.2 ps on all 6,152 arcs at
-both corners (``make compare_views VARIANT=wide`` on layout ``wide-4``).
+sign-off's parasitics and constraints within 3.7 ps on all 6,152 arcs at
+both corners (``make compare_views VARIANT=wide`` on layout ``r17-wide``;
+runs, timing views of release 1.7).
 
 Full rate at 32 tiles
 ^^^^^^^^^^^^^^^^^^^^^
@@ -565,8 +568,9 @@ Physical
   horizontal TopMetal2 rails every 100 um, VDD and VSS alternating, so each
   net every 200 um, centred on the straps' height (182 feed points on VDD,
   189 on VSS, in the sign-off configuration). With that grid the block drops
-  1.3 mV (0.11% of 1.2 V) at the workload's 114 mW in run ``signoff-13``, so
-  nearly all of the 3% limit is left to the chip's own grid. A sparser chip
+  3.4 mV (0.28% of 1.2 V) at the workload's 115 mW in run ``signoff-17``, at
+  a pass-through input buffer of the west edge, so nearly all of the 3%
+  limit is left to the chip's own grid. A sparser chip
   grid must be checked again.
 * Wide TopMetal2 lines need 5 um between them where one is wider than 5 um
   and they run side by side for over 50 um (the kit's rule TM2.bR). A chip

@@ -1876,7 +1876,11 @@ routed lead the read keeps the margin only because the routed reads lie
 near the middle of the table: at the table's worst read the timed lead of
 1.41 - 0.14 ns would leave about -0.02 ns. On ``wide-4`` the read-data
 setup, the SRAM input setup and hold are, for each macro, in the
-derivative's record (run ``wide-4``).
+derivative's record (run ``wide-4``). Release 1.7's layout ``r17-wide``,
+placed again for the parser's new flip-flop, routed B2's lead at 1.18 ns,
+and its read keeps +0.088 ns at sign-off (run ``signoff-wide-5``), the
+derivative's worst setup; the same move to the table's worst read as on
+``wide-4`` (0.28 ns) would leave about -0.19 ns.
 
 Hold
 ^^^^

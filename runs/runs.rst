@@ -522,6 +522,86 @@ SRAMs over the core.
      - 0
      - 1,882,885
      - 63.4%
+   * - r17-160
+     - c1e283f (the parser's packet_first; release 1.7's layout, built again at f5e5746 bit for bit)
+     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-17); 114.88 mW
+     - +0.399 (sign-off +0.334)
+     - 0
+     - +0.070 (sign-off +0.074)
+     - none; 42 gcells over adjusted capacity
+     - 0
+     - 1,852,969
+     - 63.8%
+   * - r17-180
+     - c1e283f (release 1.7's layout of the 180 MHz grade)
+     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-180-8); 130.13 mW
+     - +0.178 (sign-off +0.128)
+     - 0
+     - +0.071 (sign-off +0.060)
+     - none; 12 gcells over adjusted capacity
+     - 0
+     - 1,867,203
+     - 64.2%
+   * - r17-compact
+     - c1e283f (release 1.7's compact layout)
+     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-compact-9); 114.15 mW
+     - +0.337 (sign-off +0.313)
+     - 0
+     - +0.070 (sign-off +0.069)
+     - none; 54 gcells over adjusted capacity
+     - 0
+     - 1,846,054
+     - 70.7%
+   * - r17-wide
+     - c1e283f (release 1.7's layout of the 2048-wide derivative)
+     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-wide-5); 120.45 mW; B2's SRAM lead 1.18 ns after routing
+     - +0.044 (sign-off +0.088)
+     - 0
+     - +0.071 (sign-off +0.061)
+     - none; 12 gcells over adjusted capacity
+     - 0
+     - 1,886,475
+     - 63.5%
+   * - eco-17-160
+     - 7aa0122 (on r17-160)
+     - ECO layout; repair found no target; chain 9 (818); sign-off setup +0.117 ns at the patch's endpoint, +0.393 ns in the flow (runs gap-17)
+     - +0.393
+     - 0
+     - +0.070
+     - none
+     - 0
+     -
+     -
+   * - eco-17-180
+     - 7aa0122 (on r17-180)
+     - ECO layout; repair found no target; chain 6 (819); sign-off setup +0.058 ns
+     - +0.178
+     - 0
+     - +0.071
+     - none
+     - 0
+     -
+     -
+   * - eco-17-compact
+     - 7aa0122 (on r17-compact)
+     - ECO layout; the patch took _1805_ to 9 loads, and the repair step's fanout lever put 2 of them behind a spare buf_4 (at c16fa46 the stage passed and sign-off's electrical check failed, run slack-eco-compact-17); chain 6 (819)
+     - +0.337
+     - 0
+     - +0.070
+     - none
+     - 0
+     -
+     -
+   * - eco-17-wide
+     - 7aa0122 (on r17-wide)
+     - ECO layout; the patch's endpoint read +0.117 ns, a load split behind a spare buf_2 took it to +0.463 ns; chain 9 (830)
+     - +0.044
+     - 0
+     - +0.071
+     - none
+     - 0
+     -
+     -
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),
@@ -560,4 +640,9 @@ runs ``wide-place-1`` to ``wide-4`` and its sign-off runs ``signoff-wide-1`` and
 with the table of the derivative against the 160 MHz grade), ``eco-wide.rst``
 (the first ECO on the derivative, run ``eco-wide-1``) and ``area-r16.rst``
 (the area of the four released layouts by unit and origin, spare cells
-apart).
+apart). Release 1.7: ``eco.rst`` also holds the runs ``eco-17-*``, the
+fanout fault of ``slack-eco-compact-17`` and the capacitance runs
+``gap-17``; ``views-1.7.rst`` (the views of the four new layouts against
+their release sign-off runs), ``spares-r17-*.inc`` (their spare cells,
+``make spare_table``) and ``wide-srams-signoff-wide-5.tsv`` (each SRAM's
+sign-off slacks on ``r17-wide``, ``scripts/sram_slacks.py``).
