@@ -1,5 +1,5 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index a154448..a8c4f3a 100644
+index fc384e0..40b2308 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -264,7 +264,7 @@ modes, constraints and port budgets, nine 512-word SRAMs instead of seven
@@ -11,7 +11,7 @@ index a154448..a8c4f3a 100644
    {8, 16, 32}. A width over 2048 is dropped with ``err_flags[4]``, as a
    width over 1920 is by the grades. Every other frame rule is the grades'.
  * Pins are on the same edges and layer, in the same order and at the same
-@@ -399,16 +399,17 @@ both corners (``make compare_views VARIANT=wide`` on layout ``wide-4``).
+@@ -402,16 +402,17 @@ runs, timing views of release 1.7).
  Full rate at 32 tiles
  ^^^^^^^^^^^^^^^^^^^^^
  
@@ -33,7 +33,7 @@ index a154448..a8c4f3a 100644
  and 30 tiles or fewer run without a gap. A source that needs every line at
  full rate keeps H mod 16 from 1 at these widths, or allows that gap.
  
-@@ -492,8 +493,8 @@ Neighbours
+@@ -495,8 +496,8 @@ Neighbours
  Frame limits
  ------------
  
@@ -79,7 +79,7 @@ index 3c5d493..de95a58 100644
       - beat dropped while no configuration is active
       - dropped (before any configuration, after a reset, after an invalid
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 8d7a823..db0e658 100644
+index 414471b..6a2b090 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -75,6 +75,26 @@ and two after it in each direction:
@@ -109,7 +109,7 @@ index 8d7a823..db0e658 100644
  Arithmetic
  ----------
  
-@@ -1417,7 +1437,7 @@ them. These stay as in the 160 MHz grade:
+@@ -1424,7 +1444,7 @@ them. These stay as in the 160 MHz grade:
  * the function and the number formats, bit-exact to the model for bilinear
    and bicubic tables, and coordinates signed 16 bit with 4 fraction bits
    (+2047.9375 covers a 2048-pixel source);
@@ -118,7 +118,7 @@ index 8d7a823..db0e658 100644
    kernel table of 16 phases x 4 taps;
  * latency L = 7 for every kernel, and 4 coordinate pairs per cycle
    (``LANES`` = 4);
-@@ -1454,8 +1474,8 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
+@@ -1461,8 +1481,8 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
       - 123
       - 63
       - 30
@@ -129,7 +129,7 @@ index 8d7a823..db0e658 100644
       - 124
       - 64
       - 31
-@@ -1464,17 +1484,17 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
+@@ -1471,17 +1491,17 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
       - 127
       - 65
       - 31
@@ -154,7 +154,7 @@ index 8d7a823..db0e658 100644
       - 257
       - 130
       - 67
-@@ -1484,15 +1504,15 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
+@@ -1491,15 +1511,15 @@ Gx = ceil(W / S) + 3 grid columns and ceil(W / 64) tiles per tile row give:
       - 131
       - 67
       - 32
@@ -173,7 +173,7 @@ index 8d7a823..db0e658 100644
  S = 8 need words 256 to 258, and the kit has no depth between 256 and 512.
  
  Full rate needs Gx + 8 + 5 <= W / 4 (section Window and issue): at W = 2048
-@@ -1506,7 +1526,7 @@ Box buffer at 32 tiles
+@@ -1513,7 +1533,7 @@ Box buffer at 32 tiles
  ^^^^^^^^^^^^^^^^^^^^^^
  
  The box unit keeps 32 tile entries (``TILES``, 30 in the released block) and
@@ -182,7 +182,7 @@ index 8d7a823..db0e658 100644
  the testbench's room model holds. The issue rule (section Window and issue)
  lets the first beat of a tile row's last line go only when the buffer has
  room for every box of that row, and the boxes of a last line are reserved
-@@ -1517,11 +1537,11 @@ H - 2, the last line of the row above. Its first beat then waits until the
+@@ -1524,11 +1544,11 @@ H - 2, the last line of the row above. Its first beat then waits until the
  beat's issue cycle (beat, segment, compare and tile registers), leaves the
  head register with ``bbox_ready`` high, and the registered free count and
  room check see the space about 15 cycles after that issue cycle. So a frame
@@ -197,7 +197,7 @@ index 8d7a823..db0e658 100644
  1 gives one gap of 16 - n cycles before the last line. 31 full tiles, and 30
  or fewer, run at full rate (design review, W2).
  
-@@ -1906,7 +1926,7 @@ Row r of a frame is written into bank r mod 5 and column c into word c, for
+@@ -1917,7 +1937,7 @@ Row r of a frame is written into bank r mod 5 and column c into word c, for
  c = 0 .. Gx - 1, as in section Banks. The vertical pass reads word c of its
  four banks and writes the vertical result of column c into word c of the
  half that it fills, and the window reads word c of the full half. Address

@@ -23,9 +23,8 @@ ECO_DESIGN := $(ECO_SRC)/$(DESIGN)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 # The derivative's description in the copy: sources, bench and cases of the
-# copy, and the width rule's case of the copy's released cases as a run of its
-# own, as eco/bench.patch adds it to the released list; the case sends no frame
-# over 1916 pixels wide, which the derivative takes as the released block does.
+# copy. The width rule's scenarios are in the copy's case errors, as in the
+# released list: the sign-off's bench takes at most twelve runs.
 define ECO_WIDE_DESIGN
 import json, sys
 copy, name = sys.argv[1], sys.argv[2]
@@ -35,11 +34,11 @@ for key in ("files", "inc"):
     design[key] = into(design[key])
     design["bench"][key] = into(design["bench"][key])
 design["spec"], design["model"] = f"{copy}/{design['spec']}", f"{copy}/{design['model']}"
-design["bench"]["data"] = into(design["bench"]["data"] + ["tests/cases/width_rule"])
+design["bench"]["data"] = into(design["bench"]["data"])
 runs = [run.replace("+casedir=tests/", f"+casedir={copy}/tests/") for run in design["bench"]["plusargs"]]
 if any(f"+casedir={copy}/tests/" not in run for run in runs):
     sys.exit(f"{name}: a bench run names no case folder of its own")
-design["bench"]["plusargs"] = runs + [f"+test=width_rule +seed=12 +casedir={copy}/tests/cases/width_rule"]
+design["bench"]["plusargs"] = runs
 json.dump(design, open(f"{copy}/{name}", "w"), indent=2)
 open(f"{copy}/{name}", "a").write("\n")
 endef

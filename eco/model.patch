@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 68cbec5..fac5463 100644
+index 68cbec5..152ed63 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -207,8 +207,10 @@ class Case:
@@ -109,7 +109,18 @@ index 68cbec5..fac5463 100644
              clean_reset(case)
              good_frame(config_of(width, 16, spacing, m.bicubic_kernel()))
  
-@@ -778,7 +785,7 @@ def reset_case(name, seed, kind, derivative=False):
+@@ -758,6 +765,10 @@ def case_errors(derivative=False):
+     case.checkpoint()
+     good_frame(small)
+ 
++    # the frame width rule
++    width_rule_scenarios(case)
++    case.checkpoint()
++
+     # configuration change between frames and a frame with the same configuration
+     clean_reset(case)
+     case.config(small)
+@@ -778,7 +789,7 @@ def reset_case(name, seed, kind, derivative=False):
      case = Case(name, seed, 200000 if derivative else 150000, limits=limits_of(derivative))
      case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
      config = config_of(64, 48, 8, m.bicubic_kernel())
@@ -118,7 +129,7 @@ index 68cbec5..fac5463 100644
      for index in range(8):
          clean_reset(case)
          case.config(config)
-@@ -882,7 +889,7 @@ def settled_fabric_resets(case, config, after):
+@@ -882,7 +893,7 @@ def settled_fabric_resets(case, config, after):
  def case_config_wait():
      case = Case("config_wait", 1010, 60000)
      first = config_of(256, 32, 8, m.bicubic_kernel())
@@ -127,7 +138,7 @@ index 68cbec5..fac5463 100644
      hold = 1600 // HOLD_UNIT_CYCLES
      case.config(first)
      case.output_modes(coord=(READY_HOLD_END, hold))
-@@ -1029,13 +1036,58 @@ def case_reset_random():
+@@ -1029,13 +1040,68 @@ def case_reset_random():
      first = config_of(64, 32, 8, m.bicubic_kernel())
      case.config(first)
      case.frame(lens_grid(first, case.rng))
@@ -144,9 +155,12 @@ index 68cbec5..fac5463 100644
 +# at its last beat with err_flags[4]; the beats behind it are then dropped
 +# until a valid configuration. W = 100, 72 and 1916 set bit 2, bit 3 and both
 +# bits of W mod 16.
-+def case_width_rule():
-+    case = Case("width_rule", 1313, 40000)
-+    case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
++# The frame width rule's scenarios, each from a clean rst_n: a packet with W a
++# multiple of 4 but not of 16 behind a frame in flight, inside a started frame,
++# and while no configuration is active. The case errors holds them too, so that
++# the sign-off's bench, which takes at most twelve runs, runs them; the case
++# width_rule alone serves the checks of the ECO netlist.
++def width_rule_scenarios(case):
 +    small = config_of(64, 16, 8, m.bicubic_kernel())
 +    other = config_of(80, 20, 16, m.bilinear_kernel())
 +
@@ -155,6 +169,7 @@ index 68cbec5..fac5463 100644
 +        case.raw_config_after_frame(width, 16, 0, small.kernel)
 +
 +    # behind a frame in flight, with a row, a valid configuration and a frame behind it
++    clean_reset(case)
 +    case.config(small)
 +    case.frame(lens_grid(small, case.rng))
 +    unaligned_after_frame(100)
@@ -180,6 +195,12 @@ index 68cbec5..fac5463 100644
 +    case.checkpoint()
 +    case.config(other)
 +    case.frame(lens_grid(other, case.rng))
++
++
++def case_width_rule():
++    case = Case("width_rule", 1313, 40000)
++    case.output_modes(coord=(READY_RANDOM, 200), box=(READY_RANDOM, 160))
++    width_rule_scenarios(case)
 +    case.finish()
 +    return case
 +
@@ -187,7 +208,7 @@ index 68cbec5..fac5463 100644
  CASES = {
      "workload": case_workload,
      "bilinear": case_bilinear,
-@@ -1049,6 +1101,7 @@ CASES = {
+@@ -1049,6 +1115,7 @@ CASES = {
      "config_wait": case_config_wait,
      "box_room": case_box_room,
      "reset_random": case_reset_random,

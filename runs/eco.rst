@@ -480,6 +480,19 @@ found no buffer (``fanout of _1805_: no free spare buffer within 10.0 um of
 its driver``) and the stage failed with ``eco: 1 nets have more than 8 loads
 after repair: _1805_``.
 
+Bench runs
+~~~~~~~~~~
+
+The released lists now hold twelve runs with ``test=packet_start``, and the
+sign-off takes at most twelve: the first release run of the 160 MHz ECO
+(``signoff-eco-5`` at f5e5746) failed only the design check, ``bench/runs:
+13 runs (at most 12)``, with all 7 own checks passed. The ECO's model patch
+now puts the width rule's three scenarios into its case ``errors`` as well,
+and its bench patch adds no run to the design descriptions: the sign-off's
+bench runs them inside ``errors``, the project's bench (``make eco_bench``,
+``tests/run_bench.sh`` of the copy) also runs ``test=width_rule`` on its own,
+and ``make eco_width_rule`` runs that case on the ECO netlist.
+
 Setup at sign-off and the flow's capacitance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
