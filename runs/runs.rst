@@ -570,8 +570,8 @@ SRAMs over the core.
      - +0.070
      - none
      - 0
-     -
-     -
+     - 1,852,969
+     - 63.8%
    * - eco-17-180
      - 7aa0122 (on r17-180)
      - ECO layout; repair found no target; chain 6 (819); sign-off setup +0.058 ns
@@ -580,8 +580,8 @@ SRAMs over the core.
      - +0.071
      - none
      - 0
-     -
-     -
+     - 1,867,203
+     - 64.2%
    * - eco-17-compact
      - 7aa0122 (on r17-compact)
      - ECO layout; the patch took _1805_ to 9 loads, and the repair step's fanout lever put 2 of them behind a spare buf_4 (at c16fa46 the stage passed and sign-off's electrical check failed, run slack-eco-compact-17); chain 6 (819)
@@ -590,8 +590,8 @@ SRAMs over the core.
      - +0.070
      - none
      - 0
-     -
-     -
+     - 1,846,054
+     - 70.7%
    * - eco-17-wide
      - 7aa0122 (on r17-wide)
      - ECO layout; the patch's endpoint read +0.117 ns, a load split behind a spare buf_2 took it to +0.463 ns; chain 9 (830)
@@ -600,8 +600,8 @@ SRAMs over the core.
      - +0.071
      - none
      - 0
-     -
-     -
+     - 1,886,475
+     - 63.5%
 
 Records: ``synth-1.rst`` (first synthesis, cells per unit), ``route-1.rst``
 (first routed layout, shift-mode constraint fault, frozen outline),

@@ -33,136 +33,243 @@ configuration of its own:
 | ECO rehearsal on the compact derivative (not released) | 6.25 ns | the compact derivative's | `signoff/mwi_compact_eco.toml` | those of the 160 MHz grade | `make signoff_eco OUTLINE=compact`, `build/eco/flow_compact/` |
 | ECO rehearsal on the 2048-wide derivative (not released) | 6.25 ns | the derivative's | `signoff/mwi_wide_eco.toml` | those of the 160 MHz grade | `make signoff_eco VARIANT=wide`, `build/eco_wide/flow/` |
 
-![routed layout of the 160 MHz grade, release 1.4](runs/layout-r14-160.png)
+![routed layout of the 160 MHz grade, release 1.7 (drawn from build/flow/5_finish.def by flow/picture.tcl, as runs/spares.rst gives for release 1.4)](runs/layout-r17-160.png)
 
-**Status:** release 1.6 (commit 75e6858): the four released layouts and the
-rehearsed metal-only ECO on each of them, every one signed off with its
-goals. Each was built again from a clean checkout with `build/` empty and
-passed its `--release` sign-off with every own check (runs `signoff-15`,
-`signoff-180-7`, `signoff-compact-8`, `signoff-wide-4`, `signoff-eco-4`,
-`signoff-eco-180-3`, `signoff-eco-compact-2` and `signoff-eco-wide-2`); see
-Release 1.6 below. The released layouts are release 1.5's bit for bit. Open
-points are listed below.
+**Status:** release 1.7 (commit 54da690): the parser mended so that only a
+packet's first beat can start a configuration packet, the four layouts
+built again from the mended RTL, and the rehearsed metal-only ECO on each of
+them, every one signed off with its goals. Each passed its `--release`
+sign-off with every own check (runs `signoff-17`, `signoff-180-8`,
+`signoff-compact-9`, `signoff-wide-5` at f5e5746 from a clean checkout with
+`build/` empty; `signoff-eco-6`, `signoff-eco-180-4`,
+`signoff-eco-compact-3` and `signoff-eco-wide-3` at 54da690); see Release
+1.7 below. Open points are listed below.
 
 ## Targets and results, 160 MHz grade
 
-Every figure comes from run `signoff-13`, the release run of release 1.4
+Every figure comes from run `signoff-17`, the release run of release 1.7
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-982fb8b), unless the row names another run; it gave the figures of run
-`signoff-12` (`make signoff SIGNOFF_ARGS=--record` on layout `r14-160`).
-Release 1.3's figures (run `signoff-8`) are in brackets, and the generated
-table of the two is in [spare cells](runs/spares.rst).
+f5e5746), unless the row names another run. Release 1.6's figures (run
+`signoff-15`, the layout of releases 1.4 to 1.6) are in brackets.
 
 | target (the specification's) | result | run |
 |---|---|---|
-| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.306 ns func, +0.771 ns shift (+0.494, +0.929) | signoff-13 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.069 ns (fast corner), +0.250 ns (slow) (+0.080, +0.210) | signoff-13 |
-| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.187 ns of the mean arrival | signoff-13 |
-| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-13 bench, `make fullsize` |
-| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist | bench, signoff-13 own checks |
+| compute clock 160 MHz at the slow corner (1.08 V, 125 C), 0.19 ns setup uncertainty, 5% derates | setup slack +0.334 ns func, +0.902 ns shift (+0.306, +0.771) | signoff-17 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.074 ns (fast corner), +0.221 ns (slow) (+0.069, +0.250) | signoff-17 |
+| port budgets: grid 4.5 ns, coordinates 2.5 ns, boxes 2.2 ns, pass-through 3.1 ns in and out | sdc, constrained and slack pass; port registers within 0.178 ns of the mean arrival (0.187) | signoff-17 |
+| 4 coordinate pairs per cycle sustained | 4000 pairs per kcycle (workload; also 1920 x 1536 and 1920 x 1080 frames) | signoff-17 bench, `make fullsize` |
+| coordinate latency within 10 cycles, the same for every kernel | L = 7 on every beat, bilinear and bicubic, RTL and the routed netlist | bench, signoff-17 own checks |
 | pass-through: 192 bits and valid, fixed 2 cycles | checked every cycle in every bench run, through both resets | bench |
-| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-13 |
-| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 63.6% finished, spares included | [route-1](runs/route-1.rst), signoff-13 |
-| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-13 |
-| static IR drop 3% per rail | 0.109% worst rail (1.3 mV), fed at the chip's assumed TopMetal2 crossings | signoff-13 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-13, `make check_topmetal2` |
-| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it | signoff-13, `make check_floorplan` |
-| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-13 |
-| full scan and clock gating | 16,124 scan flip-flops in 20 chains (at most 818 each), flushed; 135 spare flip-flops outside the chains; 168 clock gates | signoff-13 own checks |
-| registers cloned from placed timing, slack before and after | 22 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | [clones](runs/clones.rst) |
-| about 109,000 cells (planned size, corrected) | 84,386 synthesized; 102,327 placed, 2,160 of them spare cells | signoff-13 |
-| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
-| the rehearsed fix as a metal-only ECO | 17 spare gates and 1 spare flip-flop, stitched into chain 6 (818); no repair needed; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-4, [ECO rehearsal](runs/eco.rst) |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-13, extra-rule run in [signoff](runs/signoff.rst) |
-| testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-13 |
-| release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 114.32 mW (release 1.3: 115.74 mW) | signoff-13 |
+| maximum fanout 16 on datapath nets | electrical passes (the kit's limit of 8 binds) | signoff-17 |
+| utilization 62% at RTL freeze | 61.9% of the frozen core by the freeze-time placed area; 63.8% finished, spares included (63.6%) | [route-1](runs/route-1.rst), signoff-17 |
+| 2:1 outline, long side east-west, never grows | 2676.48 x 1338.12 um, aspect 2.0002; die 3,581,451 um2 (goal at most 3,581,460) | signoff-17 |
+| static IR drop 3% per rail | 0.280% worst rail (3.4 mV), at a pass-through input buffer of the west edge, fed at the chip's assumed TopMetal2 crossings (0.109%, 1.3 mV) | signoff-17 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip | routing passes with top layer Metal5; no TopMetal2 shape | signoff-17, `make check_topmetal2` |
+| west edge grid, pass-through in, clocks; east edge coordinates, box, pass-through out | every signal pin where the written pin order puts it | signoff-17, `make check_floorplan` |
+| seven SRAMs, 389,142 um2 | 389,142 um2 placed | signoff-17 |
+| full scan and clock gating | 16,125 scan flip-flops in 20 chains (at most 818 each), flushed; 135 spare flip-flops outside the chains; 168 clock gates | signoff-17 own checks |
+| registers cloned from placed timing, slack before and after | 22 weight registers cloned, each with slack before, after repair, at placement end and routed; equivalence proved | `build/flow/clones.rpt`, signoff-17 |
+| about 109,000 cells (planned size, corrected) | 84,365 synthesized; 102,096 placed, 2,160 of them spare cells (84,386; 102,327) | signoff-17 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | `runs/spares-r17-160.inc` (`make spare_table`), [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 18 spare gates and 1 spare flip-flop, stitched into chain 9 (818); no repair needed; sign-off setup +0.117 ns at the patch's endpoint, which the flow reads at +0.393 ns (open points), hold +0.074 ns, 114.89 mW; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-6, [ECO rehearsal](runs/eco.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density ran on release 1.4's layout only (0 extra-rule markers; 11 density rules listed as pending) | signoff-17, extra-rule run in [signoff](runs/signoff.rst) |
+| testbench coverage 90% | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 in control logic | signoff-17 |
+| release 1.1: workload power at most 116.7 mW (typical corner), 5% below release 1.0 | 114.88 mW (114.32) | signoff-17 |
 
 ## Targets and results, 180 MHz grade
 
-Every figure comes from run `signoff-180-5`, the release run of release 1.4
+Every figure comes from run `signoff-180-8`, the release run of release 1.7
 (`make signoff GRADE=180 SIGNOFF_ARGS=--release` from a clean checkout of
-commit 982fb8b), unless the row names another run; release 1.3's figures
-(run `signoff-180-1`) are in brackets. The runs that led to the grade are in
+commit f5e5746), unless the row names another run; release 1.6's figures
+(run `signoff-180-7`) are in brackets. The runs that led to the grade are in
 [speed baseline](runs/speed-baseline.rst) and [180 MHz grade](runs/speed-180.rst),
 and release 1.4's in [spare cells](runs/spares.rst).
 
 | target | result | run |
 |---|---|---|
-| compute clock 180 MHz (5.555 ns) at the slow corner, 0.19 ns setup uncertainty, 5% derates | setup slack +0.145 ns func, +0.729 ns shift (+0.263, +1.058) | signoff-180-5 |
-| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.059 ns (fast corner), +0.228 ns (slow) (+0.078, +0.239) | signoff-180-5 |
-| port budgets as at 160 MHz, in ns; crossings bounded by one period, 5.555 ns | sdc, constrained and slack pass; port registers within 0.122 ns of the mean arrival | signoff-180-5 |
-| function, latency L = 7 and 4 pairs per cycle as at 160 MHz; the locked testbench unchanged | 4000 pairs per kcycle with the bench's clock at 5.555 ns; L = 7 on the routed netlist, bilinear and bicubic | signoff-180-5 and its own checks |
-| workload power at most 138.2 mW at 180 MHz (release 1.0's energy per pair) | 127.95 mW (129.49), typical corner | signoff-180-5 |
-| frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-5 own checks, `make views_180` |
-| static IR drop 3% per rail | 0.161% worst rail (1.9 mV) | signoff-180-5 |
-| maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-5 |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-180-5, extra-rule run in [signoff](runs/signoff.rst) |
-| registers cloned from placed timing, slack before and after | 39 weight registers cloned; worst +0.136 ns at placement end, +0.320 ns routed | [clones](runs/clones.rst) |
-| cells within the locked ceiling | 85,480 synthesized; 102,732 placed (101,616), 2,160 of them spare cells; cell area 1,853,342 um2 (1,843,233); utilization 63.8% (63.5%) | signoff-180-5 |
-| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 120 um of a cluster | [spare cells](runs/spares.rst) |
-| the rehearsed fix as a metal-only ECO | 19 spare gates and 1 spare flip-flop, chain 10 (819); the repair step's two load splits took the patch's endpoint from -0.139 to +0.252 ns in the flow; sign-off setup +0.064 ns, hold +0.059 ns; 9 masks; frozen 7 of 7 | signoff-eco-180-3, [ECO rehearsal](runs/eco.rst) |
-| testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-5 |
-| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order; all 6,152 port arcs within 4.8 ps | [views of release 1.4](runs/views-1.4.rst) |
+| compute clock 180 MHz (5.555 ns) at the slow corner, 0.19 ns setup uncertainty, 5% derates | setup slack +0.128 ns func, +0.575 ns shift (+0.145, +0.729) | signoff-180-8 |
+| fabric clock 100 MHz, 0.30 ns; hold uncertainty 50 ps | hold slack +0.060 ns (fast corner), +0.244 ns (slow) (+0.059, +0.228) | signoff-180-8 |
+| port budgets as at 160 MHz, in ns; crossings bounded by one period, 5.555 ns | sdc, constrained and slack pass; port registers within 0.156 ns of the mean arrival (0.122) | signoff-180-8 |
+| function, latency L = 7 and 4 pairs per cycle as at 160 MHz; the locked testbench unchanged | 4000 pairs per kcycle with the bench's clock at 5.555 ns; L = 7 on the routed netlist, bilinear and bicubic | signoff-180-8 and its own checks |
+| workload power at most 138.2 mW at 180 MHz (release 1.0's energy per pair) | 130.13 mW (127.95), typical corner | signoff-180-8 |
+| frozen outline, seven SRAMs and the 160 MHz grade's pins | 2676.48 x 1338.12 um; the floorplan check passes; the LEF's 774 pins equal the 160 MHz grade's | signoff-180-8 own checks, `make views_180` |
+| static IR drop 3% per rail | 0.155% worst rail (1.9 mV) (0.161%, 1.9 mV) | signoff-180-8 |
+| maximum fanout 16; layers; TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-180-8 |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density ran on release 1.4's layout only (0 extra-rule markers; 11 density rules listed as pending) | signoff-180-8, extra-rule run in [signoff](runs/signoff.rst) |
+| registers cloned from placed timing, slack before and after | 36 weight registers cloned (39); worst +0.039 ns at placement end | `build/flow_180/clones.rpt` |
+| cells within the locked ceiling | 85,583 synthesized; 103,229 placed (102,732), 2,160 of them spare cells; cell area 1,867,203 um2 (1,853,342); utilization 64.2% (63.8%) | signoff-180-8 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.1% of the placed cells; 99% of the sites within 110 um of a cluster (120 um) | `runs/spares-r17-180.inc` (`make spare_table`), [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 18 spare gates and 1 spare flip-flop, chain 6 (819); no repair needed (the patch's endpoint +0.224 ns in the flow); sign-off setup +0.058 ns, hold +0.060 ns, 130.15 mW; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-180-4, [ECO rehearsal](runs/eco.rst) |
+| testbench coverage 90%, mutants | 99.9% of lines, 99.2% of branches; mutants 29 of 30 and 18 of 20 | signoff-180-8 |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, pin order, scan description; all 6,152 port arcs within 3.7 ps | [views of release 1.7](runs/views-1.7.rst) |
 
 ## Targets and results, compact derivative
 
-Every figure comes from run `signoff-compact-6`, the release run of release
-1.4 (`make signoff OUTLINE=compact SIGNOFF_ARGS=--release` from a clean
-checkout of commit 982fb8b), unless the row names another run; release
-1.3's figures (run `signoff-compact-3`) are in brackets. The area baseline is
-in [area of release 1.1's layout](runs/area-baseline.rst), the derivative's
-runs in [compact derivative](runs/compact.rst), and release 1.4's in
-[spare cells](runs/spares.rst).
+Every figure comes from run `signoff-compact-9`, the release run of release
+1.7 (`make signoff OUTLINE=compact SIGNOFF_ARGS=--release` from a clean
+checkout of commit f5e5746), unless the row names another run; release
+1.6's figures (run `signoff-compact-8`) are in brackets. The area baseline
+is in [area of release 1.1's layout](runs/area-baseline.rst), the
+derivative's runs in [compact derivative](runs/compact.rst), and release
+1.4's in [spare cells](runs/spares.rst).
 
 | target | result | run |
 |---|---|---|
-| die at most 3,223,300 um2, 90% of release 1.1's, 2:1, long side east-west | 2537.28 x 1270.08 um, 3,222,549 um2, aspect 1.998 | signoff-compact-6 |
-| workload power at most 116.7 mW, release 1.1's goal | 114.04 mW (114.07) | signoff-compact-6 |
-| the 160 MHz grade's locked limits, constraints, port budgets, netlist and testbench | lock, design and bench pass with the locked testbench; the same synthesized netlist (84,386 cells) | signoff-compact-6 |
-| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, uncertainties and derates | setup +0.223 ns func, +0.867 ns shift (+0.338, +0.380); hold +0.073 ns fast, +0.239 ns slow (+0.075, +0.233) | signoff-compact-6 |
-| port budgets; port registers near the mean arrival | sdc, constrained and slack pass; port registers within 0.173 ns of the mean arrival (0.154) | signoff-compact-6 |
-| pins on the 160 MHz grade's edges, layer and order, positions written down | the floorplan check holds the layout to `flow/pin_order_compact.txt` and that file to the released order | signoff-compact-6 own checks |
-| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.176% worst rail (2.1 mV), 175 VDD and 150 VSS feed points | signoff-compact-6 |
-| seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-6 |
-| cells and wires | 102,266 placed cells (100,172), 2,032 of them spare cells, cell area 1,846,201 um2 (1,822,189), utilization 70.7% (70.0%), signal wires 6,040,781 um (6,016,645) | signoff-compact-6 |
-| spare cells for a metal-only fix | 127 clusters of 16 cells, 2.0% of the placed cells; 99% of the sites within 107 um of a cluster | [spare cells](runs/spares.rst) |
-| the rehearsed fix as a metal-only ECO | 17 spare gates and 1 spare flip-flop, chain 6 (818); no repair needed; sign-off setup +0.208 ns at the patch's endpoint; 9 masks; frozen 7 of 7 | signoff-eco-compact-2, [ECO rehearsal](runs/eco.rst) |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules 0 markers; density only with the chip's fill (11 rules listed as pending) | signoff-compact-6, extra-rule run in [signoff](runs/signoff.rst) |
-| registers cloned from placed timing, slack before and after | 23 weight registers cloned; worst +0.411 ns at placement end, +0.432 ns routed | [clones](runs/clones.rst) |
-| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-6 |
-| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-6 own checks |
-| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table; all 6,152 port arcs within 3.9 ps | [views of release 1.4](runs/views-1.4.rst) |
+| die at most 3,223,300 um2, 90% of release 1.1's, 2:1, long side east-west | 2537.28 x 1270.08 um, 3,222,549 um2, aspect 1.998 | signoff-compact-9 |
+| workload power at most 116.7 mW, release 1.1's goal | 114.15 mW (114.04) | signoff-compact-9 |
+| the 160 MHz grade's locked limits, constraints, port budgets, netlist and testbench | lock, design and bench pass with the locked testbench; the same synthesized netlist (84,365 cells) | signoff-compact-9 |
+| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, uncertainties and derates | setup +0.313 ns func, +0.878 ns shift (+0.223, +0.867); hold +0.069 ns fast, +0.235 ns slow (+0.073, +0.239) | signoff-compact-9 |
+| port budgets; port registers near the mean arrival | sdc, constrained and slack pass; port registers within 0.153 ns of the mean arrival (0.173) | signoff-compact-9 |
+| pins on the 160 MHz grade's edges, layer and order, positions written down | the floorplan check holds the layout to `flow/pin_order_compact.txt` and that file to the released order | signoff-compact-9 own checks |
+| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.124% worst rail (1.5 mV), 175 VDD and 150 VSS feed points (0.176%, 2.1 mV) | signoff-compact-9 |
+| seven SRAMs; signals on Metal1 to Metal5, TopMetal2 left to the chip | 389,142 um2 placed; routing passes, no TopMetal2 shape | signoff-compact-9 |
+| cells and wires | 101,786 placed cells (102,266), 2,032 of them spare cells, cell area 1,846,054 um2 (1,846,201), utilization 70.7% (70.7%), signal wires 6,114,529 um (6,040,781) | signoff-compact-9 |
+| spare cells for a metal-only fix | 124 clusters of 16 cells, 1.9% of the placed cells (127, 2.0%); 99% of the sites within 155 um of a cluster, up to 237 um (107, 149 um): the new placement's kernel-table area, which gets no cluster, covers 4 grid points (1) | `runs/spares-r17-compact.inc` (`make spare_table`), [spare cells](runs/spares.rst) |
+| the rehearsed fix as a metal-only ECO | 18 spare gates and 1 spare flip-flop, chain 6 (819); the patch took `_1805_` to 9 loads, and the repair step's fanout lever put 2 of them behind a spare `buf_4` (design review, E12); sign-off setup +0.313 ns, hold +0.069 ns, 114.16 mW, electrical passes; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-compact-3, [ECO rehearsal](runs/eco.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density ran on release 1.4's layout only (0 extra-rule markers; 11 density rules listed as pending) | signoff-compact-9, extra-rule run in [signoff](runs/signoff.rst) |
+| registers cloned from placed timing, slack before and after | 29 weight registers cloned (23); worst +0.417 ns at placement end | `build/flow_compact/clones.rpt` |
+| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-compact-9 |
+| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush of 20 chains, coordinate latency L = 7, mutant proofs | signoff-compact-9 own checks |
+| hand-off views, compared with sign-off | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode, the derivative's pin order and pin table, scan description; all 6,152 port arcs within 3.5 ps | [views of release 1.7](runs/views-1.7.rst) |
 
 ## Targets and results, 2048-wide derivative
 
 The derivative's requirement is in the specification (section 2048-wide
 derivative), its locked limits in `signoff/mwi_wide.limits.toml`, and its
 runs in [2048-wide derivative](runs/wide.rst). Every figure comes from run
-`signoff-wide-1` (`make signoff VARIANT=wide` on layout `wide-4`, DEF
-22b87893bec6), unless the row names another run. That run passed every
-check but the record, which had no row yet; run `signoff-wide-2` (`make
-signoff VARIANT=wide SIGNOFF_ARGS=--record`, the same DEF) gave SIGNOFF PASS
-with the same figures and every own check, with the derivative's own cases
-and mutant 15 in the netlist checks.
+`signoff-wide-5`, the release run of release 1.7 (`make signoff
+VARIANT=wide SIGNOFF_ARGS=--release` from a clean checkout of commit
+f5e5746, layout `r17-wide`), unless the row names another run; release
+1.6's figures (run `signoff-wide-4`, layout `wide-4`) are in brackets.
 
 | target | result | run |
 |---|---|---|
-| frames up to 2048 x 1536, W a multiple of 4; W over 2048 refused; spacing 8, 16, 32; bit-exact to the model | the derivative's cases (`tests/cases_wide`): 2048-wide frames at S = 8 (Gx = 259), 16 and 32, bilinear and bicubic, W = 2052 refused, 1924 and 2048 accepted, all three resets; 11 of 11 runs pass on the RTL and in gate-level simulation | signoff-wide-1 bench and gatesim |
-| latency L = 7, 4 pairs per cycle, the locked testbench unchanged | 4000 pairs per kcycle; L = 7 on every beat on the routed netlist with the derivative's cases; 2048 x 1536 at S = 8 in `make fullsize` | signoff-wide-1, own checks |
-| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, the 160 MHz grade's uncertainties, derates and port budgets | setup +0.136 ns func, +0.988 ns shift; hold +0.065 ns fast, +0.234 ns slow; port registers within 0.173 ns of the mean arrival | signoff-wide-1 |
-| SRAM read of up to 6.69 ns in a 6.25 ns period (design review W1) | SRAM clock lead planned at 1.4 ns, 1.41 to 1.62 ns after routing; worst read-data setup +0.26 ns (B2), worst SRAM input setup +0.54 ns | wide-4, signoff-wide-1 |
-| seven 512x32 and two 512x16 SRAMs, 648,658 um2 (locked goal) | 648,658 um2 placed; each ping-pong half a 512x32 and a 512x16 side by side | signoff-wide-1 |
-| 2:1 outline, long side east-west, set at RTL freeze from the placed area at 62%, never grows | 373 rows of 5898 sites from run wide-place-1 (62.0%); die 2850.24 x 1425.06 um, 4,061,763 um2 (goal at most 4,061,770), aspect 2.000 | signoff-wide-1 |
-| workload power at most 122.5 mW (typical corner) | 121.11 mW, SRAMs 19.89 mW, clock 17.44 mW | signoff-wide-1 |
-| pins on the 160 MHz grade's edges, layer and order | the floorplan check holds the layout to `flow/pin_order_wide.txt` and that file to the released order | signoff-wide-1 own checks |
-| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.209% worst rail (2.5 mV), 224 VDD and 196 VSS feed points | signoff-wide-1 |
-| maximum fanout 16; signals on Metal1 to Metal5, TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-wide-1 |
-| cells within the locked ceiling of 220,000 | 86,691 synthesized; 105,175 placed, 2,160 of them spare cells; cell area 1,882,885 um2; utilization 63.4% finished | signoff-wide-1 |
-| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.05% of the placed cells; 99% of the sites within 136 um of a cluster | [spare cells](runs/wide.rst) |
-| the rehearsed fix as a metal-only ECO | 20 spare gates and 1 spare flip-flop, chain 7 (830); no repair needed; sign-off setup +0.136 ns, hold +0.065 ns, 121.12 mW; 9 masks; frozen 7 of 7 | signoff-eco-wide-2, [ECO rehearsal](runs/eco.rst) |
-| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0 | signoff-wide-1 |
-| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-1 |
-| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-2 own checks |
+| frames up to 2048 x 1536, W a multiple of 4; W over 2048 refused; spacing 8, 16, 32; bit-exact to the model | the derivative's cases (`tests/cases_wide`): 2048-wide frames at S = 8 (Gx = 259), 16 and 32, bilinear and bicubic, W = 2052 refused, 1924 and 2048 accepted, all three resets, the packet start; 12 of 12 runs pass on the RTL, and on the synthesized and the routed netlist | signoff-wide-5 bench and gatesim |
+| latency L = 7, 4 pairs per cycle, the locked testbench unchanged | 4000 pairs per kcycle; L = 7 on every beat on the routed netlist with the derivative's cases; 2048 x 1536 at S = 8 in `make fullsize` | signoff-wide-5, own checks |
+| compute clock 160 MHz at the slow corner, fabric clock 100 MHz, the 160 MHz grade's uncertainties, derates and port budgets | setup +0.088 ns func, +0.888 ns shift (+0.136, +0.988); hold +0.061 ns fast, +0.245 ns slow (+0.065, +0.234); port registers within 0.140 ns of the mean arrival (0.195) | signoff-wide-5 |
+| SRAM read of up to 6.69 ns in a 6.25 ns period (design review W1) | SRAM clock lead planned at 1.4 ns, 1.18 to 1.70 ns after routing (1.41 to 1.62); worst read-data setup +0.088 ns (B2, the block's worst path; +0.26), worst SRAM input setup +0.555 ns (+0.54) | r17-wide (`make sram_timing VARIANT=wide`), signoff-wide-5 |
+| seven 512x32 and two 512x16 SRAMs, 648,658 um2 (locked goal) | 648,658 um2 placed; each ping-pong half a 512x32 and a 512x16 side by side | signoff-wide-5 |
+| 2:1 outline, long side east-west, set at RTL freeze from the placed area at 62%, never grows | 373 rows of 5898 sites from run wide-place-1 (62.0%); die 2850.24 x 1425.06 um, 4,061,763 um2 (goal at most 4,061,770), aspect 2.000 | signoff-wide-5 |
+| workload power at most 122.5 mW (typical corner) | 120.45 mW (121.11), SRAMs 19.89 mW | signoff-wide-5 |
+| pins on the 160 MHz grade's edges, layer and order | the floorplan check holds the layout to `flow/pin_order_wide.txt` and that file to the released order | signoff-wide-5 own checks |
+| static IR drop 3% per rail, fed at the chip's assumed TopMetal2 crossings | 0.169% worst rail (2.0 mV), 224 VDD and 196 VSS feed points (0.209%, 2.5 mV) | signoff-wide-5 |
+| maximum fanout 16; signals on Metal1 to Metal5, TopMetal2 left to the chip | electrical and routing pass; no TopMetal2 shape | signoff-wide-5 |
+| cells within the locked ceiling of 220,000 | 86,704 synthesized; 105,545 placed (105,175), 2,160 of them spare cells; cell area 1,886,475 um2 (1,882,885); utilization 63.5% finished (63.4%) | signoff-wide-5 |
+| spare cells for a metal-only fix | 135 clusters of 16 cells, 2.05% of the placed cells; 99% of the sites within 132 um of a cluster, up to 174 um (136, 183 um) | `runs/spares-r17-wide.inc` (`make spare_table`), [spare cells](runs/wide.rst) |
+| the rehearsed fix as a metal-only ECO | 19 spare gates and 1 spare flip-flop, chain 9 (830); one load split behind a spare `buf_2` took the patch's endpoint from +0.117 to +0.463 ns in the flow; sign-off setup +0.088 ns (B2's read, the base layout's), hold +0.061 ns, 120.47 mW; 9 masks; frozen 7 of 7; SIGNOFF PASS with every own check | signoff-eco-wide-3, [ECO rehearsal](runs/eco.rst) |
+| DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density ran on release 1.5's layout only | signoff-wide-5 |
+| coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-5 |
+| every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-5 own checks |
+
+## Release 1.7
+
+Release 1.7 is commit 54da690. It mends the parser: while no configuration
+was active, a beat further into a grid packet that held the marker with
+`grid_tuser` set was taken for a configuration header, so a grid row could
+become the active configuration and the rows behind it a frame. Now only a
+packet's first beat can start one: after a reset the first beat accepted
+once `grid_tready` has risen, then each beat after `grid_tlast` (interface
+document, section Resets). The fix is one flip-flop, so each of the four
+layouts was built again from the mended RTL with the same flow, outline,
+pins, SRAMs and settings, and signed off; the rehearsed ECO ran again on
+each new layout and was signed off too. The four layouts' release runs
+ran at f5e5746 from a clean checkout with `build/` empty, one after the
+other. The first ECO release run there failed the sign-off's limit of
+twelve bench runs (below), so the ECO's patches changed at 54da690, and the
+four ECO release runs ran at 54da690 in the same checkout, whose build
+held the four layouts of f5e5746: 54da690 changes only the ECO's patches,
+`eco/eco.mk`, records and documents, none of which the four layouts' stages
+read, so their stages were current and not run again.
+
+| run | commit | command | result | figures | time |
+|---|---|---|---|---|---|
+| `signoff-17` | f5e5746 | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.334, hold +0.074 ns, 114.88 mW | 21.0 min |
+| `signoff-180-8` | f5e5746 | `make signoff GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_180: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.128, hold +0.060 ns, 130.13 mW | 21.7 min |
+| `signoff-compact-9` | f5e5746 | `make signoff OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.313, hold +0.069 ns, 114.15 mW | 19.2 min |
+| `signoff-wide-5` | f5e5746 | `make signoff VARIANT=wide SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults; make signoff: sign-off command and 8 own checks run; failed: none | setup +0.088, hold +0.061 ns, 120.45 mW | 19.8 min |
+| `signoff-eco-6` | 54da690 | `make signoff_eco SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.117, hold +0.074 ns, 114.89 mW | 18.3 min |
+| `signoff-eco-180-4` | 54da690 | `make signoff_eco GRADE=180 SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_180_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.058, hold +0.060 ns, 130.15 mW | 23.0 min |
+| `signoff-eco-compact-3` | 54da690 | `make signoff_eco OUTLINE=compact SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_compact_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.313, hold +0.069 ns, 114.16 mW | 22.2 min |
+| `signoff-eco-wide-3` | 54da690 | `make signoff_eco VARIANT=wide SIGNOFF_ARGS=--release` | SIGNOFF PASS mwi_wide_eco: 31 passed; not applicable: rebuilt, levels, faults; make signoff_eco: sign-off command and 7 own checks run; failed: none | setup +0.088, hold +0.061 ns, 120.47 mW | 27.4 min |
+
+After the runs, `make handoff`, `make views_180` (lef_pins PASS, 774 pins), `make handoff
+OUTLINE=compact` and `make handoff VARIANT=wide` wrote the views of the four
+layouts. The figures of each run are in `runs/figures-signoff-17.tsv` and
+the others of this release.
+
+Two release runs failed first. The 160 MHz grade's at commit 0985161 passed
+every check and all 8 own checks but the record: the count of excepted endpoints
+(15536 against 15534), which the record holds exactly. Commit f5e5746 renews
+that row for each configuration from `--only exceptions --record` runs on the
+same layouts, as 0985161 renewed the slack rows from `--only slack --record`
+runs; every other row is release 1.6's, and each release run held its
+figures within 2% of them. The 160 MHz ECO's at f5e5746 (`signoff-eco-5`)
+failed only the design check: with `test=packet_start` the released bench
+lists hold twelve runs, the sign-off's most, and the ECO added
+`test=width_rule` as a thirteenth. The ECO's width-rule scenarios now run
+inside its case `errors` ([ECO record](runs/eco.rst), release 1.7).
+
+Release 1.6's layouts and ECO layouts are no longer what the build makes.
+They rebuild at commit 1ceafcd (release 1.6's records; the release commit
+is 75e6858) with the same make commands, and release 1.6 below gives their
+figures. Every script and patch of the ECO applies to the new layouts and
+stays in the build and in CI; none is left that only the old layouts need.
+
+Layouts (DEF digests; each release run rebuilt the layout of its
+development run bit for bit):
+
+| layout | DEF of release 1.7 | DEF of release 1.6 | ECO DEF of release 1.7 |
+|---|---|---|---|
+| 160 MHz | a11c9f29db14 | 8c674ff28b55 | 4f98ce26ef81 |
+| 180 MHz | a95334b49e2b | 7af3c6ac5e91 | 54be45d12555 |
+| compact | 6889cf7880e7 | 2ed3a47f3c44 | ac3edd4c096e |
+| 2048-wide | 3efd1dd2da02 | 22b87893bec6 | c1447a795d19 |
+
+ECO by layout (runs `eco-17-*`, the same ECO DEFs as the release runs; every
+figure of the stage is in the generated table of the [ECO record](runs/eco.rst),
+release 1.7):
+
+| layout | patch | repair | the patch's worst setup in the flow: routed patch, after repair | sign-off setup / hold | new flip-flop | nets routed again by the stage |
+|---|---|---|---|---|---|---|
+| 160 MHz | 18 gates, 1 flip-flop | none needed | +0.393, +0.393 ns | +0.117 / +0.074 ns | chain 9, 817 to 818 | 47 |
+| 180 MHz | 18 gates, 1 flip-flop | none needed | +0.224, +0.224 ns | +0.058 / +0.060 ns | chain 6, 818 to 819 | 50 |
+| compact | 18 gates, 1 flip-flop | fanout: 2 of `_1805_`'s 9 loads behind a spare `buf_4` | +0.684, +0.681 ns | +0.313 / +0.069 ns (the base's) | chain 6, 818 to 819 | 45 |
+| 2048-wide | 19 gates, 1 flip-flop | 1 load split behind a spare `buf_2` | +0.117, +0.463 ns | +0.088 / +0.061 ns (the base's) | chain 9, 829 to 830 | 52 |
+
+What changed:
+
+- RTL (`rtl/mwi_parser.sv`): `packet_first` marks the next beat read as a
+  packet's first; a reset and `rx_flush` set it, each pop loads `rx_last`,
+  and the header check while no configuration is active requires it. In
+  IDLE the last beat read always ended a packet, which the receiver bench
+  asserts.
+- Tests: the model follows the same rule, and every earlier case
+  regenerates bit for bit. The new case `packet_start` (run
+  `+test=packet_start +seed=13` of the bench, in the released and the
+  derivative's lists) holds a header-like beat at several places of a grid
+  row, behind an invalid configuration, after each reset and after `rst_n`
+  with the source carrying on, with `grid_tlast` eight beats after it, and
+  the one exception that the interface states. Built with the parser of
+  release 1.6 the bench fails the case at its first scenario. `make test`
+  runs 36 bench runs and now also the receiver bench (design review, P1).
+- Documents: the interface document states which beat is a packet's first
+  after each reset. Two false statements are corrected (the box room at 31
+  tiles; the gaps of narrow frames), and the interface document and the
+  integration notes close the gaps that a reader met: pending frames, bits
+  3 and 4, short and long rows, the clocks, the ready windows at 180 MHz,
+  the frame turn at the ports, the order of boxes and coordinates, and the
+  block's lack of decoupling cells.
+- ECO: the patches are brought onto the new sources, and the ECO's document
+  patch now also makes the derivative's sections follow W a multiple of 16.
+  The repair step holds every net to the cells' fanout limit of 8: on the
+  compact derivative the patch took a net to 9 loads, and the sign-off's
+  electrical check failed until a spare buffer took two of them (design
+  review, E12; [ECO record](runs/eco.rst), release 1.7).
+- The integration notes' interface timing tables, clock arrivals and views
+  comparison are those of the new layouts.
+- CI passed on a clean clone with an empty HOME at commit 0985161 in 29.5
+  minutes (1,767 s) and at 54da690 in 27.9 minutes (1,675 s), each with a
+  sign-off run beside it.
 
 ## Release 1.6
 
@@ -564,22 +671,30 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
 - The equivalence and crossing checks hold `scan_en` at 0; scan is covered by
   the scan flush test, and shift timing by the shift mode.
 - All layout stages now time with the cell Liberty that sign-off reads
-  (revision 0.1.3). On the 180 MHz grade this leaves +0.145 ns of setup
-  slack at sign-off, against +0.229 ns with the kit's revision 0.1.4, which
+  (revision 0.1.3). On release 1.4's 180 MHz layout this left +0.145 ns of
+  setup slack at sign-off (release 1.7's: +0.128 ns), against +0.229 ns with
+  the kit's revision 0.1.4, which
   buys that slack with 22,086 um2 of repair cells and 15 more overflowing
   global-route gcells ([spare cells](runs/spares.rst)).
 - The window's geometry and line registers (0.41 mW on the workload), the
   vertical pass's line counters and the error flags stay on the ungated
   clock (reasons in the specification's RTL freeze section).
+- The static IR drop of the 160 MHz grade's release 1.7 layout is 3.4 mV
+  (0.28%, limit 3%), against 1.3 mV on releases 1.4 to 1.6, at a
+  pass-through input buffer on the west edge, where the derivative's drop
+  also peaks (design review, R2). The cause of the rise was not analysed.
 - The 180 MHz grade's lane stages launch and capture behind different clock
   gates, and the 5% derates on the unshared part of the tree cost them 0.1
   to 0.2 ns of setup. A trunk for each lane's gates recovered it on the
   lanes but moved the mean clock arrival and lost more at the ports, so the
   grade is built without it ([180 MHz grade](runs/speed-180.rst)).
-- Spare cells: 1% of the sites lie more than 120 um (107 um in the compact
-  outline) from a cluster, up to 173 um (149 um), around the kernel table's
-  middle, which gets none; a grid that met 100 um everywhere would need
-  about 2.6% of spares ([spare cells](runs/spares.rst)).
+- Spare cells: 1% of the sites lie more than 120 um (110 um on the 180 MHz
+  grade, 155 um in the compact outline) from a cluster, up to 173 um (155
+  and 237 um), around the kernel table's middle, which gets none; the
+  kernel-table area follows the placement, and on release 1.7's compact
+  layout it covers 4 grid points, against 1 before. A grid that met 100 um
+  everywhere would need about 2.6% of spares ([spare cells](runs/spares.rst);
+  `runs/spares-r17-*.inc`).
 - Metal-only ECO ([ECO rehearsal](runs/eco.rst)):
   - A spare flip-flop behind a clock gate whose leaves are full climbs the
     branch's buffers to the first net with room and stops at the gate. The
@@ -589,16 +704,20 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     description, not the order of its flip-flops (design review, E7).
   - A fix with more than one new flip-flop was not run (E6).
   - The repair step aims setup at the flow's margin and a reserve, 0.20 ns
-    in all, but on the patch's paths the flow read 0.175 to 0.257 ns more
-    than sign-off (the 180 MHz grade's and the compact derivative's
-    parser endpoints). A patch repaired to its target can so miss at
-    sign-off by up to about 0.06 ns; the sign-off fails it, and
-    `ECO_SETUP_RESERVE` must then be raised for that ECO. The cause of the
-    larger gap on these paths was not analysed.
+    in all, on the flow's timing, which reads the slow corner at the
+    extraction's nominal capacitance; the sign-off takes it 12% higher. On
+    paths of weak, slow stages the difference is large: the 160 MHz grade's
+    patch endpoint `u_parser.state[1]` reads +0.393 ns in the flow, +0.084
+    ns with the capacitance scaled and +0.117 ns at sign-off (run `gap-17`,
+    `scripts/cap_scale_path.tcl`), so the step repaired nothing there. A
+    patch can so pass the step's targets and miss at sign-off; the sign-off
+    fails it, and `ECO_SETUP_RESERVE` must then be raised for that ECO.
+    Timing the step with the sign-off's capacitance would close this; it is
+    not done in this release.
   - A miss that no spare within 160 um mends needs another form of the
     patch or a full layout; the stage stops and says so.
 - The extra DRC rules and the density rules ran on each release 1.4
-  layout (`signoff run signoff/mwi_decks.toml --only drc` and its
+  layout, not on release 1.7's new layouts (`signoff run signoff/mwi_decks.toml --only drc` and its
   `mwi_180_decks.toml` and `mwi_compact_decks.toml` counterparts: 3,379 s,
   3,343 s and 3,198 s): each is OPEN with 0 extra-rule markers and the 11
   density rules under their minimum, each on the pending list
@@ -621,15 +740,20 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     (access 5.06 ns in both; [SRAM read cycle](tests/sram_cycle/README.rst)).
     The kit has no extracted netlist of the macros, so the wiring outside
     the array, coupling and mismatch were not simulated.
-  - The far bank B2 gets the shortest SRAM clock lead (1.41 ns after
-    routing, 1.19 ns after the tree); its read keeps +0.26 ns at sign-off,
-    but at the Liberty table's worst read the shortest lead would leave
-    about -0.02 ns (specification, Read timing of the derivative).
-  - Spare cells: 99% of the sites lie within 136 um of a cluster, up to
-    183 um (the 160 MHz grade: 120 and 173 um); the taller SRAM rows and
+  - The far bank B2 gets the shortest SRAM clock lead: on release 1.7's
+    layout 1.18 ns after routing (1.41 ns on release 1.5's), and its read,
+    the derivative's worst setup path, keeps +0.088 ns at sign-off (+0.26
+    ns). At the Liberty table's worst read it would leave about -0.19 ns
+    (-0.02 ns) (specification, Read timing of the derivative). The tree
+    stage plans 1.4 ns and does not hold B2 to it.
+  - Spare cells: 99% of the sites lie within 132 um of a cluster, up to
+    174 um, on release 1.7's layout (release 1.5's: 136 and 183 um; the
+    160 MHz grade: 120 and 173 um); the taller SRAM rows and
     their halos take 50 points of the grid ([2048-wide derivative](runs/wide.rst)).
-  - The static IR drop is 2.5 mV, about twice the 160 MHz grade's 1.3 mV
-    for 6% more power (limit 36 mV). It peaks in the pass-through input
+  - On release 1.5's layout (wide-4) the static IR drop was 2.5 mV, about
+    twice the 160 MHz grade's 1.3 mV then, for 6% more power (limit 36 mV);
+    on release 1.7's it is 2.0 mV, against the 160 MHz grade's 3.4 mV. It
+    peaks in the pass-through input
     buffer column at the west edge, whose pins fall between two VDD feed
     rails in the larger outline; the grid has no fault. The solver's
     network shows a step on one Metal1 rail of 11 to 19 ohm where the
@@ -640,7 +764,8 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     cells), and the width change adds four flip-flops; why synthesis chose
     another mapping was not shown.
   - The extra DRC and density rules of `mwi_wide-decks` (`signoff run
-    signoff/mwi_wide_decks.toml --only drc`, 3,829 s, on layout wide-4's
+    signoff/mwi_wide_decks.toml --only drc`, 3,829 s, on release 1.5's
+    layout wide-4's
     GDS, the release's DEF) found 0 extra-rule markers and 12 density rules
     under their minimum with no fill drawn: the 11 of the released layouts
     and the Activ density, 34.96% against at least 35%. The 12 stand in
@@ -660,7 +785,8 @@ The test command, which CI runs, is
 
 It checks that the 180 MHz grade's design description differs from the
 160 MHz grade's only in the compute clock, runs the testbench (`make test`:
-35 runs in Verilator, 24 of them from a random start state) and the
+36 runs in Verilator, 24 of them from a random start state, then the
+receiver path's unit bench) and the
 sign-off checks of the sources (`lock,design,bench,coverage,mutants` of
 `signoff/mwi.toml` and `signoff/mwi_wide.toml`, `lock,design,bench` of
 `signoff/mwi_180.toml` and `lock,design` of `signoff/mwi_compact.toml`).
@@ -678,8 +804,8 @@ waves of 4 threads a job (`make ci_eco` with the layout's switch): the ECO
 stage with its repair and scan steps, the proof of the ECO netlist against
 the patched synthesis (`eco_check`) and the sign-off's frozen check of the
 layout's ECO configuration. No wave asks for more than 12 of the machine's
-15 cores. It passed on a clean clone with an empty HOME at commit a9a6fdc
-in 28.9 minutes (1,733 s), with a sign-off run beside it. `.ci/run` first
+15 cores. It passed on a clean clone with an empty HOME at commit 54da690
+in 27.9 minutes (1,675 s), with a sign-off run beside it. `.ci/run` first
 checks that the clone's disk has at least 10 GB free (`CI_MIN_FREE_GB`) and
 stops with a message if not: CI of commit 12901c2 once failed after 399 s
 when the machine's disk filled up.
