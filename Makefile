@@ -79,10 +79,12 @@ all: synth
 
 # TEST
 # The bench's runs, then the receiver path's unit bench, which also asserts
-# that the parser reads every beat in IDLE as a packet's first beat.
+# that the parser reads every beat in IDLE as a packet's first beat, and the
+# scan-output bench, which holds the RTL's scan_out low in every mode.
 test:
 	bash tests/run_bench.sh
 	bash tests/unit/run_receiver.sh
+	bash tests/unit/run_scan_ports.sh
 
 # SYNTHESIS
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) scripts/unit_cells.py
@@ -126,7 +128,9 @@ layout_checks: mode_timing check_topmetal2
 
 # CI
 # The bench and the sign-off checks of the sources for both grades, the
-# compact derivative and the 2048-wide derivative, then each layout's checks,
+# compact derivative and the 2048-wide derivative (on the 160 MHz grade's
+# configuration with its planted fault, which the scan-output bench must
+# catch), then each layout's checks,
 # the three released layouts side by side with their threads pinned: the early
 # sign-off of the synthesized netlist, the flow at full size through routing
 # with its own checks and the early sign-off of the placed layout, and the
@@ -159,7 +163,7 @@ ci_layout:
 ci:
 	python3 scripts/check_design_grades.py design.json design_180.json 5.555
 	$(MAKE) test
-	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
+	signoff run signoff/mwi.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/sources
 	signoff run signoff/mwi_180.toml --only lock,design,bench --out $(BUILD)/signoff/sources_180
 	signoff run signoff/mwi_compact.toml --only lock,design --out $(BUILD)/signoff/sources_compact
 	signoff run signoff/mwi_wide.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_wide

@@ -61,3 +61,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# FAULTS
+# The RTL ties scan_out low until the chains are stitched (interface document,
+# section Ports). The bench also runs on the finished netlist, whose scan_out
+# the chains drive, so the tie is held by a bench of the RTL alone, which must
+# fail when the RTL ties scan_out high.
+[[fault]]
+name = "scan_out_tied_high"
+patch = "tests/faults/scan_out_tied_high.patch"
+command = "bash tests/unit/run_scan_ports.sh"
+says = "FAIL scan_ports"
