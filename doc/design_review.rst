@@ -952,3 +952,49 @@ Built with the parser of release 1.6 (commit 1ceafcd), the bench fails the
 case at its first scenario, with coordinate beats where none are expected.
 In a probe, not kept, each scenario alone also failed on that parser and
 passed on the mended one.
+
+After release 1.7: the RTL's scan outputs
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - No test read the RTL's ``scan_out``. The RTL ties it low until the
+       chains are stitched (interface document, section Ports), but the
+       top-level bench also runs on the finished netlist, where the chains
+       drive it, so the bench does not check it, and the equivalence removes
+       it from both designs. An RTL that tied ``scan_out`` high passed every
+       test of ``make test`` and of CI
+     - minor
+     - No RTL change. A bench of the RTL alone holds every bit of
+       ``scan_out`` at 0 in every mode (specification, section Test)
+     - the scan-output bench (``tests/unit/scan_ports_tb.sv``, run by
+       ``make test`` for seeds 1 and 2), and the sign-off's fault
+       ``scan_out_tied_high`` in every configuration that includes
+       ``signoff/mwi_design.toml``
+
+The scan-output bench drives the RTL with random inputs in four phases: both
+resets low; the functional mode with random grid beats, ready signals,
+pass-through words and ``scan_in``, with a pulse on ``rst_n``, on
+``fab_rst_n`` and on both; the shift mode with ``test_mode`` high, both
+clocks at 40 ns, ``scan_en`` high for 30 edges and low for one, twelve times,
+and a reset pulse in the middle; and the functional mode again after both
+resets. It checks ``scan_out`` at each rising edge of either clock and at
+each change of ``scan_out``, and fails a phase with fewer than 50 checks.
+No random grid beat forms a valid configuration packet, so no coordinate
+beat leaves the block in these runs. The bench runs at the released setting
+only; the line that ties ``scan_out`` lies outside the define of the
+2048-wide derivative.
+
+With the RTL tying ``scan_out`` high (``tests/faults/scan_out_tied_high.patch``),
+the bench fails at time 0 in both seeds (10,713 failures each), while the 36
+runs of the top-level bench and the receiver bench still pass. The
+sign-off's faults check plants the same patch in a copy of the project and
+requires the bench to fail with ``FAIL scan_ports``.

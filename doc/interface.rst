@@ -148,7 +148,10 @@ Ports
      - scan chain outputs
 
 In the functional mode ``scan_en`` and ``test_mode`` are 0. The RTL ties
-``scan_out`` low; the chains are stitched after placement.
+every bit of ``scan_out`` low, in every mode and whatever the other inputs.
+The chains are stitched after placement: in the finished layout each
+``scan_out`` is the output of its chain's last flip-flop (integration notes,
+section Scan).
 
 Grid stream
 -----------

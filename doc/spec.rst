@@ -534,6 +534,17 @@ ends on the first stage of a synchroniser. ``test_mode`` bypasses the reset
 synchronisers, so that shifting never pulses a domain reset. Every clock gate
 is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 
+The RTL has the scan ports and ties ``scan_out`` low; the scan stitch takes
+that constant off and connects each chain's last flip-flop to its
+``scan_out``. The top-level bench runs on the finished netlist too, where
+the chains drive ``scan_out``, so it does not read that port; the
+scan-output bench (``tests/unit/scan_ports_tb.sv``, run by ``make test``)
+holds every bit of the RTL's ``scan_out`` at 0 with both resets low, in the
+functional mode with random inputs and reset pulses, and in the shift mode
+with ``scan_en`` shifting and capturing. The sign-off configurations plant
+an RTL that ties ``scan_out`` high as a fault, which that bench must catch.
+The stitched chains are held by the scan flush of each finished layout.
+
 Size
 ----
 

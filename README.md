@@ -786,9 +786,10 @@ The test command, which CI runs, is
 It checks that the 180 MHz grade's design description differs from the
 160 MHz grade's only in the compute clock, runs the testbench (`make test`:
 36 runs in Verilator, 24 of them from a random start state, then the
-receiver path's unit bench) and the
+receiver path's unit bench and the scan-output bench) and the
 sign-off checks of the sources (`lock,design,bench,coverage,mutants` of
-`signoff/mwi.toml` and `signoff/mwi_wide.toml`, `lock,design,bench` of
+`signoff/mwi.toml`, with `faults`, and of `signoff/mwi_wide.toml`,
+`lock,design,bench` of
 `signoff/mwi_180.toml` and `lock,design` of `signoff/mwi_compact.toml`).
 Then it synthesizes both grades afresh, with the ECO rehearsal's patched
 sources beside them, and builds the three released layouts (both grades and
