@@ -524,7 +524,7 @@ SRAMs over the core.
      - 63.4%
    * - r17-160
      - c1e283f (the parser's packet_first; release 1.7's layout, built again at f5e5746 bit for bit)
-     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-17); 114.88 mW
+     - finished layout, GDS, views; SIGNOFF PASS with every own check (signoff-17; again bit for bit at 4539e54 with the planted fault of the scan outputs, signoff-18); 114.88 mW
      - +0.399 (sign-off +0.334)
      - 0
      - +0.070 (sign-off +0.074)

@@ -43,7 +43,9 @@ sign-off with every own check (runs `signoff-17`, `signoff-180-8`,
 `signoff-compact-9`, `signoff-wide-5` at f5e5746 from a clean checkout with
 `build/` empty; `signoff-eco-6`, `signoff-eco-180-4`,
 `signoff-eco-compact-3` and `signoff-eco-wide-3` at 54da690); see Release
-1.7 below. Open points are listed below.
+1.7 below. After release 1.7 a bench of the RTL's scan outputs was added,
+with no change to the RTL or the layouts (below). Open points are listed
+below.
 
 ## Targets and results, 160 MHz grade
 
@@ -160,6 +162,46 @@ f5e5746, layout `r17-wide`), unless the row names another run; release
 | DRC and LVS | DRC 0 markers (main rules), LVS pass, router 0; extra rules and density ran on release 1.5's layout only | signoff-wide-5 |
 | coverage and mutants | 99.9% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 | signoff-wide-5 |
 | every own check of the project | floorplan and pin order, TopMetal2, layout and mode timing with the stage-1 slew, equivalence, four-state reset, scan flush, coordinate latency L = 7, mutant proofs (mutant 15 for the derivative) | signoff-wide-5 own checks |
+
+## After release 1.7: the RTL's scan outputs
+
+No test read the RTL's `scan_out`, which the RTL ties low until the chains
+are stitched (interface document, section Ports): the top-level bench also
+runs on the finished netlist, where the chains drive it, and the
+equivalence removes it from both designs. An RTL that tied `scan_out` high
+passed every test of CI (design review, T1).
+
+- **Scan-output bench.** `tests/unit/scan_ports_tb.sv` drives the RTL with
+  random inputs with both resets low, in the functional mode with reset
+  pulses, in the shift mode (`test_mode` high, both clocks at 40 ns,
+  `scan_en` shifting and capturing) and in the functional mode again. It
+  fails when any bit of `scan_out` is not 0 at an edge of either clock or
+  when `scan_out` changes. `make test` runs it for seeds 1 and 2 (10,713
+  checks each).
+- **Seen to fail.** With the RTL tying `scan_out` high
+  (`tests/faults/scan_out_tied_high.patch`) it fails from time 0 in both
+  seeds, while the 36 runs of the top-level bench and the receiver bench
+  still pass.
+- **Planted fault.** Every sign-off configuration that includes
+  `signoff/mwi_design.toml` (both grades, the compact derivative, their ECO
+  and deck configurations) plants that patch as the fault
+  `scan_out_tied_high`, and the faults check requires the bench to fail.
+  CI runs it on `signoff/mwi.toml`.
+- **Runs** at commit 4539e54:
+  - `signoff-18`: `make signoff SIGNOFF_ARGS=--release` in a clean clone
+    with `build/` empty: SIGNOFF PASS, 30 checks with faults, all 8 own
+    checks, about 24 minutes for the sign-off command. The layout rebuilt
+    bit for bit (DEF a11c9f29db14, as `signoff-17`), and its setup, hold,
+    power and cell counts equal `signoff-17`'s: setup +0.334 ns, hold
+    +0.074 ns, 114.88 mW. No lock folder lies beside the clone, so its lock
+    check had nothing to compare and was not applicable.
+  - `signoff run --only faults` and `--only lock` on `signoff/mwi.toml`,
+    `mwi_180.toml`, `mwi_compact.toml`, `mwi_eco.toml`, `mwi_180_eco.toml`
+    and `mwi_compact_eco.toml` in the working checkout: each PASS (faults 15
+    to 24 s; the commits are in runs/signoff.rst). The other configurations were not run whole again; their
+    layouts, RTL and bench are release 1.7's.
+  - CI (`bash .ci/run`) on a clean clone of 4539e54 with an empty HOME:
+    passed in 38.3 minutes (2,300 s), beside `signoff-18`.
 
 ## Release 1.7
 
@@ -772,6 +814,11 @@ commit, with `build/` empty, by `make signoff SIGNOFF_ARGS=--release` and
     `signoff/pending` for `mwi_wide-decks`; the run before those rows was
     FAIL, and the run with them on the GDS of the release run
     `signoff-wide-3` is OPEN (3,733 s), not PASS.
+- The scan-output bench runs the RTL at the released setting only; the line
+  that ties `scan_out` lies outside the 2048-wide derivative's define, and
+  the derivative's configurations do not plant the fault. Its random grid
+  beats form no valid configuration packet, so no coordinate beat leaves
+  the block in its runs.
 - No locked limit misstates the requirements, so none stands in
   `signoff/pending` for that reason; the 180 MHz grade's locked limits are
   the 160 MHz grade's with the compute period and the crossings' bound at
@@ -805,8 +852,9 @@ waves of 4 threads a job (`make ci_eco` with the layout's switch): the ECO
 stage with its repair and scan steps, the proof of the ECO netlist against
 the patched synthesis (`eco_check`) and the sign-off's frozen check of the
 layout's ECO configuration. No wave asks for more than 12 of the machine's
-15 cores. It passed on a clean clone with an empty HOME at commit 54da690
-in 27.9 minutes (1,675 s), with a sign-off run beside it. `.ci/run` first
+15 cores. It passed on a clean clone with an empty HOME at commit 4539e54
+in 38.3 minutes (2,300 s), beside a whole `make signoff` (at 54da690: 27.9
+minutes, 1,675 s, beside a sign-off run). `.ci/run` first
 checks that the clone's disk has at least 10 GB free (`CI_MIN_FREE_GB`) and
 stops with a message if not: CI of commit 12901c2 once failed after 399 s
 when the machine's disk filled up.
