@@ -998,3 +998,12 @@ the bench fails at time 0 in both seeds (10,713 failures each), while the 36
 runs of the top-level bench and the receiver bench still pass. The
 sign-off's faults check plants the same patch in a copy of the project and
 requires the bench to fail with ``FAIL scan_ports``.
+
+A probe, not kept, synthesized and placed the faulted RTL of the 160 MHz
+grade (``make place``). Synthesis drives the 20 ``scan_out`` ports through
+buffers from a tie-high net instead of a tie-low one; the scan stitch
+removes those buffers as it does on the clean netlist, and each
+``scan_out`` of the placed layout is again driven from its chain's end. The
+placement differs a little from the clean one (chain 9 holds 818
+flip-flops instead of 817), so no port of a finished layout shows the fault
+as a constant; only the RTL and the synthesized netlist show it.
