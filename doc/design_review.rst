@@ -1005,5 +1005,5 @@ buffers from a tie-high net instead of a tie-low one; the scan stitch
 removes those buffers as it does on the clean netlist, and each
 ``scan_out`` of the placed layout is again driven from its chain's end. The
 placement differs a little from the clean one (chain 9 holds 818
-flip-flops instead of 817), so no port of a finished layout shows the fault
+flip-flops instead of 817), and no port of the placed layout shows the fault
 as a constant; only the RTL and the synthesized netlist show it.
